@@ -1,0 +1,242 @@
+module amu #(
+  parameter int NUM_QUEUES = 8
+) (
+  input  logic         clk,
+  input  logic         clk_ctrl,
+  input  logic         rst_core_n,
+  input  logic         rst_ctrl_n,
+
+  input  logic [255:0] ing_tdata,
+  input  logic [31:0]  ing_tkeep,
+  input  logic [1:0]   ing_tid,
+  input  logic         ing_tlast,
+  input  logic         ing_tvalid,
+  output logic         ing_tready,
+
+  output logic [255:0] dsp_tdata,
+  output logic [31:0]  dsp_tkeep,
+  output logic [3:0]   dsp_tdest,
+  output logic         dsp_tlast,
+  output logic         dsp_tvalid,
+  input  logic         dsp_tready,
+
+  input  logic         crd_valid,
+  output logic         crd_ready,
+  input  logic [3:0]   crd_core,
+  input  logic [3:0]   crd_count,
+
+  input  logic [11:0]  axil_awaddr,
+  input  logic         axil_awvalid,
+  output logic         axil_awready,
+  input  logic [31:0]  axil_wdata,
+  input  logic [3:0]   axil_wstrb,
+  input  logic         axil_wvalid,
+  output logic         axil_wready,
+  output logic [1:0]   axil_bresp,
+  output logic         axil_bvalid,
+  input  logic         axil_bready,
+  input  logic [11:0]  axil_araddr,
+  input  logic         axil_arvalid,
+  output logic         axil_arready,
+  output logic [31:0]  axil_rdata,
+  output logic [1:0]   axil_rresp,
+  output logic         axil_rvalid,
+  input  logic         axil_rready,
+
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // resets
+  logic core_reset;
+  logic ctrl_reset;
+
+  amu_reset u_reset (
+    .clk        (clk),
+    .clk_ctrl   (clk_ctrl),
+    .rst_core_n (rst_core_n),
+    .rst_ctrl_n (rst_ctrl_n),
+    .core_reset (core_reset),
+    .ctrl_reset (ctrl_reset)
+  );
+
+  // front to back
+  logic [NUM_QUEUES-1:0]   q_slot_avail;
+  logic [4*NUM_QUEUES-1:0] q_slot_next;
+  logic [NUM_QUEUES-1:0]   q_start_bank;
+  logic         alloc_valid;
+  logic [3:0]   alloc_queue;
+  logic         alloc_beats_odd;
+  logic         drop_valid;
+  logic [3:0]   drop_queue;
+  logic [3:0]   drop_slot;
+  logic         ord_rd_valid;
+  logic [8:0]   ord_rd_source;
+  logic         ord_commit;
+  logic         cmp_valid;
+  logic [3:0]   cmp_queue;
+  logic [3:0]   cmp_slot;
+  logic         cmp_start_bank;
+  logic [7:0]   cmp_length;
+  logic [22:0]  cmp_handler_addr;
+  logic [7:0]   cmp_handler_id;
+  logic [3:0]   cmp_core;
+  logic         wr_next_valid;
+  logic [3:0]   wr_next_queue;
+  logic         wr_next_bank;
+  logic         wr_valid;
+  logic [3:0]   wr_queue;
+  logic         wr_bank;
+  logic [5:0]   wr_row;
+  logic [255:0] wr_data;
+  logic         order_ready;
+  logic         table_ready;
+
+  // control to core
+  logic         tbl_req_valid;
+  logic         tbl_req_write;
+  logic [7:0]   tbl_req_index;
+  logic [31:0]  tbl_req_wdata;
+  logic         tbl_req_done;
+  logic [31:0]  tbl_rsp_rdata;
+  logic [127:0] credit_limit;
+  logic [127:0] credit_in_use;
+  logic         core_ready;
+
+  // error events
+  logic         err_length;
+  logic         err_source;
+  logic         err_handler;
+  logic         err_truncated;
+  logic         err_credit;
+
+  // table lookup
+  logic         lookup_valid;
+  logic [7:0]   lookup_handler;
+  logic [31:0]  lookup_entry;
+  logic         lookup_hold;
+
+  assign core_ready = table_ready & order_ready & ~core_reset;
+
+  // control
+  amu_ctrl #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_ctrl (
+    .clk           (clk),
+    .clk_ctrl      (clk_ctrl),
+    .core_reset    (core_reset),
+    .ctrl_reset    (ctrl_reset),
+    .scan_en       (scan_en),
+    .axil_awaddr   (axil_awaddr),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (axil_wstrb),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_bresp    (axil_bresp),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_araddr   (axil_araddr),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .core_ready    (core_ready),
+    .tbl_req_valid (tbl_req_valid),
+    .tbl_req_write (tbl_req_write),
+    .tbl_req_index (tbl_req_index),
+    .tbl_req_wdata (tbl_req_wdata),
+    .tbl_req_done  (tbl_req_done),
+    .tbl_rsp_rdata (tbl_rsp_rdata),
+    .credit_limit  (credit_limit),
+    .credit_in_use (credit_in_use),
+    .err_length    (err_length),
+    .err_source    (err_source),
+    .err_handler   (err_handler),
+    .err_truncated (err_truncated),
+    .err_credit    (err_credit)
+  );
+
+  // front end: ingress and handler table
+  amu_htable #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_htable (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .scan_en        (scan_en),
+    .lookup_valid   (lookup_valid),
+    .lookup_handler (lookup_handler),
+    .lookup_entry   (lookup_entry),
+    .lookup_hold    (lookup_hold),
+    .tbl_req_valid  (tbl_req_valid),
+    .tbl_req_write  (tbl_req_write),
+    .tbl_req_index  (tbl_req_index),
+    .tbl_req_wdata  (tbl_req_wdata),
+    .tbl_req_done   (tbl_req_done),
+    .tbl_rsp_rdata  (tbl_rsp_rdata),
+    .table_ready    (table_ready)
+  );
+
+  amu_ingress #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_ingress (
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .ing_tdata        (ing_tdata),
+    .ing_tkeep        (ing_tkeep),
+    .ing_tid          (ing_tid),
+    .ing_tlast        (ing_tlast),
+    .ing_tvalid       (ing_tvalid),
+    .ing_tready       (ing_tready),
+    .table_ready      (table_ready),
+    .order_ready      (order_ready),
+    .lookup_valid     (lookup_valid),
+    .lookup_handler   (lookup_handler),
+    .lookup_entry     (lookup_entry),
+    .lookup_hold      (lookup_hold),
+    .q_slot_avail     (q_slot_avail),
+    .q_slot_next      (q_slot_next),
+    .q_start_bank     (q_start_bank),
+    .alloc_valid      (alloc_valid),
+    .alloc_queue      (alloc_queue),
+    .alloc_beats_odd  (alloc_beats_odd),
+    .drop_valid       (drop_valid),
+    .drop_queue       (drop_queue),
+    .drop_slot        (drop_slot),
+    .ord_rd_valid     (ord_rd_valid),
+    .ord_rd_source    (ord_rd_source),
+    .ord_commit       (ord_commit),
+    .cmp_valid        (cmp_valid),
+    .cmp_queue        (cmp_queue),
+    .cmp_slot         (cmp_slot),
+    .cmp_start_bank   (cmp_start_bank),
+    .cmp_length       (cmp_length),
+    .cmp_handler_addr (cmp_handler_addr),
+    .cmp_handler_id   (cmp_handler_id),
+    .cmp_core         (cmp_core),
+    .wr_next_valid    (wr_next_valid),
+    .wr_next_queue    (wr_next_queue),
+    .wr_next_bank     (wr_next_bank),
+    .wr_valid         (wr_valid),
+    .wr_queue         (wr_queue),
+    .wr_bank          (wr_bank),
+    .wr_row           (wr_row),
+    .wr_data          (wr_data),
+    .err_length       (err_length),
+    .err_source       (err_source),
+    .err_handler      (err_handler),
+    .err_truncated    (err_truncated)
+  );
+
+  // back end: ordering, queues, bank pairs and dispatcher
+  // (the back-end instances follow; they use the signals above and crd_*, dsp_*)
+
+endmodule
