@@ -237,6 +237,178 @@ module amu #(
   );
 
   // back end: ordering, queues, bank pairs and dispatcher
-  // (the back-end instances follow; they use the signals above and crd_*, dsp_*)
+  logic [NUM_QUEUES-1:0]              push_valid;
+  logic                               push_ready;
+  logic [8:0]                         push_source;
+  logic [15:0]                        push_seq;
+  logic [7:0]                         push_length;
+  logic [22:0]                        push_handler_addr;
+  logic [7:0]                         push_handler_id;
+  logic [3:0]                         push_core;
+  logic [3:0]                         push_slot;
+  logic                               push_start_bank;
+  logic                               release_valid;
+  logic [8:0]                         release_source;
+  logic [15:0]                        release_seq;
+  logic [NUM_QUEUES-1:0]              head_valid;
+  logic [NUM_QUEUES-1:0]              head_ready;
+  logic [NUM_QUEUES-1:0][8:0]         head_source;
+  logic [NUM_QUEUES-1:0][15:0]        head_seq;
+  logic [NUM_QUEUES-1:0][7:0]         head_length;
+  logic [NUM_QUEUES-1:0][22:0]        head_handler_addr;
+  logic [NUM_QUEUES-1:0][7:0]         head_handler_id;
+  logic [NUM_QUEUES-1:0][3:0]         head_core;
+  logic [NUM_QUEUES-1:0][3:0]         head_slot;
+  logic [NUM_QUEUES-1:0]              head_start_bank;
+  logic [NUM_QUEUES-1:0][3:0]         head_core_if_held;
+  logic [NUM_QUEUES-1:0][3:0]         head_core_if_popped;
+  logic [NUM_QUEUES-1:0]              pop;
+  logic [NUM_QUEUES-1:0]              free_valid;
+  logic [3:0]                         free_slot;
+  logic [NUM_QUEUES-1:0]              read_valid;
+  logic                               read_bank;
+  logic [5:0]                         read_row;
+  logic [NUM_QUEUES-1:0][255:0]       read_data;
+
+  amu_order #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_order (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .order_ready       (order_ready),
+    .ord_rd_valid      (ord_rd_valid),
+    .ord_rd_source     (ord_rd_source),
+    .ord_commit        (ord_commit),
+    .cmp_valid         (cmp_valid),
+    .cmp_queue         (cmp_queue),
+    .cmp_slot          (cmp_slot),
+    .cmp_start_bank    (cmp_start_bank),
+    .cmp_length        (cmp_length),
+    .cmp_handler_addr  (cmp_handler_addr),
+    .cmp_handler_id    (cmp_handler_id),
+    .cmp_core          (cmp_core),
+    .release_valid     (release_valid),
+    .release_source    (release_source),
+    .release_seq       (release_seq),
+    .push_valid        (push_valid),
+    .push_ready        (push_ready),
+    .push_source       (push_source),
+    .push_seq          (push_seq),
+    .push_length       (push_length),
+    .push_handler_addr (push_handler_addr),
+    .push_handler_id   (push_handler_id),
+    .push_core         (push_core),
+    .push_slot         (push_slot),
+    .push_start_bank   (push_start_bank)
+  );
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    amu_queue #(
+      .QUEUE (q)
+    ) u_queue (
+      .clk               (clk),
+      .core_reset        (core_reset),
+      .scan_en           (scan_en),
+      .slot_avail        (q_slot_avail[q]),
+      .slot_next         (q_slot_next[4*q +: 4]),
+      .start_bank        (q_start_bank[q]),
+      .alloc_valid       (alloc_valid),
+      .alloc_queue       (alloc_queue),
+      .alloc_beats_odd   (alloc_beats_odd),
+      .drop_valid        (drop_valid),
+      .drop_queue        (drop_queue),
+      .drop_slot         (drop_slot),
+      .push_valid        (push_valid[q]),
+      .push_ready        (push_ready),
+      .push_source       (push_source),
+      .push_seq          (push_seq),
+      .push_length       (push_length),
+      .push_handler_addr (push_handler_addr),
+      .push_handler_id   (push_handler_id),
+      .push_core         (push_core),
+      .push_slot         (push_slot),
+      .push_start_bank   (push_start_bank),
+      .release_valid     (release_valid),
+      .release_source    (release_source),
+      .release_seq       (release_seq[6:0]),
+      .head_valid        (head_valid[q]),
+      .head_ready        (head_ready[q]),
+      .head_source       (head_source[q]),
+      .head_seq          (head_seq[q]),
+      .head_length       (head_length[q]),
+      .head_handler_addr (head_handler_addr[q]),
+      .head_handler_id   (head_handler_id[q]),
+      .head_core         (head_core[q]),
+      .head_slot         (head_slot[q]),
+      .head_start_bank   (head_start_bank[q]),
+      .head_core_if_held   (head_core_if_held[q]),
+      .head_core_if_popped (head_core_if_popped[q]),
+      .pop               (pop[q]),
+      .free_valid        (free_valid[q]),
+      .free_slot         (free_slot)
+    );
+
+    amu_bank_pair #(
+      .QUEUE (q)
+    ) u_bank_pair (
+      .clk        (clk),
+      .core_reset (core_reset),
+      .scan_en    (scan_en),
+      .wr_valid   (wr_valid),
+      .wr_queue   (wr_queue),
+      .wr_bank    (wr_bank),
+      .wr_row     (wr_row),
+      .wr_data    (wr_data),
+      .read_valid (read_valid[q]),
+      .read_bank  (read_bank),
+      .read_row   (read_row),
+      .read_data  (read_data[q])
+    );
+  end
+
+  amu_dispatch #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_dispatch (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .head_valid        (head_valid),
+    .head_ready        (head_ready),
+    .head_source       (head_source),
+    .head_seq          (head_seq),
+    .head_length       (head_length),
+    .head_handler_addr (head_handler_addr),
+    .head_handler_id   (head_handler_id),
+    .head_core         (head_core),
+    .head_slot         (head_slot),
+    .head_start_bank   (head_start_bank),
+    .head_core_if_held   (head_core_if_held),
+    .head_core_if_popped (head_core_if_popped),
+    .pop               (pop),
+    .release_valid     (release_valid),
+    .release_source    (release_source),
+    .release_seq       (release_seq),
+    .free_valid        (free_valid),
+    .free_slot         (free_slot),
+    .wr_next_valid     (wr_next_valid),
+    .wr_next_queue     (wr_next_queue),
+    .wr_next_bank      (wr_next_bank),
+    .read_valid        (read_valid),
+    .read_bank         (read_bank),
+    .read_row          (read_row),
+    .read_data         (read_data),
+    .dsp_tdata         (dsp_tdata),
+    .dsp_tkeep         (dsp_tkeep),
+    .dsp_tdest         (dsp_tdest),
+    .dsp_tlast         (dsp_tlast),
+    .dsp_tvalid        (dsp_tvalid),
+    .dsp_tready        (dsp_tready),
+    .crd_valid         (crd_valid),
+    .crd_ready         (crd_ready),
+    .crd_core          (crd_core),
+    .crd_count         (crd_count),
+    .credit_limit      (credit_limit),
+    .credit_in_use     (credit_in_use),
+    .err_credit        (err_credit)
+  );
 
 endmodule

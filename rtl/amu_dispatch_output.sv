@@ -1,0 +1,127 @@
+module amu_dispatch_output (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         reset,
+
+  input  logic         reserve,
+  output logic         space,
+
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+  input  logic [4:0]   beat_keep,
+  input  logic [3:0]   beat_dest,
+  input  logic         beat_last,
+
+  output logic [255:0] dsp_tdata,
+  output logic [31:0]  dsp_tkeep,
+  output logic [3:0]   dsp_tdest,
+  output logic         dsp_tlast,
+  output logic         dsp_tvalid,
+  input  logic         dsp_tready
+);
+
+  function automatic logic [31:0] keep_mask(input logic [4:0] last_byte);
+    logic [31:0] mask;
+    for (int i = 0; i < 32; i++) begin
+      mask[i] = 5'(i) <= last_byte;
+    end
+    return mask;
+  endfunction
+
+  // the output register and four skid entries hold the five beats that can be in flight between an issue
+  // and its registered accept, so issue stops when all five are taken
+  logic [2:0] occupancy;
+  logic [2:0] occupancy_left;
+  logic       accepted;
+  logic       below_limit;
+
+  assign occupancy_left = occupancy - {2'b00, accepted};
+  assign space          = below_limit || accepted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupancy   <= '0;
+      below_limit <= 1'b1;
+      accepted    <= 1'b0;
+    end else begin
+      occupancy   <= occupancy_left + {2'b00, reserve};
+      below_limit <= reserve ? occupancy_left < 3'd4 : occupancy_left < 3'd5;
+      accepted    <= dsp_tvalid && dsp_tready;
+    end
+  end
+
+  // skid entries
+  logic [3:0][255:0] skid_data;
+  logic [3:0][4:0]   skid_keep;
+  logic [3:0][3:0]   skid_dest;
+  logic [3:0]        skid_last;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [2:0]        skid_count;
+  logic              skid_empty;
+  logic              output_free;
+  logic              store;
+
+  assign skid_empty  = skid_count == 3'd0;
+  assign output_free = !dsp_tvalid || dsp_tready;
+  assign store       = beat_valid && !(output_free && skid_empty);
+
+  // each beat is written at the write pointer, which moves only when the beat stays, so that dsp_tready
+  // reaches no data enable
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      skid_data[write_pointer] <= beat_data;
+      skid_keep[write_pointer] <= beat_keep;
+      skid_dest[write_pointer] <= beat_dest;
+      skid_last[write_pointer] <= beat_last;
+    end
+  end
+
+  // dsp_tready arrives late, so it only selects between outcomes formed without it
+  logic [1:0] write_pointer_held;
+  logic [1:0] write_pointer_free;
+  logic [1:0] read_pointer_free;
+  logic [2:0] skid_count_held;
+  logic [2:0] skid_count_free;
+
+  assign write_pointer_held = write_pointer + {1'b0, beat_valid};
+  assign write_pointer_free = write_pointer + {1'b0, beat_valid && !skid_empty};
+  assign read_pointer_free  = read_pointer + {1'b0, !skid_empty};
+  assign skid_count_held    = skid_count + {2'b00, beat_valid};
+  assign skid_count_free    = skid_empty ? skid_count : skid_count + {2'b00, beat_valid} - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      skid_count    <= '0;
+    end else begin
+      write_pointer <= output_free ? write_pointer_free : write_pointer_held;
+      read_pointer  <= output_free ? read_pointer_free : read_pointer;
+      skid_count    <= output_free ? skid_count_free : skid_count_held;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (core_reset || reset) begin
+      dsp_tvalid <= 1'b0;
+    end else if (output_free) begin
+      dsp_tvalid <= beat_valid || !skid_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      dsp_tdata <= skid_empty ? beat_data : skid_data[read_pointer];
+      dsp_tkeep <= keep_mask(skid_empty ? beat_keep : skid_keep[read_pointer]);
+      dsp_tdest <= skid_empty ? beat_dest : skid_dest[read_pointer];
+      dsp_tlast <= skid_empty ? beat_last : skid_last[read_pointer];
+    end
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && skid_count == 3'd4));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= 3'd5);
+
+endmodule

@@ -1,0 +1,141 @@
+module amu_queue_slots #(
+  parameter int QUEUE = 0
+) (
+  input  logic       clk,
+  input  logic       reset,
+
+  output logic       slot_avail,
+  output logic [3:0] slot_next,
+  output logic       start_bank,
+
+  input  logic       alloc_valid,
+  input  logic [3:0] alloc_queue,
+  input  logic       alloc_beats_odd,
+  input  logic       drop_valid,
+  input  logic [3:0] drop_queue,
+  input  logic [3:0] drop_slot,
+  input  logic       free_valid,
+  input  logic [3:0] free_slot,
+  input  logic       pop
+);
+
+  function automatic logic [15:0] first_free(input logic [15:0] free, input logic [15:0] after);
+    logic [31:0] doubled;
+    logic [31:0] prefix;
+    logic [31:0] first;
+    doubled = {free, free & after};
+    prefix = doubled;
+    for (int step = 1; step < 32; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    first = doubled & ~(prefix << 1);
+    return first[31:16] | first[15:0];
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      index = index | ({4{onehot[i]}} & 4'(i));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [15:0] above(input logic [3:0] position);
+    logic [15:0] mask;
+    for (int i = 0; i < 16; i++) begin
+      mask[i] = 4'(i) > position;
+    end
+    return mask;
+  endfunction
+
+  logic allocate;
+
+  assign allocate = alloc_valid && alloc_queue == 4'(QUEUE);
+
+  // frees and drops are applied one cycle late, from local registers
+  logic       free_pending;
+  logic [3:0] free_pending_slot;
+  logic       drop_pending;
+  logic [3:0] drop_pending_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_pending <= 1'b0;
+      drop_pending <= 1'b0;
+    end else begin
+      free_pending <= free_valid;
+      drop_pending <= drop_valid && drop_queue == 4'(QUEUE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_pending_slot <= free_slot;
+    drop_pending_slot <= drop_slot;
+  end
+
+  // slot mask
+  logic [15:0] used;
+  logic [15:0] released;
+  logic [15:0] used_kept;
+  logic [15:0] used_taken;
+  logic [3:0]  last_alloc;
+  logic [3:0]  next_if_kept;
+  logic [3:0]  next_if_taken;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      released[i] = (free_pending && free_pending_slot == 4'(i)) || (drop_pending && drop_pending_slot == 4'(i));
+    end
+  end
+
+  assign used_kept  = used & ~released;
+  assign used_taken = used_kept | (16'd1 << slot_next);
+
+  // both candidates are ready before the late allocation arrives
+  assign next_if_kept  = encode(first_free(~used_kept, above(last_alloc)));
+  assign next_if_taken = encode(first_free(~used_taken, above(slot_next)));
+
+  // reservations
+  logic [3:0] occupied;
+  logic [3:0] occupied_base;
+  logic       room;
+
+  assign occupied_base = occupied - {3'b000, drop_pending};
+
+  always_comb begin
+    if (allocate && !pop) begin
+      room = occupied_base < 4'd7;
+    end else if (allocate == pop) begin
+      room = occupied_base < 4'd8;
+    end else begin
+      room = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used       <= '0;
+      last_alloc <= 4'd15;
+      slot_next  <= 4'd0;
+      slot_avail <= 1'b0;
+      start_bank <= 1'b0;
+      occupied   <= '0;
+    end else begin
+      used       <= allocate ? used_taken : used_kept;
+      slot_next  <= allocate ? next_if_taken : next_if_kept;
+      slot_avail <= room && (allocate ? !(&used_taken) : !(&used_kept));
+      occupied   <= occupied_base + {3'b000, allocate} - {3'b000, pop};
+      if (allocate) begin
+        last_alloc <= slot_next;
+        start_bank <= start_bank ^ alloc_beats_odd;
+      end
+    end
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> slot_avail);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupied <= 4'd8);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (free_pending || drop_pending) |-> |(used & released));
+
+endmodule
