@@ -1,0 +1,22 @@
+module amu_ingress_residue (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         load,
+  input  logic [247:0] data_in,
+  output logic [247:0] data_out
+);
+
+  logic gated_clk;
+
+  amu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    data_out <= data_in;
+  end
+
+endmodule
