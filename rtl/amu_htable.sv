@@ -45,6 +45,8 @@ module amu_htable #(
   end
 
   // control access, from request to done in four cycles
+  // A control reset alone withdraws the request, and the access then stops wherever it is, so that
+  // nothing is written after the withdrawal and no done pulse answers a later request.
   logic control_busy;
   logic control_grant;
   logic control_wait;
@@ -60,11 +62,11 @@ module amu_htable #(
       tbl_req_done  <= 1'b0;
     end else begin
       control_grant <= control_start;
-      control_wait  <= control_grant;
-      tbl_req_done  <= control_wait;
+      control_wait  <= control_grant & tbl_req_valid;
+      tbl_req_done  <= control_wait & tbl_req_valid;
       if (control_start) begin
         control_busy <= 1'b1;
-      end else if (tbl_req_done) begin
+      end else if (tbl_req_done | ~tbl_req_valid) begin
         control_busy <= 1'b0;
       end
     end
@@ -96,7 +98,7 @@ module amu_htable #(
       ram_enable  = 1'b1;
       ram_write   = 1'b1;
       ram_address = sweep_index;
-    end else if (control_grant) begin
+    end else if (control_grant & tbl_req_valid) begin
       ram_enable     = 1'b1;
       ram_write      = tbl_req_write;
       ram_address    = tbl_req_index;
@@ -131,8 +133,6 @@ module amu_htable #(
     control_grant |-> lookup_hold);
   a_no_lookup_in_hold: assert property (@(posedge clk) disable iff (reset)
     lookup_hold |-> ~lookup_valid);
-  a_request_held: assert property (@(posedge clk) disable iff (reset)
-    (control_busy & ~tbl_req_done) |-> tbl_req_valid);
   a_queue_in_range: assert property (@(posedge clk) disable iff (reset)
     (control_grant & tbl_req_write & tbl_req_wdata[31]) |-> ({28'd0, tbl_req_wdata[30:27]} < 32'(NUM_QUEUES)));
 
