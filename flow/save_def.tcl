@@ -1,0 +1,2 @@
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

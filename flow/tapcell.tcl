@@ -1,0 +1,7 @@
+# rows stop short of the macros; the tap cell also serves as end cap
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
