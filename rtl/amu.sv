@@ -250,6 +250,9 @@ module amu #(
   logic                               release_valid;
   logic [8:0]                         release_source;
   logic [15:0]                        release_seq;
+  logic                               head_release_valid;
+  logic [8:0]                         head_release_source;
+  logic [6:0]                         head_release_seq;
   logic [NUM_QUEUES-1:0]              head_valid;
   logic [NUM_QUEUES-1:0]              head_ready;
   logic [NUM_QUEUES-1:0][8:0]         head_source;
@@ -331,6 +334,9 @@ module amu #(
       .release_valid     (release_valid),
       .release_source    (release_source),
       .release_seq       (release_seq[6:0]),
+      .head_release_valid  (head_release_valid),
+      .head_release_source (head_release_source),
+      .head_release_seq    (head_release_seq),
       .head_valid        (head_valid[q]),
       .head_ready        (head_ready[q]),
       .head_source       (head_source[q]),
@@ -371,6 +377,7 @@ module amu #(
   ) u_dispatch (
     .clk               (clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .head_source       (head_source),
@@ -387,6 +394,9 @@ module amu #(
     .release_valid     (release_valid),
     .release_source    (release_source),
     .release_seq       (release_seq),
+    .head_release_valid  (head_release_valid),
+    .head_release_source (head_release_source),
+    .head_release_seq    (head_release_seq),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .wr_next_valid     (wr_next_valid),

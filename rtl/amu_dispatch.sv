@@ -3,6 +3,7 @@ module amu_dispatch #(
 ) (
   input  logic                         clk,
   input  logic                         core_reset,
+  input  logic                         scan_en,
 
   input  logic [NUM_QUEUES-1:0]        head_valid,
   input  logic [NUM_QUEUES-1:0]        head_ready,
@@ -21,6 +22,9 @@ module amu_dispatch #(
   output logic                         release_valid,
   output logic [8:0]                   release_source,
   output logic [15:0]                  release_seq,
+  output logic                         head_release_valid,
+  output logic [8:0]                   head_release_source,
+  output logic [6:0]                   head_release_seq,
 
   output logic [NUM_QUEUES-1:0]        free_valid,
   output logic [3:0]                   free_slot,
@@ -84,7 +88,6 @@ module amu_dispatch #(
   logic [NUM_QUEUES-1:0] write_next_hit;
   logic [NUM_QUEUES-1:0] head_blocked;
   logic [NUM_QUEUES-1:0] head_credit;
-  logic [NUM_QUEUES-1:0] head_released;
   logic [NUM_QUEUES-1:0] request;
   logic [NUM_QUEUES-1:0] grant;
   logic                  grant_any;
@@ -95,8 +98,7 @@ module amu_dispatch #(
     for (int q = 0; q < NUM_QUEUES; q++) begin
       write_next_hit[q] = wr_next_valid && wr_next_queue == 4'(q);
       head_blocked[q]   = write_next_hit[q] && wr_next_bank == head_start_bank[q];
-      head_released[q]  = release_valid && head_source[q] == release_source && head_seq[q][6:0] == release_seq[6:0];
-      request[q]        = head_valid[q] && (head_ready[q] || head_released[q]) && head_credit[q] && !head_blocked[q] && grant_enable;
+      request[q]        = head_valid[q] && head_ready[q] && head_credit[q] && !head_blocked[q] && grant_enable;
     end
   end
 
@@ -203,20 +205,25 @@ module amu_dispatch #(
     end
   end
 
-  // the release broadcast is registered, which takes the 64-entry compare out of the grant loop. each head
-  // is matched against it here until its entry has taken it, so the next message of a source can still be
-  // granted in the next cycle. only the low seven sequence bits are compared, as in the descriptor fifo.
+  // the release broadcast is registered, which takes the 64-entry compare out of the grant loop. each queue
+  // adds its head's match to head_ready in the same cycle, so the next message of a source can still be
+  // granted in the next cycle. the heads get a copy of their own, which keeps the load of the entries and
+  // the ordering unit off that loop.
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_valid <= 1'b0;
+      release_valid      <= 1'b0;
+      head_release_valid <= 1'b0;
     end else begin
-      release_valid <= grant_any;
+      release_valid      <= grant_any;
+      head_release_valid <= grant_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_source <= granted_source;
-    release_seq    <= granted_seq_next;
+    release_source      <= granted_source;
+    release_seq         <= granted_seq_next;
+    head_release_source <= granted_source;
+    head_release_seq    <= granted_seq_next[6:0];
   end
 
   // read engine for the beats after the first
@@ -294,10 +301,10 @@ module amu_dispatch #(
     end
   end
 
+  // descriptor stages have no enable, since each holds the granted descriptor in exactly the cycle in
+  // which the first beat reaches that stage
   always_ff @(posedge clk) begin
-    if (grant_any) begin
-      read_descriptor <= {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
-    end
+    read_descriptor <= {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
   end
 
   // the slot is free once its last read is presented
@@ -330,9 +337,7 @@ module amu_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_first) begin
-      bank_descriptor <= read_descriptor;
-    end
+    bank_descriptor <= read_descriptor;
   end
 
   // bank pair register stage
@@ -363,9 +368,7 @@ module amu_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (bank_first) begin
-      pair_descriptor <= bank_descriptor;
-    end
+    pair_descriptor <= bank_descriptor;
   end
 
   always_comb begin
@@ -382,6 +385,7 @@ module amu_dispatch #(
     .clk        (clk),
     .core_reset (core_reset),
     .reset      (reset),
+    .scan_en    (scan_en),
     .reserve    (grant_any || engine_issue),
     .space      (space),
     .beat_valid (pair_valid),

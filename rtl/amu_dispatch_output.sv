@@ -2,6 +2,7 @@ module amu_dispatch_output (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         reserve,
   output logic         space,
@@ -68,13 +69,31 @@ module amu_dispatch_output (
 
   // each beat is written at the write pointer, which moves only when the beat stays, so that dsp_tready
   // reaches no data enable
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      skid_data[write_pointer] <= beat_data;
-      skid_keep[write_pointer] <= beat_keep;
-      skid_dest[write_pointer] <= beat_dest;
-      skid_last[write_pointer] <= beat_last;
+  for (genvar i = 0; i < 4; i++) begin : g_skid
+    logic         skid_clk;
+    logic [255:0] data;
+    logic [4:0]   keep;
+    logic [3:0]   dest;
+    logic         last;
+
+    amu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && write_pointer == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      data <= beat_data;
+      keep <= beat_keep;
+      dest <= beat_dest;
+      last <= beat_last;
     end
+
+    assign skid_data[i] = data;
+    assign skid_keep[i] = keep;
+    assign skid_dest[i] = dest;
+    assign skid_last[i] = last;
   end
 
   // dsp_tready arrives late, so it only selects between outcomes formed without it
@@ -111,9 +130,30 @@ module amu_dispatch_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      dsp_tdata <= skid_empty ? beat_data : skid_data[read_pointer];
+  // the output register loads only with a beat, and its sideband is reset, so that no output is unknown
+  // before the first packet
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = reset || (output_free && (beat_valid || !skid_empty));
+
+  amu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    dsp_tdata <= skid_empty ? beat_data : skid_data[read_pointer];
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      dsp_tkeep <= '0;
+      dsp_tdest <= '0;
+      dsp_tlast <= 1'b0;
+    end else begin
       dsp_tkeep <= keep_mask(skid_empty ? beat_keep : skid_keep[read_pointer]);
       dsp_tdest <= skid_empty ? beat_dest : skid_dest[read_pointer];
       dsp_tlast <= skid_empty ? beat_last : skid_last[read_pointer];

@@ -17,6 +17,9 @@ module amu_queue_fifo (
   input  logic        release_valid,
   input  logic [8:0]  release_source,
   input  logic [6:0]  release_seq,
+  input  logic        head_release_valid,
+  input  logic [8:0]  head_release_source,
+  input  logic [6:0]  head_release_seq,
 
   output logic        head_valid,
   output logic        head_ready,
@@ -44,66 +47,19 @@ module amu_queue_fifo (
     logic        start_bank;
   } descriptor_t;
 
-  descriptor_t [7:0] entry;
-  descriptor_t [7:0] entry_above;
-  descriptor_t [7:0] entry_next;
-  descriptor_t       incoming;
-  logic [7:0]        ready;
-  logic [7:0]        ready_now;
-  logic [7:0]        ready_above;
-  logic [7:0]        ready_next;
-  logic [7:0]        match;
-  logic [7:0]        load;
-  logic [3:0]        count;
+  descriptor_t incoming;
 
   assign incoming = {push_source, push_seq, push_length, push_handler_addr, push_handler_id, push_core, push_slot, push_start_bank};
 
-  // only the low seven sequence bits are compared, since the unreleased numbers of one source all sit in
-  // the 8 x NUM_QUEUES reserved entries, fewer than 128
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      match[i] = release_valid && entry[i].source == release_source && entry[i].seq[6:0] == release_seq;
-    end
-  end
+  // occupancy, head included
+  logic [3:0] count;
+  logic       deep;
+  logic       ring_push;
+  logic       ring_pop;
 
-  assign ready_now   = ready | match;
-  assign ready_above = {ready_now[7], ready_now[7:1]};
-  assign entry_above = {entry[7], entry[7:1]};
-
-  // shift on pop, write behind the last entry
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      load[i] = push && (pop ? count == 4'(i + 1) : count == 4'(i));
-      if (load[i]) begin
-        entry_next[i] = incoming;
-        ready_next[i] = push_ready;
-      end else if (pop) begin
-        entry_next[i] = entry_above[i];
-        ready_next[i] = ready_above[i];
-      end else begin
-        entry_next[i] = entry[i];
-        ready_next[i] = ready_now[i];
-      end
-    end
-  end
-
-  // entry registers
-  logic fifo_enable;
-  logic fifo_clk;
-
-  assign fifo_enable = push || count != 4'd0;
-
-  amu_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (fifo_enable),
-    .test_enable (scan_en),
-    .gated_clk   (fifo_clk)
-  );
-
-  always_ff @(posedge fifo_clk) begin
-    entry <= entry_next;
-    ready <= ready_next;
-  end
+  assign deep      = count > 4'd1;
+  assign ring_push = push && (deep || (count == 4'd1 && !pop));
+  assign ring_pop  = pop && deep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,24 +69,131 @@ module amu_queue_fifo (
     end
   end
 
+  // ring pointers, one-hot
+  logic [6:0] write_select;
+  logic [6:0] read_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_select <= 7'd1;
+      read_select  <= 7'd1;
+    end else begin
+      if (ring_push) begin
+        write_select <= {write_select[5:0], write_select[6]};
+      end
+      if (ring_pop) begin
+        read_select <= {read_select[5:0], read_select[6]};
+      end
+    end
+  end
+
+  // ring entries behind the head
+  // every push is written at the write pointer, also one that goes straight to the head, so that the entry
+  // gates see only push and the pointer and never the late pop. that entry is free whenever a push arrives.
+  descriptor_t [6:0] ring;
+  logic [6:0]        ring_write;
+
+  assign ring_write = {7{push}} & write_select;
+
+  for (genvar i = 0; i < 7; i++) begin : g_entry
+    logic        entry_clk;
+    descriptor_t value;
+
+    amu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= incoming;
+    end
+
+    assign ring[i] = value;
+  end
+
+  // oldest ring entry
+  descriptor_t ring_out;
+
+  always_comb begin
+    ring_out = '0;
+    for (int i = 0; i < 7; i++) begin
+      ring_out = ring_out | ({$bits(descriptor_t){read_select[i]}} & ring[i]);
+    end
+  end
+
+  // readiness by the registered release broadcast
+  // only the low seven sequence bits are compared, since the unreleased numbers of one source all sit in
+  // the 8 x NUM_QUEUES reserved entries, fewer than 128
+  descriptor_t head;
+  logic        head_ready_kept;
+  logic        head_match;
+  logic [6:0]  ring_ready;
+  logic [6:0]  ring_match;
+  logic [6:0]  ring_ready_now;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      ring_match[i] = release_valid && ring[i].source == release_source && ring[i].seq[6:0] == release_seq;
+    end
+  end
+
+  assign head_match     = head_release_valid && head.source == head_release_source && head.seq[6:0] == head_release_seq;
+  assign ring_ready_now = ring_ready | ring_match;
+
+  // head register
+  logic        fifo_enable;
+  logic        fifo_clk;
+  logic        head_load;
+  descriptor_t successor;
+  logic        successor_ready;
+
+  assign fifo_enable     = push || count != 4'd0;
+  assign head_load       = pop || count == 4'd0;
+  assign successor       = deep ? ring_out : incoming;
+  assign successor_ready = deep ? |(read_select & ring_ready_now) : push_ready;
+
+  amu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (fifo_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    if (head_load) begin
+      head            <= successor;
+      head_ready_kept <= successor_ready;
+    end else begin
+      head_ready_kept <= head_ready;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    for (int i = 0; i < 7; i++) begin
+      ring_ready[i] <= ring_write[i] ? push_ready : ring_ready_now[i];
+    end
+  end
+
   // head
   assign head_valid        = count != 4'd0;
-  assign head_ready        = ready[0];
-  assign head_source       = entry[0].source;
-  assign head_seq          = entry[0].seq;
-  assign head_length       = entry[0].length;
-  assign head_handler_addr = entry[0].handler_addr;
-  assign head_handler_id   = entry[0].handler_id;
-  assign head_core         = entry[0].core;
-  assign head_slot         = entry[0].slot;
-  assign head_start_bank   = entry[0].start_bank;
+  assign head_ready        = head_ready_kept || head_match;
+  assign head_source       = head.source;
+  assign head_seq          = head.seq;
+  assign head_length       = head.length;
+  assign head_handler_addr = head.handler_addr;
+  assign head_handler_id   = head.handler_id;
+  assign head_core         = head.core;
+  assign head_slot         = head.slot;
+  assign head_start_bank   = head.start_bank;
 
   // core of the next head for either outcome of this cycle's grant
-  assign head_core_if_held   = (push && count == 4'd0) ? push_core : entry[0].core;
-  assign head_core_if_popped = (push && count == 4'd1) ? push_core : entry[1].core;
+  assign head_core_if_held   = count == 4'd0 ? push_core : head.core;
+  assign head_core_if_popped = deep ? ring_out.core : push_core;
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && count == 4'd8));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> count != 4'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> count < 4'd8);
 
 endmodule
