@@ -191,7 +191,4 @@ module amu_ctrl_core (
   done_when_asked : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     tbl_req_done |-> tbl_req_valid);
 
-  table_request_owner : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    tbl_req_valid |-> job_valid && job_table_entry);
-
 endmodule

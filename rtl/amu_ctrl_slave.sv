@@ -58,6 +58,8 @@ module amu_ctrl_slave #(
   logic        link_up;
   logic        core_ready_seen;
   logic        core_reset_seen;
+  logic        write_ready;
+  logic        read_ready;
   logic        write_accept;
   logic        read_accept;
   logic        req_busy;
@@ -187,13 +189,17 @@ module amu_ctrl_slave #(
   assign response_arrived = req_busy & (rsp_toggle == req_toggle);
 
   // write channel
+  // ready is registered and the handshake is taken with valid in the same cycle, so a master that drops
+  // valid in its own reset leaves nothing accepted
+  assign write_accept = write_ready & axil_awvalid & axil_wvalid;
+
   always_ff @(posedge clk_ctrl) begin
     if (reset) begin
-      write_state  <= IDLE;
-      write_accept <= 1'b0;
-      axil_bvalid  <= 1'b0;
+      write_state <= IDLE;
+      write_ready <= 1'b0;
+      axil_bvalid <= 1'b0;
     end else begin
-      write_accept <= link_up & (write_state == IDLE) & ~write_accept & axil_awvalid & axil_wvalid;
+      write_ready <= link_up & (write_state == IDLE) & ~write_accept;
       case (write_state)
         IDLE: begin
           if (write_accept) begin
@@ -235,17 +241,19 @@ module amu_ctrl_slave #(
     end
   end
 
-  assign axil_awready = write_accept;
-  assign axil_wready  = write_accept;
+  assign axil_awready = write_ready;
+  assign axil_wready  = write_ready;
 
   // read channel
+  assign read_accept = read_ready & axil_arvalid;
+
   always_ff @(posedge clk_ctrl) begin
     if (reset) begin
       read_state  <= IDLE;
-      read_accept <= 1'b0;
+      read_ready  <= 1'b0;
       axil_rvalid <= 1'b0;
     end else begin
-      read_accept <= link_up & (read_state == IDLE) & ~read_accept & axil_arvalid;
+      read_ready <= link_up & (read_state == IDLE) & ~read_accept;
       case (read_state)
         IDLE: begin
           if (read_accept) begin
@@ -289,7 +297,7 @@ module amu_ctrl_slave #(
     end
   end
 
-  assign axil_arready = read_accept;
+  assign axil_arready = read_ready;
 
   // request to the core side
   always_ff @(posedge clk_ctrl) begin
@@ -324,11 +332,11 @@ module amu_ctrl_slave #(
   end
 
   // invariants
-  ready_with_valid : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
-    write_accept |-> axil_awvalid && axil_wvalid);
+  ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+    write_ready |-> write_state == IDLE);
 
-  read_ready_with_valid : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
-    read_accept |-> axil_arvalid);
+  read_ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+    read_ready |-> read_state == IDLE);
 
   write_response_state : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
     axil_bvalid == (write_state == RESPOND));
