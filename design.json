@@ -65,7 +65,9 @@
       "tb/amu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -76,7 +78,10 @@
       "+test=credits",
       "+test=control",
       "+test=resets",
-      "+test=ordering"
+      "+test=control_reset",
+      "+test=reset_phases",
+      "+test=ordering",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,2398 @@
+module amu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import amu_ref_model::*;
+  import amu_tb_agents::*;
+
+  localparam int CONTROL_TIMEOUT = 400;
+  localparam longint SWEEP_CYCLES = 256;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int CTRL_RESET_MIN = 8;
+  localparam int REPLY_AT_ONCE = 8;
+  localparam int SENTINEL_HANDLER = 254;
+
+  // core states as the bench knows them
+  localparam int PHASE_HELD = 0;
+  localparam int PHASE_SWEEP = 1;
+  localparam int PHASE_READY = 2;
+  localparam int PHASE_UNKNOWN = 3;
+
+  logic         clk;
+  logic         clk_ctrl;
+  logic         rst_core_n;
+  logic         rst_ctrl_n;
+  logic [255:0] ing_tdata;
+  logic [31:0]  ing_tkeep;
+  logic [1:0]   ing_tid;
+  logic         ing_tlast;
+  logic         ing_tvalid;
+  logic         ing_tready;
+  logic [255:0] dsp_tdata;
+  logic [31:0]  dsp_tkeep;
+  logic [3:0]   dsp_tdest;
+  logic         dsp_tlast;
+  logic         dsp_tvalid;
+  logic         dsp_tready;
+  logic         crd_valid;
+  logic         crd_ready;
+  logic [3:0]   crd_core;
+  logic [3:0]   crd_count;
+  logic [11:0]  axil_awaddr;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [11:0]  axil_araddr;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  amu dut (.*);
+
+  amu_model     model;
+  amu_transport transport;
+  amu_host      host;
+  amu_random    random;
+  amu_random    control_random;
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  longint  cycle;
+  longint  watchdog_cycles;
+
+  // port values for the next cycle
+  logic         next_ing_tvalid;
+  logic [1:0]   next_ing_tid;
+  logic [255:0] next_ing_tdata;
+  logic [31:0]  next_ing_tkeep;
+  logic         next_ing_tlast;
+  logic         next_dsp_tready;
+  logic         next_crd_valid;
+  logic [3:0]   next_crd_core;
+  logic [3:0]   next_crd_count;
+  logic [11:0]  next_awaddr;
+  logic         next_awvalid;
+  logic [31:0]  next_wdata;
+  logic [3:0]   next_wstrb;
+  logic         next_wvalid;
+  logic         next_bready;
+  logic [11:0]  next_araddr;
+  logic         next_arvalid;
+  logic         next_rready;
+
+  // core reset bookkeeping
+  int      core_epoch;
+  longint  core_reset_cycle;
+  longint  core_release_cycle;
+  bit      core_held;
+  int      core_reset_cycles;
+  bit      core_ready_seen;
+  longint  first_ready_cycle;
+
+  // control port master
+  localparam int TRANSFER_IDLE = 0;
+  localparam int TRANSFER_REQUEST = 1;
+  localparam int TRANSFER_RESPONSE = 2;
+  localparam int TRANSFER_DONE = 3;
+
+  int      ctrl_reset_cycles;
+  int      ctrl_reset_count;
+  bit      ctrl_started;
+  int      write_phase;
+  bit      write_address_done;
+  bit      write_data_done;
+  int      write_wait;
+  int      write_latency;
+  logic [1:0]  write_response;
+  int      read_phase;
+  int      read_wait;
+  int      read_latency;
+  logic [1:0]  read_response;
+  logic [31:0] read_data;
+  int      reply_latency;
+  int      limit_threads;
+  int      ctrl_release_wait;
+  bit      held_bvalid;
+  logic [1:0]  held_bresp;
+  bit      held_rvalid;
+  logic [1:0]  held_rresp;
+  logic [31:0] held_rdata;
+
+  // stream monitors
+  longint  ingress_beats;
+  longint  dispatch_beats;
+  longint  last_ingress_cycle;
+  longint  last_dispatch_cycle;
+  bit      dispatch_active;
+  longint  dispatch_first_cycle;
+  bit      dispatch_held;
+  logic [255:0] held_tdata;
+  logic [31:0]  held_tkeep;
+  logic [3:0]   held_tdest;
+  logic         held_tlast;
+
+  // handlers known valid, by queue and by core
+  int      all_handlers[$];
+  int      queue_handlers[16][$];
+  int      core_handlers[16][$];
+
+  // clocks: clk_ctrl rises with every second rising edge of clk
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    clk_ctrl = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_ctrl = ~clk_ctrl;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    ing_tdata = '0;
+    ing_tkeep = '0;
+    ing_tid = '0;
+    ing_tlast = 1'b0;
+    ing_tvalid = 1'b0;
+    dsp_tready = 1'b0;
+    crd_valid = 1'b0;
+    crd_core = '0;
+    crd_count = '0;
+    axil_awaddr = '0;
+    axil_awvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_araddr = '0;
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    next_ing_tvalid = 1'b0;
+    next_ing_tid = '0;
+    next_ing_tdata = '0;
+    next_ing_tkeep = '0;
+    next_ing_tlast = 1'b0;
+    next_dsp_tready = 1'b0;
+    next_crd_valid = 1'b0;
+    next_crd_core = '0;
+    next_crd_count = '0;
+    next_awaddr = '0;
+    next_awvalid = 1'b0;
+    next_wdata = '0;
+    next_wstrb = '0;
+    next_wvalid = 1'b0;
+    next_bready = 1'b0;
+    next_araddr = '0;
+    next_arvalid = 1'b0;
+    next_rready = 1'b0;
+
+    cycle = 0;
+    core_epoch = 0;
+    core_reset_cycle = 0;
+    core_release_cycle = 0;
+    core_held = 1'b0;
+    core_reset_cycles = 0;
+    core_ready_seen = 1'b0;
+    first_ready_cycle = -1;
+    ctrl_reset_cycles = 0;
+    ctrl_reset_count = 0;
+    ctrl_started = 1'b0;
+    write_phase = TRANSFER_IDLE;
+    write_address_done = 1'b0;
+    write_data_done = 1'b0;
+    write_wait = 0;
+    write_latency = -1;
+    write_response = '0;
+    read_phase = TRANSFER_IDLE;
+    read_wait = 0;
+    read_latency = -1;
+    read_response = '0;
+    read_data = '0;
+    reply_latency = 0;
+    limit_threads = 0;
+    ctrl_release_wait = -1;
+    held_bvalid = 1'b0;
+    held_bresp = '0;
+    held_rvalid = 1'b0;
+    held_rresp = '0;
+    held_rdata = '0;
+    ingress_beats = 0;
+    dispatch_beats = 0;
+    last_ingress_cycle = 0;
+    last_dispatch_cycle = 0;
+    dispatch_active = 1'b0;
+    dispatch_first_cycle = 0;
+    dispatch_held = 1'b0;
+    held_tdata = '0;
+    held_tkeep = '0;
+    held_tdest = '0;
+    held_tlast = 1'b0;
+
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    transport = new();
+    host = new();
+    random = new(longint'(seed) * 7919 + 17);
+    control_random = new(longint'(seed) * 104729 + 3);
+
+    case (test_name)
+      "workload": watchdog_cycles = 80000;
+      "drops": watchdog_cycles = 150000;
+      "ordering": watchdog_cycles = 400000;
+      default: watchdog_cycles = 100000;
+    endcase
+    power_up();
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "one_queue": test_one_queue();
+      "two_contexts": test_two_contexts();
+      "drops": test_drops();
+      "credits": test_credits();
+      "control": test_control();
+      "resets": test_resets();
+      "control_reset": test_control_reset();
+      "reset_phases": test_reset_phases();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: model.fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // core domain: monitors, scoreboard and stimulus, once per clk edge
+  always @(posedge clk) begin
+    bit ingress_accepted;
+    bit credit_accepted;
+    int finished_core;
+
+    cycle = cycle + 1;
+    model.start_cycle(cycle);
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (!rst_core_n) begin
+      if (!core_held) begin
+        core_held = 1'b1;
+        core_reset_cycles = 0;
+        model.core_reset();
+        transport.reset();
+        host.reset();
+        dispatch_active = 1'b0;
+        dispatch_held = 1'b0;
+      end
+      core_reset_cycles++;
+      if (core_reset_cycles >= 4) begin
+        if (ing_tready !== 1'b0 || crd_ready !== 1'b0 || dsp_tvalid !== 1'b0) begin
+          model.fail($sformatf("core in reset: ing_tready %b crd_ready %b dsp_tvalid %b", ing_tready,
+                               crd_ready, dsp_tvalid));
+        end
+      end
+      next_ing_tvalid = 1'b0;
+      next_crd_valid = 1'b0;
+      next_dsp_tready = random.chance(50);
+    end else begin
+      core_held = 1'b0;
+
+      if ($isunknown({ing_tready, crd_ready, dsp_tvalid})) begin
+        model.fail($sformatf("unknown ready or valid: ing_tready %b crd_ready %b dsp_tvalid %b", ing_tready,
+                             crd_ready, dsp_tvalid));
+      end
+      if (ing_tready === 1'b1 && cycle - core_release_cycle < SWEEP_CYCLES) begin
+        model.fail($sformatf("ing_tready high %0d cycles after the core reset ended", cycle - core_release_cycle));
+      end
+      if (ing_tready === 1'b1 && first_ready_cycle < 0) begin
+        first_ready_cycle = cycle;
+      end
+      if (crd_ready !== 1'b1 && cycle - core_release_cycle > 8) begin
+        model.fail("crd_ready low with the core out of reset");
+      end
+
+      // ingress
+      ingress_accepted = ing_tvalid && ing_tready === 1'b1;
+      if (ingress_accepted) begin
+        model.ingress_beat(int'(ing_tid), ing_tdata, ing_tkeep, ing_tlast);
+        ingress_beats++;
+        last_ingress_cycle = cycle;
+      end
+
+      // dispatch
+      if (dispatch_held) begin
+        if (dsp_tvalid !== 1'b1 || dsp_tdata !== held_tdata || dsp_tkeep !== held_tkeep ||
+            dsp_tdest !== held_tdest || dsp_tlast !== held_tlast) begin
+          model.fail("dispatch beat changed or withdrawn before it was accepted");
+        end
+      end
+      dispatch_held = 1'b0;
+      if (dsp_tvalid === 1'b1) begin
+        if ($isunknown({dsp_tkeep, dsp_tdest, dsp_tlast})) begin
+          model.fail("unknown dispatch sideband");
+        end
+        if (!dispatch_active) begin
+          dispatch_active = 1'b1;
+          dispatch_first_cycle = cycle;
+        end
+        if (dsp_tready) begin
+          dispatch_beats++;
+          last_dispatch_cycle = cycle;
+          finished_core = model.dispatch_beat(dsp_tdata, dsp_tkeep, dsp_tdest, dsp_tlast, dispatch_first_cycle);
+          if (finished_core >= 0) begin
+            host.packet_done(finished_core);
+          end
+          if (dsp_tlast) begin
+            dispatch_active = 1'b0;
+          end
+        end else begin
+          dispatch_held = 1'b1;
+          held_tdata = dsp_tdata;
+          held_tkeep = dsp_tkeep;
+          held_tdest = dsp_tdest;
+          held_tlast = dsp_tlast;
+        end
+      end
+
+      // credit returns
+      credit_accepted = crd_valid && crd_ready === 1'b1;
+      if (credit_accepted) begin
+        model.credit_return(int'(crd_core), int'(crd_count));
+      end
+      model.tick(dsp_tready);
+
+      transport.step(ingress_accepted, random, next_ing_tvalid, next_ing_tid, next_ing_tdata, next_ing_tkeep,
+                     next_ing_tlast);
+      host.step(credit_accepted, random, next_dsp_tready, next_crd_valid, next_crd_core, next_crd_count);
+    end
+
+    if (model.failures >= MAX_REPORTS) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // inputs change between edges: core ports after every rising clk edge, control ports after every rising
+  // clk_ctrl edge, so that no port changes at an edge that samples it
+  always @(negedge clk) begin
+    ing_tvalid = next_ing_tvalid;
+    ing_tid = next_ing_tid;
+    ing_tdata = next_ing_tdata;
+    ing_tkeep = next_ing_tkeep;
+    ing_tlast = next_ing_tlast;
+    dsp_tready = next_dsp_tready;
+    crd_valid = next_crd_valid;
+    crd_core = next_crd_core;
+    crd_count = next_crd_count;
+    if (clk_ctrl) begin
+      axil_awaddr = next_awaddr;
+      axil_awvalid = next_awvalid;
+      axil_wdata = next_wdata;
+      axil_wstrb = next_wstrb;
+      axil_wvalid = next_wvalid;
+      axil_bready = next_bready;
+      axil_araddr = next_araddr;
+      axil_arvalid = next_arvalid;
+      axil_rready = next_rready;
+    end
+  end
+
+  // control domain: the master's handshakes and the slave's protocol, sampled at the edge
+  always @(posedge clk_ctrl) begin
+    if (!rst_ctrl_n) begin
+      if (ctrl_reset_cycles == 0) begin
+        ctrl_reset_count++;
+      end
+      ctrl_reset_cycles++;
+      ctrl_started = 1'b1;
+      if (ctrl_reset_cycles >= 4) begin
+        if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
+            axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0) begin
+          model.fail("control port active during its reset");
+        end
+      end
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_bready = 1'b0;
+      next_arvalid = 1'b0;
+      next_rready = 1'b0;
+      held_bvalid = 1'b0;
+      held_rvalid = 1'b0;
+      ctrl_release_wait = 0;
+    end else begin
+      ctrl_reset_cycles = 0;
+
+      // a request waiting at the end of a control reset is taken within a few cycles
+      if (ctrl_release_wait >= 0) begin
+        if ((axil_awvalid && axil_awready === 1'b1) || (axil_arvalid && axil_arready === 1'b1)) begin
+          ctrl_release_wait = -1;
+        end else if (axil_awvalid || axil_arvalid) begin
+          ctrl_release_wait++;
+          if (ctrl_release_wait == 12) begin
+            model.fail("control request not taken 12 cycles after the control reset");
+          end
+        end
+      end
+      if (ctrl_started) begin
+        if ($isunknown({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid})) begin
+          model.fail("unknown control handshake");
+        end
+        if (axil_bvalid === 1'b1 && write_phase != TRANSFER_RESPONSE) begin
+          model.fail($sformatf("write response with no write waiting for one (address %h)", axil_awaddr));
+        end
+        if (axil_rvalid === 1'b1 && read_phase != TRANSFER_RESPONSE) begin
+          model.fail($sformatf("read response with no read waiting for one (address %h)", axil_araddr));
+        end
+        if (held_bvalid && (axil_bvalid !== 1'b1 || axil_bresp !== held_bresp)) begin
+          model.fail("write response changed before it was accepted");
+        end
+        if (held_rvalid && (axil_rvalid !== 1'b1 || axil_rresp !== held_rresp || axil_rdata !== held_rdata)) begin
+          model.fail("read response changed before it was accepted");
+        end
+      end
+      held_bvalid = axil_bvalid === 1'b1 && !axil_bready;
+      held_bresp = axil_bresp;
+      held_rvalid = axil_rvalid === 1'b1 && !axil_rready;
+      held_rresp = axil_rresp;
+      held_rdata = axil_rdata;
+
+      // write channel
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        next_awvalid = 1'b0;
+        write_address_done = 1'b1;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        next_wvalid = 1'b0;
+        write_data_done = 1'b1;
+      end
+      if (write_phase == TRANSFER_REQUEST && write_address_done && write_data_done) begin
+        write_phase = TRANSFER_RESPONSE;
+        write_wait = 0;
+      end else if (write_phase == TRANSFER_RESPONSE) begin
+        write_wait++;
+        if (axil_bvalid === 1'b1 && write_latency < 0) begin
+          write_latency = write_wait;
+        end
+        if (axil_bvalid === 1'b1 && axil_bready) begin
+          write_response = axil_bresp;
+          write_phase = TRANSFER_DONE;
+        end
+      end
+      next_bready = write_phase == TRANSFER_RESPONSE && control_random.chance(70);
+
+      // read channel
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        next_arvalid = 1'b0;
+        read_phase = TRANSFER_RESPONSE;
+        read_wait = 0;
+      end else if (read_phase == TRANSFER_RESPONSE) begin
+        read_wait++;
+        if (axil_rvalid === 1'b1 && read_latency < 0) begin
+          read_latency = read_wait;
+        end
+        if (axil_rvalid === 1'b1 && axil_rready) begin
+          read_response = axil_rresp;
+          read_data = axil_rdata;
+          read_phase = TRANSFER_DONE;
+        end
+      end
+      next_rready = read_phase == TRANSFER_RESPONSE && control_random.chance(70);
+    end
+  end
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit stream_idle();
+    return !transport.busy() && model.pending == 0 && model.dispatch_idle() && !dispatch_active;
+  endfunction
+
+  task automatic wait_idle(longint timeout = 20000, string what = "traffic");
+    longint start;
+    start = cycle;
+    while (!stream_idle()) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        model.fail($sformatf("%s not finished after %0d cycles: %0d messages due, transport %s", what, timeout,
+                             model.pending, transport.busy() ? "busy" : "done"));
+        return;
+      end
+    end
+  endtask
+
+  // nothing moves on either stream for a while, so no grant is on its way to the host
+  task automatic wait_quiet(longint timeout = 20000);
+    longint start;
+    start = cycle;
+    while (cycle - start < 64 || cycle - last_dispatch_cycle < 64 || cycle - last_ingress_cycle < 64 ||
+           dsp_tvalid === 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        model.fail("streams never went quiet");
+        return;
+      end
+    end
+  endtask
+
+  // control port transfers
+
+  task automatic control_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output logic [1:0] response, output bit aborted);
+    int resets;
+    int count;
+
+    aborted = 1'b1;
+    response = RESP_OKAY;
+    reply_latency = -1;
+    @(posedge clk_ctrl);
+    if (!rst_ctrl_n) begin
+      return;
+    end
+    resets = ctrl_reset_count;
+    write_address_done = 1'b0;
+    write_data_done = 1'b0;
+    write_latency = -1;
+    write_phase = TRANSFER_REQUEST;
+    next_awaddr = address;
+    next_awvalid = 1'b1;
+    next_wdata = data;
+    next_wstrb = strobe;
+    next_wvalid = 1'b1;
+    count = 0;
+    while (write_phase != TRANSFER_DONE) begin
+      @(posedge clk_ctrl);
+      count++;
+      if (!rst_ctrl_n || ctrl_reset_count != resets) begin
+        write_phase = TRANSFER_IDLE;
+        return;
+      end
+      if (count > CONTROL_TIMEOUT) begin
+        model.fail($sformatf("write of %h to %h not answered", data, address));
+        next_awvalid = 1'b0;
+        next_wvalid = 1'b0;
+        write_phase = TRANSFER_IDLE;
+        return;
+      end
+    end
+    response = write_response;
+    reply_latency = write_latency;
+    write_phase = TRANSFER_IDLE;
+    aborted = 1'b0;
+  endtask
+
+  task automatic control_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                              output bit aborted);
+    int resets;
+    int count;
+
+    aborted = 1'b1;
+    response = RESP_OKAY;
+    data = '0;
+    reply_latency = -1;
+    @(posedge clk_ctrl);
+    if (!rst_ctrl_n) begin
+      return;
+    end
+    resets = ctrl_reset_count;
+    read_latency = -1;
+    read_phase = TRANSFER_REQUEST;
+    next_araddr = address;
+    next_arvalid = 1'b1;
+    count = 0;
+    while (read_phase != TRANSFER_DONE) begin
+      @(posedge clk_ctrl);
+      count++;
+      if (!rst_ctrl_n || ctrl_reset_count != resets) begin
+        read_phase = TRANSFER_IDLE;
+        return;
+      end
+      if (count > CONTROL_TIMEOUT) begin
+        model.fail($sformatf("read of %h not answered", address));
+        next_arvalid = 1'b0;
+        read_phase = TRANSFER_IDLE;
+        return;
+      end
+    end
+    response = read_response;
+    data = read_data;
+    reply_latency = read_latency;
+    read_phase = TRANSFER_IDLE;
+    aborted = 1'b0;
+  endtask
+
+  // what the bench knows of the core domain at this moment
+  function automatic int core_phase();
+    if (!rst_core_n) begin
+      return (cycle - core_reset_cycle >= 8) ? PHASE_HELD : PHASE_UNKNOWN;
+    end
+    // the release takes the synchronizer and the reset tree to reach the status register
+    if (cycle - core_release_cycle < 8) begin
+      return PHASE_UNKNOWN;
+    end
+    if (core_ready_seen) begin
+      return PHASE_READY;
+    end
+    if (cycle - core_release_cycle < SWEEP_CYCLES - 16) begin
+      return PHASE_SWEEP;
+    end
+    return PHASE_UNKNOWN;
+  endfunction
+
+  function automatic int availability(int epoch, int phase_start);
+    int phase_end;
+    phase_end = core_phase();
+    if (epoch != core_epoch) begin
+      return CORE_CUT;
+    end
+    if (phase_start == PHASE_READY && phase_end == PHASE_READY) begin
+      return CORE_READY;
+    end
+    if ((phase_start == PHASE_HELD || phase_start == PHASE_SWEEP) &&
+        (phase_end == PHASE_HELD || phase_end == PHASE_SWEEP)) begin
+      return CORE_NOT_READY;
+    end
+    return CORE_EITHER;
+  endfunction
+
+  function automatic logic [3:0] status_allowed(int epoch, int phase_start);
+    int phase_end;
+    phase_end = core_phase();
+    if (epoch == core_epoch && phase_start == phase_end) begin
+      case (phase_start)
+        PHASE_HELD: return 4'b0100;
+        PHASE_SWEEP: return 4'b0001;
+        PHASE_READY: return 4'b0010;
+        default: begin
+        end
+      endcase
+    end
+    return 4'b0111;
+  endfunction
+
+  // checked accesses
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    write_register_response(address, data, strobe, response);
+  endtask
+
+  task automatic write_register_response(input logic [11:0] address, input logic [31:0] data,
+                                         input logic [3:0] strobe, output logic [1:0] response);
+    region_t region;
+    int index;
+    int epoch;
+    int phase_start;
+    bit aborted;
+
+    region = region_of(address);
+    index = index_of(address);
+    if (region == REGION_LIMIT && strobe == 4'hF) begin
+      model.limit_write_started(index, int'(data[7:0]));
+    end
+    if (region == REGION_TABLE) begin
+      model.table_writing[index]++;
+      model.table_write_value[index] = data;
+    end
+    epoch = core_epoch;
+    phase_start = core_phase();
+    control_write(address, data, strobe, response, aborted);
+    if (region == REGION_TABLE) begin
+      model.table_writing[index]--;
+    end
+    if (aborted) begin
+      response = 2'bxx;
+      if (epoch == core_epoch) begin
+        model.write_cut(address, data, strobe);
+      end
+    end else begin
+      model.check_write(address, data, strobe, availability(epoch, phase_start), response);
+    end
+    if (region == REGION_LIMIT && strobe == 4'hF) begin
+      model.limit_write_ended(index);
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               output logic [1:0] response, input bit in_use_known = 1'b0);
+    int epoch;
+    int phase_start;
+    bit aborted;
+
+    epoch = core_epoch;
+    phase_start = core_phase();
+    control_read(address, data, response, aborted);
+    if (aborted) begin
+      response = 2'bxx;
+      return;
+    end
+    model.check_read(address, availability(epoch, phase_start), status_allowed(epoch, phase_start), in_use_known,
+                     response, data);
+  endtask
+
+  task automatic read_check(input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    read_register(address, data, response);
+  endtask
+
+  // resets, changed between clk edges
+
+  // the transport and the host share rst_core_n and drop their valids as the reset asserts
+  task automatic core_reset_on();
+    rst_core_n = 1'b0;
+    next_ing_tvalid = 1'b0;
+    next_crd_valid = 1'b0;
+    ing_tvalid = 1'b0;
+    crd_valid = 1'b0;
+    core_epoch++;
+    core_reset_cycle = cycle;
+    core_ready_seen = 1'b0;
+    first_ready_cycle = -1;
+  endtask
+
+  task automatic core_reset_off();
+    rst_core_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  // the control master shares rst_ctrl_n and drops its valids as the reset asserts; it also moves address
+  // and data to a sentinel entry, so that a request taken without its valid would show in that entry
+  task automatic ctrl_reset_on();
+    rst_ctrl_n = 1'b0;
+    next_awaddr = REG_TABLE + 12'(4 * SENTINEL_HANDLER);
+    next_araddr = REG_TABLE + 12'(4 * SENTINEL_HANDLER);
+    next_wdata = table_entry(1'b1, 1, 1, 12345);
+    axil_awaddr = next_awaddr;
+    axil_araddr = next_araddr;
+    axil_wdata = next_wdata;
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+    next_arvalid = 1'b0;
+    next_bready = 1'b0;
+    next_rready = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
+  task automatic ctrl_reset_off();
+    rst_ctrl_n = 1'b1;
+  endtask
+
+  // phase 0: clk falls while clk_ctrl is high, phase 1: while it is low
+  task automatic wait_phase(int phase);
+    @(negedge clk);
+    if (clk_ctrl !== (phase == 0)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint start;
+
+    start = cycle;
+    forever begin
+      read_register(REG_STATUS, data, response);
+      if (response === RESP_OKAY && data[0] === 1'b1) begin
+        break;
+      end
+      if (cycle - start > 4 * SWEEP_CYCLES + 200) begin
+        model.fail("STATUS never showed CORE_READY");
+        break;
+      end
+    end
+    core_ready_seen = 1'b1;
+  endtask
+
+  task automatic power_up();
+    wait_cycles(CORE_RESET_MIN);
+    @(negedge clk);
+    core_reset_off();
+    ctrl_reset_off();
+    wait_core_ready();
+    read_check(REG_CONFIG);
+    if (model.num_queues == 0) begin
+      model.fail("CONFIG was not read");
+      model.num_queues = 8;
+    end
+  endtask
+
+  // table and credit set-up
+
+  function automatic void refresh_handlers();
+    all_handlers.delete();
+    for (int q = 0; q < 16; q++) begin
+      queue_handlers[q].delete();
+      core_handlers[q].delete();
+    end
+    for (int h = 0; h < NUM_HANDLERS; h++) begin
+      if (model.entry_valid(model.table_value[h]) && !model.table_uncertain[h]) begin
+        all_handlers.push_back(h);
+        queue_handlers[model.table_value[h][30:27]].push_back(h);
+        core_handlers[model.table_value[h][26:23]].push_back(h);
+      end
+    end
+  endfunction
+
+  task automatic write_entry(int handler, bit valid, int queue, int core, int handler_address);
+    write_register(REG_TABLE + 12'(4 * handler), table_entry(valid, queue, core, handler_address));
+  endtask
+
+  // handler h goes to queue h mod NUM_QUEUES and to a core that does not follow the queue
+  task automatic load_handlers(int count, int first = 0);
+    int h;
+    for (int i = 0; i < count; i++) begin
+      h = first + i;
+      write_entry(h, 1'b1, h % model.num_queues, (h / model.num_queues + 5 * h) % 16, random.below(1 << 23));
+    end
+    refresh_handlers();
+  endtask
+
+  task automatic set_limit(int core, int value);
+    write_register(REG_CREDIT_LIMIT + 12'(4 * core), 32'(value));
+  endtask
+
+  task automatic set_all_limits(int value);
+    for (int c = 0; c < NUM_CORES; c++) begin
+      set_limit(c, value);
+    end
+  endtask
+
+  // in-use counts equal what the host holds once nothing is on its way
+  task automatic check_credits_quiet();
+    bit hold;
+    int ready;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    hold = host.hold_returns;
+    ready = host.ready_percent;
+    host.hold_returns = 1'b1;
+    host.ready_percent = 100;
+    wait_cycles(4);
+    wait_quiet();
+    for (int c = 0; c < NUM_CORES; c++) begin
+      read_register(REG_CREDIT_IN_USE + 12'(4 * c), data, response, 1'b1);
+    end
+    host.hold_returns = hold;
+    host.ready_percent = ready;
+  endtask
+
+  task automatic check_counters();
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      read_check(REG_ERROR + 12'(4 * i));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      write_register(REG_ERROR + 12'(4 * i), control_random.next());
+    end
+  endtask
+
+  task automatic return_all_credits();
+    longint start;
+    host.hold_returns = 1'b0;
+    host.return_percent = 100;
+    host.ready_percent = 100;
+    start = cycle;
+    while (host.total_returnable() != 0 || host.credit_valid) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        model.fail("bench: credits not returned");
+        return;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_idle(50000, "final traffic");
+    read_check(REG_TABLE + 12'(4 * SENTINEL_HANDLER));
+    check_credits_quiet();
+    check_counters();
+    return_all_credits();
+    wait_cycles(8);
+    if (model.failures == 0) begin
+      $display("%s: %0d packets, %0d ingress beats, %0d dispatch beats in %0d cycles", test_name, model.packets,
+               ingress_beats, dispatch_beats, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, model.failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // traffic
+
+  function automatic int pick(int handlers[$]);
+    return handlers[random.below(handlers.size())];
+  endfunction
+
+  function automatic int pick_length(int low, int high);
+    int draw;
+    if (low != 0 || high != MAX_LENGTH) begin
+      return random.range(low, high);
+    end
+    draw = random.below(10);
+    if (draw < 4) return random.range(0, 24);
+    if (draw < 7) return random.range(25, 120);
+    return random.range(121, MAX_LENGTH);
+  endfunction
+
+  function automatic void send_traffic(int messages, int handlers[$], int length_low, int length_high,
+                                       int source_low, int source_high, int batch_low, int batch_high,
+                                       int context_mask = 15);
+    amu_batch batch;
+    int made;
+    int count;
+    int context_id;
+
+    made = 0;
+    context_id = random.below(4);
+    while (made < messages) begin
+      do begin
+        context_id = (context_id + 1) % 4;
+      end while (!context_mask[context_id]);
+      batch = new(context_id);
+      count = random.range(batch_low, batch_high);
+      for (int i = 0; i < count && made < messages; i++) begin
+        batch.add_message(random, pick(handlers), random.range(source_low, source_high),
+                          pick_length(length_low, length_high));
+        made++;
+      end
+      transport.push(batch);
+    end
+  endfunction
+
+  function automatic void send_one(int context_id, int handler, int source, int length);
+    amu_batch batch;
+    batch = new(context_id);
+    batch.add_message(random, handler, source, length);
+    transport.push(batch);
+  endfunction
+
+  // rates over a window, in beats or messages per 100 cycles
+  task automatic measure(int window, output real ingress_rate, output real dispatch_rate, output real packet_rate);
+    longint ingress_start;
+    longint dispatch_start;
+    longint packet_start;
+
+    ingress_start = ingress_beats;
+    dispatch_start = dispatch_beats;
+    packet_start = model.packets;
+    wait_cycles(window);
+    ingress_rate = 100.0 * real'(ingress_beats - ingress_start) / real'(window);
+    dispatch_rate = 100.0 * real'(dispatch_beats - dispatch_start) / real'(window);
+    packet_rate = 100.0 * real'(model.packets - packet_start) / real'(window);
+    if (transport.backlog_bytes() == 0) begin
+      model.fail("bench: the transport ran dry inside a measuring window");
+    end
+  endtask
+
+  // handlers whose queues belong to one context, so that no two contexts write one queue
+  function automatic void context_handlers(int context_id, ref int handlers[$]);
+    handlers.delete();
+    for (int q = context_id; q < model.num_queues; q += 4) begin
+      for (int i = 0; i < queue_handlers[q].size(); i++) begin
+        handlers.push_back(queue_handlers[q][i]);
+      end
+    end
+  endfunction
+
+  task automatic run_one_beat_rate(int handlers[$], int messages, output real rate);
+    real ingress_rate;
+    real dispatch_rate;
+    longint start_packets;
+
+    start_packets = model.packets;
+    send_traffic(messages, handlers, 24, 24, 0, NUM_SOURCES - 1, 8, 40);
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    measure(1000, ingress_rate, dispatch_rate, rate);
+    wait_idle();
+  endtask
+
+  // interleaved: four contexts beat by beat, each on queues of its own; else one batch after another
+  task automatic run_long_beat_rate(int messages, bit interleaved, output real rate);
+    int handlers[$];
+    real ingress_rate;
+    real dispatch_rate;
+    real packet_rate;
+    longint start_packets;
+    amu_batch batch;
+
+    start_packets = model.packets;
+    transport.mode = interleaved ? CONTEXT_RANDOM : CONTEXT_PER_BATCH;
+    for (int i = 0; i < messages; i++) begin
+      if (interleaved) begin
+        context_handlers(i % 4, handlers);
+        batch = new(i % 4);
+      end else begin
+        handlers = all_handlers;
+        batch = new(random.below(4));
+      end
+      batch.add_message(random, pick(handlers), random.below(NUM_SOURCES), MAX_LENGTH);
+      transport.push(batch);
+    end
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    measure(1000, ingress_rate, dispatch_rate, packet_rate);
+    rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
+    $display("long messages spread over the queues, %0s: ingress %0.1f, dispatch %0.1f beats per 100 cycles",
+             interleaved ? "contexts interleaved" : "batches in turn", ingress_rate, dispatch_rate);
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  function automatic void host_prompt();
+    host.ready_percent = 100;
+    host.return_percent = 100;
+    host.return_max = 15;
+    host.hold_returns = 1'b0;
+    host.largest_first = 1'b1;
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    real one_queue_rate;
+    real spread_rate;
+    real serial_rate;
+    real interleaved_rate;
+    real beat_rate;
+    real message_rate;
+
+    load_handlers(64);
+    set_all_limits(255);
+    host_prompt();
+    transport.mode = CONTEXT_RANDOM;
+    transport.idle_percent = 0;
+
+    run_one_beat_rate(queue_handlers[0], 1600, one_queue_rate);
+    run_one_beat_rate(all_handlers, 1600, spread_rate);
+    $display("one-beat messages: one queue %0.1f, spread %0.1f per 100 cycles", one_queue_rate, spread_rate);
+    run_long_beat_rate(180, 1'b0, serial_rate);
+    run_long_beat_rate(180, 1'b1, interleaved_rate);
+    beat_rate = (serial_rate < interleaved_rate) ? serial_rate : interleaved_rate;
+
+    // mixed traffic for activity
+    host.ready_percent = 90;
+    host.return_percent = 60;
+    host.return_max = 4;
+    host.largest_first = 1'b0;
+    set_limit(3, 6);
+    set_limit(9, 2);
+    send_traffic(1500, all_handlers, 0, MAX_LENGTH, 0, NUM_SOURCES - 1, 1, 24);
+    wait_idle(50000, "mixed traffic");
+
+    message_rate = (one_queue_rate < spread_rate) ? one_queue_rate : spread_rate;
+    $display("FIGURE msg_rate_pct %0.1f", message_rate);
+    $display("FIGURE beat_rate_pct %0.1f", beat_rate);
+    $display("FIGURE serial_beat_rate_pct %0.1f", serial_rate);
+    $display("FIGURE interleaved_beat_rate_pct %0.1f", interleaved_rate);
+  endtask
+
+  task automatic latency_case(int context_id, int handlers[$], int sources[$], int lengths[$]);
+    amu_batch batch;
+    batch = new(context_id);
+    foreach (lengths[i]) begin
+      batch.add_message(random, handlers[i % handlers.size()], sources[i % sources.size()], lengths[i]);
+    end
+    transport.push(batch);
+    wait_idle(2000, "latency case");
+    wait_cycles(random.range(4, 12));
+  endtask
+
+  task automatic test_latency();
+    int queue_zero[$];
+    int spread[$];
+    int one_source[$];
+    int four_sources[$];
+    int lengths[$];
+
+    load_handlers(32);
+    set_all_limits(255);
+    host_prompt();
+    transport.idle_percent = 0;
+    queue_zero = '{queue_handlers[0][0]};
+    spread = '{queue_handlers[0][0], queue_handlers[1][0], queue_handlers[2][0], queue_handlers[3][0]};
+    one_source = '{17};
+    four_sources = '{17, 18, 300, 511};
+    model.clear_latency();
+
+    // four 8-byte messages in one beat
+    for (int i = 0; i < 4; i++) begin
+      lengths = '{0, 0, 0, 0};
+      latency_case(i, queue_zero, one_source, lengths);
+      latency_case(i, queue_zero, four_sources, lengths);
+      latency_case(i, spread, one_source, lengths);
+      latency_case(i, spread, four_sources, lengths);
+    end
+
+    // several headers in one beat with arguments
+    lengths = '{0, 8, 0};
+    latency_case(0, queue_zero, one_source, lengths);
+    latency_case(1, spread, four_sources, lengths);
+    lengths = '{8, 0, 0};
+    latency_case(2, queue_zero, four_sources, lengths);
+    lengths = '{16, 0};
+    latency_case(3, spread, one_source, lengths);
+
+    // one message alone, every beat count and both ends of each
+    for (int length = 0; length <= MAX_LENGTH; length += 8) begin
+      lengths = '{length};
+      latency_case(length % 4, (length % 16 == 0) ? queue_zero : spread, four_sources, lengths);
+    end
+    for (int length = 1; length <= MAX_LENGTH; length += 37) begin
+      lengths = '{length};
+      latency_case(length % 4, all_handlers, four_sources, lengths);
+    end
+
+    // messages that straddle beats
+    lengths = '{20, 0, 40};
+    latency_case(0, spread, one_source, lengths);
+    lengths = '{30, 30, 30, 30};
+    latency_case(1, queue_zero, one_source, lengths);
+    lengths = '{0, 0, 0, 0, 0, 0, 0, 0};
+    latency_case(2, spread, four_sources, lengths);
+    latency_case(3, queue_zero, one_source, lengths);
+
+    $display("latency: %0d messages, largest %0d cycles (%s)", model.latency_count, model.latency_max,
+             model.latency_worst == null ? "none" : model.latency_worst.describe());
+    $display("FIGURE latency_cycles %0d", model.latency_max);
+    if (model.latency_max > 13) begin
+      model.fail($sformatf("latency %0d cycles, the limit is 13", model.latency_max));
+    end
+  endtask
+
+  task automatic test_one_queue();
+    real one_queue_rate;
+    real ingress_rate;
+    real dispatch_rate;
+    real packet_rate;
+    real beat_rate;
+    amu_batch batch;
+    int handler;
+    longint start_packets;
+
+    load_handlers(32);
+    set_all_limits(255);
+    host_prompt();
+    transport.mode = CONTEXT_RANDOM;
+
+    // one queue, one-beat messages
+    run_one_beat_rate(queue_handlers[0], 1600, one_queue_rate);
+    $display("FIGURE one_queue_msg_rate_pct %0.1f", one_queue_rate);
+    if (one_queue_rate < 99.0) begin
+      model.fail($sformatf("one queue: %0.1f messages per 100 cycles, at least 99 required", one_queue_rate));
+    end
+
+    // one queue, one-beat and two-beat messages in turn, each batch from one context
+    transport.mode = CONTEXT_PER_BATCH;
+    start_packets = model.packets;
+    for (int b = 0; b < 60; b++) begin
+      batch = new(b % 4);
+      for (int i = 0; i < 24; i++) begin
+        handler = queue_handlers[1][random.below(queue_handlers[1].size())];
+        batch.add_message(random, handler, random.below(NUM_SOURCES), (i % 2 == 0) ? 24 : 56);
+      end
+      transport.push(batch);
+    end
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    measure(1000, ingress_rate, dispatch_rate, packet_rate);
+    beat_rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
+    $display("one queue, one and two beats: ingress %0.1f, dispatch %0.1f beats per 100 cycles", ingress_rate,
+             dispatch_rate);
+    $display("FIGURE one_queue_mixed_beat_rate_pct %0.1f", beat_rate);
+    if (beat_rate < 99.0) begin
+      model.fail($sformatf("one queue, one and two beats: %0.1f beats per 100 cycles, at least 99 required",
+                           beat_rate));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_two_contexts();
+    real ingress_rate;
+    real dispatch_rate;
+    real packet_rate;
+    real rate;
+    amu_batch batch;
+    longint start_packets;
+
+    load_handlers(32);
+    set_all_limits(255);
+    host_prompt();
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    start_packets = model.packets;
+    for (int b = 0; b < 40; b++) begin
+      batch = new(b % 2);
+      for (int i = 0; i < 4; i++) begin
+        batch.add_message(random, pick(queue_handlers[0]), random.below(NUM_SOURCES), MAX_LENGTH);
+      end
+      transport.push(batch);
+    end
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    measure(800, ingress_rate, dispatch_rate, packet_rate);
+    rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
+    $display("two contexts into the queue being read: ingress %0.1f, dispatch %0.1f beats per 100 cycles",
+             ingress_rate, dispatch_rate);
+    $display("FIGURE two_context_beat_rate_pct %0.1f", rate);
+    wait_idle();
+  endtask
+
+  task automatic test_drops();
+    amu_batch batch;
+    int good;
+    int other;
+    int unused;
+    int count;
+    logic [1:0] response;
+    logic [31:0] old_entry;
+
+    load_handlers(24);
+    set_all_limits(16);
+    host_prompt();
+    transport.mode = CONTEXT_RANDOM;
+    good = queue_handlers[2][0];
+    other = queue_handlers[5][0];
+
+    // entry with valid clear, and one never written
+    write_entry(200, 1'b0, 3, 4, 12345);
+    unused = 201;
+    refresh_handlers();
+
+    // bad length: the rest of the batch goes, wherever the header lies
+    for (int length = MAX_LENGTH + 1; length <= 255; length++) begin
+      batch = new(length % 4);
+      batch.add_message(random, good, 40, random.range(0, 60));
+      batch.add_message(random, good, 40, length, 0, random.range(0, 40));
+      batch.add_message(random, good, 40, 10);
+      batch.add_message(random, other, 41, 0);
+      transport.push(batch);
+      batch = new((length + 1) % 4);
+      batch.add_message(random, good, 40, length, random.below(2) << 3, 300);
+      transport.push(batch);
+      send_traffic(3, all_handlers, 0, MAX_LENGTH, 40, 45, 1, 3);
+    end
+    batch = new(1);
+    batch.add_message(random, good, 42, 23);
+    batch.add_message(random, good, 42, 249, 0, 0);
+    transport.push(batch);
+
+    // reserved source bits, each alone and all together
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      batch = new(bit_index % 4);
+      batch.add_message(random, good, 50, random.range(0, 30));
+      batch.add_message(random, good, 50, random.range(0, MAX_LENGTH), (bit_index < 7) ? (1 << bit_index) : 127);
+      batch.add_message(random, other, 50, random.range(0, 30));
+      batch.add_message(random, good, 50, 0, 1);
+      batch.add_message(random, good, 51, random.range(0, 30));
+      transport.push(batch);
+    end
+
+    // length outranks source, source outranks handler
+    batch = new(2);
+    batch.add_message(random, unused, 52, 0, 3);
+    batch.add_message(random, good, 52, 5);
+    batch.add_message(random, good, 52, 250, 3, 2);
+    batch.add_message(random, good, 52, 5);
+    transport.push(batch);
+
+    // invalid entries
+    for (int i = 0; i < 6; i++) begin
+      batch = new(i % 4);
+      batch.add_message(random, good, 60, random.range(0, 40));
+      batch.add_message(random, (i % 2 == 1) ? 200 : unused, 60, random.range(0, MAX_LENGTH));
+      batch.add_message(random, good, 60, random.range(0, 40));
+      batch.add_message(random, 200, 61, 0);
+      transport.push(batch);
+    end
+
+    // truncated: partial headers, a bare header, cut arguments
+    for (int cut = 1; cut <= 7; cut++) begin
+      batch = new(cut % 4);
+      batch.add_message(random, good, 70, random.range(0, 40));
+      batch.add_bytes(random, cut);
+      transport.push(batch);
+    end
+    for (int i = 0; i < 12; i++) begin
+      batch = new(i % 4);
+      batch.add_message(random, other, 71, random.range(0, 100));
+      count = random.range(1, MAX_LENGTH);
+      batch.add_message(random, good, 71, count, 0, (i < 2) ? 0 : random.range(0, count - 1));
+      transport.push(batch);
+      send_traffic(2, all_handlers, 0, 60, 71, 72, 1, 2);
+    end
+    wait_idle(20000, "drop traffic");
+    check_counters();
+
+    // an entry whose queue does not exist cannot be written
+    old_entry = model.table_value[good];
+    for (int queue = model.num_queues; queue < 16; queue++) begin
+      write_register_response(REG_TABLE + 12'(4 * good), table_entry(1'b1, queue, 7, 99), 4'hF, response);
+      if (response !== RESP_SLVERR) begin
+        model.fail($sformatf("table write with queue %0d answered %s", queue, response_name(response)));
+      end
+    end
+    read_check(REG_TABLE + 12'(4 * good));
+    if (model.table_value[good] !== old_entry) begin
+      model.fail("bench: entry changed by a refused write");
+    end
+    write_entry(202, 1'b0, 15, 15, 7);
+    read_check(REG_TABLE + 12'(4 * 202));
+    refresh_handlers();
+    for (int i = 0; i < 8; i++) begin
+      send_one(i % 4, (i % 2 == 1) ? good : 202, 80, random.range(0, 64));
+    end
+    wait_idle();
+
+    // counters clear on any write, and only with every strobe
+    write_register(REG_ERROR + 12'(4 * ERR_SOURCE), 32'h1234_5678, 4'h7);
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    // one counter driven to saturation
+    count = 0;
+    while (count < 65540) begin
+      if (transport.backlog_bytes() < 4096) begin
+        for (int i = 0; i < 256; i++) begin
+          batch = new(i % 4);
+          batch.add_message(random, good, 90, 255, 0, 24);
+          transport.push(batch);
+        end
+        count += 256;
+      end
+      @(posedge clk);
+    end
+    wait_idle(200000, "saturating traffic");
+    check_counters();
+  endtask
+
+  task automatic test_credits();
+    int core_handler[16];
+    int delivered;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    load_handlers(16);
+    for (int c = 0; c < NUM_CORES; c++) begin
+      core_handler[c] = 64 + c;
+      write_entry(64 + c, 1'b1, c % model.num_queues, c, 1000 + c);
+    end
+    refresh_handlers();
+    set_all_limits(255);
+    host_prompt();
+
+    // limit reached, then one credit at a time
+    set_limit(0, 3);
+    host.hold_returns = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      send_one(i % 4, core_handler[0], 100 + i % 3, random.range(0, 100));
+    end
+    wait_quiet();
+    if (model.outstanding[0] != 3 || model.pending_per_core[0] != 7) begin
+      model.fail($sformatf("core 0 at limit 3 holds %0d messages with %0d waiting", model.outstanding[0],
+                           model.pending_per_core[0]));
+    end
+    check_credits_quiet();
+    while (model.pending_per_core[0] != 0) begin
+      delivered = model.pending_per_core[0];
+      host.force_return(0, 1);
+      wait_cycles(40);
+      wait_quiet();
+      if (model.pending_per_core[0] != delivered - 1) begin
+        model.fail($sformatf("one credit returned, %0d messages went", delivered - model.pending_per_core[0]));
+      end
+      read_register(REG_CREDIT_IN_USE, data, response, 1'b1);
+    end
+    host.hold_returns = 1'b0;
+    wait_idle();
+
+    // returns meeting grants of the same core
+    for (int c = 1; c <= 4; c++) begin
+      set_limit(c, 2);
+    end
+    host.return_percent = 40;
+    host.return_max = 1;
+    host.largest_first = 1'b0;
+    for (int i = 0; i < 400; i++) begin
+      send_one(i % 4, core_handler[1 + i % 4], 120 + i % 8, random.range(0, 40));
+    end
+    wait_idle(20000, "credit traffic");
+    check_credits_quiet();
+    for (int c = 1; c <= 4; c++) begin
+      set_limit(c, 1);
+    end
+    host.return_percent = 100;
+    host.return_max = 2;
+    for (int i = 0; i < 200; i++) begin
+      send_one(i % 4, core_handler[1 + i % 4], 130 + i % 8, random.range(0, 20));
+    end
+    wait_idle(20000, "credit traffic");
+    check_credits_quiet();
+
+    // limit lowered and raised under load
+    set_limit(5, 8);
+    host.ready_percent = 80;
+    host.return_percent = 25;
+    host.return_max = 3;
+    for (int i = 0; i < 300; i++) begin
+      send_one(i % 4, core_handler[5], 140 + i % 16, random.range(0, 120));
+    end
+    wait_cycles(150);
+    set_limit(5, 2);
+    wait_cycles(300);
+    set_limit(5, 6);
+    wait_cycles(200);
+    set_limit(5, 1);
+    wait_cycles(300);
+    set_limit(5, 0);
+    wait_cycles(200);
+    check_credits_quiet();
+    set_limit(5, 12);
+    wait_idle(40000, "lowered-limit traffic");
+    check_credits_quiet();
+
+    // the largest limit
+    host_prompt();
+    host.hold_returns = 1'b1;
+    set_limit(6, 255);
+    for (int i = 0; i < 270; i++) begin
+      send_one(i % 4, core_handler[6], 160 + i % 4, 0);
+    end
+    wait_cycles(100);
+    wait_quiet();
+    if (model.outstanding[6] != 255) begin
+      model.fail($sformatf("core 6 at limit 255 holds %0d messages", model.outstanding[6]));
+    end
+    check_credits_quiet();
+
+    // over-returns: counted, and in-use stops at zero
+    host.hold_returns = 1'b0;
+    wait_idle();
+    return_all_credits();
+    host.hold_returns = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      send_one(i % 4, core_handler[6], 165, random.range(0, 60));
+    end
+    wait_idle();
+    wait_quiet();
+    host.force_return(6, 7);
+    wait_cycles(30);
+    host.force_return(7, 15);
+    wait_cycles(30);
+    check_credits_quiet();
+    check_counters();
+    host.hold_returns = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      send_one(i % 4, core_handler[6 + i % 2], 170, random.range(0, 60));
+    end
+    wait_idle();
+    check_credits_quiet();
+
+    // a core with limit 0 gets nothing, others keep flowing
+    host_prompt();
+    set_limit(8, 0);
+    for (int i = 0; i < 6; i++) begin
+      send_one(i % 4, core_handler[8], 180, random.range(0, 60));
+    end
+    send_traffic(200, core_handlers[9], 0, MAX_LENGTH, 181, 190, 1, 4);
+    wait_cycles(400);
+    wait_quiet();
+    if (model.outstanding[8] != 0) begin
+      model.fail("a core with credit limit 0 received a message");
+    end
+    set_limit(8, 1);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_control();
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    logic [1:0] response;
+    logic [31:0] beside_data;
+    logic [1:0] beside_response;
+    bit aborted;
+    longint stall_start;
+    longint packets_before;
+    int in_use_handler;
+
+    load_handlers(32);
+    set_all_limits(0);
+    host_prompt();
+    transport.mode = CONTEXT_RANDOM;
+
+    // traffic that stalls for credits until ingress stops
+    packets_before = model.packets;
+    send_traffic(400, all_handlers, 0, MAX_LENGTH, 0, 63, 2, 12);
+    stall_start = cycle;
+    while (cycle - last_ingress_cycle < 200) begin
+      @(posedge clk);
+      if (cycle - stall_start > 20000) begin
+        model.fail("bench: ingress never stalled");
+        break;
+      end
+    end
+    if (!transport.busy()) begin
+      model.fail("bench: ingress did not stall on credits");
+    end
+
+    // table writes and reads must go through with a message waiting for a credit
+    write_entry(210, 1'b1, 1, 2, 777);
+    read_check(REG_TABLE + 12'(4 * 210));
+    for (int i = 0; i < 32; i++) begin
+      read_check(REG_TABLE + 12'(4 * all_handlers[i]));
+      if (i % 4 == 0) begin
+        in_use_handler = all_handlers[i];
+        write_register(REG_TABLE + 12'(4 * in_use_handler), model.table_value[in_use_handler]);
+      end
+    end
+    write_entry(211, 1'b0, 0, 0, 0);
+    for (int queue = model.num_queues; queue < 16; queue += 3) begin
+      write_register_response(REG_TABLE + 12'(4 * 212), table_entry(1'b1, queue, 1, 1), 4'hF, response);
+      if (response !== RESP_SLVERR) begin
+        model.fail($sformatf("out-of-range queue %0d written with %s", queue, response_name(response)));
+      end
+    end
+    read_check(REG_TABLE + 12'(4 * 212));
+
+    // register map edges
+    read_check(REG_STATUS);
+    read_check(REG_CONFIG);
+    read_check(12'h008);
+    read_check(12'h00C);
+    read_check(12'h024);
+    read_check(12'h0FC);
+    read_check(12'h180);
+    read_check(12'h3FC);
+    read_check(12'h800);
+    read_check(12'hFFC);
+    read_check(12'h401);
+    read_check(12'h102);
+    read_check(REG_CREDIT_LIMIT + 12'h03C);
+    read_check(REG_ERROR + 12'h010);
+    write_register(REG_STATUS, 32'h3);
+    write_register(REG_CONFIG, 32'h5);
+    write_register(REG_CREDIT_IN_USE + 12'h004, 32'h1);
+    write_register(12'h00C, 32'h1);
+    write_register(12'hA00, 32'h1);
+    write_register(12'h103, 32'h1);
+    write_register(REG_CREDIT_LIMIT + 12'h008, 32'h0000_0055, 4'h1);
+    write_register(REG_TABLE + 12'h020, 32'h8000_0001, 4'hE);
+    write_register(REG_CREDIT_LIMIT + 12'h008, 32'hFFFF_FF00);
+    read_check(REG_CREDIT_LIMIT + 12'h008);
+    read_check(REG_CONFIG);
+    if (model.packets != packets_before) begin
+      model.fail("packets dispatched with every credit limit at 0");
+    end
+
+    // a read and a write of one entry at once may meet in either order
+    old_entry = model.table_value[210];
+    new_entry = table_entry(1'b1, 3, 9, 4242);
+    fork
+      write_register(REG_TABLE + 12'(4 * 210), new_entry);
+      begin
+        control_read(REG_TABLE + 12'(4 * 210), beside_data, beside_response, aborted);
+        if (beside_response !== RESP_OKAY || (beside_data !== old_entry && beside_data !== new_entry)) begin
+          model.fail($sformatf("read beside a write gave %h %s", beside_data, response_name(beside_response)));
+        end
+      end
+    join
+    read_check(REG_TABLE + 12'(4 * 210));
+    check_counters();
+
+    // release credits one core at a time
+    for (int c = 0; c < NUM_CORES; c++) begin
+      set_limit(c, 1 + c % 4);
+      wait_cycles(20);
+    end
+    wait_idle(40000, "stalled traffic");
+    check_credits_quiet();
+
+    // requests while the core is held in reset are refused at once
+    @(negedge clk);
+    core_reset_on();
+    wait_cycles(20);
+    read_check(REG_STATUS);
+    read_check(REG_CONFIG);
+    for (int i = 0; i < 6; i++) begin
+      case (i)
+        0: read_check(REG_TABLE + 12'(4 * 210));
+        1: write_entry(210, 1'b1, 0, 0, 1);
+        2: read_check(REG_CREDIT_LIMIT);
+        3: set_limit(2, 5);
+        4: read_check(REG_ERROR);
+        default: read_check(REG_CREDIT_IN_USE + 12'h010);
+      endcase
+      if (reply_latency > REPLY_AT_ONCE || reply_latency < 0) begin
+        model.fail($sformatf("core resource refused after %0d control cycles during a core reset", reply_latency));
+      end
+    end
+    write_register(REG_ERROR + 12'h008, 32'h0);
+    read_check(12'h800);
+    read_check(REG_STATUS);
+    wait_cycles(150);
+    read_check(REG_STATUS);
+    @(negedge clk);
+    core_reset_off();
+
+    // and while the sweep runs
+    wait_cycles(40);
+    read_check(REG_TABLE);
+    read_check(REG_STATUS);
+    write_entry(3, 1'b1, 0, 0, 3);
+    wait_core_ready();
+    for (int h = 0; h < 256; h += 37) begin
+      read_check(REG_TABLE + 12'(4 * h));
+    end
+    read_check(REG_TABLE + 12'(4 * 210));
+    for (int c = 0; c < NUM_CORES; c += 5) begin
+      read_check(REG_CREDIT_LIMIT + 12'(4 * c));
+    end
+    check_counters();
+    load_handlers(8);
+    set_all_limits(4);
+    send_traffic(60, all_handlers, 0, MAX_LENGTH, 0, 20, 1, 6);
+    wait_idle();
+  endtask
+
+  // core reset with a batch in flight on every context and an eight-beat packet at a core's limit
+  task automatic core_reset_in_traffic(int hold, int phase, bit with_ctrl);
+    int long_handlers[$];
+    amu_batch batch;
+    longint start;
+    longint release_cycle;
+    int limited_core;
+    bit reached;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    load_handlers(32);
+    set_all_limits(8);
+    limited_core = int'(model.table_value[queue_handlers[3][0]][26:23]);
+    set_limit(limited_core, 1);
+    host.ready_percent = 35;
+    host.return_percent = 50;
+    host.return_max = 2;
+    host.hold_returns = 1'b0;
+    transport.mode = CONTEXT_RANDOM;
+    transport.idle_percent = 0;
+    long_handlers = core_handlers[limited_core];
+    for (int i = 0; i < 24; i++) begin
+      batch = new(i % 4);
+      for (int m = 0; m < 6; m++) begin
+        if (m % 2 == 0) begin
+          batch.add_message(random, pick(long_handlers), 200 + i % 5, MAX_LENGTH - random.below(8));
+        end else begin
+          batch.add_message(random, pick(all_handlers), 200 + m, random.range(0, MAX_LENGTH));
+        end
+      end
+      transport.push(batch);
+    end
+
+    start = cycle;
+    reached = 1'b0;
+    while (!reached) begin
+      @(negedge clk);
+      reached = transport.mid_batch(0) && transport.mid_batch(1) && transport.mid_batch(2) &&
+                transport.mid_batch(3) && model.current != null && model.current.core == limited_core &&
+                model.current.beats() == 8 && model.current_beat >= 2 && model.outstanding[limited_core] == 1;
+      if (cycle - start > 20000) begin
+        model.fail("bench: no moment with every context_id mid-batch and a long packet at its credit limit");
+        break;
+      end
+    end
+    if (phase != (clk_ctrl ? 0 : 1)) begin
+      @(negedge clk);
+    end
+    core_reset_on();
+    if (with_ctrl) begin
+      ctrl_reset_on();
+    end
+    @(posedge clk);
+    @(negedge clk);
+
+    // waiting on the ports for the first cycle after the reset
+    batch = new(2);
+    batch.add_message(random, 5, 33, 10);
+    batch.add_message(random, 6, 34, 0);
+    transport.push(batch);
+    host.force_return(0, 1);
+    host_prompt();
+    wait_cycles(hold - 1);
+    @(negedge clk);
+    if (with_ctrl) begin
+      ctrl_reset_off();
+    end
+    core_reset_off();
+    release_cycle = cycle;
+
+    // a core resource is asked for back to back until the sweep ends
+    start = cycle;
+    forever begin
+      read_register(REG_CREDIT_LIMIT, data, response);
+      if (response === RESP_OKAY) begin
+        break;
+      end
+      if (cycle - start > 4 * SWEEP_CYCLES) begin
+        model.fail("credit limit never readable after a core reset");
+        break;
+      end
+    end
+    wait_core_ready();
+    wait_idle(2000, "traffic after reset");
+    if (first_ready_cycle < 0 || first_ready_cycle - release_cycle > SWEEP_CYCLES + 64) begin
+      model.fail($sformatf("ingress first ready %0d cycles after the core reset", first_ready_cycle - release_cycle));
+    end
+    check_counters();
+    for (int h = 0; h < 8; h++) begin
+      read_check(REG_TABLE + 12'(4 * h));
+    end
+    check_credits_quiet();
+  endtask
+
+  task automatic test_resets();
+    host_prompt();
+    load_handlers(16);
+    set_all_limits(8);
+    send_traffic(100, all_handlers, 0, MAX_LENGTH, 0, 30, 1, 8);
+    wait_idle();
+
+    core_reset_in_traffic(CORE_RESET_MIN, 0, 1'b0);
+    core_reset_in_traffic(CORE_RESET_MIN, 1, 1'b0);
+    core_reset_in_traffic(90, 0, 1'b0);
+    core_reset_in_traffic(CORE_RESET_MIN, 1, 1'b1);
+    core_reset_in_traffic(CORE_RESET_MIN, 0, 1'b1);
+
+    // traffic and credits are whole again
+    load_handlers(32);
+    set_all_limits(3);
+    host_prompt();
+    host.return_percent = 50;
+    send_traffic(300, all_handlers, 0, MAX_LENGTH, 0, 100, 1, 10);
+    wait_idle(40000, "traffic after the resets");
+  endtask
+
+  // control reset cutting a table access at a chosen cycle
+  task automatic ctrl_reset_during_access(int offset, int phase, bit write, int index, int known);
+    logic [31:0] value;
+
+    value = table_entry(1'b1, random.below(model.num_queues), random.below(16), random.below(1 << 23));
+    fork
+      begin
+        if (write) begin
+          write_register(REG_TABLE + 12'(4 * index), value);
+        end else begin
+          read_check(REG_TABLE + 12'(4 * index));
+        end
+      end
+      begin
+        wait_cycles(offset);
+        wait_phase(phase);
+        ctrl_reset_on();
+        wait_cycles(2 * CTRL_RESET_MIN);
+        @(negedge clk);
+        ctrl_reset_off();
+      end
+    join
+
+    // the next request must get its own answer
+    read_check(REG_TABLE + 12'(4 * known));
+    read_check(REG_TABLE + 12'(4 * index));
+  endtask
+
+  task automatic test_control_reset();
+    int index;
+
+    load_handlers(32);
+    for (int i = 0; i < 24; i++) begin
+      write_entry(100 + i, 1'b1, i % model.num_queues, i % 16, 5000 + i);
+    end
+    set_all_limits(6);
+    host_prompt();
+    host.return_percent = 60;
+    host.ready_percent = 90;
+    transport.mode = CONTEXT_RANDOM;
+
+    // with traffic on, so that lookups compete for the table
+    for (int offset = 0; offset < 14; offset++) begin
+      send_traffic(30, all_handlers, 0, 100, 0, 200, 2, 8);
+      for (int phase = 0; phase < 2; phase++) begin
+        index = 100 + (offset + 7 * phase) % 20;
+        ctrl_reset_during_access(offset, phase, 1'b1, index, 120 + phase);
+        ctrl_reset_during_access(offset, phase, 1'b0, index, 121 - phase);
+      end
+    end
+
+    // alone in mid-traffic, at its minimum length, with nothing pending
+    send_traffic(400, all_handlers, 0, MAX_LENGTH, 0, 200, 2, 8);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random.range(20, 120));
+      wait_phase(i % 2);
+      ctrl_reset_on();
+      wait_cycles(2 * CTRL_RESET_MIN);
+      @(negedge clk);
+      ctrl_reset_off();
+      read_check(REG_CREDIT_LIMIT + 12'(4 * i));
+      read_check(REG_STATUS);
+    end
+    wait_idle(40000, "traffic across control resets");
+    for (int h = 0; h < 32; h += 3) begin
+      read_check(REG_TABLE + 12'(4 * h));
+    end
+    for (int c = 0; c < NUM_CORES; c++) begin
+      read_check(REG_CREDIT_LIMIT + 12'(4 * c));
+    end
+    check_credits_quiet();
+
+    // a long control reset with a request outstanding
+    fork
+      read_check(REG_TABLE + 12'(4 * 101));
+      begin
+        wait_cycles(3);
+        @(negedge clk);
+        ctrl_reset_on();
+        wait_cycles(300);
+        @(negedge clk);
+        ctrl_reset_off();
+      end
+    join
+    read_check(REG_TABLE + 12'(4 * 102));
+  endtask
+
+  // each reset at its minimum length, stepped over the cycles of a control transfer and over both clk phases
+  task automatic test_reset_phases();
+    int kind;
+
+    load_handlers(4);
+    host_prompt();
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (kind = 0; kind < 3; kind++) begin
+          if (kind != 0) begin
+            write_entry(50, 1'b1, 2, 5, 50 + offset);
+            set_limit(5, 2);
+          end
+          fork
+            begin
+              case ((offset + kind) % 3)
+                0: write_entry(51, 1'b1, 1, 1, offset);
+                1: read_check(REG_TABLE + 12'(4 * 50));
+                default: read_check(REG_STATUS);
+              endcase
+            end
+            begin
+              wait_cycles(offset);
+              wait_phase(phase);
+              if (kind != 1) begin
+                ctrl_reset_on();
+              end
+              if (kind != 0) begin
+                core_reset_on();
+              end
+              // both minimum lengths are 16 clk cycles
+              wait_cycles(CORE_RESET_MIN);
+              @(negedge clk);
+              if (kind != 1) begin
+                ctrl_reset_off();
+              end
+              if (kind != 0) begin
+                core_reset_off();
+              end
+            end
+          join
+          read_check(REG_CONFIG);
+          if (kind != 0) begin
+            wait_core_ready();
+          end
+
+          // back in service
+          write_entry(50, 1'b1, 2, 5, 50 + offset);
+          set_limit(5, 2);
+          read_check(REG_TABLE + 12'(4 * 50));
+          refresh_handlers();
+          send_one(offset % 4, 50, 7, random.range(0, MAX_LENGTH));
+          wait_idle(2000, "message after a reset");
+        end
+      end
+    end
+
+    // core reset released at each cycle of a control transfer issued during the reset
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_phase(offset % 2);
+      core_reset_on();
+      wait_cycles(CORE_RESET_MIN);
+      fork
+        begin
+          if (offset % 2 == 0) begin
+            read_check(REG_TABLE + 12'(4 * 50));
+          end else begin
+            write_entry(50, 1'b1, 2, 5, offset);
+          end
+        end
+        begin
+          wait_cycles(offset);
+          @(negedge clk);
+          core_reset_off();
+        end
+      join
+      wait_core_ready();
+      read_check(REG_TABLE + 12'(4 * 50));
+      write_entry(50, 1'b1, 2, 5, offset);
+      set_limit(5, 1);
+      refresh_handlers();
+      send_one(offset % 4, 50, 8, random.range(0, 40));
+      wait_idle(2000, "message after a reset");
+    end
+    check_counters();
+  endtask
+
+  // ordering
+
+  typedef struct {
+    int delay;
+    int context_id;
+    int source;
+    int queue;
+    int length;
+    bit join_next;
+    int limit_core;
+    int limit_value;
+  } order_step_t;
+
+  int ordering_handler[16];
+
+  function automatic order_step_t message_step(int delay, int context_id, int source, int queue, int length,
+                                               bit join_next = 1'b0);
+    order_step_t step;
+    step.delay = delay;
+    step.context_id = context_id;
+    step.source = source;
+    step.queue = queue;
+    step.length = length;
+    step.join_next = join_next;
+    step.limit_core = -1;
+    step.limit_value = 0;
+    return step;
+  endfunction
+
+  function automatic order_step_t limit_step(int delay, int core, int value);
+    order_step_t step;
+    step = message_step(delay, 0, 0, 0, 0);
+    step.limit_core = core;
+    step.limit_value = value;
+    return step;
+  endfunction
+
+  // queue q is served by handler ordering_handler[q] on core q
+  task automatic run_steps(string name, order_step_t steps[$]);
+    amu_batch open[4];
+    for (int x = 0; x < 4; x++) begin
+      open[x] = null;
+    end
+    foreach (steps[i]) begin
+      wait_cycles(steps[i].delay);
+      if (steps[i].limit_core >= 0) begin
+        set_limit(steps[i].limit_core, steps[i].limit_value);
+      end else begin
+        if (open[steps[i].context_id] == null) begin
+          open[steps[i].context_id] = new(steps[i].context_id);
+        end
+        open[steps[i].context_id].add_message(random, ordering_handler[steps[i].queue % model.num_queues],
+                                           steps[i].source, steps[i].length);
+        if (!steps[i].join_next) begin
+          transport.push(open[steps[i].context_id]);
+          open[steps[i].context_id] = null;
+        end
+      end
+    end
+    for (int x = 0; x < 4; x++) begin
+      if (open[x] != null) begin
+        transport.push(open[x]);
+      end
+    end
+    wait_idle(20000, name);
+  endtask
+
+  // replay of the ordering counterexamples in tests/cases
+
+  function automatic void split_words(string line, ref string words[$]);
+    int start;
+    byte character;
+    words.delete();
+    start = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      character = (i < line.len()) ? line.getc(i) : 8'h20;
+      if (character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D) begin
+        if (start >= 0) begin
+          words.push_back(line.substr(start, i - 1));
+        end
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
+  function automatic amu_batch case_batch(string name, int context_id, string words[$], int first);
+    amu_batch batch;
+    int handler;
+    int source;
+    int length;
+    batch = new(context_id);
+    for (int i = first; i < words.size(); i++) begin
+      if ($sscanf(words[i], "%d:%d:%d", handler, source, length) != 3) begin
+        model.fail($sformatf("%s: cannot read message %s", name, words[i]));
+      end
+      batch.add_message(random, handler, source, length);
+    end
+    return batch;
+  endfunction
+
+  task automatic limit_later(int delay, int core, int value);
+    limit_threads++;
+    fork
+      begin
+        wait_cycles(delay);
+        set_limit(core, value);
+        limit_threads--;
+      end
+    join_none
+  endtask
+
+  task automatic replay_case(string name);
+    int file;
+    string line;
+    string words[$];
+    string expectations[$];
+    amu_batch batch;
+    amu_batch item;
+    int copies;
+    int source;
+    int count;
+    bit mismatch;
+    longint start;
+
+    file = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (file == 0) begin
+      model.fail($sformatf("case file %s not found", name));
+      return;
+    end
+
+    // sequence numbers start at 0 only after a core reset
+    @(negedge clk);
+    core_reset_on();
+    wait_cycles(CORE_RESET_MIN);
+    @(negedge clk);
+    core_reset_off();
+    wait_core_ready();
+    host_prompt();
+    transport.mode = CONTEXT_IN_ORDER;
+    limit_threads = 0;
+
+    while ($fgets(line, file) > 0) begin
+      split_words(line, words);
+      if (words.size() == 0 || words[0] == "trace") begin
+        continue;
+      end
+      copies = 1;
+      if (words[0] == "repeat") begin
+        copies = words[1].atoi();
+        words.delete(0);
+        words.delete(0);
+      end
+      case (words[0])
+        "table": write_entry(words[1].atoi(), 1'b1, words[2].atoi(), words[3].atoi(), 4096 + words[1].atoi());
+        "limit": set_limit(words[1].atoi(), words[2].atoi());
+        "after": limit_later(words[1].atoi(), words[3].atoi(), words[4].atoi());
+        "batch": begin
+          batch = case_batch(name, words[1].atoi(), words, 2);
+          repeat (copies) begin
+            transport.push_ordered(batch.copy());
+          end
+        end
+        "begin": begin
+          batch = case_batch(name, words[1].atoi(), words, 2);
+          batch.pause_beats = 1;
+          transport.push_ordered(batch);
+        end
+        "finish": begin
+          item = new(words[1].atoi());
+          item.resume = 1'b1;
+          transport.push_ordered(item);
+        end
+        "idle": begin
+          item = new(0);
+          item.idle_cycles = words[1].atoi();
+          transport.push_ordered(item);
+        end
+        "expect": expectations.push_back(line);
+        default: model.fail($sformatf("%s: cannot read line %s", name, line));
+      endcase
+    end
+    $fclose(file);
+    refresh_handlers();
+
+    start = cycle;
+    while (transport.busy() || limit_threads != 0) begin
+      @(posedge clk);
+      if (cycle - start > 300000) begin
+        model.fail($sformatf("%s: stream never finished", name));
+        break;
+      end
+    end
+    wait_idle(20000, name);
+
+    foreach (expectations[e]) begin
+      split_words(expectations[e], words);
+      source = words[1].atoi();
+      if (words[2] == "count") begin
+        count = words[3].atoi();
+        mismatch = model.dispatched[source] != count;
+      end else begin
+        count = words.size() - 2;
+        mismatch = model.dispatched[source] != count;
+        for (int i = 0; i < count && !mismatch; i++) begin
+          mismatch = model.dispatched_sequence[source][i] != words[2 + i].atoi();
+        end
+      end
+      if (mismatch) begin
+        model.fail($sformatf("%s: source %0d dispatched %0d times, first sequence numbers %p; %s", name, source,
+                             model.dispatched[source], model.dispatched_sequence[source], expectations[e]));
+      end
+    end
+    $display("%s: replayed", name);
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  task automatic test_ordering();
+    order_step_t steps[$];
+    amu_batch batch;
+    int queues;
+    string cases[$];
+
+    cases = '{"ordering_issue_bypass", "ordering_release_last", "ordering_release_this", "ordering_stage_broadcast",
+              "ordering_reservation", "ordering_sequence_wrap"};
+    foreach (cases[i]) begin
+      replay_case(cases[i]);
+    end
+
+    queues = model.num_queues;
+    for (int q = 0; q < queues; q++) begin
+      ordering_handler[q] = 20 + q;
+      write_entry(20 + q, 1'b1, q, q, 100 * q);
+    end
+    refresh_handlers();
+    set_all_limits(8);
+    host_prompt();
+
+    // one source from four contexts, beat by beat
+    transport.mode = CONTEXT_RANDOM;
+    for (int b = 0; b < 48; b++) begin
+      batch = new(b % 4);
+      for (int m = 0; m < 5; m++) begin
+        batch.add_message(random, ordering_handler[random.below(queues)], (m == 2) ? 6 : 5, random.range(0, 90));
+      end
+      transport.push(batch);
+    end
+    wait_idle(20000, "one source from four contexts");
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    for (int b = 0; b < 32; b++) begin
+      batch = new(b % 4);
+      for (int m = 0; m < 4; m++) begin
+        batch.add_message(random, ordering_handler[(b + m) % queues], 7, random.range(0, 40));
+      end
+      transport.push(batch);
+    end
+    wait_idle(20000, "one source, contexts in turn");
+
+    // completions and grants of one source in adjacent cycles
+    transport.mode = CONTEXT_RANDOM;
+    for (int b = 0; b < 8; b++) begin
+      batch = new(b % 4);
+      for (int m = 0; m < 40; m++) begin
+        batch.add_message(random, ordering_handler[(m + b) % 2 + 2 * (b % 2)], 9, (m % 3 == 0) ? 0 : 24);
+      end
+      transport.push(batch);
+    end
+    wait_idle(20000, "one source at full rate");
+    for (int b = 0; b < 8; b++) begin
+      batch = new(b % 4);
+      for (int m = 0; m < 32; m++) begin
+        batch.add_message(random, ordering_handler[m % queues], 10, 0);
+      end
+      transport.push(batch);
+    end
+    wait_idle(20000, "four headers of one source in a beat");
+
+    // release broadcast against an enqueue of the same source, stepped cycle by cycle
+    for (int gap = 0; gap < 14; gap++) begin
+      steps.delete();
+      steps.push_back(message_step(0, 0, 11, 0, 0));
+      steps.push_back(message_step(gap, 1, 11, 1, 0));
+      steps.push_back(message_step(0, 2, 11, 2, 24));
+      run_steps($sformatf("broadcast gap %0d", gap), steps);
+      steps.delete();
+      steps.push_back(message_step(0, 0, 12, 3, 0, 1'b1));
+      steps.push_back(message_step(0, 0, 12, 4, 0));
+      steps.push_back(message_step(gap, 1, 12, 3, 40));
+      steps.push_back(message_step(gap % 3, 2, 12, 4, 0));
+      run_steps($sformatf("broadcast same queue gap %0d", gap), steps);
+    end
+
+    // heads held for order, released by credits at stepped times
+    for (int gap = 0; gap < 10; gap++) begin
+      steps.delete();
+      steps.push_back(limit_step(0, 0, 0));
+      steps.push_back(message_step(0, 0, 13, 0, 0));
+      steps.push_back(message_step(0, 1, 13, 1, 0));
+      steps.push_back(message_step(0, 2, 13, 2, 30));
+      steps.push_back(message_step(gap, 3, 13, 0, 0));
+      steps.push_back(limit_step(gap, 0, 8));
+      steps.push_back(message_step(0, 1, 13, 1, 0));
+      run_steps($sformatf("held head gap %0d", gap), steps);
+    end
+    steps.delete();
+    for (int q = 0; q < 4; q++) begin
+      steps.push_back(limit_step(0, q, 0));
+    end
+    for (int m = 0; m < 16; m++) begin
+      steps.push_back(message_step(0, m % 4, 14, m % 4, 0));
+    end
+    for (int q = 3; q >= 0; q--) begin
+      steps.push_back(limit_step(3, q, 8));
+    end
+    run_steps("heads released in reverse", steps);
+
+    // random ordering pressure on few sources with scarce credits
+    set_all_limits(2);
+    host.return_percent = 30;
+    host.return_max = 1;
+    host.ready_percent = 70;
+    send_traffic(600, all_handlers, 0, 64, 0, 3, 1, 6);
+    wait_idle(40000, "few sources, scarce credits");
+  endtask
+
+  task automatic test_random();
+    int invalid[$];
+    amu_batch batch;
+    int handler;
+    int reserved;
+    int length;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    for (int segment = 0; segment < 8; segment++) begin
+      // new table and limits while quiet
+      for (int h = 0; h < 40; h++) begin
+        write_entry(h, random.chance(85), random.below(model.num_queues), random.below(16), random.below(1 << 23));
+      end
+      refresh_handlers();
+      invalid.delete();
+      for (int h = 0; h < 40; h++) begin
+        if (!model.entry_valid(model.table_value[h])) begin
+          invalid.push_back(h);
+        end
+      end
+      invalid.push_back(255);
+      for (int c = 0; c < NUM_CORES; c++) begin
+        set_limit(c, random.range(0, 6));
+      end
+      host.ready_percent = random.range(50, 100);
+      host.return_percent = random.range(20, 100);
+      host.return_max = random.range(1, 15);
+      host.largest_first = random.chance(50);
+      host.hold_returns = 1'b0;
+      transport.mode = random.below(3);
+      transport.idle_percent = random.chance(50) ? 0 : random.range(1, 40);
+
+      for (int b = 0; b < 120; b++) begin
+        batch = new(random.below(4));
+        for (int m = random.range(1, 8); m > 0; m--) begin
+          handler = pick(all_handlers);
+          reserved = 0;
+          length = pick_length(0, MAX_LENGTH);
+          case (random.below(40))
+            0: handler = pick(invalid);
+            1: reserved = random.range(1, 127);
+            2: length = random.range(MAX_LENGTH + 1, 255);
+            default: begin
+            end
+          endcase
+          batch.add_message(random, handler, (segment % 2 == 1) ? random.below(6) : random.below(NUM_SOURCES), length,
+                            reserved, (length > MAX_LENGTH) ? random.below(64) : -1);
+        end
+        if (random.chance(4)) begin
+          batch.add_message(random, pick(all_handlers), random.below(NUM_SOURCES), 100, 0, random.below(100));
+        end
+        transport.push(batch);
+      end
+
+      // control traffic alongside
+      for (int i = 0; i < 20; i++) begin
+        case (random.below(4))
+          0: read_check(REG_TABLE + 12'(4 * random.below(40)));
+          1: read_check(REG_CREDIT_LIMIT + 12'(4 * random.below(16)));
+          2: read_check(REG_STATUS);
+          default: read_register(REG_CREDIT_IN_USE + 12'(4 * random.below(16)), data, response);
+        endcase
+        wait_cycles(random.range(0, 50));
+      end
+      wait_cycles(random.range(0, 400));
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (model.credit_limit[c] == 0) begin
+          set_limit(c, random.range(1, 4));
+        end
+      end
+      wait_idle(60000, $sformatf("random segment %0d", segment));
+      check_credits_quiet();
+      check_counters();
+    end
+  endtask
+
+endmodule
