@@ -1,3 +1,4 @@
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -7,6 +8,9 @@ SYNTHESIS := gatesyn
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 PNR_EXE := $(shell command -v laypnr)
+
+# layout steps that need the place-and-route tool's own commands
+export CLOCK_TRUNK_TCL := $(TOOLS_DIR)/hooks/clock_trunk.tcl
 
 comma := ,
 empty :=
