@@ -99,6 +99,12 @@ set_input_delay {*}$core_arrival -min 0 $scan_inputs
 set_output_delay {*}$core_arrival -max [expr {$shift ? 3000 : 500}] [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 
+# The flow gives scan_en the whole cycle, since func mode holds it at 0 and shift mode has 10 ns, so
+# its buffer tree to every scan flop and clock gate is built for slew alone.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
+}
+
 # resets
 set reset_inputs [get_ports {rst_core_n rst_ctrl_n}]
 

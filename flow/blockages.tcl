@@ -36,3 +36,30 @@ if {$channels != [llength $mirrored]} {
   error "found $channels bank channels for [llength $mirrored] bank pairs"
 }
 puts "blockages: $channels bank channels"
+
+# The register files' M4 rails end 24 nm short of the pins on their edge, and a via dropped onto such
+# a pin overlaps the rail (17 shorts in the first route). V3 and V4 are kept 0.1 um clear of that edge,
+# so that each pin is left on M4 to a via outside the macro.
+set tech [[ord::get_db] getTech]
+set pin_strip [expr {round(0.1 * $dbu)}]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set strip_left [expr {[$box xMax] - $pin_strip}]
+  } else {
+    set strip_left [$box xMin]
+  }
+  foreach cut {V3 V4} {
+    odb::dbObstruction_create $block [$tech findLayer $cut] \
+      $strip_left [$box yMin] [expr {$strip_left + $pin_strip}] [$box yMax]
+  }
+  incr kept
+}
+if {$kept != 2} {
+  error "found $kept register files, 2 expected"
+}
+puts "blockages: via keep-out at the pins of $kept register files"

@@ -15,6 +15,9 @@ export AMU_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
+# wire estimates, with the clock's taken from the layers that it routes on
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)wire_rc.tcl
+
 MACRO_MASTERS = fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64
 MACRO_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -56,13 +59,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export SCAN_CHAINS = 16
+export GPL_KEEP_OVERFLOW = 0
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)place_repair.tcl
 
 # repair: A0 keeps the specification's limits, but repairs to B0's margins
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 25
 export TNS_END_PERCENT = 100
 
-# clock tree
+# clock tree, in LVT buffers
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl

@@ -30,12 +30,14 @@ FLOW_LEFS = $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach m,fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_LEFS)/$(m).lef)
 
+# $(call stage_def,STAGE) writes the DEF of a stage's database, and with a second argument its netlist
 define stage_def
 	STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def \
+		$(if $(2),STAGE_VERILOG=$(FLOW_RESULTS)/$(1).v) \
 		$(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_def.tcl
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan
+.PHONY: floorplan place cts route final picture check-floorplan check-placed equiv-place
 
 # make -o keeps the stock flow from rebuilding its database from a new netlist, so it is removed here
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -49,8 +51,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.*
 
 # the stock flow does not follow its hook scripts, so a changed hook clears the results of its stage
-FLOW_HOOKS_floorplan = config.mk outline.tcl scan_swap.tcl pins.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl
-FLOW_HOOKS_place = scan_stitch.tcl
+FLOW_HOOKS_floorplan = config.mk wire_rc.tcl outline.tcl scan_swap.tcl pins.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl
+FLOW_HOOKS_place = scan_stitch.tcl place_repair.tcl
 FLOW_HOOKS_cts = cts_prepare.tcl cts_repair.tcl
 FLOW_HOOKS_final = upper_layers.tcl
 
@@ -64,6 +66,7 @@ $(eval $(call stage_hooks,floorplan,2))
 $(eval $(call stage_hooks,place,3))
 $(eval $(call stage_hooks,cts,4))
 $(eval $(call stage_hooks,final,6))
+$(FLOW_WORK)/hooks.cts: $(CLOCK_TRUNK_TCL)
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/hooks.floorplan
 	$(ORFS) floorplan
@@ -71,7 +74,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_WORK
 
 place: floorplan $(FLOW_WORK)/hooks.place
 	$(ORFS) place
-	$(call stage_def,3_place)
+	$(call stage_def,3_place,netlist)
 
 cts: place $(FLOW_WORK)/hooks.cts
 	$(ORFS) cts
@@ -95,3 +98,11 @@ CHECK_DEF ?= $(PICTURE_DEF)
 check-floorplan:
 	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+check-placed:
+	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FLOW_RESULTS)/3_place.def \
+		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/scripts/check_placed.tcl
+
+# the placed netlist, with its scan chains, against the RTL
+$(eval $(call equivalence,place,$(FLOW_RESULTS)/3_place.v,$(BUILD)/synth/stages,yes))
+equiv-place: $(BUILD)/equiv/place/equivalent
