@@ -64,14 +64,25 @@ module amu_ingress #(
   end
 
   // input register
-  logic         main_valid;
+  localparam int INFO_BITS = 22;
+
+  logic                 main_valid;
   logic [255:0] main_data;
   logic [31:0]  main_keep;
   logic [1:0]   main_tid;
   logic         main_last;
   logic         main_take;
+  logic [3:0]   main_take_copy;
+  logic         main_hold;
+  logic         main_new;
+  logic [INFO_BITS-1:0] main_info;
+  logic         extra_valid;
+  logic [INFO_BITS-1:0] ing_info;
+  logic         allow;
 
-  amu_ingress_skid u_skid (
+  amu_ingress_skid #(
+    .INFO_BITS (INFO_BITS)
+  ) u_skid (
     .clk         (clk),
     .reset       (reset),
     .core_reset  (core_reset),
@@ -83,12 +94,56 @@ module amu_ingress #(
     .ing_tlast   (ing_tlast),
     .ing_tvalid  (ing_tvalid),
     .ing_tready  (ing_tready),
+    .ing_info    (ing_info),
+    .allow       (allow),
     .main_valid  (main_valid),
     .main_data   (main_data),
     .main_keep   (main_keep),
     .main_tid    (main_tid),
     .main_last   (main_last),
-    .main_take   (main_take)
+    .main_info   (main_info),
+    .main_new    (main_new),
+    .main_take   (main_take),
+    .main_take_copy (main_take_copy),
+    .extra_valid (extra_valid)
+  );
+
+  // acceptance pacing
+  logic [224:0] main_ends;
+  logic         finder_take;
+  logic         finder_done;
+  logic [1:0]   finder_items;
+  logic [1:0]   finder_pending;
+
+  amu_ingress_pace #(
+    .INFO_BITS (INFO_BITS)
+  ) u_pace (
+    .clk            (clk),
+    .reset          (reset),
+    .accept         (ing_tvalid & ing_tready),
+    .waiting        (ing_tvalid & ~ing_tready),
+    .ing_tdata      (ing_tdata),
+    .ing_tkeep      (ing_tkeep),
+    .ing_tid        (ing_tid),
+    .ing_tlast      (ing_tlast),
+    .ing_info       (ing_info),
+    .main_valid     (main_valid),
+    .main_new       (main_new),
+    .main_data      (main_data),
+    .main_keep      (main_keep),
+    .main_tid       (main_tid),
+    .main_last      (main_last),
+    .main_info      (main_info),
+    .main_end       (main_ends),
+    .extra_valid    (extra_valid),
+    .main_hold      (main_hold),
+    .main_take      (main_take),
+    .take           (finder_take),
+    .step_done      (finder_done),
+    .step_items     (finder_items),
+    .pending0_valid (finder_pending[0]),
+    .pending1_valid (finder_pending[1]),
+    .allow          (allow)
   );
 
   // header finder and rotators
@@ -123,6 +178,14 @@ module amu_ingress #(
     .main_tid             (main_tid),
     .main_last            (main_last),
     .main_take            (main_take),
+    .main_take_copy       (main_take_copy),
+    .main_hold            (main_hold),
+    .main_ends            (main_ends),
+    .finder_take          (finder_take),
+    .finder_done          (finder_done),
+    .finder_items         (finder_items),
+    .finder_pending       (finder_pending),
+
     .lookup_hold          (lookup_hold),
     .lookup_valid         (lookup_valid),
     .lookup_handler       (lookup_handler),

@@ -9,6 +9,14 @@ module amu_ingress_finder (
   input  logic [1:0]   main_tid,
   input  logic         main_last,
   output logic         main_take,
+  output logic [3:0]   main_take_copy,
+  input  logic         main_hold,
+  output logic [224:0] main_ends,
+
+  output logic         finder_take,
+  output logic         finder_done,
+  output logic [1:0]   finder_items,
+  output logic [1:0]   finder_pending,
 
   input  logic         lookup_hold,
   output logic         lookup_valid,
@@ -73,6 +81,7 @@ module amu_ingress_finder (
     assign main_end[p]        = {1'b0, main_data[8*p+8 +: 8]} + 9'(p + 8);
     assign main_length_bad[p] = main_data[8*p+8 +: 8] > 8'd248;
     assign main_source_bad[p] = |main_data[8*p+25 +: 7];
+    assign main_ends[9*p +: 9] = main_end[p];
   end
 
   always_comb begin
@@ -211,16 +220,20 @@ module amu_ingress_finder (
   assign header_byte1    = beat_byte[header_position + 5'd1];
   assign header_source   = {beat_byte[header_position + 5'd3][0], beat_byte[header_position + 5'd2]};
 
+  // header end, through a copy of the position
+  logic [4:0]  end_position;
+  logic [24:0] end_at;
+
+  assign end_at = 25'(32'd1 << end_position);
+
   always_comb begin
     header_end        = '0;
     header_length_bad = 1'b0;
     header_source_bad = 1'b0;
     for (int p = 0; p < 25; p++) begin
-      if (header_position == 5'(p)) begin
-        header_end        = beat_end[p];
-        header_length_bad = beat_length_bad[p];
-        header_source_bad = beat_source_bad[p];
-      end
+      header_end        = header_end | ({9{end_at[p]}} & beat_end[p]);
+      header_length_bad = header_length_bad | (end_at[p] & beat_length_bad[p]);
+      header_source_bad = header_source_bad | (end_at[p] & beat_source_bad[p]);
     end
   end
 
@@ -232,15 +245,33 @@ module amu_ingress_finder (
   logic [255:0] rotate_head;
   logic [255:0] merged;
 
-  amu_ingress_rotator u_rotate_cont (
+  // Each eighth of a rotator's bits has its own copy of the amount register, since one register would
+  // drive some 1,300 selects.
+  localparam int AMOUNT_COPIES = 8;
+
+  logic [4:0]                 cont_amount [0:AMOUNT_COPIES-1];
+  logic [4:0]                 head_amount [0:AMOUNT_COPIES-1];
+  logic [5*AMOUNT_COPIES-1:0] cont_amounts;
+  logic [5*AMOUNT_COPIES-1:0] head_amounts;
+
+  for (genvar k = 0; k < AMOUNT_COPIES; k++) begin : g_amount
+    assign cont_amounts[5*k +: 5] = cont_amount[k];
+    assign head_amounts[5*k +: 5] = head_amount[k];
+  end
+
+  amu_ingress_rotator #(
+    .COPIES (AMOUNT_COPIES)
+  ) u_rotate_cont (
     .data_in  (beat_data),
-    .amount   (start_rotate),
+    .amount   (cont_amounts),
     .data_out (rotate_cont)
   );
 
-  amu_ingress_rotator u_rotate_head (
+  amu_ingress_rotator #(
+    .COPIES (AMOUNT_COPIES)
+  ) u_rotate_head (
     .data_in  (beat_data),
-    .amount   (header_position),
+    .amount   (head_amounts),
     .data_out (rotate_head)
   );
 
@@ -526,7 +557,21 @@ module amu_ingress_finder (
   assign take  = beat_valid & (~need_op | op_room) & ~(found_lookup & lookup_hold) & capacity_ok & order_ok;
   assign drain = ~take & pending0_valid & op_room;
 
-  assign main_take = main_valid & (~beat_valid | (take & step_done));
+  // The load of a new beat is late and reaches some 1,100 registers, so each group gets its own copy
+  // of it, formed from its own copy of the valid register so that the copies stay apart.
+  logic       take_done;
+  logic [7:0] beat_valid_copy;
+  logic [7:0] main_take_group;
+
+  assign take_done       = take & step_done;
+  assign main_take       = main_valid & ~main_hold & (~beat_valid | take_done);
+  assign main_take_group = {8{main_valid & ~main_hold}} & (~beat_valid_copy | {8{take_done}});
+  assign main_take_copy  = {main_take_group[7], main_take_group[5:3]};
+
+  assign finder_take      = take;
+  assign finder_done      = step_done;
+  assign finder_items     = {item1_valid, item0_valid};
+  assign finder_pending   = {pending1_valid, pending0_valid};
 
   // operation to the allocation stage
   assign op_candidate         = beat_valid | pending0_valid;
@@ -556,22 +601,40 @@ module amu_ingress_finder (
   // beat and step registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_valid <= 1'b0;
+      beat_valid      <= 1'b0;
+      beat_valid_copy <= '0;
     end else if (main_take) begin
-      beat_valid <= 1'b1;
-    end else if (take & step_done) begin
-      beat_valid <= 1'b0;
+      beat_valid      <= 1'b1;
+      beat_valid_copy <= '1;
+    end else if (take_done) begin
+      beat_valid      <= 1'b0;
+      beat_valid_copy <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (main_take) begin
-      beat_data    <= main_data;
+    if (main_take_group[0]) begin
+      beat_data[127:0] <= main_data[127:0];
+    end
+    if (main_take_group[1]) begin
+      beat_data[255:128] <= main_data[255:128];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_take_group[2]) begin
+      for (int p = 0; p < 13; p++) begin
+        beat_end[p] <= main_end[p];
+      end
+    end
+    if (main_take_group[6]) begin
       beat_nbytes  <= main_nbytes;
       beat_last    <= main_last;
       beat_context <= main_tid;
+      for (int p = 13; p < 25; p++) begin
+        beat_end[p] <= main_end[p];
+      end
       for (int p = 0; p < 25; p++) begin
-        beat_end[p]        <= main_end[p];
         beat_length_bad[p] <= main_length_bad[p];
         beat_source_bad[p] <= main_source_bad[p];
       end
@@ -606,6 +669,9 @@ module amu_ingress_finder (
       start_remain   <= load_remain;
       start_rotate   <= load_rotate;
       start_source   <= load_source;
+      for (int k = 0; k < AMOUNT_COPIES; k++) begin
+        cont_amount[k] <= load_rotate;
+      end
     end
   end
 
@@ -613,10 +679,18 @@ module amu_ingress_finder (
     if (main_take) begin
       step_first    <= 1'b1;
       step_position <= (load_open & ~load_straddle) ? load_remain[4:0] : 5'd0;
+      end_position  <= (load_open & ~load_straddle) ? load_remain[4:0] : 5'd0;
+      for (int k = 0; k < AMOUNT_COPIES; k++) begin
+        head_amount[k] <= (load_open & ~load_straddle) ? load_remain[4:0] : 5'd0;
+      end
     end else if (take) begin
       step_first    <= 1'b0;
       step_position <= step_next_position;
+      end_position  <= step_next_position;
       step_partial  <= step_next_partial;
+      for (int k = 0; k < AMOUNT_COPIES; k++) begin
+        head_amount[k] <= step_next_position;
+      end
     end
   end
 
@@ -666,12 +740,19 @@ module amu_ingress_finder (
     end
   end
 
+  // Only the low bytes need the step's late choice. Above them a staged beat comes from one of the two
+  // rotators, which the open message decides early.
+  logic stage_from_cont;
+
+  assign stage_from_cont = step_first & start_open & ~open_ends & ~beat_last;
+
   always_ff @(posedge clk) begin
-    stage_context <= beat_context;
+    stage_context     <= beat_context;
+    stage_data[247:56] <= stage_from_cont ? rotate_cont[247:56] : rotate_head[247:56];
     case (stage_select)
-      STAGE_CONT: stage_data <= rotate_cont[247:0];
-      STAGE_HEAD: stage_data <= rotate_head[247:0];
-      default:    stage_data <= {rotate_head[247:56], straddle_bytes};
+      STAGE_CONT: stage_data[55:0] <= rotate_cont[55:0];
+      STAGE_HEAD: stage_data[55:0] <= rotate_head[55:0];
+      default:    stage_data[55:0] <= straddle_bytes;
     endcase
   end
 

@@ -1,5 +1,7 @@
-module amu_ingress_skid (
-  input  logic         clk,
+module amu_ingress_skid #(
+  parameter int INFO_BITS = 22
+) (
+  input  logic                 clk,
   input  logic         reset,
   input  logic         core_reset,
   input  logic         table_ready,
@@ -11,19 +13,25 @@ module amu_ingress_skid (
   input  logic         ing_tlast,
   input  logic         ing_tvalid,
   output logic         ing_tready,
+  input  logic [INFO_BITS-1:0] ing_info,
+  input  logic         allow,
 
   output logic         main_valid,
   output logic [255:0] main_data,
   output logic [31:0]  main_keep,
   output logic [1:0]   main_tid,
   output logic         main_last,
-  input  logic         main_take
+  output logic [INFO_BITS-1:0] main_info,
+  output logic         main_new,
+  input  logic         main_take,
+  input  logic [3:0]   main_take_copy,
+  output logic         extra_valid
 );
 
-  logic         extra_valid;
   logic [255:0] extra_data;
-  logic [31:0]  extra_keep;
   logic [1:0]   extra_tid;
+  logic [INFO_BITS-1:0] extra_info;
+  logic [31:0]  extra_keep;
   logic         extra_last;
   logic         accept;
   logic         main_free;
@@ -48,38 +56,44 @@ module amu_ingress_skid (
   always_ff @(posedge clk) begin
     if (reset) begin
       main_valid  <= 1'b0;
+      main_new    <= 1'b0;
       extra_valid <= 1'b0;
       ing_tready  <= 1'b0;
     end else begin
       main_valid  <= main_valid_next;
+      main_new    <= main_free & (extra_valid | accept);
       extra_valid <= extra_valid_next;
-      ing_tready  <= ~core_reset & table_ready & order_ready & ~(main_valid_next & extra_valid_next);
+      ing_tready  <= ~core_reset & table_ready & order_ready & ~(main_valid_next & extra_valid_next) & allow;
     end
   end
 
-  // main takes the older beat
+  // main takes the older beat, with a copy of the late take for each group of registers
+  logic [3:0] main_free_copy;
+
+  assign main_free_copy = main_take_copy | {4{~main_valid}};
+
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (extra_valid) begin
-        main_data <= extra_data;
-        main_keep <= extra_keep;
-        main_tid  <= extra_tid;
-        main_last <= extra_last;
-      end else begin
-        main_data <= ing_tdata;
-        main_keep <= ing_tkeep;
-        main_tid  <= ing_tid;
-        main_last <= ing_tlast;
-      end
+    if (main_free_copy[0]) begin
+      main_data[127:0] <= extra_valid ? extra_data[127:0] : ing_tdata[127:0];
+    end
+    if (main_free_copy[1]) begin
+      main_data[255:128] <= extra_valid ? extra_data[255:128] : ing_tdata[255:128];
+    end
+    if (main_free_copy[3]) begin
+      main_keep          <= extra_valid ? extra_keep : ing_tkeep;
+      main_tid           <= extra_valid ? extra_tid : ing_tid;
+      main_last          <= extra_valid ? extra_last : ing_tlast;
+      main_info          <= extra_valid ? extra_info : ing_info;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept & (extra_valid | ~main_free)) begin
+    if (accept & (extra_valid | ~main_free_copy[2])) begin
       extra_data <= ing_tdata;
       extra_keep <= ing_tkeep;
       extra_tid  <= ing_tid;
       extra_last <= ing_tlast;
+      extra_info <= ing_info;
     end
   end
 
