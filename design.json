@@ -1,32 +1,33 @@
 {
   "top": "amu",
   "files": [
-    "rtl/amu_bank_pair.sv",
-    "rtl/amu_bank_ram.sv",
+    "rtl/amu_sync.sv",
+    "rtl/amu_reset.sv",
     "rtl/amu_clock_gate.sv",
-    "rtl/amu_ctrl.sv",
-    "rtl/amu_ctrl_core.sv",
+    "rtl/amu_bank_ram.sv",
+    "rtl/amu_table_ram.sv",
+    "rtl/amu_state_rf.sv",
     "rtl/amu_ctrl_decode.sv",
     "rtl/amu_ctrl_slave.sv",
-    "rtl/amu_dispatch.sv",
+    "rtl/amu_ctrl_core.sv",
+    "rtl/amu_ctrl.sv",
+    "rtl/amu_htable.sv",
+    "rtl/amu_ingress_skid.sv",
+    "rtl/amu_ingress_residue.sv",
+    "rtl/amu_ingress_finder.sv",
+    "rtl/amu_ingress_rotator.sv",
+    "rtl/amu_ingress_alloc.sv",
+    "rtl/amu_ingress_pace.sv",
+    "rtl/amu_ingress.sv",
+    "rtl/amu_order.sv",
+    "rtl/amu_queue_slots.sv",
+    "rtl/amu_queue_fifo.sv",
+    "rtl/amu_queue.sv",
+    "rtl/amu_bank_pair.sv",
     "rtl/amu_dispatch_arbiter.sv",
     "rtl/amu_dispatch_credit.sv",
     "rtl/amu_dispatch_output.sv",
-    "rtl/amu_htable.sv",
-    "rtl/amu_ingress.sv",
-    "rtl/amu_ingress_alloc.sv",
-    "rtl/amu_ingress_finder.sv",
-    "rtl/amu_ingress_residue.sv",
-    "rtl/amu_ingress_rotator.sv",
-    "rtl/amu_ingress_skid.sv",
-    "rtl/amu_order.sv",
-    "rtl/amu_queue.sv",
-    "rtl/amu_queue_fifo.sv",
-    "rtl/amu_queue_slots.sv",
-    "rtl/amu_reset.sv",
-    "rtl/amu_state_rf.sv",
-    "rtl/amu_sync.sv",
-    "rtl/amu_table_ram.sv",
+    "rtl/amu_dispatch.sv",
     "rtl/amu.sv"
   ],
   "inc": [],
