@@ -83,22 +83,23 @@ module amu_dispatch #(
 
   // eligibility
   logic                  engine_busy;
+  logic                  engine_on_last;
+  logic                  engine_defer;
+  logic                  late_valid;
   logic                  space;
   logic                  grant_enable;
-  logic [NUM_QUEUES-1:0] write_next_hit;
-  logic [NUM_QUEUES-1:0] head_blocked;
   logic [NUM_QUEUES-1:0] head_credit;
   logic [NUM_QUEUES-1:0] request;
   logic [NUM_QUEUES-1:0] grant;
   logic                  grant_any;
 
-  assign grant_enable = !engine_busy && space;
+  // the next message may be granted while the engine is on the last beat of a message. a grant does not
+  // look at the bank writes, since a first read that would meet one is left to the engine.
+  assign grant_enable = (!engine_busy || engine_on_last) && !late_valid && space;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      write_next_hit[q] = wr_next_valid && wr_next_queue == 4'(q);
-      head_blocked[q]   = write_next_hit[q] && wr_next_bank == head_start_bank[q];
-      request[q]        = head_valid[q] && head_ready[q] && head_credit[q] && !head_blocked[q] && grant_enable;
+      request[q] = head_valid[q] && head_ready[q] && head_credit[q] && grant_enable;
     end
   end
 
@@ -152,6 +153,12 @@ module amu_dispatch #(
   // granted head
   logic [NUM_QUEUES-1:0][15:0] head_seq_next;
   logic [NUM_QUEUES-1:0][7:0]  head_extent;
+  logic [NUM_QUEUES-1:0]       head_start_written;
+  logic [NUM_QUEUES-1:0]       head_read_first;
+  logic [NUM_QUEUES-1:0]       head_read_second;
+  logic [NUM_QUEUES-1:0]       head_read_bank;
+  logic [NUM_QUEUES-1:0]       head_read_last;
+  logic [NUM_QUEUES-1:0][4:0]  head_read_keep;
   logic [8:0]                  granted_source;
   logic [15:0]                 granted_seq;
   logic [15:0]                 granted_seq_next;
@@ -161,13 +168,32 @@ module amu_dispatch #(
   logic [7:0]                  granted_handler_id;
   logic [3:0]                  granted_core;
   logic [3:0]                  granted_slot;
+  logic [3:0]                  granted_queue;
   logic                        granted_start_bank;
+  logic                        granted_read_first;
+  logic                        granted_read_second;
+  logic                        granted_read_bank;
+  logic                        granted_read_last;
+  logic [4:0]                  granted_read_keep;
 
   // the extent (length + 7) gives the last beat in bits 7:5 and its last byte in bits 4:0
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       head_seq_next[q] = head_seq[q] + 16'd1;
       head_extent[q]   = head_length[q] + 8'd7;
+    end
+  end
+
+  // read at the grant, worked out ahead of it: the first beat, or the second beat early when the first
+  // meets the next write and the engine is idle, or none
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      head_start_written[q] = wr_next_valid && wr_next_queue == 4'(q) && wr_next_bank == head_start_bank[q];
+      head_read_first[q]    = !head_start_written[q] && !engine_defer;
+      head_read_second[q]   = head_start_written[q] && !engine_busy && head_extent[q][7:5] != 3'd0;
+      head_read_bank[q]     = head_start_bank[q] ^ head_start_written[q];
+      head_read_last[q]     = head_extent[q][7:5] == {2'b00, head_start_written[q]};
+      head_read_keep[q]     = head_read_last[q] ? head_extent[q][4:0] : 5'd31;
     end
   end
 
@@ -181,7 +207,13 @@ module amu_dispatch #(
     granted_handler_id   = '0;
     granted_core         = '0;
     granted_slot         = '0;
+    granted_queue        = '0;
     granted_start_bank   = '0;
+    granted_read_first   = '0;
+    granted_read_second  = '0;
+    granted_read_bank    = '0;
+    granted_read_last    = '0;
+    granted_read_keep    = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       granted_source       = granted_source | ({9{grant[q]}} & head_source[q]);
       granted_seq          = granted_seq | ({16{grant[q]}} & head_seq[q]);
@@ -192,7 +224,13 @@ module amu_dispatch #(
       granted_handler_id   = granted_handler_id | ({8{grant[q]}} & head_handler_id[q]);
       granted_core         = granted_core | ({4{grant[q]}} & head_core[q]);
       granted_slot         = granted_slot | ({4{grant[q]}} & head_slot[q]);
+      granted_queue        = granted_queue | ({4{grant[q]}} & 4'(q));
       granted_start_bank   = granted_start_bank | (grant[q] & head_start_bank[q]);
+      granted_read_first   = granted_read_first | (grant[q] & head_read_first[q]);
+      granted_read_second  = granted_read_second | (grant[q] & head_read_second[q]);
+      granted_read_bank    = granted_read_bank | (grant[q] & head_read_bank[q]);
+      granted_read_last    = granted_read_last | (grant[q] & head_read_last[q]);
+      granted_read_keep    = granted_read_keep | ({5{grant[q]}} & head_read_keep[q]);
     end
   end
 
@@ -226,51 +264,160 @@ module amu_dispatch #(
     head_release_seq    <= granted_seq_next[6:0];
   end
 
-  // read engine for the beats after the first
-  logic [NUM_QUEUES-1:0] engine_queue;
+  // read engine
+  // the engine reads the beats that the grant did not. when its lowest unread beat meets the next write,
+  // the beat after it is read early from the other bank, and the output puts the two back in order. the
+  // lowest beat is read next, so at most one beat is out of order.
+  logic [3:0]            engine_queue;
   logic [3:0]            engine_slot;
   logic                  engine_start;
   logic [2:0]            engine_beat;
+  logic                  engine_early;
   logic [2:0]            engine_last;
   logic [4:0]            engine_keep;
   logic [3:0]            engine_core;
+  logic                  engine_reserved;
+  logic [NUM_QUEUES-1:0] engine_select;
+  logic [2:0]            engine_beat_next;
+  logic [2:0]            engine_top;
   logic                  engine_bank;
+  logic                  engine_low_last;
+  logic                  engine_next_last;
+  logic [4:0]            engine_low_keep;
+  logic [4:0]            engine_next_keep;
+  logic                  engine_may_issue;
   logic                  engine_blocked;
+  logic                  engine_read_early;
   logic                  engine_issue;
   logic                  engine_final;
+  logic                  grant_read;
 
-  assign engine_bank    = engine_start ^ engine_beat[0];
-  assign engine_blocked = |(engine_queue & write_next_hit) && wr_next_bank == engine_bank;
-  assign engine_issue   = engine_busy && !engine_blocked && space;
-  assign engine_final   = engine_beat == engine_last;
+  assign engine_beat_next = engine_beat + 3'd1;
+  assign engine_top       = engine_early ? engine_beat_next : engine_beat;
+  assign engine_bank      = engine_start ^ engine_beat[0];
+  assign engine_low_last  = engine_beat == engine_last;
+  assign engine_next_last = engine_beat_next == engine_last;
+  assign engine_low_keep  = engine_low_last ? engine_keep : 5'd31;
+  assign engine_next_keep = engine_next_last ? engine_keep : 5'd31;
+
+  // the write compare comes late in the cycle, so it only selects between outcomes formed without it
+  assign engine_may_issue  = engine_busy && !late_valid && (space || engine_reserved);
+  assign engine_blocked    = wr_next_valid && wr_next_queue == engine_queue && wr_next_bank == engine_bank;
+  assign engine_read_early = engine_blocked && !engine_early && !engine_low_last;
+  assign engine_issue      = engine_may_issue && (!engine_blocked || engine_read_early);
+  assign engine_final      = !engine_blocked && (engine_early ? engine_next_last : engine_low_last);
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      engine_select[q] = engine_queue == 4'(q);
+    end
+  end
+
+  // a grant on the last beat leaves its first read to the engine when the engine reads that last beat in
+  // the same cycle
+  assign engine_defer = engine_busy && !engine_blocked;
+  assign grant_read   = granted_read_first || granted_read_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_busy <= 1'b0;
     end else if (grant_any) begin
-      engine_busy <= granted_extent[7:5] != 3'd0;
+      engine_busy <= !granted_read_first || granted_extent[7:5] != 3'd0;
     end else if (engine_issue && engine_final) begin
       engine_busy <= 1'b0;
     end
   end
 
+  // the first beat must be read before another grant replaces the descriptor, so a message whose first
+  // beat is unread never counts as on its last beat. the flag is registered to keep the beat compare out
+  // of the grant loop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_on_last <= 1'b0;
+    end else if (grant_any) begin
+      engine_on_last <= granted_read_first && granted_extent[7:5] == 3'd1;
+    end else if (engine_issue && !engine_read_early) begin
+      engine_on_last <= engine_top + 3'd1 == engine_last;
+    end
+  end
+
+  // a grant that reads nothing while the engine reads nothing keeps its output slot for the engine
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_reserved <= 1'b0;
+    end else if (grant_any) begin
+      engine_reserved <= !grant_read && !engine_issue;
+    end else if (engine_issue) begin
+      engine_reserved <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      engine_queue <= grant;
+      engine_queue <= granted_queue;
       engine_slot  <= granted_slot;
       engine_start <= granted_start_bank;
-      engine_beat  <= 3'd1;
+      engine_beat  <= {2'b00, granted_read_first};
+      engine_early <= granted_read_second;
       engine_last  <= granted_extent[7:5];
       engine_keep  <= granted_extent[4:0];
       engine_core  <= granted_core;
     end else if (engine_issue) begin
-      engine_beat <= engine_beat + 3'd1;
+      if (engine_read_early) begin
+        engine_early <= 1'b1;
+      end else begin
+        engine_beat  <= engine_top + 3'd1;
+        engine_early <= 1'b0;
+      end
+    end
+  end
+
+  // late beat
+  // when the last beat meets the next write, a grant moves it here, and it is read before anything else.
+  // the grant's first beat, if read, is then early.
+  logic [3:0]            late_queue;
+  logic                  late_bank;
+  logic [5:0]            late_row;
+  logic [4:0]            late_keep;
+  logic [3:0]            late_core;
+  logic                  late_blocked;
+  logic                  late_issue;
+  logic [NUM_QUEUES-1:0] late_select;
+
+  assign late_blocked = wr_next_valid && wr_next_queue == late_queue && wr_next_bank == late_bank;
+  assign late_issue   = late_valid && !late_blocked && space;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      late_select[q] = late_queue == 4'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid <= 1'b0;
+    end else if (grant_any) begin
+      late_valid <= engine_busy && engine_blocked;
+    end else if (late_issue) begin
+      late_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_any) begin
+      late_queue <= engine_queue;
+      late_bank  <= engine_bank;
+      late_row   <= {engine_slot, engine_beat[2:1]};
+      late_keep  <= engine_keep;
+      late_core  <= engine_core;
     end
   end
 
   // read request, presented to the bank pairs in the next cycle
   logic        read_first;
+  logic        read_early;
   logic        read_last;
+  logic        read_final;
   logic [4:0]  read_keep;
   logic [3:0]  read_core;
   logic [63:0] read_descriptor;
@@ -279,42 +426,61 @@ module amu_dispatch #(
     if (reset) begin
       read_valid <= '0;
     end else begin
-      read_valid <= grant | ({NUM_QUEUES{engine_issue}} & engine_queue);
+      read_valid <= (grant & (head_read_first | head_read_second)) |
+                    ({NUM_QUEUES{engine_issue}} & engine_select) |
+                    ({NUM_QUEUES{late_issue}} & late_select);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_any) begin
-      read_bank  <= granted_start_bank;
+    if (grant_any && !engine_defer) begin
+      read_bank  <= granted_read_bank;
       read_row   <= {granted_slot, 2'b00};
-      read_first <= 1'b1;
-      read_last  <= granted_extent[7:5] == 3'd0;
-      read_keep  <= granted_extent[7:5] == 3'd0 ? granted_extent[4:0] : 5'd31;
+      read_first <= granted_read_first;
+      read_early <= granted_read_second || engine_busy;
+      read_last  <= granted_read_last;
+      read_final <= granted_extent[7:5] == 3'd0;
+      read_keep  <= granted_read_keep;
       read_core  <= granted_core;
-    end else begin
-      read_bank  <= engine_bank;
-      read_row   <= {engine_slot, engine_beat[2:1]};
+    end else if (late_valid) begin
+      read_bank  <= late_bank;
+      read_row   <= late_row;
       read_first <= 1'b0;
-      read_last  <= engine_final;
-      read_keep  <= engine_final ? engine_keep : 5'd31;
+      read_early <= 1'b0;
+      read_last  <= 1'b1;
+      read_final <= 1'b1;
+      read_keep  <= late_keep;
+      read_core  <= late_core;
+    end else begin
+      read_bank  <= engine_bank ^ engine_blocked;
+      read_row   <= {engine_slot, engine_blocked ? engine_beat_next[2:1] : engine_beat[2:1]};
+      read_first <= !engine_blocked && engine_beat == 3'd0;
+      read_early <= engine_blocked;
+      read_last  <= engine_blocked ? engine_next_last : engine_low_last;
+      read_final <= engine_final;
+      read_keep  <= engine_blocked ? engine_next_keep : engine_low_keep;
       read_core  <= engine_core;
     end
   end
 
-  // descriptor stages have no enable, since each holds the granted descriptor in exactly the cycle in
-  // which the first beat reaches that stage
+  // the descriptor is held from the grant until the first beat is read, which can come later. the stages
+  // after it have no enable, since each holds the descriptor in exactly the cycle in which the first beat
+  // reaches that stage.
   always_ff @(posedge clk) begin
-    read_descriptor <= {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
+    if (grant_any) begin
+      read_descriptor <= {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
+    end
   end
 
-  // the slot is free once its last read is presented
-  assign free_valid = read_valid & {NUM_QUEUES{read_last}};
+  // the slot is free once the last read of its message is presented
+  assign free_valid = read_valid & {NUM_QUEUES{read_final}};
   assign free_slot  = read_row[5:2];
 
   // bank stage
   logic                  bank_valid;
   logic [NUM_QUEUES-1:0] bank_queue;
   logic                  bank_first;
+  logic                  bank_early;
   logic                  bank_last;
   logic [4:0]            bank_keep;
   logic [3:0]            bank_core;
@@ -331,6 +497,7 @@ module amu_dispatch #(
   always_ff @(posedge clk) begin
     bank_queue <= read_valid;
     bank_first <= read_first;
+    bank_early <= read_early;
     bank_last  <= read_last;
     bank_keep  <= read_keep;
     bank_core  <= read_core;
@@ -344,6 +511,7 @@ module amu_dispatch #(
   logic                  pair_valid;
   logic [NUM_QUEUES-1:0] pair_queue;
   logic                  pair_first;
+  logic                  pair_early;
   logic                  pair_last;
   logic [4:0]            pair_keep;
   logic [3:0]            pair_core;
@@ -362,6 +530,7 @@ module amu_dispatch #(
   always_ff @(posedge clk) begin
     pair_queue <= bank_queue;
     pair_first <= bank_first;
+    pair_early <= bank_early;
     pair_last  <= bank_last;
     pair_keep  <= bank_keep;
     pair_core  <= bank_core;
@@ -386,9 +555,10 @@ module amu_dispatch #(
     .core_reset (core_reset),
     .reset      (reset),
     .scan_en    (scan_en),
-    .reserve    (grant_any || engine_issue),
+    .reserve    (grant_any || (engine_issue && !engine_reserved) || late_issue),
     .space      (space),
     .beat_valid (pair_valid),
+    .beat_early (pair_early),
     .beat_data  (beat_data),
     .beat_keep  (pair_keep),
     .beat_dest  (pair_core),
@@ -403,7 +573,13 @@ module amu_dispatch #(
 
   // invariants
   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_any && engine_busy));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_any && engine_busy && !engine_on_last));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_read && engine_issue));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) engine_reserved |-> engine_busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   engine_busy |-> engine_on_last == (engine_beat == engine_last && engine_beat != 3'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_any && late_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(engine_issue && late_valid));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_valid));
 
 endmodule
