@@ -1,4 +1,4 @@
-include = "signoff/amu.limits.toml"
+include = ["signoff/amu.limits.toml", "signoff/amu_power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk", "clk_ctrl"]]

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the SS corner (0.63 V, 100 C) with 5% OCV and
+30 ps of setup uncertainty; hold is the worst of SS and FF with 5 ps. Cells count placed standard cells
+without taps, fill and decap. A run's record, where it has one, gives the paths and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+     - record
+   * - synth-1
+     - first complete RTL, before 713bd60
+     - synthesis
+     - +5 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,331 synthesized
+     - 7,997
+     - `sizing`_
+   * - place-1
+     - same netlist
+     - clock tree
+     - -5.6
+     - -32.9
+     - +9.7
+     - none (estimate)
+     - n/a
+     - 88,900
+     - n/a
+     - `first placement`_
+   * - synth-2
+     - d0c2c82
+     - synthesis
+     - +2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,938 synthesized
+     - 7,077
+     - `sizing`_
+   * - route-1
+     - d0c2c82
+     - GDS
+     - +20.4
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 76,311
+     - n/a
+     - `first route`_
+
+.. _sizing: sizing.rst
+.. _first placement: first_placement.rst
+.. _first route: first_route.rst
