@@ -39,3 +39,22 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/flow $(BUILD)/signoff
+
+# own checks, on the final layout
+# flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
+# CHECK_DEF comes from the command line. CHECK_SPEF=estimate estimates the wires of an unrouted layout.
+.PHONY: own-checks check-clocks check-vt check-scan
+FINAL_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(FLOW_RESULTS)/6_final.def,$(CHECK_DEF))
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+own-checks: check-clocks check-vt check-scan
+
+check-clocks:
+	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/amu.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_clocks.sh
+
+check-vt:
+	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) openroad -exit -no_init -threads 1 scripts/check_vt.tcl
+
+check-scan:
+	SCAN_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh
