@@ -33,9 +33,13 @@ early-synth: synth
 ci:
 	scripts/ci.sh
 
-# full sign-off from a clean checkout
+# full sign-off from a clean checkout: the command, then the project's own checks, all run even after a miss
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/flow $(BUILD)/signoff
