@@ -58,7 +58,12 @@ module amu_ctrl_slave #(
   logic        link_up;
   logic        core_ready_seen;
   logic        core_reset_seen;
-  logic        write_ready;
+  logic        address_ready;
+  logic        data_ready;
+  logic        address_accept;
+  logic        data_accept;
+  logic        address_held;
+  logic        data_held;
   logic        read_ready;
   logic        write_accept;
   logic        read_accept;
@@ -115,10 +120,15 @@ module amu_ctrl_slave #(
 
   // address capture
   always_ff @(posedge clk_ctrl) begin
-    if (write_accept) begin
+    if (address_accept) begin
       write_address <= axil_awaddr;
-      write_data    <= axil_wdata;
-      write_strobe  <= axil_wstrb;
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (data_accept) begin
+      write_data   <= axil_wdata;
+      write_strobe <= axil_wstrb;
     end
   end
 
@@ -189,17 +199,31 @@ module amu_ctrl_slave #(
   assign response_arrived = req_busy & (rsp_toggle == req_toggle);
 
   // write channel
-  // ready is registered and the handshake is taken with valid in the same cycle, so a master that drops
-  // valid in its own reset leaves nothing accepted
-  assign write_accept = write_ready & axil_awvalid & axil_wvalid;
+  // each ready is registered and each handshake is taken with its valid in the same cycle, so a master
+  // that drops valid in its own reset leaves nothing accepted; address and data may come in either order
+  assign address_accept = address_ready & axil_awvalid;
+  assign data_accept    = data_ready & axil_wvalid;
+  assign write_accept   = (address_held | address_accept) & (data_held | data_accept);
+
+  always_ff @(posedge clk_ctrl) begin
+    if (reset) begin
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready    <= 1'b0;
+    end else begin
+      address_held  <= (address_held | address_accept) & ~write_accept;
+      data_held     <= (data_held | data_accept) & ~write_accept;
+      address_ready <= link_up & (write_state == IDLE) & ~write_accept & ~address_held & ~address_accept;
+      data_ready    <= link_up & (write_state == IDLE) & ~write_accept & ~data_held & ~data_accept;
+    end
+  end
 
   always_ff @(posedge clk_ctrl) begin
     if (reset) begin
       write_state <= IDLE;
-      write_ready <= 1'b0;
       axil_bvalid <= 1'b0;
     end else begin
-      write_ready <= link_up & (write_state == IDLE) & ~write_accept;
       case (write_state)
         IDLE: begin
           if (write_accept) begin
@@ -241,8 +265,8 @@ module amu_ctrl_slave #(
     end
   end
 
-  assign axil_awready = write_ready;
-  assign axil_wready  = write_ready;
+  assign axil_awready = address_ready;
+  assign axil_wready  = data_ready;
 
   // read channel
   assign read_accept = read_ready & axil_arvalid;
@@ -333,7 +357,7 @@ module amu_ctrl_slave #(
 
   // invariants
   ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
-    write_ready |-> write_state == IDLE);
+    (address_ready | data_ready) |-> write_state == IDLE);
 
   read_ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
     read_ready |-> read_state == IDLE);
