@@ -3,7 +3,8 @@ Bonito-AMU Design Review
 
 The plan was reviewed against the requirements by working concrete cases through it. Rows R1 to
 R12 are the faults found in the plan, rows S1 to S6 those found in the second review after the
-fixes, and rows A1 onward the later changes to the architecture with their own check.
+fixes, and rows A1 onward the later changes to the architecture with their own check and what
+they leave open.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,9 @@ fixes, and rows A1 onward the later changes to the architecture with their own c
        the same bank met every fourth message, and the delayed write pushed its own read into
        the next collision (0.7 to 0.8 messages per cycle). Two contexts writing long messages
        into the queue being read met on half their writes.
-     - The write goes ahead and the read yields. The arbiter masks a head whose read would meet
-       the next cycle's write, a multi-beat read pauses for one cycle, slots are allocated round
-       robin.
+     - The write always goes ahead. The dispatcher reads the next beat from the other bank and
+       holds it until the beat ahead of it arrives (row A2), and slots are allocated round robin.
+       The grant no longer looks at the bank write.
      - fixed
      - ``+test=one_queue`` (at least 99 messages per 100 cycles), ``+test=workload``
        (``beat_rate_pct``), ``+test=two_contexts``
@@ -156,16 +157,16 @@ fixes, and rows A1 onward the later changes to the architecture with their own c
      - Two contexts sending eight-beat messages to one queue that is being read run well below
        one beat per cycle, and the plan stated a measured rate instead, which relaxes the
        requirement.
-     - The rate of this case is stated from ``+test=two_contexts``. A write buffer per bank
-       pair would remove it and is not built.
-     - open
-     - ``+test=two_contexts``
+     - The read-ahead of row A2 reads the other bank's beat while a write holds the wanted
+       bank. The case runs at 100.0 beats per 100 cycles.
+     - fixed
+     - ``+test=two_contexts`` (``two_context_beat_rate_pct``)
    * - S6
      - medium
      - Four empty messages in one beat for one queue reached dispatch in cycle 13, so the
        spare register did not exist.
      - The bank write is presented in cycle 5, with the grant in cycle 5 and the read in cycle
-       6, so the arbiter sees the next write from a register.
+       6, so the dispatcher sees the next write from a register.
      - fixed
      - ``+test=latency`` with four-header beats to one queue
    * - A1
@@ -177,3 +178,42 @@ fixes, and rows A1 onward the later changes to the architecture with their own c
      - checked
      - Protocol and pipeline models (``make model``), the depth-1 variant deadlocks as
        expected, ``+test=ordering`` with ``ordering_reservation.txt``
+   * - A2
+     - change
+     - When the bank of the lowest unread beat is written in the next cycle, the dispatcher reads
+       the next beat from the other bank and keeps it in a 266-bit hold register until the beat
+       ahead arrives. A head whose first beat is blocked is still granted, the next message can
+       be granted on a message's last beat, a blocked last beat then moves to a one-entry late
+       register, the descriptor is held until beat 0 is read, the slot is freed after the last
+       read and the output takes six beats in flight instead of five. Hazards examined: a read
+       of an unwritten or reused slot, beats out of order or lost, a wrong descriptor, and
+       credits or order across a grant on the last beat.
+     - No fault found. Each case was worked cycle by cycle through the RTL and replayed in a
+       simulation of the back end that checks data, keep, last, order and bank collisions:
+
+       - a one-beat message whose only beat is blocked (granted with no read, read when its
+         bank is free)
+       - a two-beat message with the bank of beat 0 written once, twice running, or after the
+         bank of beat 1 (beat 1 read first and held, or no read-ahead)
+       - the last beat of A and the first beat of B blocked by one write (A's beat read next
+         from the late register, then B's beat 0)
+       - A's last beat blocked twice, with a one-beat B read early
+       - ``dsp_tready`` low for ten cycles while an early beat waits (six beats held, none
+         lost)
+       - a core reset with a late beat pending, and with an early beat held (nothing leaks
+         afterwards)
+       - the slot of a late beat (in use until its read, its next write four cycles later at
+         the earliest)
+       - per-source order in random traffic from up to four contexts into one, two and eight
+         queues with back-pressure
+     - checked
+     - ``+test=two_contexts``, ``+test=workload``, ``+test=one_queue``, ``+test=resets``,
+       ``+test=ordering``, ``+test=random``
+   * - A3
+     - medium
+     - Four contexts all writing one queue that is being read can write one bank of it several
+       cycles in a row, which one beat of read-ahead does not always cover. A simulation of the
+       back end alone measured 94.4 beats per 100 cycles at commit ce45469.
+     - None yet. This is the one remaining case below one beat per cycle.
+     - open
+     - Back-end simulation only, no bench run

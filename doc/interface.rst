@@ -402,7 +402,8 @@ The AXI4-Lite address is a 12-bit byte address, and data are 32 bits. Unused bit
      - RW
      - Handler table entry
 
-Responses are OKAY (0), SLVERR (2) and DECERR (3):
+Responses are OKAY (0), SLVERR (2) and DECERR (3). The first row that applies gives the
+response:
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +434,18 @@ Responses are OKAY (0), SLVERR (2) and DECERR (3):
      - OKAY
      - Performed
 
-The slave accepts a write address and its data together and waits for both. One read and one
-write may be outstanding. A table access is performed within a bounded number of cycles,
-whatever the traffic and the credits do (at most a few clk cycles after it reaches the core
-domain), because the handler table takes the macro in a cycle in which ingress launches no
-lookup.
+The ready outputs are registers. ``axil_awready`` and ``axil_wready`` are one signal, high
+while the write channel is idle, and a write is taken at a clk_ctrl edge at which it and both
+``axil_awvalid`` and ``axil_wvalid`` are high, so the master must present the address and the
+data in the same cycle. ``axil_arready`` is high while the read channel is idle, and a read is
+taken with ``axil_arvalid`` at the same edge. A ready falls at the edge that takes its transfer
+and rises again one cycle after the response has been taken. Nothing is taken from a valid that
+falls before an edge at which ready is high, so a master that drops valid in its own reset
+leaves no request behind. One read and one write may be outstanding.
+
+A table access is performed within a bounded number of cycles, whatever the traffic and the
+credits do (at most a few clk cycles after it reaches the core domain), because the handler
+table takes the macro in a cycle in which ingress launches no lookup.
 
 Collisions
 ----------
@@ -451,11 +459,13 @@ Collisions
    * - Table write and a lookup of the same handler
      - They never share a cycle. A message whose header was found before the write's cycle uses
        the old entry (also while it is stalled), and one found after uses the new entry.
-   * - Credit return and a grant for the same core in one cycle
-     - Both apply: in-use becomes in-use + 1 - count. If count exceeds in-use + 1, ERR_CREDIT
+   * - Credit return and a grant for the same core
+     - A return is applied in the cycle after the port takes it, together with any grant of
+       that cycle, so in-use becomes in-use + 1 - count. If count exceeds in-use + 1, ERR_CREDIT
        counts and in-use becomes 0.
-   * - Credit limit write and a grant for the same core in one cycle
-     - The grant uses the old limit, and the new limit applies from the next cycle.
+   * - Credit limit write and a grant for the same core
+     - A grant uses the limit of the cycle before it, so a new limit applies to grants from the
+       second cycle after it is written.
    * - Release broadcast and an enqueue of the same source
      - No loss in any cycle: the descriptor is ready exactly when its sequence number equals
        the source's release number after the grant.
@@ -465,8 +475,9 @@ Collisions
    * - Error event and a clearing write of its counter in one cycle
      - The order is free, and the counter reads 0 or 1 afterwards.
    * - Read and write of one bank in one cycle
-     - Never presented. The write goes ahead, and the read waits a cycle (a head is not granted,
-       a multi-beat read pauses).
+     - Never presented. The write goes ahead, and the dispatcher reads the next beat of its
+       message from the other bank instead and restores the order before the port, so the
+       packet is unchanged.
 
 Resets
 ------
@@ -486,7 +497,8 @@ central register and one register in each unit. ``ing_tready``, ``crd_ready`` an
    * - ``rst_core_n`` alone
      - No port of the core domain takes a transfer. A packet in progress on ``dsp_*`` ends
        without ``dsp_tlast``. The slave answers core resources with SLVERR and STATUS shows
-       CORE_RESET.
+       CORE_RESET, which stays set for a few clk cycles after the release while the release
+       passes the synchronizer, the tree and the crossing.
      - The sweeps clear the register files (128 cycles) and the table (256 cycles). Credit
        limits and counts, counters, queues and sequence numbers are 0.
    * - ``rst_ctrl_n`` alone
@@ -548,9 +560,14 @@ in clk_ctrl cycles:
    * - Total
      - 8
 
-``rst_ctrl_n`` must be held low for at least 8 clk_ctrl cycles. After the release, each
-domain's first transfer is accepted after its synchronizer and tree (4 cycles of its clock),
-and the core domain's ``ing_tready`` rises after the 256-cycle table sweep.
+``rst_ctrl_n`` must be held low for at least 8 clk_ctrl cycles.
+
+Counting the first edge of a clock that samples its reset pin high as edge 1, the first transfer
+after a release is taken as follows. ``crd_ready`` is high for edge 5 of clk, so a credit return
+can be taken there. ``ing_tready`` rises when both sweeps have ended, about 260 clk cycles after
+the release, and STATUS.CORE_READY is set a few cycles later. The slave's ready outputs are
+high for edge 8 of clk_ctrl, after the synchronizer, the tree and the core side's report that it
+is idle.
 
 Core reset and its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,8 +31,8 @@ Units
      - clk, clk_ctrl
    * - Ingress
      - ``amu_ingress``
-     - Input skid buffer, four batch contexts with byte residue, header finder, 32-byte byte
-       rotator, slot allocation requests, bank write requests
+     - Input skid buffer and acceptance pacing, four batch contexts with byte residue, header
+       finder, 32-byte byte rotator, slot allocation requests, bank write requests
      - clk
    * - Handler table
      - ``amu_htable``
@@ -44,8 +44,8 @@ Units
      - clk
    * - Queue (one per queue)
      - ``amu_queue``
-     - Slot free mask, start bank, eight-entry descriptor FIFO in flops, ready bit of every
-       entry
+     - Slot free mask, start bank, descriptor FIFO in flops (head register and seven-entry
+       ring), ready bit of every entry
      - clk
    * - Bank pair (one per queue)
      - ``amu_bank_pair``
@@ -54,8 +54,8 @@ Units
      - clk
    * - Dispatcher
      - ``amu_dispatch``
-     - Round-robin grant, per-core credits, bank read requests, read-data mux, descriptor
-       insertion, output skid buffer
+     - Round-robin grant, per-core credits, read engine with one beat of read-ahead, late
+       register, read-data mux, descriptor insertion, hold register, output skid buffer
      - clk
    * - Control
      - ``amu_ctrl``
@@ -69,8 +69,8 @@ SRAMs, clock gates and reset synchronizers sit behind one-cell wrappers: ``amu_b
 model for the macros, so the testbench carries its own models with the LEF pin names.
 
 All FIFOs, the ready-bit compare, the arbiter and the credit counters are placed together beside
-the dispatcher, because grant, pop, credit update and the release broadcast close in one cycle.
-Each bank pair receives only registered requests.
+the dispatcher, because grant, pop, credit update and the head compare close in one cycle. Each
+bank pair receives only registered requests.
 
 Operation
 ---------
@@ -78,16 +78,17 @@ Operation
 A header is found in cycle 2 after its beat is accepted. The handler table is read in the same
 cycle, and in cycle 3 the entry selects the queue and core. A slot and a FIFO entry of that
 queue are reserved together in cycle 3 (allocation). When no slot or FIFO entry is free, the
-header waits and ``ing_tready`` stays low, which stalls all four contexts. The arguments are
-rotated into slot alignment and written beat by beat into the queue's banks.
+header waits and ``ing_tready`` stays low, which stalls all four contexts. ``ing_tready`` is also
+paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
+arguments are rotated into slot alignment and written beat by beat into the queue's banks.
 
 A message completes in the cycle in which its last byte leaves the rotator. Completion starts
 the ordering read (O0), the message receives the next sequence number of its source (O1), and
 its descriptor is written into the FIFO entry reserved for it (O2). A descriptor is ready when
 its sequence number equals its source's release number. The dispatcher grants at most one ready
-head per cycle, round robin among queues whose head core has a credit and whose first read does not
-meet a bank write. The grant pops the head, spends a credit, writes the release number and
-broadcasts it, and the message's beats are read from the banks and sent as one packet.
+head per cycle, round robin among queues whose head core has a credit. The grant pops the head and
+spends a credit, the release number is written and broadcast in the next cycle, and the message's
+beats are read from the banks and sent as one packet.
 
 Slot layout
 ~~~~~~~~~~~
@@ -104,8 +105,10 @@ alternates between the two banks across message boundaries. At allocation the qu
 bank register advances by the parity of the message's beat count. It is 0 after a core reset.
 Slots are allocated round robin, from the one after the last allocated.
 
-A message that is cut short by the end of its batch after allocation frees its slot and FIFO
-reservation. Its partial data is never read.
+A slot is freed by the last read of its message. It can be allocated again two cycles after that
+read is presented, and its first new write follows at least two cycles later. A message that is
+cut short by the end of its batch after allocation frees its slot and FIFO reservation. Its
+partial data is never read.
 
 Pipeline and latency
 --------------------
@@ -136,10 +139,10 @@ meets no contention.
      - O2: descriptor written into its FIFO entry
    * - 5
      - Bank write presented
-     - Grant and credit update, release write and broadcast
+     - Grant and credit update
    * - 6
      -
-     - Bank read presented
+     - Bank read presented, release write and broadcast
    * - 7
      -
      - Read data registered after the 2:1 stage in the bank pair
@@ -151,38 +154,83 @@ The latency limit is 13 cycles from the accepting edge of the last ingress beat 
 edge at which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone
 one-beat message reaches it in 9 cycles. The header finder takes one header per cycle, and a
 beat can hold at most four headers (four messages without arguments), so the fourth message of
-such a beat completes three cycles late and reaches dispatch in 12 cycles. This leaves one
-cycle of margin, which is kept for a register that placement may ask for.
+such a beat completes three cycles late and reaches dispatch in 12 cycles. The latency run
+(``+test=latency``) measures 12 cycles.
 
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
-read meets the write of the other bank and no grant is held back. The bank write is presented
-in cycle 5 from stage B so that the arbiter in cycle t sees the write of cycle t + 1 in the
-stage A register.
+read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
+that the dispatcher in cycle t sees the write of cycle t + 1 in the stage A register and can
+choose its read before the write is presented.
+
+Ingress pacing
+~~~~~~~~~~~~~~
+
+``ing_tready`` is a register. It is raised for the next beat only when the header-finder steps
+and bank writes already inside ingress end in time for that beat to meet the latency limit, the
+steps within three cycles and the writes within four. A beat costs the finder one cycle per step
+and the write stage one cycle per bank write, and a write never leaves before its step. The beat
+accepted in the same cycle is counted too, with its cost worked out at the port from its bytes
+and its context's state. A beat that waits on the port is the next one accepted, so its own cost
+is used, and its writes must end within six cycles. A beat that may need five write cycles
+lowers the write limit by one while any context could start one. A beat that entered the skid
+buffer during a stall is not costed and holds the next beat back.
+
+Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
+exactly in a simulation of ingress alone: a header with only its first byte in one beat and
+empty messages behind it (a first message of 23 argument bytes, then empty messages), the same
+split header after three headers in the first beat (a first message of 7 argument bytes, then
+empty messages), and four contexts interleaving batches of short messages. The top-level
+latency run does not contain these patterns.
 
 Banks and throughput
 --------------------
 
-A bank is single-ported. When a read and a write of one bank fall in one cycle, the write goes
-ahead and the read yields. The arbiter does not grant a head whose first read would meet the
-next cycle's bank write, and a multi-beat read that would meet a write pauses for that cycle.
+A bank is single-ported. When a read and a write of one bank would fall in one cycle, the write
+goes ahead and the read takes another beat. The dispatcher reads the lowest unread beat of the
+message it is sending. When the stage A register shows that the bank of that beat is written in
+the next cycle, the dispatcher reads the following beat from the other bank instead, and the
+lowest beat is read as soon as its bank is free. The lowest unread beat is always read next, so
+at most one beat is ever out of order. Every read is of a beat already in its bank, because a
+message is granted at the earliest in the cycle of its last write and its first read is
+presented in the next cycle.
+
+A beat read early waits in a 266-bit hold register (data, keep, core and last) in front of the
+output skid buffer until the beat ahead of it arrives, and the beats behind it pass through the
+hold register one cycle late until the stream has a gap. The hold register also keeps a beat
+while the four skid entries are full, which is judged from the registered count so that
+``dsp_tready`` reaches only the skid buffer control. A read is issued only while fewer than six
+beats are between their read and their registered acceptance at the port, because the output
+register, the four skid entries and the hold register take six.
+
+The grant does not look at the bank writes. A head whose first beat is blocked is still granted.
+When the dispatcher is otherwise idle, such a head reads beat 1 at the grant if it has more than
+one beat, and a one-beat message is read when its bank is free. The descriptor register holds
+the granted descriptor from the grant until beat 0 is read.
+
+The next message can be granted while the dispatcher is on the last beat of a message whose
+beat 0 has been read. If that last beat is read in the same cycle, the new message's first read
+follows in the next cycle. If the last beat is blocked, it moves to a one-entry late register and
+is read before any other beat. The new message's first beat is then read at the grant if its
+bank is free, and it waits in the hold register as an early beat. A message's slot is freed by
+its last read, so a beat in the late register keeps its slot until it is read.
 
 For traffic that reaches one queue from one context, writes alternate between the two banks in
-every cycle. A read that lags the write by an odd number of cycles then alternates in step and
-never meets it, and a read that lags by an even number meets it once, pauses and is odd from
-then on. One-beat messages to one queue read one cycle after their write and run at one
+every cycle. A read that lags the write by an odd number of cycles never meets it, and one that
+lags by an even number takes the beats of each pair in swapped order, so both run at one beat
+per cycle. One-beat messages to one queue read one cycle after their write and run at one
 message per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because
 the start bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran
-this mix at 75%. Long messages spread over several queues run at one beat per cycle.
+this mix at 75%. Long messages spread over several queues run at one beat per cycle. Two
+contexts that interleave beats of eight-beat messages into one queue while it is being read form
+the write pattern x, x, not x, not x, and with the read-ahead the queue is still read at one
+beat per cycle (``+test=two_contexts``).
 
-Two contexts that interleave beats of eight-beat messages into one queue while it is being read
-form the write pattern x, x, not x, not x (both messages start on the same bank, because an
-even beat count keeps the start bank). An alternating read finds its bank free in two cycles
-of every four, so the queue is read at about half a beat per cycle while both writes stream,
-and ingress stalls when the queue's slots are used up. This case stays below the one beat per
-cycle of the requirements. The sustained figure is taken from the bench run
-``+test=two_contexts`` and recorded in the runs table, and the item is open in Bonito-AMU
-Design Review (S5). A small write buffer per bank pair would remove it and is not built.
+One case remains below one beat per cycle. When four contexts all write one queue while it is
+being read, one bank of that queue can be written several cycles in a row, which one beat of
+read-ahead does not always cover. A simulation of the back end alone measured 94.4 beats per
+100 cycles for this traffic at commit ce45469. The item is open in Bonito-AMU Design Review
+(A3).
 
 Ordering
 --------
@@ -191,8 +239,11 @@ Every source has a 16-bit issue number (the next sequence number to give) and a 
 number (the sequence number that may dispatch next). Four sources share a 64-bit word, the
 issue numbers in one 128x64 register file and the release numbers in the other, and writes use
 the lane mask. Sequence numbers are given in completion order, which is also the order in which
-descriptors enter the FIFOs. A grant writes release = seq + 1 for its source and broadcasts
-(source, seq + 1) to every FIFO entry and to O1 and O2, which set ready on a match.
+descriptors enter the FIFOs. In the cycle after a grant, a register writes release = seq + 1 for
+its source and broadcasts (source, seq + 1) to every FIFO entry and to O1 and O2, which set ready
+on a match. The broadcast is registered to keep the compare of every entry out of the grant
+loop. Each queue compares it with its head in the same cycle and adds the match to the head's
+ready bit, so the next message of a source can be granted in the cycle after its predecessor.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +275,11 @@ complete. The commit follows in the next cycle only when the message holds its a
 otherwise nothing is written and O0 is launched again when the message completes. A one-beat
 message is allocated and committed in the same cycle.
 
+Each FIFO is a head register with a seven-entry ring behind it, every ring entry behind its own
+clock gate. A push into an empty FIFO, or into one whose only entry is popped in the same cycle,
+goes straight to the head, and a pop loads the head from the oldest ring entry, so a pop selects
+only the head's input.
+
 The FIFO entry is reserved at allocation together with the slot, so O1 never holds and the
 back end accepts every completion. The queue status that ingress sees (``q_slot_avail``,
 ``q_slot_next``, ``q_start_bank``) is registered from the values after the current cycle's
@@ -247,7 +303,9 @@ count (16) are both at least the number of contexts (4).
 
 The sequence space must hold every message of one source that is in flight at once. In flight
 means completed and not yet granted, at most one per FIFO entry, so 8 x ``NUM_QUEUES`` (at
-most 80) against 65,536 numbers.
+most 80) against 65,536 numbers. The FIFO entries and heads compare only the low seven bits of
+the sequence number with the broadcast, which is exact for the same reason, since 80 is below
+128.
 
 Models
 ~~~~~~
@@ -291,8 +349,11 @@ behaviour, the FIFOs, the four bypasses above, the grant and its broadcast. Its 
 check that every reservation belongs to one open message or to O2, that each source's messages
 in flight match the reference count, that the register files hold the reference issue and
 release numbers, and that a descriptor's ready bit is set exactly when it is next for its
-source. The numbering is asserted at O1 and the dispatch order at the grant. In both models a
-liveness property requires that every reachable state can drain, which is the deadlock check.
+source. The numbering is asserted at O1 and the dispatch order at the grant. The model grants
+and broadcasts in one cycle, while the RTL broadcasts from a register in the next cycle. The
+ordering stages see that broadcast as the model's grant, and the granted descriptor has already
+left its FIFO, so the model's cases carry over. In both models a liveness property requires
+that every reachable state can drain, which is the deadlock check.
 
 Both models pass. The models leave out the resets and sweeps, the control port and table
 access, bank collisions, beat counts and arbitration fairness (any eligible head may be
@@ -368,14 +429,25 @@ Credits and dispatch
 --------------------
 
 Every core has an 8-bit credit limit, set over AXI4-Lite and 0 after a core reset, and an 8-bit
-count in use. A queue head is eligible when it is ready, its core's count is below its limit
-and its read meets no bank write. The arbiter grants round robin among eligible heads (after
-queue q, queue q + 1 has priority). The registered eligibility of each core feeds the arbiter,
-and the grant and the same cycle's credit return update the count and the eligibility in one
-cycle, so credits stay exact. A grant adds 1 and a return subtracts its count. A return larger
-than the count (after the grant) is counted in ERR_CREDIT and the count becomes 0. A lowered
-limit stops grants to that core until returns bring the count below it. A granted message is
-read beat by beat and the next grant waits for the dispatch path to have room for it.
+count in use. A queue head is eligible when it is ready and its core's count is below its limit.
+The arbiter grants round robin among eligible heads (after queue q, queue q + 1 has priority). A
+grant adds 1 to its core's count and a return subtracts its count. A return taken at the port is
+registered and applied in the next cycle together with that cycle's grant, so the counts stay
+exact. A return larger than the count (after the grant) is counted in ERR_CREDIT and the count
+becomes 0.
+
+Eligibility is registered per queue, for the core of the head that the queue will show in the
+next cycle, with both outcomes of the current grant (head popped or held) formed ahead of it.
+This keeps the 16:1 core select out of the grant loop. The registered value is formed from the
+count and limit of the cycle before the grant, with that cycle's grant applied and its return
+left out. A return therefore counts toward eligibility one cycle after it counts in the
+count, and a new limit applies to grants from the second cycle after it is written. Both can
+only delay a grant. A lowered limit stops grants to that core until returns bring the count
+below it.
+
+A granted message is read beat by beat as described in Banks and throughput, and the next grant
+can come while its last beat is read. A grant also needs the dispatcher idle or on the last
+beat of a message, room in the output and an empty late register.
 
 Control
 -------
@@ -580,9 +652,49 @@ Verification
 The self-checking testbench drives the ports from a reference model of this specification.
 Its runs are ``+test=workload`` (sustained traffic, throughput figures and activity for power),
 ``+test=latency``, ``+test=one_queue``, ``+test=two_contexts``, ``+test=drops``,
-``+test=credits``, ``+test=control``, ``+test=resets`` and ``+test=ordering``, which replays the
-case files above. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
-100 cycles over a steady window, at least 99), ``FIGURE beat_rate_pct`` (the lower of ingress
-and dispatch beats per 100 cycles over a steady window of long messages spread over queues, at
-least 99) and ``FIGURE latency_cycles`` (the largest latency of an uncontended run, four-header
-beats included, at most 13).
+``+test=credits``, ``+test=control``, ``+test=resets``, ``+test=control_reset``,
+``+test=reset_phases``, ``+test=ordering``, which replays the case files above, and
+``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
+100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
+beats per 100 cycles over a steady window of long messages spread over queues) and ``FIGURE
+latency_cycles`` (the largest latency of an uncontended run, four-header beats included).
+
+All twelve runs pass at commit ce45469 in Verilator. The first three figures are sign-off
+limits, and the two one-queue figures are asserted by their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 14 28
+
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - ``msg_rate_pct``
+     - ``+test=workload``
+     - 100.0
+     - at least 99
+   * - ``beat_rate_pct``
+     - ``+test=workload``
+     - 100.0
+     - at least 99
+   * - ``latency_cycles``
+     - ``+test=latency``
+     - 12
+     - at most 13
+   * - ``one_queue_msg_rate_pct``
+     - ``+test=one_queue``
+     - 100.0
+     - at least 99
+   * - ``one_queue_mixed_beat_rate_pct``
+     - ``+test=one_queue``
+     - 100.0
+     - at least 99
+   * - ``two_context_beat_rate_pct``
+     - ``+test=two_contexts``
+     - 100.0
+     - none in the run
+   * - Four contexts writing one queue that is being read, beats per 100 cycles
+     - back end alone
+     - 94.4
+     - below one beat per cycle, open
