@@ -32,8 +32,7 @@ block. ``rst_core_n`` must be held low for at least 16 clk cycles and ``rst_ctrl
 receive and credit state, from the same source and for at least the same time. A batch or a
 packet cut by the core reset is lost on both sides, and the host restarts with no credits in
 use. The control reset may be applied alone at any time, and the AXI4-Lite master must not
-reuse an outstanding transaction across it. The master must present a write's address and data
-in the same cycle, because the slave takes both at one edge (Bonito-AMU Interface, Registers).
+reuse an outstanding transaction across it.
 
 After the core reset ends, the block sweeps its table and ordering state and reports
 STATUS.CORE_READY after about 260 clk cycles. Handler entries and credit limits are written

@@ -434,10 +434,10 @@ response:
      - OKAY
      - Performed
 
-The ready outputs are registers. ``axil_awready`` and ``axil_wready`` are one signal, high
-while the write channel is idle, and a write is taken at a clk_ctrl edge at which it and both
-``axil_awvalid`` and ``axil_wvalid`` are high, so the master must present the address and the
-data in the same cycle. ``axil_arready`` is high while the read channel is idle, and a read is
+The ready outputs are registers. ``axil_awready`` and ``axil_wready`` are high while the write
+channel is idle and its own transfer has not been taken. The address and the data are each
+taken at a clk_ctrl edge at which the ready and the valid are both high, in either order or
+together, and the write goes ahead once both are held. ``axil_arready`` is high while the read channel is idle, and a read is
 taken with ``axil_arvalid`` at the same edge. A ready falls at the edge that takes its transfer
 and rises again one cycle after the response has been taken. Nothing is taken from a valid that
 falls before an edge at which ready is high, so a master that drops valid in its own reset
