@@ -31,10 +31,10 @@ verdict() {
   "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
-  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q "SIGNOFF PARTIAL"
+  [ "$status" -eq 0 ] && grep "^SIGNOFF " "$log" | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
 }
 
-step function verdict build/ci/function.txt signoff run signoff/amu.toml --only lock,design,bench
+step function verdict build/ci/function.txt signoff run signoff/amu.toml --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step equivalence-synthesis make equiv-synth
 step placement make place
