@@ -37,7 +37,7 @@ define stage_def
 		$(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_def.tcl
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan check-placed equiv-place
+.PHONY: floorplan place cts route final picture layout-picture check-floorplan check-placed equiv-place
 
 # make -o keeps the stock flow from rebuilding its database from a new netlist, so it is removed here
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -54,6 +54,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 FLOW_HOOKS_floorplan = config.mk wire_rc.tcl outline.tcl scan_swap.tcl pins.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl
 FLOW_HOOKS_place = scan_stitch.tcl place_repair.tcl
 FLOW_HOOKS_cts = cts_prepare.tcl cts_repair.tcl
+FLOW_HOOKS_route = route_repair.tcl
 FLOW_HOOKS_final = upper_layers.tcl
 
 define stage_hooks
@@ -65,6 +66,7 @@ endef
 $(eval $(call stage_hooks,floorplan,2))
 $(eval $(call stage_hooks,place,3))
 $(eval $(call stage_hooks,cts,4))
+$(eval $(call stage_hooks,route,5))
 $(eval $(call stage_hooks,final,6))
 $(FLOW_WORK)/hooks.cts: $(CLOCK_TRUNK_TCL)
 
@@ -80,7 +82,7 @@ cts: place $(FLOW_WORK)/hooks.cts
 	$(ORFS) cts
 	$(call stage_def,4_cts)
 
-route: cts
+route: cts $(FLOW_WORK)/hooks.route
 	$(ORFS) route
 	$(call stage_def,5_route)
 
@@ -93,6 +95,14 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(PICTURE_DEF) \
 		PICTURE_PNG=$(FLOW_REPORTS)/$(basename $(notdir $(PICTURE_DEF))).png PICTURE_RESOLUTION=0.2 \
 		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/flow/picture.tcl
+
+# small picture of the final layout for the README; cells are drawn only at a fine resolution, so it is
+# drawn large and scaled down to 900 pixels
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(FLOW_RESULTS)/6_final.def \
+		PICTURE_PNG=$(FLOW_REPORTS)/layout_large.png PICTURE_RESOLUTION=0.05 \
+		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/flow/picture_overview.tcl
+	convert $(FLOW_REPORTS)/layout_large.png -resize 900x $(FLOW_REPORTS)/layout.png
 
 CHECK_DEF ?= $(PICTURE_DEF)
 check-floorplan:
