@@ -97,6 +97,8 @@ package amu_ref_model;
     int sequence_number;
     int context_id;
     longint complete_cycle;
+    longint number;
+    int latency;
     logic [7:0] arguments[$];
 
     function int beats();
@@ -152,6 +154,7 @@ package amu_ref_model;
     int current_beat;
     bit skipping;
     longint packets;
+    longint completed;
 
     // credits seen by the host: received first beats less returns
     int outstanding[NUM_CORES];
@@ -164,16 +167,16 @@ package amu_ref_model;
     int dispatched[NUM_SOURCES];
     int dispatched_sequence[NUM_SOURCES][$];
 
-    // latency of messages dispatched since the last clear
-    int latency_max;
-    int latency_count;
-    amu_message latency_worst;
+    // messages dispatched while kept, each with its latency
+    bit keep_recent;
+    amu_message recent[$];
 
     function new();
       num_queues = 0;
       cycle = 0;
       failures = 0;
       packets = 0;
+      completed = 0;
       for (int h = 0; h < NUM_HANDLERS; h++) begin
         table_writing[h] = 0;
         table_write_value[h] = 32'd0;
@@ -183,7 +186,7 @@ package amu_ref_model;
         limit_write_value[c] = 0;
       end
       core_reset();
-      clear_latency();
+      keep_recent = 1'b0;
     endfunction
 
     function void start_cycle(longint value);
@@ -195,12 +198,6 @@ package amu_ref_model;
       if (failures <= MAX_REPORTS) begin
         $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, text);
       end
-    endfunction
-
-    function void clear_latency();
-      latency_max = 0;
-      latency_count = 0;
-      latency_worst = null;
     endfunction
 
     // everything that a core reset clears, together with the host and transport state
@@ -368,6 +365,8 @@ package amu_ref_model;
       message.sequence_number = issue[message.source];
       issue[message.source] = (issue[message.source] + 1) % 65536;
       message.complete_cycle = cycle;
+      message.number = completed;
+      completed++;
       expected[message.source].push_back(message);
       pending++;
       pending_per_core[message.core]++;
@@ -399,7 +398,6 @@ package amu_ref_model;
     function int dispatch_beat(logic [255:0] data, logic [31:0] keep, logic [3:0] dest, bit last,
                                longint first_valid_cycle);
       int beats;
-      int latency;
       int source;
       int position;
       logic [31:0] keep_expected;
@@ -439,11 +437,9 @@ package amu_ref_model;
         if (dest !== 4'(current.core)) begin
           fail($sformatf("tdest %0d, expected %0d (%s)", dest, current.core, current.describe()));
         end
-        latency = int'(first_valid_cycle - current.complete_cycle);
-        latency_count++;
-        if (latency > latency_max || latency_worst == null) begin
-          latency_max = latency;
-          latency_worst = current;
+        current.latency = int'(first_valid_cycle - current.complete_cycle);
+        if (keep_recent) begin
+          recent.push_back(current);
         end
         outstanding[current.core]++;
         if (outstanding[current.core] > limit_bound[current.core]) begin

@@ -144,6 +144,19 @@ module amu_tb;
   logic [3:0]   held_tdest;
   logic         held_tlast;
 
+  // latency run
+  localparam int PARKED_CORE = 15;
+
+  typedef int int_queue_t[$];
+
+  int      latency_checked;
+  int      latency_largest;
+  string   latency_worst;
+  int      burst_handler[16];
+  int      burst_used[16];
+  int      burst_parked;
+  int      burst_source;
+
   // handlers known valid, by queue and by core
   int      all_handlers[$];
   int      queue_handlers[16][$];
@@ -247,6 +260,9 @@ module amu_tb;
     held_tkeep = '0;
     held_tdest = '0;
     held_tlast = 1'b0;
+    latency_checked = 0;
+    latency_largest = 0;
+    latency_worst = "none";
 
     test_name = "workload";
     seed = 1;
@@ -1081,6 +1097,54 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
+  function automatic string lengths_text(int lengths[$]);
+    string text;
+    text = $sformatf("%0d", lengths[0]);
+    for (int i = 1; i < lengths.size(); i++) begin
+      text = $sformatf("%s, %0d", text, lengths[i]);
+    end
+    return text;
+  endfunction
+
+  function automatic string contexts_text(bit interleaved);
+    if (interleaved) begin
+      return " on interleaved contexts";
+    end
+    return "";
+  endfunction
+
+  // messages of the lengths given, in turn or at random, spread over the queues, in messages per 100 cycles
+  task automatic run_length_rate(int lengths[$], bit in_turn, bit interleaved, output real rate);
+    amu_batch batch;
+    real ingress_rate;
+    real dispatch_rate;
+    real packet_rate;
+    real message_rate;
+    longint start_packets;
+    longint start_completed;
+
+    start_packets = model.packets;
+    transport.mode = interleaved ? CONTEXT_RANDOM : CONTEXT_PER_BATCH;
+    for (int b = 0; b < 24; b++) begin
+      batch = new(b % 4);
+      for (int i = 0; i < 40; i++) begin
+        batch.add_message(random, pick(all_handlers), random.below(NUM_SOURCES),
+                          lengths[in_turn ? i % lengths.size() : random.below(lengths.size())]);
+      end
+      transport.push(batch);
+    end
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    start_completed = model.completed;
+    measure(500, ingress_rate, dispatch_rate, packet_rate);
+    message_rate = 100.0 * real'(model.completed - start_completed) / 500.0;
+    rate = (message_rate < packet_rate) ? message_rate : packet_rate;
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
   function automatic void host_prompt();
     host.ready_percent = 100;
     host.return_percent = 100;
@@ -1098,6 +1162,10 @@ module amu_tb;
     real interleaved_rate;
     real beat_rate;
     real message_rate;
+    real length_rate;
+    real crossing_rate;
+    string crossing_worst;
+    int lengths[$];
 
     load_handlers(64);
     set_all_limits(255);
@@ -1111,6 +1179,44 @@ module amu_tb;
     run_long_beat_rate(180, 1'b0, serial_rate);
     run_long_beat_rate(180, 1'b1, interleaved_rate);
     beat_rate = (serial_rate < interleaved_rate) ? serial_rate : interleaved_rate;
+
+    // messages that stay within a beat, one a cycle
+    for (int kind = 0; kind < 6; kind++) begin
+      case (kind)
+        0: lengths = '{0};
+        1: lengths = '{8};
+        2: lengths = '{24};
+        3: lengths = '{0, 0, 0, 0, 24};
+        4: lengths = '{8, 8, 24};
+        default: lengths = '{16, 0};
+      endcase
+      for (int interleaved = 0; interleaved < 2; interleaved++) begin
+        run_length_rate(lengths, 1'b1, interleaved, length_rate);
+        if (length_rate < 99.0) begin
+          model.fail($sformatf("messages of %s argument bytes%s: %0.1f per 100 cycles, at least 99 required",
+                               lengths_text(lengths), contexts_text(interleaved), length_rate));
+        end
+      end
+    end
+
+    // one-beat messages across beats fall short of one a cycle on interleaved contexts, so they give a figure
+    crossing_rate = 100.0;
+    for (int kind = 0; kind < 24; kind++) begin
+      case (kind)
+        0: lengths = '{0, 24};
+        8: lengths = '{0, 8, 16, 24};
+        default: lengths = '{kind};
+      endcase
+      for (int interleaved = 0; interleaved < 2; interleaved++) begin
+        run_length_rate(lengths, kind != 8, interleaved, length_rate);
+        if (length_rate < crossing_rate) begin
+          crossing_rate = length_rate;
+          crossing_worst = $sformatf("messages of %s argument bytes%s", lengths_text(lengths),
+                                     contexts_text(interleaved));
+        end
+      end
+    end
+    $display("one-beat messages across beats: lowest %0.1f per 100 cycles, %s", crossing_rate, crossing_worst);
 
     // mixed traffic for activity
     host.ready_percent = 90;
@@ -1127,17 +1233,332 @@ module amu_tb;
     $display("FIGURE beat_rate_pct %0.1f", beat_rate);
     $display("FIGURE serial_beat_rate_pct %0.1f", serial_rate);
     $display("FIGURE interleaved_beat_rate_pct %0.1f", interleaved_rate);
+    $display("FIGURE crossing_msg_rate_pct %0.1f", crossing_rate);
+  endtask
+
+  // at most 13 cycles, exactly 9 for a lone message and 8 + k for the k-th message of a one-beat batch
+  task automatic check_latencies(string what, longint first, bit lone, bit one_beat);
+    int expected;
+    foreach (model.recent[i]) begin
+      latency_checked++;
+      if (model.recent[i].latency > latency_largest) begin
+        latency_largest = model.recent[i].latency;
+        latency_worst = $sformatf("%s, %s", what, model.recent[i].describe());
+      end
+      expected = lone ? 9 : one_beat ? 9 + int'(model.recent[i].number - first) : 0;
+      if (model.recent[i].latency > 13 || (expected != 0 && model.recent[i].latency != expected)) begin
+        model.fail($sformatf("%s: latency %0d cycles, expected %s (%s)", what, model.recent[i].latency,
+                             expected == 0 ? "at most 13" : $sformatf("%0d", expected), model.recent[i].describe()));
+      end
+    end
+    model.recent.delete();
   endtask
 
   task automatic latency_case(int context_id, int handlers[$], int sources[$], int lengths[$]);
     amu_batch batch;
+    longint first;
     batch = new(context_id);
     foreach (lengths[i]) begin
       batch.add_message(random, handlers[i % handlers.size()], sources[i % sources.size()], lengths[i]);
     end
+    first = model.completed;
+    model.recent.delete();
     transport.push(batch);
     wait_idle(2000, "latency case");
+    check_latencies($sformatf("batch of %s argument bytes on context %0d", lengths_text(lengths), context_id), first,
+                    lengths.size() == 1, batch.size() <= 32);
     wait_cycles(random.range(4, 12));
+  endtask
+
+  // a burst message of one dispatch beat shares its queue with one other at most and has a source of its
+  // own, so no grant waits for another. a longer message is parked in the last queue, whose core gets no
+  // credit until the others have left, so that its extra beats hold no one up.
+  function automatic bit burst_add(amu_batch batch, int length);
+    int queue;
+    int free[$];
+    if (8 + length > 32) begin
+      if (burst_parked >= 6) begin
+        return 1'b0;
+      end
+      queue = model.num_queues - 1;
+      burst_parked++;
+    end else begin
+      for (int q = 0; q < model.num_queues - 1; q++) begin
+        if (burst_used[q] < 2) begin
+          free.push_back(q);
+        end
+      end
+      if (free.size() == 0) begin
+        return 1'b0;
+      end
+      queue = free[random.below(free.size())];
+      burst_used[queue]++;
+    end
+    batch.add_message(random, burst_handler[queue], 256 + burst_source, length);
+    burst_source = (burst_source + 1) % 256;
+    return 1'b1;
+  endfunction
+
+  function automatic void burst_begin();
+    foreach (burst_used[q]) begin
+      burst_used[q] = 0;
+    end
+    model.recent.delete();
+  endfunction
+
+  function automatic amu_batch burst_batch(int context_id, int lengths[$], int beats = -1);
+    amu_batch batch;
+    batch = new(context_id);
+    foreach (lengths[i]) begin
+      if (!burst_add(batch, lengths[i])) begin
+        model.fail("bench: burst has no room for its messages");
+      end
+    end
+    batch.pause_beats = beats;
+    return batch;
+  endfunction
+
+  function automatic amu_batch burst_rest(int context_id);
+    amu_batch item;
+    item = new(context_id);
+    item.resume = 1'b1;
+    return item;
+  endfunction
+
+  function automatic amu_batch burst_gap(int cycles);
+    amu_batch item;
+    item = new(0);
+    item.idle_cycles = cycles;
+    return item;
+  endfunction
+
+  // a context other than both given
+  function automatic int next_context(int first, int second);
+    int x;
+    x = (second + 1) % 4;
+    if (x == first) begin
+      x = (x + 1) % 4;
+    end
+    return x;
+  endfunction
+
+  // another context's beat: four headers, one, two, or one with a tail
+  function automatic int_queue_t other_lengths(int kind);
+    case (kind)
+      0: return '{0, 0, 0, 0};
+      1: return '{24};
+      2: return '{8, 8};
+      default: return '{0, 16};
+    endcase
+  endfunction
+
+  task automatic release_parked();
+    set_limit(PARKED_CORE, 255);
+    wait_idle(4000, "parked messages");
+    model.recent.delete();
+    set_limit(PARKED_CORE, 0);
+    burst_parked = 0;
+  endtask
+
+  task automatic burst_end(string what);
+    longint start;
+    start = cycle;
+    while (transport.busy() || model.pending != burst_parked || !model.dispatch_idle()) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        model.fail($sformatf("%s: not dispatched after 2000 cycles", what));
+        break;
+      end
+    end
+    check_latencies(what, 0, 1'b0, 1'b0);
+    if (burst_parked >= 4) begin
+      release_parked();
+    end
+    wait_cycles(random.range(1, 6));
+  endtask
+
+  // whole batches, first beats, the rest of a batch and idle cycles, in the order given
+  task automatic latency_sequence(string what, amu_batch items[$]);
+    transport.mode = CONTEXT_IN_ORDER;
+    foreach (items[i]) begin
+      transport.push_ordered(items[i]);
+    end
+    burst_end(what);
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  task automatic latency_burst(int contexts, int idle_percent);
+    amu_batch batch;
+    amu_batch batches[$];
+    int first_context;
+    int length;
+    int draw;
+
+    burst_begin();
+    first_context = random.below(4);
+    for (int i = 0; i < contexts; i++) begin
+      batch = new((first_context + i) % 4);
+      for (int m = random.range(1, 7); m > 0; m--) begin
+        draw = random.below(20);
+        if (draw < 5) begin
+          length = 0;
+        end else if (draw < 8) begin
+          length = 24;
+        end else if (draw < 17) begin
+          length = random.range(1, 23);
+        end else begin
+          length = random.range(25, (draw == 19) ? MAX_LENGTH : 72);
+        end
+        void'(burst_add(batch, length));
+      end
+      if (batch.size() > 0) begin
+        batches.push_back(batch);
+      end
+    end
+    transport.mode = random.below(3);
+    transport.idle_percent = idle_percent;
+    foreach (batches[i]) begin
+      transport.push(batches[i]);
+    end
+    burst_end($sformatf("burst on %0d contexts", contexts));
+    transport.idle_percent = 0;
+  endtask
+
+  task automatic latency_sequences();
+    amu_batch items[$];
+    int lengths[$];
+    int four[$];
+    int other;
+    int start;
+    int position;
+
+    for (int q = 0; q < model.num_queues; q++) begin
+      burst_handler[q] = 100 + q;
+      write_entry(100 + q, 1'b1, q, (q == model.num_queues - 1) ? PARKED_CORE : q, 5000 + q);
+    end
+    refresh_handlers();
+    set_limit(PARKED_CORE, 0);
+    burst_parked = 0;
+    burst_source = 0;
+    four = '{0, 0, 0, 0};
+
+    // idle cycles after a one-header beat while the finder is busy
+    for (int x = 0; x < 4; x++) begin
+      for (int ahead = 0; ahead < 3; ahead++) begin
+        for (int idle = 1; idle <= 3; idle++) begin
+          burst_begin();
+          items.delete();
+          items.push_back(burst_batch(x, four));
+          if (ahead > 0) begin
+            items.push_back(burst_batch((x + 1) % 4, other_lengths(2 * ahead - 2)));
+          end
+          lengths = '{24};
+          items.push_back(burst_batch((x + 2) % 4, lengths));
+          items.push_back(burst_gap(idle));
+          items.push_back(burst_batch((x + 3) % 4, four));
+          latency_sequence("idle cycle behind a one-header beat", items);
+        end
+      end
+    end
+
+    // a last beat that starts with a tail, behind another context
+    for (int x = 0; x < 4; x++) begin
+      for (int tail = 1; tail <= 24; tail++) begin
+        start = (tail < 8) ? 8 : tail;
+        lengths = '{start - 8, 24 + tail - start};
+        for (int p = tail; p + 8 <= 32; p += 8) begin
+          lengths.push_back(0);
+        end
+        other = (x + 1 + random.below(3)) % 4;
+        burst_begin();
+        items.delete();
+        items.push_back(burst_batch(x, lengths, 1));
+        items.push_back(burst_batch(other, other_lengths(random.below(4))));
+        items.push_back(burst_rest(x));
+        items.push_back(burst_batch(next_context(x, other), four));
+        latency_sequence($sformatf("tail of %0d bytes in a last beat", tail), items);
+      end
+    end
+
+    // a header across beats, another context between them
+    for (int x = 0; x < 4; x++) begin
+      for (int offset = 25; offset < 32; offset++) begin
+        for (int i = 0; i < 5; i++) begin
+          lengths = '{offset - 8, (i < 4) ? 8 * i : random.range(1, 24)};
+          position = offset + 8 + lengths[1] - 32;
+          for (int p = position; p + 8 <= 32; p += 8) begin
+            lengths.push_back(0);
+          end
+          other = (x + 1 + random.below(3)) % 4;
+          burst_begin();
+          items.delete();
+          items.push_back(burst_batch(x, lengths, 1));
+          if (random.chance(25)) begin
+            items.push_back(burst_gap(random.range(1, 3)));
+          end else begin
+            items.push_back(burst_batch(other, other_lengths(random.below(4))));
+          end
+          items.push_back(burst_rest(x));
+          items.push_back(burst_batch(next_context(x, other), four));
+          latency_sequence($sformatf("header across beats at byte %0d", offset), items);
+        end
+      end
+    end
+
+    // headers with one byte in the beat before and 24 argument bytes
+    for (int x = 0; x < 4; x++) begin
+      for (int chain = 1; chain <= 3; chain++) begin
+        for (int split = 0; split < 2; split++) begin
+          lengths = '{23};
+          for (int i = 0; i < chain; i++) begin
+            lengths.push_back(24);
+          end
+          lengths.push_back(0);
+          lengths.push_back(0);
+          other = (x + 1 + random.below(3)) % 4;
+          burst_begin();
+          items.delete();
+          items.push_back(burst_batch(x, lengths, split ? chain : chain + 1));
+          items.push_back(burst_batch(other, other_lengths(random.below(4))));
+          items.push_back(burst_rest(x));
+          items.push_back(burst_batch(next_context(x, other), four));
+          latency_sequence("one-byte headers with 24 argument bytes", items);
+        end
+      end
+    end
+
+    // five writes: a tail across a slot beat, then headers from byte 8 or earlier
+    for (int x = 0; x < 4; x++) begin
+      for (int header = 0; header < 8; header++) begin
+        for (int tail = header + 1; tail <= 8; tail++) begin
+          lengths.delete();
+          if (header > 0) begin
+            lengths.push_back(24 + header);
+          end
+          lengths.push_back(24 - header + tail);
+          for (int p = tail; p + 8 <= 32; p += 8) begin
+            lengths.push_back(0);
+          end
+          other = (x + 1 + random.below(3)) % 4;
+          burst_begin();
+          items.delete();
+          items.push_back(burst_batch(x, lengths, (header > 0) ? 2 : 1));
+          items.push_back(burst_batch(other, other_lengths(random.below(4))));
+          items.push_back(burst_rest(x));
+          items.push_back(burst_batch(next_context(x, other), four));
+          latency_sequence($sformatf("five writes after a header at byte %0d", header), items);
+        end
+      end
+    end
+
+    // random bursts
+    for (int i = 0; i < 600; i++) begin
+      latency_burst(1 + i % 4, (i % 5 < 2) ? 30 : 0);
+    end
+    if (burst_parked > 0) begin
+      release_parked();
+    end
+    set_limit(PARKED_CORE, 255);
   endtask
 
   task automatic test_latency();
@@ -1146,6 +1567,7 @@ module amu_tb;
     int one_source[$];
     int four_sources[$];
     int lengths[$];
+    int straddled[$];
 
     load_handlers(32);
     set_all_limits(255);
@@ -1155,7 +1577,8 @@ module amu_tb;
     spread = '{queue_handlers[0][0], queue_handlers[1][0], queue_handlers[2][0], queue_handlers[3][0]};
     one_source = '{17};
     four_sources = '{17, 18, 300, 511};
-    model.clear_latency();
+    straddled = '{0, 1, 7, 8, 16, 17, 23, 24};
+    model.keep_recent = 1'b1;
 
     // four 8-byte messages in one beat
     for (int i = 0; i < 4; i++) begin
@@ -1184,6 +1607,12 @@ module amu_tb;
       lengths = '{length};
       latency_case(length % 4, all_handlers, four_sources, lengths);
     end
+    for (int x = 0; x < 4; x++) begin
+      for (int length = 0; length <= 40; length++) begin
+        lengths = '{length};
+        latency_case(x, spread, four_sources, lengths);
+      end
+    end
 
     // messages that straddle beats
     lengths = '{20, 0, 40};
@@ -1194,12 +1623,37 @@ module amu_tb;
     latency_case(2, spread, four_sources, lengths);
     latency_case(3, queue_zero, one_source, lengths);
 
-    $display("latency: %0d messages, largest %0d cycles (%s)", model.latency_count, model.latency_max,
-             model.latency_worst == null ? "none" : model.latency_worst.describe());
-    $display("FIGURE latency_cycles %0d", model.latency_max);
-    if (model.latency_max > 13) begin
-      model.fail($sformatf("latency %0d cycles, the limit is 13", model.latency_max));
+    // headers straddling two beats at every offset, on every context
+    for (int x = 0; x < 4; x++) begin
+      for (int offset = 25; offset < 32; offset++) begin
+        foreach (straddled[i]) begin
+          lengths = '{offset - 8, straddled[i], 0, (i + offset) % 25, 24};
+          latency_case(x, spread, four_sources, lengths);
+        end
+      end
     end
+
+    // a header with one byte in the first beat and empty messages behind, alone and after three headers
+    for (int x = 0; x < 4; x++) begin
+      for (int empty = 4; empty <= 7; empty++) begin
+        lengths = '{23};
+        repeat (empty) begin
+          lengths.push_back(0);
+        end
+        latency_case(x, spread, four_sources, lengths);
+        lengths[0] = 7;
+        latency_case(x, spread, four_sources, lengths);
+      end
+    end
+
+    // several contexts at once
+    latency_sequences();
+    transport.mode = CONTEXT_RANDOM;
+    model.keep_recent = 1'b0;
+
+    $display("latency: %0d messages checked, largest %0d cycles (%s)", latency_checked, latency_largest,
+             latency_worst);
+    $display("FIGURE latency_cycles %0d", latency_largest);
   endtask
 
   task automatic test_one_queue();
@@ -1561,6 +2015,8 @@ module amu_tb;
     longint stall_start;
     longint packets_before;
     int in_use_handler;
+    int late[$];
+    string access;
 
     load_handlers(32);
     set_all_limits(0);
@@ -1699,6 +2155,49 @@ module amu_tb;
     set_all_limits(4);
     send_traffic(60, all_handlers, 0, MAX_LENGTH, 0, 20, 1, 6);
     wait_idle();
+
+    // a table access takes the lookup for one cycle, so a lone message at one offset at most is a cycle late
+    load_handlers(16);
+    set_all_limits(255);
+    host_prompt();
+    model.keep_recent = 1'b1;
+    for (int write = 0; write < 2; write++) begin
+      access = "read";
+      if (write) begin
+        access = "write";
+      end
+      late.delete();
+      for (int offset = 0; offset < 24; offset++) begin
+        wait_idle();
+        wait_cycles(4);
+        wait_phase(0);
+        model.recent.delete();
+        fork
+          begin
+            if (write) begin
+              write_register(REG_TABLE + 12'(4 * 9), model.table_value[9]);
+            end else begin
+              read_check(REG_TABLE + 12'(4 * 9));
+            end
+          end
+          begin
+            wait_cycles(offset);
+            send_one(offset % 4, 2, 40 + offset, 24);
+          end
+        join
+        wait_idle();
+        if (model.recent.size() != 1 || model.recent[0].latency > 10) begin
+          model.fail($sformatf("lone message beside a table %s: %0d packets, latency %0d", access,
+                               model.recent.size(), (model.recent.size() == 0) ? 0 : model.recent[0].latency));
+        end else if (model.recent[0].latency != 9) begin
+          late.push_back(offset);
+        end
+      end
+      if (late.size() > 1) begin
+        model.fail($sformatf("one table %s held up lookups at offsets %p", access, late));
+      end
+    end
+    model.keep_recent = 1'b0;
   endtask
 
   // core reset with a batch in flight on every context and an eight-beat packet at a core's limit
@@ -2210,6 +2709,58 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
+  // messages of one source, four headers a beat, until its next sequence number is the one given
+  task automatic send_source_until(int source, int handler, int target);
+    amu_batch batch;
+    int count;
+    count = (target - model.issue[source] + 65536) % 65536;
+    while (count > 0) begin
+      batch = new(count % 4);
+      for (int i = 0; i < 64 && count > 0; i++) begin
+        batch.add_message(random, handler, source, 0);
+        count--;
+      end
+      transport.push(batch);
+      while (transport.backlog_bytes() > 8192) begin
+        @(posedge clk);
+      end
+    end
+    wait_idle(20000, "messages of one source");
+  endtask
+
+  // source 0 is lane 0 of its word: release numbers from 1024 read back one message at a time, then the
+  // wrap to 0 while 65535 waits for a credit
+  task automatic ordering_lane_zero();
+    write_entry(40, 1'b1, 0, 0, 4000);
+    write_entry(41, 1'b1, 1, 1, 4100);
+    write_entry(42, 1'b1, 2, 2, 4200);
+    refresh_handlers();
+    set_limit(0, 255);
+    set_limit(1, 0);
+    set_limit(2, 255);
+    host_prompt();
+    transport.mode = CONTEXT_RANDOM;
+    transport.idle_percent = 0;
+
+    send_source_until(0, 40, 1030);
+    for (int i = 0; i < 4; i++) begin
+      send_one(i, (i % 2 == 0) ? 40 : 42, 0, 8 * i);
+      wait_idle(2000, "lone message of source 0");
+      wait_cycles(8);
+    end
+    send_source_until(0, 40, 65535);
+
+    send_one(1, 41, 0, 0);
+    wait_cycles(40);
+    send_one(2, 42, 0, 0);
+    wait_cycles(100);
+    if (model.expected[0].size() != 2) begin
+      model.fail("source 0: a message left while 65535 waited for its credit");
+    end
+    set_limit(1, 8);
+    wait_idle(2000, "source 0 across the wrap");
+  endtask
+
   task automatic test_ordering();
     order_step_t steps[$];
     amu_batch batch;
@@ -2316,6 +2867,8 @@ module amu_tb;
     host.ready_percent = 70;
     send_traffic(600, all_handlers, 0, 64, 0, 3, 1, 6);
     wait_idle(40000, "few sources, scarce credits");
+
+    ordering_lane_zero();
   endtask
 
   task automatic test_random();
