@@ -49,7 +49,9 @@ clean:
 # CHECK_DEF comes from the command line. CHECK_SPEF=estimate estimates the wires of an unrouted layout.
 .PHONY: own-checks check-clocks check-vt check-scan
 FINAL_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(FLOW_RESULTS)/6_final.def,$(CHECK_DEF))
-CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# sign-off's own extraction at SS is used once a sign-off run has made it, else the flow's
+SIGNOFF_SPEF = $(BUILD)/signoff/amu/parasitics/SS.spef
+CHECK_SPEF ?= $(if $(wildcard $(SIGNOFF_SPEF)),$(SIGNOFF_SPEF),$(FLOW_RESULTS)/6_final.spef)
 
 own-checks: check-clocks check-vt check-scan
 

@@ -217,3 +217,22 @@ they leave open.
      - None yet. This is the one remaining case below one beat per cycle.
      - open
      - Back-end simulation only, no bench run
+   * - A4
+     - medium
+     - A short message whose bytes cross a beat boundary costs the header finder a second step,
+       and the pacing of ``ing_tready`` holds the next beat for it. Four contexts interleaving
+       21-byte messages measured 86.0 messages per 100 cycles at commit e21718a, against one
+       message per cycle for every message that fits in 32 bytes. Messages of 8, 16 and 32 bytes
+       that stay within their beat run at 100.
+     - None yet. The goal ``bench_crossing_msg_rate_pct`` stands in the pending list.
+     - open
+     - ``+test=workload`` (``FIGURE crossing_msg_rate_pct``)
+   * - A5
+     - low
+     - Assertions in ``amu_dispatch``, ``amu_queue_slots`` and ``amu_ctrl_slave`` are disabled
+       by a local reset register. From some random start states that register starts at 0 before
+       the reset reaches it, and the assertions fire at the first clock edge. The design itself is
+       reset correctly, and netlists carry no assertions.
+     - None yet. The guard should be the synchronized reset seen once.
+     - open
+     - Bench runs with other start seeds of the simulator

@@ -154,8 +154,9 @@ The latency limit is 13 cycles from the accepting edge of the last ingress beat 
 edge at which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone
 one-beat message reaches it in 9 cycles. The header finder takes one header per cycle, and a
 beat can hold at most four headers (four messages without arguments), so the fourth message of
-such a beat completes three cycles late and reaches dispatch in 12 cycles. The latency run
-(``+test=latency``) measures 12 cycles.
+such a beat completes three cycles late and reaches dispatch in 12 cycles. A few patterns that
+leave one step with two writes just ahead of a beat reach the limit of 13, and the latency run
+(``+test=latency``) contains them, so it measures 13 cycles.
 
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
@@ -177,11 +178,10 @@ lowers the write limit by one while any context could start one. A beat that ent
 buffer during a stall is not costed and holds the next beat back.
 
 Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
-exactly in a simulation of ingress alone: a header with only its first byte in one beat and
-empty messages behind it (a first message of 23 argument bytes, then empty messages), the same
-split header after three headers in the first beat (a first message of 7 argument bytes, then
-empty messages), and four contexts interleaving batches of short messages. The top-level
-latency run does not contain these patterns.
+exactly: a header with only its first byte in one beat and empty messages behind it (a first
+message of 23 argument bytes, then empty messages), the same split header after three headers
+in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
+interleaving batches of short messages. The latency run contains all three.
 
 Banks and throughput
 --------------------
@@ -680,8 +680,12 @@ limits, and the two one-queue figures are asserted by their run.
      - at least 99
    * - ``latency_cycles``
      - ``+test=latency``
-     - 12
+     - 13
      - at most 13
+   * - ``crossing_msg_rate_pct``
+     - ``+test=workload``
+     - 86.0
+     - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``
      - 100.0

@@ -64,6 +64,21 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - n/a
      - `first route`_
 
+   * - route-2
+     - c3aaaa5
+     - GDS, sign-off
+     - +14.6
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 85,995
+     - 12,540
+     - `final route`_, `power grid`_, `sign-off of A0`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
+.. _final route: final_route.rst
+.. _power grid: power_grid.rst
+.. _sign-off of A0: signoff_a0.rst

@@ -1,7 +1,8 @@
 name,figure,value
 amu,bench_beat_rate_pct,100
+amu,bench_crossing_msg_rate_pct,86
 amu,bench_interleaved_beat_rate_pct,100
-amu,bench_latency_cycles,12
+amu,bench_latency_cycles,13
 amu,bench_msg_rate_pct,100
 amu,bench_one_queue_mixed_beat_rate_pct,100
 amu,bench_one_queue_msg_rate_pct,100
@@ -15,7 +16,7 @@ amu,exceptions,4
 amu,hold_slack_ns,0.010317
 amu,max_delays_ns,0.5
 amu,period_ns,1
-amu,power_mw,198.235
+amu,power_mw,201.749
 amu,setup_slack_ns,0.0146
 amu,synth_cells,55723
 amu,timed_endpoints,69390

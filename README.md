@@ -1,0 +1,88 @@
+# Bonito-AMU
+
+The active-message unit (AMU) is the dispatch engine of one 200 Gb/s port of a PGAS NIC. It takes batches
+of active messages from the transport receive layer on a 256-bit AXI4-Stream, splits them into messages,
+looks up each handler, stages the message in one of eight queues and dispatches it to one of 16 host
+cores on a second 256-bit AXI4-Stream, in order per source and within per-core credits. A 32-bit
+AXI4-Lite port loads the handler table and the credit limits. The block is implemented flat in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C) with 19 SRAM macros.
+
+![Routed layout](doc/layout.png)
+
+The routed layout, drawn by `make picture` (banks in face-to-face pairs along the north and south edges,
+the handler table and the two state register files in the middle band, logic between them).
+
+## Status
+
+The A0 layout is routed, filled and streamed to GDS from commit c3aaaa5's RTL, and the sign-off command
+has run on it in full in both modes at SS, TT and FF (runs/signoff.csv, recorded on commit e21718a; runs/signoff_a0.rst).
+It is **not signed off**: the verdict is SIGNOFF OPEN, with one item on the pending list (signoff/pending),
+and the project's own checks of clock insertion, skew and slew, SLVT share, scan shift and the
+four-state reset all pass. The RTL is frozen at commit c3aaaa5; later RTL changes need a reason from a
+report, a review or a failing test, named in the commit. The B0 hold and transition ECO is not built yet.
+
+Open items:
+
+- Short messages that cross a beat boundary run below one message a cycle (86.0 per 100 cycles for
+  21-byte messages from four contexts, `bench_crossing_msg_rate_pct`), because such a message costs the
+  header finder a second step. Messages that stay within a beat run at 100.
+- Four contexts writing one queue while it is being read run at 94.4 beats per 100 cycles in a unit
+  bench (the specification's open item A3); every case the bench measures runs at 100.
+- The block places at 85,995 cells against the plan's 48,000 (runs/sizing.rst): the repair buffers on
+  the 256-bit write bus and the read convergence are most of the difference.
+- The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
+  sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
+- Three RTL assertions fire at the first clock edge from some random start states in Verilator, because
+  their reset guard is a register that starts random; sign-off's runs are not affected.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +14.6 ps | signoff, e21718a |
+| hold slack at SS and FF, 5 ps uncertainty | >= 0 | +33.4 / +10.3 ps | signoff, e21718a |
+| clock insertion delay, SS | <= 350 ps | clk 293.9 ps, clk_ctrl 184.0 ps | make check-clocks, e21718a |
+| clock skew, macro pins included | <= 80 ps | clk 37.4 ps, clk_ctrl 3.5 ps | make check-clocks, e21718a |
+| clock-net transition, every corner and mode | <= 60 ps | 50.7 ps | make check-clocks, e21718a |
+| data-net transition | <= 120 ps | 103.1 ps | signoff electrical, e21718a |
+| SLVT share of cells | <= 25% | 0% | make check-vt, e21718a |
+| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.20%, VSS 1.11% (estimate) | signoff ir, e21718a |
+| signal routing | up to M7 | up to M7, 0 router violations | signoff routing, e21718a |
+| outline | 1.6:1, 48% | 349.6 x 218.4 um, 48.1% at the floorplan, 51.8% placed | make check-floorplan, e21718a |
+| one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
+| beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
+| short messages across a beat boundary | >= 99 per 100 cycles | 86.0 (open) | bench workload, e21718a |
+| latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | bench latency, e21718a |
+| placed cells | about 48,000 | 85,995 (open) | signoff placement, e21718a |
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sources and bench checks, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
+| `make bench` | the twelve bench runs in Verilator |
+| `make synth` | synthesis into `build/synth/amu.v` |
+| `make place`, `make final` | the flow through placement, or to GDS, in `build/flow` |
+| `make signoff` | everything to GDS, then the sign-off command and the project's own checks |
+| `make model` | the two Murphi models of the ordering protocol (needs Debian's `rumur`; not part of CI) |
+| `make xcheck` | the four-state reset check |
+| `make own-checks` | clock insertion, skew and slew, SLVT share and scan shift on the final layout |
+
+The sign-off command `signoff` must be installed; it is the judge of the design and is not part of
+this repository. The four tools that run synthesis, place and route, simulation and equivalence are
+named only in [tools/](tools/README.rst), which gives their versions and which one runs each step.
+OpenROAD-flow-scripts and the ASAP7 platform are read from `$FLOW_HOME`.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/` | the self-checking testbench, the reference model, the macro models and the check benches |
+| `tests/cases/` | the Murphi counterexamples replayed by the bench |
+| `model/` | the Murphi models |
+| `constraints/` | the SDC for func, shift and the flow |
+| `flow/` | flow settings and the floorplan, grid, scan, clock and repair scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `scripts/` | the project's own checks and the CI script |
+| `doc/` | specification, interface, integration notes and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names the team's tools |
