@@ -22,9 +22,20 @@ utilization                     51.8%, die 349.6 x 218.4 um
 ==============================  ============================================
 
 The latest setup path now starts at an ingress data pin and ends in the pacing logic that decides
-ing_tready, which counts the cost of the beat at the port. The grant loop (release broadcast through
-the head compare, round robin and credit update) and the read convergence into the dispatch register
-both meet with more margin than that path.
+ing_tready, which counts the cost of the beat at the port. The grant loop and the read convergence meet
+with more margin (SS, sign-off's parasitics, timed from sign-off's database with the project's SDC):
+
+::
+
+    grant loop, head FIFO to credit update
+      Startpoint: g_queue[6].u_queue.u_fifo.head[54]$_DFFE_PP_
+      Endpoint: u_dispatch.u_credit.err_credit$_SDFF_PP0_            77.1 slack (MET)
+    grant loop, queue read select to per-queue credit eligibility
+      Startpoint: g_queue[5].u_queue.u_fifo.read_select[1]$_SDFFE_PP0P_
+      Endpoint: u_dispatch.head_credit[5]$_DFF_P_                    87.5 slack (MET)
+    read convergence, bank-pair register through the 8:1 tree
+      Startpoint: g_queue[0].u_bank_pair.read_data[218]$_DFF_P_
+      Endpoint: u_dispatch.u_output.dsp_tdata[218]$_DFF_P_          138.5 slack (MET)
 
 The project's clock check read 60.5 ps at clkbuf_1_0_0_clk/A when it was given sign-off's SS
 parasitics instead of the flow's, which is over the 60 ps clock limit. Sign-off's own clock-pin slew
