@@ -38,7 +38,7 @@ signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) own-checks xcheck || status=1; \
+	$(MAKE) -k own-checks xcheck || status=1; \
 	exit $$status
 
 clean:
