@@ -32,6 +32,8 @@ Open items:
   the 256-bit write bus and the read convergence are most of the difference.
 - The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
   sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
+- The bench's AXI4-Lite master always presents a write's address and data together, so the slave's
+  handling of them in separate cycles rests on review, not on a bench run.
 - Three RTL assertions fire at the first clock edge from some random start states in Verilator, because
   their reset guard is a register that starts random; sign-off's runs are not affected.
 
