@@ -69,3 +69,20 @@ min = 99.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# one message a cycle for every message of at most 32 bytes, also across beat boundaries
+[[goal]]
+figure = "bench_crossing_msg_rate_pct"
+min = 99.0
+
+# one beat a cycle with four batches interleaved, all writing the queue that is being read
+[[goal]]
+figure = "bench_four_context_beat_rate_pct"
+min = 99.0
+
+# outline: a 1.6:1 rectangle at 48% utilization of the netlist at the floorplan
+# (76,362 um2 at RTL freeze); the bounds hold the die to that outline
+[[goal]]
+figure = "die_area_um2"
+min = 74000
+max = 80000

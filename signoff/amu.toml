@@ -60,8 +60,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# one message a cycle also for short messages that cross a beat boundary
-[[goal]]
-figure = "bench_crossing_msg_rate_pct"
-min = 99.0
