@@ -106,6 +106,8 @@ layout-picture:
 
 CHECK_DEF ?= $(PICTURE_DEF)
 check-floorplan:
+	CHECK_LEFS='$(FLOW_LEFS)' FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def \
+		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/scripts/check_outline.tcl
 	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 		openroad -exit -no_init -threads 2 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 

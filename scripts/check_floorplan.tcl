@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 judge [expr {$utilization >= 47.0 && $utilization <= 56.0}] \
-  [format "utilization %.1f%% (47 to 56: 48 at the floorplan, repairs after it)" $utilization]
+  [format "placed utilization %.1f%% (47 to 56: 48 at the floorplan, repairs after it)" $utilization]
 
 # macros: R0 or MY only
 set turned {}
