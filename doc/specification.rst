@@ -6,8 +6,7 @@ layer of one 200 Gb/s NIC port, splits each batch into messages, stages every me
 ``NUM_QUEUES`` queues and dispatches it to one of 16 host cores. Messages of one source are
 dispatched in the order in which they completed at ingress, and no core receives more messages
 than its credit limit allows. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V,
-100 C) with about 48,000 placed cells and 19 SRAM macros. ``NUM_QUEUES`` is 8 and may be set
-from 6 to 10 after trial synthesis.
+100 C) with about 86,000 placed cells and 19 SRAM macros. ``NUM_QUEUES`` is 8.
 
 The block sustains one 32-byte beat per cycle at ingress and at dispatch, and one message per
 cycle when every message fits in one beat (up to 24 argument bytes). Ports, registers and
@@ -634,8 +633,41 @@ SRAM models and are estimates.
 Size
 ----
 
-The plan is 48,000 placed cells. Each queue is about 2,000 cells and two banks, and every unit
-is at full size from the first synthesis.
+The first estimate was 48,000 placed cells, with each queue at about 2,000 cells and two banks.
+Measured at RTL freeze (commit c3aaaa5), synthesis gives about 56,000 cells with scan and the
+routed block about 86,000, and these are the corrected estimate. Every unit is at full size, and
+``NUM_QUEUES`` stays at 8, because six queues would remove two of the eight queues and four of
+the 19 macros that the function names.
+
+The 30,000 cells between synthesis and layout are repair and the clock tree. Most of them sit on
+the two wide buses that span the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Cause
+     - Cells
+     - Note
+   * - Write bus from the ingress write stage to the 16 banks
+     - 8,500
+     - 256 data bits and their strobes, about 33 buffers a bit
+   * - Read convergence from the bank pairs to the dispatch register
+     - 5,600
+     - the read data of eight pairs, merged along the band
+   * - Other timing and transition repair
+     - 10,100
+     - scan enable (1,800), top-level glue, dispatch and queues
+   * - Hold buffers
+     - 4,500
+     - clock crossings into the macros' pins and short scan paths
+   * - Clock tree and port buffers
+     - 1,700
+     -
+
+The hold margin of 10 ps and the data transition target of 90 ps, which A0's repair applies so
+that the B0 change stays small, account for about 2,200 of these cells. The same netlist laid out without them
+placed 83,800 cells.
 
 B0 revision
 -----------

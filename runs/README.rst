@@ -75,6 +75,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 85,995
      - 12,540
      - `final route`_, `power grid`_, `sign-off of A0`_
+   * - size-1
+     - c3aaaa5, route-2's netlist, no B0 margins
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 83,799
+     - n/a
+     - `sizing`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst

@@ -25,6 +25,42 @@ about 5,000 synthesized cells and a quarter of those buffers, which still leaves
 cells, and it would drop four banks from the 19 macros of the specification. The count stays at 8, so
 the floorplan of the plan holds without a new derivation.
 
-The placed count is therefore over the plan's 48,000 cells. The cells that can still be removed are the
-buffers of the two wide buses: one write register for each bank row, and a read chain along the band in
-place of the 8:1 tree. Neither is built yet.
+Measured size at RTL freeze
+---------------------------
+
+At RTL freeze (commit c3aaaa5) synthesis gives 55,723 cells and the routed layout of run route-2 holds
+86,014 instances besides fill, decap and taps (sign-off's placement figure is 85,995). The estimate in
+Bonito-AMU Specification, Size is corrected to these figures, and the first estimate of 48,000 stands
+beside it as a record. Repair cells are named by their kind, and each was traced back through its
+buffer chain to the register or macro that drives it:
+
+=====================================  ======  ==============================================
+cause                                  cells   traced to
+=====================================  ======  ==============================================
+write bus                               8,464  ingress write stage (5,911 timing, 2,553 slew)
+read convergence                        5,558  bank pairs and their macros
+scan enable                             1,769  the scan_en port buffer
+other timing and slew repair            8,364  top-level glue 4,974, dispatch 1,791, queues 1,113
+hold buffers                            4,511  mostly queues (2,303) and ingress (1,301)
+clock tree                                993
+port buffers                              677
+=====================================  ======  ==============================================
+
+The B0 margins were measured by laying the same netlist out to routing without them
+(``make route HOLD_SLACK_MARGIN=0 SLEW_MARGIN=0``, run size-1). It placed 83,799 cells, 2,215 fewer:
+609 hold buffers and about 1,700 timing repair buffers.
+
+=====================  =========  =========
+figure                 route-2    size-1
+=====================  =========  =========
+hold margin            10 ps      0
+slew margin            25%        0
+placed cells           86,014     83,799
+hold buffers           4,511      3,902
+timing repair          14,260     12,493
+slew repair            9,895      10,431
+=====================  =========  =========
+
+The write bus and the read convergence are still the place to save cells: one write register for each
+bank row, and a read chain along the band in place of the 8:1 tree. Neither is built, and the count is
+not padded or cut to meet an estimate.
