@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=latency",
       "+test=one_queue",
-      "+test=two_contexts",
+      "+test=four_contexts",
       "+test=drops",
       "+test=credits",
       "+test=control",

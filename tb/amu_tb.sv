@@ -287,6 +287,7 @@ module amu_tb;
       "latency": test_latency();
       "one_queue": test_one_queue();
       "two_contexts": test_two_contexts();
+      "four_contexts": test_four_contexts();
       "drops": test_drops();
       "credits": test_credits();
       "control": test_control();
@@ -1164,7 +1165,6 @@ module amu_tb;
     real message_rate;
     real length_rate;
     real crossing_rate;
-    string crossing_worst;
     int lengths[$];
 
     load_handlers(64);
@@ -1199,24 +1199,7 @@ module amu_tb;
       end
     end
 
-    // one-beat messages across beats fall short of one a cycle on interleaved contexts, so they give a figure
-    crossing_rate = 100.0;
-    for (int kind = 0; kind < 24; kind++) begin
-      case (kind)
-        0: lengths = '{0, 24};
-        8: lengths = '{0, 8, 16, 24};
-        default: lengths = '{kind};
-      endcase
-      for (int interleaved = 0; interleaved < 2; interleaved++) begin
-        run_length_rate(lengths, kind != 8, interleaved, length_rate);
-        if (length_rate < crossing_rate) begin
-          crossing_rate = length_rate;
-          crossing_worst = $sformatf("messages of %s argument bytes%s", lengths_text(lengths),
-                                     contexts_text(interleaved));
-        end
-      end
-    end
-    $display("one-beat messages across beats: lowest %0.1f per 100 cycles, %s", crossing_rate, crossing_worst);
+    crossing_sweep(crossing_rate);
 
     // mixed traffic for activity
     host.ready_percent = 90;
@@ -1234,6 +1217,79 @@ module amu_tb;
     $display("FIGURE serial_beat_rate_pct %0.1f", serial_rate);
     $display("FIGURE interleaved_beat_rate_pct %0.1f", interleaved_rate);
     $display("FIGURE crossing_msg_rate_pct %0.1f", crossing_rate);
+  endtask
+
+  // messages of the lengths given back to back, each to the next queue in turn, from one context or from four
+  // interleaved beat by beat. the rate is messages accepted at ingress per 100 cycles over a steady window.
+  task automatic run_crossing_rate(int lengths[$], int contexts, output real rate);
+    localparam int BATCH_MESSAGES = 40;
+    localparam int BATCHES = 16;
+    localparam int WINDOW = 500;
+    amu_batch batch;
+    int queue;
+    int count;
+    longint start_completed;
+
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    queue = 0;
+    for (int b = 0; b < BATCHES; b++) begin
+      batch = new(b % contexts);
+      for (int i = 0; i < BATCH_MESSAGES; i++) begin
+        count = queue_handlers[queue].size();
+        batch.add_message(random, queue_handlers[queue][random.below(count)], random.below(NUM_SOURCES),
+                          lengths[i % lengths.size()]);
+        queue = (queue + 1) % model.num_queues;
+      end
+      transport.push(batch);
+    end
+
+    start_completed = model.completed;
+    while (model.completed == start_completed) begin
+      @(posedge clk);
+    end
+    wait_cycles(64);
+    start_completed = model.completed;
+    wait_cycles(WINDOW);
+    rate = 100.0 * real'(model.completed - start_completed) / real'(WINDOW);
+    for (int x = 0; x < contexts; x++) begin
+      if (!transport.has_data(x)) begin
+        model.fail($sformatf("bench: context %0d ran dry inside a measuring window", x));
+      end
+    end
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // every length from 0 to 24 argument bytes, and two mixes, from one context and from four; the lowest rate
+  // is the figure
+  task automatic crossing_sweep(output real lowest);
+    int lengths[$];
+    real single;
+    real interleaved;
+    string worst;
+
+    lowest = 100.0;
+    worst = "none";
+    for (int kind = 0; kind <= 26; kind++) begin
+      case (kind)
+        25: lengths = '{0, 24};
+        26: lengths = '{0, 8, 16, 24};
+        default: lengths = '{kind};
+      endcase
+      run_crossing_rate(lengths, 1, single);
+      run_crossing_rate(lengths, 4, interleaved);
+      $display("crossing, messages of %s argument bytes: one context %0.1f, four contexts %0.1f per 100 cycles",
+               lengths_text(lengths), single, interleaved);
+      if (single < lowest) begin
+        lowest = single;
+        worst = $sformatf("%s argument bytes from one context", lengths_text(lengths));
+      end
+      if (interleaved < lowest) begin
+        lowest = interleaved;
+        worst = $sformatf("%s argument bytes from four contexts", lengths_text(lengths));
+      end
+    end
+    $display("crossing: lowest %0.1f messages per 100 cycles, %s", lowest, worst);
   endtask
 
   // at most 13 cycles, exactly 9 for a lone message and 8 + k for the k-th message of a one-beat batch
@@ -1561,6 +1617,88 @@ module amu_tb;
     set_limit(PARKED_CORE, 255);
   endtask
 
+  // a one-beat message whose header has 1 to 7 bytes in one beat and the rest in the next beat of its
+  // context, with other contexts' beats or idle cycles between the two
+  task automatic latency_split_headers();
+    amu_batch items[$];
+    int lengths[$];
+    int split_lengths[$];
+    int x;
+    int source;
+    int found;
+    int largest;
+    int checked;
+    longint start;
+    string between;
+    string what;
+
+    largest = 0;
+    checked = 0;
+    for (int split = 1; split < 8; split++) begin
+      split_lengths = '{0, 24 - split, 24, random.range(1, 23)};
+      foreach (split_lengths[l]) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          for (int tail = 0; tail < 2; tail++) begin
+            x = (split + gap + l) % 4;
+            lengths = '{24 - split, split_lengths[l]};
+            if (tail) begin
+              lengths.push_back(0);
+            end
+            source = 256 + (burst_source + 1) % 256;
+            burst_begin();
+            items.delete();
+            if (gap == 0) begin
+              items.push_back(burst_batch(x, lengths));
+            end else begin
+              items.push_back(burst_batch(x, lengths, 1));
+              if (gap == 4) begin
+                items.push_back(burst_gap(random.range(1, 3)));
+              end else begin
+                for (int g = 1; g <= gap; g++) begin
+                  items.push_back(burst_batch((x + g) % 4, other_lengths(1 + random.below(3))));
+                end
+              end
+              items.push_back(burst_rest(x));
+            end
+            if (gap == 0) begin
+              between = "beats in a row";
+            end else if (gap == 4) begin
+              between = "idle cycles between";
+            end else begin
+              between = $sformatf("%0d beats of others between", gap);
+            end
+            what = $sformatf("header split %0d:%0d with %0d argument bytes, %s", split, 8 - split,
+                             split_lengths[l], between);
+
+            transport.mode = CONTEXT_IN_ORDER;
+            foreach (items[i]) begin
+              transport.push_ordered(items[i]);
+            end
+            found = -1;
+            start = cycle;
+            while (found < 0 && cycle - start < 2000) begin
+              @(posedge clk);
+              foreach (model.recent[i]) begin
+                if (model.recent[i].source == source) begin
+                  found = model.recent[i].latency;
+                end
+              end
+            end
+            if (found < 0) begin
+              model.fail($sformatf("%s: the message with the split header was not dispatched", what));
+            end else if (found > largest) begin
+              largest = found;
+            end
+            checked++;
+            burst_end(what);
+            transport.mode = CONTEXT_RANDOM;
+          end
+        end
+      end
+    end
+    $display("latency: %0d messages with split headers, largest %0d cycles", checked, largest);
+  endtask
+
   task automatic test_latency();
     int queue_zero[$];
     int spread[$];
@@ -1648,6 +1786,7 @@ module amu_tb;
 
     // several contexts at once
     latency_sequences();
+    latency_split_headers();
     transport.mode = CONTEXT_RANDOM;
     model.keep_recent = 1'b0;
 
@@ -1735,6 +1874,70 @@ module amu_tb;
              ingress_rate, dispatch_rate);
     $display("FIGURE two_context_beat_rate_pct %0.1f", rate);
     wait_idle();
+  endtask
+
+  // four contexts, each with batches of one to six messages of one to eight beats, to the queue being read or
+  // spread over the queues. dispatch sends each message in whole beats, so its beat rate runs above the
+  // ingress rate of the same messages, and the two are not compared. the window starts only after the
+  // queue has settled at its own level, because a full queue of 128 beats would lift a short window.
+  task automatic run_four_context_rate(int order, bit spread, output real rate);
+    localparam int WINDOW = 2000;
+    amu_batch batch;
+    int beats;
+    int length;
+    int handler;
+    real ingress_rate;
+    real packet_rate;
+    longint start_packets;
+    string where;
+    string how;
+
+    transport.mode = order;
+    for (int x = 0; x < 4; x++) begin
+      for (int made = 0; made < 240;) begin
+        batch = new(x);
+        for (int i = random.range(1, 6); i > 0; i--) begin
+          beats = random.range(1, 8);
+          length = (beats == 1) ? random.range(0, 24) : random.range(32 * beats - 39, 32 * beats - 8);
+          handler = spread ? pick(all_handlers) : pick(queue_handlers[0]);
+          batch.add_message(random, handler, random.below(NUM_SOURCES), length);
+          made++;
+        end
+        transport.push(batch);
+      end
+    end
+
+    start_packets = model.packets;
+    while (model.packets == start_packets) begin
+      @(posedge clk);
+    end
+    wait_cycles(1000);
+    measure(WINDOW, ingress_rate, rate, packet_rate);
+    for (int x = 0; x < 4; x++) begin
+      if (!transport.has_data(x)) begin
+        model.fail($sformatf("bench: context %0d ran dry inside a measuring window", x));
+      end
+    end
+    where = spread ? "spread over the queues" : "into the queue being read";
+    how = (order == CONTEXT_ROUND_ROBIN) ? "in turn" : "in random order";
+    $display("four contexts %s, %s: dispatch %0.1f beats, ingress %0.1f beats, %0.1f messages per 100 cycles",
+             where, how, rate, ingress_rate, packet_rate);
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // the two-context case runs first, so that both share one run. the spread traffic is only printed, to
+  // tell an ingress limit from a dispatch limit.
+  task automatic test_four_contexts();
+    real in_turn;
+    real random_order;
+    real spread;
+
+    test_two_contexts();
+    run_four_context_rate(CONTEXT_ROUND_ROBIN, 1'b0, in_turn);
+    run_four_context_rate(CONTEXT_RANDOM, 1'b0, random_order);
+    run_four_context_rate(CONTEXT_ROUND_ROBIN, 1'b1, spread);
+    $display("FIGURE four_context_beat_rate_pct %0.1f", (in_turn < random_order) ? in_turn : random_order);
   endtask
 
   task automatic test_drops();
