@@ -27,7 +27,7 @@ they leave open.
        The grant no longer looks at the bank write.
      - fixed
      - ``+test=one_queue`` (at least 99 messages per 100 cycles), ``+test=workload``
-       (``beat_rate_pct``), ``+test=two_contexts``
+       (``beat_rate_pct``), ``+test=four_contexts``
    * - R2
      - medium
      - The fourth message of a beat with four empty messages reached dispatch in cycle 13, so
@@ -160,7 +160,7 @@ they leave open.
      - The read-ahead of row A2 reads the other bank's beat while a write holds the wanted
        bank. The case runs at 100.0 beats per 100 cycles.
      - fixed
-     - ``+test=two_contexts`` (``two_context_beat_rate_pct``)
+     - ``+test=four_contexts`` (``two_context_beat_rate_pct``)
    * - S6
      - medium
      - Four empty messages in one beat for one queue reached dispatch in cycle 13, so the
@@ -207,23 +207,26 @@ they leave open.
        - per-source order in random traffic from up to four contexts into one, two and eight
          queues with back-pressure
      - checked
-     - ``+test=two_contexts``, ``+test=workload``, ``+test=one_queue``, ``+test=resets``,
+     - ``+test=four_contexts``, ``+test=workload``, ``+test=one_queue``, ``+test=resets``,
        ``+test=ordering``, ``+test=random``
    * - A3
      - medium
      - Four contexts all writing one queue that is being read can write one bank of it several
        cycles in a row, which one beat of read-ahead does not always cover. A simulation of the
-       back end alone measured 94.4 beats per 100 cycles at commit ce45469.
-     - None yet. This is the one remaining case below one beat per cycle.
+       back end alone measured 94.4 beats per 100 cycles at commit ce45469, and the whole block
+       84.7 dispatch beats per 100 cycles at commit 1cb3c60.
+     - None yet. The goal ``bench_four_context_beat_rate_pct`` stands in the pending list.
      - open
-     - Back-end simulation only, no bench run
+     - ``+test=four_contexts`` (``FIGURE four_context_beat_rate_pct``)
    * - A4
      - medium
      - A short message whose bytes cross a beat boundary costs the header finder a second step,
        and the pacing of ``ing_tready`` holds the next beat for it. Four contexts interleaving
        21-byte messages measured 86.0 messages per 100 cycles at commit e21718a, against one
-       message per cycle for every message that fits in 32 bytes. Messages of 8, 16 and 32 bytes
-       that stay within their beat run at 100.
+       message per cycle for every message that fits in 32 bytes. The sweep of every length from
+       8 to 32 bytes measures 80.4 at commit 1cb3c60 (21-byte messages, four contexts in turn),
+       and twelve of the lengths from one context also fall below 99 (92.6 at worst, 21 bytes).
+       Messages of 8, 16 and 32 bytes that stay within their beat run at 100.
      - None yet. The goal ``bench_crossing_msg_rate_pct`` stands in the pending list.
      - open
      - ``+test=workload`` (``FIGURE crossing_msg_rate_pct``)

@@ -224,13 +224,15 @@ the start bank follows the previous message's last beat. The earlier mapping (s 
 this mix at 75%. Long messages spread over several queues run at one beat per cycle. Two
 contexts that interleave beats of eight-beat messages into one queue while it is being read form
 the write pattern x, x, not x, not x, and with the read-ahead the queue is still read at one
-beat per cycle (``+test=two_contexts``).
+beat per cycle (the two-context case of ``+test=four_contexts``).
 
 One case remains below one beat per cycle. When four contexts all write one queue while it is
 being read, one bank of that queue can be written several cycles in a row, which one beat of
 read-ahead does not always cover. A simulation of the back end alone measured 94.4 beats per
-100 cycles for this traffic at commit ce45469. The item is open in Bonito-AMU Design Review
-(A3).
+100 cycles for this traffic at commit ce45469. In the whole block, four contexts interleaving
+messages of one to eight beats into the queue being read measure 84.7 dispatch beats per 100
+cycles (``+test=four_contexts``, commit 1cb3c60), against 97.8 for the same traffic spread over
+all queues. The item is open in Bonito-AMU Design Review (A3).
 
 Ordering
 --------
@@ -651,16 +653,30 @@ Verification
 
 The self-checking testbench drives the ports from a reference model of this specification.
 Its runs are ``+test=workload`` (sustained traffic, throughput figures and activity for power),
-``+test=latency``, ``+test=one_queue``, ``+test=two_contexts``, ``+test=drops``,
+``+test=latency``, ``+test=one_queue``, ``+test=four_contexts``, ``+test=drops``,
 ``+test=credits``, ``+test=control``, ``+test=resets``, ``+test=control_reset``,
 ``+test=reset_phases``, ``+test=ordering``, which replays the case files above, and
 ``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
 beats per 100 cycles over a steady window of long messages spread over queues) and ``FIGURE
-latency_cycles`` (the largest latency of an uncontended run, four-header beats included).
+latency_cycles`` (the largest latency of an uncontended run, four-header beats and headers split
+over two beats included).
 
-All twelve runs pass at commit ce45469 in Verilator. The first three figures are sign-off
-limits, and the two one-queue figures are asserted by their run.
+Two more figures hold the rate at its hard cases. ``FIGURE crossing_msg_rate_pct`` is the lowest
+message rate over every message length of 8 to 32 bytes and two mixes of them (0 and 24, and 0,
+8, 16 and 24 argument bytes in turn). Each is sent back to back in batches of 40 messages, once
+from one context and once from four contexts interleaved beat by beat, every message to the next
+queue in turn, with the host always ready and every credit limit at 255. The rate is messages
+whose last byte is accepted at ingress per 100 cycles over a window of 500 cycles. ``FIGURE
+four_context_beat_rate_pct`` is the dispatch beat rate over a window of 2000 cycles, which starts
+1000 cycles after the first packet, while four contexts interleave batches of one to six messages
+of one to eight beats, all to the queue being read. It is the lower of two runs, with the
+contexts in turn and in random order. The ingress beat rate is lower for the same messages,
+because dispatch sends every message in whole beats, so it is printed and not judged.
+``+test=four_contexts`` runs the two-context case first.
+
+All twelve runs pass at commit 1cb3c60 in Verilator. The first three figures and the two hard
+cases are sign-off limits, and the two one-queue figures are asserted by their run.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +700,7 @@ limits, and the two one-queue figures are asserted by their run.
      - at most 13
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
-     - 86.0
+     - 80.4
      - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``
@@ -695,10 +711,10 @@ limits, and the two one-queue figures are asserted by their run.
      - 100.0
      - at least 99
    * - ``two_context_beat_rate_pct``
-     - ``+test=two_contexts``
+     - ``+test=four_contexts``
      - 100.0
      - none in the run
-   * - Four contexts writing one queue that is being read, beats per 100 cycles
-     - back end alone
-     - 94.4
-     - below one beat per cycle, open
+   * - ``four_context_beat_rate_pct``
+     - ``+test=four_contexts``
+     - 84.7
+     - at least 99, open

@@ -23,11 +23,13 @@ report, a review or a failing test, named in the commit. The B0 hold and transit
 
 Open items:
 
-- Short messages that cross a beat boundary run below one message a cycle (86.0 per 100 cycles for
-  21-byte messages from four contexts, `bench_crossing_msg_rate_pct`), because such a message costs the
-  header finder a second step. Messages that stay within a beat run at 100.
-- Four contexts writing one queue while it is being read run at 94.4 beats per 100 cycles in a unit
-  bench (the specification's open item A3); every case the bench measures runs at 100.
+- Short messages that cross a beat boundary run below one message a cycle (80.4 per 100 cycles for
+  21-byte messages from four contexts in turn, `bench_crossing_msg_rate_pct`, bench workload at
+  commit 1cb3c60), because such a message costs the header finder a second step. Messages that stay
+  within a beat run at 100.
+- Four contexts writing one queue while it is being read run at 84.7 dispatch beats per 100 cycles
+  (`bench_four_context_beat_rate_pct`, bench four_contexts at commit 1cb3c60), against 97.8 for the
+  same traffic spread over all queues (the specification's open item A3).
 - The block places at 85,995 cells against the plan's 48,000 (runs/sizing.rst): the repair buffers on
   the 256-bit write bus and the read convergence are most of the difference.
 - The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
@@ -51,7 +53,8 @@ Open items:
 | outline | 1.6:1, 48% | 349.6 x 218.4 um, 48.1% at the floorplan, 51.8% placed | make check-floorplan, e21718a |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
-| short messages across a beat boundary | >= 99 per 100 cycles | 86.0 (open) | bench workload, e21718a |
+| short messages across a beat boundary | >= 99 per 100 cycles | 80.4 (open) | bench workload, 1cb3c60 |
+| four contexts into the queue being read | >= 99 beats per 100 cycles | 84.7 (open) | bench four_contexts, 1cb3c60 |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | bench latency, e21718a |
 | placed cells | about 48,000 | 85,995 (open) | signoff placement, e21718a |
 
