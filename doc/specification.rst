@@ -10,7 +10,8 @@ than its credit limit allows. The block is implemented flat in ASAP7 at 1.0 GHz 
 from 6 to 10 after trial synthesis.
 
 The block sustains one 32-byte beat per cycle at ingress and at dispatch, and one message per
-cycle when every message fits in one beat (up to 24 argument bytes). Ports, registers and
+cycle when every message fits in 32 bytes (up to 24 argument bytes), whatever its offset in the
+beat. Ports, registers and
 formats are specified in Bonito-AMU Interface, and the chip-level rules in Bonito-AMU
 Integration Notes.
 
@@ -150,19 +151,246 @@ meets no contention.
      -
      - Dispatch register loaded, ``dsp_tvalid`` high in cycle 9
 
-The latency limit is 13 cycles from the accepting edge of the last ingress beat to the first
-edge at which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone
-one-beat message reaches it in 9 cycles. The header finder takes one header per cycle, and a
-beat can hold at most four headers (four messages without arguments), so the fourth message of
-such a beat completes three cycles late and reaches dispatch in 12 cycles. A few patterns that
-leave one step with two writes just ahead of a beat reach the limit of 13, and the latency run
-(``+test=latency``) contains them, so it measures 13 cycles.
+The latency limit is 13 cycles from the accepting edge of the last ingress beat to the first edge at
+which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone one-beat
+message reaches it in 9 cycles. The header finder takes one header per cycle, and a beat can hold at
+most four headers (four messages without arguments), so the fourth message of such a beat completes
+three cycles late and reaches dispatch in 12 cycles. A straddled header is found in the first step
+of the beat that brings its second part, so a message whose header crosses a beat boundary reaches
+dispatch in 9 cycles after that beat when nothing is ahead of it. A few patterns that leave one step
+with two writes just ahead of a beat reach the limit of 13, and the latency run (``+test=latency``)
+contains them, so it measures 13 cycles.
 
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
 read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
 that the dispatcher in cycle t sees the write of cycle t + 1 in the stage A register and can
 choose its read before the write is presented.
+
+Header finder
+~~~~~~~~~~~~~
+
+The finder holds one beat and works through it in steps, one step per cycle. A step takes the
+open message of the beat's context and at most one header, because the handler table has one
+read per cycle: every header found is one table read, so the finder can never find more than one
+header per cycle, and one message per cycle means that every finder cycle finds a header. For
+messages of at most 32 bytes (up to 24 argument bytes) each message is found in exactly one step
+and written with exactly one bank write (its one slot beat), so the finder and the write stage
+each need one cycle per message and nothing else.
+
+Four batch contexts interleave beats, so every context keeps its own state between its beats:
+whether a message is open and is being skipped or discarded, the bytes of it still to come, its
+rotation (the byte position at which it started) and its source, and a 248-bit residue register
+behind its own clock gate. The residue holds the context's last beat rotated to the open
+message's start, so the bytes of a message that crosses a beat boundary are kept while other
+contexts' beats pass through the finder. A residue is written in the cycle after the step that
+produced it, and a beat of the same context that is loaded in that cycle reads it from the
+staging register instead.
+
+A header that starts at byte 25 to 31 of a beat has only 7 to 1 of its 8 bytes in that beat (a
+straddled header). The step that reaches it ends the beat and leaves the context straddled, with the
+header's bytes at the bottom of the residue. The header is found in the first step of the context's
+next beat, which is the cycle in which its second part is under the finder (cycle 2 after that beat
+is accepted, as for any header), from the header bytes kept for the context and bytes 0 to 6 of the
+new beat. The step is shallow: the residue's bytes come from the context's residue register, or from
+the staging register for a beat that follows its own context, through one 4:1 context select and one
+2:1 staging select, and each header byte is then chosen between a residue byte and beat byte 0, 1 or
+2 by the number of bytes the residue holds (one to seven), which is a start register decoded when
+the beat is loaded. The table read of a straddled step is therefore four 2:1 levels behind
+registers, and this design does not change it. The next step takes the beat's first own header,
+which starts where the straddled message ends.
+
+The steps of a beat are the headers found in it: the straddled header that its second part
+completes, and every header that starts in it with all eight bytes. For messages of 8 to 32
+bytes every beat but one holds at least one such header, because the next header after a
+message that starts at byte p <= 24 starts at byte p + m - 32 <= 24 of the next beat (m <= 32
+the message bytes), and a message that starts at byte 25 or later is found in the next beat.
+The one exception is a batch's last beat when it holds only the end of a message whose header
+was found in an earlier beat (a tail beat). Such a beat costs no step (see Tail beats below).
+
+Three things used to leave a finder cycle without a header, and the design removes each of them:
+
+- A straddled header with only its handler byte in the earlier beat (a header at byte 31) has
+  its length in byte 0 of the new beat, so the end of the beat's first own header depends on
+  that byte. The input register used to hold such a beat for one cycle to find that end. The
+  port now works it out itself: it forms the end p + 8 + byte[p + 1] of a header at every byte p
+  from 7 to 24 of the beat on the port in parallel, and byte 0 selects one of them (p = byte 0
+  + 7). The beat is costed and passes on like any other.
+- A step that finds a header of context c while a write of c's previous message would have to
+  wait behind an earlier write (in the pending entries or as a due tail write) used to wait,
+  because allocation replaces a context's message state with each header. Allocation now keeps,
+  for each context, the state of the message before its last header as well (queue, slot, start
+  bank, beat, core, handler address, handler and length, allocated and dropped: about 60 bits),
+  and the finder marks each write that waits past its context's next header as old, so that it
+  uses that state. Writes still leave in the order of their bytes in the stream, so messages
+  complete, and take sequence numbers, in stream order. A context has at most one old message:
+  a step that would give a context with an old write waiting a second one still waits, which
+  needs two headers of one context inside the two cycles that a write can wait.
+- A tail beat used to take a finder step of its own with nothing to find.
+
+Tail beats
+~~~~~~~~~~
+
+A tail beat is a last beat (``tlast``) of a context whose open message is not straddled and
+ends exactly at the beat's last byte, with at most as many bytes as its rotation (so that they
+complete one slot beat). Its only work is one write: the residue's bytes 0 to 31 - r and the
+beat's bytes 0 to r - 1 shifted up to slot bytes 32 - r to 31, where r is the rotation. The port
+tracks each context's open message and rotation for its own costing, so it marks the tail beat
+and passes its rotation with it into the input register.
+
+A tail beat leaves the input register into a tail register instead of the finder, in any cycle
+in which the tail register is free, whatever the finder holds, so the beat behind it moves up
+into the input register and is loaded into the finder as soon as the finder's current beat is
+done. On the way it passes through a byte shifter (five levels of 2:1 selects, the amount from
+the input register) so that the tail register holds the beat's bytes at their slot positions,
+together with a 32-bit byte mask of the residue bytes (bytes below 32 - r), its context and
+whether a beat was still under the finder when it left. While the tail register is busy, a tail
+beat takes the finder as before. Its write becomes due in the cycle
+after that beat's last step, or at once if there was none, so every write of every earlier beat
+is ahead of it and every write of a later beat behind it. The due write takes its data from the
+context's residue (or the staging register) and the tail register by the mask, and its source,
+skip and discard state from the context's registers, which the earlier beats' steps have
+written by then. A skipped or discarded message writes nothing. The due write then stands in the
+write order behind the pending writes and ahead of the items of the step in the same cycle, as if
+it were the first item of that step: it goes to the operation when no pending write is waiting,
+else it takes a pending entry, and a step waits only if its items and the tail write together do
+not fit in the two pending entries after the one write that leaves. When the tail's context has
+its next header found before the tail write has left, the tail write is old (see above). The
+tail beat clears its context's state when its write is due, and a beat of that context that is
+loaded while the tail register holds its tail starts from the cleared state.
+
+Open messages longer than one slot beat, straddled headers, truncated messages and beats with
+any header take the finder as before.
+
+Worked rates
+~~~~~~~~~~~~
+
+For messages of m = 8 + L bytes, L = 0 to 24, the stream needs m / 32 beats per message, which
+the port takes at up to one beat per cycle, and the finder one step and the write stage one
+write per message. The table gives, for a batch of 40 messages from one context, the beats, the
+steps per beat (fewest to most), the straddled headers, whether the last beat is a tail beat,
+and the finder cycles per batch before this design (a tail beat took one) and with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - L
+     - m
+     - Beats
+     - Steps per beat
+     - Straddled
+     - Tail beat
+     - Cycles before
+     - Cycles now
+   * - 0
+     - 8
+     - 10
+     - 4
+     - 0
+     - no
+     - 40
+     - 40
+   * - 1, 2, 3
+     - 9 to 11
+     - 12 to 14
+     - 1 to 4
+     - 7 to 9
+     - no
+     - 40
+     - 40
+   * - 4 to 7
+     - 12 to 15
+     - 15 to 19
+     - 1 to 3
+     - 5 to 10
+     - no
+     - 40
+     - 40
+   * - 8
+     - 16
+     - 20
+     - 2
+     - 0
+     - no
+     - 40
+     - 40
+   * - 9, 13, 17, 18, 21, 22
+     - 17 to 30
+     - 22 to 38
+     - 1 to 2
+     - 7 to 9
+     - yes
+     - 41
+     - 40
+   * - 10 to 12, 14 to 16, 19, 20
+     - 18 to 28
+     - 23 to 35
+     - 1 to 2
+     - 0 to 9
+     - no
+     - 40
+     - 40
+   * - 23
+     - 31
+     - 39
+     - 1 to 2
+     - 14
+     - no
+     - 40
+     - 40
+   * - 24
+     - 32
+     - 40
+     - 1
+     - 0
+     - no
+     - 40
+     - 40
+
+The offset of a message in its beat does not change its cost: a header at byte 0 to 24 is found
+in a step of its own beat, one at 25 to 31 in the first step of the context's next beat, and
+the one-byte case at 31 no longer holds the beat. Before this design, messages of 9 to 15 bytes
+lost the held cycle at every header at byte 31 (93 to 97 per 100 cycles from one context), and
+lengths with a tail beat lost one cycle per 40 messages (at most 97.6). With four contexts, the
+waits for old writes took a further 5 to 10 cycles in 100 (83.6 at 21 bytes). With the three
+removed, every length from 8 to 32 bytes at every offset, from one context or four, runs at one
+message per cycle once the stream is steady, which is 100 per 100 cycles in the bench's windows.
+A window that contains the start of the traffic, or a stall from the back end, is not steady.
+
+Four contexts change nothing in the finder's count: each context's beats carry the same headers
+as they would alone, and a beat of one context between two beats of another only delays the
+second's residue read to the staging register or the residue register. The write stage takes
+one write per cycle, and the items of a step that cannot go at once wait in the two pending
+entries; a step waits only if its items would not fit there.
+
+Resets in mid-message
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every context's state, the finder's beat, the pending writes, the tail
+register and the old-message registers, so a message, a straddled header or a tail beat cut by
+it is gone, as is the transport's stream state. A batch that ends inside a message, or inside a
+header, is truncated as before and is never a tail beat. A tail beat whose message was dropped
+(skipped or discarded) writes nothing and still clears its context.
+
+Timing paths
+~~~~~~~~~~~~
+
+The design adds these paths, all from registers or from the ingress inputs, and none of them
+lengthens the finder's step: the port's end of a header after a one-byte straddled header (from the
+ingress inputs: a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0, then
+an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels, beside
+the port's existing end of the first header, which has the same shape); the tail shifter (input
+register to tail register, five 2:1 levels); the due tail write (residue or staging register, 4:1
+context select, 2:1 byte merge by the registered mask, then the write select into the operation
+register, the same depth as the existing merge of an open message); and the old-message select in
+allocation (one 2:1 select between a context's state and its old state, in front of the existing
+message-state select). The finder's step gains the old-write rule in place of the order rule it
+replaces (the same inputs and two more registered bits per context) and the tail write as one more
+input of its write selects, whose select is registered. Area: the tail register (about 300 flops),
+the shifter (about 1,300 2:1 selects), the further inputs of the pending and operation write selects
+(about 800 2:1 selects) and the four old-message registers (about 240 flops), about 1% of the cell
+area together.
 
 Ingress pacing
 ~~~~~~~~~~~~~~
@@ -177,11 +405,23 @@ is used, and its writes must end within six cycles. A beat that may need five wr
 lowers the write limit by one while any context could start one. A beat that entered the skid
 buffer during a stall is not costed and holds the next beat back.
 
+A beat whose context holds a one-byte straddled header is costed at the port like any other,
+with the end of its first own header from the port's own computation (Header finder above), and
+it no longer stays a cycle in the input register. A tail beat is costed at the port as a beat of
+one step and one write; from the input register on it costs no step, and its write counts as a
+pending write until it goes. Steps that no longer wait for old writes only make the count of
+steps ahead smaller than the count assumed, never larger.
+
 Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
 exactly: a header with only its first byte in one beat and empty messages behind it (a first
 message of 23 argument bytes, then empty messages), the same split header after three headers
 in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
-interleaving batches of short messages. The latency run contains all three.
+interleaving batches of short messages. The latency run contains all three, and headers that
+straddle two beats at every offset from 25 to 31 on every context. The first two lose the
+cycle that the input register used to hold their beat, and the pacing rule, unchanged, keeps
+every case at 13 or less. A tail beat's
+write goes in the cycle after the last step of the beats ahead of it, which is the cycle in which
+its own step would have sent it, so its message's latency is unchanged.
 
 Banks and throughput
 --------------------
