@@ -4,7 +4,8 @@ Bonito-AMU Design Review
 The plan was reviewed against the requirements by working concrete cases through it. Rows R1 to
 R12 are the faults found in the plan, rows S1 to S6 those found in the second review after the
 fixes, and rows A1 onward the later changes to the architecture with their own check and what
-they leave open.
+they leave open. Rows F1 to F10 are the review of the header finder and pacing change for
+messages that cross a beat boundary.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,90 @@ they leave open.
      - None yet. The guard should be the synchronized reset seen once.
      - open
      - Bench runs with other start seeds of the simulator
+   * - F1
+     - high
+     - Four contexts whose batches run in phase bunch the finder steps that write twice (the end
+       of the open message and a new message that fits) and those that write nothing. For
+       24-byte messages the steps of the third beats bring eight writes in four cycles, so with
+       one write per cycle and two pending entries 16 messages take 18 cycles (88.9 per 100). A
+       cycle model gives 88.3 to 99.0 for most lengths from 9 to 31 bytes. More pending entries
+       raise latency instead, and the pacing then holds the port.
+     - None in this change. A pair of writes per cycle is a pair of completions, and the ordering
+       unit takes one completion per cycle, so the fix needs a second completion path as well as
+       the write buffer's pair input. The specification describes the limit (Write stage).
+     - open
+     - ``+test=workload`` crossing sweep, four contexts in phase at every length
+   * - F2
+     - medium
+     - A tail beat that leaves the input register for a tail register saves the finder's cycle
+       only when the beat ahead of it still has a second step. From one context this fails at
+       25, 29 and 30 bytes, and from four contexts in phase at every length whose batches end in
+       a tail beat, so those lengths stay at 97.6 per 100 or below.
+     - The tail register is withdrawn from this change. The specification states the loss and
+       what would remove it (one tail register per context, loaded from the port, with the port
+       running up to three beats ahead), and the table shows 41 cycles per 40 messages for those
+       lengths.
+     - open
+     - ``+test=workload`` crossing sweep, batch ends inside the window, 17 to 30 bytes
+   * - F3
+     - medium
+     - A due tail write that could not leave had no stated place, and the residue of its
+       context could be reloaded by a new batch while it waited.
+     - Withdrawn with the tail register (F2). Any later tail register must keep its write until
+       it leaves, copy its residue bytes when due, and hold every later step behind it.
+     - closed
+     - ``+test=workload`` once a tail register is built
+   * - F4
+     - medium
+     - The bit that made a tail wait for the beat ahead was ambiguous when that beat took its
+       last step in the cycle in which the tail left the input register.
+     - Withdrawn with the tail register (F2). A later design must define the bit as a beat under
+       the finder that does not take its last step in that cycle.
+     - closed
+     - ``+test=workload`` once a tail register is built
+   * - F5
+     - medium
+     - The text did not say which headers shift a context's message state into its old state. If
+       the finder marked a write old for a header that allocation did not look up, the write would
+       use the previous message's slot and overwrite it.
+     - Exactly the looked-up headers shift it (valid length and source, also those with an
+       invalid table entry), in allocation and in the finder's marking alike. A header with a
+       bad length or a reserved source bit shifts nothing.
+     - fixed
+     - ``+test=drops``, ``+test=random``
+   * - F6
+     - medium
+     - The port's end of a header after a one-byte straddled header starts at the ingress inputs
+       beside the block's worst setup path (``ing_tdata[147]`` to the pacing's length register,
+       +14.6 ps), and the text gave levels but no time.
+     - The specification gives the budget (about 550 ps after the 400 ps input delay) and the
+       path's estimate. The worst port path is read from synthesis and placement at SS.
+     - fixed
+     - Placed timing at SS, worst path from ``ing_tdata``
+   * - F7
+     - medium
+     - The reset section did not list the port's tracking of each context, which a stale value
+       could turn into a wrong cost or, with tail marks, a lost batch.
+     - A core reset clears the port's tracking with the finder's state (open and straddled are
+       reset registers, the rest are read only while open). Tail marks are not built.
+     - fixed
+     - ``+test=resets``, ``+test=reset_phases``
+   * - F8
+     - low
+     - The tail definition took the last beat of a long message while the text said long messages
+       take the finder.
+     - Withdrawn with the tail register (F2).
+     - closed
+     - none
+   * - F9
+     - low
+     - The tail shifter took its amount from one field for about 1,300 selects.
+     - Withdrawn with the tail register (F2).
+     - closed
+     - none
+   * - F10
+     - low
+     - The specification gave 83.6 per 100 for four contexts at 21 bytes, this review table 86.0.
+     - The specification now quotes only the bench's figures, with their run and commit.
+     - fixed
+     - ``+test=workload``

@@ -206,74 +206,84 @@ bytes every beat but one holds at least one such header, because the next header
 message that starts at byte p <= 24 starts at byte p + m - 32 <= 24 of the next beat (m <= 32
 the message bytes), and a message that starts at byte 25 or later is found in the next beat.
 The one exception is a batch's last beat when it holds only the end of a message whose header
-was found in an earlier beat (a tail beat). Such a beat costs no step (see Tail beats below).
+was found in an earlier beat (a tail beat), which costs one step with nothing found (see Tail
+beats below).
 
-Three things used to leave a finder cycle without a header, and the design removes each of them:
+Three things used to leave a finder cycle without a header. This design removes the first two.
 
 - A straddled header with only its handler byte in the earlier beat (a header at byte 31) has
   its length in byte 0 of the new beat, so the end of the beat's first own header depends on
   that byte. The input register used to hold such a beat for one cycle to find that end. The
-  port now works it out itself: it forms the end p + 8 + byte[p + 1] of a header at every byte p
-  from 7 to 24 of the beat on the port in parallel, and byte 0 selects one of them (p = byte 0
+  port now works it out itself. It forms the end p + 8 + byte[p + 1] of a header at every byte
+  p from 7 to 24 of the beat on the port in parallel, and byte 0 selects one of them (p = byte 0
   + 7). The beat is costed and passes on like any other.
 - A step that finds a header of context c while a write of c's previous message would have to
-  wait behind an earlier write (in the pending entries or as a due tail write) used to wait,
-  because allocation replaces a context's message state with each header. Allocation now keeps,
-  for each context, the state of the message before its last header as well (queue, slot, start
-  bank, beat, core, handler address, handler and length, allocated and dropped: about 60 bits),
-  and the finder marks each write that waits past its context's next header as old, so that it
-  uses that state. Writes still leave in the order of their bytes in the stream, so messages
-  complete, and take sequence numbers, in stream order. A context has at most one old message:
-  a step that would give a context with an old write waiting a second one still waits, which
-  needs two headers of one context inside the two cycles that a write can wait.
-- A tail beat used to take a finder step of its own with nothing to find.
+  wait behind an earlier write in the pending entries used to wait, because allocation replaces
+  a context's message state with each header. Allocation now keeps, for each context, the state
+  of the message before its last header as well (queue, slot, start bank, beat, core, handler
+  address, handler and length, allocated and dropped, about 60 bits), and the finder marks each
+  write that waits past its context's next header as old, so that it uses that state.
+- A batch's last beat that holds only the end of a message whose header was found earlier (a
+  tail beat) takes a finder step with nothing to find. This remains (see Tail beats below).
+
+The headers that shift a context's state into its old state are exactly those that replace it,
+which are the headers that are looked up: every header with a valid length and a valid source,
+including one whose table entry is invalid and whose message is dropped. A header with a bad
+length or a reserved source bit is counted and replaces nothing, and the finder marks no write
+old for it. Writes still leave in the order of their bytes in the stream, so messages complete,
+and take sequence numbers, in stream order. A context has at most one old message. A step that
+would give a context whose old write is still waiting a second one waits, which needs two
+headers of one context while a write of that context waits in the pending entries.
+
+Write stage
+~~~~~~~~~~~
+
+The operation stage takes one header and one write per cycle, and every write of a message of at
+most 32 bytes is that message's last, so it is also its completion, of which the ordering unit
+takes one per cycle. A step writes the end of its open message and the whole of a new message
+that fits after it (two writes), the end of its open message alone, a new message alone (one
+write) or nothing, when its header's message crosses into the next beat. The write stage
+therefore needs the writes of one context's steps to alternate between two and none, which they
+do from one context, because a step with two writes always follows one with none. Two pending
+entries take up the difference.
+
+Four contexts whose batches run in phase bunch the steps with two writes together. For 24-byte
+messages each context carries four messages in three beats, with writes of 1 and 0 in the first
+beat's two steps, 1 in the second beat's step and 2 in the third's. With the four contexts in
+phase, the eight steps of the first beats leave four write cycles with nothing to write, and the
+four steps of the third beats bring eight writes, so with two pending entries two of those steps
+wait one cycle each, and 16 messages take 18 cycles (88.9 per 100). A cycle model of the finder,
+the pending entries and one write per cycle gives 92.9 to 98.6 per 100 for 9 to 15 bytes, 88.3
+to 99.0 for 17 to 31 bytes, and 100 only at 8, 16 and 32 bytes, for four contexts in phase. More
+pending entries do not help, because the writes that wait in them add to their messages'
+latency, and the pacing then holds the port to keep the limit of 13 cycles. Two writes per cycle
+would need the ordering unit to take two completions per cycle and a second path to the banks,
+which this design does not add. This case remains below one message per cycle.
 
 Tail beats
 ~~~~~~~~~~
 
-A tail beat is a last beat (``tlast``) of a context whose open message is not straddled and
-ends exactly at the beat's last byte, with at most as many bytes as its rotation (so that they
-complete one slot beat). Its only work is one write: the residue's bytes 0 to 31 - r and the
-beat's bytes 0 to r - 1 shifted up to slot bytes 32 - r to 31, where r is the rotation. The port
-tracks each context's open message and rotation for its own costing, so it marks the tail beat
-and passes its rotation with it into the input register.
-
-A tail beat leaves the input register into a tail register instead of the finder, in any cycle
-in which the tail register is free, whatever the finder holds, so the beat behind it moves up
-into the input register and is loaded into the finder as soon as the finder's current beat is
-done. On the way it passes through a byte shifter (five levels of 2:1 selects, the amount from
-the input register) so that the tail register holds the beat's bytes at their slot positions,
-together with a 32-bit byte mask of the residue bytes (bytes below 32 - r), its context and
-whether a beat was still under the finder when it left. While the tail register is busy, a tail
-beat takes the finder as before. Its write becomes due in the cycle
-after that beat's last step, or at once if there was none, so every write of every earlier beat
-is ahead of it and every write of a later beat behind it. The due write takes its data from the
-context's residue (or the staging register) and the tail register by the mask, and its source,
-skip and discard state from the context's registers, which the earlier beats' steps have
-written by then. A skipped or discarded message writes nothing. The due write then stands in the
-write order behind the pending writes and ahead of the items of the step in the same cycle, as if
-it were the first item of that step: it goes to the operation when no pending write is waiting,
-else it takes a pending entry, and a step waits only if its items and the tail write together do
-not fit in the two pending entries after the one write that leaves. When the tail's context has
-its next header found before the tail write has left, the tail write is old (see above). The
-tail beat clears its context's state when its write is due, and a beat of that context that is
-loaded while the tail register holds its tail starts from the cleared state.
-
-Open messages longer than one slot beat, straddled headers, truncated messages and beats with
-any header take the finder as before.
+A tail beat costs one finder step, so a batch whose last beat is a tail beat takes one cycle more
+than its messages (41 cycles for 40 messages, 97.6 per 100). To hide it, the tail beat would have
+to be loaded from the port straight into a tail register of its context, one per context, and
+the port would have to run up to three beats ahead of the finder so that the next header is in
+the input register when the beat ahead of the tail ends. Loading it from the input register
+instead saves the cycle only when the beat ahead still has a second step, which fails from one
+context at 25, 29 and 30 bytes and from four contexts in phase at every length that ends its
+batch in a tail beat. Neither is built.
 
 Worked rates
 ~~~~~~~~~~~~
 
 For messages of m = 8 + L bytes, L = 0 to 24, the stream needs m / 32 beats per message, which
 the port takes at up to one beat per cycle, and the finder one step and the write stage one
-write per message. The table gives, for a batch of 40 messages from one context, the beats, the
-steps per beat (fewest to most), the straddled headers, whether the last beat is a tail beat,
-and the finder cycles per batch before this design (a tail beat took one) and with it.
+write per message. The table gives, for a batch of 40 messages from one context starting at byte
+0, the beats, the steps per beat (fewest to most), the straddled headers, whether the last beat
+is a tail beat, and the finder cycles per batch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 10 14 14 14 14 14
+   :widths: 16 10 10 14 14 12 12
 
    * - L
      - m
@@ -281,15 +291,13 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - Steps per beat
      - Straddled
      - Tail beat
-     - Cycles before
-     - Cycles now
+     - Cycles
    * - 0
      - 8
      - 10
      - 4
      - 0
      - no
-     - 40
      - 40
    * - 1, 2, 3
      - 9 to 11
@@ -298,14 +306,12 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - 7 to 9
      - no
      - 40
-     - 40
    * - 4 to 7
      - 12 to 15
      - 15 to 19
      - 1 to 3
      - 5 to 10
      - no
-     - 40
      - 40
    * - 8
      - 16
@@ -314,7 +320,6 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - 0
      - no
      - 40
-     - 40
    * - 9, 13, 17, 18, 21, 22
      - 17 to 30
      - 22 to 38
@@ -322,14 +327,12 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - 7 to 9
      - yes
      - 41
-     - 40
    * - 10 to 12, 14 to 16, 19, 20
      - 18 to 28
      - 23 to 35
      - 1 to 2
      - 0 to 9
      - no
-     - 40
      - 40
    * - 23
      - 31
@@ -338,7 +341,6 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - 14
      - no
      - 40
-     - 40
    * - 24
      - 32
      - 40
@@ -346,51 +348,38 @@ and the finder cycles per batch before this design (a tail beat took one) and wi
      - 0
      - no
      - 40
-     - 40
 
-The offset of a message in its beat does not change its cost: a header at byte 0 to 24 is found
-in a step of its own beat, one at 25 to 31 in the first step of the context's next beat, and
-the one-byte case at 31 no longer holds the beat. Before this design, messages of 9 to 15 bytes
-lost the held cycle at every header at byte 31 (93 to 97 per 100 cycles from one context), and
-lengths with a tail beat lost one cycle per 40 messages (at most 97.6). With four contexts, the
-waits for old writes took a further 5 to 10 cycles in 100 (83.6 at 21 bytes). With the three
-removed, every length from 8 to 32 bytes at every offset, from one context or four, runs at one
-message per cycle once the stream is steady, which is 100 per 100 cycles in the bench's windows.
-A window that contains the start of the traffic, or a stall from the back end, is not steady.
-
-Four contexts change nothing in the finder's count: each context's beats carry the same headers
-as they would alone, and a beat of one context between two beats of another only delays the
-second's residue read to the staging register or the residue register. The write stage takes
-one write per cycle, and the items of a step that cannot go at once wait in the two pending
-entries; a step waits only if its items would not fit there.
+The offset of a message in its beat does not change its finder cost. A header at byte 0 to 24
+is found in a step of its own beat, one at 25 to 31 in the first step of the context's next
+beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
+at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
+one more cycle. From four contexts the write stage adds the waits of the section above. The
+bench's figures for both are given under Verification.
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears every context's state, the finder's beat, the pending writes, the tail
-register and the old-message registers, so a message, a straddled header or a tail beat cut by
-it is gone, as is the transport's stream state. A batch that ends inside a message, or inside a
-header, is truncated as before and is never a tail beat. A tail beat whose message was dropped
-(skipped or discarded) writes nothing and still clears its context.
+A core reset clears every context's state in the finder, the port's tracking of every context
+(open, straddled, bytes to come, rotation and length), the finder's beat, the pending writes and
+the old-message state, so a message or a straddled header cut by it is gone, as is the
+transport's stream state. A batch that ends inside a message, or inside a header, is truncated
+as before.
 
 Timing paths
 ~~~~~~~~~~~~
 
-The design adds these paths, all from registers or from the ingress inputs, and none of them
-lengthens the finder's step: the port's end of a header after a one-byte straddled header (from the
-ingress inputs: a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0, then
-an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels, beside
-the port's existing end of the first header, which has the same shape); the tail shifter (input
-register to tail register, five 2:1 levels); the due tail write (residue or staging register, 4:1
-context select, 2:1 byte merge by the registered mask, then the write select into the operation
-register, the same depth as the existing merge of an open message); and the old-message select in
-allocation (one 2:1 select between a context's state and its old state, in front of the existing
-message-state select). The finder's step gains the old-write rule in place of the order rule it
-replaces (the same inputs and two more registered bits per context) and the tail write as one more
-input of its write selects, whose select is registered. Area: the tail register (about 300 flops),
-the shifter (about 1,300 2:1 selects), the further inputs of the pending and operation write selects
-(about 800 2:1 selects) and the four old-message registers (about 240 flops), about 1% of the cell
-area together.
+The design adds two paths, and neither lengthens the finder's step. The first is the port's end
+of a header after a one-byte straddled header. It starts at the ingress inputs, which arrive 400
+ps after the clock edge, so with 30 ps of uncertainty and the setup of the info register it has
+about 550 ps. It is a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0,
+then an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels
+(about 250 ps at SS), beside the port's end of a context's first header, which has the same
+shape. The worst setup path of the block today starts at the same inputs (``ing_tdata[147]`` to
+the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
+placed netlist with the rest. The second is the old-state select in allocation, one 2:1 select
+between a context's state and its old state in front of the existing message-state select. The
+finder's take condition gains the old-write rule in place of the order rule it replaces, with the
+same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
 
 Ingress pacing
 ~~~~~~~~~~~~~~
@@ -407,21 +396,17 @@ buffer during a stall is not costed and holds the next beat back.
 
 A beat whose context holds a one-byte straddled header is costed at the port like any other,
 with the end of its first own header from the port's own computation (Header finder above), and
-it no longer stays a cycle in the input register. A tail beat is costed at the port as a beat of
-one step and one write; from the input register on it costs no step, and its write counts as a
-pending write until it goes. Steps that no longer wait for old writes only make the count of
-steps ahead smaller than the count assumed, never larger.
+it no longer stays a cycle in the input register. Steps that no longer wait for old writes only
+make the count of steps ahead smaller than the count assumed, never larger.
 
 Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
 exactly: a header with only its first byte in one beat and empty messages behind it (a first
 message of 23 argument bytes, then empty messages), the same split header after three headers
 in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
 interleaving batches of short messages. The latency run contains all three, and headers that
-straddle two beats at every offset from 25 to 31 on every context. The first two lose the
-cycle that the input register used to hold their beat, and the pacing rule, unchanged, keeps
-every case at 13 or less. A tail beat's
-write goes in the cycle after the last step of the beats ahead of it, which is the cycle in which
-its own step would have sent it, so its message's latency is unchanged.
+straddle two beats at every offset from 25 to 31 on every context. The first two lose the cycle
+that the input register used to hold their beat, and the pacing rule, unchanged, keeps every case
+at 13 or less.
 
 Banks and throughput
 --------------------
