@@ -64,7 +64,7 @@ module amu_ingress #(
   end
 
   // input register
-  localparam int INFO_BITS = 22;
+  localparam int INFO_BITS = 21;
 
   logic                 main_valid;
   logic [255:0] main_data;
@@ -73,7 +73,6 @@ module amu_ingress #(
   logic         main_last;
   logic         main_take;
   logic [3:0]   main_take_copy;
-  logic         main_hold;
   logic         main_new;
   logic [INFO_BITS-1:0] main_info;
   logic         extra_valid;
@@ -136,7 +135,6 @@ module amu_ingress #(
     .main_info      (main_info),
     .main_end       (main_ends),
     .extra_valid    (extra_valid),
-    .main_hold      (main_hold),
     .main_take      (main_take),
     .take           (finder_take),
     .step_done      (finder_done),
@@ -164,6 +162,7 @@ module amu_ingress #(
   logic         op_write_last;
   logic         op_write_new;
   logic         op_write_orphan;
+  logic         op_write_old;
   logic [1:0]   op_write_context;
   logic [8:0]   op_write_source;
   logic [255:0] op_write_data;
@@ -179,7 +178,6 @@ module amu_ingress #(
     .main_last            (main_last),
     .main_take            (main_take),
     .main_take_copy       (main_take_copy),
-    .main_hold            (main_hold),
     .main_ends            (main_ends),
     .finder_take          (finder_take),
     .finder_done          (finder_done),
@@ -206,6 +204,7 @@ module amu_ingress #(
     .op_write_last        (op_write_last),
     .op_write_new         (op_write_new),
     .op_write_orphan      (op_write_orphan),
+    .op_write_old         (op_write_old),
     .op_write_context     (op_write_context),
     .op_write_source      (op_write_source),
     .op_write_data        (op_write_data)
@@ -233,6 +232,7 @@ module amu_ingress #(
     .op_write_last        (op_write_last),
     .op_write_new         (op_write_new),
     .op_write_orphan      (op_write_orphan),
+    .op_write_old         (op_write_old),
     .op_write_context     (op_write_context),
     .op_write_source      (op_write_source),
     .op_write_data        (op_write_data),

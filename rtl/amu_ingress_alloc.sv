@@ -20,6 +20,7 @@ module amu_ingress_alloc #(
   input  logic                    op_write_last,
   input  logic                    op_write_new,
   input  logic                    op_write_orphan,
+  input  logic                    op_write_old,
   input  logic [1:0]              op_write_context,
   input  logic [8:0]              op_write_source,
   input  logic [255:0]            op_write_data,
@@ -79,6 +80,7 @@ module amu_ingress_alloc #(
     logic         write_last;
     logic         write_new;
     logic         write_orphan;
+    logic         write_old;
     logic [1:0]   write_context;
     logic [8:0]   write_source;
     logic [255:0] write_data;
@@ -100,6 +102,7 @@ module amu_ingress_alloc #(
   assign incoming.write_last        = op_write_last;
   assign incoming.write_new         = op_write_new;
   assign incoming.write_orphan      = op_write_orphan;
+  assign incoming.write_old         = op_write_old;
   assign incoming.write_context     = op_write_context;
   assign incoming.write_source      = op_write_source;
   assign incoming.write_data        = op_write_data;
@@ -180,6 +183,18 @@ module amu_ingress_alloc #(
   logic [7:0]  message_handler   [0:3];
   logic [7:0]  message_length    [0:3];
 
+  // state of each context's message before its last header, for writes that header passed
+  logic [3:0]  older_alloc;
+  logic [3:0]  older_dropped;
+  logic [3:0]  older_queue       [0:3];
+  logic [3:0]  older_slot        [0:3];
+  logic [3:0]  older_start;
+  logic [2:0]  older_beat        [0:3];
+  logic [3:0]  older_core        [0:3];
+  logic [22:0] older_addr        [0:3];
+  logic [7:0]  older_handler     [0:3];
+  logic [7:0]  older_length      [0:3];
+
   logic        item_alloc;
   logic        item_dropped;
   logic [3:0]  item_queue;
@@ -206,6 +221,17 @@ module amu_ingress_alloc #(
       item_addr    = entry[22:0];
       item_handler = head.header_handler;
       item_length  = head.header_length;
+    end else if (head.write_old) begin
+      item_alloc   = older_alloc[item_context];
+      item_dropped = older_dropped[item_context];
+      item_queue   = older_queue[item_context];
+      item_slot    = older_slot[item_context];
+      item_start   = older_start[item_context];
+      item_beat    = older_beat[item_context];
+      item_core    = older_core[item_context];
+      item_addr    = older_addr[item_context];
+      item_handler = older_handler[item_context];
+      item_length  = older_length[item_context];
     end else begin
       item_alloc   = message_alloc[item_context];
       item_dropped = message_dropped[item_context];
@@ -313,8 +339,41 @@ module amu_ingress_alloc #(
     if (proceed & head.header_valid & head.header_lookup) begin
       message_beat[head.header_context] <= '0;
     end
-    if (write_data_now & ~header_replaces_write) begin
+    if (write_data_now & ~head.write_old & ~header_replaces_write) begin
       message_beat[item_context] <= item_beat + 3'd1;
+    end
+  end
+
+  // older state, shifted by every looked-up header
+  logic header_shift;
+  logic write_current;
+
+  assign header_shift  = proceed & head.header_valid & head.header_lookup;
+  assign write_current = write_data_now & ~head.write_new & ~head.write_old & (item_context == head.header_context);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      older_alloc   <= '0;
+      older_dropped <= '0;
+    end else if (header_shift) begin
+      older_alloc[head.header_context]   <= message_alloc[head.header_context];
+      older_dropped[head.header_context] <= message_dropped[head.header_context];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_data_now & head.write_old) begin
+      older_beat[item_context] <= item_beat + 3'd1;
+    end
+    if (header_shift) begin
+      older_queue[head.header_context]   <= message_queue[head.header_context];
+      older_slot[head.header_context]    <= message_slot[head.header_context];
+      older_start[head.header_context]   <= message_start[head.header_context];
+      older_beat[head.header_context]    <= write_current ? item_beat + 3'd1 : message_beat[head.header_context];
+      older_core[head.header_context]    <= message_core[head.header_context];
+      older_addr[head.header_context]    <= message_addr[head.header_context];
+      older_handler[head.header_context] <= message_handler[head.header_context];
+      older_length[head.header_context]  <= message_length[head.header_context];
     end
   end
 

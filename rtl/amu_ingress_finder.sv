@@ -10,7 +10,6 @@ module amu_ingress_finder (
   input  logic         main_last,
   output logic         main_take,
   output logic [3:0]   main_take_copy,
-  input  logic         main_hold,
   output logic [224:0] main_ends,
 
   output logic         finder_take,
@@ -39,6 +38,7 @@ module amu_ingress_finder (
   output logic         op_write_last,
   output logic         op_write_new,
   output logic         op_write_orphan,
+  output logic         op_write_old,
   output logic [1:0]   op_write_context,
   output logic [8:0]   op_write_source,
   output logic [255:0] op_write_data
@@ -527,6 +527,7 @@ module amu_ingress_finder (
   logic         pending0_truncate;
   logic         pending0_last;
   logic         pending0_orphan;
+  logic         pending0_old;
   logic [1:0]   pending0_context;
   logic [8:0]   pending0_source;
   logic [255:0] pending0_data;
@@ -534,6 +535,7 @@ module amu_ingress_finder (
   logic         pending1_truncate;
   logic         pending1_last;
   logic         pending1_orphan;
+  logic         pending1_old;
   logic [1:0]   pending1_context;
   logic [8:0]   pending1_source;
   logic [255:0] pending1_data;
@@ -541,21 +543,23 @@ module amu_ingress_finder (
   // conditions for taking the step
   logic need_op;
   logic capacity_ok;
-  logic pending1_old;
-  logic order_ok;
+  logic old_ok;
+  logic header_passes;
   logic take;
   logic drain;
 
-  assign pending1_old = pending1_valid & ~pending1_orphan & (pending1_context == beat_context);
   assign need_op      = found_valid | item0_valid | pending0_valid;
   assign capacity_ok  = ~(pending1_valid & item1_valid);
 
-  // a new header replaces its context's message state, so an older write of that context may only
-  // lead the operation; a second item of the open message never comes with a header
-  assign order_ok = ~found_lookup | ~pending0_valid | ~(pending1_old | item0_old);
+  // A header may pass waiting writes of its own context, which then use the state allocation keeps
+  // of the message before it. A context has only that one older state, so a write that already
+  // passed one header holds back the next header of its context.
+  assign old_ok = ~found_lookup | ~(pending1_valid & pending1_old & (pending1_context == beat_context));
 
-  assign take  = beat_valid & (~need_op | op_room) & ~(found_lookup & lookup_hold) & capacity_ok & order_ok;
+  assign take  = beat_valid & (~need_op | op_room) & ~(found_lookup & lookup_hold) & capacity_ok & old_ok;
   assign drain = ~take & pending0_valid & op_room;
+
+  assign header_passes = take & found_lookup;
 
   // The load of a new beat is late and reaches some 1,100 registers, so each group gets its own copy
   // of it, formed from its own copy of the valid register so that the copies stay apart.
@@ -564,8 +568,8 @@ module amu_ingress_finder (
   logic [7:0] main_take_group;
 
   assign take_done       = take & step_done;
-  assign main_take       = main_valid & ~main_hold & (~beat_valid | take_done);
-  assign main_take_group = {8{main_valid & ~main_hold}} & (~beat_valid_copy | {8{take_done}});
+  assign main_take       = main_valid & (~beat_valid | take_done);
+  assign main_take_group = {8{main_valid}} & (~beat_valid_copy | {8{take_done}});
   assign main_take_copy  = {main_take_group[7], main_take_group[5:3]};
 
   assign finder_take      = take;
@@ -590,6 +594,7 @@ module amu_ingress_finder (
   assign op_write_last        = pending0_valid ? pending0_last : item0_last;
   assign op_write_new         = ~pending0_valid & item0_new;
   assign op_write_orphan      = pending0_valid ? pending0_orphan : item0_orphan;
+  assign op_write_old         = pending0_valid & pending0_old;
   assign op_write_context     = pending0_valid ? pending0_context : beat_context;
   assign op_write_source      = pending0_valid ? pending0_source : item0_source;
   assign op_write_data        = pending0_valid ? pending0_data : item0_data;
@@ -783,6 +788,7 @@ module amu_ingress_finder (
         pending0_truncate <= pending1_truncate;
         pending0_last     <= pending1_last;
         pending0_orphan   <= pending1_orphan;
+        pending0_old      <= pending1_old | (header_passes & (pending1_context == beat_context) & ~pending1_orphan);
         pending0_context  <= pending1_context;
         pending0_source   <= pending1_source;
         pending0_data     <= pending1_data;
@@ -790,6 +796,7 @@ module amu_ingress_finder (
         pending0_truncate <= item0_truncate;
         pending0_last     <= item0_last;
         pending0_orphan   <= item0_orphan;
+        pending0_old      <= header_passes & item0_old;
         pending0_context  <= beat_context;
         pending0_source   <= item0_source;
         pending0_data     <= item0_data;
@@ -797,6 +804,7 @@ module amu_ingress_finder (
         pending0_truncate <= item1_truncate;
         pending0_last     <= item1_last;
         pending0_orphan   <= item1_orphan;
+        pending0_old      <= 1'b0;
         pending0_context  <= beat_context;
         pending0_source   <= item1_source;
         pending0_data     <= item1_data;
@@ -810,6 +818,7 @@ module amu_ingress_finder (
         pending1_truncate <= item0_truncate;
         pending1_last     <= item0_last;
         pending1_orphan   <= item0_orphan;
+        pending1_old      <= header_passes & item0_old;
         pending1_context  <= beat_context;
         pending1_source   <= item0_source;
         pending1_data     <= item0_data;
@@ -817,6 +826,7 @@ module amu_ingress_finder (
         pending1_truncate <= item1_truncate;
         pending1_last     <= item1_last;
         pending1_orphan   <= item1_orphan;
+        pending1_old      <= 1'b0;
         pending1_context  <= beat_context;
         pending1_source   <= item1_source;
         pending1_data     <= item1_data;

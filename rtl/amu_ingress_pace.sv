@@ -1,5 +1,5 @@
 module amu_ingress_pace #(
-  parameter int INFO_BITS = 22
+  parameter int INFO_BITS = 21
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -22,7 +22,6 @@ module amu_ingress_pace #(
   input  logic [224:0]         main_end,
   input  logic                 extra_valid,
 
-  output logic                 main_hold,
   input  logic                 main_take,
   input  logic                 take,
   input  logic                 step_done,
@@ -40,7 +39,6 @@ module amu_ingress_pace #(
 
   typedef struct packed {
     logic [8:0] end1;
-    logic       from_byte0;
     logic       two;
     logic       tail;
     logic       separate;
@@ -136,6 +134,16 @@ module amu_ingress_pace #(
     straddle_next_length = '0;
     for (int q = 25; q < 31; q++) begin
       straddle_next_length = straddle_next_length | ({8{port_byte[0] == 8'(q - 7)}} & port_byte[q+1]);
+    end
+  end
+
+  // The end of the beat's first own header is found here, so the input register never holds the beat.
+  logic [8:0] straddle_end1;
+
+  always_comb begin
+    straddle_end1 = (port_byte[0] > 8'd17) ? 9'(port_byte[0]) + 9'd15 : 9'd0;
+    for (int q = 7; q < 25; q++) begin
+      straddle_end1 = straddle_end1 | ({9{port_byte[0] == 8'(q - 7)}} & (9'(port_byte[q+1]) + 9'(q + 8)));
     end
   end
 
@@ -241,8 +249,7 @@ module amu_ingress_pace #(
     for (int c = 0; c < 4; c++) begin
       if (port_context[c]) begin
         port_info.first      = context_from_byte0[c] ? straddle_first : context_first[c];
-        port_info.end1       = context_end1[c];
-        port_info.from_byte0 = context_from_byte0[c];
+        port_info.end1       = context_from_byte0[c] ? straddle_end1 : context_end1[c];
         port_info.separate   = context_separate[c];
         port_info.tail       = track_open[c];
         port_info.two        = context_from_byte0[c] ? context_extra[c] : context_two[c];
@@ -306,34 +313,10 @@ module amu_ingress_pace #(
   logic [1:0]  held_first_writes;
   logic        held_unknown;
 
-  // A beat that starts with a one-byte straddled header and holds more headers stays here one more
-  // cycle, because its first header's end is found here rather than at the port.
-  logic       settled;
-  logic       settled_now;
-  logic [8:0] settled_end1;
-  logic       held_unknown_first;
+  assign held_first = held.first;
+  assign held_at0   = position_hot(held_first);
+  assign held_end1  = held.end1;
 
-  assign held_first         = held.first;
-  assign held_at0           = position_hot(held_first);
-  assign held_end1          = (held.from_byte0 & settled) ? settled_end1 : held.end1;
-  assign held_unknown_first = main_valid & held.from_byte0 & held_unknown & ~settled;
-  assign main_hold          = held_unknown_first;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      settled     <= 1'b0;
-      settled_now <= 1'b0;
-    end else begin
-      settled     <= main_valid & ~main_take & held.from_byte0 & held_unknown;
-      settled_now <= held_unknown_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (held_unknown_first) begin
-      settled_end1 <= end_at(held_at0, held_end);
-    end
-  end
   assign held_at1   = position_hot(held_end1);
   assign held_end2  = end_at(held_at1, held_end);
   assign held_at2   = position_hot(held_end2);
@@ -373,10 +356,6 @@ module amu_ingress_pace #(
       held_k = 5'd2;
       held_w = 5'(held_first_writes) + 5'(held_second_writes);
       held_m = 5'd1 + 5'(held_second_writes) + 5'(held_first_writes == 2'd2);
-    end
-    if (held_unknown_first) begin
-      held_k = held_k + 5'd1;
-      held_m = held_m + 5'd1;
     end
   end
 
@@ -427,7 +406,7 @@ module amu_ingress_pace #(
   logic port_enter;
   logic held_straddle;
 
-  assign resolving     = main_valid & held_unknown & ~main_last & (held.from_byte0 ? settled_now : main_new);
+  assign resolving     = main_valid & held_unknown & ~main_last & main_new;
   assign port_enter    = accept;
   assign held_straddle = (held_boundary >= 9'd25) & (held_boundary <= 9'd31);
 
@@ -647,9 +626,6 @@ module amu_ingress_pace #(
       allow = allow_accept;
     end else if (waiting && !resolving) begin
       allow = allow_waiting | (five ? fit_idle_five : fit_idle);
-    end
-    if (held_unknown_first) begin
-      allow = 1'b0;
     end
   end
 

@@ -1,5 +1,5 @@
 module amu_ingress_skid #(
-  parameter int INFO_BITS = 22
+  parameter int INFO_BITS = 21
 ) (
   input  logic                 clk,
   input  logic         reset,
