@@ -225,7 +225,11 @@ messages that cross a beat boundary.
        21-byte messages measured 86.0 messages per 100 cycles at commit e21718a, against one
        message per cycle for every message that fits in 32 bytes. Messages of 8, 16 and 32 bytes
        that stay within their beat run at 100.
-     - None yet. The goal ``bench_crossing_msg_rate_pct`` stands in the pending list.
+     - In part. The port now costs a beat behind a one-byte straddled header, so the input
+       register no longer holds it, and a header may pass older writes of its context (rows F5
+       and F6). One context runs at one message per cycle except for a batch that ends in a tail
+       beat (row F2), and four contexts stay below it because of the write stage (row F1). The
+       figure is 89.2 at commit c45f404, and the goal stands in the pending list.
      - open
      - ``+test=workload`` (``FIGURE crossing_msg_rate_pct``)
    * - A5

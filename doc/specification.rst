@@ -353,8 +353,10 @@ The offset of a message in its beat does not change its finder cost. A header at
 is found in a step of its own beat, one at 25 to 31 in the first step of the context's next
 beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
 at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
-one more cycle. From four contexts the write stage adds the waits of the section above. The
-bench's figures for both are given under Verification.
+one more cycle. From four contexts the write stage adds the waits of the section above, and the
+pacing, which counts the writes ahead, then lowers ``ing_tready`` every other cycle while steps
+with two writes follow each other. The bench's ``crossing_msg_rate_pct`` (``+test=workload``) was
+86.0 at commit d0f72d9 and is 89.2 with the two removals, both set by four contexts.
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
