@@ -378,7 +378,9 @@ then an 18-way AND-OR and the 4:1 context select into the beat's info register, 
 (about 250 ps at SS), beside the port's end of a context's first header, which has the same
 shape. The worst setup path of the block today starts at the same inputs (``ing_tdata[147]`` to
 the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
-placed netlist with the rest. The second is the old-state select in allocation, one 2:1 select
+placed netlist with the rest. At commit c45f404 ``make place`` ends its timing repair with a worst
+setup slack of +23.6 ps at SS, on the path from ``ing_tdata`` to ``ing_tready``, and none of the
+new paths is among the worst. The second is the old-state select in allocation, one 2:1 select
 between a context's state and its old state in front of the existing message-state select. The
 finder's take condition gains the old-write rule in place of the order rule it replaces, with the
 same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
