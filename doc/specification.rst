@@ -9,7 +9,8 @@ than its credit limit allows. The block is implemented flat in ASAP7 at 1.0 GHz 
 100 C) with about 86,000 placed cells and 19 SRAM macros. ``NUM_QUEUES`` is 8.
 
 The block sustains one 32-byte beat per cycle at ingress and at dispatch, and one message per
-cycle when every message fits in one beat (up to 24 argument bytes). Ports, registers and
+cycle when every message fits in 32 bytes (up to 24 argument bytes), whatever its offset in the
+beat. Ports, registers and
 formats are specified in Bonito-AMU Interface, and the chip-level rules in Bonito-AMU
 Integration Notes.
 
@@ -149,19 +150,239 @@ meets no contention.
      -
      - Dispatch register loaded, ``dsp_tvalid`` high in cycle 9
 
-The latency limit is 13 cycles from the accepting edge of the last ingress beat to the first
-edge at which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone
-one-beat message reaches it in 9 cycles. The header finder takes one header per cycle, and a
-beat can hold at most four headers (four messages without arguments), so the fourth message of
-such a beat completes three cycles late and reaches dispatch in 12 cycles. A few patterns that
-leave one step with two writes just ahead of a beat reach the limit of 13, and the latency run
-(``+test=latency``) contains them, so it measures 13 cycles.
+The latency limit is 13 cycles from the accepting edge of the last ingress beat to the first edge at
+which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone one-beat
+message reaches it in 9 cycles. The header finder takes one header per cycle, and a beat can hold at
+most four headers (four messages without arguments), so the fourth message of such a beat completes
+three cycles late and reaches dispatch in 12 cycles. A straddled header is found in the first step
+of the beat that brings its second part, so a message whose header crosses a beat boundary reaches
+dispatch in 9 cycles after that beat when nothing is ahead of it. A few patterns that leave one step
+with two writes just ahead of a beat reach the limit of 13, and the latency run (``+test=latency``)
+contains them, so it measures 13 cycles.
 
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
 read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
 that the dispatcher in cycle t sees the write of cycle t + 1 in the stage A register and can
 choose its read before the write is presented.
+
+Header finder
+~~~~~~~~~~~~~
+
+The finder holds one beat and works through it in steps, one step per cycle. A step takes the
+open message of the beat's context and at most one header, because the handler table has one
+read per cycle: every header found is one table read, so the finder can never find more than one
+header per cycle, and one message per cycle means that every finder cycle finds a header. For
+messages of at most 32 bytes (up to 24 argument bytes) each message is found in exactly one step
+and written with exactly one bank write (its one slot beat), so the finder and the write stage
+each need one cycle per message and nothing else.
+
+Four batch contexts interleave beats, so every context keeps its own state between its beats:
+whether a message is open and is being skipped or discarded, the bytes of it still to come, its
+rotation (the byte position at which it started) and its source, and a 248-bit residue register
+behind its own clock gate. The residue holds the context's last beat rotated to the open
+message's start, so the bytes of a message that crosses a beat boundary are kept while other
+contexts' beats pass through the finder. A residue is written in the cycle after the step that
+produced it, and a beat of the same context that is loaded in that cycle reads it from the
+staging register instead.
+
+A header that starts at byte 25 to 31 of a beat has only 7 to 1 of its 8 bytes in that beat (a
+straddled header). The step that reaches it ends the beat and leaves the context straddled, with the
+header's bytes at the bottom of the residue. The header is found in the first step of the context's
+next beat, which is the cycle in which its second part is under the finder (cycle 2 after that beat
+is accepted, as for any header), from the header bytes kept for the context and bytes 0 to 6 of the
+new beat. The step is shallow: the residue's bytes come from the context's residue register, or from
+the staging register for a beat that follows its own context, through one 4:1 context select and one
+2:1 staging select, and each header byte is then chosen between a residue byte and beat byte 0, 1 or
+2 by the number of bytes the residue holds (one to seven), which is a start register decoded when
+the beat is loaded. The table read of a straddled step is therefore four 2:1 levels behind
+registers, and this design does not change it. The next step takes the beat's first own header,
+which starts where the straddled message ends.
+
+The steps of a beat are the headers found in it: the straddled header that its second part
+completes, and every header that starts in it with all eight bytes. For messages of 8 to 32
+bytes every beat but one holds at least one such header, because the next header after a
+message that starts at byte p <= 24 starts at byte p + m - 32 <= 24 of the next beat (m <= 32
+the message bytes), and a message that starts at byte 25 or later is found in the next beat.
+The one exception is a batch's last beat when it holds only the end of a message whose header
+was found in an earlier beat (a tail beat), which costs one step with nothing found (see Tail
+beats below).
+
+Three things used to leave a finder cycle without a header. This design removes the first two.
+
+- A straddled header with only its handler byte in the earlier beat (a header at byte 31) has
+  its length in byte 0 of the new beat, so the end of the beat's first own header depends on
+  that byte. The input register used to hold such a beat for one cycle to find that end. The
+  port now works it out itself. It forms the end p + 8 + byte[p + 1] of a header at every byte
+  p from 7 to 24 of the beat on the port in parallel, and byte 0 selects one of them (p = byte 0
+  + 7). The beat is costed and passes on like any other.
+- A step that finds a header of context c while a write of c's previous message would have to
+  wait behind an earlier write in the pending entries used to wait, because allocation replaces
+  a context's message state with each header. Allocation now keeps, for each context, the state
+  of the message before its last header as well (queue, slot, start bank, beat, core, handler
+  address, handler and length, allocated and dropped, about 60 bits), and the finder marks each
+  write that waits past its context's next header as old, so that it uses that state.
+- A batch's last beat that holds only the end of a message whose header was found earlier (a
+  tail beat) takes a finder step with nothing to find. This remains (see Tail beats below).
+
+The headers that shift a context's state into its old state are exactly those that replace it,
+which are the headers that are looked up: every header with a valid length and a valid source,
+including one whose table entry is invalid and whose message is dropped. A header with a bad
+length or a reserved source bit is counted and replaces nothing, and the finder marks no write
+old for it. Writes still leave in the order of their bytes in the stream, so messages complete,
+and take sequence numbers, in stream order. A context has at most one old message. A step that
+would give a context whose old write is still waiting a second one waits, which needs two
+headers of one context while a write of that context waits in the pending entries.
+
+Write stage
+~~~~~~~~~~~
+
+The operation stage takes one header and one write per cycle, and every write of a message of at
+most 32 bytes is that message's last, so it is also its completion, of which the ordering unit
+takes one per cycle. A step writes the end of its open message and the whole of a new message
+that fits after it (two writes), the end of its open message alone, a new message alone (one
+write) or nothing, when its header's message crosses into the next beat. The write stage
+therefore needs the writes of one context's steps to alternate between two and none, which they
+do from one context, because a step with two writes always follows one with none. Two pending
+entries take up the difference.
+
+Four contexts whose batches run in phase bunch the steps with two writes together. For 24-byte
+messages each context carries four messages in three beats, with writes of 1 and 0 in the first
+beat's two steps, 1 in the second beat's step and 2 in the third's. With the four contexts in
+phase, the eight steps of the first beats leave four write cycles with nothing to write, and the
+four steps of the third beats bring eight writes, so with two pending entries two of those steps
+wait one cycle each, and 16 messages take 18 cycles (88.9 per 100). A cycle model of the finder,
+the pending entries and one write per cycle gives 92.9 to 98.6 per 100 for 9 to 15 bytes, 88.3
+to 99.0 for 17 to 31 bytes, and 100 only at 8, 16 and 32 bytes, for four contexts in phase. More
+pending entries do not help, because the writes that wait in them add to their messages'
+latency, and the pacing then holds the port to keep the limit of 13 cycles. Two writes per cycle
+would need the ordering unit to take two completions per cycle and a second path to the banks,
+which this design does not add. This case remains below one message per cycle.
+
+Tail beats
+~~~~~~~~~~
+
+A tail beat costs one finder step, so a batch whose last beat is a tail beat takes one cycle more
+than its messages (41 cycles for 40 messages, 97.6 per 100). To hide it, the tail beat would have
+to be loaded from the port straight into a tail register of its context, one per context, and
+the port would have to run up to three beats ahead of the finder so that the next header is in
+the input register when the beat ahead of the tail ends. Loading it from the input register
+instead saves the cycle only when the beat ahead still has a second step, which fails from one
+context at 25, 29 and 30 bytes and from four contexts in phase at every length that ends its
+batch in a tail beat. Neither is built.
+
+Worked rates
+~~~~~~~~~~~~
+
+For messages of m = 8 + L bytes, L = 0 to 24, the stream needs m / 32 beats per message, which
+the port takes at up to one beat per cycle, and the finder one step and the write stage one
+write per message. The table gives, for a batch of 40 messages from one context starting at byte
+0, the beats, the steps per beat (fewest to most), the straddled headers, whether the last beat
+is a tail beat, and the finder cycles per batch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 14 12 12
+
+   * - L
+     - m
+     - Beats
+     - Steps per beat
+     - Straddled
+     - Tail beat
+     - Cycles
+   * - 0
+     - 8
+     - 10
+     - 4
+     - 0
+     - no
+     - 40
+   * - 1, 2, 3
+     - 9 to 11
+     - 12 to 14
+     - 1 to 4
+     - 7 to 9
+     - no
+     - 40
+   * - 4 to 7
+     - 12 to 15
+     - 15 to 19
+     - 1 to 3
+     - 5 to 10
+     - no
+     - 40
+   * - 8
+     - 16
+     - 20
+     - 2
+     - 0
+     - no
+     - 40
+   * - 9, 13, 17, 18, 21, 22
+     - 17 to 30
+     - 22 to 38
+     - 1 to 2
+     - 7 to 9
+     - yes
+     - 41
+   * - 10 to 12, 14 to 16, 19, 20
+     - 18 to 28
+     - 23 to 35
+     - 1 to 2
+     - 0 to 9
+     - no
+     - 40
+   * - 23
+     - 31
+     - 39
+     - 1 to 2
+     - 14
+     - no
+     - 40
+   * - 24
+     - 32
+     - 40
+     - 1
+     - 0
+     - no
+     - 40
+
+The offset of a message in its beat does not change its finder cost. A header at byte 0 to 24
+is found in a step of its own beat, one at 25 to 31 in the first step of the context's next
+beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
+at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
+one more cycle. From four contexts the write stage adds the waits of the section above, and the
+pacing, which counts the writes ahead, then lowers ``ing_tready`` every other cycle while steps
+with two writes follow each other. The bench's ``crossing_msg_rate_pct`` (``+test=workload``) was
+86.0 at commit d0f72d9 and is 89.2 with the two removals, both set by four contexts.
+
+Resets in mid-message
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every context's state in the finder, the port's tracking of every context
+(open, straddled, bytes to come, rotation and length), the finder's beat, the pending writes and
+the old-message state, so a message or a straddled header cut by it is gone, as is the
+transport's stream state. A batch that ends inside a message, or inside a header, is truncated
+as before.
+
+Timing paths
+~~~~~~~~~~~~
+
+The design adds two paths, and neither lengthens the finder's step. The first is the port's end
+of a header after a one-byte straddled header. It starts at the ingress inputs, which arrive 400
+ps after the clock edge, so with 30 ps of uncertainty and the setup of the info register it has
+about 550 ps. It is a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0,
+then an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels
+(about 250 ps at SS), beside the port's end of a context's first header, which has the same
+shape. The worst setup path of the block today starts at the same inputs (``ing_tdata[147]`` to
+the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
+placed netlist with the rest. At commit c45f404 ``make place`` ends its timing repair with a worst
+setup slack of +23.6 ps at SS, on the path from ``ing_tdata`` to ``ing_tready``, and none of the
+new paths is among the worst. The second is the old-state select in allocation, one 2:1 select
+between a context's state and its old state in front of the existing message-state select. The
+finder's take condition gains the old-write rule in place of the order rule it replaces, with the
+same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
 
 Ingress pacing
 ~~~~~~~~~~~~~~
@@ -176,11 +397,19 @@ is used, and its writes must end within six cycles. A beat that may need five wr
 lowers the write limit by one while any context could start one. A beat that entered the skid
 buffer during a stall is not costed and holds the next beat back.
 
+A beat whose context holds a one-byte straddled header is costed at the port like any other,
+with the end of its first own header from the port's own computation (Header finder above), and
+it no longer stays a cycle in the input register. Steps that no longer wait for old writes only
+make the count of steps ahead smaller than the count assumed, never larger.
+
 Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
 exactly: a header with only its first byte in one beat and empty messages behind it (a first
 message of 23 argument bytes, then empty messages), the same split header after three headers
 in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
-interleaving batches of short messages. The latency run contains all three.
+interleaving batches of short messages. The latency run contains all three, and headers that
+straddle two beats at every offset from 25 to 31 on every context. The first two lose the cycle
+that the input register used to hold their beat, and the pacing rule, unchanged, keeps every case
+at 13 or less.
 
 Banks and throughput
 --------------------
