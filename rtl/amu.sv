@@ -127,6 +127,7 @@ module amu #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_ctrl (
     .clk           (clk),
+    .rst_ctrl_n    (rst_ctrl_n),
     .clk_ctrl      (clk_ctrl),
     .core_reset    (core_reset),
     .ctrl_reset    (ctrl_reset),
@@ -169,6 +170,7 @@ module amu #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_htable (
     .clk            (clk),
+    .rst_core_n     (rst_core_n),
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .lookup_valid   (lookup_valid),
@@ -188,6 +190,7 @@ module amu #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_ingress (
     .clk              (clk),
+    .rst_core_n       (rst_core_n),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
     .ing_tdata        (ing_tdata),
@@ -277,6 +280,7 @@ module amu #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_order (
     .clk               (clk),
+    .rst_core_n        (rst_core_n),
     .core_reset        (core_reset),
     .order_ready       (order_ready),
     .ord_rd_valid      (ord_rd_valid),
@@ -310,6 +314,7 @@ module amu #(
       .QUEUE (q)
     ) u_queue (
       .clk               (clk),
+      .rst_core_n        (rst_core_n),
       .core_reset        (core_reset),
       .scan_en           (scan_en),
       .slot_avail        (q_slot_avail[q]),
@@ -358,6 +363,7 @@ module amu #(
       .QUEUE (q)
     ) u_bank_pair (
       .clk        (clk),
+      .rst_core_n (rst_core_n),
       .core_reset (core_reset),
       .scan_en    (scan_en),
       .wr_valid   (wr_valid),
@@ -376,6 +382,7 @@ module amu #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_dispatch (
     .clk               (clk),
+    .rst_core_n        (rst_core_n),
     .core_reset        (core_reset),
     .scan_en           (scan_en),
     .head_valid        (head_valid),

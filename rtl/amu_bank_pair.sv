@@ -2,6 +2,7 @@ module amu_bank_pair #(
   parameter int QUEUE = 0
 ) (
   input  logic         clk,
+  input  logic         rst_core_n,
   input  logic         core_reset,
   input  logic         scan_en,
 
@@ -62,6 +63,7 @@ module amu_bank_pair #(
   end
 
   // the write goes ahead, so a read must never meet it
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(|(bank_write & bank_read)));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || core_reset !== 1'b0)
+    !(|(bank_write & bank_read)));
 
 endmodule

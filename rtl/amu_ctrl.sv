@@ -3,6 +3,7 @@ module amu_ctrl #(
 ) (
   input  logic         clk,
   input  logic         clk_ctrl,
+  input  logic         rst_ctrl_n,
   input  logic         core_reset,
   input  logic         ctrl_reset,
   input  logic         scan_en,
@@ -80,6 +81,7 @@ module amu_ctrl #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_slave (
     .clk_ctrl          (clk_ctrl),
+    .rst_ctrl_n        (rst_ctrl_n),
     .reset             (ctrl_reset_local),
     .axil_awaddr       (axil_awaddr),
     .axil_awvalid      (axil_awvalid),
@@ -116,6 +118,7 @@ module amu_ctrl #(
 
   amu_ctrl_core u_core (
     .clk               (clk),
+    .rst_ctrl_n        (rst_ctrl_n),
     .reset             (ctrl_reset_core),
     .core_reset        (core_reset_local),
     .scan_en           (scan_en),

@@ -1,5 +1,6 @@
 module amu_ctrl_core (
   input  logic         clk,
+  input  logic         rst_ctrl_n,
   input  logic         reset,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -184,11 +185,11 @@ module amu_ctrl_core (
     end
   end
 
-  // invariants
-  request_when_idle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  request_when_idle : assert property (@(posedge clk) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     request_new |-> !job_valid);
 
-  done_when_asked : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  done_when_asked : assert property (@(posedge clk) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     tbl_req_done |-> tbl_req_valid);
 
 endmodule

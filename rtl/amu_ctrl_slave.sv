@@ -2,6 +2,7 @@ module amu_ctrl_slave #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic        clk_ctrl,
+  input  logic        rst_ctrl_n,
   input  logic        reset,
 
   input  logic [11:0] axil_awaddr,
@@ -355,23 +356,23 @@ module amu_ctrl_slave #(
     end
   end
 
-  // invariants
-  ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     (address_ready | data_ready) |-> write_state == IDLE);
 
-  read_ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  read_ready_when_idle : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     read_ready |-> read_state == IDLE);
 
-  write_response_state : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  write_response_state : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     axil_bvalid == (write_state == RESPOND));
 
-  read_response_state : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  read_response_state : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     axil_rvalid == (read_state == RESPOND));
 
-  one_request : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  one_request : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     !(write_state == CORE && read_state == CORE));
 
-  busy_owner : assert property (@(posedge clk_ctrl) disable iff (reset !== 1'b0)
+  busy_owner : assert property (@(posedge clk_ctrl) disable iff (rst_ctrl_n !== 1'b1 || reset !== 1'b0)
     req_busy == (write_state == CORE || read_state == CORE));
 
 endmodule

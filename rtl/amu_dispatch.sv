@@ -2,6 +2,7 @@ module amu_dispatch #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic                         clk,
+  input  logic                         rst_core_n,
   input  logic                         core_reset,
   input  logic                         scan_en,
 
@@ -67,6 +68,7 @@ module amu_dispatch #(
 
   amu_dispatch_credit u_credit (
     .clk                (clk),
+    .rst_core_n         (rst_core_n),
     .core_reset         (core_reset),
     .reset              (reset),
     .crd_valid          (crd_valid),
@@ -552,6 +554,7 @@ module amu_dispatch #(
 
   amu_dispatch_output u_output (
     .clk        (clk),
+    .rst_core_n (rst_core_n),
     .core_reset (core_reset),
     .reset      (reset),
     .scan_en    (scan_en),
@@ -571,15 +574,17 @@ module amu_dispatch #(
     .dsp_tready (dsp_tready)
   );
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_any && engine_busy && !engine_on_last));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_read && engine_issue));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) engine_reserved |-> engine_busy);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    !(grant_any && engine_busy && !engine_on_last));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(grant_read && engine_issue));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    engine_reserved |-> engine_busy);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
                    engine_busy |-> engine_on_last == (engine_beat == engine_last && engine_beat != 3'd0));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant_any && late_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(engine_issue && late_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_valid));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(grant_any && late_valid));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(engine_issue && late_valid));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) $onehot0(read_valid));
 
 endmodule

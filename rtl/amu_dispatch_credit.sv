@@ -1,5 +1,6 @@
 module amu_dispatch_credit (
   input  logic         clk,
+  input  logic         rst_core_n,
   input  logic         core_reset,
   input  logic         reset,
 
@@ -82,7 +83,7 @@ module amu_dispatch_credit (
     end
   end
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant_core));
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) $onehot0(grant_core));
 
 endmodule

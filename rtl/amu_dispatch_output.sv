@@ -1,5 +1,6 @@
 module amu_dispatch_output (
   input  logic         clk,
+  input  logic         rst_core_n,
   input  logic         core_reset,
   input  logic         reset,
   input  logic         scan_en,
@@ -222,10 +223,12 @@ module amu_dispatch_output (
     end
   end
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store && skid_count == 3'd4));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= 3'd6);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(beat_valid && hold_valid && !skid_room));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(beat_valid && beat_early && hold_waiting));
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(store && skid_count == 3'd4));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) occupancy <= 3'd6);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    !(beat_valid && hold_valid && !skid_room));
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    !(beat_valid && beat_early && hold_waiting));
 
 endmodule

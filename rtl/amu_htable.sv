@@ -2,6 +2,7 @@ module amu_htable #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic        clk,
+  input  logic        rst_core_n,
   input  logic        core_reset,
   input  logic        scan_en,
 
@@ -129,11 +130,12 @@ module amu_htable #(
     tbl_rsp_rdata <= lookup_entry;
   end
 
-  a_grant_held: assert property (@(posedge clk) disable iff (reset)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  a_grant_held: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     control_grant |-> lookup_hold);
-  a_no_lookup_in_hold: assert property (@(posedge clk) disable iff (reset)
+  a_no_lookup_in_hold: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     lookup_hold |-> ~lookup_valid);
-  a_queue_in_range: assert property (@(posedge clk) disable iff (reset)
+  a_queue_in_range: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (control_grant & tbl_req_write & tbl_req_wdata[31]) |-> ({28'd0, tbl_req_wdata[30:27]} < 32'(NUM_QUEUES)));
 
 endmodule

@@ -2,6 +2,7 @@ module amu_ingress #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic                    clk,
+  input  logic                    rst_core_n,
   input  logic                    core_reset,
   input  logic                    scan_en,
 
@@ -84,6 +85,7 @@ module amu_ingress #(
     .INFO_BITS (INFO_BITS)
   ) u_skid (
     .clk         (clk),
+    .rst_core_n  (rst_core_n),
     .reset       (reset),
     .core_reset  (core_reset),
     .table_ready (table_ready),
@@ -119,6 +121,7 @@ module amu_ingress #(
     .INFO_BITS (INFO_BITS)
   ) u_pace (
     .clk            (clk),
+    .rst_core_n     (rst_core_n),
     .reset          (reset),
     .accept         (ing_tvalid & ing_tready),
     .waiting        (ing_tvalid & ~ing_tready),
@@ -170,6 +173,7 @@ module amu_ingress #(
 
   amu_ingress_finder u_finder (
     .clk                  (clk),
+    .rst_core_n           (rst_core_n),
     .reset                (reset),
     .scan_en              (scan_en),
     .main_valid           (main_valid),
@@ -216,6 +220,7 @@ module amu_ingress #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_alloc (
     .clk                  (clk),
+    .rst_core_n           (rst_core_n),
     .reset                (reset),
     .op_candidate         (op_candidate),
     .op_push              (op_push),

@@ -2,6 +2,7 @@ module amu_ingress_alloc #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic                    clk,
+  input  logic                    rst_core_n,
   input  logic                    reset,
 
   input  logic                    op_candidate,
@@ -395,14 +396,15 @@ module amu_ingress_alloc #(
     end
   end
 
-  a_alloc_offered: assert property (@(posedge clk) disable iff (reset)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  a_alloc_offered: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     alloc_valid |-> slot_available);
-  a_commit_read: assert property (@(posedge clk) disable iff (reset)
+  a_commit_read: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     ord_commit |-> ($past(ord_rd_valid) && ($past(ord_rd_source) == head.write_source)));
-  a_new_write_context: assert property (@(posedge clk) disable iff (reset)
+  a_new_write_context: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (head_valid & head.write_valid & head.write_new) |->
       (head.header_valid & head.header_lookup & (head.header_context == head.write_context)));
-  a_skid_behind_head: assert property (@(posedge clk) disable iff (reset)
+  a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     skid_valid |-> head_valid);
 
 endmodule

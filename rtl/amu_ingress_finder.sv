@@ -1,5 +1,6 @@
 module amu_ingress_finder (
   input  logic         clk,
+  input  logic         rst_core_n,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -824,15 +825,16 @@ module amu_ingress_finder (
     end
   end
 
-  a_two_items: assert property (@(posedge clk) disable iff (reset)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  a_two_items: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     beat_valid |-> ~(open1_valid & own_valid));
-  a_push_room: assert property (@(posedge clk) disable iff (reset)
+  a_push_room: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     op_push |-> op_room);
-  a_single_old_item: assert property (@(posedge clk) disable iff (reset)
+  a_single_old_item: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (beat_valid & found_lookup) |-> ~(item1_valid & item1_old));
-  a_pending_order: assert property (@(posedge clk) disable iff (reset)
+  a_pending_order: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     pending1_valid |-> pending0_valid);
-  a_header_position: assert property (@(posedge clk) disable iff (reset)
+  a_header_position: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (beat_valid & run_header & (header_kind == KIND_HEADER)) |-> (header_position <= 5'd24));
 
 endmodule

@@ -2,6 +2,7 @@ module amu_ingress_pace #(
   parameter int INFO_BITS = 22
 ) (
   input  logic                 clk,
+  input  logic                 rst_core_n,
   input  logic                 reset,
 
   input  logic                 accept,
@@ -653,11 +654,12 @@ module amu_ingress_pace #(
     end
   end
 
-  a_steps_predicted: assert property (@(posedge clk) disable iff (reset)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  a_steps_predicted: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (take & ~step_done) |-> (finder_steps > 3'd1));
-  a_first_writes_predicted: assert property (@(posedge clk) disable iff (reset)
+  a_first_writes_predicted: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (take & finder_first) |-> ({1'b0, step_items[0]} + {1'b0, step_items[1]} <= finder_first_writes));
-  a_last_writes_predicted: assert property (@(posedge clk) disable iff (reset)
+  a_last_writes_predicted: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (take & ~finder_first & (finder_steps == 3'd1)) |-> ({1'b0, step_items[0]} <= {1'b0, finder_last}));
 
 endmodule

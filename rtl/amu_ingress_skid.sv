@@ -2,6 +2,7 @@ module amu_ingress_skid #(
   parameter int INFO_BITS = 22
 ) (
   input  logic                 clk,
+  input  logic                 rst_core_n,
   input  logic         reset,
   input  logic         core_reset,
   input  logic         table_ready,
@@ -97,7 +98,8 @@ module amu_ingress_skid #(
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset)
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     accept |-> ~(main_valid & extra_valid & ~main_take));
 
 endmodule

@@ -2,6 +2,7 @@ module amu_order #(
   parameter int NUM_QUEUES = 8
 ) (
   input  logic                  clk,
+  input  logic                  rst_core_n,
   input  logic                  core_reset,
   output logic                  order_ready,
 
@@ -224,9 +225,9 @@ module amu_order #(
   assign push_slot         = cmp_slot;
   assign push_start_bank   = cmp_start_bank;
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) cmp_valid == o2_valid);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ord_commit |-> o1_valid);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ord_rd_valid |-> order_ready);
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) cmp_valid == o2_valid);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) ord_commit |-> o1_valid);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) ord_rd_valid |-> order_ready);
 
 endmodule

@@ -2,6 +2,7 @@ module amu_queue #(
   parameter int QUEUE = 0
 ) (
   input  logic        clk,
+  input  logic        rst_core_n,
   input  logic        core_reset,
   input  logic        scan_en,
 
@@ -60,6 +61,7 @@ module amu_queue #(
     .QUEUE (QUEUE)
   ) u_slots (
     .clk             (clk),
+    .rst_core_n      (rst_core_n),
     .reset           (reset),
     .slot_avail      (slot_avail),
     .slot_next       (slot_next),
@@ -77,6 +79,7 @@ module amu_queue #(
 
   amu_queue_fifo u_fifo (
     .clk               (clk),
+    .rst_core_n        (rst_core_n),
     .reset             (reset),
     .scan_en           (scan_en),
     .push              (push_valid),

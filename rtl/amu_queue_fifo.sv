@@ -1,5 +1,6 @@
 module amu_queue_fifo (
   input  logic        clk,
+  input  logic        rst_core_n,
   input  logic        reset,
   input  logic        scan_en,
 
@@ -192,8 +193,8 @@ module amu_queue_fifo (
   assign head_core_if_held   = count == 4'd0 ? push_core : head.core;
   assign head_core_if_popped = deep ? ring_out.core : push_core;
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> count != 4'd0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> count < 4'd8);
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) pop |-> count != 4'd0);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) push |-> count < 4'd8);
 
 endmodule

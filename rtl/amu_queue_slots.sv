@@ -2,6 +2,7 @@ module amu_queue_slots #(
   parameter int QUEUE = 0
 ) (
   input  logic       clk,
+  input  logic       rst_core_n,
   input  logic       reset,
 
   output logic       slot_avail,
@@ -133,9 +134,10 @@ module amu_queue_slots #(
     end
   end
 
-  // invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> slot_avail);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupied <= 4'd8);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (free_pending || drop_pending) |-> |(used & released));
+  // invariants, held off by the reset pin until the reset tree has reached this unit
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) allocate |-> slot_avail);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) occupied <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    (free_pending || drop_pending) |-> |(used & released));
 
 endmodule
