@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/amu.toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth equiv-synth equiv-place bench xcheck model early early-synth ci signoff clean
+.PHONY: all synth equiv-synth equiv-place bench reset-seeds xcheck model early early-synth ci signoff clean
 
 all: synth
 
@@ -15,6 +15,10 @@ equiv-synth: $(BUILD)/equiv/synth/equivalent
 
 bench:
 	scripts/run_bench.sh
+
+# reset runs from eight random start states with every assertion on
+reset-seeds:
+	scripts/reset_seeds.sh
 
 xcheck:
 	scripts/reset_xcheck.sh

@@ -229,10 +229,13 @@ they leave open.
      - ``+test=workload`` (``FIGURE crossing_msg_rate_pct``)
    * - A5
      - low
-     - Assertions in ``amu_dispatch``, ``amu_queue_slots`` and ``amu_ctrl_slave`` are disabled
-       by a local reset register. From some random start states that register starts at 0 before
-       the reset reaches it, and the assertions fire at the first clock edge. The design itself is
-       reset correctly, and netlists carry no assertions.
-     - None yet. The guard should be the synchronized reset seen once.
-     - open
-     - Bench runs with other start seeds of the simulator
+     - Assertions in ``amu_dispatch``, ``amu_queue_slots``, ``amu_bank_pair`` and
+       ``amu_ctrl_slave`` were disabled by a local reset register. From some random start states
+       that register starts at 0 before the reset reaches it, and the assertions fired at the first
+       clock edges. The design itself is reset correctly, and netlists carry no assertions.
+     - Every assertion is also held off while its reset pin (``rst_core_n``, or ``rst_ctrl_n`` in
+       the control unit) is low. Each unit with assertions takes the pin as an input that only
+       its assertions read, so the synthesized netlist is unchanged.
+     - fixed
+     - ``make reset-seeds`` in CI: ``+test=resets``, ``+test=control_reset`` and
+       ``+test=reset_phases`` from eight random start states with every assertion on

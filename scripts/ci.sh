@@ -35,6 +35,8 @@ verdict() {
 }
 
 step function verdict build/ci/function.txt signoff run signoff/amu.toml --only lock,design,bench,coverage,mutants
+step reset-seeds scripts/reset_seeds.sh
+step reset-four-state scripts/reset_xcheck.sh
 step synthesis make synth
 step equivalence-synthesis make equiv-synth
 step placement make place

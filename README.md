@@ -34,8 +34,6 @@ Open items:
   sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
 - The bench's AXI4-Lite master always presents a write's address and data together, so the slave's
   handling of them in separate cycles rests on review, not on a bench run.
-- Three RTL assertions fire at the first clock edge from some random start states in Verilator, because
-  their reset guard is a register that starts random; sign-off's runs are not affected.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,8 +57,9 @@ Open items:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources and bench checks, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
+| `make ci` | the test command: sources and bench checks, the reset runs from random start states and the four-state reset check, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
 | `make bench` | the twelve bench runs in Verilator |
+| `make reset-seeds` | the three reset runs from eight random start states, every assertion on |
 | `make synth` | synthesis into `build/synth/amu.v` |
 | `make place`, `make final` | the flow through placement, or to GDS, in `build/flow` |
 | `make signoff` | everything to GDS, then the sign-off command and the project's own checks |
