@@ -435,13 +435,13 @@ response:
      - Performed
 
 The ready outputs are registers. ``axil_awready`` and ``axil_wready`` are high while the write
-channel is idle and its own transfer has not been taken. The address and the data are each
-taken at a clk_ctrl edge at which the ready and the valid are both high, in either order or
-together, and the write goes ahead once both are held. ``axil_arready`` is high while the read channel is idle, and a read is
-taken with ``axil_arvalid`` at the same edge. A ready falls at the edge that takes its transfer
-and rises again one cycle after the response has been taken. Nothing is taken from a valid that
-falls before an edge at which ready is high, so a master that drops valid in its own reset
-leaves no request behind. One read and one write may be outstanding.
+channel is idle and its own transfer has not been taken. The address and the data are each taken at
+a clk_ctrl edge at which the ready and the valid are both high, in either order or together, and the
+write goes ahead once both are held. ``axil_arready`` is high while the read channel is idle, and a
+read is taken with ``axil_arvalid`` at the same edge. A ready falls at the edge that takes its
+transfer and is high again from the second edge after the one that takes the response. Nothing is
+taken from a valid that falls before an edge at which ready is high, so a master that drops valid in
+its own reset leaves no request behind. One read and one write may be outstanding.
 
 A table access is performed within a bounded number of cycles, whatever the traffic and the
 credits do (at most a few clk cycles after it reaches the core domain), because the handler
@@ -562,12 +562,9 @@ in clk_ctrl cycles:
 
 ``rst_ctrl_n`` must be held low for at least 8 clk_ctrl cycles.
 
-Counting the first edge of a clock that samples its reset pin high as edge 1, the first transfer
-after a release is taken as follows. ``crd_ready`` is high for edge 5 of clk, so a credit return
-can be taken there. ``ing_tready`` rises when both sweeps have ended, about 260 clk cycles after
-the release, and STATUS.CORE_READY is set a few cycles later. The slave's ready outputs are
-high for edge 8 of clk_ctrl, after the synchronizer, the tree and the core side's report that it
-is idle.
+The first edge after a release at which each ready output is high is given in Bonito-AMU
+Specification, Clocks, resets and modes. STATUS.CORE_READY is set a few cycles after
+``ing_tready`` rises.
 
 Core reset and its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

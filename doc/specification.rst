@@ -103,7 +103,10 @@ the start bank kept with the slot. Each message of a queue starts on the bank op
 last beat of the previous message allocated to that queue, so the write stream of one queue
 alternates between the two banks across message boundaries. At allocation the queue's start
 bank register advances by the parity of the message's beat count. It is 0 after a core reset.
-Slots are allocated round robin, from the one after the last allocated.
+Slots are allocated round robin. A queue offers the first free slot after the one it allocated
+last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
+so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. No port shows
+which slot holds a message, and the testbench does not check this order.
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is
@@ -508,6 +511,34 @@ counters and the table, and it is also the reset of the transport's stream state
 host's receive and credit state, because a batch or packet cut by it cannot be resumed. A
 control reset clears the AXI4-Lite slave only.
 
+Edges after a reset are counted on the clock of the reset's own domain, and edge 1 is the first
+edge that samples the reset pin high. Each ready output is low from the reset until the edge in
+the table below, which is the first edge at which it is high. The edge is the same whether or not
+a transfer waits on the port, and the control edge does not depend on the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Output
+     - Reset
+     - First edge high
+     - Path
+   * - ``crd_ready``
+     - ``rst_core_n``
+     - clk edge 5
+     - Synchronizer (edges 1 and 2), central register (3), ``crd_ready`` register (4)
+   * - ``ing_tready``
+     - ``rst_core_n``
+     - clk edge 262
+     - Synchronizer, central and unit registers (edges 1 to 4), table sweep of entries 0 to 255
+       (edges 5 to 260, ``table_ready`` set at 260), ``ing_tready`` register (261)
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - ``rst_ctrl_n``
+     - clk_ctrl edge 8
+     - Synchronizer, central and unit registers, the core side's report that it is idle, the
+       ready registers
+
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at
 100 MHz). Clock gates are ``amu_clock_gate`` instances with the test enable on ``scan_en``,
 placed at branch level: the read-data register of each bank pair, the context and residue
@@ -658,6 +689,12 @@ Its runs are ``+test=workload`` (sustained traffic, throughput figures and activ
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
 beats per 100 cycles over a steady window of long messages spread over queues) and ``FIGURE
 latency_cycles`` (the largest latency of an uncontended run, four-header beats included).
+
+The reset runs (``+test=resets``, ``+test=control_reset`` and ``+test=reset_phases``) also run from
+eight random start states with every assertion enabled (``make reset-seeds``, part of CI). Every
+run checks the first edge at which each ready output is high after a reset, and the AXI4-Lite master
+presents a write's address and data together or apart in either order, with random gaps and random
+response ready, except in the rate and latency runs.
 
 All twelve runs pass at commit ce45469 in Verilator. The first three figures are sign-off
 limits, and the two one-queue figures are asserted by their run.

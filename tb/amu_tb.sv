@@ -131,6 +131,13 @@ module amu_tb;
   logic [1:0]  held_rresp;
   logic [31:0] held_rdata;
 
+  // write address and data apart, and responses stalled by a random ready
+  int      write_apart_percent = 70;
+  int      address_delay;
+  int      data_delay;
+  int      bready_percent = 70;
+  int      rready_percent = 70;
+
   // stream monitors
   longint  ingress_beats;
   longint  dispatch_beats;
@@ -518,7 +525,7 @@ module amu_tb;
           write_phase = TRANSFER_DONE;
         end
       end
-      next_bready = write_phase == TRANSFER_RESPONSE && control_random.chance(70);
+      next_bready = write_phase == TRANSFER_RESPONSE && control_random.chance(bready_percent);
 
       // read channel
       if (axil_arvalid && axil_arready === 1'b1) begin
@@ -536,9 +543,130 @@ module amu_tb;
           read_phase = TRANSFER_DONE;
         end
       end
-      next_rready = read_phase == TRANSFER_RESPONSE && control_random.chance(70);
+      next_rready = read_phase == TRANSFER_RESPONSE && control_random.chance(rready_percent);
     end
   end
+
+  // ready outputs after each reset, counted from the first edge that samples the reset pin high (edge 1)
+  localparam int CRD_READY_EDGE = 5;
+  localparam int ING_READY_EDGE = 262;
+  localparam int CTRL_READY_EDGE = 8;
+
+  int      core_release_edge = 0;
+  int      ctrl_release_edge = 0;
+  bit      crd_ready_risen;
+  bit      ing_ready_risen;
+  bit      address_taken;
+  bit      data_taken;
+  bit      read_taken;
+  int      write_free_edge;
+  int      read_free_edge;
+
+  function automatic void first_rise(string name, logic ready, int edge_count, int expected, ref bit risen);
+    if (risen) begin
+      return;
+    end
+    if (ready === 1'b1) begin
+      risen = 1'b1;
+      $display("cycle %0d: %s first high at edge %0d after the reset", cycle, name, edge_count);
+      if (edge_count != expected) begin
+        model.fail($sformatf("%s first high at edge %0d after the reset, not %0d", name, edge_count, expected));
+      end
+    end else if (edge_count >= expected) begin
+      model.fail($sformatf("%s still low at edge %0d after the reset", name, edge_count));
+      risen = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_core_n) begin
+      core_release_edge = 0;
+      crd_ready_risen = 1'b0;
+      ing_ready_risen = 1'b0;
+    end else begin
+      core_release_edge++;
+      first_rise("crd_ready", crd_ready, core_release_edge, CRD_READY_EDGE, crd_ready_risen);
+      first_rise("ing_tready", ing_tready, core_release_edge, ING_READY_EDGE, ing_ready_risen);
+    end
+  end
+
+  // each ready is high exactly while its channel is idle and its own transfer is not taken, from edge 8
+  // after a control reset and from the second edge after the response
+  function automatic void check_ready(string name, logic ready, bit expected);
+    if (ready !== expected) begin
+      model.fail($sformatf("%s is %b at control edge %0d after the reset, expected %b", name, ready,
+                           ctrl_release_edge, expected));
+    end
+  endfunction
+
+  always @(posedge clk_ctrl) begin
+    if (!rst_ctrl_n) begin
+      ctrl_release_edge = 0;
+      address_taken = 1'b0;
+      data_taken = 1'b0;
+      read_taken = 1'b0;
+      write_free_edge = CTRL_READY_EDGE;
+      read_free_edge = CTRL_READY_EDGE;
+    end else begin
+      ctrl_release_edge++;
+      check_ready("axil_awready", axil_awready, !address_taken && ctrl_release_edge >= write_free_edge);
+      check_ready("axil_wready", axil_wready, !data_taken && ctrl_release_edge >= write_free_edge);
+      check_ready("axil_arready", axil_arready, !read_taken && ctrl_release_edge >= read_free_edge);
+      if (axil_bvalid === 1'b1 && !(address_taken && data_taken)) begin
+        model.fail("write response before both address and data were taken");
+      end
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        address_taken = 1'b1;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        data_taken = 1'b1;
+      end
+      if (axil_bvalid === 1'b1 && axil_bready) begin
+        address_taken = 1'b0;
+        data_taken = 1'b0;
+        write_free_edge = ctrl_release_edge + 2;
+      end
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        read_taken = 1'b1;
+      end
+      if (axil_rvalid === 1'b1 && axil_rready) begin
+        read_taken = 1'b0;
+        read_free_edge = ctrl_release_edge + 2;
+      end
+    end
+  end
+
+  // A read and a write of one table entry at once, the read up to three control cycles after the write, so
+  // that it can meet the write's address or data alone. Either order is allowed.
+  task automatic control_same_address(int rounds);
+    int handler;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    for (int i = 0; i < rounds; i++) begin
+      handler = 220 + control_random.below(8);
+      address = REG_TABLE + 12'(4 * handler);
+      old_value = model.table_value[handler];
+      new_value = table_entry(1'b1, control_random.below(model.num_queues), control_random.below(16),
+                              control_random.below(1 << 23));
+      fork
+        write_register(address, new_value);
+        begin
+          repeat (control_random.below(4)) @(posedge clk_ctrl);
+          control_read(address, data, response, aborted);
+          if (aborted || response !== RESP_OKAY || (data !== old_value && data !== new_value)) begin
+            model.fail($sformatf("read of %h beside a write of %h gave %h %s (before it %h)", address, new_value,
+                                 data, response_name(response), old_value));
+          end
+        end
+      join
+      read_check(address);
+    end
+  endtask
 
   // waiting
 
@@ -597,10 +725,11 @@ module amu_tb;
     write_latency = -1;
     write_phase = TRANSFER_REQUEST;
     next_awaddr = address;
-    next_awvalid = 1'b1;
     next_wdata = data;
     next_wstrb = strobe;
-    next_wvalid = 1'b1;
+    write_order();
+    next_awvalid = address_delay == 0;
+    next_wvalid = data_delay == 0;
     count = 0;
     while (write_phase != TRANSFER_DONE) begin
       @(posedge clk_ctrl);
@@ -616,12 +745,49 @@ module amu_tb;
         write_phase = TRANSFER_IDLE;
         return;
       end
+      write_apart_step();
     end
     response = write_response;
     reply_latency = write_latency;
     write_phase = TRANSFER_IDLE;
     aborted = 1'b0;
   endtask
+
+  // The rate and latency runs keep a write's address and data together, because every cycle that a set-up
+  // access takes moves the traffic that the bench draws afterwards, and with it their figures.
+  function automatic bit control_varied();
+    return !(test_name inside {"workload", "latency", "one_queue", "two_contexts"});
+  endfunction
+
+  // address first, data first or both at once, with a gap of up to eight control cycles
+  function automatic void write_order();
+    int gap;
+    address_delay = 0;
+    data_delay = 0;
+    if (!control_varied()) begin
+      return;
+    end
+    gap = control_random.chance(25) ? control_random.range(3, 8) : control_random.range(1, 2);
+    if (control_random.chance(write_apart_percent)) begin
+      if (control_random.chance(50)) begin
+        data_delay = gap;
+      end else begin
+        address_delay = gap;
+      end
+    end
+    bready_percent = control_random.range(20, 100);
+  endfunction
+
+  function automatic void write_apart_step();
+    if (address_delay > 0) begin
+      address_delay--;
+      next_awvalid = address_delay == 0;
+    end
+    if (data_delay > 0) begin
+      data_delay--;
+      next_wvalid = data_delay == 0;
+    end
+  endfunction
 
   task automatic control_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                               output bit aborted);
@@ -641,6 +807,9 @@ module amu_tb;
     read_phase = TRANSFER_REQUEST;
     next_araddr = address;
     next_arvalid = 1'b1;
+    if (control_varied()) begin
+      rready_percent = control_random.range(20, 100);
+    end
     count = 0;
     while (read_phase != TRANSFER_DONE) begin
       @(posedge clk_ctrl);
@@ -2100,6 +2269,7 @@ module amu_tb;
       end
     join
     read_check(REG_TABLE + 12'(4 * 210));
+    control_same_address(24);
     check_counters();
 
     // release credits one core at a time
@@ -2161,6 +2331,7 @@ module amu_tb;
     set_all_limits(255);
     host_prompt();
     model.keep_recent = 1'b1;
+    write_apart_percent = 0;
     for (int write = 0; write < 2; write++) begin
       access = "read";
       if (write) begin
@@ -2198,6 +2369,7 @@ module amu_tb;
       end
     end
     model.keep_recent = 1'b0;
+    write_apart_percent = 70;
   endtask
 
   // core reset with a batch in flight on every context and an eight-beat packet at a core's limit
@@ -2946,6 +3118,41 @@ module amu_tb;
       check_credits_quiet();
       check_counters();
     end
+    stalled_headers();
+  endtask
+
+  // messages of many sources into two queues whose core is held at a credit limit of 0 and then 1, so
+  // that the queues fill and a beat's tail and next header wait in the finder behind a stalled allocation
+  task automatic stalled_headers();
+    amu_batch batch;
+    int handlers[$];
+
+    for (int h = 60; h < 64; h++) begin
+      write_entry(h, 1'b1, h % 2, 3, 1000 + h);
+      handlers.push_back(h);
+    end
+    set_limit(3, 0);
+    host.ready_percent = 100;
+    host.return_percent = 10;
+    host.return_max = 1;
+    host.hold_returns = 1'b0;
+    transport.mode = CONTEXT_RANDOM;
+    transport.idle_percent = 0;
+    for (int b = 0; b < 48; b++) begin
+      batch = new(random.below(4));
+      for (int m = 0; m < 10; m++) begin
+        batch.add_message(random, handlers[random.below(handlers.size())], random.below(NUM_SOURCES),
+                          random.chance(50) ? random.range(0, 16) : random.range(17, 80));
+      end
+      transport.push(batch);
+    end
+    wait_cycles(1000);
+    set_limit(3, 1);
+    wait_cycles(3000);
+    set_limit(3, 8);
+    host.return_percent = 100;
+    wait_idle(60000, "stalled headers");
+    check_credits_quiet();
   endtask
 
 endmodule

@@ -32,8 +32,9 @@ Open items:
   the 256-bit write bus and the read convergence are most of the difference.
 - The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
   sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
-- The bench's AXI4-Lite master always presents a write's address and data together, so the slave's
-  handling of them in separate cycles rests on review, not on a bench run.
+- Four mutants survive sign-off's mutation check, which passes with 27 of 30 and 19 of 20 caught: the
+  slot that a queue offers after a reset, which no port shows, and three in the ingress pacing that move
+  the cycle at which ing_tready rises during traffic without breaking a limit that the bench checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
