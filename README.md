@@ -34,10 +34,9 @@ Open items:
   the 256-bit write bus and the read convergence are most of the difference.
 - The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
   sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
-- The bench's AXI4-Lite master always presents a write's address and data together, so the slave's
-  handling of them in separate cycles rests on review, not on a bench run.
-- Three RTL assertions fire at the first clock edge from some random start states in Verilator, because
-  their reset guard is a register that starts random; sign-off's runs are not affected.
+- Four mutants survive sign-off's mutation check, which passes with 27 of 30 and 19 of 20 caught: the
+  slot that a queue offers after a reset, which no port shows, and three in the ingress pacing that move
+  the cycle at which ing_tready rises during traffic without breaking a limit that the bench checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,8 +61,9 @@ Open items:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources and bench checks, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
+| `make ci` | the test command: sources and bench checks, the reset runs from random start states and the four-state reset check, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
 | `make bench` | the twelve bench runs in Verilator |
+| `make reset-seeds` | the three reset runs from eight random start states, every assertion on |
 | `make synth` | synthesis into `build/synth/amu.v` |
 | `make place`, `make final` | the flow through placement, or to GDS, in `build/flow` |
 | `make signoff` | everything to GDS, then the sign-off command and the project's own checks |
