@@ -47,6 +47,11 @@ Units
      - Slot free mask, start bank, descriptor FIFO in flops (head register and seven-entry
        ring), ready bit of every entry
      - clk
+   * - Write buffer
+     - ``amu_write_buffer``
+     - Four beat entries between write stages A and B, choice of the bank write, the pending
+       beats of every queue head
+     - clk
    * - Bank pair (one per queue)
      - ``amu_bank_pair``
      - The queue's even and odd 64x256 banks, their write and read control, first read-mux
@@ -80,7 +85,8 @@ cycle, and in cycle 3 the entry selects the queue and core. A slot and a FIFO en
 queue are reserved together in cycle 3 (allocation). When no slot or FIFO entry is free, the
 header waits and ``ing_tready`` stays low, which stalls all four contexts. ``ing_tready`` is also
 paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
-arguments are rotated into slot alignment and written beat by beat into the queue's banks.
+arguments are rotated into slot alignment and written beat by beat into the queue's banks
+through the write buffer.
 
 A message completes in the cycle in which its last byte leaves the rotator. Completion starts
 the ordering read (O0), the message receives the next sequence number of its source (O1), and
@@ -135,7 +141,7 @@ meets no contention.
        request formed (stage A), commit
      - O1: sequence number, issue write, ready bit
    * - 4
-     - Write request moved to stage B
+     - Stage A beat chosen for stage B by the write buffer
      - O2: descriptor written into its FIFO entry
    * - 5
      - Bank write presented
@@ -161,7 +167,7 @@ leave one step with two writes just ahead of a beat reach the limit of 13, and t
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
 read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
-that the dispatcher in cycle t sees the write of cycle t + 1 in the stage A register and can
+that the dispatcher in cycle t learns the write of cycle t + 1 from the write buffer and can
 choose its read before the write is presented.
 
 Ingress pacing
@@ -186,14 +192,79 @@ interleaving batches of short messages. The latency run contains all three.
 Banks and throughput
 --------------------
 
-A bank is single-ported. When a read and a write of one bank would fall in one cycle, the write
-goes ahead and the read takes another beat. The dispatcher reads the lowest unread beat of the
-message it is sending. When the stage A register shows that the bank of that beat is written in
-the next cycle, the dispatcher reads the following beat from the other bank instead, and the
-lowest beat is read as soon as its bank is free. The lowest unread beat is always read next, so
-at most one beat is ever out of order. Every read is of a beat already in its bank, because a
-message is granted at the earliest in the cycle of its last write and its first read is
-presented in the next cycle.
+A bank is single-ported, so a read and a write of one bank cannot share a cycle. Two mechanisms
+keep both streams at one beat per cycle. A write buffer lets a write wait while the dispatcher
+needs its bank, and a read-ahead in the dispatcher reads around a write that cannot wait. When a
+read and a write of one bank would still fall in one cycle, the write goes ahead and the read
+takes another beat or waits.
+
+Write buffer
+~~~~~~~~~~~~
+
+The write buffer (``amu_write_buffer``) sits between write stage A and stage B. It has four
+entries, each holding one beat with its queue, bank and row, and it keeps the entries in
+arrival order. In every cycle it chooses at most one candidate for stage B, from its entries and
+the beat in stage A, and stage B presents that beat to the banks in the next cycle. A stage A
+beat that is not chosen takes a free entry. The buffer never holds back ingress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - Entry (x 4)
+     - 268
+     - Valid, queue (4), bank, row (6), beat (256)
+   * - Age order
+     - 6
+     - One bit for each pair of entries, set when the first of the pair is older
+   * - Stage B
+     - 268
+     - Valid, queue, bank, row and beat presented to the banks, as before
+
+The dispatcher names a wanted bank for the read that it forms in the same cycle, when that read
+has no other beat to take:
+
+- the bank of the late beat while the late register is full,
+- otherwise, while the read engine is busy, the bank of its lowest unread beat when a beat is
+  already read early or the lowest unread beat is the message's last,
+- otherwise no bank.
+
+The buffer writes the oldest candidate that is not on the wanted bank of the wanted queue. When
+every candidate is on it, nothing is written and the stage A beat waits in a free entry. Only
+when all four entries are full and stage A holds a beat is the oldest candidate written anyway
+(a forced write).
+
+The buffer announces to the dispatcher, in the cycle before it is presented, each write that can
+meet a read: the oldest candidate, when no bank is wanted or the write is forced. Every other
+write is on a bank that the dispatcher does not read in that cycle. The dispatcher reads around
+an announced write as described under Read-ahead below.
+
+Beats for one bank of one queue are written in the order in which they left stage A, because
+the wanted bank holds all of them back or none, and a forced write is the oldest. A beat of a
+message that was cut short can therefore wait in the buffer after its slot is freed, but it is
+written before any beat of a new message in that slot and bank.
+
+Grant and read rules
+~~~~~~~~~~~~~~~~~~~~
+
+A queue head is not granted while a buffer entry holds a beat of its slot. The buffer compares
+the queue and slot of every entry with the head of that queue and masks the head's request. A
+descriptor reaches the head at the earliest in the cycle after its last beat left stage A, so in
+any cycle every beat of the head is in its bank, in stage B or in an entry, and the compare of
+the entries covers the ones still missing. A message is therefore granted at the earliest in
+the cycle in which its last beat is written, as without the buffer, and its first read,
+presented in the next cycle, finds every beat in its bank. No read is served from the buffer.
+
+Read-ahead
+~~~~~~~~~~
+
+The dispatcher reads the lowest unread beat of the message it is sending. When the announced
+write is on the bank of that beat, the dispatcher reads the following beat from the other bank
+instead, and the lowest beat is read as soon as its bank is free. The lowest unread beat is
+always read next, so at most one beat is ever out of order.
 
 A beat read early waits in a 266-bit hold register (data, keep, core and last) in front of the
 output skid buffer until the beat ahead of it arrives, and the beats behind it pass through the
@@ -203,10 +274,10 @@ while the four skid entries are full, which is judged from the registered count 
 beats are between their read and their registered acceptance at the port, because the output
 register, the four skid entries and the hold register take six.
 
-The grant does not look at the bank writes. A head whose first beat is blocked is still granted.
-When the dispatcher is otherwise idle, such a head reads beat 1 at the grant if it has more than
-one beat, and a one-beat message is read when its bank is free. The descriptor register holds
-the granted descriptor from the grant until beat 0 is read.
+The grant looks at the buffer entries but not at the announced write. A head whose first beat is
+blocked is still granted. When the dispatcher is otherwise idle, such a head reads beat 1 at the
+grant if it has more than one beat, and a one-beat message is read when its bank is free. The
+descriptor register holds the granted descriptor from the grant until beat 0 is read.
 
 The next message can be granted while the dispatcher is on the last beat of a message whose
 beat 0 has been read. If that last beat is read in the same cycle, the new message's first read
@@ -215,22 +286,78 @@ is read before any other beat. The new message's first beat is then read at the 
 bank is free, and it waits in the hold register as an early beat. A message's slot is freed by
 its last read, so a beat in the late register keeps its slot until it is read.
 
+Rate
+~~~~
+
 For traffic that reaches one queue from one context, writes alternate between the two banks in
 every cycle. A read that lags the write by an odd number of cycles never meets it, and one that
 lags by an even number takes the beats of each pair in swapped order, so both run at one beat
-per cycle. One-beat messages to one queue read one cycle after their write and run at one
-message per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because
-the start bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran
-this mix at 75%. Long messages spread over several queues run at one beat per cycle. Two
-contexts that interleave beats of eight-beat messages into one queue while it is being read form
-the write pattern x, x, not x, not x, and with the read-ahead the queue is still read at one
-beat per cycle (``+test=two_contexts``).
+per cycle. No bank is wanted in these cases, so the buffer stays empty and writes leave stage A
+in order. One-beat messages to one queue read one cycle after their write and run at one message
+per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because the start
+bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran this mix at
+75%. Long messages spread over several queues run at one beat per cycle. Two contexts that
+interleave beats of eight-beat messages into one queue while it is being read form the write
+pattern x, x, not x, not x, which the read-ahead covers (``+test=two_contexts``).
 
-One case remains below one beat per cycle. When four contexts all write one queue while it is
-being read, one bank of that queue can be written several cycles in a row, which one beat of
-read-ahead does not always cover. A simulation of the back end alone measured 94.4 beats per
-100 cycles for this traffic at commit ce45469. The item is open in Bonito-AMU Design Review
-(A3).
+Four contexts that interleave beats into the queue being read write each bank in runs, four in
+a row when the contexts take turns with their messages in the same phase, while the reader
+alternates. One beat of read-ahead does not cover such a run, and without the buffer the case
+ran at 83.5 beats per 100 cycles (four contexts in turn, messages of one to eight whole beats
+at random). The buffer reorders the writes so that each one meets the read of the other bank. A
+beat arrives in every cycle and at most one is written, so in steady traffic the buffer fills
+in the first cycles in which every candidate is on the wanted bank and then stays full, and the
+buffer chooses from five candidates in every cycle. Five candidates from four contexts always
+include two beats of one context, and two consecutive beats of one message are on opposite
+banks. All five can be on the wanted bank only when a message boundary, or a beat of that
+context already written, lies between those two, and only then does a forced write cost a read
+cycle. This is an argument for the size, not a bound on the rate. A cycle model
+of the two streams with lengths of one to eight beats, the four contexts in turn or at random,
+ran at 99.0 beats per 100 cycles with two entries, 99.9 with three and 100.0 with four, with
+about one forced write in 4,000 cycles. Four entries are used. The run ``+test=four_contexts``
+measures the case, and at least 99 beats per 100 cycles are required.
+
+The buffer does not add a cycle to any uncontended message. A beat waits only while the
+dispatcher is reading a message of the same queue and wants its bank, which is contention. A
+last beat that waits delays its message's grant by the cycles that it waits.
+
+A core reset empties the entries and stage B, together with the queues that the beats were
+going to. A message cut short by the end of its batch leaves its beats to be written in order,
+and they hold back the grant of a new message in the same slot only until then.
+
+Timing
+~~~~~~
+
+The buffer adds three paths, each from registers to registers in one cycle at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Path
+     - Logic
+     - Depth (gates)
+   * - Choice
+     - Wanted bank from the dispatcher's late and engine registers, compare with five
+       candidates, age pick, select fan-out to 256 bits, 5:1 AND-OR mux into stage B
+     - about 14
+   * - Announce
+     - Oldest candidate from registers, its valid from the wanted bank and the forced
+       condition, then the dispatcher's existing compares with the engine, the late beat and
+       the heads' start banks
+     - about 7 ahead of the compares
+   * - Pending mask
+     - Queue and slot of four entries against each head's slot, into the arbiter request
+       beside the head's release match
+     - about 5
+
+The pending mask is the only addition to the grant loop, and it starts from registers in
+parallel with the release match, which is at least as deep. The choice path carries the 256-bit
+select across the band from the dispatcher's registers to the write bus register.
+
+The entries add 4 x 268 = 1,072 flops and a 256-bit 5:1 mux, estimated at about 500 um2, under
+2% of the about 36,700 um2 of cells and macros of the floorplanned netlist. At 48% utilization that
+adds about 1,000 um2 to the 76,362 um2 outline, inside the locked range of 74,000 to 80,000 um2.
 
 Ordering
 --------
@@ -447,7 +574,8 @@ below it.
 
 A granted message is read beat by beat as described in Banks and throughput, and the next grant
 can come while its last beat is read. A grant also needs the dispatcher idle or on the last
-beat of a message, room in the output and an empty late register.
+beat of a message, room in the output, an empty late register and no beat of the head in the
+write buffer.
 
 Control
 -------
@@ -698,7 +826,7 @@ limits, and the two one-queue figures are asserted by their run.
      - ``+test=two_contexts``
      - 100.0
      - none in the run
-   * - Four contexts writing one queue that is being read, beats per 100 cycles
-     - back end alone
-     - 94.4
-     - below one beat per cycle, open
+   * - ``four_context_beat_rate_pct``
+     - ``+test=four_contexts``
+     - not yet run
+     - at least 99
