@@ -4,7 +4,7 @@ Bonito-AMU Design Review
 The plan was reviewed against the requirements by working concrete cases through it. Rows R1 to
 R12 are the faults found in the plan, rows S1 to S6 those found in the second review after the
 fixes, and rows A1 onward the later changes to the architecture with their own check and what
-they leave open.
+they leave open. Rows W1 to W6 are the faults found in the review of the write buffer of row A3.
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +213,15 @@ they leave open.
      - medium
      - Four contexts all writing one queue that is being read can write one bank of it several
        cycles in a row, which one beat of read-ahead does not always cover. A simulation of the
-       back end alone measured 94.4 beats per 100 cycles at commit ce45469.
-     - None yet. This is the one remaining case below one beat per cycle.
-     - open
-     - Back-end simulation only, no bench run
+       back end alone measured 94.4 beats per 100 cycles at commit ce45469, and the same kind of
+       traffic through the whole block (four contexts in turn, messages of one to eight whole
+       beats) 83.5.
+     - A write buffer of four beats between write stages A and B lets a write wait while the
+       dispatcher has no other beat to read, writes a waiting beat of a queue head first, masks
+       the grant of a head whose beats still wait, and announces only the writes that can meet
+       a read (Bonito-AMU Specification, Banks and throughput).
+     - fixed
+     - ``+test=four_contexts`` (``four_context_beat_rate_pct``, at least 99)
    * - A4
      - medium
      - A short message whose bytes cross a beat boundary costs the header finder a second step,
@@ -236,3 +241,57 @@ they leave open.
      - None yet. The guard should be the synchronized reset seen once.
      - open
      - Bench runs with other start seeds of the simulator
+   * - W1
+     - high
+     - The buffer wrote its oldest free entry first, so once full it stayed full under steady
+       ingress and delayed every later write by four cycles. A four-header beat for another
+       queue arriving behind it reached dispatch in 16 cycles against 13.
+     - The stage A beat goes straight to stage B when it is free and nothing for its queue and
+       bank waits. An entry goes ahead of it only when it holds a beat of its queue's head, and
+       other entries are written when stage A is empty or held back. A run of messages that
+       loses a write to an urgent entry can still be one or two cycles late each until ingress
+       pauses, which the specification states.
+     - fixed
+     - ``+test=latency``, ``+test=four_contexts``, and a four-header beat to another queue
+       straight after a four-context phase
+   * - W2
+     - medium
+     - The wanted bank left the dispatcher's registers, reached the buffer at the write-bus
+       register and returned as the announce in one cycle, crossing the band twice like the
+       loop of R9. The pending mask also came from the buffer into the arbiter request.
+     - The buffer's tags, age order and choice are placed beside the dispatcher, and the
+       wanted bank, the announce and the pending mask are formed there. Only the stage A tags
+       going east and the choice going west to the 256-bit mux cross the band, each from a
+       register to a register.
+     - fixed
+     - Placed timing at SS, worst choice, announce and grant paths in the run record
+   * - W3
+     - low
+     - No bank is wanted while the read engine is idle, so a one-beat head granted from idle
+       loses a cycle when the write of that cycle is on its bank.
+     - Stated as a remaining loss, because the head that will be granted is not known in time.
+     - stated
+     - ``+test=four_contexts``
+   * - W4
+     - low
+     - The rate of one queue from one context said that no bank is wanted, while the rule for a
+       message's last beat names one in many cycles.
+     - The text says that a named bank never matches the next write in these cases.
+     - fixed
+     - ``+test=one_queue``
+   * - W5
+     - low
+     - The rates given for two, three and four entries came from a model whose content was not
+       stated.
+     - The model's content and what it leaves out are stated, and the bench run gives the
+       figure on the RTL.
+     - fixed
+     - ``+test=four_contexts``
+   * - W6
+     - low
+     - The buffer takes one write a cycle. A write stage that gives two writes in one step
+       changes its input, its choice and its sizing.
+     - The specification requires a second input, a room signal and a new sizing for such a
+       write stage, reviewed together with the buffer.
+     - open
+     - ``+test=four_contexts`` and ``+test=workload`` on one build with both changes

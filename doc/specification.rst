@@ -232,26 +232,50 @@ has no other beat to take:
   already read early or the lowest unread beat is the message's last,
 - otherwise no bank.
 
-The buffer writes the oldest candidate that is not on the wanted bank of the wanted queue. When
-every candidate is on it, nothing is written and the stage A beat waits in a free entry. Only
-when all four entries are full and stage A holds a beat is the oldest candidate written anyway
-(a forced write).
+A candidate is free when it is not on the wanted bank of the wanted queue. An entry is urgent
+when it is free and holds a beat of its queue's head (see Grant and read rules). The buffer
+writes, in this order of priority:
+
+1. the oldest urgent entry,
+2. the stage A beat, when it is free and no entry holds a beat for its queue and bank,
+3. the oldest free entry,
+4. the oldest candidate, when all four entries are full and stage A holds a beat (a forced
+   write).
+
+Otherwise nothing is written, and a stage A beat that is not written takes a free entry. The
+stage A beat therefore goes straight to stage B whenever nothing for its queue and bank waits,
+and an entry is written ahead of it only when the entry's message is at the head of its queue.
+Entries that are neither urgent nor in the way are written in cycles in which stage A is empty
+or held back.
 
 The buffer announces to the dispatcher, in the cycle before it is presented, each write that can
-meet a read: the oldest candidate, when no bank is wanted or the write is forced. Every other
-write is on a bank that the dispatcher does not read in that cycle. The dispatcher reads around
-an announced write as described under Read-ahead below.
+meet a read: the chosen write when no bank is wanted, and a forced write. Every other write is
+free, so it is on a bank that the dispatcher does not read in that cycle. The dispatcher reads
+around an announced write as described under Read-ahead below.
 
-Beats for one bank of one queue are written in the order in which they left stage A, because
-the wanted bank holds all of them back or none, and a forced write is the oldest. A beat of a
-message that was cut short can therefore wait in the buffer after its slot is freed, but it is
-written before any beat of a new message in that slot and bank.
+Beats for one row of one bank are written in the order in which they left stage A. Two such
+beats are for one queue and bank, so the stage A beat never passes an entry of the same row,
+urgency is shared by the whole slot, and the wanted bank holds back all of them or none. A beat
+of a message that was cut short can therefore wait in the buffer after its slot is freed, but it
+is written before any beat of a new message in that slot and bank.
+
+The beat entries, their 5:1 mux and stage B are placed beside the write-bus register at the west
+end of the band. The entries' valid, queue, bank and row, the age order and the choice are
+placed beside the dispatcher, which forms the wanted bank, takes the announce and the pending
+mask, and holds the queue heads. The wanted bank, the announce and the pending mask are
+therefore formed and used at the east end, and only register-to-register paths cross the band:
+the stage A tags going east, and the choice going west to the 256-bit mux and the entry loads.
+
+The buffer takes one write a cycle from stage A. A write stage that gives two writes in one step
+needs a second input, a room signal that stops the second write when the entries cannot take it,
+and a new sizing, and is reviewed together with the buffer.
 
 Grant and read rules
 ~~~~~~~~~~~~~~~~~~~~
 
 A queue head is not granted while a buffer entry holds a beat of its slot. The buffer compares
-the queue and slot of every entry with the head of that queue and masks the head's request. A
+the queue and slot of every entry with the valid head of that queue and masks the head's
+request. A
 descriptor reaches the head at the earliest in the cycle after its last beat left stage A, so in
 any cycle every beat of the head is in its bank, in stage B or in an entry, and the compare of
 the entries covers the ones still missing. A message is therefore granted at the earliest in
@@ -276,8 +300,11 @@ register, the four skid entries and the hold register take six.
 
 The grant looks at the buffer entries but not at the announced write. A head whose first beat is
 blocked is still granted. When the dispatcher is otherwise idle, such a head reads beat 1 at the
-grant if it has more than one beat, and a one-beat message is read when its bank is free. The
-descriptor register holds the granted descriptor from the grant until beat 0 is read.
+grant if it has more than one beat, and a one-beat message is read when its bank is free, one
+cycle later. No bank is wanted while the engine is idle, because the head that will be granted
+is not known in time, so this loss remains. It needs a write to the head's start bank in the
+cycle of a grant from idle, which in steady traffic happens after the engine has run dry.
+The descriptor register holds the granted descriptor from the grant until beat 0 is read.
 
 The next message can be granted while the dispatcher is on the last beat of a message whose
 beat 0 has been read. If that last beat is read in the same cycle, the new message's first read
@@ -292,8 +319,8 @@ Rate
 For traffic that reaches one queue from one context, writes alternate between the two banks in
 every cycle. A read that lags the write by an odd number of cycles never meets it, and one that
 lags by an even number takes the beats of each pair in swapped order, so both run at one beat
-per cycle. No bank is wanted in these cases, so the buffer stays empty and writes leave stage A
-in order. One-beat messages to one queue read one cycle after their write and run at one message
+per cycle. A wanted bank, where one is named, never matches the next write in these cases,
+so the buffer stays empty and writes leave stage A in order. One-beat messages to one queue read one cycle after their write and run at one message
 per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because the start
 bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran this mix at
 75%. Long messages spread over several queues run at one beat per cycle. Two contexts that
@@ -311,15 +338,29 @@ buffer chooses from five candidates in every cycle. Five candidates from four co
 include two beats of one context, and two consecutive beats of one message are on opposite
 banks. All five can be on the wanted bank only when a message boundary, or a beat of that
 context already written, lies between those two, and only then does a forced write cost a read
-cycle. This is an argument for the size, not a bound on the rate. A cycle model
-of the two streams with lengths of one to eight beats, the four contexts in turn or at random,
-ran at 99.0 beats per 100 cycles with two entries, 99.9 with three and 100.0 with four, with
-about one forced write in 4,000 cycles. Four entries are used. The run ``+test=four_contexts``
-measures the case, and at least 99 beats per 100 cycles are required.
+cycle. This is an argument for the size, not a bound on the rate.
 
-The buffer does not add a cycle to any uncontended message. A beat waits only while the
-dispatcher is reading a message of the same queue and wants its bank, which is contention. A
-last beat that waits delays its message's grant by the cycles that it waits.
+The size was chosen with a cycle model of the two streams. The model has the four contexts
+(in turn or at random) writing messages of one to eight whole beats, one beat a cycle, with the
+start bank rule, the choice above, the pending mask, the wanted bank, and a reader that reads in
+order with one beat of read-ahead and grants the next head on the last beat. It leaves out the
+late and hold registers, the output limit of six beats, credits and the ingress pipeline. It
+gave 82 to 88 beats per 100 cycles without the buffer, 99.9 with three entries and 100.0 with
+four. The bench run ``+test=four_contexts`` measures the case on the RTL, and at least 99
+beats per 100 cycles are required.
+
+The buffer adds no cycle to a message whose writes find nothing waiting for their queue and
+bank, and in uncontended traffic nothing waits. After contention, entries can remain while
+ingress keeps stage A busy, but they hold back only beats of their own queue and bank, and they
+go first only when their message is at the head of its queue. A beat of another queue arriving
+behind a full buffer is written straight from stage A, so a four-header beat for another queue
+reaches dispatch in 12 cycles as without the buffer, unless an entry becomes urgent in those
+cycles. A beat that stage A loses to an urgent entry takes an entry, and later beats for its
+queue and bank wait behind it until its own message is at the head, so each message of such a
+run can be one or two cycles late until stage A has an empty cycle and the entries drain. The
+latency limit is met in uncontended traffic, where the buffer is empty, and a four-header beat
+for another queue straight after four contexts have filled the buffer is measured against it
+as well. A last beat that waits delays its message's grant by the cycles that it waits.
 
 A core reset empties the entries and stage B, together with the queues that the beats were
 going to. A message cut short by the end of its batch leaves its beats to be written in order,
@@ -338,17 +379,18 @@ The buffer adds three paths, each from registers to registers in one cycle at SS
      - Logic
      - Depth (gates)
    * - Choice
-     - Wanted bank from the dispatcher's late and engine registers, compare with five
-       candidates, age pick, select fan-out to 256 bits, 5:1 AND-OR mux into stage B
-     - about 14
+     - Wanted bank from the dispatcher's late and engine registers and the pending mask,
+       compare with five candidates, priority and age pick, then across the band to the
+       select fan-out of 256 bits and the 5:1 AND-OR mux into stage B
+     - about 16, one band crossing
    * - Announce
-     - Oldest candidate from registers, its valid from the wanted bank and the forced
-       condition, then the dispatcher's existing compares with the engine, the late beat and
-       the heads' start banks
-     - about 7 ahead of the compares
+     - The choice's queue and bank, valid when no bank is wanted or the write is forced, then
+       the dispatcher's existing compares with the engine, the late beat and the heads' start
+       banks, all at the east end
+     - about 12 ahead of the compares
    * - Pending mask
-     - Queue and slot of four entries against each head's slot, into the arbiter request
-       beside the head's release match
+     - Queue and slot of four entries against each valid head's slot, into the arbiter request
+       beside the head's release match, at the east end
      - about 5
 
 The pending mask is the only addition to the grant loop, and it starts from registers in
