@@ -28,6 +28,7 @@
     "rtl/amu_dispatch_credit.sv",
     "rtl/amu_dispatch_output.sv",
     "rtl/amu_dispatch.sv",
+    "rtl/amu_write_buffer.sv",
     "rtl/amu.sv"
   ],
   "inc": [],

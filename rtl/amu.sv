@@ -85,6 +85,11 @@ module amu #(
   logic [22:0]  cmp_handler_addr;
   logic [7:0]   cmp_handler_id;
   logic [3:0]   cmp_core;
+  logic         stage_a_valid;
+  logic [3:0]   stage_a_queue;
+  logic         stage_a_bank;
+  logic [5:0]   stage_a_row;
+  logic [255:0] stage_a_data;
   logic         wr_next_valid;
   logic [3:0]   wr_next_queue;
   logic         wr_next_bank;
@@ -222,14 +227,11 @@ module amu #(
     .cmp_handler_addr (cmp_handler_addr),
     .cmp_handler_id   (cmp_handler_id),
     .cmp_core         (cmp_core),
-    .wr_next_valid    (wr_next_valid),
-    .wr_next_queue    (wr_next_queue),
-    .wr_next_bank     (wr_next_bank),
-    .wr_valid         (wr_valid),
-    .wr_queue         (wr_queue),
-    .wr_bank          (wr_bank),
-    .wr_row           (wr_row),
-    .wr_data          (wr_data),
+    .wr_next_valid    (stage_a_valid),
+    .wr_next_queue    (stage_a_queue),
+    .wr_next_bank     (stage_a_bank),
+    .wr_next_row      (stage_a_row),
+    .wr_next_data     (stage_a_data),
     .err_length       (err_length),
     .err_source       (err_source),
     .err_handler      (err_handler),
@@ -372,6 +374,39 @@ module amu #(
     );
   end
 
+  // write buffer between write stages A and B
+  logic                  want_valid;
+  logic [3:0]            want_queue;
+  logic                  want_bank;
+  logic [NUM_QUEUES-1:0] write_pending;
+
+  amu_write_buffer #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_write_buffer (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .in_valid      (stage_a_valid),
+    .in_queue      (stage_a_queue),
+    .in_bank       (stage_a_bank),
+    .in_row        (stage_a_row),
+    .in_data       (stage_a_data),
+    .want_valid    (want_valid),
+    .want_queue    (want_queue),
+    .want_bank     (want_bank),
+    .head_valid    (head_valid),
+    .head_slot     (head_slot),
+    .pending       (write_pending),
+    .wr_next_valid (wr_next_valid),
+    .wr_next_queue (wr_next_queue),
+    .wr_next_bank  (wr_next_bank),
+    .wr_valid      (wr_valid),
+    .wr_queue      (wr_queue),
+    .wr_bank       (wr_bank),
+    .wr_row        (wr_row),
+    .wr_data       (wr_data)
+  );
+
   amu_dispatch #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_dispatch (
@@ -402,6 +437,10 @@ module amu #(
     .wr_next_valid     (wr_next_valid),
     .wr_next_queue     (wr_next_queue),
     .wr_next_bank      (wr_next_bank),
+    .write_pending     (write_pending),
+    .want_valid        (want_valid),
+    .want_queue        (want_queue),
+    .want_bank         (want_bank),
     .read_valid        (read_valid),
     .read_bank         (read_bank),
     .read_row          (read_row),

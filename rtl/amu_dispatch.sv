@@ -32,6 +32,10 @@ module amu_dispatch #(
   input  logic                         wr_next_valid,
   input  logic [3:0]                   wr_next_queue,
   input  logic                         wr_next_bank,
+  input  logic [NUM_QUEUES-1:0]        write_pending,
+  output logic                         want_valid,
+  output logic [3:0]                   want_queue,
+  output logic                         want_bank,
 
   output logic [NUM_QUEUES-1:0]        read_valid,
   output logic                         read_bank,
@@ -94,12 +98,13 @@ module amu_dispatch #(
   logic                  grant_any;
 
   // the next message may be granted while the engine is on the last beat of a message. a grant does not
-  // look at the bank writes, since a first read that would meet one is left to the engine.
+  // look at the next bank write, since a first read that would meet one is left to the engine, but a head
+  // with a beat still in the write buffer waits.
   assign grant_enable = (!engine_busy || engine_on_last) && !late_valid && space;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      request[q] = head_valid[q] && head_ready[q] && head_credit[q] && grant_enable;
+      request[q] = head_valid[q] && head_ready[q] && head_credit[q] && !write_pending[q] && grant_enable;
     end
   end
 
@@ -392,6 +397,13 @@ module amu_dispatch #(
       late_select[q] = late_queue == 4'(q);
     end
   end
+
+  // wanted bank
+  // the write buffer holds back a write to the bank of a read that has no other beat to take: the late beat,
+  // or the lowest unread beat once a beat is read early or the lowest is the last
+  assign want_valid = late_valid || (engine_busy && (engine_early || engine_low_last));
+  assign want_queue = late_valid ? late_queue : engine_queue;
+  assign want_bank  = late_valid ? late_bank : engine_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -52,11 +52,8 @@ module amu_ingress_alloc #(
   output logic                    wr_next_valid,
   output logic [3:0]              wr_next_queue,
   output logic                    wr_next_bank,
-  output logic                    wr_valid,
-  output logic [3:0]              wr_queue,
-  output logic                    wr_bank,
-  output logic [5:0]              wr_row,
-  output logic [255:0]            wr_data,
+  output logic [5:0]              wr_next_row,
+  output logic [255:0]            wr_next_data,
 
   output logic                    err_length,
   output logic                    err_source,
@@ -355,29 +352,20 @@ module amu_ingress_alloc #(
     end
   end
 
-  // write stages A and B
-  logic [5:0]   next_row;
-  logic [255:0] next_data;
-
+  // write stage A, ahead of the write buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_next_valid <= 1'b0;
-      wr_valid      <= 1'b0;
     end else begin
       wr_next_valid <= write_data_now;
-      wr_valid      <= wr_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     wr_next_queue <= item_queue;
     wr_next_bank  <= item_start ^ item_beat[0];
-    next_row      <= {item_slot, item_beat[2:1]};
-    next_data     <= head.write_data;
-    wr_queue      <= wr_next_queue;
-    wr_bank       <= wr_next_bank;
-    wr_row        <= next_row;
-    wr_data       <= next_data;
+    wr_next_row   <= {item_slot, item_beat[2:1]};
+    wr_next_data  <= head.write_data;
   end
 
   // error pulses

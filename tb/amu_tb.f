@@ -25,6 +25,7 @@ rtl/amu_dispatch_arbiter.sv
 rtl/amu_dispatch_credit.sv
 rtl/amu_dispatch_output.sv
 rtl/amu_dispatch.sv
+rtl/amu_write_buffer.sv
 rtl/amu.sv
 tb/models/ICGx2_ASAP7_75t_L.sv
 tb/models/fakeram7_64x256.sv
