@@ -215,12 +215,15 @@ they leave open. Rows W1 to W6 are the faults found in the review of the write b
        cycles in a row, which one beat of read-ahead does not always cover. A simulation of the
        back end alone measured 94.4 beats per 100 cycles at commit ce45469, and the same kind of
        traffic through the whole block (four contexts in turn, messages of one to eight whole
-       beats) 83.5.
+       beats) 83.9.
      - A write buffer of four beats between write stages A and B lets a write wait while the
        dispatcher has no other beat to read, writes a waiting beat of a queue head first, masks
        the grant of a head whose beats still wait, and announces only the writes that can meet
-       a read (Bonito-AMU Specification, Banks and throughput).
-     - fixed
+       a read (Bonito-AMU Specification, Banks and throughput). Whole-beat traffic now runs at
+       97.4 in turn and 98.0 at random, and the bench's mixed lengths at 95.2. The late grant of
+       a head with a waiting beat and the queue's FIFO reservations held by open messages keep
+       it below 99.
+     - open
      - ``+test=four_contexts`` (``four_context_beat_rate_pct``, at least 99)
    * - A4
      - medium
@@ -252,8 +255,9 @@ they leave open. Rows W1 to W6 are the faults found in the review of the write b
        loses a write to an urgent entry can still be one or two cycles late each until ingress
        pauses, which the specification states.
      - fixed
-     - ``+test=latency``, ``+test=four_contexts``, and a four-header beat to another queue
-       straight after a four-context phase
+     - ``+test=latency`` (13 cycles). Four-header beats sent behind four contexts filling one
+       queue measured 34 to 52 cycles with the buffer and 40 to 55 without it, set by allocation
+       stalls of the full queue, so no bench run isolates the case.
    * - W2
      - medium
      - The wanted bank left the dispatcher's registers, reached the buffer at the write-bus

@@ -349,6 +349,23 @@ gave 82 to 88 beats per 100 cycles without the buffer, 99.9 with three entries a
 four. The bench run ``+test=four_contexts`` measures the case on the RTL, and at least 99
 beats per 100 cycles are required.
 
+On the RTL the case falls short of that. With four contexts writing messages of one to eight
+whole beats into the queue being read, dispatch ran at 97.4 beats per 100 cycles with the
+contexts in turn and 98.0 at random (83.9 and 88.9 without the buffer), and the same traffic
+spread over the queues at 99.9. Two losses remain, which the model leaves out:
+
+- A head whose last beat waits in an entry is granted one cycle late, which costs a read when
+  the engine is about to finish the message ahead of it (0.6 to 0.9% of cycles).
+- Each queue reserves a FIFO entry at allocation, and four of its eight are held by the open
+  messages of the four contexts. A short delay at dispatch therefore fills the other four,
+  allocation stalls ingress for every context, and the FIFO later runs empty while the open
+  messages are finished (0.7 to 1.3% of cycles).
+
+The bench run with messages of mixed lengths gives 95.2 (84.7 without the buffer). Its lengths
+fill the last beat only in part, so the write stage takes two writes for some ingress beats, and
+the same traffic spread over the queues reaches only 97.5 at dispatch. That limit belongs to the
+write stage (see row W6 of Bonito-AMU Design Review).
+
 The buffer adds no cycle to a message whose writes find nothing waiting for their queue and
 bank, and in uncontended traffic nothing waits. After contention, entries can remain while
 ingress keeps stage A busy, but they hold back only beats of their own queue and bank, and they
@@ -397,9 +414,15 @@ The pending mask is the only addition to the grant loop, and it starts from regi
 parallel with the release match, which is at least as deep. The choice path carries the 256-bit
 select across the band from the dispatcher's registers to the write bus register.
 
-The entries add 4 x 268 = 1,072 flops and a 256-bit 5:1 mux, estimated at about 500 um2, under
-2% of the about 36,700 um2 of cells and macros of the floorplanned netlist. At 48% utilization that
-adds about 1,000 um2 to the 76,362 um2 outline, inside the locked range of 74,000 to 80,000 um2.
+At placement, at SS with the flow's parasitics, the choice path into stage B has 111.6 ps of
+slack, the announce path through the dispatcher's read request 60.9 ps and the grant loop 65.8
+ps, against 34.3 ps for the worst path of the block (Bonito-AMU Runs, Write buffer).
+
+The buffer adds 1,079 flops (the entries' 1,072, the age order and a reset register) and its
+5:1 mux. Synthesis gives 58,940 cells and 34,315.8 um2 of cells and macros, against 55,742 cells
+and 33,791.0 um2 without it, an increase of 524.7 um2 or 1.6%. The floorplan at 48% utilization
+grows from 76,362 to 77,665 um2 (352.5 by 220.3 um), inside the locked range of 74,000 to
+80,000 um2.
 
 Ordering
 --------
@@ -681,7 +704,8 @@ control reset clears the AXI4-Lite slave only.
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at
 100 MHz). Clock gates are ``amu_clock_gate`` instances with the test enable on ``scan_en``,
 placed at branch level: the read-data register of each bank pair, the context and residue
-registers of each ingress context, and the descriptor FIFO of each queue. Scan has 16 chains
+registers of each ingress context, the descriptor FIFO of each queue and each entry of the write
+buffer. Scan has 16 chains
 on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock. Flops are swapped to scan
 flops after the floorplan and stitched by location after the first global placement.
 Synchronizer flops stay off the chains.
@@ -870,5 +894,5 @@ limits, and the two one-queue figures are asserted by their run.
      - none in the run
    * - ``four_context_beat_rate_pct``
      - ``+test=four_contexts``
-     - not yet run
-     - at least 99
+     - 95.2
+     - at least 99, open

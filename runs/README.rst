@@ -76,9 +76,22 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 12,540
      - `final route`_, `power grid`_, `sign-off of A0`_
 
+   * - place-wbuf
+     - 88365ec
+     - placement
+     - +34.3 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 80,640
+     - 12,537
+     - `write buffer`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
 .. _final route: final_route.rst
 .. _power grid: power_grid.rst
 .. _sign-off of A0: signoff_a0.rst
+.. _write buffer: write_buffer.rst

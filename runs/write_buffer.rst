@@ -1,0 +1,51 @@
+Write buffer
+============
+
+Four contexts writing the queue being read ran at 83.9 beats per 100 cycles at dispatch (messages of
+one to eight whole beats, contexts in turn), because the contexts write one bank in runs that one beat
+of read-ahead does not cover. A four-entry write buffer now sits between write stages A and B
+(Bonito-AMU Specification, Banks and throughput). The netlist of commit 88365ec was synthesized, proved
+equal to the RTL and placed with four threads. The paths below were timed on the placed DEF at SS with
+the flow's parasitic estimate and ideal clocks, and the A0 layout's placed DEF was timed the same way.
+
+::
+
+    choice into stage B
+      Startpoint: u_dispatch.engine_start$_DFFE_PP_
+      Endpoint: u_write_buffer.wr_row[2]$_DFF_P_                 111.6 slack (MET)
+    wanted bank through the choice and the announce into the read request
+      Startpoint: u_dispatch.late_queue[1]$_DFFE_PP_
+      Endpoint: u_dispatch.read_keep[2]$_DFF_P_                   60.9 slack (MET)
+    buffer entries through the announce
+      Startpoint: u_write_buffer.entry_queue[12]$_DFFE_PP_
+      Endpoint: u_dispatch.read_keep[2]$_DFF_P_                   78.1 slack (MET)
+    grant loop
+      Startpoint: u_dispatch.u_credit.g_core[9].in_use[1]$_SDFF_PP0_
+      Endpoint: u_dispatch.head_credit[6]$_DFF_P_                 65.8 slack (MET)
+
+The announce path is the deepest new one, 26 cells from the late register through the choice to the
+dispatcher's read request. The worst path of the block is still the ingress pacing path into
+``ing_tready``.
+
+==========================================  ===============  ===============
+figure                                      without buffer   with buffer
+==========================================  ===============  ===============
+synthesized cells                           55,742           58,940
+synthesized area, cells and macros (um2)    33,791.0         34,315.8
+registers                                   14,853           15,932
+die at the floorplan (um2)                  76,362           77,665
+placed cells, without taps                  77,786           80,640
+setup WNS at placement, SS (ps)             +14.1            +34.3
+grant loop at placement (ps)                +57.2            +65.8
+dispatcher read request at placement (ps)   +76.9            +60.9
+read convergence at placement (ps)          +147.5           +178.0
+four contexts, whole beats, in turn         83.9             97.4
+four contexts, whole beats, at random       88.9             98.0
+bench ``four_context_beat_rate_pct``        84.7             95.2
+==========================================  ===============  ===============
+
+Every other bench run passes with its figures unchanged (message and beat rates 100.0, latency 13
+cycles), the four-state reset check passes and the synthesized netlist is proved equal to the RTL.
+The four-context figure stays below its goal of 99 for the reasons given in the specification. The
+layout was not taken through the clock tree and routing, so no sign-off timing exists for the new
+paths, and the whole-beat figures come from a bench run that is not part of the bench.

@@ -26,8 +26,9 @@ Open items:
 - Short messages that cross a beat boundary run below one message a cycle (86.0 per 100 cycles for
   21-byte messages from four contexts, `bench_crossing_msg_rate_pct`), because such a message costs the
   header finder a second step. Messages that stay within a beat run at 100.
-- Four contexts writing one queue while it is being read run at 94.4 beats per 100 cycles in a unit
-  bench (the specification's open item A3); every case the bench measures runs at 100.
+- Four contexts writing one queue while it is being read run at 97.4 to 98.0 beats per 100 cycles with
+  messages of whole beats and 95.2 with the bench's mixed lengths, behind a four-entry write buffer
+  (row A3 of the design review); the goal is 99.
 - The block places at 85,995 cells against the plan's 48,000 (runs/sizing.rst): the repair buffers on
   the 256-bit write bus and the read convergence are most of the difference.
 - The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
