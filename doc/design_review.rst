@@ -263,10 +263,10 @@ they leave open. Rows W1 to W6 are the faults found in the review of the write b
      - The wanted bank left the dispatcher's registers, reached the buffer at the write-bus
        register and returned as the announce in one cycle, crossing the band twice like the
        loop of R9. The pending mask also came from the buffer into the arbiter request.
-     - The buffer's tags, age order and choice are placed beside the dispatcher, and the
-       wanted bank, the announce and the pending mask are formed there. Only the stage A tags
-       going east and the choice going west to the 256-bit mux cross the band, each from a
-       register to a register.
+     - The buffer's tags, age order and choice sit beside the dispatcher, and the wanted bank,
+       the announce and the pending mask are formed there. Only the stage A tags and the choice
+       to the 256-bit mux cross the band, each from a register to a register. At placement the
+       announce path has 60.9 ps and the grant loop 65.8 ps of slack at SS.
      - fixed
      - Placed timing at SS, worst choice, announce and grant paths in the run record
    * - W3

@@ -259,12 +259,14 @@ urgency is shared by the whole slot, and the wanted bank holds back all of them 
 of a message that was cut short can therefore wait in the buffer after its slot is freed, but it
 is written before any beat of a new message in that slot and bank.
 
-The beat entries, their 5:1 mux and stage B are placed beside the write-bus register at the west
-end of the band. The entries' valid, queue, bank and row, the age order and the choice are
-placed beside the dispatcher, which forms the wanted bank, takes the announce and the pending
-mask, and holds the queue heads. The wanted bank, the announce and the pending mask are
-therefore formed and used at the east end, and only register-to-register paths cross the band:
-the stage A tags going east, and the choice going west to the 256-bit mux and the entry loads.
+The beat entries, their 5:1 mux and stage B belong beside the write-bus register, and the
+entries' valid, queue, bank and row, the age order and the choice beside the dispatcher, which
+forms the wanted bank, takes the announce and the pending mask, and holds the queue heads. The
+wanted bank, the announce and the pending mask are then formed and used in one place, and only
+register-to-register paths cross the band: the stage A tags going toward the dispatcher, and the
+choice going back to the 256-bit mux and the entry loads. Placement is left to the placer, which
+puts the tags and the choice within about 25 um of the dispatcher's read engine registers and
+stage B's beat about 60 um to the west of them, beside stage A's beat.
 
 The buffer takes one write a cycle from stage A. A write stage that gives two writes in one step
 needs a second input, a room signal that stops the second write when the entries cannot take it,
@@ -275,12 +277,12 @@ Grant and read rules
 
 A queue head is not granted while a buffer entry holds a beat of its slot. The buffer compares
 the queue and slot of every entry with the valid head of that queue and masks the head's
-request. A
-descriptor reaches the head at the earliest in the cycle after its last beat left stage A, so in
-any cycle every beat of the head is in its bank, in stage B or in an entry, and the compare of
-the entries covers the ones still missing. A message is therefore granted at the earliest in
-the cycle in which its last beat is written, as without the buffer, and its first read,
-presented in the next cycle, finds every beat in its bank. No read is served from the buffer.
+request. A descriptor reaches the head at the earliest in the cycle after its last beat left
+stage A, so in any cycle every beat of the head is in its bank, in stage B or in an entry, and
+the compare of the entries covers the ones still missing. A message is therefore granted at the
+earliest in the cycle in which its last beat is written, as without the buffer, and its first
+read, presented in the next cycle, finds every beat in its bank. No read is served from the
+buffer.
 
 Read-ahead
 ~~~~~~~~~~
@@ -319,18 +321,19 @@ Rate
 For traffic that reaches one queue from one context, writes alternate between the two banks in
 every cycle. A read that lags the write by an odd number of cycles never meets it, and one that
 lags by an even number takes the beats of each pair in swapped order, so both run at one beat
-per cycle. A wanted bank, where one is named, never matches the next write in these cases,
-so the buffer stays empty and writes leave stage A in order. One-beat messages to one queue read one cycle after their write and run at one message
-per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because the start
-bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran this mix at
-75%. Long messages spread over several queues run at one beat per cycle. Two contexts that
-interleave beats of eight-beat messages into one queue while it is being read form the write
-pattern x, x, not x, not x, which the read-ahead covers (``+test=two_contexts``).
+per cycle. A wanted bank, where one is named, never matches the next write in these cases, so
+the buffer stays empty and writes leave stage A in order. One-beat messages to one queue read
+one cycle after their write and run at one message per cycle. Mixed one-beat and two-beat
+messages to one queue also alternate, because the start bank follows the previous message's last
+beat. The earlier mapping (s + k) mod 2 ran this mix at 75%. Long messages spread over several
+queues run at one beat per cycle. Two contexts that interleave beats of eight-beat messages into
+one queue while it is being read form the write pattern x, x, not x, not x, which the read-ahead
+covers (``+test=two_contexts``).
 
 Four contexts that interleave beats into the queue being read write each bank in runs, four in
 a row when the contexts take turns with their messages in the same phase, while the reader
 alternates. One beat of read-ahead does not cover such a run, and without the buffer the case
-ran at 83.5 beats per 100 cycles (four contexts in turn, messages of one to eight whole beats
+ran at 83.9 beats per 100 cycles (four contexts in turn, messages of one to eight whole beats
 at random). The buffer reorders the writes so that each one meets the read of the other bank. A
 beat arrives in every cycle and at most one is written, so in steady traffic the buffer fills
 in the first cycles in which every candidate is on the wanted bank and then stays full, and the
@@ -403,11 +406,11 @@ The buffer adds three paths, each from registers to registers in one cycle at SS
    * - Announce
      - The choice's queue and bank, valid when no bank is wanted or the write is forced, then
        the dispatcher's existing compares with the engine, the late beat and the heads' start
-       banks, all at the east end
+       banks, all beside the dispatcher
      - about 12 ahead of the compares
    * - Pending mask
      - Queue and slot of four entries against each valid head's slot, into the arbiter request
-       beside the head's release match, at the east end
+       beside the head's release match, beside the dispatcher
      - about 5
 
 The pending mask is the only addition to the grant loop, and it starts from registers in

@@ -2,11 +2,12 @@ Write buffer
 ============
 
 Four contexts writing the queue being read ran at 83.9 beats per 100 cycles at dispatch (messages of
-one to eight whole beats, contexts in turn), because the contexts write one bank in runs that one beat
-of read-ahead does not cover. A four-entry write buffer now sits between write stages A and B
-(Bonito-AMU Specification, Banks and throughput). The netlist of commit 88365ec was synthesized, proved
-equal to the RTL and placed with four threads. The paths below were timed on the placed DEF at SS with
-the flow's parasitic estimate and ideal clocks, and the A0 layout's placed DEF was timed the same way.
+one to eight whole beats, contexts in turn), because the contexts write one bank in runs that one
+beat of read-ahead does not cover. A four-entry write buffer now sits between write stages A and B
+(Bonito-AMU Specification, Banks and throughput). The netlist of commit 88365ec was synthesized,
+proved equal to the RTL and placed with four threads. The paths below were timed on the placed DEF
+at SS with the flow's parasitic estimate and ideal clocks, and the A0 layout's placed DEF was timed
+the same way.
 
 ::
 
