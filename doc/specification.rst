@@ -881,7 +881,7 @@ limits, and the two one-queue figures are asserted by their run.
      - at most 13
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
-     - 86.0
+     - 84.4
      - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``

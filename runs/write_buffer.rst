@@ -45,8 +45,14 @@ four contexts, whole beats, at random       88.9             98.0
 bench ``four_context_beat_rate_pct``        84.7             95.2
 ==========================================  ===============  ===============
 
-Every other bench run passes with its figures unchanged (message and beat rates 100.0, latency 13
-cycles), the four-state reset check passes and the synthesized netlist is proved equal to the RTL.
+Every other bench run passes (message and beat rates 100.0, latency 13 cycles), the four-state reset
+check passes and the synthesized netlist is proved equal to the RTL. The crossing figure, which
+ingress sets, moved from 86.0 to 84.4 (both at 13 argument bytes on interleaved contexts). The other
+lengths of that sweep moved by up to 3.2 points either way (2 argument bytes rose from 95.4 to
+98.6), so the buffer's changed write timing shifts ingress stalls rather than adding a loss of its
+own. Bench runs from other random start states stop at the first clock edge on the assertion guards
+of row A5, in the dispatcher, the bank pairs, the queues and the control slave alike, so only the
+default start state was run.
 The four-context figure stays below its goal of 99 for the reasons given in the specification. The
 layout was not taken through the clock tree and routing, so no sign-off timing exists for the new
 paths, and the whole-beat figures come from a bench run that is not part of the bench.

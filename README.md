@@ -23,7 +23,7 @@ report, a review or a failing test, named in the commit. The B0 hold and transit
 
 Open items:
 
-- Short messages that cross a beat boundary run below one message a cycle (86.0 per 100 cycles for
+- Short messages that cross a beat boundary run below one message a cycle (84.4 per 100 cycles for
   21-byte messages from four contexts, `bench_crossing_msg_rate_pct`), because such a message costs the
   header finder a second step. Messages that stay within a beat run at 100.
 - Four contexts writing one queue while it is being read run at 97.4 to 98.0 beats per 100 cycles with
@@ -52,7 +52,7 @@ Open items:
 | outline | 1.6:1, 48% | 349.6 x 218.4 um, 48.1% at the floorplan, 51.8% placed | make check-floorplan, e21718a |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
-| short messages across a beat boundary | >= 99 per 100 cycles | 86.0 (open) | bench workload, e21718a |
+| short messages across a beat boundary | >= 99 per 100 cycles | 84.4 (open) | bench workload, 88365ec |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | bench latency, e21718a |
 | placed cells | about 48,000 | 85,995 (open) | signoff placement, e21718a |
 
