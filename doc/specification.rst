@@ -355,7 +355,10 @@ beats per 100 cycles are required.
 On the RTL the case falls short of that. With four contexts writing messages of one to eight
 whole beats into the queue being read, dispatch ran at 97.4 beats per 100 cycles with the
 contexts in turn and 98.0 at random (83.9 and 88.9 without the buffer), and the same traffic
-spread over the queues at 99.9. Two losses remain, which the model leaves out:
+spread over the queues at 99.9. With four entries no read is lost to a write any more. Two
+entries left 0.6 to 0.8% of cycles lost that way and ran at 97.3 and 97.7, and eight ran at
+97.5 and 97.1, so the depth no longer sets the figure. Two losses remain, which the model leaves
+out:
 
 - A head whose last beat waits in an entry is granted one cycle late, which costs a read when
   the engine is about to finish the message ahead of it (0.6 to 0.9% of cycles).

@@ -45,6 +45,12 @@ four contexts, whole beats, at random       88.9             98.0
 bench ``four_context_beat_rate_pct``        84.7             95.2
 ==========================================  ===============  ===============
 
+With the depth set to two entries the whole-beat case ran at 97.3 in turn and 97.7 at random, with
+reads still lost to writes in 0.6 to 0.8% of cycles, and with eight at 97.5 and 97.1. With four, the
+cycles without a read split into grants held one cycle by a waiting beat of the head (18 and 21 in
+3,000 cycles), grants from idle whose one-beat head met a write (19 and 18) and an empty FIFO after
+allocation stalls (39 and 22).
+
 Every other bench run passes (message and beat rates 100.0, latency 13 cycles), the four-state reset
 check passes and the synthesized netlist is proved equal to the RTL. The crossing figure, which
 ingress sets, moved from 86.0 to 84.4 (both at 13 argument bytes on interleaved contexts). The other
