@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases through
 R12 are the faults found in the plan, rows S1 to S6 those found in the second review after the
 fixes, and rows A1 onward the later changes to the architecture with their own check and what
 they leave open. Rows F1 to F10 are the review of the header finder and pacing change for
-messages that cross a beat boundary.
+messages that cross a beat boundary, and rows W1 to W6 the review of the write buffer of row A3.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +214,18 @@ messages that cross a beat boundary.
      - medium
      - Four contexts all writing one queue that is being read can write one bank of it several
        cycles in a row, which one beat of read-ahead does not always cover. A simulation of the
-       back end alone measured 94.4 beats per 100 cycles at commit ce45469, and the whole block
-       84.7 dispatch beats per 100 cycles at commit 1cb3c60.
-     - None yet. The goal ``bench_four_context_beat_rate_pct`` stands in the pending list.
+       back end alone measured 94.4 beats per 100 cycles at commit ce45469, and the same kind of
+       traffic through the whole block (four contexts in turn, messages of one to eight whole
+       beats) 83.9.
+     - A write buffer of four beats between write stages A and B lets a write wait while the
+       dispatcher has no other beat to read, writes a waiting beat of a queue head first, masks
+       the grant of a head whose beats still wait, and announces only the writes that can meet
+       a read (Bonito-AMU Specification, Banks and throughput). Whole-beat traffic now runs at
+       97.4 in turn and 98.0 at random, and the bench's mixed lengths at 95.2. The late grant of
+       a head with a waiting beat and the queue's FIFO reservations held by open messages keep
+       it below 99.
      - open
-     - ``+test=four_contexts`` (``FIGURE four_context_beat_rate_pct``)
+     - ``+test=four_contexts`` (``four_context_beat_rate_pct``, at least 99)
    * - A4
      - medium
      - A short message whose bytes cross a beat boundary costs the header finder a second step,
@@ -334,3 +341,58 @@ messages that cross a beat boundary.
      - The specification now quotes only the bench's figures, with their run and commit.
      - fixed
      - ``+test=workload``
+   * - W1
+     - high
+     - The buffer wrote its oldest free entry first, so once full it stayed full under steady
+       ingress and delayed every later write by four cycles. A four-header beat for another
+       queue arriving behind it reached dispatch in 16 cycles against 13.
+     - The stage A beat goes straight to stage B when it is free and nothing for its queue and
+       bank waits. An entry goes ahead of it only when it holds a beat of its queue's head, and
+       other entries are written when stage A is empty or held back. A run of messages that
+       loses a write to an urgent entry can still be one or two cycles late each until ingress
+       pauses, which the specification states.
+     - fixed
+     - ``+test=latency`` (13 cycles). Four-header beats sent behind four contexts filling one
+       queue measured 34 to 52 cycles with the buffer and 40 to 55 without it, set by allocation
+       stalls of the full queue, so no bench run isolates the case.
+   * - W2
+     - medium
+     - The wanted bank left the dispatcher's registers, reached the buffer at the write-bus
+       register and returned as the announce in one cycle, crossing the band twice like the
+       loop of R9. The pending mask also came from the buffer into the arbiter request.
+     - The buffer's tags, age order and choice sit beside the dispatcher, and the wanted bank,
+       the announce and the pending mask are formed there. Only the stage A tags and the choice
+       to the 256-bit mux cross the band, each from a register to a register. At placement the
+       announce path has 60.9 ps and the grant loop 65.8 ps of slack at SS.
+     - fixed
+     - Placed timing at SS, worst choice, announce and grant paths in the run record
+   * - W3
+     - low
+     - No bank is wanted while the read engine is idle, so a one-beat head granted from idle
+       loses a cycle when the write of that cycle is on its bank.
+     - Stated as a remaining loss, because the head that will be granted is not known in time.
+     - stated
+     - ``+test=four_contexts``
+   * - W4
+     - low
+     - The rate of one queue from one context said that no bank is wanted, while the rule for a
+       message's last beat names one in many cycles.
+     - The text says that a named bank never matches the next write in these cases.
+     - fixed
+     - ``+test=one_queue``
+   * - W5
+     - low
+     - The rates given for two, three and four entries came from a model whose content was not
+       stated.
+     - The model's content and what it leaves out are stated, and the bench run gives the
+       figure on the RTL.
+     - fixed
+     - ``+test=four_contexts``
+   * - W6
+     - low
+     - The buffer takes one write a cycle. A write stage that gives two writes in one step
+       changes its input, its choice and its sizing.
+     - The specification requires a second input, a room signal and a new sizing for such a
+       write stage, reviewed together with the buffer.
+     - open
+     - ``+test=four_contexts`` and ``+test=workload`` on one build with both changes

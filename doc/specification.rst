@@ -47,6 +47,11 @@ Units
      - Slot free mask, start bank, descriptor FIFO in flops (head register and seven-entry
        ring), ready bit of every entry
      - clk
+   * - Write buffer
+     - ``amu_write_buffer``
+     - Four beat entries between write stages A and B, choice of the bank write, the pending
+       beats of every queue head
+     - clk
    * - Bank pair (one per queue)
      - ``amu_bank_pair``
      - The queue's even and odd 64x256 banks, their write and read control, first read-mux
@@ -80,7 +85,8 @@ cycle, and in cycle 3 the entry selects the queue and core. A slot and a FIFO en
 queue are reserved together in cycle 3 (allocation). When no slot or FIFO entry is free, the
 header waits and ``ing_tready`` stays low, which stalls all four contexts. ``ing_tready`` is also
 paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
-arguments are rotated into slot alignment and written beat by beat into the queue's banks.
+arguments are rotated into slot alignment and written beat by beat into the queue's banks
+through the write buffer.
 
 A message completes in the cycle in which its last byte leaves the rotator. Completion starts
 the ordering read (O0), the message receives the next sequence number of its source (O1), and
@@ -138,7 +144,7 @@ meets no contention.
        request formed (stage A), commit
      - O1: sequence number, issue write, ready bit
    * - 4
-     - Write request moved to stage B
+     - Stage A beat chosen for stage B by the write buffer
      - O2: descriptor written into its FIFO entry
    * - 5
      - Bank write presented
@@ -166,7 +172,7 @@ contains them, so it measures 13 cycles.
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
 read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
-that the dispatcher in cycle t sees the write of cycle t + 1 in the stage A register and can
+that the dispatcher in cycle t learns the write of cycle t + 1 from the write buffer and can
 choose its read before the write is presented.
 
 Header finder
@@ -417,14 +423,105 @@ at 13 or less.
 Banks and throughput
 --------------------
 
-A bank is single-ported. When a read and a write of one bank would fall in one cycle, the write
-goes ahead and the read takes another beat. The dispatcher reads the lowest unread beat of the
-message it is sending. When the stage A register shows that the bank of that beat is written in
-the next cycle, the dispatcher reads the following beat from the other bank instead, and the
-lowest beat is read as soon as its bank is free. The lowest unread beat is always read next, so
-at most one beat is ever out of order. Every read is of a beat already in its bank, because a
-message is granted at the earliest in the cycle of its last write and its first read is
-presented in the next cycle.
+A bank is single-ported, so a read and a write of one bank cannot share a cycle. Two mechanisms
+keep both streams at one beat per cycle. A write buffer lets a write wait while the dispatcher
+needs its bank, and a read-ahead in the dispatcher reads around a write that cannot wait. When a
+read and a write of one bank would still fall in one cycle, the write goes ahead and the read
+takes another beat or waits.
+
+Write buffer
+~~~~~~~~~~~~
+
+The write buffer (``amu_write_buffer``) sits between write stage A and stage B. It has four
+entries, each holding one beat with its queue, bank and row, and it keeps the entries in
+arrival order. In every cycle it chooses at most one candidate for stage B, from its entries and
+the beat in stage A, and stage B presents that beat to the banks in the next cycle. A stage A
+beat that is not chosen takes a free entry. The buffer never holds back ingress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - Entry (x 4)
+     - 268
+     - Valid, queue (4), bank, row (6), beat (256)
+   * - Age order
+     - 6
+     - One bit for each pair of entries, set when the first of the pair is older
+   * - Stage B
+     - 268
+     - Valid, queue, bank, row and beat presented to the banks, as before
+
+The dispatcher names a wanted bank for the read that it forms in the same cycle, when that read
+has no other beat to take:
+
+- the bank of the late beat while the late register is full,
+- otherwise, while the read engine is busy, the bank of its lowest unread beat when a beat is
+  already read early or the lowest unread beat is the message's last,
+- otherwise no bank.
+
+A candidate is free when it is not on the wanted bank of the wanted queue. An entry is urgent
+when it is free and holds a beat of its queue's head (see Grant and read rules). The buffer
+writes, in this order of priority:
+
+1. the oldest urgent entry,
+2. the stage A beat, when it is free and no entry holds a beat for its queue and bank,
+3. the oldest free entry,
+4. the oldest candidate, when all four entries are full and stage A holds a beat (a forced
+   write).
+
+Otherwise nothing is written, and a stage A beat that is not written takes a free entry. The
+stage A beat therefore goes straight to stage B whenever nothing for its queue and bank waits,
+and an entry is written ahead of it only when the entry's message is at the head of its queue.
+Entries that are neither urgent nor in the way are written in cycles in which stage A is empty
+or held back.
+
+The buffer announces to the dispatcher, in the cycle before it is presented, each write that can
+meet a read: the chosen write when no bank is wanted, and a forced write. Every other write is
+free, so it is on a bank that the dispatcher does not read in that cycle. The dispatcher reads
+around an announced write as described under Read-ahead below.
+
+Beats for one row of one bank are written in the order in which they left stage A. Two such
+beats are for one queue and bank, so the stage A beat never passes an entry of the same row,
+urgency is shared by the whole slot, and the wanted bank holds back all of them or none. A beat
+of a message that was cut short can therefore wait in the buffer after its slot is freed, but it
+is written before any beat of a new message in that slot and bank.
+
+The beat entries, their 5:1 mux and stage B belong beside the write-bus register, and the
+entries' valid, queue, bank and row, the age order and the choice beside the dispatcher, which
+forms the wanted bank, takes the announce and the pending mask, and holds the queue heads. The
+wanted bank, the announce and the pending mask are then formed and used in one place, and only
+register-to-register paths cross the band: the stage A tags going toward the dispatcher, and the
+choice going back to the 256-bit mux and the entry loads. Placement is left to the placer, which
+puts the tags and the choice within about 25 um of the dispatcher's read engine registers and
+stage B's beat about 60 um to the west of them, beside stage A's beat.
+
+The buffer takes one write a cycle from stage A. A write stage that gives two writes in one step
+needs a second input, a room signal that stops the second write when the entries cannot take it,
+and a new sizing, and is reviewed together with the buffer.
+
+Grant and read rules
+~~~~~~~~~~~~~~~~~~~~
+
+A queue head is not granted while a buffer entry holds a beat of its slot. The buffer compares
+the queue and slot of every entry with the valid head of that queue and masks the head's
+request. A descriptor reaches the head at the earliest in the cycle after its last beat left
+stage A, so in any cycle every beat of the head is in its bank, in stage B or in an entry, and
+the compare of the entries covers the ones still missing. A message is therefore granted at the
+earliest in the cycle in which its last beat is written, as without the buffer, and its first
+read, presented in the next cycle, finds every beat in its bank. No read is served from the
+buffer.
+
+Read-ahead
+~~~~~~~~~~
+
+The dispatcher reads the lowest unread beat of the message it is sending. When the announced
+write is on the bank of that beat, the dispatcher reads the following beat from the other bank
+instead, and the lowest beat is read as soon as its bank is free. The lowest unread beat is
+always read next, so at most one beat is ever out of order.
 
 A beat read early waits in a 266-bit hold register (data, keep, core and last) in front of the
 output skid buffer until the beat ahead of it arrives, and the beats behind it pass through the
@@ -434,10 +531,13 @@ while the four skid entries are full, which is judged from the registered count 
 beats are between their read and their registered acceptance at the port, because the output
 register, the four skid entries and the hold register take six.
 
-The grant does not look at the bank writes. A head whose first beat is blocked is still granted.
-When the dispatcher is otherwise idle, such a head reads beat 1 at the grant if it has more than
-one beat, and a one-beat message is read when its bank is free. The descriptor register holds
-the granted descriptor from the grant until beat 0 is read.
+The grant looks at the buffer entries but not at the announced write. A head whose first beat is
+blocked is still granted. When the dispatcher is otherwise idle, such a head reads beat 1 at the
+grant if it has more than one beat, and a one-beat message is read when its bank is free, one
+cycle later. No bank is wanted while the engine is idle, because the head that will be granted
+is not known in time, so this loss remains. It needs a write to the head's start bank in the
+cycle of a grant from idle, which in steady traffic happens after the engine has run dry.
+The descriptor register holds the granted descriptor from the grant until beat 0 is read.
 
 The next message can be granted while the dispatcher is on the last beat of a message whose
 beat 0 has been read. If that last beat is read in the same cycle, the new message's first read
@@ -446,24 +546,120 @@ is read before any other beat. The new message's first beat is then read at the 
 bank is free, and it waits in the hold register as an early beat. A message's slot is freed by
 its last read, so a beat in the late register keeps its slot until it is read.
 
+Rate
+~~~~
+
 For traffic that reaches one queue from one context, writes alternate between the two banks in
 every cycle. A read that lags the write by an odd number of cycles never meets it, and one that
 lags by an even number takes the beats of each pair in swapped order, so both run at one beat
-per cycle. One-beat messages to one queue read one cycle after their write and run at one
-message per cycle. Mixed one-beat and two-beat messages to one queue also alternate, because
-the start bank follows the previous message's last beat. The earlier mapping (s + k) mod 2 ran
-this mix at 75%. Long messages spread over several queues run at one beat per cycle. Two
-contexts that interleave beats of eight-beat messages into one queue while it is being read form
-the write pattern x, x, not x, not x, and with the read-ahead the queue is still read at one
-beat per cycle (the two-context case of ``+test=four_contexts``).
+per cycle. A wanted bank, where one is named, never matches the next write in these cases, so
+the buffer stays empty and writes leave stage A in order. One-beat messages to one queue read
+one cycle after their write and run at one message per cycle. Mixed one-beat and two-beat
+messages to one queue also alternate, because the start bank follows the previous message's last
+beat. The earlier mapping (s + k) mod 2 ran this mix at 75%. Long messages spread over several
+queues run at one beat per cycle. Two contexts that interleave beats of eight-beat messages into
+one queue while it is being read form the write pattern x, x, not x, not x, which the read-ahead
+covers (the two-context case of ``+test=four_contexts``).
 
-One case remains below one beat per cycle. When four contexts all write one queue while it is
-being read, one bank of that queue can be written several cycles in a row, which one beat of
-read-ahead does not always cover. A simulation of the back end alone measured 94.4 beats per
-100 cycles for this traffic at commit ce45469. In the whole block, four contexts interleaving
-messages of one to eight beats into the queue being read measure 84.7 dispatch beats per 100
-cycles (``+test=four_contexts``, commit 1cb3c60), against 97.8 for the same traffic spread over
-all queues. The item is open in Bonito-AMU Design Review (A3).
+Four contexts that interleave beats into the queue being read write each bank in runs, four in
+a row when the contexts take turns with their messages in the same phase, while the reader
+alternates. One beat of read-ahead does not cover such a run, and without the buffer the case
+ran at 83.9 beats per 100 cycles (four contexts in turn, messages of one to eight whole beats
+at random). The buffer reorders the writes so that each one meets the read of the other bank. A
+beat arrives in every cycle and at most one is written, so in steady traffic the buffer fills
+in the first cycles in which every candidate is on the wanted bank and then stays full, and the
+buffer chooses from five candidates in every cycle. Five candidates from four contexts always
+include two beats of one context, and two consecutive beats of one message are on opposite
+banks. All five can be on the wanted bank only when a message boundary, or a beat of that
+context already written, lies between those two, and only then does a forced write cost a read
+cycle. This is an argument for the size, not a bound on the rate.
+
+The size was chosen with a cycle model of the two streams. The model has the four contexts
+(in turn or at random) writing messages of one to eight whole beats, one beat a cycle, with the
+start bank rule, the choice above, the pending mask, the wanted bank, and a reader that reads in
+order with one beat of read-ahead and grants the next head on the last beat. It leaves out the
+late and hold registers, the output limit of six beats, credits and the ingress pipeline. It
+gave 82 to 88 beats per 100 cycles without the buffer, 99.9 with three entries and 100.0 with
+four. The bench run ``+test=four_contexts`` measures the case on the RTL, and at least 99
+beats per 100 cycles are required.
+
+On the RTL the case falls short of that. With four contexts writing messages of one to eight
+whole beats into the queue being read, dispatch ran at 97.4 beats per 100 cycles with the
+contexts in turn and 98.0 at random (83.9 and 88.9 without the buffer), and the same traffic
+spread over the queues at 99.9. With four entries no read is lost to a write any more. Two
+entries left 0.6 to 0.8% of cycles lost that way and ran at 97.3 and 97.7, and eight ran at
+97.5 and 97.1, so the depth no longer sets the figure. Two losses remain, which the model leaves
+out:
+
+- A head whose last beat waits in an entry is granted one cycle late, which costs a read when
+  the engine is about to finish the message ahead of it (0.6 to 0.9% of cycles).
+- Each queue reserves a FIFO entry at allocation, and four of its eight are held by the open
+  messages of the four contexts. A short delay at dispatch therefore fills the other four,
+  allocation stalls ingress for every context, and the FIFO later runs empty while the open
+  messages are finished (0.7 to 1.3% of cycles).
+
+The bench run with messages of mixed lengths gives 95.2 (84.7 without the buffer). Its lengths
+fill the last beat only in part, so the write stage takes two writes for some ingress beats, and
+the same traffic spread over the queues reaches only 97.5 at dispatch. That limit belongs to the
+write stage (see row W6 of Bonito-AMU Design Review).
+
+The buffer adds no cycle to a message whose writes find nothing waiting for their queue and
+bank, and in uncontended traffic nothing waits. After contention, entries can remain while
+ingress keeps stage A busy, but they hold back only beats of their own queue and bank, and they
+go first only when their message is at the head of its queue. A beat of another queue arriving
+behind a full buffer is written straight from stage A, so a four-header beat for another queue
+reaches dispatch in 12 cycles as without the buffer, unless an entry becomes urgent in those
+cycles. A beat that stage A loses to an urgent entry takes an entry, and later beats for its
+queue and bank wait behind it until its own message is at the head, so each message of such a
+run can be one or two cycles late until stage A has an empty cycle and the entries drain. The
+latency limit is met in uncontended traffic, where the buffer is empty, and a four-header beat
+for another queue straight after four contexts have filled the buffer is measured against it
+as well. A last beat that waits delays its message's grant by the cycles that it waits.
+
+A core reset empties the entries and stage B, together with the queues that the beats were
+going to. A message cut short by the end of its batch leaves its beats to be written in order,
+and they hold back the grant of a new message in the same slot only until then.
+
+Timing
+~~~~~~
+
+The buffer adds three paths, each from registers to registers in one cycle at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Path
+     - Logic
+     - Depth (gates)
+   * - Choice
+     - Wanted bank from the dispatcher's late and engine registers and the pending mask,
+       compare with five candidates, priority and age pick, then across the band to the
+       select fan-out of 256 bits and the 5:1 AND-OR mux into stage B
+     - about 16, one band crossing
+   * - Announce
+     - The choice's queue and bank, valid when no bank is wanted or the write is forced, then
+       the dispatcher's existing compares with the engine, the late beat and the heads' start
+       banks, all beside the dispatcher
+     - about 12 ahead of the compares
+   * - Pending mask
+     - Queue and slot of four entries against each valid head's slot, into the arbiter request
+       beside the head's release match, beside the dispatcher
+     - about 5
+
+The pending mask is the only addition to the grant loop, and it starts from registers in
+parallel with the release match, which is at least as deep. The choice path carries the 256-bit
+select across the band from the dispatcher's registers to the write bus register.
+
+At placement, at SS with the flow's parasitics, the choice path into stage B has 111.6 ps of
+slack, the announce path through the dispatcher's read request 60.9 ps and the grant loop 65.8
+ps, against 34.3 ps for the worst path of the block (Bonito-AMU Runs, Write buffer).
+
+The buffer adds 1,079 flops (the entries' 1,072, the age order and a reset register) and its
+5:1 mux. Synthesis gives 58,940 cells and 34,315.8 um2 of cells and macros, against 55,742 cells
+and 33,791.0 um2 without it, an increase of 524.7 um2 or 1.6%. The floorplan at 48% utilization
+grows from 76,362 to 77,665 um2 (352.5 by 220.3 um), inside the locked range of 74,000 to
+80,000 um2.
 
 Ordering
 --------
@@ -680,7 +876,8 @@ below it.
 
 A granted message is read beat by beat as described in Banks and throughput, and the next grant
 can come while its last beat is read. A grant also needs the dispatcher idle or on the last
-beat of a message, room in the output and an empty late register.
+beat of a message, room in the output, an empty late register and no beat of the head in the
+write buffer.
 
 Control
 -------
@@ -772,7 +969,8 @@ a transfer waits on the port, and the control edge does not depend on the core r
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at
 100 MHz). Clock gates are ``amu_clock_gate`` instances with the test enable on ``scan_en``,
 placed at branch level: the read-data register of each bank pair, the context and residue
-registers of each ingress context, and the descriptor FIFO of each queue. Scan has 16 chains
+registers of each ingress context, the descriptor FIFO of each queue and each entry of the write
+buffer. Scan has 16 chains
 on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock. Flops are swapped to scan
 flops after the floorplan and stitched by location after the first global placement.
 Synchronizer flops stay off the chains.
@@ -998,7 +1196,7 @@ limits, and the two one-queue figures are asserted by their run.
      - at most 13
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
-     - 80.4
+     - 84.4
      - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``
@@ -1014,5 +1212,5 @@ limits, and the two one-queue figures are asserted by their run.
      - none in the run
    * - ``four_context_beat_rate_pct``
      - ``+test=four_contexts``
-     - 84.7
+     - 95.2
      - at least 99, open
