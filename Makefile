@@ -46,17 +46,18 @@ clean:
 
 # own checks, on the final layout
 # flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
-# CHECK_DEF comes from the command line. CHECK_SPEF=estimate estimates the wires of an unrouted layout.
+# CHECK_DEF comes from the command line.
 .PHONY: own-checks check-clocks check-vt check-scan
 FINAL_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(FLOW_RESULTS)/6_final.def,$(CHECK_DEF))
-# sign-off's own extraction at SS is used once a sign-off run has made it, else the flow's
-SIGNOFF_SPEF = $(BUILD)/signoff/amu/parasitics/SS.spef
-CHECK_SPEF ?= $(if $(wildcard $(SIGNOFF_SPEF)),$(SIGNOFF_SPEF),$(FLOW_RESULTS)/6_final.spef)
+# The clock check reads sign-off's own extraction, one SPEF a corner, which a sign-off run leaves here
+# (signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff/amu makes it alone).
+# CHECK_PARASITICS=estimate estimates the wires of an unrouted layout instead.
+CHECK_PARASITICS ?= $(BUILD)/signoff/amu/parasitics
 
 own-checks: check-clocks check-vt check-scan
 
 check-clocks:
-	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/amu.sdc \
+	CHECK_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/amu.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_clocks.sh
 
 check-vt:
