@@ -590,8 +590,17 @@ Clock tree
 Insertion delay is at most 350 ps at SS on both clocks and skew at most 80 ps, counting the 21
 macro clock pins (16 banks, the table, and the read and write clocks of each register file).
 Clock nets stay at or under 60 ps of transition at every corner. Each tree is built from its pin
-at the middle of the south edge, with the trunk on M6 and M7 under a double-width,
-double-spacing rule, and macro clock pins are balanced to the register tree.
+at the middle of the south edge, with the trunk on M6 and M7, and macro clock pins are balanced
+to the register tree.
+
+The root buffer of each tree is placed beside its pin in the first row, and the trunk from it
+crosses the south bank row to the middle band. A root net longer than 80 um is cut into equal
+parts by buffers of the root's cell, so the clk trunk (about 105 um) has one repeater where it
+enters the band. The slew that a wire adds grows with the square of its length, and the uncut
+net read 60.5 ps at its load with the sign-off extraction. The trunk nets carry a double-width,
+double-spacing rule, but the router keeps M6 and M7 at their least width and spacing, because the
+kit's table of widths on those layers has no double width (0.064 um), so the rule does not lower
+the trunk's resistance.
 
 .. list-table::
    :header-rows: 1

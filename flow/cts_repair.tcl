@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 # The tree builder may leave a root buffer 70 um from its pin, and the port's driver then gives it
 # over 60 ps of slew. Each root buffer is put beside its pin in the first row.
 set core_bottom [[$block getCoreArea] yMin]
+set roots {}
 foreach port {clk clk_ctrl} {
   set bterm [$block findBTerm $port]
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
@@ -12,9 +13,62 @@ foreach port {clk clk_ctrl} {
       set width [[$root getMaster] getWidth]
       $root setLocation [expr {$pin_x - $width / 2}] $core_bottom
       $root setPlacementStatus PLACED
+      lappend roots $root
     }
   }
 }
+detailed_placement
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# trunk repeaters
+# The tree is built with its root where the builder left it, so the move above stretches the root net
+# across the bank row to the middle band (104 um of M7 from a BUFx12f, 60.5 ps at its load with
+# sign-off's extraction). A root net longer than 80 um is cut into equal parts by buffers of the
+# root's cell, which dont_touch keeps from later repair.
+set dbu [expr {double([$block getDefUnits])}]
+set trunk_reach [expr {80.0 * $dbu}]
+foreach root $roots {
+  set net [output_net $root]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [center $root] root_x root_y
+  lassign [center [lindex $loads 0]] load_x load_y
+  set length [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]
+  set parts [expr {int(ceil($length / $trunk_reach))}]
+
+  # from the load back to the root, each new buffer taking the root's output net
+  for {set part [expr {$parts - 1}]} {$part >= 1} {incr part -1} {
+    set x [expr {($root_x + ($load_x - $root_x) * $part / $parts) / $dbu}]
+    set y [expr {($root_y + ($load_y - $root_y) * $part / $parts) / $dbu}]
+    set name [[output_net $root] getName]
+    set repeater [insert_buffer -buffer_cell [[$root getMaster] getName] -net $name -location [list $x $y] \
+      -buffer_name [$root getName]_trunk_$part -net_name [$root getName]_trunk_net_$part]
+    set_dont_touch $repeater
+    puts [format "clock trunk: %s at (%.1f, %.1f) on %s, %.1f um" \
+      [get_full_name $repeater] $x $y $name [expr {$length / $dbu}]]
+  }
+}
+detailed_placement
 
 # trunk: from each clock port through the single buffers above the tree to its first branching net
 set trunk_nets {}
