@@ -75,6 +75,28 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 85,995
      - 12,540
      - `final route`_, `power grid`_, `sign-off of A0`_
+   * - route-3a
+     - c3aaaa5
+     - GDS, sign-off timing
+     - +3.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 85,603
+     - 12,653
+     - `clock slew`_
+   * - route-3
+     - c3aaaa5
+     - GDS, sign-off timing
+     - +1.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 85,413
+     - 12,639
+     - `clock slew`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
@@ -82,3 +104,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _final route: final_route.rst
 .. _power grid: power_grid.rst
 .. _sign-off of A0: signoff_a0.rst
+.. _clock slew: clock_slew.rst

@@ -30,8 +30,11 @@ Open items:
   bench (the specification's open item A3); every case the bench measures runs at 100.
 - The block places at 85,995 cells against the plan's 48,000 (runs/sizing.rst): the repair buffers on
   the 256-bit write bus and the read convergence are most of the difference.
-- The clock check reads 50.7 ps at worst with the flow's extraction, but 60.5 ps at one tree pin with
-  sign-off's SS parasitics, against the 60 ps limit (runs/final_route.rst).
+- The clock trunk now has a repeater where it enters the middle band, which took the worst clock-net
+  transition on sign-off's parasitics from 60.5 to 49.7 ps (runs/clock_slew.rst). The layout that the
+  flow now builds (route-3) has been timed by the sign-off command and checked by `make check-clocks`,
+  but has had no whole sign-off run. Its setup slack is 13 ps less than route-2's, on the ingress input
+  paths, for a cause not yet found, and its hold slack at FF (+9.3 ps) is under B0's 10 ps.
 - The bench's AXI4-Lite master always presents a write's address and data together, so the slave's
   handling of them in separate cycles rests on review, not on a bench run.
 - Three RTL assertions fire at the first clock edge from some random start states in Verilator, because
@@ -39,11 +42,11 @@ Open items:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +14.6 ps | signoff, e21718a |
-| hold slack at SS and FF, 5 ps uncertainty | >= 0 | +33.4 / +10.3 ps | signoff, e21718a |
-| clock insertion delay, SS | <= 350 ps | clk 293.9 ps, clk_ctrl 184.0 ps | make check-clocks, e21718a |
-| clock skew, macro pins included | <= 80 ps | clk 37.4 ps, clk_ctrl 3.5 ps | make check-clocks, e21718a |
-| clock-net transition, every corner and mode | <= 60 ps | 50.7 ps | make check-clocks, e21718a |
+| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +1.6 ps | signoff timing, route-3 |
+| hold slack at SS and FF, 5 ps uncertainty | >= 0 | +32.7 / +9.3 ps | signoff timing, route-3 |
+| clock insertion delay, SS | <= 350 ps | clk 309.6 ps, clk_ctrl 186.9 ps | make check-clocks, route-3 |
+| clock skew, macro pins included | <= 80 ps | clk 32.4 ps, clk_ctrl 2.2 ps | make check-clocks, route-3 |
+| clock-net transition, every corner and mode | <= 60 ps | 49.7 ps (sign-off's parasitics) | make check-clocks, route-3 |
 | data-net transition | <= 120 ps | 103.1 ps | signoff electrical, e21718a |
 | SLVT share of cells | <= 25% | 0% | make check-vt, e21718a |
 | static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.20%, VSS 1.11% (estimate) | signoff ir, e21718a |
