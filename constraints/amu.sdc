@@ -5,6 +5,28 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# REVISION is A0 (the default) or B0, which takes the revised fast-corner guidance: 10 ps of hold
+# uncertainty and a 90 ps data transition limit. Both revisions read this one file.
+set revision A0
+if {[info exists ::REVISION]} {
+  set revision $::REVISION
+} elseif {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+switch -- $revision {
+  A0 {
+    set hold_uncertainty 5
+    set data_transition 120
+  }
+  B0 {
+    set hold_uncertainty 10
+    set data_transition 90
+  }
+  default {
+    error "REVISION must be A0 or B0, not '$revision'"
+  }
+}
+
 # clocks
 # In func mode clk_ctrl is divided from clk's source at the chip top and rises with every second edge of
 # clk. In shift mode both pins carry the tester's 100 MHz clock.
@@ -24,13 +46,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # crossings between the two clocks also carry the 20 ps allowed between their pins at integration
+set crossing_hold [expr {$hold_uncertainty + 20}]
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_ctrl] -setup 50
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_ctrl] -hold 25
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_ctrl] -hold $crossing_hold
 set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk] -setup 50
-set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk] -hold 25
+set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk] -hold $crossing_hold
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -53,7 +76,7 @@ if {$mode eq "func"} {
 # electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 60 [all_clocks]
 
 # port budgets count from the mean clock arrival at the registers
