@@ -38,7 +38,7 @@ signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k own-checks xcheck || status=1; \
+	$(MAKE) -k own-checks xcheck check-b0-limits || status=1; \
 	exit $$status
 
 clean:
@@ -47,7 +47,7 @@ clean:
 # own checks, on the final layout
 # flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
 # CHECK_DEF comes from the command line. CHECK_SPEF=estimate estimates the wires of an unrouted layout.
-.PHONY: own-checks check-clocks check-vt check-scan
+.PHONY: own-checks check-clocks check-vt check-scan check-b0-limits
 FINAL_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(FLOW_RESULTS)/6_final.def,$(CHECK_DEF))
 # sign-off's own extraction at SS is used once a sign-off run has made it, else the flow's
 SIGNOFF_SPEF = $(BUILD)/signoff/amu/parasitics/SS.spef
@@ -64,3 +64,7 @@ check-vt:
 
 check-scan:
 	SCAN_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh
+
+# B0's limits are A0's locked ones but for its hold uncertainty, data transition and [frozen] table
+check-b0-limits:
+	python3 scripts/check_b0_limits.py signoff/amu.limits.toml signoff/amu_b0.limits.toml

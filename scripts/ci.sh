@@ -35,6 +35,7 @@ verdict() {
 }
 
 step function verdict build/ci/function.txt signoff run signoff/amu.toml --only lock,design,bench,coverage,mutants
+step b0-limits make check-b0-limits
 step synthesis make synth
 step equivalence-synthesis make equiv-synth
 step placement make place
