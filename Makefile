@@ -1,8 +1,10 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/amu.toml
+SIGNOFF_B0_CONFIG := signoff/amu_b0.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/b0.mk
 
 .PHONY: all synth equiv-synth equiv-place bench xcheck model early early-synth ci signoff clean
 
@@ -34,11 +36,19 @@ ci:
 	scripts/ci.sh
 
 # full sign-off from a clean checkout: the command, then the project's own checks, all run even after a miss
+# B0 starts from A0's layout and from the parasitics that A0's sign-off run extracts.
 signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k own-checks xcheck check-b0-limits || status=1; \
+	if $(MAKE) b0; then \
+		signoff run $(SIGNOFF_B0_CONFIG) || status=1; \
+		$(MAKE) -k check-eco own-checks CHECK_DEF=$(B0_RESULTS)/6_final.def \
+			CHECK_SPEF=$(BUILD)/signoff/amu_b0/parasitics/SS.spef || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 clean:
