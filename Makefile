@@ -44,7 +44,7 @@ signoff: final
 	$(MAKE) -k own-checks xcheck check-b0-limits || status=1; \
 	if $(MAKE) b0; then \
 		signoff run $(SIGNOFF_B0_CONFIG) || status=1; \
-		$(MAKE) -k check-eco own-checks CHECK_DEF=$(B0_RESULTS)/6_final.def \
+		REVISION=B0 $(MAKE) -k check-eco own-checks CHECK_DEF=$(B0_RESULTS)/6_final.def \
 			CHECK_SPEF=$(BUILD)/signoff/amu_b0/parasitics/SS.spef || status=1; \
 	else \
 		status=1; \

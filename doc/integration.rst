@@ -116,4 +116,5 @@ Hand-off views
      - Constraints per mode (func and shift)
 
 Each revision (A0, and B0 with the ECO) is delivered with its own set, built by ``make`` from the
-repository.
+repository. B0's constraints are the same SDC read with ``REVISION`` set to B0, which gives 10 ps
+of hold uncertainty (30 ps on the crossings) and a 90 ps data transition limit.

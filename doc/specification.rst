@@ -646,6 +646,31 @@ small, A0's flow repairs hold with a 10 ps margin at SS and FF and data transiti
 while A0's sign-off limits stay as they are, and A0 leaves room for hold buffers beside the
 banks' input pins and in dense flop clusters.
 
+Both revisions read one SDC, in which the variable ``REVISION`` (A0 by default, or B0) sets the
+hold uncertainty and the data transition limit. The crossings between clk and clk_ctrl keep
+their 20 ps for the pins' offset on top of the hold uncertainty, 30 ps in B0. The clock-path
+transition limit stays 60 ps.
+
+The ECO starts from A0's routed database and from the parasitics that A0's sign-off extracts. It
+repairs transition, then hold at SS and FF, then setup at SS, with the unchanged cells locked,
+and routes again only the nets of cells that it added, resized or moved. Setup must still be met
+at SS. Besides the sign-off limits, B0 is held to these limits against A0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Limit
+   * - Instances added, moved or removed (a resized cell whose origin changed counts as moved)
+     - at most 3% of A0's instances, without fill, decap and taps
+   * - Area of hold buffers, in all and added by the ECO
+     - at most 10% of the standard-cell area
+   * - Flops
+     - none added
+   * - Macros, pins, power grid and clock tree (cells, places, sinks and wires)
+     - unchanged
+
 Verification
 ------------
 

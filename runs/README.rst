@@ -76,9 +76,22 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 12,540
      - `final route`_, `power grid`_, `sign-off of A0`_
 
+   * - b0-1
+     - c3aaaa5
+     - B0 ECO, GDS, sign-off timing
+     - +14.6
+     - 0
+     - +5.3 (FF, 10 ps)
+     - n/a
+     - 0
+     - 85,996
+     - 12,540
+     - `B0 ECO`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
 .. _final route: final_route.rst
 .. _power grid: power_grid.rst
 .. _sign-off of A0: signoff_a0.rst
+.. _B0 ECO: b0_eco.rst

@@ -1,0 +1,92 @@
+B0 hold and transition ECO
+==========================
+
+The B0 revision is the A0 layout of route-2 with 10 ps of hold uncertainty at SS and FF (30 ps on the
+crossings between clk and clk_ctrl) and a 90 ps data transition limit. ``make b0`` runs
+``flow/b0_eco.tcl`` on A0's routed database with the B0 constraints and with sign-off's own SS and FF
+extraction of A0, and writes B0's results under the flow variant ``b0``. Sign-off judges them with
+``signoff/amu_b0.toml``, and ``make check-eco`` measures the ECO's own limits.
+
+Misses before the ECO
+---------------------
+
+The A0 layout was judged in B0's place by
+``signoff run signoff/amu_b0.toml --only timing,electrical``. It misses on one pin, the input of a
+repair buffer on the write bus, at SS in both modes. Hold at the fast corner keeps 5.3 ps with the B0
+uncertainty, because A0's flow already repairs hold with a 10 ps margin and transition with a 25%
+margin on its 120 ps limit.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 404 s
+            fail slew/func/SS: 1 pins over; worst load_slew151942/A 0.1031 ns (at most 0.09)
+            fail slew/shift/SS: 1 pins over; worst load_slew151942/A 0.1031 ns (at most 0.09)
+    PASS  slack        42 of 42 items passed, 410 s
+    figures: period_ns=1 setup_slack_ns=0.0146 hold_slack_ns=0.005317 ...
+
+Rounds
+------
+
+The first try repaired hold with a 3 ps margin and the place-and-route tool's default padding. The tool
+found no hold miss against sign-off's parasitics, but it padded 2,721 ends that it judged too narrow for
+coupling, with 2,268 buffers and 213 resized cells (2.64% of A0's instances against the 3% limit). The
+detailed route of their 4,963 nets also moved the wires of one leaf clock net
+(``clknet_leaf_8_u_dispatch_u_output__01348_``), which ``make check-eco`` failed. The hold repair now
+pads only ends under the margin, which the tool's own option does (see tools/README.rst).
+
+The second round is the one recorded. Transition repair at a 5% margin resized nine cells and put one
+buffer in front of ``load_slew151942``, whose input was the pin over the limit. Hold and setup repair found nothing to do. Five of the resized
+cells grew and were moved by detailed placement, the other cells stayed locked, and 22 nets lost their
+wires and were routed again with no violation. The stage takes under a minute on four threads.
+
+Results
+-------
+
+The B0 figures are from ``signoff run signoff/amu_b0.toml --only
+timing,electrical,frozen,placement,routing,antenna`` (routing again with ``--only routing``) and from
+``make check-eco``, both on the layout of ``make b0``.
+
+==================================================  ======================  ======================  ==========
+figure                                              A0 layout, B0 limits    B0                      limit
+==================================================  ======================  ======================  ==========
+setup slack, SS, func                               +14.6 ps                +14.6 ps                >= 0
+hold slack, SS / TT / FF (func and shift)           +28.4 / +13.0 / +5.3    +28.4 / +13.0 / +5.3    >= 0
+worst data transition, SS / TT / FF                 103.1 / 89.5 / 83.3 ps  84.9 / 68.4 / 64.2 ps   <= 90 ps
+pins over the transition limit                      1 (SS)                  0                       0
+instances added, moved or removed                   n/a                     6 of 86,014 (0.01%)     <= 3%
+cells resized                                       n/a                     9                       listed
+hold buffers, share of standard-cell area           2.88%                   2.88%, 0% added         <= 10%
+flops                                               14,853                  14,853                  none added
+macros, supply shapes, clock-tree cells and wires   n/a                     unchanged               unchanged
+==================================================  ======================  ======================  ==========
+
+Sign-off's ``frozen`` check passes for ports, pins, pin order, outline, clock tree and logic, and counts
+1 cell added, 9 resized, 5 moved and 12 nets rerouted. ``placement``, ``slack``, ``electrical``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``corners``, ``parasitics`` and ``routing`` pass, and
+``antenna`` reads N/A because the kit has no antenna rules.
+
+Failed or unchecked
+-------------------
+
+In the first B0 run the ``routing`` check ended as an error, because the machine ran out of memory and
+its router session was killed (exit -9). Run again alone (``--only routing``), it passed 5 of 5 items.
+
+The project's own clock check on B0, with sign-off's SS parasitics of B0, fails as it does on A0:
+60.5 ps at ``clkbuf_1_0_0_clk/A`` against 60 ps, which is open for A0. B0 keeps A0's clock tree, so the
+ECO cannot mend it. ``make check-vt`` passes on B0 (no SLVT, LVT 25.7%).
+
+Not run on B0: the function, logic and decks groups (bench, equivalence, structure, DRC, LVS), power,
+IR drop and the scan shift check. A whole sign-off run of B0, which ``make signoff`` makes after A0's,
+has not been made, so runs/signoff.csv has no B0 row.
+
+The ECO times the new nets with the repair's own wire estimate, and the hold repair sees the SS and FF
+corners of the flow's constraints, in which ``scan_en`` is free. Sign-off's extraction of B0 is the
+judge, and no second round from it was needed here. A layout with many hold misses would route far more
+nets again, and the router may then move clock wires, as the first try showed.
+
+Every check that the ECO adds was seen to fail. ``make check-eco`` failed once on each of these copies
+of B0's DEF: 3,000 cells moved by one site (3.49%), every hold buffer made BUFx24 (13.94%), one SDFHx1
+added, one bank mirrored, one VDD shape moved, one clock root buffer moved, one flop taken off a leaf
+clock net and one leaf clock wire moved, and a DEF cut short ends with "cannot check".
+``make check-b0-limits`` failed on copies of the B0 limits with ``ir_drop_pct`` at 2.5, the latency goal
+at 14, a setup uncertainty of 0.025 ns, ``max_slew_ns`` at 0.100 and ``frozen.keep`` without ``logic``.

@@ -19,7 +19,12 @@ has run on it in full in both modes at SS, TT and FF (runs/signoff.csv, recorded
 It is **not signed off**: the verdict is SIGNOFF OPEN, with one item on the pending list (signoff/pending),
 and the project's own checks of clock insertion, skew and slew, SLVT share, scan shift and the
 four-state reset all pass. The RTL is frozen at commit c3aaaa5; later RTL changes need a reason from a
-report, a review or a failing test, named in the commit. The B0 hold and transition ECO is not built yet.
+report, a review or a failing test, named in the commit.
+
+The B0 revision (10 ps of hold uncertainty, 90 ps data transition) is built by `make b0` as an ECO on
+the routed A0 layout (runs/b0_eco.rst). Sign-off's timing, electrical, frozen, placement and routing checks
+pass on it, and `make check-eco` passes. B0 keeps A0's clock tree, so the project's clock check reads the
+same 60.5 ps at one pin. No whole sign-off run of B0 has been made yet.
 
 Open items:
 
@@ -54,6 +59,11 @@ Open items:
 | short messages across a beat boundary | >= 99 per 100 cycles | 86.0 (open) | bench workload, e21718a |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | bench latency, e21718a |
 | placed cells | about 48,000 | 85,995 (open) | signoff placement, e21718a |
+| B0: hold slack at SS and FF, 10 ps uncertainty | >= 0 | +28.4 / +5.3 ps | signoff amu_b0 timing, b0-1 |
+| B0: data-net transition | <= 90 ps | 84.9 ps | signoff amu_b0 electrical, b0-1 |
+| B0: setup slack at SS | >= 0 | +14.6 ps | signoff amu_b0 timing, b0-1 |
+| B0: instances added or moved | <= 3% | 0.01% (1 added, 5 moved, 9 resized) | make check-eco, b0-1 |
+| B0: hold buffers | <= 10% of cell area | 2.88%, none added | make check-eco, b0-1 |
 
 ## Use
 
@@ -63,7 +73,10 @@ Open items:
 | `make bench` | the twelve bench runs in Verilator |
 | `make synth` | synthesis into `build/synth/amu.v` |
 | `make place`, `make final` | the flow through placement, or to GDS, in `build/flow` |
-| `make signoff` | everything to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | everything to GDS, then the sign-off command and the project's own checks, for A0 and then B0 |
+| `make b0` | the B0 ECO on the routed A0 layout, in `build/flow/results/asap7/amu/b0` (needs A0's sign-off parasitics) |
+| `make check-eco` | B0's changed instances, hold-buffer area, flops, macros, supply shapes and clock tree against A0 |
+| `make check-b0-limits` | B0's sign-off limits against A0's locked ones |
 | `make model` | the two Murphi models of the ordering protocol (needs Debian's `rumur`; not part of CI) |
 | `make xcheck` | the four-state reset check |
 | `make own-checks` | clock insertion, skew and slew, SLVT share and scan shift on the final layout |
@@ -83,7 +96,7 @@ OpenROAD-flow-scripts and the ASAP7 platform are read from `$FLOW_HOME`.
 | `model/` | the Murphi models |
 | `constraints/` | the SDC for func, shift and the flow |
 | `flow/` | flow settings and the floorplan, grid, scan, clock and repair scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of A0 and B0, their limits and the open items |
 | `scripts/` | the project's own checks and the CI script |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
