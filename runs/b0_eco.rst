@@ -80,7 +80,9 @@ IR drop and the scan shift check. A whole sign-off run of B0, which ``make signo
 has not been made, so runs/signoff.csv has no B0 row.
 
 The ECO times the new nets with the repair's own wire estimate, and the hold repair sees the SS and FF
-corners of the flow's constraints, in which ``scan_en`` is free. Sign-off's extraction of B0 is the
+corners of the flow's constraints, in which ``scan_en`` is free. The TT parasitics must be present but
+are not read, because every transition at TT lay below the SS figure (89.5 against 103.1 ps before the
+ECO). Sign-off's extraction of B0 is the
 judge, and no second round from it was needed here. A layout with many hold misses would route far more
 nets again, and the router may then move clock wires, as the first try showed.
 
