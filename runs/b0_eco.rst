@@ -63,7 +63,10 @@ macros, supply shapes, clock-tree cells and wires   n/a                     unch
 Sign-off's ``frozen`` check passes for ports, pins, pin order, outline, clock tree and logic, and counts
 1 cell added, 9 resized, 5 moved and 12 nets rerouted. ``placement``, ``slack``, ``electrical``,
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``corners``, ``parasitics`` and ``routing`` pass, and
-``antenna`` reads N/A because the kit has no antenna rules.
+``antenna`` reads N/A because the kit has no antenna rules. Further runs with ``--only macros,grid,drc``
+and ``--only lvs`` passed all four checks. The DRC deck ran on 154 of the die's 770 windows, and LVS
+traced metal to the cells' pins, since the kit has no LVS deck. ``structure``, ``equiv`` (with
+``scan_en`` at 0) and ``crossings`` passed in runs of their own.
 
 Failed or unchecked
 -------------------
@@ -75,16 +78,16 @@ The project's own clock check on B0, with sign-off's SS parasitics of B0, fails 
 60.5 ps at ``clkbuf_1_0_0_clk/A`` against 60 ps, which is open for A0. B0 keeps A0's clock tree, so the
 ECO cannot mend it. ``make check-vt`` passes on B0 (no SLVT, LVT 25.7%).
 
-Not run on B0: the function, logic and decks groups (bench, equivalence, structure, DRC, LVS), power,
-IR drop and the scan shift check. A whole sign-off run of B0, which ``make signoff`` makes after A0's,
-has not been made, so runs/signoff.csv has no B0 row.
+Not run on B0: the function group (bench, coverage, mutants, gate-level simulation), the ``rtl`` check,
+power, IR drop and the scan shift check. A whole sign-off run of B0, which ``make signoff`` makes after
+A0's, has not been made, so runs/signoff.csv has no B0 row.
 
 The ECO times the new nets with the repair's own wire estimate, and the hold repair sees the SS and FF
 corners of the flow's constraints, in which ``scan_en`` is free. The TT parasitics must be present but
 are not read, because every transition at TT lay below the SS figure (89.5 against 103.1 ps before the
-ECO). Sign-off's extraction of B0 is the
-judge, and no second round from it was needed here. A layout with many hold misses would route far more
-nets again, and the router may then move clock wires, as the first try showed.
+ECO). Sign-off's extraction of B0 is the judge, and no second round from it was needed here. A layout
+with many hold misses would route far more nets again, and the router may then move clock wires, as
+the first try showed.
 
 Every check that the ECO adds was seen to fail. ``make check-eco`` failed once on each of these copies
 of B0's DEF: 3,000 cells moved by one site (3.49%), every hold buffer made BUFx24 (13.94%), one SDFHx1
