@@ -213,7 +213,7 @@ def main():
                             if start["special"].get(name) != final["special"].get(name))
 
     # the clock tree: nets marked as clock, the cells that drive them, their sinks and wires
-    def clock_tree(design, cells):
+    def clock_tree(design):
         nets = design["nets"]
         drivers = {}
         for net in nets.values():
@@ -230,8 +230,8 @@ def main():
                     drivers[instance] = (component["master"], component["x"], component["y"], component["orient"])
         return nets, drivers
 
-    start_clock_nets, start_clock_cells = clock_tree(start, start_cells)
-    final_clock_nets, final_clock_cells = clock_tree(final, final_cells)
+    start_clock_nets, start_clock_cells = clock_tree(start)
+    final_clock_nets, final_clock_cells = clock_tree(final)
     if not start_clock_nets:
         raise ParseError("A0 has no clock net")
     clock_cell_changes = sorted(name for name in set(start_clock_cells) | set(final_clock_cells)
