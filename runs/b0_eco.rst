@@ -66,7 +66,8 @@ Sign-off's ``frozen`` check passes for ports, pins, pin order, outline, clock tr
 ``antenna`` reads N/A because the kit has no antenna rules. Further runs with ``--only macros,grid,drc``
 and ``--only lvs`` passed all four checks. The DRC deck ran on 154 of the die's 770 windows, and LVS
 traced metal to the cells' pins, since the kit has no LVS deck. ``structure``, ``equiv`` (with
-``scan_en`` at 0) and ``crossings`` passed in runs of their own.
+``scan_en`` at 0) and ``crossings`` passed in runs of their own, as did ``power`` (201.75 mW) and ``ir``
+(VDD 1.20%, VSS 1.12%, estimates resting on the macros' typical views).
 
 Failed or unchecked
 -------------------
@@ -78,8 +79,8 @@ The project's own clock check on B0, with sign-off's SS parasitics of B0, fails 
 60.5 ps at ``clkbuf_1_0_0_clk/A`` against 60 ps, which is open for A0. B0 keeps A0's clock tree, so the
 ECO cannot mend it. ``make check-vt`` passes on B0 (no SLVT, LVT 25.7%).
 
-Not run on B0: the function group (bench, coverage, mutants, gate-level simulation), the ``rtl`` check,
-power, IR drop and the scan shift check. A whole sign-off run of B0, which ``make signoff`` makes after
+Not run on B0: the function group (bench, coverage, mutants, gate-level simulation), the ``rtl`` check
+and the scan shift check. A whole sign-off run of B0, which ``make signoff`` makes after
 A0's, has not been made, so runs/signoff.csv has no B0 row.
 
 The ECO times the new nets with the repair's own wire estimate, and the hold repair sees the SS and FF

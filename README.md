@@ -22,8 +22,9 @@ four-state reset all pass. The RTL is frozen at commit c3aaaa5; later RTL change
 report, a review or a failing test, named in the commit.
 
 The B0 revision (10 ps of hold uncertainty, 90 ps data transition) is built by `make b0` as an ECO on
-the routed A0 layout (runs/b0_eco.rst). Sign-off's timing, electrical, frozen, placement and routing checks
-pass on it, and `make check-eco` passes. B0 keeps A0's clock tree, so the project's clock check reads the
+the routed A0 layout (runs/b0_eco.rst). Sign-off's layout, timing and decks checks and its structure,
+equivalence, crossing and frozen checks pass on it in runs restricted to those groups, and `make
+check-eco` passes. B0 keeps A0's clock tree, so the project's clock check reads the
 same 60.5 ps at one pin. No whole sign-off run of B0 has been made yet.
 
 Open items:
