@@ -1,8 +1,10 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/amu.toml
+SIGNOFF_B0_CONFIG := signoff/amu_b0.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/b0.mk
 
 .PHONY: all synth equiv-synth equiv-place bench reset-seeds xcheck model early early-synth ci signoff clean
 
@@ -38,11 +40,19 @@ ci:
 	scripts/ci.sh
 
 # full sign-off from a clean checkout: the command, then the project's own checks, all run even after a miss
+# B0 starts from A0's layout and from the parasitics that A0's sign-off run extracts.
 signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k own-checks xcheck || status=1; \
+	$(MAKE) -k own-checks xcheck check-b0-limits || status=1; \
+	if $(MAKE) b0; then \
+		signoff run $(SIGNOFF_B0_CONFIG) || status=1; \
+		REVISION=B0 $(MAKE) -k check-eco own-checks CHECK_DEF=$(B0_RESULTS)/6_final.def \
+			CHECK_SPEF=$(BUILD)/signoff/amu_b0/parasitics/SS.spef || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 clean:
@@ -51,7 +61,7 @@ clean:
 # own checks, on the final layout
 # flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
 # CHECK_DEF comes from the command line.
-.PHONY: own-checks check-clocks check-vt check-scan
+.PHONY: own-checks check-clocks check-vt check-scan check-b0-limits
 FINAL_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(FLOW_RESULTS)/6_final.def,$(CHECK_DEF))
 # The clock check reads sign-off's own extraction, one SPEF a corner, which a sign-off run leaves here
 # (signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff/amu makes it alone).
@@ -69,3 +79,7 @@ check-vt:
 
 check-scan:
 	SCAN_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh
+
+# B0's limits are A0's locked ones but for its hold uncertainty, data transition and [frozen] table
+check-b0-limits:
+	python3 scripts/check_b0_limits.py signoff/amu.limits.toml signoff/amu_b0.limits.toml

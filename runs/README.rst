@@ -121,6 +121,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 12,639
      - `clock slew`_
 
+   * - b0-1
+     - c3aaaa5
+     - B0 ECO, GDS, sign-off timing
+     - +14.6
+     - 0
+     - +5.3 (FF, 10 ps)
+     - n/a
+     - 0
+     - 85,996
+     - 12,540
+     - `B0 ECO`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
@@ -129,3 +141,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _sign-off of A0: signoff_a0.rst
 .. _write buffer: write_buffer.rst
 .. _clock slew: clock_slew.rst
+.. _B0 ECO: b0_eco.rst
