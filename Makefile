@@ -4,7 +4,8 @@ SIGNOFF_CONFIG := signoff/amu.toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth equiv-synth equiv-place bench xcheck model early early-synth ci signoff clean
+.PHONY: all synth equiv-synth equiv-place bench xcheck model early early-synth ci signoff clean handoff \
+	handoff-update handoff-check
 
 all: synth
 
@@ -34,15 +35,55 @@ ci:
 	scripts/ci.sh
 
 # full sign-off from a clean checkout: the command, then the project's own checks, all run even after a miss
+# The hand-off views are built first, because sign-off compares the committed ones with them.
 signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
+	$(MAKE) handoff REVISION=A0 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k own-checks xcheck || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/flow $(BUILD)/signoff $(BUILD)/handoff
+
+# hand-off views of one revision, from its routed database and sign-off's extraction
+REVISION ?= A0
+HANDOFF_CONFIG_A0 := signoff/amu.toml
+HANDOFF_CONFIG_B0 := signoff/amu_b0.toml
+HANDOFF_VARIANT_A0 := base
+HANDOFF_VARIANT_B0 := b0
+HANDOFF_CONFIG = $(HANDOFF_CONFIG_$(REVISION))
+HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/amu/$(HANDOFF_VARIANT_$(REVISION))
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_PARASITICS = $(BUILD)/signoff/$(basename $(notdir $(HANDOFF_CONFIG)))/parasitics
+HANDOFF_OUT = $(BUILD)/handoff/$(REVISION)
+HANDOFF_COMMITTED = amu.lef amu_SS.lib amu_TT.lib amu_FF.lib timing_SS.rpt timing_FF.rpt
+HANDOFF_ENV = HANDOFF_REVISION=$(REVISION) HANDOFF_CONFIG=$(HANDOFF_CONFIG) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) \
+	HANDOFF_GDS=$(abspath $(HANDOFF_GDS)) HANDOFF_SPEF_FOLDER=$(abspath $(HANDOFF_PARASITICS)) \
+	HANDOFF_OUT=$(abspath $(HANDOFF_OUT)) HANDOFF_PNR=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	HANDOFF_LEFS='$(FLOW_LEFS)'
+
+ifeq ($(HANDOFF_CONFIG),)
+$(error REVISION is A0 or B0)
+endif
+
+# sign-off's extraction is renewed when the routed database is newer than it
+$(HANDOFF_PARASITICS)/SS.spef: $(HANDOFF_ODB)
+	signoff run $(HANDOFF_CONFIG) --only parasitics
+
+handoff: $(HANDOFF_PARASITICS)/SS.spef
+	$(HANDOFF_ENV) scripts/handoff.sh
+
+# copies the views that sign-off compares, and the timing reports, into the repository
+handoff-update:
+	mkdir -p handoff/$(REVISION)
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_COMMITTED)) handoff/$(REVISION)/
+
+# one constraint file against the last build's timing: make handoff-check SDC=FILE MODE=func CORNER=SS
+handoff-check:
+	$(HANDOFF_ENV) scripts/handoff.sh check $(SDC) $(MODE) $(CORNER)
 
 # own checks, on the final layout
 # flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
