@@ -1,49 +1,152 @@
 Bonito-AMU Integration Notes
 ============================
 
-One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The
-block is a hard macro of about 336 by 210 um (core) in ASAP7, signed off at 1.0 GHz at SS. Its
-ports and registers are specified in Bonito-AMU Interface.
+One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
+a hard macro of 349.596 by 218.430 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
+and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
+
+Outline and pins
+----------------
+
+The abstract (``amu.lef``) closes every metal layer from M1 to M9 over the whole outline, because the
+block routes signals up to M7 and its power grid uses M8 and M9. The top routes nothing across the
+block and reaches it only at its pins. Signal pins sit on the outline edge, grouped by interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 18 38
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position along the edge (um)
+   * - west
+     - ``ing_*`` (293 pins)
+     - M4 and M6
+     - 78.7 to 110.2 from the south
+   * - east
+     - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
+     - M4 and M6
+     - ``dsp_*`` 64.1 to 110.9, ``crd_*`` 137.8 to 146.0 from the south
+   * - north
+     - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
+     - M5 and M7
+     - ``axil_*`` 105.7 to 120.4, ``scan_*`` 21.5 to 265.9 from the west
+   * - south
+     - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
+     - M5
+     - 169.8 to 170.1 from the west
+
+The positions are those of the A0 abstract. B0 keeps the pins, the macros, the power grid and the
+clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
 
-clk is the 1.0 GHz core clock. clk_ctrl is the 500 MHz control clock, divided from clk's source
-at the NIC top so that it rises with every second rising edge of clk, and it enters the block on
-its own pin. The block has no divider. The two clocks are related and every crossing between
-them is a timed synchronous path.
+clk is the 1.0 GHz core clock. clk_ctrl is the 500 MHz control clock, divided from clk's source at
+the NIC top so that it rises with every second rising edge of clk. It enters the block on its own pin,
+and the block has no divider. The two clocks are related and every crossing between them is a timed
+synchronous path.
 
-The skew between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
-every corner, early or late in either direction. The block's constraints add 20 ps of
-inter-clock uncertainty on every crossing in both directions, for setup and for hold, on top of
-the 30 ps setup and 5 ps hold uncertainty of each clock. Insertion delay inside the block is at
-most 350 ps on both clocks, which matches the transport and host neighbours.
+The offset between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
+every corner, early or late in either direction. The block's constraints carry it as 20 ps of
+inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
+for setup and 25 ps for hold between the clocks in A0.
 
-In shift mode both clocks run at 100 MHz and clk_ctrl is driven like clk.
+Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
+own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
+the mean arrival at the registers of the port's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 22 22 22
+
+   * - Revision
+     - Clock
+     - Corner
+     - Insertion, least to most (ps)
+     - Skew (ps)
+     - Mean register arrival (ps)
+   * - A0
+     - clk
+     - SS
+     - 251.0 to 297.8
+     - 46.8
+     - 274.9
+   * - A0
+     - clk_ctrl
+     - SS
+     - 173.1 to 185.3
+     - 12.2
+     - 179.8
+   * - A0
+     - clk
+     - FF
+     - 155.0 to 185.6
+     - 30.6
+     - 169.2
+   * - A0
+     - clk_ctrl
+     - FF
+     - 107.5 to 115.6
+     - 8.1
+     - 111.0
+   * - B0
+     - both
+     - SS, FF
+     - to be filled from the B0 run
+     - to be filled from the B0 run
+     - to be filled from the B0 run
+
+The A0 figures come from ``make handoff REVISION=A0`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising
+edges) on the A0 layout with sign-off's parasitics. The same reports give the figures with the
+derates, which the timing views carry as their clock tree paths. The B0 ECO leaves the tree unchanged,
+so its figures are expected to move only through the new cells' load on the tree.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ctrl_n`` are asynchronous, active low, and synchronized inside the
-block. ``rst_core_n`` must be held low for at least 16 clk cycles and ``rst_ctrl_n`` for at least
-8 clk_ctrl cycles, with both clocks running.
+``rst_core_n`` and ``rst_ctrl_n`` are asynchronous, active low, and synchronized inside the block, each
+on its own clock. Both clocks must run during a reset. The pins are bounded by a maximum delay of
+500 ps to their synchronizers and have no hold relation to either clock.
 
-``rst_core_n`` must also reset the transport's stream state toward the block and the host's
-receive and credit state, from the same source and for at least the same time. A batch or a
-packet cut by the core reset is lost on both sides, and the host restarts with no credits in
-use. The control reset may be applied alone at any time, and the AXI4-Lite master must not
-reuse an outstanding transaction across it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
 
-After the core reset ends, the block sweeps its table and ordering state and reports
-STATUS.CORE_READY after about 260 clk cycles. Handler entries and credit limits are written
-after that point, because the limits are 0 and every entry is invalid until then.
+   * - Reset
+     - Least length
+     - Alone
+   * - ``rst_core_n``
+     - 16 clk cycles
+     - Clears the queues, ordering state, credit counts and limits, error counters and the handler
+       table. The AXI4-Lite slave keeps serving STATUS and answers core resources with SLVERR. After
+       the release the block sweeps its table and ordering state and sets STATUS.CORE_READY after
+       about 260 clk cycles.
+   * - ``rst_ctrl_n``
+     - 8 clk_ctrl cycles
+     - Clears the AXI4-Lite slave only and cancels a request that has not been performed. Core
+       traffic, table, limits and counters are untouched.
+
+``rst_core_n`` must also reset the transport's stream state toward the block and the host's receive
+and credit state, from the same source and for at least the same time. A batch or a packet cut by the
+core reset is lost on both sides, and the host restarts with no credits in use. The control reset may
+be applied alone at any time, and the AXI4-Lite master must not reuse an outstanding transaction
+across it. Handler entries and credit limits are written after STATUS.CORE_READY is set, because
+until then the limits are 0 and every entry is invalid.
 
 Port budgets
 ------------
 
+A budget is the external share of the cycle at the block's pins in function mode, as an input or
+output delay counted from the mean register arrival of its clock. The block assumes a
+BUFx4_ASAP7_75t_R driving each input and a 5 fF load on each output, and every output is driven from
+a register.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 20 15
+   :widths: 30 14 18 18 20
 
    * - Ports
      - Clock
@@ -65,55 +168,159 @@ Port budgets
      - 800
      - 800
      - north
-   * - ``scan_*``
-     - shift clock
-     - as the shift-mode constraints
-     -
+   * - ``scan_in``, ``scan_out``
+     - clk
+     - 500
+     - 500
      - north
-   * - clocks and resets
+   * - every port, shift mode
+     - clk or clk_ctrl at 10 ns
+     - 3000
+     - 3000
      -
-     -
-     -
-     - south, middle
 
-The delays are the external share of the cycle at the block's pins. Every output is driven from
-a register, and the block assumes a BUFx4_ASAP7_75t_R driver on its inputs and a 5 fF load on
-its outputs.
+Host-side inputs (``dsp_tready`` and ``crd_*``) take the credit-return budget. The least input and
+output delay is 0 for every port, so the top must deliver no input earlier than the launching clock
+edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
+budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
+setup and hold slack. At SS the ingress data inputs keep the least margin (``ing_tdata``, 14.6 ps of
+setup slack in A0).
 
-Pins and supplies
------------------
+Scan
+----
 
-Ingress pins are on the west edge between the bank rows and the dispatch and credit pins on the
-east edge, on M4 and M6. AXI4-Lite and scan pins are on the north edge and the clocks and resets
-at the middle of the south edge, on M5 and M7. Signal routing inside the block stops at M7.
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 5 is on
+clk_ctrl with 159 flops, and the other 15 are on clk with 979 or 980 flops each, 14,849 flops in all in
+A0. Eleven chains invert the data that they shift (0, 2, 3, 5, 6, 7, 9, 10, 12, 13 and 15 in A0), and
+the other five pass it unchanged. The lengths and polarities come from the chain
+trace of the A0 hand-off netlist (``scripts/scan_chains.tcl``).
 
-The supply pins VDD and VSS are straps on M9. The chip grid must connect to them at least every
-50 um along each strap, because the block's static IR drop of at most 2% per rail is judged with
-feed points at that spacing. The chip grid's own drop down to those points is the chip's share.
-The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT (estimates from
-typical-only SRAM models).
+In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
+ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
+``scan_en`` must be held at 0, and ``scan_in`` and ``scan_out`` keep a budget of half a core period.
+The constraints hold ``scan_en`` at one value in each mode, so its own change is not timed, and it must
+be switched while both clocks are stopped.
+
+Power
+-----
+
+The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (57 VDD and
+58 VSS straps from y = 1.341 to 217.089 um). The block's static IR drop is at most 2% of the supply
+per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
+each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
+``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
+or more densely. The chip's own drop down to the feed points adds to the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Revision
+     - VDD drop
+     - VSS drop
+     - Run
+   * - A0
+     - 1.20% (estimate)
+     - 1.11% (estimate)
+     - sign-off ir, layout route-2
+   * - B0
+     - to be filled from the B0 run
+     - to be filled from the B0 run
+     - B0 sign-off
+
+The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
+drop rest on typical-only SRAM models and are estimates.
+
+SRAM macros
+-----------
+
+The 19 macros (16 fakeram7_64x256 banks, one fakeram7_256x32 handler table and two fakeregfile_128x64
+state files) have one Liberty view, at typical conditions, which serves every corner. The constraints
+therefore derate their cell delays by 10% early and late in place of the 5% on-chip variation of the
+other cells. The timing views include these derates and the 5%, so a top that derates the block's
+model again counts them twice. Slack through the macros is an estimate.
+
+Revisions
+---------
+
+B0 is an ECO on the routed A0 database. It changes at most 3% of the instances and adds hold buffers
+within 10% of the cell area, with the macros, pins, power grid and clock tree frozen and no flop added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - A0
+     - B0
+   * - Hold uncertainty at SS and FF
+     - 5 ps
+     - 10 ps
+   * - Data-net transition limit
+     - 120 ps
+     - 90 ps
+   * - Clock-net transition limit
+     - 60 ps
+     - 60 ps
+   * - Setup uncertainty at SS
+     - 30 ps
+     - 30 ps
+   * - Sign-off configuration
+     - ``signoff/amu.toml``
+     - ``signoff/amu_b0.toml``
+   * - Worst setup slack at SS
+     - +14.6 ps (``ing_tdata``)
+     - to be filled from the B0 run
+   * - Worst hold slack at FF
+     - +10.3 ps
+     - to be filled from the B0 run
+
+The A0 slacks come from ``make handoff REVISION=A0`` (the project's constraints timed with sign-off's
+parasitics). Port budgets, the clock offset and the drivers and loads are the same in both revisions.
 
 Hand-off views
 --------------
 
+``make handoff REVISION=A0`` (or ``B0``) builds the views of a revision into ``build/handoff/A0``
+from its routed database (``build/flow/results/asap7/amu/base`` for A0, ``.../b0`` for B0) and from
+sign-off's extraction of it (``build/signoff/amu/parasitics`` for A0, ``build/signoff/amu_b0/parasitics``
+for B0). When that extraction is older than the database, make runs sign-off's parasitics step first.
+The target runs at most four single-thread sessions at once and takes 6 to 12 minutes,
+depending on the load of the machine. The LEF, the Liberty files and the timing reports of
+each revision are also kept in the repository under ``handoff/A0`` and ``handoff/B0``
+(``make handoff-update``), and sign-off compares the kept LEF and Liberty files with a rebuild.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Merged layout with the macros
-   * - LEF
-     - Abstract with pins and obstructions
-   * - Liberty
-     - Timing model per corner (SS and FF)
-   * - Netlist
-     - Verilog netlist after routing
-   * - SPEF
-     - Extracted parasitics per corner
-   * - SDC
-     - Constraints per mode (func and shift)
+   * - ``amu.gds``
+     - The final layout with the macros
+   * - ``amu.lef``
+     - Abstract with signal pins, supply pins and obstructions
+   * - ``amu_SS.lib``, ``amu_TT.lib``, ``amu_FF.lib``
+     - Timing model in function mode, each written from one corner alone: port checks and arcs,
+       clock tree paths of both clock pins, pin loads and limits. Early delays stand in the timing
+       groups that carry an ``sdf_cond``.
+   * - ``amu.v``, ``amu_pg.v``
+     - Routed netlist without and with supply connections (fill, decap and tap cells in the latter
+       only)
+   * - ``amu_SS.spef``, ``amu_TT.spef``, ``amu_FF.spef``
+     - Sign-off's extraction of the final layout
+   * - ``amu_func_SS.sdc`` and the other five
+     - Constraints of each mode (func, shift) at each corner, every value written out
+   * - ``timing_SS.rpt``, ``timing_FF.rpt``
+     - Port timing, crossings and clock latency in function mode
 
-Each revision (A0, and B0 with the ECO) is delivered with its own set, built by ``make`` from the
-repository.
+The constraint files stand alone and read no other file. Their port delays name a reference register,
+the one nearest the mean clock arrival at that corner, which the netlist of the same revision holds,
+so the files of one corner differ from another's only in that register. Each file is generated from
+the block's own constraints in the session that times them, and is then read alone with the netlist
+and the SPEF of its corner. The build fails unless it gives the same worst setup and hold slack as the
+block's constraints in every path group and at every port bus. ``make handoff-check SDC=FILE MODE=func
+CORNER=SS`` repeats that check for one file.
+
+The timing models are written from constraints without the input driver, because a model would
+otherwise count the driver of the clock port into every arc.

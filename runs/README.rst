@@ -76,9 +76,22 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 12,540
      - `final route`_, `power grid`_, `sign-off of A0`_
 
+   * - handoff-a0
+     - c3aaaa5
+     - hand-off views
+     - +14.6
+     - 0
+     - +10.3 (FF)
+     - n/a
+     - n/a
+     - 85,995
+     - 12,540
+     - `hand-off views of A0`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
 .. _final route: final_route.rst
 .. _power grid: power_grid.rst
 .. _sign-off of A0: signoff_a0.rst
+.. _hand-off views of A0: handoff_a0.rst

@@ -1,0 +1,62 @@
+Hand-off views of A0
+====================
+
+``make handoff REVISION=A0`` was run on the routed A0 layout of run route-2 and on sign-off's own SS, TT
+and FF extraction of it. It passed, and the last two builds gave byte-identical LEF, Liberty files,
+constraint files and timing reports, as did three builds of an earlier version. The LEF, Liberty files
+and reports are kept in ``handoff/A0``, and sign-off's rebuild check passed on them (``signoff run
+signoff/amu.toml --only rebuilt``: 4 of 4 items).
+
+The block's constraints take their port budgets from a helper of the sign-off command, which picks at
+each corner the register nearest the mean clock arrival as the reference of every port delay. Two
+things decide which register it picks, and both moved the worst setup slack at SS, which ends at an
+ingress port. The register differs between corners (``g_queue[6].u_queue.u_fifo.g_entry[6].value[10]``
+for clk at SS, others at TT and FF), and a first version that chose one register over all three
+corners at once gave 15.4 ps at SS. The helper also leaves the macros out of the mean only where it
+finds the OpenROAD database with their abstracts, and a second version that wrote the files in OpenSTA
+alone gave 14.9 ps. Sign-off gives 14.6 ps. The files are therefore written per mode and corner, each
+in an OpenROAD session with the abstracts that times the block's own constraints at that corner, and
+each, read back alone in OpenSTA, gives exactly the block's slacks:
+
+::
+
+    handoff: amu_func_SS.sdc gives the project's slacks in 90 groups and buses
+    ...
+    handoff: amu_shift_FF.sdc gives the project's slacks in 90 groups and buses
+    handoff: PASS, A0 in 371 s
+
+The check was seen to fail on two bad inputs, with ``make handoff-check MODE=func CORNER=SS``. A copy of
+``amu_func_SS.sdc`` with the ingress input budget set to 390 ps in place of 400 failed on every ingress
+group (``port ing_tlast setup 48.008`` against ``58.008``). The block's own ``constraints/amu.sdc``,
+which sources the sign-off command's helper, failed with ``the hand-off constraints read
+/opt/signoff/sdc.tcl``.
+
+The timer crashed in the first builds while writing the timing reports: a path read after a later path
+search had been freed by it. Each search is now read before the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (func mode)
+     - SS
+     - FF
+   * - Worst setup slack
+     - +14.6 ps (``ing_tdata``)
+     - +242.4 ps
+   * - Worst hold slack
+     - +33.4 ps
+     - +10.3 ps
+   * - clk insertion, without derates
+     - 251.0 to 297.8 ps
+     - 155.0 to 185.6 ps
+   * - clk_ctrl insertion, without derates
+     - 173.1 to 185.3 ps
+     - 107.5 to 115.6 ps
+   * - Worst crossing between the clocks, setup and hold
+     - +202.5 ps, +113.4 ps
+     - +611.0 ps, +21.4 ps
+
+The build took 371 s with the machine at a load of 2 to 8, and earlier versions took 387 s at a load of
+15 and 739 s at a load of 28, on at most four sessions of one thread. Not checked: the abstract was not read by a top-level router, and the timing models were
+not compared with flat timing of the netlist in a top. B0 is not built yet.
