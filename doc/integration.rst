@@ -323,4 +323,10 @@ block's constraints in every path group and at every port bus. ``make handoff-ch
 CORNER=SS`` repeats that check for one file.
 
 The timing models are written from constraints without the input driver, because a model would
-otherwise count the driver of the clock port into every arc.
+otherwise count the driver of the clock port into every arc. The A0 view at SS was compared with flat
+timing of the netlist under the same constraints. It gives the setup requirement of ``ing_tvalid``
+within 1 ps (162.0 ps against 161.6 ps from the clock pin, uncertainty aside), but its clock-to-output
+arcs are 23 ps early (``crd_ready`` 466.3 ps against 489.3 ps, ``ing_tready`` 475.0 ps against
+498.4 ps, at 5 fF). The cause has not been found. Until it is, a top that times the block by its
+view must allow 25 ps more on every output, or time the block flat from the netlist, the SPEF and the
+constraint files of the same corner.

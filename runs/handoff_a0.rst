@@ -58,5 +58,11 @@ search had been freed by it. Each search is now read before the next one.
      - +611.0 ps, +21.4 ps
 
 The build took 371 s with the machine at a load of 2 to 8, and earlier versions took 387 s at a load of
-15 and 739 s at a load of 28, on at most four sessions of one thread. Not checked: the abstract was not read by a top-level router, and the timing models were
-not compared with flat timing of the netlist in a top. B0 is not built yet.
+15 and 739 s at a load of 28, on at most four sessions of one thread. The SS timing view was read as a cell in a small top in OpenSTA and compared with flat timing of the
+netlist under the constraints without the input driver. The setup requirement of ``ing_tvalid`` agrees
+within 1 ps (162.0 against 161.6 ps), but the clock-to-output arcs are 23 ps early (``crd_ready`` 466.3 against 489.3 ps,
+``ing_tready`` 475.0 against 498.4 ps). A view written by OpenSTA's own command from the same session
+was 12 ps early on the outputs and 31 ps short on the input's setup, so it was not taken instead. The
+cause is open, and the integration notes ask a top for 25 ps more on the outputs. Not checked: the TT
+and FF views against flat timing, the other ports, and the abstract in a top-level router. B0 is not
+built yet.
