@@ -133,6 +133,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 12,540
      - `B0 ECO`_
 
+   * - handoff-a0
+     - c3aaaa5
+     - hand-off views
+     - +14.6
+     - 0
+     - +10.3 (FF)
+     - n/a
+     - n/a
+     - 85,995
+     - 12,540
+     - `hand-off views of A0`_
+
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst
@@ -142,3 +154,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _write buffer: write_buffer.rst
 .. _clock slew: clock_slew.rst
 .. _B0 ECO: b0_eco.rst
+.. _hand-off views of A0: handoff_a0.rst
