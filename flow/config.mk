@@ -75,6 +75,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_eco.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

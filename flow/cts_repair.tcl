@@ -104,6 +104,52 @@ source $::env(CLOCK_TRUNK_TCL)
 set ::clock_tree_built 1
 source $::env(AMU_SDC)
 estimate_parasitics -placement
+
+# useful skew for port captures
+# The port budgets count from the clock arrival at a reference register near the mean, so a register
+# that captures an input port early in the tree loses the difference (ing_tdata to the ingress ready
+# register missed by 28 ps at SS). A register whose setup from a port misses the margin, while its own
+# outputs have time to spare, gets clock buffers (about 34 ps each at SS) in front of its clock pin,
+# as many as keep it within 40 ps of the reference, since sign-off allows a port register 50 ps.
+proc pin_clock_arrival {pin} {
+  set path [lindex [find_timing_paths -from $pin -path_delay max] 0]
+  return [get_property [lindex [get_property $path points] 0] arrival]
+}
+set skew_cell BUFx4_ASAP7_75t_L
+set skew_step 34.0
+set reference [pin_clock_arrival [lindex $core_arrival end]]
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 10] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    continue
+  }
+  set capture [[get_property $path endpoint] instance]
+  set clock_pin [get_pins [get_full_name $capture]/CLK]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set need [expr {10.0 - [get_property $path slack]}]
+  set spare [expr {[get_property [lindex [find_timing_paths -from $clock_pin -path_delay max] 0] slack] - 50.0}]
+  set room [expr {$reference + 40.0 - [pin_clock_arrival $clock_pin]}]
+  set count [expr {min(int(ceil($need / $skew_step)), int(floor(min($spare, $room) / $skew_step)))}]
+  if {$count < 1} {
+    puts [format "useful skew: %s left, %.1f ps needed, %.1f ps spare, %.1f ps room" \
+      [get_full_name $capture] $need $spare $room]
+    continue
+  }
+  set db_inst [$block findInst [get_full_name $capture]]
+  lassign [center $db_inst] x y
+  for {set step 1} {$step <= $count} {incr step} {
+    set buffer [insert_buffer -buffer_cell $skew_cell -load_pins [get_full_name $clock_pin] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clkskew_[$db_inst getId]_$step -net_name clkskew_net_[$db_inst getId]_$step]
+    set_dont_touch $buffer
+  }
+  puts [format "useful skew: %s, %d buffers for %.1f ps, %.1f ps room" [get_full_name $capture] $count $need $room]
+}
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
