@@ -40,19 +40,21 @@ early-synth: synth
 ci:
 	scripts/ci.sh
 
-# full sign-off from a clean checkout: the command, then the project's own checks, all run even after a miss
-# The hand-off views are built first, because sign-off compares the committed ones with them.
-# B0 starts from A0's layout and from the parasitics that A0's sign-off run extracts.
+# full sign-off from a clean checkout: both revisions, the command, then the project's own checks, all run
+# even after a miss. The hand-off views are built first, because sign-off compares the committed ones with
+# them. B0 starts from A0's layout and from the parasitics that A0's sign-off run extracts.
+# SIGNOFF_FLAGS='--record' or '--release --record' is passed to both sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff: final
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def > signoff/amu_power.toml
 	status=0; \
 	$(MAKE) handoff REVISION=A0 || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k own-checks xcheck check-b0-limits || status=1; \
-	if $(MAKE) b0; then \
-		signoff run $(SIGNOFF_B0_CONFIG) || status=1; \
-		REVISION=B0 $(MAKE) -k check-eco own-checks CHECK_DEF=$(B0_RESULTS)/6_final.def \
-			CHECK_SPEF=$(BUILD)/signoff/amu_b0/parasitics/SS.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks xcheck reset-seeds check-b0-limits || status=1; \
+	if $(MAKE) b0 && $(MAKE) handoff REVISION=B0; then \
+		signoff run $(SIGNOFF_B0_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) -k check-eco own-checks REVISION=B0 CHECK_DEF=$(B0_RESULTS)/6_final.def \
+			CHECK_PARASITICS=$(BUILD)/signoff/amu_b0/parasitics || status=1; \
 	else \
 		status=1; \
 	fi; \

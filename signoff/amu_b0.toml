@@ -62,3 +62,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# hand-off views, kept in the repository and rebuilt by make handoff REVISION=B0
+[[rebuilt]]
+committed = "handoff/B0/amu.lef"
+built = "build/handoff/B0/amu.lef"
+
+[[rebuilt]]
+committed = "handoff/B0/amu_*.lib"
+built = "build/handoff/B0/amu_*.lib"
