@@ -1,0 +1,59 @@
+Bonito-AMU Release 1.0
+======================
+
+Release 1.0 delivers the Bonito-AMU block in two revisions, A0 and B0, each as a routed layout with
+its hand-off views. B0 is A0's layout with the hold and transition ECO of the B0 stepping (10 ps of
+hold uncertainty at SS and FF, 30 ps on the clk/clk_ctrl crossings, and a 90 ps data transition
+limit), applied on A0's routed database.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Content
+   * - RTL
+     - ``rtl/``, top ``amu``, with the split-header finder and the four-entry write buffer
+   * - Constraints
+     - ``constraints/amu.sdc``, one file for func, shift and the flow, A0 or B0 by ``REVISION``
+   * - Layout
+     - rebuilt by ``make final`` (A0) and ``make b0`` (B0), GDS and DEF under ``build/flow``
+   * - Hand-off views
+     - ``handoff/A0/`` and ``handoff/B0/``: abstract LEF, Liberty at SS, TT and FF in func mode,
+       timing reports for the top at SS and FF; ``make handoff REVISION=A0|B0`` also writes the GDS,
+       netlists with and without power pins, SPEF for each corner and stand-alone SDC files
+   * - Documents
+     - Bonito-AMU Specification, Interface, Integration Notes and Design Review
+   * - Sign-off configurations
+     - ``signoff/amu.toml`` (A0, locked limits) and ``signoff/amu_b0.toml`` (B0, the same limits
+       but hold uncertainty and data transition)
+
+Rebuilding
+----------
+
+Both revisions rebuild from the repository. ``make signoff`` synthesizes the RTL, lays A0 out to GDS,
+builds its hand-off views, runs the sign-off command on A0 and the project's own checks, then runs the
+B0 ECO on A0's routed database with the parasitics that A0's sign-off run extracted, builds B0's views
+and runs the sign-off command and the own checks on B0. ``make signoff SIGNOFF_FLAGS=--record``
+records both runs in runs/signoff.csv. The sign-off command is a required tool and is not part of the
+repository.
+
+Open items
+----------
+
+Both revisions carry the same two open goals, listed in signoff/pending with their best figures and
+the attempts made:
+
+- One message a cycle for every message of at most 32 bytes (``bench_crossing_msg_rate_pct``, at
+  least 99): 83.4 at worst, for 21-byte messages from four contexts in phase. The write stage and the
+  ordering unit take one completion a cycle, and the pacing holds the port to keep the 13-cycle
+  latency (runs/crossing_rate.rst).
+- One beat a cycle with four contexts writing the queue being read
+  (``bench_four_context_beat_rate_pct``, at least 99): 96.8, behind the four-entry write buffer
+  (runs/write_buffer.rst).
+
+Because of them, the sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release``
+fails. The README gives every target with the figures of both revisions and the runs that made them.
