@@ -144,6 +144,61 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 85,995
      - 12,540
      - `hand-off views of A0`_
+   * - route-4
+     - 0b8b883
+     - GDS, sign-off timing
+     - -27.9
+     - -34.6
+     - passed
+     - 0
+     - 0
+     - not read
+     - n/a
+     - `closure of A0`_
+   * - route-5
+     - 0b8b883
+     - GDS, sign-off timing and clocks
+     - +16.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not read
+     - n/a
+     - `closure of A0`_
+   * - route-7
+     - 0b8b883
+     - GDS, sign-off timing
+     - +7.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - not read
+     - n/a
+     - `closure of A0`_
+   * - route-8
+     - 0b8b883
+     - GDS, sign-off timing
+     - +9.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 88,854
+     - 13,351
+     - `closure of A0`_, `crossing rate`_
+   * - b0-2
+     - 0b8b883
+     - B0 ECO on route-8, sign-off timing
+     - +6.2
+     - 0
+     - +3.5 (10 ps)
+     - n/a
+     - 0
+     - 88,873
+     - 13,351
+     - `B0 ECO`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
@@ -155,3 +210,5 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _clock slew: clock_slew.rst
 .. _B0 ECO: b0_eco.rst
 .. _hand-off views of A0: handoff_a0.rst
+.. _closure of A0: closure_a0.rst
+.. _crossing rate: crossing_rate.rst
