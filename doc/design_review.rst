@@ -220,10 +220,10 @@ messages that cross a beat boundary, and rows W1 to W6 the review of the write b
      - A write buffer of four beats between write stages A and B lets a write wait while the
        dispatcher has no other beat to read, writes a waiting beat of a queue head first, masks
        the grant of a head whose beats still wait, and announces only the writes that can meet
-       a read (Bonito-AMU Specification, Banks and throughput). Whole-beat traffic now runs at
-       97.4 in turn and 98.0 at random, and the bench's mixed lengths at 95.2. The late grant of
-       a head with a waiting beat and the queue's FIFO reservations held by open messages keep
-       it below 99.
+       a read (Bonito-AMU Specification, Banks and throughput). Whole-beat traffic ran at 97.4
+       in turn and 98.0 at random at commit 88365ec. On the merged RTL the bench's mixed lengths
+       run at 96.8 (commit 0b8b883, seed 1, random start state). The late grant of a head with a
+       waiting beat and the queue's FIFO reservations held by open messages keep it below 99.
      - open
      - ``+test=four_contexts`` (``four_context_beat_rate_pct``, at least 99)
    * - A4
@@ -238,8 +238,9 @@ messages that cross a beat boundary, and rows W1 to W6 the review of the write b
      - In part. The port now costs a beat behind a one-byte straddled header, so the input
        register no longer holds it, and a header may pass older writes of its context (rows F5
        and F6). One context runs at one message per cycle except for a batch that ends in a tail
-       beat (row F2), and four contexts stay below it because of the write stage (row F1). The
-       workload's figure is 89.2 at commit c45f404, and the goal stands in the pending list.
+       beat (row F2), and four contexts stay below it because of the write stage (row F1). On the
+       merged RTL the workload's figure is 83.4 (commit 0b8b883, seed 1, random start state), and
+       the goal stands in the pending list.
      - open
      - ``+test=workload`` (``FIGURE crossing_msg_rate_pct``)
    * - A5

@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 349.596 by 218.430 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 352.890 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,21 +24,22 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 78.7 to 110.2 from the south
+     - 93.3 to 136.8 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 64.1 to 110.9, ``crd_*`` 137.8 to 146.0 from the south
+     - ``dsp_*`` 53.0 to 112.4, ``crd_*`` 144.3 to 151.9 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 105.7 to 120.4, ``scan_*`` 21.5 to 265.9 from the west
+     - ``axil_*`` 106.8 to 126.3, ``scan_*`` 8.5 to 262.2 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 169.8 to 170.1 from the west
+     - 171.5 to 171.8 from the west
 
-The positions are those of the A0 abstract. B0 keeps the pins, the macros, the power grid and the
+The positions are the pin centers of the A0 abstract of layout route-8. The B0 abstract of b0-2 is
+the same apart from its first line, because B0 keeps the pins, the macros, the power grid and the
 clock tree of A0, which its sign-off holds frozen.
 
 Clocks
@@ -52,7 +53,44 @@ synchronous path.
 The offset between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
 every corner, early or late in either direction. The block's constraints carry it as 20 ps of
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
-for setup and 25 ps for hold between the clocks in A0.
+for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
+crossing paths in each direction have these slacks in function mode, from the hand-off timing
+reports of route-8 (A0) and b0-2 (B0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Revision
+     - Corner
+     - clk to clk_ctrl, setup (ps)
+     - clk to clk_ctrl, hold (ps)
+     - clk_ctrl to clk, setup (ps)
+     - clk_ctrl to clk, hold (ps)
+   * - A0
+     - SS
+     - 294.6
+     - 153.8
+     - 191.4
+     - 122.0
+   * - A0
+     - FF
+     - 620.1
+     - 70.7
+     - 599.2
+     - 24.0
+   * - B0
+     - SS
+     - 294.6
+     - 148.8
+     - 191.4
+     - 117.0
+   * - B0
+     - FF
+     - 620.1
+     - 65.7
+     - 599.2
+     - 19.0
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -71,38 +109,60 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 251.0 to 297.8
-     - 46.8
-     - 274.9
+     - 264.7 to 325.3
+     - 60.7
+     - 287.0
    * - A0
      - clk_ctrl
      - SS
-     - 173.1 to 185.3
-     - 12.2
-     - 179.8
+     - 179.6 to 197.2
+     - 17.6
+     - 185.2
    * - A0
      - clk
      - FF
-     - 155.0 to 185.6
-     - 30.6
-     - 169.2
+     - 162.1 to 199.2
+     - 37.1
+     - 174.9
    * - A0
      - clk_ctrl
      - FF
-     - 107.5 to 115.6
-     - 8.1
-     - 111.0
+     - 110.9 to 125.9
+     - 15.0
+     - 114.4
    * - B0
-     - both
-     - SS, FF
-     - to be filled from the B0 run
-     - to be filled from the B0 run
-     - to be filled from the B0 run
+     - clk
+     - SS
+     - 264.7 to 325.3
+     - 60.7
+     - 287.0
+   * - B0
+     - clk_ctrl
+     - SS
+     - 179.6 to 197.2
+     - 17.6
+     - 185.2
+   * - B0
+     - clk
+     - FF
+     - 162.1 to 199.2
+     - 37.1
+     - 174.9
+   * - B0
+     - clk_ctrl
+     - FF
+     - 110.9 to 125.9
+     - 15.0
+     - 114.4
 
-The A0 figures come from ``make handoff REVISION=A0`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising
-edges) on the A0 layout with sign-off's parasitics. The same reports give the figures with the
-derates, which the timing views carry as their clock tree paths. The B0 ECO leaves the tree unchanged,
-so its figures are expected to move only through the new cells' load on the tree.
+The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges) on
+layout route-8 for A0 and on b0-2 for B0, each with sign-off's parasitics of that layout. The same
+reports give the figures with the derates, which the timing views carry as their clock tree paths.
+The ECO leaves the tree unchanged, and its new cells load no clock net, so the two revisions give the
+same figures. With the derates, B0's latest clk arrival at FF is 0.1 ps later than A0's. The least
+insertion is an early arrival, so the skew in this table is larger than the one that ``make
+check-clocks`` reports from late arrivals against the 80 ps limit (48.6 ps for clk and 9.1 ps for
+clk_ctrl at SS on route-8).
 
 Resets
 ------
@@ -183,17 +243,19 @@ Host-side inputs (``dsp_tready`` and ``crd_*``) take the credit-return budget. T
 output delay is 0 for every port, so the top must deliver no input earlier than the launching clock
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
-setup and hold slack. At SS the ingress data inputs keep the least margin (``ing_tdata``, 14.6 ps of
-setup slack in A0).
+setup and hold slack. At SS the ingress data inputs keep the least setup margin (``ing_tdata``,
+9.0 ps in A0 on route-8 and 6.2 ps in B0 on b0-2). At FF the AXI4-Lite write inputs keep the least
+hold margin (``axil_wdata`` 7.9 ps in A0, ``axil_wstrb`` 3.5 ps in B0 with its 10 ps of uncertainty).
+The budgets are the same in both revisions.
 
 Scan
 ----
 
-Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 5 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 979 or 980 flops each, 14,849 flops in all in
-A0. Eleven chains invert the data that they shift (0, 2, 3, 5, 6, 7, 9, 10, 12, 13 and 15 in A0), and
-the other five pass it unchanged. The lengths and polarities come from the chain
-trace of the A0 hand-off netlist (``scripts/scan_chains.tcl``).
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 6 is on
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,065 or 1,066 flops each (1,065 in chains 3
+and 12), 16,147 flops in all. Chains 3, 6 and 12 invert the data that they shift, and the other 13
+pass it unchanged. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``)
+of the hand-off netlists of route-8 and b0-2, which give the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -204,8 +266,8 @@ be switched while both clocks are stopped.
 Power
 -----
 
-The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (57 VDD and
-58 VSS straps from y = 1.341 to 217.089 um). The block's static IR drop is at most 2% of the supply
+The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (58 VDD and
+58 VSS straps from y = 1.341 to 219.249 um). The block's static IR drop is at most 2% of the supply
 per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
 each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
 ``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
@@ -224,9 +286,12 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - 1.11% (estimate)
      - sign-off ir, layout route-2
    * - B0
-     - to be filled from the B0 run
-     - to be filled from the B0 run
-     - B0 sign-off
+     - 1.20% (estimate)
+     - 1.12% (estimate)
+     - sign-off ir, b0-1 (the ECO on route-2)
+
+The drop has not been computed on the final layouts (route-8 and its ECO b0-2), whose grid follows
+the same rules on a larger outline. The figures above are those of the earlier layouts.
 
 The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
 drop rest on typical-only SRAM models and are estimates.
@@ -268,15 +333,29 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
    * - Sign-off configuration
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
+   * - Layout
+     - route-8
+     - b0-2, the ECO on route-8
    * - Worst setup slack at SS
-     - +14.6 ps (``ing_tdata``)
-     - to be filled from the B0 run
+     - +9.0 ps (``ing_tdata``)
+     - +6.2 ps (``ing_tdata``)
    * - Worst hold slack at FF
-     - +10.3 ps
-     - to be filled from the B0 run
+     - +7.9 ps (``axil_wdata``)
+     - +3.5 ps (``axil_wstrb``)
+   * - Worst data-net transition at SS
+     - 96.8 ps
+     - 85.5 ps
 
-The A0 slacks come from ``make handoff REVISION=A0`` (the project's constraints timed with sign-off's
-parasitics). Port budgets, the clock offset and the drivers and loads are the same in both revisions.
+The slacks and transitions come from sign-off's timing and electrical checks, run alone on each
+layout with its own parasitics, and the hand-off reports give the same slacks. Neither revision has
+had a whole sign-off run on these layouts yet.
+
+B0 differs from A0 in 19 added buffers and 13 resized cells, one of them an input buffer that also
+moved, which bring every data net under 90 ps, and in the hold uncertainty of its constraints. The
+hold slacks at the pins are 5 ps lower in B0, apart from ``axil_wdata`` (3.2 ps lower at SS and
+4.3 ps at FF), and the ingress data inputs must arrive 2.9 ps earlier at SS (714.7 ps against
+717.6 ps). The pins, the abstract, the clock tree and its arrivals, the port budgets, the clock
+offset and the drivers and loads are the same in both revisions.
 
 Hand-off views
 --------------
@@ -327,10 +406,11 @@ block's constraints in every path group and at every port bus. ``make handoff-ch
 CORNER=SS`` repeats that check for one file.
 
 The timing models are written from constraints without the input driver, because a model would
-otherwise count the driver of the clock port into every arc. The A0 view at SS was compared with flat
-timing of the netlist under the same constraints. It gives the setup requirement of ``ing_tvalid``
-within 1 ps (162.0 ps against 161.6 ps from the clock pin, uncertainty aside), but its clock-to-output
-arcs are 23 ps early (``crd_ready`` 466.3 ps against 489.3 ps, ``ing_tready`` 475.0 ps against
-498.4 ps, at 5 fF). The cause has not been found. Until it is, a top that times the block by its
-view must allow 25 ps more on every output, or time the block flat from the netlist, the SPEF and the
-constraint files of the same corner.
+otherwise count the driver of the clock port into every arc. The A0 view at SS of the earlier layout
+route-2 was compared with flat timing of the netlist under the same constraints. It gives the setup
+requirement of ``ing_tvalid`` within 1 ps (162.0 ps against 161.6 ps from the clock pin, uncertainty
+aside), but its clock-to-output arcs are 23 ps early (``crd_ready`` 466.3 ps against 489.3 ps,
+``ing_tready`` 475.0 ps against 498.4 ps, at 5 fF). The cause has not been found, and the comparison
+has not been repeated on the views of route-8 and b0-2. Until it is, a top that times the block by
+its view must allow 25 ps more on every output, or time the block flat from the netlist, the SPEF
+and the constraint files of the same corner.

@@ -364,7 +364,8 @@ at one message per cycle in a steady window, except that a batch that ends in a 
 one more cycle. From four contexts the write stage adds the waits of the section above, and the
 pacing, which counts the writes ahead, then lowers ``ing_tready`` every other cycle while steps
 with two writes follow each other. The bench's ``crossing_msg_rate_pct`` (``+test=workload``) was
-86.0 at commit d0f72d9 and is 89.2 with the two removals, both set by four contexts.
+86.0 at commit d0f72d9 and is 83.4 at commit 0b8b883 over every length from 8 to 32 bytes, both set
+by four contexts.
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
@@ -384,14 +385,15 @@ ps after the clock edge, so with 30 ps of uncertainty and the setup of the info 
 about 550 ps. It is a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0,
 then an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels
 (about 250 ps at SS), beside the port's end of a context's first header, which has the same
-shape. The worst setup path of the block today starts at the same inputs (``ing_tdata[147]`` to
+shape. The worst setup path of layout route-2 started at the same inputs (``ing_tdata[147]`` to
 the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
 placed netlist with the rest. At commit c45f404 ``make place`` ends its timing repair with a worst
 setup slack of +23.6 ps at SS, on the path from ``ing_tdata`` to ``ing_tready``, and none of the
-new paths is among the worst. The second is the old-state select in allocation, one 2:1 select
-between a context's state and its old state in front of the existing message-state select. The
-finder's take condition gains the old-write rule in place of the order rule it replaces, with the
-same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
+new paths is among the worst. On the final layout route-8 the ingress port paths still bind at SS,
+with +9.0 ps into the ready register and +9.6 ps into the pacing's length register. The second is
+the old-state select in allocation, one 2:1 select between a context's state and its old state in
+front of the existing message-state select. The finder's take condition gains the old-write rule in
+place of the order rule it replaces, with the same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
 
 Ingress pacing
 ~~~~~~~~~~~~~~
@@ -598,7 +600,8 @@ out:
   allocation stalls ingress for every context, and the FIFO later runs empty while the open
   messages are finished (0.7 to 1.3% of cycles).
 
-The bench run with messages of mixed lengths gives 95.2 (84.7 without the buffer). Its lengths
+The bench run with messages of mixed lengths gave 95.2 at commit 88365ec (84.7 without the buffer)
+and gives 96.8 at commit 0b8b883. Its lengths
 fill the last beat only in part, so the write stage takes two writes for some ingress beats, and
 the same traffic spread over the queues reaches only 97.5 at dispatch. That limit belongs to the
 write stage (see row W6 of Bonito-AMU Design Review).
@@ -1206,7 +1209,8 @@ presents a write's address and data together or apart in either order, with rand
 response ready, except in the rate and latency runs.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
-limits, and the two one-queue figures are asserted by their run.
+limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at
+commit 0b8b883 (seed 1, random start state).
 
 .. list-table::
    :header-rows: 1
@@ -1230,7 +1234,7 @@ limits, and the two one-queue figures are asserted by their run.
      - at most 13
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
-     - 84.4
+     - 83.4
      - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``
@@ -1246,5 +1250,5 @@ limits, and the two one-queue figures are asserted by their run.
      - none in the run
    * - ``four_context_beat_rate_pct``
      - ``+test=four_contexts``
-     - 95.2
+     - 96.8
      - at least 99, open

@@ -209,6 +209,6 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _write buffer: write_buffer.rst
 .. _clock slew: clock_slew.rst
 .. _B0 ECO: b0_eco.rst
-.. _hand-off views of A0: handoff_a0.rst
+.. _hand-off views of A0: handoff.rst
 .. _closure of A0: closure_a0.rst
 .. _crossing rate: crossing_rate.rst

@@ -1,14 +1,103 @@
 B0 hold and transition ECO
 ==========================
 
-The B0 revision is the A0 layout of route-2 with 10 ps of hold uncertainty at SS and FF (30 ps on the
-crossings between clk and clk_ctrl) and a 90 ps data transition limit. ``make b0`` runs
-``flow/b0_eco.tcl`` on A0's routed database with the B0 constraints and with sign-off's own SS and FF
-extraction of A0, and writes B0's results under the flow variant ``b0``. Sign-off judges them with
-``signoff/amu_b0.toml``, and ``make check-eco`` measures the ECO's own limits.
+The B0 revision is the A0 layout with 10 ps of hold uncertainty at SS and FF (30 ps on the crossings
+between clk and clk_ctrl) and a 90 ps data transition limit. ``make b0`` runs ``flow/b0_eco.tcl`` on
+A0's routed database with the B0 constraints and with sign-off's own SS and FF extraction of A0, and
+writes B0's results under the flow variant ``b0``. Sign-off judges them with ``signoff/amu_b0.toml``,
+and ``make check-eco`` measures the ECO's own limits. The ECO was first developed on route-2 (run
+b0-1, below) and was then run unchanged on the final A0 layout route-8 (run b0-2), which the flow of
+commit 02d9785 built from the RTL of commit 0b8b883 with the split-header finder and the write buffer.
+
+ECO on route-8 (b0-2)
+---------------------
 
 Misses before the ECO
----------------------
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's first report times route-8 with the B0 constraints and sign-off's parasitics of route-8.
+One pin misses the 90 ps limit, the input of a repair buffer that sign-off's electrical check on A0
+also names as its worst (96.8 ps against 120 ps). Hold keeps 2.5 ps at
+``u_ctrl.u_slave.write_data[3]``, under the hold repair's 3 ps margin but within the limit.
+
+::
+
+    b0: A0 layout
+    worst slack max 4.8
+    worst slack min 2.5
+    rebuffer151893/A                       90.00   96.78   -6.78 (VIOLATED)
+
+The session's setup figure (4.8 ps) is its own estimate and is lower than sign-off's +9.0 ps on the
+same layout, which is the figure taken below.
+
+Changes
+~~~~~~~
+
+Transition repair at the 5% margin found 16 pins over it, inserted 19 buffers on 14 nets and resized
+17 cells. Hold repair found one end under its margin (``u_ctrl.u_slave.write_data[3]``) and resized one
+cell, which left 3.1 ps at ``write_strobe[3]`` in the session's estimate. Setup repair found the ready
+register of ``ing_tready`` 0.2 ps under its 5 ps margin and resized one cell. One resized cell
+changed its place, and the router wired the 45 nets of the touched cells again and left no
+violation. ``make check-eco`` counts 19 cells added, 13 resized (``input223`` also moved) and none
+removed.
+
+::
+
+    b0: 19 cells added, 13 resized, 1 moved, 45 nets to route again
+    PASS instances: 20 added, moved or removed = 0.02% of A0's instances (limit 3.0%)
+    PASS hold_area: hold buffers 3.01% of standard-cell area, 0.00% added (limit 10.0%)
+
+Results
+~~~~~~~
+
+The B0 figures are from ``signoff run signoff/amu_b0.toml --only parasitics,slack,electrical`` and from
+``make check-eco`` on the layout of b0-2. The A0 column takes sign-off's partial run of the same checks
+on route-8 (``signoff/amu.toml``), whose slews do not depend on the limit, and the ECO's first report
+for the hold slack with 10 ps.
+
+==================================================  ======================  ======================  ==========
+figure                                              A0 layout, B0 limits    B0                      limit
+==================================================  ======================  ======================  ==========
+setup slack, SS, func                               +9.0 ps                 +6.2 ps                 >= 0
+hold slack, worst corner                            +2.5 ps (estimate)      +3.5 ps (FF)            >= 0
+hold slack, SS / TT / FF (func and shift)           not run                 +28.2 / +12.4 / +3.5    >= 0
+worst data transition, SS / TT / FF                 96.8 / 86.3 / 81.6 ps   85.5 / 79.2 / 76.2 ps   <= 90 ps
+pins over the transition limit                      1 (SS)                  0                       0
+instances added, moved or removed                   n/a                     20 of 88,854 (0.02%)    <= 3%
+cells resized                                       n/a                     13                      listed
+hold buffers, share of standard-cell area           3.01%                   3.01%, 0% added         <= 10%
+flops                                               16,151                  16,151                  none added
+macros, supply shapes, clock-tree cells and wires   n/a                     unchanged               unchanged
+==================================================  ======================  ======================  ==========
+
+The worst setup path of B0 starts at the same input as A0's (``ing_tdata[17]``) and ends at
+``u_ingress.u_pace.candidate_straddle`` in place of the ready register. The worst hold paths are
+``axil_wstrb[1]`` at SS and ``axil_wstrb[3]`` at FF into the control slave's strobe registers. The
+worst transition is at ``rebuffer165959/A``.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 305 s
+    PASS  parasitics   3 of 3 items passed, 309 s
+    PASS  slack        42 of 42 items passed, 310 s
+    figures: period_ns=1 setup_slack_ns=0.006171 hold_slack_ns=0.003533
+
+Unchecked
+~~~~~~~~~
+
+Only ``parasitics``, ``slack`` and ``electrical`` of sign-off have run on b0-2, besides ``make
+check-eco`` and ``make handoff REVISION=B0``. The ``frozen``, ``placement``, ``routing``, ``drc``,
+``lvs``, ``ir``, ``equiv`` and the other checks, the project's clock check and the scan shift check
+have not run on b0-2. A whole sign-off run of both revisions (``make signoff``) from commit 02d9785
+will judge them, and B0 is not signed off.
+
+Earlier rounds on route-2 (b0-1)
+--------------------------------
+
+These rounds ran on the A0 layout of route-2, from the RTL of commit c3aaaa5.
+
+Misses before the ECO
+~~~~~~~~~~~~~~~~~~~~~
 
 The A0 layout was judged in B0's place by
 ``signoff run signoff/amu_b0.toml --only timing,electrical``. It misses on one pin, the input of a
@@ -25,7 +114,7 @@ margin on its 120 ps limit.
     figures: period_ns=1 setup_slack_ns=0.0146 hold_slack_ns=0.005317 ...
 
 Rounds
-------
+~~~~~~
 
 The first try repaired hold with a 3 ps margin and the place-and-route tool's default padding. The tool
 found no hold miss against sign-off's parasitics, but it padded 2,721 ends that it judged too narrow for
@@ -40,7 +129,7 @@ cells grew and were moved by detailed placement, the other cells stayed locked, 
 wires and were routed again with no violation. The stage takes under a minute on four threads.
 
 Results
--------
+~~~~~~~
 
 The B0 figures are from ``signoff run signoff/amu_b0.toml --only
 timing,electrical,frozen,placement,routing,antenna`` (routing again with ``--only routing``) and from
@@ -70,7 +159,7 @@ traced metal to the cells' pins, since the kit has no LVS deck. ``structure``, `
 (VDD 1.20%, VSS 1.12%, estimates resting on the macros' typical views).
 
 Failed or unchecked
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 In the first B0 run the ``routing`` check ended as an error, because the machine ran out of memory and
 its router session was killed (exit -9). Run again alone (``--only routing``), it passed 5 of 5 items.

@@ -1,5 +1,72 @@
-Hand-off views of A0
-====================
+Hand-off views
+==============
+
+The hand-off views of the final layouts were built with ``make handoff REVISION=A0`` on route-8 and
+``make handoff REVISION=B0`` on b0-2, the B0 ECO on route-8, each with sign-off's own SS, TT and FF
+extraction of its layout. B0's extraction was made first by ``signoff run signoff/amu_b0.toml --only
+parasitics``. Both builds passed, and every constraint file, read back alone, gave the block's slacks:
+
+::
+
+    handoff: amu_func_SS.sdc gives the project's slacks in 90 groups and buses
+    ...
+    handoff: PASS, A0 in 408 s
+    ...
+    handoff: PASS, B0 in 402 s
+
+The LEF, Liberty files and timing reports of each revision are kept in ``handoff/A0`` and
+``handoff/B0`` and are byte-identical to those of the builds. The two abstracts differ only in their
+first line. The timing reports of the two revisions differ in their hold slacks, which are 5 ps lower
+in B0 for its uncertainty (3.2 and 4.3 ps at ``axil_wdata``, where the ECO's hold repair resized a
+cell), in the ingress inputs' setup at SS, and by 0.1 ps in two derated clock arrivals at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure (func mode)
+     - A0, SS
+     - A0, FF
+     - B0, SS
+     - B0, FF
+   * - Worst setup slack at a port
+     - +9.0 ps (``ing_tdata``)
+     - +233.9 ps (``dsp_tready``)
+     - +6.2 ps (``ing_tdata``)
+     - +233.9 ps (``dsp_tready``)
+   * - Worst hold slack at a port
+     - +31.9 ps (``axil_wdata``)
+     - +7.9 ps (``axil_wdata``)
+     - +28.2 ps (``axil_wstrb``)
+     - +3.5 ps (``axil_wstrb``)
+   * - clk insertion, without derates
+     - 264.7 to 325.3 ps
+     - 162.1 to 199.2 ps
+     - 264.7 to 325.3 ps
+     - 162.1 to 199.2 ps
+   * - clk_ctrl insertion, without derates
+     - 179.6 to 197.2 ps
+     - 110.9 to 125.9 ps
+     - 179.6 to 197.2 ps
+     - 110.9 to 125.9 ps
+   * - Mean register arrival, clk and clk_ctrl
+     - 287.0, 185.2 ps
+     - 174.9, 114.4 ps
+     - 287.0, 185.2 ps
+     - 174.9, 114.4 ps
+   * - Worst crossing between the clocks, setup and hold
+     - +191.4 ps, +122.0 ps
+     - +599.2 ps, +24.0 ps
+     - +191.4 ps, +117.0 ps
+     - +599.2 ps, +19.0 ps
+
+The port slacks agree with sign-off's partial runs (``--only parasitics,slack,electrical``) on
+route-8 and b0-2. Not run on these views: sign-off's rebuild check (``--only rebuilt``), the
+comparison of a view with flat timing, and the abstract in a top-level router. The whole sign-off run
+of both revisions from commit 02d9785 includes the rebuild check.
+
+First build on route-2
+----------------------
 
 ``make handoff REVISION=A0`` was run on the routed A0 layout of run route-2 and on sign-off's own SS, TT
 and FF extraction of it. It passed, and the last two builds gave byte-identical LEF, Liberty files,
@@ -38,7 +105,7 @@ search had been freed by it. Each search is now read before the next one.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (func mode)
+   * - Figure (func mode, route-2)
      - SS
      - FF
    * - Worst setup slack
@@ -64,5 +131,4 @@ within 1 ps (162.0 against 161.6 ps), but the clock-to-output arcs are 23 ps ear
 ``ing_tready`` 475.0 against 498.4 ps). A view written by OpenSTA's own command from the same session
 was 12 ps early on the outputs and 31 ps short on the input's setup, so it was not taken instead. The
 cause is open, and the integration notes ask a top for 25 ps more on the outputs. Not checked: the TT
-and FF views against flat timing, the other ports, and the abstract in a top-level router. B0 is not
-built yet.
+and FF views against flat timing, the other ports, and the abstract in a top-level router.
