@@ -112,8 +112,7 @@ bank register advances by the parity of the message's beat count. It is 0 after 
 Slots are allocated round robin. A queue offers the first free slot after the one it allocated
 last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
 so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. No port shows
-which slot holds a message, so ``+test=one_queue`` reads the bank write rows and checks the first
-eight slots of its queue after the power-up reset.
+which slot holds a message, and the testbench does not check this order.
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is

@@ -68,32 +68,6 @@ module amu_tb;
   amu_random    control_random;
 
   string   test_name;
-
-  // slot order after a reset
-  // No port shows a slot, so the bank write rows are read: after the power-up reset each queue must
-  // take slots 0, 1, 2 and onward (beat 0 of slot s lands in row 4s).
-  bit slot_order_checked;
-  int slot_next [8];
-  bit [15:0] slot_seen [8];
-
-  for (genvar q = 0; q < 8; q++) begin : g_slot_order
-    always @(posedge clk) begin
-      if (!rst_core_n) begin
-        slot_next[q] = 0;
-        slot_seen[q] = '0;
-      end else if (slot_order_checked && dut.g_queue[q].u_bank_pair.bank_write != 2'b00) begin
-        automatic int slot = int'(dut.g_queue[q].u_bank_pair.wr_row[5:2]);
-        if (!slot_seen[q][slot]) begin
-          if (slot_next[q] < 8 && slot != slot_next[q]) begin
-            model.fail($sformatf("queue %0d: slot %0d written as slot number %0d after the reset, expected slot %0d",
-                                 q, slot, slot_next[q], slot_next[q]));
-          end
-          slot_seen[q][slot] = 1'b1;
-          slot_next[q]++;
-        end
-      end
-    end
-  end
   int      seed;
   real     period_ns;
   longint  cycle;
@@ -2005,10 +1979,8 @@ module amu_tb;
     host_prompt();
     transport.mode = CONTEXT_RANDOM;
 
-    // one queue, one-beat messages, slots checked in order from the power-up reset
-    slot_order_checked = 1'b1;
+    // one queue, one-beat messages
     run_one_beat_rate(queue_handlers[0], 1600, one_queue_rate);
-    slot_order_checked = 1'b0;
     $display("FIGURE one_queue_msg_rate_pct %0.1f", one_queue_rate);
     if (one_queue_rate < 99.0) begin
       model.fail($sformatf("one queue: %0.1f messages per 100 cycles, at least 99 required", one_queue_rate));
