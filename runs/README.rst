@@ -199,6 +199,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 88,873
      - 13,351
      - `B0 ECO`_
+   * - release-1
+     - 0b8b883, clean clone of e7037c3
+     - GDS of A0 and B0, whole sign-off of both
+     - +9.0 / +6.2
+     - 0
+     - +7.9 / +3.5 (FF)
+     - 0
+     - 0
+     - 88,835 / 88,854
+     - 13,351
+     - `release sign-off`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
@@ -212,3 +223,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _hand-off views of A0: handoff.rst
 .. _closure of A0: closure_a0.rst
 .. _crossing rate: crossing_rate.rst
+.. _release sign-off: signoff_release.rst

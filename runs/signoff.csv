@@ -1,6 +1,7 @@
 name,figure,value
 amu,bench_beat_rate_pct,100
-amu,bench_crossing_msg_rate_pct,86
+amu,bench_crossing_msg_rate_pct,83.4
+amu,bench_four_context_beat_rate_pct,96.8
 amu,bench_interleaved_beat_rate_pct,100
 amu,bench_latency_cycles,13
 amu,bench_msg_rate_pct,100
@@ -8,16 +9,39 @@ amu,bench_one_queue_mixed_beat_rate_pct,100
 amu,bench_one_queue_msg_rate_pct,100
 amu,bench_serial_beat_rate_pct,100
 amu,bench_two_context_beat_rate_pct,100
-amu,cell_area_um2,12540
-amu,core_area_um2,74486.4
-amu,die_area_um2,76362.3
+amu,cell_area_um2,13351.2
+amu,core_area_um2,75949.9
+amu,die_area_um2,77844
 amu,excepted_endpoints,16
 amu,exceptions,4
-amu,hold_slack_ns,0.010317
+amu,hold_slack_ns,0.007903
 amu,max_delays_ns,0.5
 amu,period_ns,1
-amu,power_mw,201.749
-amu,setup_slack_ns,0.0146
-amu,synth_cells,55723
-amu,timed_endpoints,69390
-amu,wire_length_um,1.04844e+06
+amu,power_mw,203.299
+amu,setup_slack_ns,0.009048
+amu,synth_cells,59085
+amu,timed_endpoints,74590
+amu,wire_length_um,1.11739e+06
+amu_b0,bench_beat_rate_pct,100
+amu_b0,bench_crossing_msg_rate_pct,83.4
+amu_b0,bench_four_context_beat_rate_pct,96.8
+amu_b0,bench_interleaved_beat_rate_pct,100
+amu_b0,bench_latency_cycles,13
+amu_b0,bench_msg_rate_pct,100
+amu_b0,bench_one_queue_mixed_beat_rate_pct,100
+amu_b0,bench_one_queue_msg_rate_pct,100
+amu_b0,bench_serial_beat_rate_pct,100
+amu_b0,bench_two_context_beat_rate_pct,100
+amu_b0,cell_area_um2,13351
+amu_b0,core_area_um2,75949.9
+amu_b0,die_area_um2,77844
+amu_b0,excepted_endpoints,16
+amu_b0,exceptions,4
+amu_b0,hold_slack_ns,0.003533
+amu_b0,max_delays_ns,0.5
+amu_b0,period_ns,1
+amu_b0,power_mw,203.29
+amu_b0,setup_slack_ns,0.006171
+amu_b0,synth_cells,59085
+amu_b0,timed_endpoints,74590
+amu_b0,wire_length_um,1.11742e+06

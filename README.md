@@ -9,65 +9,74 @@ AXI4-Lite port loads the handler table and the credit limits. The block is imple
 
 ![Routed layout](doc/layout.png)
 
-The routed layout, drawn by `make picture` (banks in face-to-face pairs along the north and south edges,
+The routed A0 layout of route-8, drawn by `make layout-picture` (banks in face-to-face pairs along the north and south edges,
 the handler table and the two state register files in the middle band, logic between them).
 
 ## Status
 
-The A0 layout is routed, filled and streamed to GDS from commit c3aaaa5's RTL, and the sign-off command
-has run on it in full in both modes at SS, TT and FF (runs/signoff.csv, recorded on commit e21718a; runs/signoff_a0.rst).
-It is **not signed off**: the verdict is SIGNOFF OPEN, with one item on the pending list (signoff/pending),
-and the project's own checks of clock insertion, skew and slew, SLVT share, scan shift and the
-four-state reset all pass. The RTL is frozen at commit c3aaaa5; later RTL changes need a reason from a
-report, a review or a failing test, named in the commit.
+Release 1.0 holds two revisions of the block, A0 and B0 (Bonito-AMU Release 1.0 in doc/release_notes.rst).
+B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, made by `make b0`. Both
+rebuild from the repository, and `make signoff` builds and judges both.
 
-The B0 revision (10 ps of hold uncertainty, 90 ps data transition) is built by `make b0` as an ECO on
-the routed A0 layout (runs/b0_eco.rst). Sign-off's layout, timing and decks checks and its structure,
-equivalence, crossing and frozen checks pass on it in runs restricted to those groups, and `make
-check-eco` passes. B0 keeps A0's clock tree, so the project's clock check reads the
-same 60.5 ps at one pin. No whole sign-off run of B0 has been made yet.
+The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+e7037c3 with an empty build folder (run release-1, 94 minutes), recorded in runs/signoff.csv, unless the
+run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 27 checks pass; B0: 28 pass, its frozen check included), with
+only the items of signoff/pending open.
 
-Open items:
+Closed in this release: the clock-net transition on sign-off's parasitics (a repeater on the clock
+trunk, runs/clock_slew.rst), the setup miss at the ingress port and the transition miss left by detailed
+routing (runs/closure_a0.rst), the reset tests from random start states with every assertion on (in CI),
+the AXI4-Lite master that drives address and data apart, and the B0 ECO with its own limits
+(runs/b0_eco.rst).
 
-- Short messages that cross a beat boundary run below one message a cycle (84.4 per 100 cycles for
-  21-byte messages from four contexts, `bench_crossing_msg_rate_pct`), because such a message costs the
-  header finder a second step. Messages that stay within a beat run at 100.
-- Four contexts writing one queue while it is being read run at 97.4 to 98.0 beats per 100 cycles with
-  messages of whole beats and 95.2 with the bench's mixed lengths, behind a four-entry write buffer
-  (row A3 of the design review); the goal is 99.
-- The block places at 85,995 cells against the plan's 48,000 (runs/sizing.rst): the repair buffers on
-  the 256-bit write bus and the read convergence are most of the difference.
-- The clock trunk now has a repeater where it enters the middle band, which took the worst clock-net
-  transition on sign-off's parasitics from 60.5 to 49.7 ps (runs/clock_slew.rst). The layout that the
-  flow now builds (route-3) has been timed by the sign-off command and checked by `make check-clocks`,
-  but has had no whole sign-off run. Its setup slack is 13 ps less than route-2's, on the ingress input
-  paths, for a cause not yet found, and its hold slack at FF (+9.3 ps) is under B0's 10 ps.
-- Four mutants survive sign-off's mutation check, which passes with 27 of 30 and 19 of 20 caught: the
-  slot that a queue offers after a reset, which no port shows, and three in the ingress pacing that move
-  the cycle at which ing_tready rises during traffic without breaking a limit that the bench checks.
+Open items (signoff/pending, both revisions):
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +1.6 ps | signoff timing, route-3 |
-| hold slack at SS and FF, 5 ps uncertainty | >= 0 | +32.7 / +9.3 ps | signoff timing, route-3 |
-| clock insertion delay, SS | <= 350 ps | clk 309.6 ps, clk_ctrl 186.9 ps | make check-clocks, route-3 |
-| clock skew, macro pins included | <= 80 ps | clk 32.4 ps, clk_ctrl 2.2 ps | make check-clocks, route-3 |
-| clock-net transition, every corner and mode | <= 60 ps | 49.7 ps (sign-off's parasitics) | make check-clocks, route-3 |
-| data-net transition | <= 120 ps | 103.1 ps | signoff electrical, e21718a |
-| SLVT share of cells | <= 25% | 0% | make check-vt, e21718a |
-| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.20%, VSS 1.11% (estimate) | signoff ir, e21718a |
-| signal routing | up to M7 | up to M7, 0 router violations | signoff routing, e21718a |
-| outline | 1.6:1, 48% | 349.6 x 218.4 um, 48.1% at the floorplan, 51.8% placed | make check-floorplan, e21718a |
-| one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
-| beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | bench workload, e21718a |
-| short messages across a beat boundary | >= 99 per 100 cycles | 84.4 (open) | bench workload, 88365ec |
-| latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | bench latency, e21718a |
-| placed cells | about 48,000 | 85,995 (open) | signoff placement, e21718a |
-| B0: hold slack at SS and FF, 10 ps uncertainty | >= 0 | +28.4 / +5.3 ps | signoff amu_b0 timing, b0-1 |
-| B0: data-net transition | <= 90 ps | 84.9 ps | signoff amu_b0 electrical, b0-1 |
-| B0: setup slack at SS | >= 0 | +14.6 ps | signoff amu_b0 timing, b0-1 |
-| B0: instances added or moved | <= 3% | 0.01% (1 added, 5 moved, 9 resized) | make check-eco, b0-1 |
-| B0: hold buffers | <= 10% of cell area | 2.88%, none added | make check-eco, b0-1 |
+- One message a cycle for every message of at most 32 bytes reaches 83.4 per 100 cycles at worst
+  (21-byte messages from four contexts in phase), against 99. A message of at most 32 bytes completes
+  with its one write, the write stage and the ordering unit take one completion a cycle, and the pacing
+  holds the port to keep the 13-cycle latency. Three attempts and their figures are in
+  runs/crossing_rate.rst. From one context the worst length runs at 97.6.
+- Four contexts writing the queue being read run at 96.8 beats per 100 cycles behind the new four-entry
+  write buffer, against 99 (runs/write_buffer.rst).
+- The mutants check catches 25 of 30 against 85% (19 of 20 in control logic). Three survivors sit in the
+  write buffer's forced-write and choice logic, which no bench run reaches, one changes the slot taken
+  after a reset, which no port shows, and one moves the pacing's view of a waiting beat.
+
+Weaknesses found and listed:
+
+- The Liberty views give clock-to-output about 23 ps earlier than flat timing at SS (runs/handoff.rst);
+  the integration notes tell the top to allow 25 ps more on every output or to time the block flat.
+- Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
+  from the mean clock arrival at SS, against the 50 ps that sign-off allows.
+- The specification's slot order after a reset has no bench check, since a check of the bank rows cannot
+  build in the flattened mutant and gate-level runs.
+
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +9.0 ps | +6.2 ps | sign-off slack |
+| hold slack at SS and FF (A0 5 ps, B0 10 ps uncertainty) | >= 0 | +31.9 / +7.9 ps | +28.2 / +3.5 ps | sign-off slack |
+| clock insertion delay, SS, macro pins included | <= 350 ps | clk 325.3 ps, clk_ctrl 197.2 ps | clk 325.3 ps, clk_ctrl 197.2 ps | make check-clocks |
+| clock skew, macro pins included | <= 80 ps | clk 48.6 ps, clk_ctrl 9.1 ps | clk 48.6 ps, clk_ctrl 9.1 ps | make check-clocks |
+| clock-net transition, every pin, corner and mode, sign-off's parasitics | <= 60 ps | 50.4 ps | 50.4 ps | make check-clocks |
+| port registers from the mean clock arrival | <= 50 ps | 30.2 ps | 30.2 ps | sign-off clocks |
+| data-net transition (A0 120 ps, B0 90 ps) | see left | 96.8 ps | 85.5 ps | sign-off electrical |
+| SLVT share of cells | <= 25% | 0% | 0% | make check-vt |
+| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.08%, VSS 1.03% (estimate) | VDD 1.08%, VSS 1.03% (estimate) | sign-off ir |
+| signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
+| die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.14% at the floorplan, 51.9% placed | same outline | make check-floorplan |
+| one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
+| beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
+| every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
+| four contexts into the queue being read | >= 99 beats per 100 cycles | 96.8 (open) | 96.8 (open) | bench four_contexts |
+| latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | 13 | bench latency |
+| mutants caught, all / control logic | >= 85% / >= 70% | 83.3% (open) / 90% | 83.3% (open) / 90% | sign-off mutants |
+| line and branch coverage | >= 90% | 98.7% / 98.8% | 98.7% / 98.8% | sign-off coverage |
+| power, workload at TT | reported | 203.3 mW | 203.3 mW | sign-off power |
+| cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,085 synthesized, 88,835 placed | 59,085 synthesized, 88,854 placed | sign-off size, placement |
+| B0: instances added or moved against A0 | <= 3% |  | 0.02% (19 added, 1 moved, 13 resized of 88,854) | make check-eco |
+| B0: hold buffers, share of standard-cell area | <= 10% | 3.01% | 3.01%, none added | make check-eco |
+| B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (16,151 flops) | make check-eco, sign-off frozen |
 
 ## Use
 
