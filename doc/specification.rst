@@ -111,8 +111,10 @@ alternates between the two banks across message boundaries. At allocation the qu
 bank register advances by the parity of the message's beat count. It is 0 after a core reset.
 Slots are allocated round robin. A queue offers the first free slot after the one it allocated
 last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
-so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. No port shows
-which slot holds a message, and the testbench does not check this order.
+so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. A queue holds at
+most eight messages and frees them in order unless one is cut short, so the next slot in this order
+is always free and the order runs on without a gap. No port shows which slot holds a message, so the
+testbench checks the order at the write rows of the bank macros (Verification below).
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is
@@ -1207,6 +1209,14 @@ eight random start states with every assertion enabled (``make reset-seeds``, pa
 run checks the first edge at which each ready output is high after a reset, and the AXI4-Lite master
 presents a write's address and data together or apart in either order, with random gaps and random
 response ready, except in the rate and latency runs.
+
+Every run also checks the slot order after a core reset. A probe bound to each bank macro model sees
+the rows that are written, and so the slot of each write. A message's first write can follow first
+writes of messages allocated after it, because its context may pause before the rest of its first
+beat arrives, but never by eight messages or more, since a queue holds eight. A write to a slot not
+yet written since the reset or in the current pass round the slots must therefore lie less than eight
+slots after the oldest slot not yet written. The check stops for a queue from a message cut short
+after its allocation until the next core reset, because that slot is freed out of order.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at

@@ -5,6 +5,10 @@ module amu_tb;
   import amu_ref_model::*;
   import amu_tb_agents::*;
 
+  // slot order after a reset, read at every bank macro (see amu_tb_slots)
+  bind fakeram7_64x256 amu_tb_bank_probe u_slot_probe (.*);
+  int slot_errors_reported = 0;
+
   localparam int CONTROL_TIMEOUT = 400;
   localparam longint SWEEP_CYCLES = 256;
   localparam int CORE_RESET_MIN = 16;
@@ -316,6 +320,12 @@ module amu_tb;
 
     cycle = cycle + 1;
     model.start_cycle(cycle);
+    if (amu_tb_slots::errors != slot_errors_reported) begin
+      if (slot_errors_reported == 0) begin
+        model.fail(amu_tb_slots::first_error);
+      end
+      slot_errors_reported = amu_tb_slots::errors;
+    end
     if (cycle > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
       $display("BENCH FAIL");
@@ -960,6 +970,7 @@ module amu_tb;
     crd_valid = 1'b0;
     core_epoch++;
     core_reset_cycle = cycle;
+    amu_tb_slots::core_reset_on();
     core_ready_seen = 1'b0;
     first_ready_cycle = -1;
   endtask
@@ -967,6 +978,7 @@ module amu_tb;
   task automatic core_reset_off();
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
+    amu_tb_slots::core_reset_off();
   endtask
 
   // the control master shares rst_ctrl_n and drops its valids as the reset asserts; it also moves address
@@ -1130,6 +1142,15 @@ module amu_tb;
     check_counters();
     return_all_credits();
     wait_cycles(8);
+    // the slot check must have seen all 16 bank macros and, where messages were read, checked them
+    if (amu_tb_slots::probes != 2 * amu_tb_slots::NUM_QUEUES) begin
+      model.fail($sformatf("slot probe bound to %0d bank macros, not %0d", amu_tb_slots::probes,
+                           2 * amu_tb_slots::NUM_QUEUES));
+    end
+    if (dispatch_beats > 0 && amu_tb_slots::messages_checked == 0) begin
+      model.fail("slot probe checked no message");
+    end
+    $display("slot order checked for %0d messages", amu_tb_slots::messages_checked);
     if (model.failures == 0) begin
       $display("%s: %0d packets, %0d ingress beats, %0d dispatch beats in %0d cycles", test_name, model.packets,
                ingress_beats, dispatch_beats, cycle);

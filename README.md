@@ -48,8 +48,6 @@ Weaknesses found and listed:
   the integration notes tell the top to allow 25 ps more on every output or to time the block flat.
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
-- The specification's slot order after a reset has no bench check, since a check of the bank rows cannot
-  build in the flattened mutant and gate-level runs.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
