@@ -7,7 +7,7 @@ include flow/flow.mk
 include flow/b0.mk
 
 .PHONY: all synth equiv-synth equiv-place bench reset-seeds xcheck model early early-synth ci signoff clean handoff \
-	handoff-update handoff-check
+	handoff-update handoff-check handoff-compare
 
 all: synth
 
@@ -100,6 +100,31 @@ handoff-update:
 # one constraint file against the last build's timing: make handoff-check SDC=FILE MODE=func CORNER=SS
 handoff-check:
 	$(HANDOFF_ENV) scripts/handoff.sh check $(SDC) $(MODE) $(CORNER)
+
+# one corner's timing view, as a cell in a top, against flat timing of the same set:
+# make handoff-compare REVISION=A0 CORNER=SS, on another set with HANDOFF_FOLDER=.../handoff/A0.
+# Each figure may differ by 5 ps. HANDOFF_COMPARE_DERATE=0 leaves the top's derates out, which must fail.
+HANDOFF_FOLDER ?= $(HANDOFF_OUT)
+HANDOFF_COMPARE_DERATE ?= 1
+HANDOFF_COMPARE_OUT = $(BUILD)/handoff_compare/$(REVISION)_$(CORNER)
+HANDOFF_COMPARE_ENV = HANDOFF_REVISION=$(REVISION) HANDOFF_CORNER=$(CORNER) HANDOFF_FOLDER=$(abspath $(HANDOFF_FOLDER)) \
+	HANDOFF_COMPARE_OUT=$(abspath $(HANDOFF_COMPARE_OUT)) HANDOFF_COMPARE_DERATE=$(HANDOFF_COMPARE_DERATE) \
+	HANDOFF_COMPARE_PS=5 PLATFORM_DIR=$(PLATFORM_DIR)
+
+handoff-compare:
+	@case "$(CORNER)" in SS|TT|FF) ;; *) echo "handoff-compare: FAIL, CORNER is SS, TT or FF"; exit 1;; esac
+	rm -rf $(HANDOFF_COMPARE_OUT)
+	mkdir -p $(HANDOFF_COMPARE_OUT)
+	@for step in flat view; do \
+	  echo "handoff-compare: $$step timing, log in $(HANDOFF_COMPARE_OUT)/$$step.log"; \
+	  if ! $(HANDOFF_COMPARE_ENV) HANDOFF_COMPARE_STEP=$$step timeout 1800 sta -no_splash -exit \
+	      scripts/handoff_compare.tcl > $(HANDOFF_COMPARE_OUT)/$$step.log 2>&1; then \
+	    echo "handoff-compare: FAIL, $$step timing, last lines of its log:"; \
+	    tail -n 15 $(HANDOFF_COMPARE_OUT)/$$step.log; \
+	    exit 1; \
+	  fi; \
+	done
+	@$(HANDOFF_COMPARE_ENV) HANDOFF_COMPARE_STEP=compare sta -no_splash -exit scripts/handoff_compare.tcl
 
 # own checks, on the final layout
 # flow.mk's CHECK_DEF names the latest stage for check-floorplan, so the final DEF is taken here unless
