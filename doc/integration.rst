@@ -302,8 +302,9 @@ SRAM macros
 The 19 macros (16 fakeram7_64x256 banks, one fakeram7_256x32 handler table and two fakeregfile_128x64
 state files) have one Liberty view, at typical conditions, which serves every corner. The constraints
 therefore derate their cell delays by 10% early and late in place of the 5% on-chip variation of the
-other cells. The timing views include these derates and the 5%, so a top that derates the block's
-model again counts them twice. Slack through the macros is an estimate.
+other cells. The setup and hold arcs of the timing views include these derates and the 5%, and
+their clock-to-output arcs include neither, so a top derates the view's cell as its own cells (see
+Hand-off views). Slack through the macros is an estimate.
 
 Revisions
 ---------
@@ -406,11 +407,28 @@ block's constraints in every path group and at every port bus. ``make handoff-ch
 CORNER=SS`` repeats that check for one file.
 
 The timing models are written from constraints without the input driver, because a model would
-otherwise count the driver of the clock port into every arc. The A0 view at SS of the earlier layout
-route-2 was compared with flat timing of the netlist under the same constraints. It gives the setup
-requirement of ``ing_tvalid`` within 1 ps (162.0 ps against 161.6 ps from the clock pin, uncertainty
-aside), but its clock-to-output arcs are 23 ps early (``crd_ready`` 466.3 ps against 489.3 ps,
-``ing_tready`` 475.0 ps against 498.4 ps, at 5 fF). The cause has not been found, and the comparison
-has not been repeated on the views of route-8 and b0-2. Until it is, a top that times the block by
-its view must allow 25 ps more on every output, or time the block flat from the netlist, the SPEF
-and the constraint files of the same corner.
+otherwise count the driver of the clock port into every arc. Their clock-to-output arcs carry the
+block's delays without on-chip variation, while their setup and hold arcs include the block's derates.
+A top must therefore derate the view's cell by the block's 5% late and early, as it derates
+its own cells, and must not add a cell-check derate to it. With that derate, ``make handoff-compare
+REVISION=A0 CORNER=SS`` (or ``B0``, ``FF``) gives every output's latest and earliest arrival within
+1.0 ps of flat timing of the netlist, the SPEF and the constraint file of the same corner. Two
+differences remain, and the comparison fails on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - View less flat
+     - Use in a top
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - +247.4 ps at SS, +153.7 ps at FF (later)
+     - The view states the 500 ps bound as a setup check that credits the synchronizers' clock
+       insertion, so it is optimistic. The reset pins must be timed flat.
+   * - Some ``ing_tdata`` bits, 15 ``ing_tkeep`` bits and single ``axil_*`` inputs
+     - Up to 16.5 ps at SS, 8.4 ps at FF (tighter)
+     - The view's setup and hold requirements are tighter than flat, so it is safe. A top that
+       misses by less than this can time the block flat.
+
+Every other input requirement agrees within 5 ps.

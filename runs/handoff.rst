@@ -61,9 +61,108 @@ cell), in the ingress inputs' setup at SS, and by 0.1 ps in two derated clock ar
      - +599.2 ps, +19.0 ps
 
 The port slacks agree with sign-off's partial runs (``--only parasitics,slack,electrical``) on
-route-8 and b0-2. Not run on these views: sign-off's rebuild check (``--only rebuilt``), the
-comparison of a view with flat timing, and the abstract in a top-level router. The whole sign-off run
+route-8 and b0-2. Not run on these views: sign-off's rebuild check (``--only rebuilt``) and the
+abstract in a top-level router. The whole sign-off run
 of both revisions from commit 02d9785 includes the rebuild check.
+
+Timing views against flat timing
+--------------------------------
+
+``make handoff-compare REVISION=A0 CORNER=SS HANDOFF_FOLDER=.../build/handoff/A0`` times the hand-off
+set of one corner twice in OpenSTA: flat, from ``amu.v``, the SPEF and ``amu_func_SS.sdc``, and as one
+cell of ``amu_SS.lib`` in a generated top whose ports connect straight to the cell's pins. The top
+reads the same constraint file without the reference registers of its port delays, which lie inside
+the view, so it has the same clocks, uncertainty, drivers, loads and ``set_timing_derate`` commands.
+For every output the latest and earliest arrival from the clock edge at the clock port are compared,
+and for every input the latest (setup) and earliest (hold) arrival that it may have, which do not
+depend on the input delay. A figure passes within 5 ps, which is the largest difference that the NLDM
+interpolation of a view and the driver's slew at its clock pin were expected to give, and which is
+below the worst setup slack at any port (+6.2 ps at ``ing_tdata`` in B0 at SS).
+
+The 23 ps on the outputs was the derate. The view's clock-to-output arcs carry the block's delays
+without on-chip variation, and once the top derates the view's cell by the block's 5% late and early,
+every output of both revisions at both corners agrees with flat timing within 1.0 ps. Left out
+(``HANDOFF_COMPARE_DERATE=0``), the same comparison of A0 at SS failed on all 706 output figures (810
+misses in all). The latest arrivals were 23 to 30 ps early (``crd_ready`` 516.5 against 541.6 ps,
+``ing_tready`` 482.7 against 506.1 ps) and the earliest ones 23 to 28 ps late, which is the 5% of the
+arcs in each direction. The setup and hold arcs hold the block's derates
+already, and a cell-delay derate of the top does not change them.
+
+Two kinds of difference remain, and the check fails on them at both corners of both revisions:
+
+- The resets. The block bounds ``rst_core_n`` and ``rst_ctrl_n`` by a maximum delay of 500 ps that
+  ignores clock latency, and its flat path ends at a recovery check (``rst_core_n`` to
+  ``u_reset.u_core_sync.synced_n``, 119.9 ps of data path, 412.6 ps of slack at SS). The view states
+  the pin as a setup check to clk whose value subtracts the synchronizer's clock insertion, so the
+  same bound in a top allows 247.4 ps more at SS and 153.7 ps more at FF. The view is optimistic here.
+- Input requirements of some ``ing_tdata`` bits (114 to 115 figures at SS, 80 to 81 at FF), of 15
+  ``ing_tkeep`` bits at SS and of single ``axil_*`` inputs are up to 16.5 ps tighter in the view than
+  flat, on setup and on hold. The view is pessimistic here. The worst is ``ing_tdata[206]`` hold at SS (flat 180.4 ps through
+  ``u_ingress.u_skid.main_data[206]``, view 196.9 ps) and ``ing_tdata[133]`` setup (flat 751.2 ps
+  to ``u_ingress.u_skid.ing_tready``, view 736.9 ps). Clock reconvergence credit is not the cause, as
+  the flat paths have none. The cause is open.
+
+.. list-table:: Worst difference, view less flat (ps), and figures beyond 5 ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group and figure
+     - A0, SS
+     - A0, FF
+     - B0, SS
+     - B0, FF
+   * - Outputs, latest arrival
+     - +1.0 (0)
+     - +0.7 (0)
+     - +1.0 (0)
+     - +0.7 (0)
+   * - Outputs, earliest arrival
+     - +0.4 (0)
+     - +0.3 (0)
+     - +0.4 (0)
+     - +0.3 (0)
+   * - ``ing_*``, setup
+     - -14.3 (57)
+     - -7.8 (23)
+     - -14.3 (56)
+     - -7.8 (22)
+   * - ``ing_*``, hold
+     - +16.5 (73)
+     - +8.4 (58)
+     - +16.5 (73)
+     - +8.4 (58)
+   * - ``axil_*``, setup
+     - -7.2 (2)
+     - -4.3 (0)
+     - -7.2 (2)
+     - -4.3 (0)
+   * - ``axil_*``, hold
+     - +13.2 (3)
+     - +6.7 (2)
+     - +13.2 (3)
+     - +6.7 (2)
+   * - ``dsp_tready``, ``crd_*``, ``scan_in``, setup and hold
+     - -2.7 (0)
+     - -2.3 (0)
+     - -2.7 (0)
+     - -2.3 (0)
+   * - ``rst_*``, setup
+     - +247.4 (2)
+     - +153.7 (2)
+     - +247.4 (2)
+     - +153.7 (2)
+   * - Figures beyond 5 ps, of 1476
+     - 137
+     - 85
+     - 136
+     - 84
+
+The figures come from ``make handoff-compare`` with ``HANDOFF_FOLDER`` set to the hand-off builds of
+route-8 (A0) and b0-2 (B0), and each run writes ``build/handoff_compare/A0_SS/compare.rpt`` with one
+line per port and figure. The check was seen to fail on bad inputs: with the top's derate left out
+(above), with the outputs of ``crd_ready`` removed from the view's figures (``crd_ready output max
+... view missing ... MISS``), with a figure written as ``542,364`` (``unparsed value``), and with a
+missing view (``/nonexistent/amu_SS.lib is missing``). Not run: the TT views, and the shift mode.
 
 First build on route-2
 ----------------------
@@ -125,10 +224,8 @@ search had been freed by it. Each search is now read before the next one.
      - +611.0 ps, +21.4 ps
 
 The build took 371 s with the machine at a load of 2 to 8, and earlier versions took 387 s at a load of
-15 and 739 s at a load of 28, on at most four sessions of one thread. The SS timing view was read as a cell in a small top in OpenSTA and compared with flat timing of the
-netlist under the constraints without the input driver. The setup requirement of ``ing_tvalid`` agrees
-within 1 ps (162.0 against 161.6 ps), but the clock-to-output arcs are 23 ps early (``crd_ready`` 466.3 against 489.3 ps,
-``ing_tready`` 475.0 against 498.4 ps). A view written by OpenSTA's own command from the same session
-was 12 ps early on the outputs and 31 ps short on the input's setup, so it was not taken instead. The
-cause is open, and the integration notes ask a top for 25 ps more on the outputs. Not checked: the TT
-and FF views against flat timing, the other ports, and the abstract in a top-level router.
+15 and 739 s at a load of 28, on at most four sessions of one thread. A first comparison of the SS
+view with flat timing found its clock-to-output arcs 23 ps early (``crd_ready`` 466.3 against
+489.3 ps), which the comparison below explains. A view written by OpenSTA's own command from the same
+session was 12 ps early on the outputs and 31 ps short on the input's setup, so it was not taken
+instead.
