@@ -388,7 +388,8 @@ each revision are also kept in the repository under ``handoff/A0`` and ``handoff
      - Routed netlist without and with supply connections (fill, decap and tap cells in the latter
        only)
    * - ``amu_SS.spef``, ``amu_TT.spef``, ``amu_FF.spef``
-     - Sign-off's extraction of the final layout
+     - Sign-off's extraction of the final layout. The ASAP7 extraction rules have one RC corner, so
+       the three files are the same and the corners differ only in their cell libraries.
    * - ``amu_func_SS.sdc`` and the other five
      - Constraints of each mode (func, shift) at each corner, every value written out
    * - ``timing_SS.rpt``, ``timing_FF.rpt``

@@ -44,8 +44,12 @@ Open items (signoff/pending, both revisions):
 
 Weaknesses found and listed:
 
-- The Liberty views give clock-to-output about 23 ps earlier than flat timing at SS (runs/handoff.rst);
-  the integration notes tell the top to allow 25 ps more on every output or to time the block flat.
+- The timing views agree with flat timing on every output within 1 ps once a top derates the view's
+  cell as its own cells, but `make handoff-compare` fails on two differences (runs/handoff.rst): the
+  view turns the 500 ps bound on the reset pins into a setup check that credits the synchronizers'
+  clock insertion (about 247 ps optimistic at SS), so the integration notes have the reset pins timed
+  flat, and some `ing_*` and `axil_*` input requirements are up to 16.5 ps tighter than flat (safe),
+  with the cause open.
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
@@ -93,6 +97,7 @@ Weaknesses found and listed:
 | `make xcheck` | the four-state reset check |
 | `make own-checks` | clock insertion, skew and slew, SLVT share and scan shift on the final layout |
 | `make handoff REVISION=A0` | the hand-off views of a revision (A0 or B0) in `build/handoff`, from its routed database and sign-off's extraction; `make handoff-update` copies the LEF, Liberty and timing reports into `handoff/` |
+| `make handoff-compare REVISION=A0 CORNER=SS` | one corner's timing view, as a cell in a small top, against flat timing of the same hand-off set, port by port within 5 ps |
 
 The sign-off command `signoff` must be installed; it is the judge of the design and is not part of
 this repository. The four tools that run synthesis, place and route, simulation and equivalence are
