@@ -1210,6 +1210,16 @@ run checks the first edge at which each ready output is high after a reset, and 
 presents a write's address and data together or apart in either order, with random gaps and random
 response ready, except in the rate and latency runs.
 
+The latency run also checks the pacing of a beat that waits on the port. A beat of three or four
+8-byte messages enters an empty ingress on one context, and a beat of one step with one write or
+none waits on another context from the next cycle. The steps ahead take cycles 2 to 5 of the first
+beat at most. Accepted at the second edge after the first beat, the waiting beat has its step in
+cycle 6 at the latest and its write in cycle 7, six cycles after the cycle in which it first waits.
+The rule for a waiting beat therefore admits it at once, and because ``ing_tready`` is a register
+the bench requires the beat to be accepted no later than that edge, for every pair of contexts. The
+limit for an idle port could not admit it there behind four headers, whose steps would still need
+four cycles.
+
 Every run also checks the slot order after a core reset. A probe bound to each bank macro model sees
 the rows that are written, and so the slot of each write. A message's first write can follow first
 writes of messages allocated after it, because its context may pause before the rest of its first

@@ -167,6 +167,7 @@ module amu_tb;
   int      burst_used[16];
   int      burst_parked;
   int      burst_source;
+  int      waiting_checked;
 
   // handlers known valid, by queue and by core
   int      all_handlers[$];
@@ -1670,6 +1671,64 @@ module amu_tb;
     transport.idle_percent = 0;
   endtask
 
+  // The beat ahead enters an empty ingress and the one-step beat waits from the next cycle. Its write
+  // ends at most six cycles after that cycle, so ing_tready must rise for it at once.
+  task automatic latency_waiting_beat(int ahead_context, int waiting_context, int headers, bit crossing);
+    amu_batch items[$];
+    int ahead[$];
+    int waiting[$];
+    int edges;
+    int ahead_edge;
+    int waiting_edge;
+    string kind;
+    string what;
+
+    repeat (headers) begin
+      ahead.push_back(0);
+    end
+    waiting = crossing ? '{40} : '{24};
+    kind = crossing ? "one step and no write" : "one step and one write";
+    what = $sformatf("beat of %s on context %0d waiting behind %0d headers on context %0d", kind, waiting_context,
+                     headers, ahead_context);
+    burst_begin();
+    items.push_back(burst_batch(ahead_context, ahead));
+    items.push_back(burst_batch(waiting_context, waiting, crossing ? 1 : -1));
+    if (crossing) begin
+      items.push_back(burst_rest(waiting_context));
+    end
+    transport.mode = CONTEXT_IN_ORDER;
+    foreach (items[i]) begin
+      transport.push_ordered(items[i]);
+    end
+
+    edges = 0;
+    ahead_edge = -1;
+    waiting_edge = -1;
+    while (waiting_edge < 0 && edges < 200) begin
+      @(posedge clk);
+      edges++;
+      if (ahead_edge >= 0 && edges == ahead_edge + 1 && !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
+        model.fail($sformatf("bench: %s, not on the port after the beat ahead", what));
+      end
+      if (ing_tvalid && ing_tready === 1'b1) begin
+        if (ahead_edge < 0 && ing_tid == 2'(ahead_context)) begin
+          ahead_edge = edges;
+        end else if (ahead_edge >= 0 && ing_tid == 2'(waiting_context)) begin
+          waiting_edge = edges;
+        end
+      end
+    end
+    if (waiting_edge < 0) begin
+      model.fail($sformatf("%s: not accepted within 200 cycles", what));
+    end else if (waiting_edge - ahead_edge > 2) begin
+      model.fail($sformatf("%s: accepted %0d edges after the beat ahead, at most 2", what,
+                           waiting_edge - ahead_edge));
+    end
+    waiting_checked++;
+    burst_end(what);
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
   task automatic latency_sequences();
     amu_batch items[$];
     int lengths[$];
@@ -1793,6 +1852,16 @@ module amu_tb;
           items.push_back(burst_rest(x));
           items.push_back(burst_batch(next_context(x, other), four));
           latency_sequence($sformatf("five writes after a header at byte %0d", header), items);
+        end
+      end
+    end
+
+    // a one-step beat waiting behind three or four headers
+    for (int x = 0; x < 4; x++) begin
+      for (int other = 1; other < 4; other++) begin
+        for (int headers = 3; headers <= 4; headers++) begin
+          latency_waiting_beat(x, (x + other) % 4, headers, 1'b0);
+          latency_waiting_beat(x, (x + other) % 4, headers, 1'b1);
         end
       end
     end
@@ -1975,7 +2044,9 @@ module amu_tb;
     end
 
     // several contexts at once
+    waiting_checked = 0;
     latency_sequences();
+    $display("latency: %0d beats checked while waiting on the port", waiting_checked);
     latency_split_headers();
     transport.mode = CONTEXT_RANDOM;
     model.keep_recent = 1'b0;
