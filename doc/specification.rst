@@ -1218,6 +1218,14 @@ yet written since the reset or in the current pass round the slots must therefor
 slots after the oldest slot not yet written. The check stops for a queue from a message cut short
 after its allocation until the next core reset, because that slot is freed out of order.
 
+``+test=four_contexts`` ends with two sequences in which the host holds ``dsp_tready`` low while the read
+engine waits for a message's last beat, so that its bank stays wanted. In the first, later messages of
+that queue bring 12 beats for the wanted bank, and every one after the fourth is a forced write, whose data
+the reference model checks at dispatch. In the second, entries of another queue wait on a bank with the
+wanted bank's number. Such an entry is free, so it is written in any cycle in which stage A brings nothing,
+and 16 cycles after the last ingress beat the bank probes must have seen every beat of that queue written
+while dispatch is still stopped.
+
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at
 commit 0b8b883 (seed 1, random start state).

@@ -150,6 +150,7 @@ module amu_tb;
   bit      dispatch_active;
   longint  dispatch_first_cycle;
   bit      dispatch_held;
+  longint  dispatch_limit = -1;
   logic [255:0] held_tdata;
   logic [31:0]  held_tkeep;
   logic [3:0]   held_tdest;
@@ -422,6 +423,10 @@ module amu_tb;
       transport.step(ingress_accepted, random, next_ing_tvalid, next_ing_tid, next_ing_tdata, next_ing_tkeep,
                      next_ing_tlast);
       host.step(credit_accepted, random, next_dsp_tready, next_crd_valid, next_crd_core, next_crd_count);
+      // the wanted-bank sequences stop the host after a given number of beats
+      if (dispatch_limit >= 0 && dispatch_beats >= dispatch_limit) begin
+        next_dsp_tready = 1'b0;
+      end
     end
 
     if (model.failures >= MAX_REPORTS) begin
@@ -2116,8 +2121,157 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
-  // the two-context case runs first, so that both share one run. the spread traffic is only printed, to
-  // tell an ingress limit from a dispatch limit.
+  function automatic int handler_core(int handler);
+    return int'(model.table_value[handler][26:23]);
+  endfunction
+
+  // a handler of the queue whose core no handler of the other queues listed uses, or -1
+  function automatic int lone_core_handler(int queue, int others[$]);
+    bit shared;
+    foreach (queue_handlers[queue][i]) begin
+      shared = 1'b0;
+      foreach (others[k]) begin
+        foreach (queue_handlers[others[k]][j]) begin
+          shared = shared || handler_core(queue_handlers[others[k]][j]) == handler_core(queue_handlers[queue][i]);
+        end
+      end
+      if (!shared) begin
+        return queue_handlers[queue][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic push_message(int context_id, int handler, int length);
+    amu_batch batch;
+    batch = new(context_id);
+    batch.add_message(random, handler, random.below(NUM_SOURCES), length);
+    transport.push(batch);
+  endtask
+
+  // queue 1's beats must reach their banks while queue 0 is read and its bank is wanted. both queues first
+  // end on one bank, so that a seven-beat message A of queue 1 and a seven-beat message D of queue 0 end on
+  // one bank too (bank w). the host stops with the read engine on A's last beat, while an eight-beat message
+  // C of queue 1 leaves its four beats for bank w in the buffer; a one-beat message B, whose core has no
+  // credit, stays head of queue 1, so C's beats never become urgent. the host then takes seven beats, the
+  // engine moves on to D and stops on D's last beat, and beats of queue 2 (no credit either) keep stage A
+  // busy in between, so C's beats still wait. once ingress is idle they are free and must be written,
+  // although dispatch stays stopped.
+  task automatic run_other_queue_wait();
+    int handler_a;
+    int handler_b;
+    int handler_d;
+    int handler_filler;
+    int core_b;
+    int core_filler;
+    int expected;
+    longint writes_start;
+
+    handler_b = lone_core_handler(1, '{0, 2});
+    handler_filler = lone_core_handler(2, '{0, 1});
+    if (handler_b < 0 || handler_filler < 0) begin
+      model.fail("bench: no handler with a core of its own for the wanted-bank sequence");
+      return;
+    end
+    core_b = handler_core(handler_b);
+    core_filler = handler_core(handler_filler);
+    handler_a = -1;
+    handler_d = -1;
+    foreach (queue_handlers[1][i]) begin
+      if (handler_core(queue_handlers[1][i]) != core_b && handler_core(queue_handlers[1][i]) != core_filler) begin
+        handler_a = queue_handlers[1][i];
+      end
+    end
+    foreach (queue_handlers[0][i]) begin
+      if (handler_core(queue_handlers[0][i]) != core_b && handler_core(queue_handlers[0][i]) != core_filler) begin
+        handler_d = queue_handlers[0][i];
+      end
+    end
+    if (handler_a < 0 || handler_d < 0) begin
+      model.fail("bench: no handler for the wanted-bank sequence");
+      return;
+    end
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    push_message(0, handler_d, 8);
+    push_message(0, handler_a, 8);
+    wait_idle();
+    if (amu_tb_slots::last_bank[0] != amu_tb_slots::last_bank[1]) begin
+      push_message(0, handler_a, 8);
+      wait_idle();
+    end
+    set_limit(core_b, 0);
+    set_limit(core_filler, 0);
+    writes_start = amu_tb_slots::bank_writes[1];
+    amu_tb_slots::counting = 1'b1;
+
+    dispatch_limit = dispatch_beats;
+    push_message(0, handler_a, 7 * 32 - 8);
+    wait_cycles(40);
+    push_message(0, handler_b, 8);
+    push_message(0, handler_a, 8 * 32 - 8);
+    push_message(1, handler_d, 7 * 32 - 8);
+    wait_cycles(40);
+
+    for (int i = 0; i < 4; i++) begin
+      push_message(2, handler_filler, 8 * 32 - 8);
+    end
+    wait_cycles(6);
+    dispatch_limit = dispatch_beats + 7;
+    while (transport.busy()) begin
+      @(posedge clk);
+    end
+    wait_cycles(16);
+
+    expected = 7 + 1 + 8;
+    if (amu_tb_slots::bank_writes[1] - writes_start != expected) begin
+      model.fail($sformatf("queue 1 took %0d of its %0d bank writes by 16 cycles after ingress went idle, while only queue 0 was read",
+                           amu_tb_slots::bank_writes[1] - writes_start, expected));
+    end
+    amu_tb_slots::counting = 1'b0;
+    if (amu_tb_slots::other_queue_held >= 0) begin
+      $display("wanted bank of queue 0: %0d cycles with a beat of another queue on that bank number",
+               amu_tb_slots::other_queue_held);
+    end
+
+    dispatch_limit = -1;
+    set_limit(core_b, 255);
+    set_limit(core_filler, 255);
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // the host stops with the read engine on the last beat of a seven-beat message of queue 0, so that bank
+  // stays wanted. three eight-beat messages of queue 0 from three contexts then bring 12 beats for it, more
+  // than the four entries hold, so every one after the fourth must be a forced write over the oldest entry.
+  task automatic run_forced_writes(int order);
+    transport.mode = order;
+    dispatch_limit = dispatch_beats;
+    amu_tb_slots::counting = 1'b1;
+    push_message(0, pick(queue_handlers[0]), 7 * 32 - 8);
+    wait_cycles(40);
+    for (int x = 1; x < 4; x++) begin
+      push_message(x, pick(queue_handlers[0]), 8 * 32 - 8);
+    end
+    wait_cycles(80);
+    amu_tb_slots::counting = 1'b0;
+    dispatch_limit = -1;
+    wait_idle();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  task automatic run_wanted_bank();
+    run_other_queue_wait();
+    amu_tb_slots::forced_writes = (amu_tb_slots::forced_writes < 0) ? -1 : 0;
+    run_forced_writes(CONTEXT_ROUND_ROBIN);
+    run_forced_writes(CONTEXT_RANDOM);
+    if (amu_tb_slots::forced_writes >= 0) begin
+      $display("wanted bank filled: %0d forced writes", amu_tb_slots::forced_writes);
+    end
+  endtask
+
+  // the two-context case runs first, so that both share one run, and the wanted-bank sequences run last,
+  // so that the rate windows see the same traffic as before. the spread traffic is only printed, to tell an
+  // ingress limit from a dispatch limit.
   task automatic test_four_contexts();
     real in_turn;
     real random_order;
@@ -2128,6 +2282,7 @@ module amu_tb;
     run_four_context_rate(CONTEXT_RANDOM, 1'b0, random_order);
     run_four_context_rate(CONTEXT_ROUND_ROBIN, 1'b1, spread);
     $display("FIGURE four_context_beat_rate_pct %0.1f", (in_turn < random_order) ? in_turn : random_order);
+    run_wanted_bank();
   endtask
 
   task automatic test_drops();

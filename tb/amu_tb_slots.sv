@@ -27,6 +27,16 @@ package amu_tb_slots;
   int    probes;
   bit    trace = $test$plusargs("slot_trace");
 
+  // writes seen at each queue's two banks since time zero, and the bank of the latest one
+  longint bank_writes [NUM_QUEUES];
+  int     last_bank [NUM_QUEUES];
+
+  // write buffer events for the bench's report, counted while counting is set by a probe that only the RTL
+  // builds bind (tb/amu_tb_buffer_probe.sv); -1 where no probe is bound
+  bit    counting;
+  int    forced_writes = -1;
+  int    other_queue_held = -1;
+
   function automatic void report(string text);
     errors++;
     if (errors == 1) begin
@@ -58,7 +68,7 @@ package amu_tb_slots;
   endfunction
 
   // a write to a bank of the queue
-  function automatic void bank_write(int queue, int row, string where);
+  function automatic void bank_write(int queue, int bank, int row, string where);
     int slot;
     int ahead;
     if (in_reset) begin
@@ -68,6 +78,8 @@ package amu_tb_slots;
       report($sformatf("slot probe %s: queue %0d out of range", where, queue));
       return;
     end
+    bank_writes[queue]++;
+    last_bank[queue] = bank;
     if (!checking[queue]) begin
       return;
     end
@@ -136,19 +148,21 @@ module amu_tb_bank_probe (
 
   string where;
   int    queue;
+  int    bank;
 
   initial begin
     where = $sformatf("%m");
     queue = amu_tb_slots::index_after(where, "g_queue");
-    if (queue < 0) begin
-      amu_tb_slots::report($sformatf("slot probe %s: no queue index in the instance name", where));
+    bank = amu_tb_slots::index_after(where, "g_bank");
+    if (queue < 0 || bank < 0) begin
+      amu_tb_slots::report($sformatf("slot probe %s: no queue or bank index in the instance name", where));
     end
     amu_tb_slots::probes++;
   end
 
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1) begin
-      amu_tb_slots::bank_write(queue, int'(addr_in), where);
+      amu_tb_slots::bank_write(queue, bank, int'(addr_in), where);
     end
   end
 
