@@ -2127,16 +2127,18 @@ module amu_tb;
 
   // a handler of the queue whose core no handler of the other queues listed uses, or -1
   function automatic int lone_core_handler(int queue, int others[$]);
+    int handler;
     bit shared;
-    foreach (queue_handlers[queue][i]) begin
+    for (int i = 0; i < queue_handlers[queue].size(); i++) begin
+      handler = queue_handlers[queue][i];
       shared = 1'b0;
-      foreach (others[k]) begin
-        foreach (queue_handlers[others[k]][j]) begin
-          shared = shared || handler_core(queue_handlers[others[k]][j]) == handler_core(queue_handlers[queue][i]);
+      for (int k = 0; k < others.size(); k++) begin
+        for (int j = 0; j < queue_handlers[others[k]].size(); j++) begin
+          shared = shared || handler_core(queue_handlers[others[k]][j]) == handler_core(handler);
         end
       end
       if (!shared) begin
-        return queue_handlers[queue][i];
+        return handler;
       end
     end
     return -1;
@@ -2177,13 +2179,13 @@ module amu_tb;
     core_filler = handler_core(handler_filler);
     handler_a = -1;
     handler_d = -1;
-    foreach (queue_handlers[1][i]) begin
-      if (handler_core(queue_handlers[1][i]) != core_b && handler_core(queue_handlers[1][i]) != core_filler) begin
+    for (int i = 0; i < queue_handlers[1].size(); i++) begin
+      if (!(handler_core(queue_handlers[1][i]) inside {core_b, core_filler})) begin
         handler_a = queue_handlers[1][i];
       end
     end
-    foreach (queue_handlers[0][i]) begin
-      if (handler_core(queue_handlers[0][i]) != core_b && handler_core(queue_handlers[0][i]) != core_filler) begin
+    for (int i = 0; i < queue_handlers[0].size(); i++) begin
+      if (!(handler_core(queue_handlers[0][i]) inside {core_b, core_filler})) begin
         handler_d = queue_handlers[0][i];
       end
     end
