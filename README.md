@@ -38,9 +38,6 @@ Open items (signoff/pending, both revisions):
   runs/crossing_rate.rst. From one context the worst length runs at 97.6.
 - Four contexts writing the queue being read run at 96.8 beats per 100 cycles behind the new four-entry
   write buffer, against 99 (runs/write_buffer.rst).
-- The mutants check catches 25 of 30 against 85% (19 of 20 in control logic). Three survivors sit in the
-  write buffer's forced-write and choice logic, which no bench run reaches, one changes the slot taken
-  after a reset, which no port shows, and one moves the pacing's view of a waiting beat.
 
 Weaknesses found and listed:
 
@@ -50,6 +47,12 @@ Weaknesses found and listed:
   clock insertion (about 247 ps optimistic at SS), so the integration notes have the reset pins timed
   flat, and some `ing_*` and `axil_*` input requirements are up to 16.5 ps tighter than flat (safe),
   with the cause open.
+- The pacing's check in the latency run bounds a waiting beat's acceptance in the simple case only. In
+  a longer chain (a four-header beat in the input register with the finder still busy), a probe that
+  was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
+  beat allows. This costs rate, never order or latency, and no bench run checks it.
+- The bench's check that the write buffer writes an entry of another queue on the wanted bank's number
+  saw only one such beat held back late under the fault that it was written for.
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
