@@ -62,7 +62,6 @@
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeregfile_128x64.sv",
-      "tb/amu_tb_slots.sv",
       "tb/amu_ref_model.sv",
       "tb/amu_tb_agents.sv",
       "tb/amu_tb.sv"

@@ -113,8 +113,8 @@ Slots are allocated round robin. A queue offers the first free slot after the on
 last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
 so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. A queue holds at
 most eight messages and frees them in order unless one is cut short, so the next slot in this order
-is always free and the order runs on without a gap. No port shows which slot holds a message, so the
-testbench checks the order at the write rows of the bank macros (Verification below).
+is always free and the order runs on without a gap. No port shows which slot holds a message, and the
+testbench, which sees the design only at its ports, does not check this order.
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is
@@ -1220,21 +1220,12 @@ the bench requires the beat to be accepted no later than that edge, for every pa
 limit for an idle port could not admit it there behind four headers, whose steps would still need
 four cycles.
 
-Every run also checks the slot order after a core reset. A probe bound to each bank macro model sees
-the rows that are written, and so the slot of each write. A message's first write can follow first
-writes of messages allocated after it, because its context may pause before the rest of its first
-beat arrives, but never by eight messages or more, since a queue holds eight. A write to a slot not
-yet written since the reset or in the current pass round the slots must therefore lie less than eight
-slots after the oldest slot not yet written. The check stops for a queue from a message cut short
-after its allocation until the next core reset, because that slot is freed out of order.
-
-``+test=four_contexts`` ends with two sequences in which the host holds ``dsp_tready`` low while the read
-engine waits for a message's last beat, so that its bank stays wanted. In the first, later messages of
-that queue bring 12 beats for the wanted bank, and every one after the fourth is a forced write, whose data
-the reference model checks at dispatch. In the second, entries of another queue wait on a bank with the
-wanted bank's number. Such an entry is free, so it is written in any cycle in which stage A brings nothing,
-and 16 cycles after the last ingress beat the bank probes must have seen every beat of that queue written
-while dispatch is still stopped.
+``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
+which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so
+that its bank stays wanted. Later messages of that queue bring 12 beats for the wanted bank, and
+every one after the fourth is a forced write, whose data the reference model checks at dispatch.
+The rule that an entry of another queue on the wanted bank's number is written when stage A brings
+nothing shows at no port, and the testbench does not check it.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at

@@ -381,8 +381,6 @@ package amu_ref_model;
         end
         PARSE_ARGUMENTS: begin
           count_error(ERR_TRUNCATED);
-          // its slot is freed out of order, so that queue's slot order is no longer checked
-          amu_tb_slots::message_cut(building[context_id].queue);
         end
         PARSE_SKIP: begin
           fail($sformatf("bench: context %0d cut a dropped message", context_id));

@@ -5,10 +5,6 @@ module amu_tb;
   import amu_ref_model::*;
   import amu_tb_agents::*;
 
-  // slot order after a reset, read at every bank macro (see amu_tb_slots)
-  bind fakeram7_64x256 amu_tb_bank_probe u_slot_probe (.*);
-  int slot_errors_reported = 0;
-
   localparam int CONTROL_TIMEOUT = 400;
   localparam longint SWEEP_CYCLES = 256;
   localparam int CORE_RESET_MIN = 16;
@@ -322,12 +318,6 @@ module amu_tb;
 
     cycle = cycle + 1;
     model.start_cycle(cycle);
-    if (amu_tb_slots::errors != slot_errors_reported) begin
-      if (slot_errors_reported == 0) begin
-        model.fail(amu_tb_slots::first_error);
-      end
-      slot_errors_reported = amu_tb_slots::errors;
-    end
     if (cycle > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
       $display("BENCH FAIL");
@@ -976,7 +966,6 @@ module amu_tb;
     crd_valid = 1'b0;
     core_epoch++;
     core_reset_cycle = cycle;
-    amu_tb_slots::core_reset_on();
     core_ready_seen = 1'b0;
     first_ready_cycle = -1;
   endtask
@@ -984,7 +973,6 @@ module amu_tb;
   task automatic core_reset_off();
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
-    amu_tb_slots::core_reset_off();
   endtask
 
   // the control master shares rst_ctrl_n and drops its valids as the reset asserts; it also moves address
@@ -1148,15 +1136,6 @@ module amu_tb;
     check_counters();
     return_all_credits();
     wait_cycles(8);
-    // the slot check must have seen all 16 bank macros and, where messages were read, checked them
-    if (amu_tb_slots::probes != 2 * amu_tb_slots::NUM_QUEUES) begin
-      model.fail($sformatf("slot probe bound to %0d bank macros, not %0d", amu_tb_slots::probes,
-                           2 * amu_tb_slots::NUM_QUEUES));
-    end
-    if (dispatch_beats > 0 && amu_tb_slots::messages_checked == 0) begin
-      model.fail("slot probe checked no message");
-    end
-    $display("slot order checked for %0d messages", amu_tb_slots::messages_checked);
     if (model.failures == 0) begin
       $display("%s: %0d packets, %0d ingress beats, %0d dispatch beats in %0d cycles", test_name, model.packets,
                ingress_beats, dispatch_beats, cycle);
@@ -2192,125 +2171,11 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
-  function automatic int handler_core(int handler);
-    return int'(model.table_value[handler][26:23]);
-  endfunction
-
-  // a handler of the queue whose core no handler of the other queues listed uses, or -1
-  function automatic int lone_core_handler(int queue, int others[$]);
-    int handler;
-    bit shared;
-    for (int i = 0; i < queue_handlers[queue].size(); i++) begin
-      handler = queue_handlers[queue][i];
-      shared = 1'b0;
-      for (int k = 0; k < others.size(); k++) begin
-        for (int j = 0; j < queue_handlers[others[k]].size(); j++) begin
-          shared = shared || handler_core(queue_handlers[others[k]][j]) == handler_core(handler);
-        end
-      end
-      if (!shared) begin
-        return handler;
-      end
-    end
-    return -1;
-  endfunction
-
   task automatic push_message(int context_id, int handler, int length);
     amu_batch batch;
     batch = new(context_id);
     batch.add_message(random, handler, random.below(NUM_SOURCES), length);
     transport.push(batch);
-  endtask
-
-  // queue 1's beats must reach their banks while queue 0 is read and its bank is wanted. both queues first
-  // end on one bank, so that a seven-beat message A of queue 1 and a seven-beat message D of queue 0 end on
-  // one bank too (bank w). the host stops with the read engine on A's last beat, while an eight-beat message
-  // C of queue 1 leaves its four beats for bank w in the buffer; a one-beat message B, whose core has no
-  // credit, stays head of queue 1, so C's beats never become urgent. the host then takes seven beats, the
-  // engine moves on to D and stops on D's last beat, and beats of queue 2 (no credit either) keep stage A
-  // busy in between, so C's beats still wait. once ingress is idle they are free and must be written,
-  // although dispatch stays stopped.
-  task automatic run_other_queue_wait();
-    int handler_a;
-    int handler_b;
-    int handler_d;
-    int handler_filler;
-    int core_b;
-    int core_filler;
-    int expected;
-    longint writes_start;
-
-    handler_b = lone_core_handler(1, '{0, 2});
-    handler_filler = lone_core_handler(2, '{0, 1});
-    if (handler_b < 0 || handler_filler < 0) begin
-      model.fail("bench: no handler with a core of its own for the wanted-bank sequence");
-      return;
-    end
-    core_b = handler_core(handler_b);
-    core_filler = handler_core(handler_filler);
-    handler_a = -1;
-    handler_d = -1;
-    for (int i = 0; i < queue_handlers[1].size(); i++) begin
-      if (!(handler_core(queue_handlers[1][i]) inside {core_b, core_filler})) begin
-        handler_a = queue_handlers[1][i];
-      end
-    end
-    for (int i = 0; i < queue_handlers[0].size(); i++) begin
-      if (!(handler_core(queue_handlers[0][i]) inside {core_b, core_filler})) begin
-        handler_d = queue_handlers[0][i];
-      end
-    end
-    if (handler_a < 0 || handler_d < 0) begin
-      model.fail("bench: no handler for the wanted-bank sequence");
-      return;
-    end
-    transport.mode = CONTEXT_ROUND_ROBIN;
-    push_message(0, handler_d, 8);
-    push_message(0, handler_a, 8);
-    wait_idle();
-    if (amu_tb_slots::last_bank[0] != amu_tb_slots::last_bank[1]) begin
-      push_message(0, handler_a, 8);
-      wait_idle();
-    end
-    set_limit(core_b, 0);
-    set_limit(core_filler, 0);
-    writes_start = amu_tb_slots::bank_writes[1];
-    amu_tb_slots::counting = 1'b1;
-
-    dispatch_limit = dispatch_beats;
-    push_message(0, handler_a, 7 * 32 - 8);
-    wait_cycles(40);
-    push_message(0, handler_b, 8);
-    push_message(0, handler_a, 8 * 32 - 8);
-    push_message(1, handler_d, 7 * 32 - 8);
-    wait_cycles(40);
-
-    for (int i = 0; i < 4; i++) begin
-      push_message(2, handler_filler, 8 * 32 - 8);
-    end
-    wait_cycles(6);
-    dispatch_limit = dispatch_beats + 7;
-    while (transport.busy()) begin
-      @(posedge clk);
-    end
-    wait_cycles(16);
-
-    expected = 7 + 1 + 8;
-    if (amu_tb_slots::bank_writes[1] - writes_start != expected) begin
-      model.fail($sformatf("queue 1 took %0d of its %0d bank writes by 16 cycles after ingress went idle, while only queue 0 was read",
-                           amu_tb_slots::bank_writes[1] - writes_start, expected));
-    end
-    amu_tb_slots::counting = 1'b0;
-    if (amu_tb_slots::other_queue_held >= 0) begin
-      $display("wanted bank of queue 0: %0d cycles with a beat of another queue on that bank number",
-               amu_tb_slots::other_queue_held);
-    end
-
-    dispatch_limit = -1;
-    set_limit(core_b, 255);
-    set_limit(core_filler, 255);
-    wait_idle();
-    transport.mode = CONTEXT_RANDOM;
   endtask
 
   // the host stops with the read engine on the last beat of a seven-beat message of queue 0, so that bank
@@ -2319,27 +2184,20 @@ module amu_tb;
   task automatic run_forced_writes(int order);
     transport.mode = order;
     dispatch_limit = dispatch_beats;
-    amu_tb_slots::counting = 1'b1;
     push_message(0, pick(queue_handlers[0]), 7 * 32 - 8);
     wait_cycles(40);
     for (int x = 1; x < 4; x++) begin
       push_message(x, pick(queue_handlers[0]), 8 * 32 - 8);
     end
     wait_cycles(80);
-    amu_tb_slots::counting = 1'b0;
     dispatch_limit = -1;
     wait_idle();
     transport.mode = CONTEXT_RANDOM;
   endtask
 
   task automatic run_wanted_bank();
-    run_other_queue_wait();
-    amu_tb_slots::forced_writes = (amu_tb_slots::forced_writes < 0) ? -1 : 0;
     run_forced_writes(CONTEXT_ROUND_ROBIN);
     run_forced_writes(CONTEXT_RANDOM);
-    if (amu_tb_slots::forced_writes >= 0) begin
-      $display("wanted bank filled: %0d forced writes", amu_tb_slots::forced_writes);
-    end
   endtask
 
   // the two-context case runs first, so that both share one run, and the wanted-bank sequences run last,

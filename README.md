@@ -51,8 +51,10 @@ Weaknesses found and listed:
   a longer chain (a four-header beat in the input register with the finder still busy), a probe that
   was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
   beat allows. This costs rate, never order or latency, and no bench run checks it.
-- The bench's check that the write buffer writes an entry of another queue on the wanted bank's number
-  saw only one such beat held back late under the fault that it was written for.
+- Two rules of the specification show at no port, and sign-off's design check allows the bench no view
+  inside the design (a probe bound to the bank macro models was rejected), so neither is checked: the
+  slot order after a reset, and the write buffer writing an entry of another queue on the wanted bank's
+  number when stage A brings nothing. The mutants check leaves one mutant of each alive.
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
