@@ -55,8 +55,9 @@ the attempts made:
   (``bench_four_context_beat_rate_pct``, at least 99): 96.8, behind the four-entry write buffer
   (runs/write_buffer.rst).
 
-The same pending list also holds the mutants check of both revisions, at 25 of 30 caught against 85%,
-with each survivor and why no bench run reaches it. Because of these items, the sign-off verdict of each
-revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make signoff SIGNOFF_FLAGS=--record``
-from a clean clone of commit e7037c3 gave SIGNOFF OPEN for both, with every other check and every own
-check passing, in 94 minutes (runs/signoff_release.rst). The README gives every target with the figures of both revisions and the runs that made them.
+The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in control logic. The
+two survivors of the first group change the slot taken after a reset and the write of another
+queue's entry on the wanted bank's number, which no port shows. Because of the two goals, the
+sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 102a23b gave SIGNOFF OPEN for both,
+with every other check and every own check passing, in 87 minutes (runs/signoff_release.rst). The README gives every target with the figures of both revisions and the runs that made them.

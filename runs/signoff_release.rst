@@ -2,18 +2,20 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit e7037c3 with an empty build folder (run release-1). It started at 12:32 and ended at 14:06
-(94 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv. The layout that
-it rebuilt equals route-8: the committed hand-off views of both revisions passed the rebuild check,
-and setup, hold, transition and every clock figure came out as on route-8 and b0-2, to the last digit
-printed.
+commit 102a23b with an empty build folder (run release-2). It started at 16:35 and ended at 18:02
+(87 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv, which came out equal
+to those of release-1 in every figure. The RTL, constraints and flow are those of release-1, and only
+the bench changed, so the layout that it rebuilt equals route-8: the committed hand-off views of both
+revisions passed the rebuild check, and setup, hold, transition and every clock figure came out as on
+route-8 and b0-2, to the last digit printed.
 
 =====================  ====================================  ====================================
 check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
 =====================  ====================================  ====================================
-verdict                SIGNOFF OPEN, 27 passed               SIGNOFF OPEN, 28 passed
-open                   mutants (25 of 30), goals             mutants (25 of 30), goals
-                       (crossing 83.4, four contexts 96.8)
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 83.4,                 goals (crossing 83.4,
+                       four contexts 96.8)                   four contexts 96.8)
+mutants                28 of 30, control 18 of 20            28 of 30, control 18 of 20
 not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
                        record (written by this run)
 =====================  ====================================  ====================================
@@ -21,19 +23,32 @@ not applicable         frozen, antenna, levels, faults,      antenna, levels, fa
 ::
 
     PASS  rebuilt      4 of 4 items passed, 2 s
-    PASS  slack        42 of 42 items passed, 418 s
-    PASS  drc          3 of 3 items passed, 1236 s
-    PASS  ir           2 of 2 items passed, 1303 s
-    OPEN  mutants      1 of 2 items passed, 1326 s
-    PASS  clocks       16 of 16 items passed, 1516 s
+    PASS  slack        42 of 42 items passed, 314 s
+    PASS  drc          3 of 3 items passed, 1288 s
+    PASS  ir           2 of 2 items passed, 1321 s
+    PASS  mutants      2 of 2 items passed, 1366 s
+    PASS  clocks       16 of 16 items passed, 1392 s
     OPEN  goals        5 of 7 items passed, 0 s
-    SIGNOFF OPEN amu (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF OPEN amu_b0 (not signed off): 28 passed; open: mutants, goals; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
 
 The project's own checks in the same run: A0's make check-clocks (clk 325.3 ps insertion, 48.6 ps skew,
 50.4 ps worst slew at SS with sign-off's parasitics; every corner and mode passes), check-vt (no SLVT),
 check-scan (16 chains, 256 bits through each), the four-state reset check and the reset runs from eight
-random start states pass. B0's make check-eco (19 added, 1 moved, 13 resized, 0.02%; hold buffers 3.01% with none added; flops, macros, supply shapes and clock tree unchanged), check-clocks (same tree and figures as A0), check-vt and check-scan pass.
+random start states pass. B0's make check-b0-limits, make check-eco (19 added, 1 moved, 13 resized,
+0.02%; hold buffers 3.01% with none added; flops, macros, supply shapes and clock tree unchanged),
+check-clocks (same tree and figures as A0), check-vt and check-scan pass.
+
+The mutants survivors are the slot taken after a reset (9) and the free test of the write buffer across
+queues (29), both of which change only what the bank macros are given, and, in control logic, two
+inputs of the pacing's length and five-write terms (101, 102). Against release-1, the bench adds a
+check of a beat waiting on the port in the latency run (which fails under mutant 17) and a sequence of
+forced writes in the four-context run (which fails under mutants 0 and 30). A probe bound to the bank
+macro models caught 9 and 29 as well, but sign-off's design check fails a bench that reaches inside
+the design, so it was withdrawn before this run.
+
+Release-1, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit e7037c3 (94 minutes),
+gave the same figures, with A0 at 27 and B0 at 28 checks passed and the mutants check open at 25 of 30.
 
 The record check reads N/A in a run that writes the record. The figures lie within the record's bounds
 because they are the record. A run with ``--release`` was not made, because both revisions have open

@@ -19,15 +19,17 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-e7037c3 with an empty build folder (run release-1, 94 minutes), recorded in runs/signoff.csv, unless the
-run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 27 checks pass; B0: 28 pass, its frozen check included), with
-only the items of signoff/pending open.
+102a23b with an empty build folder (run release-2, 87 minutes), recorded in runs/signoff.csv, unless the
+run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 28
+checks pass; B0: 29 pass, its frozen check included), open only on the two rate goals of signoff/pending.
 
 Closed in this release: the clock-net transition on sign-off's parasitics (a repeater on the clock
 trunk, runs/clock_slew.rst), the setup miss at the ingress port and the transition miss left by detailed
 routing (runs/closure_a0.rst), the reset tests from random start states with every assertion on (in CI),
-the AXI4-Lite master that drives address and data apart, and the B0 ECO with its own limits
-(runs/b0_eco.rst).
+the AXI4-Lite master that drives address and data apart, the B0 ECO with its own limits
+(runs/b0_eco.rst), and the mutants check (28 of 30), after bench checks of a beat waiting on the port
+and of the write buffer's forced writes. The timing views' early outputs were traced to the top's
+missing derate (runs/handoff.rst).
 
 Open items (signoff/pending, both revisions):
 
@@ -77,7 +79,7 @@ Weaknesses found and listed:
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
 | four contexts into the queue being read | >= 99 beats per 100 cycles | 96.8 (open) | 96.8 (open) | bench four_contexts |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | 13 | bench latency |
-| mutants caught, all / control logic | >= 85% / >= 70% | 83.3% (open) / 90% | 83.3% (open) / 90% | sign-off mutants |
+| mutants caught, all / control logic | >= 85% / >= 70% | 93.3% / 90% | 93.3% / 90% | sign-off mutants |
 | line and branch coverage | >= 90% | 98.7% / 98.8% | 98.7% / 98.8% | sign-off coverage |
 | power, workload at TT | reported | 203.3 mW | 203.3 mW | sign-off power |
 | cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,085 synthesized, 88,835 placed | 59,085 synthesized, 88,854 placed | sign-off size, placement |
