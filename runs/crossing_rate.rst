@@ -33,3 +33,30 @@ two completions a cycle                                not built    needs two re
 The figures are from ``scripts/run_bench.sh +test=workload`` at seed 1 with random start state, the
 last row from the design review's cycle model (row F1). The goal stays open in signoff/pending with the
 best figure, 83.4.
+
+Bound at one write a cycle
+--------------------------
+
+``scripts/crossing_bound.py`` is a cycle model of the same sweep with an ideal pacing, one that knows
+every write ahead and holds a beat back only while one of its messages would pass 13 cycles. It keeps
+the finder's rules of the Bonito-AMU Specification (Header finder and Write stage): one step a cycle,
+at most one header a step, the open message's end and a new message that ends in the beat written in
+that step, and the beat accepted at the latest a cycle before its first step. Its one-context rates
+agree with the bench's within 0.6 points at every length, which checks its step counts and tail beats.
+
+=========================  ===========  ======================  =======================
+figure                     one context  four, one write/cycle   four, two writes/cycle
+=========================  ===========  ======================  =======================
+lowest over 0 to 24 bytes  97.6         94.1 (4 bytes)          97.6
+lengths below 99           6            15                      6
+=========================  ===========  ======================  =======================
+
+At one write a cycle the ideal pacing reaches 94.1 at 4 argument bytes. Four contexts in phase bring
+steps of two writes together, and the limit of 13 cycles leaves too little room for those writes to
+wait. With a lone message's latency one cycle shorter it reaches 97.0, and with two cycles every
+length without a tail beat reaches 100. The six lengths whose batches end in a tail beat (9, 13, 17,
+18, 21 and 22 argument bytes) stay at 97.6 at either write rate. The goal of 99 therefore needs two
+changes that the specification leaves out: a tail beat that costs no finder step, and either a second
+write and completion a cycle or a pipeline two cycles shorter. A better pacing alone can raise the
+built design's 83.4 towards the bound but not past it. The model is not part of the bench, and its
+four-context figures were not compared with a built design at the bound.
