@@ -62,3 +62,52 @@ default start state was run.
 The four-context figure stays below its goal of 99 for the reasons given in the specification. The
 layout was not taken through the clock tree and routing, so no sign-off timing exists for the new
 paths, and the whole-beat figures come from a bench run that is not part of the bench.
+
+Bound of the structure
+----------------------
+
+A cycle model of the bench's four-context case (``scripts/four_context_bound.py``) keeps the
+structure of Bonito-AMU Specification, Banks and throughput, and schedules every cycle's bank
+write and read for the most dispatch. It draws batches and lengths as the testbench does, takes the
+four contexts in turn or at random, and gives a finder step a cycle with three writes of room
+ahead of stage A. Allocation takes one of the queue's eight reservations, which is returned at
+the grant, and the descriptor joins the FIFO in completion order (Bonito-AMU Specification,
+Progress). Stage A and the buffer entries give at most one write a cycle, one read a cycle is
+taken from the lowest unread beat or the one after it, and a bank does one access a cycle. The
+grant follows the rules of Bonito-AMU Specification, Grant and read rules and Read-ahead,
+including the cycle lost when the head's last beat was held in an entry. The write choice puts
+completed messages first in FIFO order. With ``--lookahead 6`` every feasible pair of read and
+write is tried over six cycles, with the same traffic, and the pair that dispatches most is kept.
+
+Each column is dispatch beats per 100 cycles, the first two from ``python3
+scripts/four_context_bound.py [--order random] OPTION`` (four seeds of 40,000 cycles) and the
+last two from the same command with ``--lookahead 6 --seeds 2 --cycles 6000``.
+
+==============================  ========  ========  ==============  ==============
+structure                       in turn   random    look-ahead, in  look-ahead,
+                                                    turn            random
+==============================  ========  ========  ==============  ==============
+as built                        97.3      97.3      98.0            98.1
+12 reservations (``--fifo``)    99.7      99.8      99.9            99.8
+8 buffer entries                97.3      97.4      98.0            98.1
+16 buffer entries               97.3      97.4      not run         not run
+dual-port banks                 98.1      98.3      98.2            98.4
+grant without the wait          97.7      97.7      98.2            98.3
+==============================  ========  ========  ==============  ==============
+
+The structure therefore allows about 98.0 beats per 100 cycles for this traffic, against the 96.8
+(in turn) and 97.1 (random order) that ``scripts/run_bench.sh +test=four_contexts`` gives on the
+RTL at commit 9fb6362. The eight reservations bind. With twelve the same scheduling reaches 99.7
+to 99.9, while dual-port banks or a grant without the wait gain 0.2 to 0.4 and a deeper buffer
+nothing. With eight, the cycles without a read are mostly allocation stalls that leave the FIFO
+empty a little later (2.3% of cycles stalled), so no choice of writes and reads can reach the goal
+of 99. Single 2,000-cycle windows spread by about 1.5 points either side of these means, so one
+bench window is not a measure of the difference between them.
+
+Not checked: the model leaves out the ingress pacing, the skid and hold registers, credits,
+source order and the slot count (16 slots against at most ten messages held). The look-ahead is
+a six-cycle trial, not a search of every schedule, and lengthened to ten cycles it gave 97.9 on
+one seed. The built design's own write choice was not modelled faithfully (a first version ran
+at 94.0, below the RTL), so the model is checked against the bench only in that it stays above
+it, and the traffic spread over the queues (99.8 on the RTL) agrees with the model with every
+limit relaxed (99.9).
