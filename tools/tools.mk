@@ -12,6 +12,7 @@ PNR_EXE := $(shell command -v laypnr)
 # layout steps that need the place-and-route tool's own commands
 export CLOCK_TRUNK_TCL := $(TOOLS_DIR)/hooks/clock_trunk.tcl
 export HOLD_REPAIR_TCL := $(TOOLS_DIR)/hooks/hold_repair.tcl
+export TIMING_VIEW_TCL := $(TOOLS_DIR)/hooks/timing_view.tcl
 
 comma := ,
 empty :=
