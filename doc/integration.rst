@@ -411,25 +411,22 @@ The timing models are written from constraints without the input driver, because
 otherwise count the driver of the clock port into every arc. Their clock-to-output arcs carry the
 block's delays without on-chip variation, while their setup and hold arcs include the block's derates.
 A top must therefore derate the view's cell by the block's 5% late and early, as it derates
-its own cells, and must not add a cell-check derate to it. With that derate, ``make handoff-compare
-REVISION=A0 CORNER=SS`` (or ``B0``, ``FF``) gives every output's latest and earliest arrival within
-1.0 ps of flat timing of the netlist, the SPEF and the constraint file of the same corner. Two
-differences remain, and the comparison fails on them:
+its own cells, and must not add a cell-check derate to it. The reset pins carry no timing check in
+the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
+``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) gives every output's latest
+and earliest arrival within 1.0 ps of flat timing of the netlist, the SPEF and the constraint file of
+the same corner, and every input requirement within 5 ps except one:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 16 54
 
-   * - Ports
+   * - Port
      - View less flat
      - Use in a top
-   * - ``rst_core_n``, ``rst_ctrl_n``
-     - +247.4 ps at SS, +153.7 ps at FF (later)
-     - The view states the 500 ps bound as a setup check that credits the synchronizers' clock
-       insertion, so it is optimistic. The reset pins must be timed flat.
-   * - Some ``ing_tdata`` bits, 15 ``ing_tkeep`` bits and single ``axil_*`` inputs
-     - Up to 16.5 ps at SS, 8.4 ps at FF (tighter)
-     - The view's setup and hold requirements are tighter than flat, so it is safe. A top that
-       misses by less than this can time the block flat.
-
-Every other input requirement agrees within 5 ps.
+   * - ``axil_wdata[12]``
+     - Setup up to 5.7 ps tighter, hold up to 5.2 ps looser (SS)
+     - The pin has 12.7 fF of wire ahead of its input buffer, which a table model holds only as pin
+       load. Its hold figure at SS and TT is optimistic by up to 5.2 ps, and the other ``axil_*``
+       hold figures by up to 3.8 ps (4.0 ps at FF). A top should keep 6 ps of hold margin on the
+       ``axil_*`` inputs or time them flat.

@@ -50,10 +50,12 @@ the attempts made:
 - One message a cycle for every message of at most 32 bytes (``bench_crossing_msg_rate_pct``, at
   least 99): 83.4 at worst, for 21-byte messages from four contexts in phase. The write stage and the
   ordering unit take one completion a cycle, and the pacing holds the port to keep the 13-cycle
-  latency (runs/crossing_rate.rst).
+  latency. A cycle model with an ideal pacing bounds the structure at 94.1, and the lengths whose
+  batches end in a tail beat at 97.6 (runs/crossing_rate.rst).
 - One beat a cycle with four contexts writing the queue being read
-  (``bench_four_context_beat_rate_pct``, at least 99): 96.8, behind the four-entry write buffer
-  (runs/write_buffer.rst).
+  (``bench_four_context_beat_rate_pct``, at least 99): 96.8, behind the four-entry write buffer. A
+  cycle model with ideal read and write choice bounds the structure at about 98.0, limited by the
+  queue's eight descriptor FIFO entries (runs/write_buffer.rst).
 
 The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in control logic. The
 two survivors of the first group change the slot taken after a reset and the write of another

@@ -221,6 +221,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 88,835 / 88,854
      - 13,351
      - `release sign-off`_
+   * - handoff-3
+     - 0b8b883
+     - hand-off views of route-8 and b0-2, asynchronous resets, inputs on one net one at a time
+     - +9.0 / +6.2
+     - 0
+     - +7.9 / +3.5 (FF)
+     - n/a
+     - n/a
+     - 88,835 / 88,854
+     - 13,351
+     - `hand-off views of A0`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst

@@ -88,81 +88,168 @@ misses in all). The latest arrivals were 23 to 30 ps early (``crd_ready`` 516.5 
 arcs in each direction. The setup and hold arcs hold the block's derates
 already, and a cell-delay derate of the top does not change them.
 
-Two kinds of difference remain, and the check fails on them at both corners of both revisions:
+The first views left two other differences, and the check failed on both at SS and FF of both
+revisions (137 and 85 figures beyond 5 ps in A0). Both are mended in how the views are written.
 
-- The resets. The block bounds ``rst_core_n`` and ``rst_ctrl_n`` by a maximum delay of 500 ps that
-  ignores clock latency, and its flat path ends at a recovery check (``rst_core_n`` to
-  ``u_reset.u_core_sync.synced_n``, 119.9 ps of data path, 412.6 ps of slack at SS). The view states
-  the pin as a setup check to clk whose value subtracts the synchronizer's clock insertion, so the
-  same bound in a top allows 247.4 ps more at SS and 153.7 ps more at FF. The view is optimistic here.
-- Input requirements of some ``ing_tdata`` bits (114 to 115 figures at SS, 80 to 81 at FF), of 15
-  ``ing_tkeep`` bits at SS and of single ``axil_*`` inputs are up to 16.5 ps tighter in the view than
-  flat, on setup and on hold. The view is pessimistic here. The worst is ``ing_tdata[206]`` hold at SS (flat 180.4 ps through
-  ``u_ingress.u_skid.main_data[206]``, view 196.9 ps) and ``ing_tdata[133]`` setup (flat 751.2 ps
-  to ``u_ingress.u_skid.ing_tready``, view 736.9 ps). Clock reconvergence credit is not the cause, as
-  the flat paths have none. The cause is open.
+Reset pins
+~~~~~~~~~~
+
+The block bounds ``rst_core_n`` and ``rst_ctrl_n`` by a maximum delay of 500 ps that ignores clock
+latency, and the flat path ends at a synchronizer's clear pin (``rst_core_n`` to
+``u_reset.u_core_sync.synced_n``, 119.9 ps of data path, 412.6 ps of slack at SS). The first views
+stated each pin as a setup check to its clock whose value subtracts the synchronizer's clock insertion,
+so the same bound in a top allowed 247.4 ps more at SS and 153.7 ps more at FF. A bound that ignores
+clock latency has no clock relation that a timing view can state, and the pins are asynchronous, so
+the model constraints from which the views are written now turn that bound into a false path. The
+views give the reset pins only their loads and limits, and the block's own bound is timed and met
+inside the block.
+
+The comparison takes the inputs that the constraint file bounds ignoring clock latency as
+asynchronous, and requires that the view state no timing check at their pins. It counts the timing
+edges that end at each view pin and start inside the view. Run on the first SS view of A0 it failed
+on both resets (``rst_core_n input setup ... checks 1 MISS``), and on the new views it passes them
+(``checks 0 asynchronous``).
+
+Gates with inputs on one net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tighter input requirements came from the session that writes the views. The router's timer, which
+runs it, times the inputs of a gate that share one net as switching together, which hastens the early
+edge and delays the late one. OpenSTA, at the top and in flat timing, times such inputs one at a time.
+Synthesis leaves many such gates (947 in ``u_ingress.u_skid`` alone), for example AO32x1 cells with A2
+and A3 on one net. The stage-by-stage paths of the A0 set at SS, flat in OpenSTA and in the writing
+session with the same input and clock slews as the top gives, differ only there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (A2 and A3 on one net)
+     - Flat
+     - Writing session
+     - Same, inputs one at a time
+   * - ``u_ingress.u_skid._5400_`` A2 to Y, early, on ``ing_tdata[206]`` hold
+     - 40.91 ps
+     - 25.40 ps
+     - 40.91 ps
+   * - ``u_ingress.u_skid._4813_`` A2 to Y, late, on ``ing_tdata[133]`` setup
+     - 31.91 ps
+     - 38.06 ps
+     - 31.92 ps
+
+The view held the writing session's margin, so ``ing_tdata[206]`` needed 182.6 ps of hold at the
+view's clock pin, where flat timing needs 165.4 ps from the same pin (``clk`` 296.4 ps to
+``main_data[206]``, data 139.9 ps, hold 8.9 ps). The loads and slews at the ingress view pins and at
+the clock pin agree with flat timing within a picosecond. The writing session now sources a hook of
+the router that times such inputs one at a time before it writes the model.
+
+Views of the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff REVISION=A0`` and ``REVISION=B0`` were run again on route-8 and b0-2 with both changes
+(304 and 308 s). The LEF, the timing reports and the constraint files came out byte-identical to the
+kept ones, and each Liberty file differs only in the reset pins' checks, the input checks and the
+numbering of its table templates. ``make handoff-compare`` on each revision and corner then gave:
 
 .. list-table:: Worst difference, view less flat (ps), and figures beyond 5 ps
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 12 12 12 12 12 12
 
    * - Port group and figure
      - A0, SS
+     - A0, TT
      - A0, FF
      - B0, SS
+     - B0, TT
      - B0, FF
    * - Outputs, latest arrival
      - +1.0 (0)
+     - +1.0 (0)
      - +0.7 (0)
+     - +1.0 (0)
      - +1.0 (0)
      - +0.7 (0)
    * - Outputs, earliest arrival
      - +0.4 (0)
      - +0.3 (0)
+     - +0.3 (0)
      - +0.4 (0)
      - +0.3 (0)
+     - +0.3 (0)
    * - ``ing_*``, setup
-     - -14.3 (57)
-     - -7.8 (23)
-     - -14.3 (56)
-     - -7.8 (22)
+     - -0.3 (0)
+     - -0.2 (0)
+     - +0.2 (0)
+     - -0.3 (0)
+     - +0.2 (0)
+     - +0.2 (0)
    * - ``ing_*``, hold
-     - +16.5 (73)
-     - +8.4 (58)
-     - +16.5 (73)
-     - +8.4 (58)
+     - +0.3 (0)
+     - +0.3 (0)
+     - +0.4 (0)
+     - +0.3 (0)
+     - +0.3 (0)
+     - +0.4 (0)
    * - ``axil_*``, setup
-     - -7.2 (2)
+     - -5.4 (1)
+     - -5.6 (1)
      - -4.3 (0)
-     - -7.2 (2)
+     - -5.7 (1)
+     - -5.6 (1)
      - -4.3 (0)
    * - ``axil_*``, hold
-     - +13.2 (3)
-     - +6.7 (2)
-     - +13.2 (3)
-     - +6.7 (2)
-   * - ``dsp_tready``, ``crd_*``, ``scan_in``, setup and hold
+     - -5.1 (1)
+     - -5.0 (0)
+     - -4.0 (0)
+     - -5.2 (1)
+     - -5.0 (0)
+     - -4.0 (0)
+   * - ``dsp_tready``, ``crd_*``, ``scan_*``, setup
      - -2.7 (0)
+     - -2.6 (0)
      - -2.3 (0)
      - -2.7 (0)
+     - -2.6 (0)
      - -2.3 (0)
-   * - ``rst_*``, setup
-     - +247.4 (2)
-     - +153.7 (2)
-     - +247.4 (2)
-     - +153.7 (2)
-   * - Figures beyond 5 ps, of 1476
-     - 137
-     - 85
-     - 136
-     - 84
+   * - ``dsp_tready``, ``crd_*``, ``scan_*``, hold
+     - -2.3 (0)
+     - -2.4 (0)
+     - -2.1 (0)
+     - -2.3 (0)
+     - -2.4 (0)
+     - -2.1 (0)
+   * - Reset pins without a check in the view
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+   * - Verdict (figures beyond 5 ps)
+     - FAIL (2)
+     - FAIL (1)
+     - PASS
+     - FAIL (2)
+     - FAIL (1)
+     - PASS
 
-The figures come from ``make handoff-compare`` with ``HANDOFF_FOLDER`` set to the hand-off builds of
-route-8 (A0) and b0-2 (B0), and each run writes ``build/handoff_compare/A0_SS/compare.rpt`` with one
-line per port and figure. The check was seen to fail on bad inputs: with the top's derate left out
-(above), with the outputs of ``crd_ready`` removed from the view's figures (``crd_ready output max
-... view missing ... MISS``), with a figure written as ``542,364`` (``unparsed value``), and with a
-missing view (``/nonexistent/amu_SS.lib is missing``). Not run: the TT views, and the shift mode.
+One input still misses at SS and TT. ``axil_wdata[12]`` has 12.7 fF of wire between its pin and its
+input buffer. The top's driver sees that wire as a 13.0 fF pin load (20.9 ps, 45.3 ps of slew at SS),
+and the view's arc then adds the wire from an ideal ramp at the pin (7.5 ps, 70.4 ps of slew at
+``input201/A``), where flat timing drives the wire as a net (25.5 ps, 60.5 ps of slew at
+``input201/A``). The view is up to 5.7 ps tighter on setup and 5.2 ps looser on hold there, and the
+other ``axil_*`` hold figures are looser by up to 3.8 ps for the same reason. A table model of a pin
+cannot hold the wire's shielding, and the layout is kept, so this stays a listed miss of the check.
+
+The figures come from ``make handoff-compare`` with the default ``HANDOFF_FOLDER``, the builds above,
+and each run writes ``build/handoff_compare/A0_SS/compare.rpt`` with one line per port and figure.
+The check was seen to fail on bad inputs: with the top's derate left out (above), with the outputs of
+``crd_ready`` removed from the view's figures (``crd_ready output max ... view missing ... MISS``),
+with a figure written as ``542,364`` (``unparsed value``), with a missing view
+(``/nonexistent/amu_SS.lib is missing``), and with the first view's reset checks (above). Sign-off's
+rebuild check passed on the kept views of both revisions (``signoff run signoff/amu.toml --only
+rebuilt`` and the same for ``signoff/amu_b0.toml``, 4 of 4 items each). Not run: the shift mode, and
+the abstract in a top-level router.
 
 First build on route-2
 ----------------------

@@ -184,6 +184,22 @@ proc view {} {
   write_top_constraints $::out/amu_top.sdc $derate
   read_sdc $::out/amu_top.sdc
   write_figures $::out/view.txt
+
+  # timing checks that the view states at each input pin
+  set lines {}
+  foreach pin [get_pins block/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set checks 0
+    foreach edge [get_timing_edges -to $pin] {
+      if {[string match block/* [get_full_name [$edge from_pin]]]} {
+        incr checks
+      }
+    }
+    lappend lines [list [get_property $pin lib_pin_name] $checks]
+  }
+  set channel [open $::out/view_checks.txt w]
+  puts $channel [join [lsort -dictionary $lines] \n]
+  close $channel
 }
 
 # comparison
@@ -209,10 +225,33 @@ proc read_figures {path} {
   return $figures
 }
 
+# Inputs that the block bounds ignoring clock latency are asynchronous. The view must give them no
+# check, since a clock relation there would credit the synchronizers' clock insertion.
+proc asynchronous_inputs {} {
+  require $::constraints
+  set channel [open $::constraints]
+  set text [read $channel]
+  close $channel
+  set ports {}
+  foreach line [regexp -all -inline -line {^set_max_delay -ignore_clock_latency .*$} $text] {
+    if {![regexp {^set_max_delay -ignore_clock_latency \S+ -from \[get_ports \{([^\}]*)\}\]$} $line -> names]} {
+      fail "unparsed line in $::constraints: $line"
+    }
+    lappend ports {*}$names
+  }
+  return $ports
+}
+
 proc compare {} {
   set tolerance_ps $::env(HANDOFF_COMPARE_PS)
   set flat [read_figures $::out/flat.txt]
   set view [read_figures $::out/view.txt]
+  set asynchronous [asynchronous_inputs]
+  set asynchronous_count 0
+  require $::out/view_checks.txt
+  set channel [open $::out/view_checks.txt]
+  set checks [dict create {*}[join [split [string trim [read $channel]] \n]]]
+  close $channel
   set keys [lsort -dictionary -unique [concat [dict keys $flat] [dict keys $view]]]
   set lines {}
   set compared 0
@@ -235,7 +274,21 @@ proc compare {} {
     } else {
       set flat_value [dict get $flat $key]
       set view_value [dict get $view $key]
-      if {$flat_value eq "none" && $view_value eq "none"} {
+      if {$name in $asynchronous} {
+        if {$direction ne "input" || ![dict exists $checks $name]} {
+          fail "asynchronous input $name has no view pin"
+        }
+        if {![string is integer -strict [dict get $checks $name]]} {
+          fail "unparsed check count of $name"
+        }
+        set difference "checks [dict get $checks $name]"
+        if {[dict get $checks $name] != 0} {
+          set status MISS
+        } else {
+          set status asynchronous
+          incr asynchronous_count
+        }
+      } elseif {$flat_value eq "none" && $view_value eq "none"} {
         set status unconstrained
         incr unconstrained
       } elseif {$flat_value eq "none" || $view_value eq "none"} {
@@ -267,7 +320,8 @@ proc compare {} {
   }
   set verdict [expr {$misses || !$compared ? "FAIL" : "PASS"}]
   lappend lines "" "handoff-compare: $verdict, $::env(HANDOFF_REVISION) at $::corner, $compared figures\
-    compared, $unconstrained unconstrained on both sides, $misses beyond $tolerance_ps ps or on one side only"
+    compared, $unconstrained unconstrained on both sides, $asynchronous_count on asynchronous inputs without a\
+    check in the view, $misses beyond $tolerance_ps ps or on one side only"
 
   set channel [open $::out/compare.rpt w]
   puts $channel [join $lines \n]

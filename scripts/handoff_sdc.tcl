@@ -116,7 +116,7 @@ set groups {
   set_input_delay "port delays" set_output_delay "port delays"
 }
 
-proc write_constraints {path header skip} {
+proc write_constraints {path header skip {asynchronous 0}} {
   set channel [open $path w]
   puts $channel "# $header"
   puts $channel "# Port delays count from the clock arrival at the named register, the one nearest the mean"
@@ -127,6 +127,11 @@ proc write_constraints {path header skip} {
   foreach line $::recorded {
     set command [lindex [split $line] 0]
     if {$command in $skip} continue
+    # A bound that ignores clock latency has no clock relation that a view can state. Such pins are
+    # asynchronous and end at synchronizers inside the block, so the view gives them no check.
+    if {$asynchronous && [regsub {^set_max_delay -ignore_clock_latency \S+ (-from .*)$} $line {set_false_path \1} line]} {
+      set command set_false_path
+    }
     set group exceptions
     if {[dict exists $::groups $command]} {
       set group [dict get $::groups $command]
@@ -144,7 +149,7 @@ proc write_constraints {path header skip} {
 set header "$::env(HANDOFF_HEADER), $mode mode at the $corner corner"
 write_constraints $::env(HANDOFF_OUT) $header {}
 if {[info exists ::env(HANDOFF_MODEL_OUT)]} {
-  write_constraints $::env(HANDOFF_MODEL_OUT) "$header, without the input driver" {set_driving_cell}
+  write_constraints $::env(HANDOFF_MODEL_OUT) "$header, without the input driver" {set_driving_cell} 1
 }
 puts "handoff_sdc: $mode at $corner, [llength $recorded] constraints"
 

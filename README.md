@@ -29,7 +29,8 @@ routing (runs/closure_a0.rst), the reset tests from random start states with eve
 the AXI4-Lite master that drives address and data apart, the B0 ECO with its own limits
 (runs/b0_eco.rst), and the mutants check (28 of 30), after bench checks of a beat waiting on the port
 and of the write buffer's forced writes. The timing views' early outputs were traced to the top's
-missing derate (runs/handoff.rst).
+missing derate, and their tighter input checks to the router's timing of gate inputs on one net as
+switching together (runs/handoff.rst).
 
 Open items (signoff/pending, both revisions):
 
@@ -37,18 +38,23 @@ Open items (signoff/pending, both revisions):
   (21-byte messages from four contexts in phase), against 99. A message of at most 32 bytes completes
   with its one write, the write stage and the ordering unit take one completion a cycle, and the pacing
   holds the port to keep the 13-cycle latency. Three attempts and their figures are in
-  runs/crossing_rate.rst. From one context the worst length runs at 97.6.
+  runs/crossing_rate.rst. From one context the worst length runs at 97.6. A cycle model with an ideal
+  pacing bounds this structure at 94.1 (one write a cycle, 13 cycles) and every length whose batch
+  ends in a tail beat at 97.6, so the goal needs a second write a cycle and tail beats that cost no
+  finder step.
 - Four contexts writing the queue being read run at 96.8 beats per 100 cycles behind the new four-entry
-  write buffer, against 99 (runs/write_buffer.rst).
+  write buffer, against 99 (runs/write_buffer.rst). A cycle model with ideal read and write choice
+  bounds the structure at about 98.0, limited by each queue's eight descriptor FIFO entries, which a
+  message holds from its header's allocation.
 
 Weaknesses found and listed:
 
-- The timing views agree with flat timing on every output within 1 ps once a top derates the view's
-  cell as its own cells, but `make handoff-compare` fails on two differences (runs/handoff.rst): the
-  view turns the 500 ps bound on the reset pins into a setup check that credits the synchronizers'
-  clock insertion (about 247 ps optimistic at SS), so the integration notes have the reset pins timed
-  flat, and some `ing_*` and `axil_*` input requirements are up to 16.5 ps tighter than flat (safe),
-  with the cause open.
+- The timing views agree with flat timing within 1 ps on every output and within 5 ps on every input
+  but one, once a top derates the view's cell as its own cells, and the reset pins carry no check in
+  the views, since they are asynchronous (runs/handoff.rst). `make handoff-compare` still fails at SS
+  and TT on `axil_wdata[12]`, whose 12.7 fF of wire ahead of its input buffer a table model holds only
+  as pin load: its hold figure is up to 5.2 ps optimistic, and the integration notes ask a top for 6 ps
+  of hold margin on the `axil_*` inputs.
 - The pacing's check in the latency run bounds a waiting beat's acceptance in the simple case only. In
   a longer chain (a four-header beat in the input register with the finder still busy), a probe that
   was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
