@@ -61,5 +61,6 @@ The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in c
 two survivors of the first group change the slot taken after a reset and the write of another
 queue's entry on the wanted bank's number, which no port shows. Because of the two goals, the
 sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 102a23b gave SIGNOFF OPEN for both,
-with every other check and every own check passing, in 87 minutes (runs/signoff_release.rst). The README gives every target with the figures of both revisions and the runs that made them.
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ddd2162 gave SIGNOFF OPEN for both,
+with every other check and every own check passing, in 86 minutes (runs/signoff_release.rst). The
+README gives every target with the figures of both revisions and the runs that made them.

@@ -232,6 +232,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 88,835 / 88,854
      - 13,351
      - `hand-off views of A0`_
+   * - release-3
+     - 0b8b883, clean clone of ddd2162
+     - GDS of A0 and B0, whole sign-off of both
+     - +9.0 / +6.2
+     - 0
+     - +7.9 / +3.5 (FF)
+     - 0
+     - 0
+     - 88,835 / 88,854
+     - 13,351
+     - `release sign-off`_
 
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst

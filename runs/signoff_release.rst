@@ -2,11 +2,12 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 102a23b with an empty build folder (run release-2). It started at 16:35 and ended at 18:02
-(87 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv, which came out equal
-to those of release-1 in every figure. The RTL, constraints and flow are those of release-1, and only
-the bench changed, so the layout that it rebuilt equals route-8: the committed hand-off views of both
-revisions passed the rebuild check, and setup, hold, transition and every clock figure came out as on
+commit ddd2162 with an empty build folder (run release-3). It started at 19:13 and ended at 20:39
+(86 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv, which came out equal
+to those of release-2 in every figure. The RTL, constraints, flow and bench are those of release-2, and
+only the writing of the timing views changed (runs/handoff.rst), so the layout that it rebuilt equals
+route-8: the committed hand-off views of both revisions passed the rebuild check and came out
+byte-identical to the rebuilt ones, and setup, hold, transition and every clock figure came out as on
 route-8 and b0-2, to the last digit printed.
 
 =====================  ====================================  ====================================
@@ -23,11 +24,11 @@ not applicable         frozen, antenna, levels, faults,      antenna, levels, fa
 ::
 
     PASS  rebuilt      4 of 4 items passed, 2 s
-    PASS  slack        42 of 42 items passed, 314 s
-    PASS  drc          3 of 3 items passed, 1288 s
-    PASS  ir           2 of 2 items passed, 1321 s
-    PASS  mutants      2 of 2 items passed, 1366 s
-    PASS  clocks       16 of 16 items passed, 1392 s
+    PASS  slack        42 of 42 items passed, 511 s
+    PASS  drc          3 of 3 items passed, 1023 s
+    PASS  ir           2 of 2 items passed, 1042 s
+    PASS  mutants      2 of 2 items passed, 1096 s
+    PASS  clocks       16 of 16 items passed, 1520 s
     OPEN  goals        5 of 7 items passed, 0 s
     SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
@@ -47,8 +48,14 @@ forced writes in the four-context run (which fails under mutants 0 and 30). A pr
 macro models caught 9 and 29 as well, but sign-off's design check fails a bench that reaches inside
 the design, so it was withdrawn before this run.
 
-Release-1, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit e7037c3 (94 minutes),
-gave the same figures, with A0 at 27 and B0 at 28 checks passed and the mutants check open at 25 of 30.
+After the run, ``make handoff-compare`` on the clone's hand-off sets gave the figures of runs/handoff.rst
+(views of the final layouts) at SS, TT and FF of both revisions: a pass at FF, and at SS and TT a
+fail on ``axil_wdata[12]`` alone, with both reset pins free of checks in every view.
+
+Release-2, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 102a23b (87
+minutes), gave the same verdicts and figures with the first timing views. Release-1, from a clean
+clone of commit e7037c3 (94 minutes), gave the same figures, with A0 at 27 and B0 at 28 checks passed
+and the mutants check open at 25 of 30.
 
 The record check reads N/A in a run that writes the record. The figures lie within the record's bounds
 because they are the record. A run with ``--release`` was not made, because both revisions have open

@@ -19,7 +19,7 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-102a23b with an empty build folder (run release-2, 87 minutes), recorded in runs/signoff.csv, unless the
+ddd2162 with an empty build folder (run release-3, 86 minutes), recorded in runs/signoff.csv, unless the
 run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 28
 checks pass; B0: 29 pass, its frozen check included), open only on the two rate goals of signoff/pending.
 
