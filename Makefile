@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/b0.mk
 
-.PHONY: all synth equiv-synth equiv-place bench reset-seeds xcheck model early early-synth ci signoff clean handoff \
+.PHONY: all synth equiv-synth equiv-place bench unit reset-seeds xcheck model early early-synth ci signoff clean handoff \
 	handoff-update handoff-check handoff-compare
 
 all: synth
@@ -18,6 +18,10 @@ equiv-synth: $(BUILD)/equiv/synth/equivalent
 
 bench:
 	scripts/run_bench.sh
+
+# the slot allocator and the write buffer at their own ports
+unit:
+	scripts/unit_benches.sh
 
 # reset runs from eight random start states with every assertion on
 reset-seeds:

@@ -1,0 +1,414 @@
+module queue_slots_tb;
+
+  localparam int QUEUE = 5;
+  localparam int DEPTH = 8;
+
+  logic       clk = 1'b0;
+  logic       rst_core_n;
+  logic       reset;
+  logic       slot_avail;
+  logic [3:0] slot_next;
+  logic       start_bank;
+  logic       alloc_valid;
+  logic [3:0] alloc_queue;
+  logic       alloc_beats_odd;
+  logic       drop_valid;
+  logic [3:0] drop_queue;
+  logic [3:0] drop_slot;
+  logic       free_valid;
+  logic [3:0] free_slot;
+  logic       pop;
+
+  always #0.5 clk = ~clk;
+
+  amu_queue_slots #(
+    .QUEUE (QUEUE)
+  ) dut (
+    .clk             (clk),
+    .rst_core_n      (rst_core_n),
+    .reset           (reset),
+    .slot_avail      (slot_avail),
+    .slot_next       (slot_next),
+    .start_bank      (start_bank),
+    .alloc_valid     (alloc_valid),
+    .alloc_queue     (alloc_queue),
+    .alloc_beats_odd (alloc_beats_odd),
+    .drop_valid      (drop_valid),
+    .drop_queue      (drop_queue),
+    .drop_slot       (drop_slot),
+    .free_valid      (free_valid),
+    .free_slot       (free_slot),
+    .pop             (pop)
+  );
+
+  // random numbers of the bench's own, so a seed gives the same run in any simulator
+  int unsigned state;
+
+  function automatic int unsigned next_random();
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int below(input int unsigned limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return below(100) < percent;
+  endfunction
+
+  // reference: slots in use, the last allocated, start bank and reservations
+  bit [15:0] used;
+  int        last;
+  bit        bank;
+  int        reserved;
+  bit        just_reset;
+
+  // a release is offered again from the second cycle after its port; +drop_delay=1 takes drops a cycle earlier
+  int        free_delay;
+  int        drop_delay;
+  bit [15:0] free_at [0:3];
+  bit [15:0] drop_at [0:3];
+
+  // stimulus: what each slot holds for the driver
+  typedef enum logic [1:0] {EMPTY, RESERVED, POPPED, LEAVING} slot_use_t;
+  slot_use_t use_of [16];
+  int        order [$];
+
+  function automatic int first_free_after(input int position);
+    for (int step = 1; step <= 16; step++) begin
+      if (!used[(position + step) % 16]) begin
+        return (position + step) % 16;
+      end
+    end
+    return -1;
+  endfunction
+
+  // counts
+  int cycles;
+  int errors;
+  int allocations;
+  int after_idle;
+  int wraps;
+  int frees;
+  int drops;
+  int pops;
+  int resets;
+  int slot_full_cycles;
+  int reservation_full_cycles;
+  int out_of_order_frees;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("queue_slots_tb: ERROR cycle %0d: %s", cycles, message);
+    end
+  endtask
+
+  // outputs against the reference
+  task automatic check_outputs();
+    int expected_next;
+    bit expected_avail;
+
+    expected_next = first_free_after(last);
+    expected_avail = !just_reset && expected_next >= 0 && reserved < DEPTH;
+    if (slot_avail !== expected_avail) begin
+      fail($sformatf("slot_avail %b, expected %b (used %h, reserved %0d)", slot_avail, expected_avail, used,
+                     reserved));
+    end
+    if (expected_next >= 0 && slot_next !== 4'(expected_next)) begin
+      fail($sformatf("slot_next %0d, expected %0d (last allocated %0d, used %h)", slot_next, expected_next,
+                     last, used));
+    end
+    if (start_bank !== bank) begin
+      fail($sformatf("start_bank %b, expected %b", start_bank, bank));
+    end
+    if (expected_next < 0) begin
+      slot_full_cycles++;
+    end else if (reserved >= DEPTH) begin
+      reservation_full_cycles++;
+    end
+  endtask
+
+  // one cycle of port activity; mode 0 is busy, 1 frees in any order, 2 lets slots and reservations fill
+  int  mode;
+  bit  idle_before;
+  int  reset_left;
+
+  task automatic drive();
+    int candidates [$];
+
+    alloc_valid = 1'b0;
+    alloc_queue = 4'(below(16));
+    alloc_beats_odd = 1'(below(2));
+    drop_valid = 1'b0;
+    drop_queue = 4'(below(16));
+    drop_slot = 4'(below(16));
+    free_valid = 1'b0;
+    free_slot = 4'(below(16));
+    pop = 1'b0;
+
+    if (reset) begin
+      return;
+    end
+
+    // allocation, to this queue only while it offers a slot
+    if (chance(mode == 0 ? 70 : 35)) begin
+      alloc_valid = 1'b1;
+      if (chance(20)) begin
+        while (alloc_queue == 4'(QUEUE)) begin
+          alloc_queue = 4'(below(16));
+        end
+      end else if (slot_avail) begin
+        alloc_queue = 4'(QUEUE);
+      end else begin
+        alloc_valid = 1'b0;
+      end
+    end
+
+    // pop of a reserved message, its slot still held until the last read
+    foreach (use_of[s]) begin
+      if (use_of[s] == RESERVED) begin
+        candidates.push_back(s);
+      end
+    end
+    if (candidates.size() > 0 && chance(mode == 2 ? 20 : 45)) begin
+      pop = 1'b1;
+      use_of[candidates[below(candidates.size())]] = POPPED;
+    end
+
+    // free by the last read: the oldest popped slot, or any in the mixed mode
+    candidates = {};
+    foreach (order[i]) begin
+      if (use_of[order[i]] == POPPED) begin
+        candidates.push_back(order[i]);
+      end
+    end
+    if (candidates.size() > 0 && chance(mode == 2 ? 25 : 40)) begin
+      int pick;
+      pick = mode == 1 ? below(candidates.size()) : 0;
+      free_valid = 1'b1;
+      free_slot = 4'(candidates[pick]);
+      use_of[candidates[pick]] = LEAVING;
+      if (pick > 0) begin
+        out_of_order_frees++;
+      end
+    end
+
+    // drop of a message cut short, here or in another queue
+    candidates = {};
+    foreach (use_of[s]) begin
+      if (use_of[s] == RESERVED) begin
+        candidates.push_back(s);
+      end
+    end
+    if (chance(6)) begin
+      if (chance(30)) begin
+        drop_valid = 1'b1;
+        while (drop_queue == 4'(QUEUE)) begin
+          drop_queue = 4'(below(16));
+        end
+      end else if (candidates.size() > 0) begin
+        int pick;
+        pick = candidates[below(candidates.size())];
+        drop_valid = 1'b1;
+        drop_queue = 4'(QUEUE);
+        drop_slot = 4'(pick);
+        use_of[pick] = LEAVING;
+      end
+    end
+  endtask
+
+  task automatic release_slot(input int delay, input int slot, input bit drop);
+    if (delay <= 1) begin
+      used[slot] = 1'b0;
+      reserved -= int'(drop);
+    end else if (drop) begin
+      drop_at[delay - 2][slot] = 1'b1;
+    end else begin
+      free_at[delay - 2][slot] = 1'b1;
+    end
+  endtask
+
+  // reference update at the clock edge
+  int taken;
+
+  task automatic update();
+    if (reset) begin
+      used = '0;
+      last = 15;
+      bank = 1'b0;
+      reserved = 0;
+      just_reset = 1'b1;
+      foreach (free_at[i]) begin
+        free_at[i] = '0;
+        drop_at[i] = '0;
+      end
+      return;
+    end
+    just_reset = 1'b0;
+
+    taken = -1;
+    if (alloc_valid && alloc_queue == 4'(QUEUE)) begin
+      taken = first_free_after(last);
+      if (taken < 0) begin
+        fail("allocation with every slot in use");
+      end else begin
+        if (taken < last) begin
+          wraps++;
+        end
+        used[taken] = 1'b1;
+        last = taken;
+        if (idle_before) begin
+          after_idle++;
+        end
+      end
+      bank ^= alloc_beats_odd;
+      reserved++;
+      allocations++;
+    end
+    if (pop) begin
+      reserved--;
+      pops++;
+    end
+
+    // the slot taken is the one offered, so releases that arrive now count from the next offer on
+    used &= ~(free_at[0] | drop_at[0]);
+    reserved -= $countones(drop_at[0]);
+    for (int i = 0; i < 3; i++) begin
+      free_at[i] = free_at[i + 1];
+      drop_at[i] = drop_at[i + 1];
+    end
+    free_at[3] = '0;
+    drop_at[3] = '0;
+    if (free_valid) begin
+      release_slot(free_delay, int'(free_slot), 1'b0);
+      frees++;
+    end
+    if (drop_valid && drop_queue == 4'(QUEUE)) begin
+      release_slot(drop_delay, int'(drop_slot), 1'b1);
+      drops++;
+    end
+  endtask
+
+  // driver bookkeeping at the clock edge
+  task automatic settle_stimulus();
+    if (reset) begin
+      foreach (use_of[s]) begin
+        use_of[s] = EMPTY;
+      end
+      order = {};
+      return;
+    end
+    if (taken >= 0) begin
+      use_of[taken] = RESERVED;
+      order.push_back(taken);
+    end
+    // a slot is offered again once its release reaches the mask
+    foreach (use_of[s]) begin
+      if (use_of[s] == LEAVING && !used[s]) begin
+        use_of[s] = EMPTY;
+        for (int i = 0; i < order.size(); i++) begin
+          if (order[i] == s) begin
+            order.delete(i);
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  int unsigned seed;
+  int          length;
+  bit          trace;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cycles=%d", length)) begin
+      length = 6000;
+    end
+    if (!$value$plusargs("free_delay=%d", free_delay)) begin
+      free_delay = 2;
+    end
+    if (!$value$plusargs("drop_delay=%d", drop_delay)) begin
+      drop_delay = 2;
+    end
+    trace = $test$plusargs("trace");
+    state = seed * 32'h9e3779b9 + 32'h1234567;
+    if (state == 0) begin
+      state = 1;
+    end
+    $display("queue_slots_tb: seed %0d, %0d cycles, queue %0d, free after %0d cycles, drop after %0d cycles",
+             seed, length, QUEUE, free_delay, drop_delay);
+
+    // reset of several cycles from a random start
+    reset = 1'b1;
+    rst_core_n = 1'b0;
+    mode = 0;
+    drive();
+    repeat (3) begin
+      @(posedge clk);
+      update();
+      settle_stimulus();
+    end
+
+    while (cycles < length) begin
+      @(negedge clk);
+      check_outputs();
+      idle_before = !(alloc_valid && alloc_queue == 4'(QUEUE));
+
+      // traffic mode and resets change now and then
+      if (chance(2)) begin
+        mode = below(3);
+      end
+      if (reset_left == 0 && chance(1) && chance(30)) begin
+        reset_left = 1 + below(4);
+        resets++;
+      end
+      reset = reset_left > 0;
+      rst_core_n = !reset;
+      if (reset_left > 0) begin
+        reset_left--;
+      end
+      drive();
+
+      if (trace) begin
+        $display("cycle %0d reset %b alloc %b q%0d odd %b | pop %b | free %b s%0d | drop %b q%0d s%0d || dut avail %b next %0d bank %b | ref used %h last %0d reserved %0d",
+                 cycles, reset, alloc_valid, alloc_queue, alloc_beats_odd, pop, free_valid, free_slot, drop_valid,
+                 drop_queue, drop_slot, slot_avail, slot_next, start_bank, used, last, reserved);
+      end
+
+      @(posedge clk);
+      update();
+      settle_stimulus();
+      cycles++;
+      if (errors > 10) begin
+        break;
+      end
+    end
+
+    $display("queue_slots_tb: %0d allocations (%0d after an idle cycle, %0d wraps), %0d pops, %0d frees (%0d out of order), %0d drops, %0d resets",
+             allocations, after_idle, wraps, pops, frees, out_of_order_frees, drops, resets);
+    $display("queue_slots_tb: %0d cycles with every slot in use, %0d with every reservation held",
+             slot_full_cycles, reservation_full_cycles);
+
+    // a run that missed a case checks too little
+    if (after_idle < 100 || wraps < 20 || drops < 20 || resets < 3 || slot_full_cycles < 20 ||
+        reservation_full_cycles < 20 || out_of_order_frees < 20) begin
+      fail("too few cases of some kind were reached");
+    end
+
+    if (errors == 0) begin
+      $display("queue_slots_tb: PASS seed %0d", seed);
+    end else begin
+      $display("queue_slots_tb: FAIL seed %0d, %0d errors", seed, errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
