@@ -37,6 +37,7 @@ verdict() {
 step function verdict build/ci/function.txt signoff run signoff/amu.toml --only lock,design,bench,coverage,mutants
 step reset-seeds scripts/reset_seeds.sh
 step reset-four-state scripts/reset_xcheck.sh
+step unit-benches scripts/unit_benches.sh
 step b0-limits make check-b0-limits
 step synthesis make synth
 step equivalence-synthesis make equiv-synth
