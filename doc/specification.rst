@@ -113,8 +113,10 @@ Slots are allocated round robin. A queue offers the first free slot after the on
 last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
 so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. A queue holds at
 most eight messages and frees them in order unless one is cut short, so the next slot in this order
-is always free and the order runs on without a gap. No port shows which slot holds a message, and the
-testbench, which sees the design only at its ports, does not check this order.
+is always free and the order runs on without a gap. No port of the block shows which slot holds a
+message, so the block testbench, which sees the design only at its ports, cannot check this order. The
+unit testbench of ``amu_queue_slots`` checks it at the module's own ports, with the start bank, the
+reservations and the slot offered after a reset (see Verification).
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is
@@ -1225,7 +1227,17 @@ which the host holds ``dsp_tready`` low while the read engine waits for a messag
 that its bank stays wanted. Later messages of that queue bring 12 beats for the wanted bank, and
 every one after the fourth is a forced write, whose data the reference model checks at dispatch.
 The rule that an entry of another queue on the wanted bank's number is written when stage A brings
-nothing shows at no port, and the testbench does not check it.
+nothing shows at no port of the block, so the block testbench does not check it.
+
+Two unit testbenches check such rules at a module's own ports (``make unit``, part of CI), each
+against a small reference of its own over four seeds of 6,000 random cycles. The one of
+``amu_queue_slots`` checks the slot offered, its availability and the start bank in every cycle
+(Slot layout). The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
+Write buffer, writes of another queue on the wanted bank's number included, together with the
+announce, the pending mask and the beat presented by stage B. Sign-off's mutants check runs the block
+testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free test of
+the write buffer across queues) alive, although copies of the RTL with either applied fail the unit
+testbenches.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at
