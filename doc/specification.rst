@@ -81,9 +81,10 @@ Operation
 ---------
 
 A header is found in cycle 2 after its beat is accepted. The handler table is read in the same
-cycle, and in cycle 3 the entry selects the queue and core. A slot and a FIFO entry of that
-queue are reserved together in cycle 3 (allocation). When no slot or FIFO entry is free, the
-header waits and ``ing_tready`` stays low, which stalls all four contexts. ``ing_tready`` is also
+cycle, and in cycle 3 the entry selects the queue and core. A slot of that queue is reserved
+in cycle 3 (allocation). When no slot is free, the header waits and ``ing_tready`` stays low,
+which stalls all four contexts. The message's last write reserves an entry of the queue's
+descriptor FIFO (commit), and it waits in the same way while the FIFO has no free entry. ``ing_tready`` is also
 paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
 arguments are rotated into slot alignment and written beat by beat into the queue's banks
 through the write buffer.
@@ -120,8 +121,8 @@ reservations and the slot offered after a reset (see Verification).
 
 A slot is freed by the last read of its message. It can be allocated again two cycles after that
 read is presented, and its first new write follows at least two cycles later. A message that is
-cut short by the end of its batch after allocation frees its slot and FIFO reservation. Its
-partial data is never read.
+cut short by the end of its batch after allocation frees its slot. It never held a FIFO entry,
+and its partial data is never read.
 
 Pipeline and latency
 --------------------
@@ -599,16 +600,16 @@ out:
 
 - A head whose last beat waits in an entry is granted one cycle late, which costs a read when
   the engine is about to finish the message ahead of it (0.6 to 0.9% of cycles).
-- Each queue reserves a FIFO entry at allocation, and four of its eight are held by the open
-  messages of the four contexts. A short delay at dispatch therefore fills the other four,
-  allocation stalls ingress for every context, and the FIFO later runs empty while the open
-  messages are finished (0.7 to 1.3% of cycles).
+- A queue that reserved its FIFO entry at allocation had four of its eight held by the open
+  messages of the four contexts. A short delay at dispatch then filled the other four,
+  allocation stalled ingress for every context, and the FIFO later ran empty while the open
+  messages were finished (0.7 to 1.3% of cycles). The entry is therefore reserved at commit
+  (see Ordering), so only completed messages hold entries.
 
 The bench run with messages of mixed lengths gave 95.2 at commit 88365ec (84.7 without the buffer)
-and gives 96.8 at commit 0b8b883. Its lengths
-fill the last beat only in part, so the write stage takes two writes for some ingress beats, and
-the same traffic spread over the queues reaches only 97.5 at dispatch. That limit belongs to the
-write stage (see row W6 of Bonito-AMU Design Review).
+and 96.8 at commit 0b8b883 with the entry reserved at allocation, and gives 99.2 with the entry
+reserved at commit. Its lengths fill the last beat only in part, so the write stage takes two
+writes for some ingress beats (see row W6 of Bonito-AMU Design Review).
 
 The buffer adds no cycle to a message whose writes find nothing waiting for their queue and
 bank, and in uncontended traffic nothing waits. After contention, entries can remain while
@@ -716,11 +717,14 @@ clock gate. A push into an empty FIFO, or into one whose only entry is popped in
 goes straight to the head, and a pop loads the head from the oldest ring entry, so a pop selects
 only the head's input.
 
-The FIFO entry is reserved at allocation together with the slot, so O1 never holds and the
-back end accepts every completion. The queue status that ingress sees (``q_slot_avail``,
-``q_slot_next``, ``q_start_bank``) is registered from the values after the current cycle's
-allocation and drop, so two allocations in consecutive cycles never take the same entry. A pop
-frees its entry for allocation from the next cycle on.
+The FIFO entry is reserved in the allocation stage by the operation that carries the message's
+last write, in the cycle in which it commits, so O1 never holds and the back end accepts every
+completion. That operation waits while its queue has no free entry, and the operations behind it
+wait too. A one-beat message takes its slot and its entry in the same cycle. The queue status that
+ingress sees (``q_slot_avail``, ``q_fifo_avail``, ``q_slot_next``, ``q_start_bank``) is
+registered from the values after the current cycle's allocation, commit and drop, so two
+allocations or two commits in consecutive cycles never take the same slot or entry. A pop frees
+its entry for a commit from the next cycle on.
 
 After a core reset, a 128-cycle sweep writes zero to every word of both register files and a
 256-cycle sweep clears every table entry. Ingress stays not ready until both end.
@@ -731,11 +735,13 @@ Progress
 The oldest descriptor in all the FIFOs is the head of its queue, because each FIFO is in
 completion order, and it is next for its source, because every earlier message of that source
 completed earlier and has been granted. Only a missing credit can hold it, and credits return
-from the host or are raised over AXI4-Lite. A header that finds no free slot or FIFO entry
-waits and stalls the stream. At most three of the queue's reservations belong to open messages
-of the other contexts, which need the stream to finish, and the others belong to completed
-messages that are freed by dispatch alone. The wait ends when the FIFO depth (8) and the slot
-count (16) are both at least the number of contexts (4).
+from the host or are raised over AXI4-Lite. A last write that finds no free FIFO entry waits
+and stalls the stream, but every entry belongs to a committed message, which dispatch frees
+alone, so that wait ends. A header that finds no free slot waits as well. At most four of the
+queue's slots belong to open messages, one for each context, which need the stream to finish, at
+most eight to committed messages in the FIFO, and the others to granted messages whose reads
+free them. The slot wait therefore ends because the slot count (16) is at least the FIFO depth
+(8) plus the number of contexts (4).
 
 The sequence space must hold every message of one source that is in flight at once. In flight
 means completed and not yet granted, at most one per FIFO entry, so 8 x ``NUM_QUEUES`` (at
