@@ -66,6 +66,7 @@ module amu #(
 
   // front to back
   logic [NUM_QUEUES-1:0]   q_slot_avail;
+  logic [NUM_QUEUES-1:0]   q_fifo_avail;
   logic [4*NUM_QUEUES-1:0] q_slot_next;
   logic [NUM_QUEUES-1:0]   q_start_bank;
   logic         alloc_valid;
@@ -77,6 +78,7 @@ module amu #(
   logic         ord_rd_valid;
   logic [8:0]   ord_rd_source;
   logic         ord_commit;
+  logic [3:0]   commit_queue;
   logic         cmp_valid;
   logic [3:0]   cmp_queue;
   logic [3:0]   cmp_slot;
@@ -211,6 +213,7 @@ module amu #(
     .lookup_entry     (lookup_entry),
     .lookup_hold      (lookup_hold),
     .q_slot_avail     (q_slot_avail),
+    .q_fifo_avail     (q_fifo_avail),
     .q_slot_next      (q_slot_next),
     .q_start_bank     (q_start_bank),
     .alloc_valid      (alloc_valid),
@@ -222,6 +225,7 @@ module amu #(
     .ord_rd_valid     (ord_rd_valid),
     .ord_rd_source    (ord_rd_source),
     .ord_commit       (ord_commit),
+    .commit_queue     (commit_queue),
     .cmp_valid        (cmp_valid),
     .cmp_queue        (cmp_queue),
     .cmp_slot         (cmp_slot),
@@ -320,11 +324,14 @@ module amu #(
       .core_reset        (core_reset),
       .scan_en           (scan_en),
       .slot_avail        (q_slot_avail[q]),
+      .fifo_avail        (q_fifo_avail[q]),
       .slot_next         (q_slot_next[4*q +: 4]),
       .start_bank        (q_start_bank[q]),
       .alloc_valid       (alloc_valid),
       .alloc_queue       (alloc_queue),
       .alloc_beats_odd   (alloc_beats_odd),
+      .commit_valid      (ord_commit),
+      .commit_queue      (commit_queue),
       .drop_valid        (drop_valid),
       .drop_queue        (drop_queue),
       .drop_slot         (drop_slot),

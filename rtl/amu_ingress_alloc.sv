@@ -30,6 +30,7 @@ module amu_ingress_alloc #(
   input  logic [31:0]             lookup_entry,
 
   input  logic [NUM_QUEUES-1:0]   q_slot_avail,
+  input  logic [NUM_QUEUES-1:0]   q_fifo_avail,
   input  logic [4*NUM_QUEUES-1:0] q_slot_next,
   input  logic [NUM_QUEUES-1:0]   q_start_bank,
   output logic                    alloc_valid,
@@ -42,6 +43,7 @@ module amu_ingress_alloc #(
   output logic                    ord_rd_valid,
   output logic [8:0]              ord_rd_source,
   output logic                    ord_commit,
+  output logic [3:0]              commit_queue,
   output logic                    cmp_valid,
   output logic [3:0]              cmp_queue,
   output logic [3:0]              cmp_slot,
@@ -167,7 +169,6 @@ module amu_ingress_alloc #(
   logic proceed;
 
   assign header_alloc = head.header_valid & head.header_lookup & ~head.header_no_alloc & entry_ok;
-  assign proceed      = head_valid & (~header_alloc | slot_available) & (~head_need_read | head_has_read);
 
   // message state of each context
   logic [3:0]  message_alloc;
@@ -244,6 +245,30 @@ module amu_ingress_alloc #(
     end
   end
 
+  // a message's last write takes a fifo entry of its queue, and waits while none is free
+  logic fifo_available_new;
+  logic fifo_available_held;
+  logic commit_wanted;
+  logic fifo_available;
+
+  always_comb begin
+    fifo_available_new  = 1'b0;
+    fifo_available_held = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (entry_queue == 4'(q)) begin
+        fifo_available_new = q_fifo_avail[q];
+      end
+      if (item_queue == 4'(q)) begin
+        fifo_available_held = q_fifo_avail[q];
+      end
+    end
+  end
+
+  assign commit_wanted  = head.write_valid & ~head.write_truncate & head.write_last & item_alloc;
+  assign fifo_available = head.write_new ? fifo_available_new : fifo_available_held;
+  assign proceed        = head_valid & (~header_alloc | slot_available) & (~head_need_read | head_has_read)
+                        & (~commit_wanted | fifo_available);
+
   logic write_data_now;
   logic commit;
   logic truncate_count;
@@ -258,6 +283,7 @@ module amu_ingress_alloc #(
   assign alloc_queue     = entry_queue;
   assign alloc_beats_odd = head.header_beats_odd;
   assign ord_commit      = commit;
+  assign commit_queue    = item_queue;
 
   // queue moves
   logic head_free;

@@ -6,12 +6,15 @@ module amu_queue_slots #(
   input  logic       reset,
 
   output logic       slot_avail,
+  output logic       fifo_avail,
   output logic [3:0] slot_next,
   output logic       start_bank,
 
   input  logic       alloc_valid,
   input  logic [3:0] alloc_queue,
   input  logic       alloc_beats_odd,
+  input  logic       commit_valid,
+  input  logic [3:0] commit_queue,
   input  logic       drop_valid,
   input  logic [3:0] drop_queue,
   input  logic [3:0] drop_slot,
@@ -53,6 +56,10 @@ module amu_queue_slots #(
   logic allocate;
 
   assign allocate = alloc_valid && alloc_queue == 4'(QUEUE);
+
+  logic commit;
+
+  assign commit = commit_valid && commit_queue == 4'(QUEUE);
 
   // frees and drops are applied one cycle late, from local registers
   logic       free_pending;
@@ -97,18 +104,15 @@ module amu_queue_slots #(
   assign next_if_kept  = encode(first_free(~used_kept, above(last_alloc)));
   assign next_if_taken = encode(first_free(~used_taken, above(slot_next)));
 
-  // reservations
+  // fifo reservations, taken by a message's last write and returned by its pop
   logic [3:0] occupied;
-  logic [3:0] occupied_base;
   logic       room;
 
-  assign occupied_base = occupied - {3'b000, drop_pending};
-
   always_comb begin
-    if (allocate && !pop) begin
-      room = occupied_base < 4'd7;
-    end else if (allocate == pop) begin
-      room = occupied_base < 4'd8;
+    if (commit && !pop) begin
+      room = occupied < 4'd7;
+    end else if (commit == pop) begin
+      room = occupied < 4'd8;
     end else begin
       room = 1'b1;
     end
@@ -120,13 +124,15 @@ module amu_queue_slots #(
       last_alloc <= 4'd15;
       slot_next  <= 4'd0;
       slot_avail <= 1'b0;
+      fifo_avail <= 1'b0;
       start_bank <= 1'b0;
       occupied   <= '0;
     end else begin
       used       <= allocate ? used_taken : used_kept;
       slot_next  <= allocate ? next_if_taken : next_if_kept;
-      slot_avail <= room && (allocate ? !(&used_taken) : !(&used_kept));
-      occupied   <= occupied_base + {3'b000, allocate} - {3'b000, pop};
+      slot_avail <= allocate ? !(&used_taken) : !(&used_kept);
+      fifo_avail <= room;
+      occupied   <= occupied + {3'b000, commit} - {3'b000, pop};
       if (allocate) begin
         last_alloc <= slot_next;
         start_bank <= start_bank ^ alloc_beats_odd;
@@ -136,6 +142,7 @@ module amu_queue_slots #(
 
   // invariants, held off by the reset pin until the reset tree has reached this unit
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) allocate |-> slot_avail);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) commit |-> fifo_avail);
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) occupied <= 4'd8);
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (free_pending || drop_pending) |-> |(used & released));
