@@ -107,15 +107,20 @@ class Model:
         self.grants = 0
         self.writes = 0
 
-    # finder and allocation, one step a cycle. a reservation is held from allocation to the grant, and
-    # the descriptor joins the FIFO when the message's last write reaches stage A (completion order).
+    # finder and allocation, one step a cycle. a reservation is held from allocation (or, with
+    # --at-commit, from the last write) to the grant, and the descriptor joins the FIFO when the
+    # message's last write reaches stage A (completion order).
 
     def front(self):
         if not self.steps:
             self.steps = list(self.traffic.next_beat())
         header, writes = self.steps[0]
-        if header is not None and self.reserved >= self.options.fifo:
+        if header is not None and not self.options.at_commit and self.reserved >= self.options.fifo:
             self.count_loss("allocation stall (ingress)")
+            return
+        last_writes = sum(1 for number, beat in writes if beat == self.traffic.beats[number] - 1)
+        if self.options.at_commit and last_writes and self.reserved + last_writes > self.options.fifo:
+            self.count_loss("commit stall (ingress)")
             return
         if len(self.pending) + len(writes) > self.options.pending:
             return
@@ -124,7 +129,10 @@ class Model:
             message = Message(header, self.traffic.beats[header], self.start_bank)
             self.start_bank ^= message.beats & 1
             self.messages[header] = message
-            self.reserved += 1
+            if not self.options.at_commit:
+                self.reserved += 1
+        if self.options.at_commit:
+            self.reserved += last_writes
         for number, beat in writes:
             self.pending.append((number, beat, self.cycle))
 
@@ -314,6 +322,7 @@ def main():
     parser = argparse.ArgumentParser(description="cycle model of four contexts writing the queue being read")
     parser.add_argument("--fifo", type=int, default=8)
     parser.add_argument("--depth", type=int, default=4)
+    parser.add_argument("--at-commit", action="store_true")
     parser.add_argument("--dual-port", action="store_true")
     parser.add_argument("--no-grant-wait", dest="grant_wait", action="store_false")
     parser.add_argument("--order", choices=["turn", "random"], default="turn")
