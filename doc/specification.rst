@@ -112,9 +112,8 @@ alternates between the two banks across message boundaries. At allocation the qu
 bank register advances by the parity of the message's beat count. It is 0 after a core reset.
 Slots are allocated round robin. A queue offers the first free slot after the one it allocated
 last, counting upward and wrapping from 15 to 0. A core reset makes slot 15 the last allocated,
-so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. A queue holds at
-most eight messages and frees them in order unless one is cut short, so the next slot in this order
-is always free and the order runs on without a gap. No port of the block shows which slot holds a
+so after a reset every queue takes slots 0, 1, 2 and onward while they stay free. Slots held by
+open messages or by messages not yet read are skipped, so the order can have gaps. No port of the block shows which slot holds a
 message, so the block testbench, which sees the design only at its ports, cannot check this order. The
 unit testbench of ``amu_queue_slots`` checks it at the module's own ports, with the start bank, the
 reservations and the slot offered after a reset (see Verification).
@@ -709,8 +708,11 @@ current value is too. The ready bit can therefore be formed as the OR of the thr
 (release lane, last cycle's write, this cycle's broadcast) instead of applying them in
 priority. O0 is launched speculatively in the cycle a message may
 complete. The commit follows in the next cycle only when the message holds its allocation,
-otherwise nothing is written and O0 is launched again when the message completes. A one-beat
-message is allocated and committed in the same cycle.
+otherwise nothing is written and O0 is launched again when the message completes. A last write
+that waits for a FIFO entry launches O0 again in every second cycle and commits only in the cycle
+after its own read, so O1 never uses a word older than one cycle, which the bypasses above cover.
+An entry freed in a cycle without that read therefore costs the waiting commit one more cycle. A
+one-beat message is allocated and committed in the same cycle.
 
 Each FIFO is a head register with a seven-entry ring behind it, every ring entry behind its own
 clock gate. A push into an empty FIFO, or into one whose only entry is popped in the same cycle,
@@ -737,11 +739,11 @@ completion order, and it is next for its source, because every earlier message o
 completed earlier and has been granted. Only a missing credit can hold it, and credits return
 from the host or are raised over AXI4-Lite. A last write that finds no free FIFO entry waits
 and stalls the stream, but every entry belongs to a committed message, which dispatch frees
-alone, so that wait ends. A header that finds no free slot waits as well. At most four of the
-queue's slots belong to open messages, one for each context, which need the stream to finish, at
-most eight to committed messages in the FIFO, and the others to granted messages whose reads
-free them. The slot wait therefore ends because the slot count (16) is at least the FIFO depth
-(8) plus the number of contexts (4).
+alone, so that wait ends. A header that finds no free slot waits as well. While the stream is
+stalled, dispatch frees every slot of a committed message, so only open messages keep slots that
+need the stream. A context has at most two open messages (one whose last write a later header
+passed, and that header's own), so at most eight, and the slot wait ends because the slot count
+(16) is above that.
 
 The sequence space must hold every message of one source that is in flight at once. In flight
 means completed and not yet granted, at most one per FIFO entry, so 8 x ``NUM_QUEUES`` (at
