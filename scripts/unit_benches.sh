@@ -62,7 +62,7 @@ for run in $runs; do
   # every assertion on, registers from a random start
   if [[ " $built " != *" $bench "* ]]; then
     # shellcheck disable=SC2046
-    if ! timeout 600 verilator --binary --timing --assert -Wno-fatal -j 2 --timescale 1ns/1ps --x-assign unique \
+    if ! timeout 600 verilator --binary --timing --assert -Wno-fatal -Werror-PINMISSING -j 2 --timescale 1ns/1ps --x-assign unique \
         --x-initial unique --top-module "$bench" -Mdir "$build/$bench" $(files_of "$bench") "tb/unit/$bench.sv" \
         -o "$bench" > "$build/$bench.build.log" 2>&1; then
       grep -m 10 "%Error" "$build/$bench.build.log"

@@ -7,11 +7,14 @@ module queue_slots_tb;
   logic       rst_core_n;
   logic       reset;
   logic       slot_avail;
+  logic       fifo_avail;
   logic [3:0] slot_next;
   logic       start_bank;
   logic       alloc_valid;
   logic [3:0] alloc_queue;
   logic       alloc_beats_odd;
+  logic       commit_valid;
+  logic [3:0] commit_queue;
   logic       drop_valid;
   logic [3:0] drop_queue;
   logic [3:0] drop_slot;
@@ -28,11 +31,14 @@ module queue_slots_tb;
     .rst_core_n      (rst_core_n),
     .reset           (reset),
     .slot_avail      (slot_avail),
+    .fifo_avail      (fifo_avail),
     .slot_next       (slot_next),
     .start_bank      (start_bank),
     .alloc_valid     (alloc_valid),
     .alloc_queue     (alloc_queue),
     .alloc_beats_odd (alloc_beats_odd),
+    .commit_valid    (commit_valid),
+    .commit_queue    (commit_queue),
     .drop_valid      (drop_valid),
     .drop_queue      (drop_queue),
     .drop_slot       (drop_slot),
@@ -59,7 +65,7 @@ module queue_slots_tb;
     return below(100) < percent;
   endfunction
 
-  // reference: slots in use, the last allocated, start bank and reservations
+  // reference: slots in use, the last allocated, start bank and fifo reservations
   bit [15:0] used;
   int        last;
   bit        bank;
@@ -73,9 +79,11 @@ module queue_slots_tb;
   bit [15:0] drop_at [0:3];
 
   // stimulus: what each slot holds for the driver
-  typedef enum logic [1:0] {EMPTY, RESERVED, POPPED, LEAVING} slot_use_t;
+  typedef enum logic [2:0] {EMPTY, OPEN, COMMITTED, POPPED, LEAVING} slot_use_t;
   slot_use_t use_of [16];
-  int        order [$];
+  int        fifo_order [$];
+  int        read_order [$];
+  bit        commit_allocated;
 
   function automatic int first_free_after(input int position);
     for (int step = 1; step <= 16; step++) begin
@@ -92,6 +100,11 @@ module queue_slots_tb;
   int allocations;
   int after_idle;
   int wraps;
+  int commits;
+  int other_commits;
+  int one_beat_commits;
+  int commits_with_pop;
+  int commits_after_full_pop;
   int frees;
   int drops;
   int pops;
@@ -110,13 +123,17 @@ module queue_slots_tb;
   // outputs against the reference
   task automatic check_outputs();
     int expected_next;
-    bit expected_avail;
+    bit expected_slot_avail;
+    bit expected_fifo_avail;
 
     expected_next = first_free_after(last);
-    expected_avail = !just_reset && expected_next >= 0 && reserved < DEPTH;
-    if (slot_avail !== expected_avail) begin
-      fail($sformatf("slot_avail %b, expected %b (used %h, reserved %0d)", slot_avail, expected_avail, used,
-                     reserved));
+    expected_slot_avail = !just_reset && expected_next >= 0;
+    expected_fifo_avail = !just_reset && reserved < DEPTH;
+    if (slot_avail !== expected_slot_avail) begin
+      fail($sformatf("slot_avail %b, expected %b (used %h)", slot_avail, expected_slot_avail, used));
+    end
+    if (fifo_avail !== expected_fifo_avail) begin
+      fail($sformatf("fifo_avail %b, expected %b (reserved %0d)", fifo_avail, expected_fifo_avail, reserved));
     end
     if (expected_next >= 0 && slot_next !== 4'(expected_next)) begin
       fail($sformatf("slot_next %0d, expected %0d (last allocated %0d, used %h)", slot_next, expected_next,
@@ -127,7 +144,8 @@ module queue_slots_tb;
     end
     if (expected_next < 0) begin
       slot_full_cycles++;
-    end else if (reserved >= DEPTH) begin
+    end
+    if (reserved >= DEPTH) begin
       reservation_full_cycles++;
     end
   endtask
@@ -139,16 +157,21 @@ module queue_slots_tb;
 
   task automatic drive();
     int candidates [$];
+    int committing;
 
     alloc_valid = 1'b0;
     alloc_queue = 4'(below(16));
     alloc_beats_odd = 1'(below(2));
+    commit_valid = 1'b0;
+    commit_queue = 4'(below(16));
     drop_valid = 1'b0;
     drop_queue = 4'(below(16));
     drop_slot = 4'(below(16));
     free_valid = 1'b0;
     free_slot = 4'(below(16));
     pop = 1'b0;
+    commit_allocated = 1'b0;
+    committing = -1;
 
     if (reset) begin
       return;
@@ -168,39 +191,58 @@ module queue_slots_tb;
       end
     end
 
-    // pop of a reserved message, its slot still held until the last read
-    foreach (use_of[s]) begin
-      if (use_of[s] == RESERVED) begin
-        candidates.push_back(s);
-      end
-    end
-    if (candidates.size() > 0 && chance(mode == 2 ? 20 : 45)) begin
+    // pop of the oldest message committed in an earlier cycle, its slot still held until the last read
+    if (fifo_order.size() > 0 && chance(mode == 2 ? 20 : 45)) begin
       pop = 1'b1;
-      use_of[candidates[below(candidates.size())]] = POPPED;
+      use_of[fifo_order[0]] = POPPED;
+      read_order.push_back(fifo_order.pop_front());
     end
 
     // free by the last read: the oldest popped slot, or any in the mixed mode
-    candidates = {};
-    foreach (order[i]) begin
-      if (use_of[order[i]] == POPPED) begin
-        candidates.push_back(order[i]);
-      end
-    end
-    if (candidates.size() > 0 && chance(mode == 2 ? 25 : 40)) begin
+    if (read_order.size() > 0 && chance(mode == 2 ? 25 : 40)) begin
       int pick;
-      pick = mode == 1 ? below(candidates.size()) : 0;
+      pick = mode == 1 ? below(read_order.size()) : 0;
       free_valid = 1'b1;
-      free_slot = 4'(candidates[pick]);
-      use_of[candidates[pick]] = LEAVING;
+      free_slot = 4'(read_order[pick]);
+      use_of[read_order[pick]] = LEAVING;
+      read_order.delete(pick);
       if (pick > 0) begin
         out_of_order_frees++;
       end
     end
 
-    // drop of a message cut short, here or in another queue
+    // commit by a message's last write, in another queue or here while the fifo has room
     candidates = {};
     foreach (use_of[s]) begin
-      if (use_of[s] == RESERVED) begin
+      if (use_of[s] == OPEN) begin
+        candidates.push_back(s);
+      end
+    end
+    if (chance(mode == 0 ? 60 : 45)) begin
+      commit_valid = 1'b1;
+      if (chance(20)) begin
+        while (commit_queue == 4'(QUEUE)) begin
+          commit_queue = 4'(below(16));
+        end
+      end else if (!fifo_avail) begin
+        commit_valid = 1'b0;
+      end else if (alloc_valid && alloc_queue == 4'(QUEUE) && (candidates.size() == 0 || chance(40))) begin
+        commit_queue = 4'(QUEUE);
+        commit_allocated = 1'b1;
+      end else if (candidates.size() > 0) begin
+        committing = candidates[below(candidates.size())];
+        commit_queue = 4'(QUEUE);
+        use_of[committing] = COMMITTED;
+        fifo_order.push_back(committing);
+      end else begin
+        commit_valid = 1'b0;
+      end
+    end
+
+    // drop of an open message cut short, here or in another queue
+    candidates = {};
+    foreach (use_of[s]) begin
+      if (use_of[s] == OPEN) begin
         candidates.push_back(s);
       end
     end
@@ -224,7 +266,6 @@ module queue_slots_tb;
   task automatic release_slot(input int delay, input int slot, input bit drop);
     if (delay <= 1) begin
       used[slot] = 1'b0;
-      reserved -= int'(drop);
     end else if (drop) begin
       drop_at[delay - 2][slot] = 1'b1;
     end else begin
@@ -234,6 +275,7 @@ module queue_slots_tb;
 
   // reference update at the clock edge
   int taken;
+  bit full_pop;
 
   task automatic update();
     if (reset) begin
@@ -242,6 +284,7 @@ module queue_slots_tb;
       bank = 1'b0;
       reserved = 0;
       just_reset = 1'b1;
+      full_pop = 1'b0;
       foreach (free_at[i]) begin
         free_at[i] = '0;
         drop_at[i] = '0;
@@ -266,9 +309,23 @@ module queue_slots_tb;
         end
       end
       bank ^= alloc_beats_odd;
-      reserved++;
       allocations++;
     end
+
+    // a commit takes an entry, and a pop returns one for the commits of the next cycles
+    if (commit_valid && commit_queue == 4'(QUEUE)) begin
+      if (reserved >= DEPTH) begin
+        fail("commit with every reservation held");
+      end
+      commits++;
+      one_beat_commits += int'(commit_allocated);
+      commits_with_pop += int'(pop);
+      commits_after_full_pop += int'(full_pop);
+    end else if (commit_valid) begin
+      other_commits++;
+    end
+    full_pop = pop && reserved >= DEPTH;
+    reserved += int'(commit_valid && commit_queue == 4'(QUEUE));
     if (pop) begin
       reserved--;
       pops++;
@@ -276,7 +333,6 @@ module queue_slots_tb;
 
     // the slot taken is the one offered, so releases that arrive now count from the next offer on
     used &= ~(free_at[0] | drop_at[0]);
-    reserved -= $countones(drop_at[0]);
     for (int i = 0; i < 3; i++) begin
       free_at[i] = free_at[i + 1];
       drop_at[i] = drop_at[i + 1];
@@ -299,23 +355,20 @@ module queue_slots_tb;
       foreach (use_of[s]) begin
         use_of[s] = EMPTY;
       end
-      order = {};
+      fifo_order = {};
+      read_order = {};
       return;
     end
     if (taken >= 0) begin
-      use_of[taken] = RESERVED;
-      order.push_back(taken);
+      use_of[taken] = commit_allocated ? COMMITTED : OPEN;
+      if (commit_allocated) begin
+        fifo_order.push_back(taken);
+      end
     end
     // a slot is offered again once its release reaches the mask
     foreach (use_of[s]) begin
       if (use_of[s] == LEAVING && !used[s]) begin
         use_of[s] = EMPTY;
-        for (int i = 0; i < order.size(); i++) begin
-          if (order[i] == s) begin
-            order.delete(i);
-            break;
-          end
-        end
       end
     end
   endtask
@@ -377,9 +430,10 @@ module queue_slots_tb;
       drive();
 
       if (trace) begin
-        $display("cycle %0d reset %b alloc %b q%0d odd %b | pop %b | free %b s%0d | drop %b q%0d s%0d || dut avail %b next %0d bank %b | ref used %h last %0d reserved %0d",
-                 cycles, reset, alloc_valid, alloc_queue, alloc_beats_odd, pop, free_valid, free_slot, drop_valid,
-                 drop_queue, drop_slot, slot_avail, slot_next, start_bank, used, last, reserved);
+        $display("cycle %0d reset %b alloc %b q%0d odd %b | commit %b q%0d%s | pop %b | free %b s%0d | drop %b q%0d s%0d || dut avail %b fifo %b next %0d bank %b | ref used %h last %0d reserved %0d",
+                 cycles, reset, alloc_valid, alloc_queue, alloc_beats_odd, commit_valid, commit_queue,
+                 commit_allocated ? " new" : "", pop, free_valid, free_slot, drop_valid, drop_queue, drop_slot,
+                 slot_avail, fifo_avail, slot_next, start_bank, used, last, reserved);
       end
 
       @(posedge clk);
@@ -391,14 +445,17 @@ module queue_slots_tb;
       end
     end
 
-    $display("queue_slots_tb: %0d allocations (%0d after an idle cycle, %0d wraps), %0d pops, %0d frees (%0d out of order), %0d drops, %0d resets",
-             allocations, after_idle, wraps, pops, frees, out_of_order_frees, drops, resets);
+    $display("queue_slots_tb: %0d allocations (%0d after an idle cycle, %0d wraps), %0d frees (%0d out of order), %0d drops, %0d resets",
+             allocations, after_idle, wraps, frees, out_of_order_frees, drops, resets);
+    $display("queue_slots_tb: %0d commits (%0d with the allocation, %0d with a pop, %0d just after a pop from full), %0d of other queues, %0d pops",
+             commits, one_beat_commits, commits_with_pop, commits_after_full_pop, other_commits, pops);
     $display("queue_slots_tb: %0d cycles with every slot in use, %0d with every reservation held",
              slot_full_cycles, reservation_full_cycles);
 
     // a run that missed a case checks too little
     if (after_idle < 100 || wraps < 20 || drops < 20 || resets < 3 || slot_full_cycles < 20 ||
-        reservation_full_cycles < 20 || out_of_order_frees < 20) begin
+        reservation_full_cycles < 20 || out_of_order_frees < 20 || one_beat_commits < 100 ||
+        commits_with_pop < 100 || commits_after_full_pop < 20 || other_commits < 100) begin
       fail("too few cases of some kind were reached");
     end
 
