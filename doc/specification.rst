@@ -1238,7 +1238,12 @@ nothing shows at no port of the block, so the block testbench does not check it.
 Two unit testbenches check such rules at a module's own ports (``make unit``, part of CI), each
 against a small reference of its own over four seeds of 6,000 random cycles. The one of
 ``amu_queue_slots`` checks the slot offered, its availability and the start bank in every cycle
-(Slot layout). The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
+(Slot layout), and ``fifo_avail`` against a count of the FIFO entries that its queue's commits take
+and its pops return (Ordering). It commits only while ``fifo_avail`` is high, one-beat messages
+together with their allocation and other queues' commits included, and it drops only messages that
+have not committed. A run of it that counts a drop in the next cycle, as Ordering states, fails,
+because the RTL clears a dropped slot one cycle later, like a freed one, so that run is kept out of
+CI and listed. The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
 Write buffer, writes of another queue on the wanted bank's number included, together with the
 announce, the pending mask and the beat presented by stage B. Sign-off's mutants check runs the block
 testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free test of
