@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 R12 are the faults found in the plan, rows S1 to S6 those found in the second review after the
 fixes, and rows A1 onward the later changes to the architecture with their own check and what
 they leave open. Rows F1 to F10 are the review of the header finder and pacing change for
-messages that cross a beat boundary, and rows W1 to W6 the review of the write buffer of row A3.
+messages that cross a beat boundary, rows W1 to W6 the review of the write buffer of row A3, and
+rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ messages that cross a beat boundary, and rows W1 to W6 the review of the write b
        open message could then hold entries that a waiting header needs.
      - Progress holds because at most three reservations of a queue belong to open messages
        of other contexts, against a depth of 8 and 16 slots.
-     - checked
+     - replaced by C1
      - Protocol and pipeline models (``make model``), the depth-1 variant deadlocks as
        expected, ``+test=ordering`` with ``ordering_reservation.txt``
    * - A2
@@ -397,3 +398,57 @@ messages that cross a beat boundary, and rows W1 to W6 the review of the write b
        write stage, reviewed together with the buffer.
      - open
      - ``+test=four_contexts`` and ``+test=workload`` on one build with both changes
+   * - C1
+     - change
+     - With four contexts writing the queue being read, the open messages held four of the
+       queue's eight FIFO entries from allocation, so a short delay at dispatch stalled
+       allocation for every context and the rate stayed at 96.8 beats per 100 cycles.
+     - The message's last write reserves the entry at commit and waits in the allocation stage
+       while the queue's FIFO is full. Only committed messages hold entries, and dispatch frees
+       them alone.
+     - fixed
+     - ``+test=four_contexts`` (99.2), ``scripts/four_context_bound.py --at-commit``
+   * - C2
+     - high
+     - The slot allocator's unit testbench left the new commit ports open and popped entries
+       that no commit took, so the RTL's own count assertion fired and ``make unit`` failed.
+     - The unit testbench drives commits only while ``fifo_avail`` allows them, pops only
+       committed entries and checks ``fifo_avail`` in every cycle. A module port left open now
+       fails the build.
+     - fixed
+     - ``make unit``, copies with the room, the pop return or the allocation count broken fail
+   * - C3
+     - medium
+     - Both ordering models still reserved the entry at allocation, so the new wait was not
+       model-checked, and the depth-1 variant failed on a case that can no longer happen.
+     - Both models take the entry at commit and wait while the FIFO is full, with the variants
+       adapted.
+     - fixed
+     - ``make model``, ``make -C model variants``
+   * - C4
+     - medium
+     - The plan let a commit wait any number of cycles after its O0. A commit that used a release
+       word read before the grant of its predecessor, with no bypass left to apply, would take a
+       ready bit of 0 that no later broadcast sets, and its queue would stop.
+     - A waiting commit launches O0 again every second cycle and commits only in the cycle after
+       its own read, as the RTL does.
+     - fixed
+     - ``+test=ordering``, ``+test=random`` and ``+test=credits``, in which a probe that was
+       not kept counted 50,208, 12,225 and 2,568 cycles of a waiting commit, and the pipeline
+       model
+   * - C5
+     - low
+     - The progress argument counted one open message a context, while a context can hold two
+       (an old message whose last write a later header passed, and that header's own).
+     - The argument counts up to eight open messages against 16 slots, with committed ones
+       freed by dispatch while the stream is stalled.
+     - fixed
+     - Protocol model (``make model``)
+   * - C6
+     - low
+     - The slot order was said to run without a gap, and a queue to hold at most eight messages.
+       With the entry taken at commit a queue can hold eight committed and up to eight open
+       messages, and gaps were already possible.
+     - The text says that held slots are skipped.
+     - fixed
+     - ``make unit`` (slot order against a reference with gaps)
