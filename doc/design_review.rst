@@ -223,9 +223,10 @@ rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces ro
        the grant of a head whose beats still wait, and announces only the writes that can meet
        a read (Bonito-AMU Specification, Banks and throughput). Whole-beat traffic ran at 97.4
        in turn and 98.0 at random at commit 88365ec. On the merged RTL the bench's mixed lengths
-       run at 96.8 (commit 0b8b883, seed 1, random start state). The late grant of a head with a
-       waiting beat and the queue's FIFO reservations held by open messages keep it below 99.
-     - open
+       run at 96.8 (commit 0b8b883, seed 1, random start state). The queue's FIFO reservations
+       held by open messages kept it below 99 until the entry was reserved at commit (row C1),
+       after which the run gives 99.2.
+     - fixed
      - ``+test=four_contexts`` (``four_context_beat_rate_pct``, at least 99)
    * - A4
      - medium

@@ -1294,5 +1294,5 @@ commit 0b8b883 (seed 1, random start state).
      - none in the run
    * - ``four_context_beat_rate_pct``
      - ``+test=four_contexts``
-     - 96.8
-     - at least 99, open
+     - 99.2
+     - at least 99

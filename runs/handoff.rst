@@ -251,6 +251,31 @@ rebuild check passed on the kept views of both revisions (``signoff run signoff/
 rebuilt`` and the same for ``signoff/amu_b0.toml``, 4 of 4 items each). Not run: the shift mode, and
 the abstract in a top-level router.
 
+Views of the layouts with the FIFO entry reserved at commit
+-----------------------------------------------------------
+
+The views of both revisions were built again on route-9 and b0-3 (run handoff-4) and kept. ``make
+handoff-compare`` for each revision and corner gives the same picture as before, with three inputs
+instead of one beyond 5 ps at SS and TT:
+
+==========  =========================================================================  ==========
+corner      figures beyond 5 ps (view minus flat, ps)                                  verdict
+==========  =========================================================================  ==========
+A0 SS       ``axil_araddr[9]`` -6.4 setup, -5.6 hold; ``axil_wdata[12]`` -6.0, -5.6;    FAIL (6)
+            ``axil_wdata[17]`` -6.1, -5.6
+A0 TT       the same three inputs, -6.1 to -6.3 setup, -5.4 to -5.6 hold                FAIL (6)
+A0 FF       ``axil_araddr[9]`` -5.1 setup                                               FAIL (1)
+B0 SS       the same three inputs, -6.3 to -6.5 setup, -5.7 to -5.8 hold                FAIL (6)
+B0 TT       as A0 TT                                                                    FAIL (6)
+B0 FF       ``axil_araddr[9]`` -5.1 setup                                               FAIL (1)
+==========  =========================================================================  ==========
+
+These three are the input nets with the most capacitance in sign-off's SS extraction (12.4, 12.9
+and 13.1 fF, against at most 10.2 fF on every other input), so the cause is the wire ahead of the
+input buffer described above. The view stays tighter on setup and looser on hold by at most 5.8 ps,
+inside the 6 ps of hold margin that the integration notes ask of a top on the ``axil_*`` inputs.
+Both reset pins carry no check in the views, as required.
+
 First build on route-2
 ----------------------
 
