@@ -2,14 +2,15 @@ BUILD ?= $(CURDIR)/../build/model
 THREADS ?= 2
 MODELS = ordering_protocol ordering_pipeline
 
-# each variant removes one bypass or shrinks one size and must fail
+# each variant removes one bypass or wait, or shrinks one size, and must fail
 VARIANTS = \
   ordering_pipeline:ISSUE_BYPASS:false \
   ordering_pipeline:RELEASE_LAST_BYPASS:false \
   ordering_pipeline:RELEASE_THIS_BYPASS:false \
   ordering_pipeline:STAGE_BROADCAST:false \
   ordering_pipeline:SEQ_SPACE:3 \
-  ordering_protocol:DEPTH:1 \
+  ordering_pipeline:COMMIT_WAIT:false \
+  ordering_protocol:COMMIT_WAIT:false \
   ordering_protocol:SLOTS:1
 
 RUMUR = rumur --threads $(THREADS) --deadlock-detection stuck --colour off

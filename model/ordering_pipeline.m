@@ -3,6 +3,7 @@ const
   QUEUES: 2;
   CONTEXTS: 2;
   DEPTH: 2;
+  SLOTS: 4;
   SEQ_SPACE: 4;
 
   -- set false to check that each bypass is needed
@@ -11,12 +12,16 @@ const
   RELEASE_THIS_BYPASS: true;
   STAGE_BROADCAST: true;
 
+  -- set false to let a last write commit into a full fifo
+  COMMIT_WAIT: true;
+
 type
   source_t: 0..SOURCES-1;
   queue_t: 0..QUEUES-1;
   context_t: 0..CONTEXTS-1;
   seq_t: 0..SEQ_SPACE-1;
   count_t: 0..DEPTH;
+  slot_count_t: 0..SLOTS;
   position_t: 0..DEPTH-1;
   flight_t: 0..QUEUES*DEPTH;
 
@@ -68,6 +73,7 @@ var
   issue_write: write_t;
   release_write: write_t;
   fifo: array [queue_t] of fifo_t;
+  slots_used: array [queue_t] of slot_count_t;
 
   -- reference state, not part of the design
   next_release: array [source_t] of seq_t;
@@ -78,16 +84,16 @@ begin
   return (value + 1) % SEQ_SPACE;
 end;
 
-function slot_avail(q: queue_t): boolean;
+function free_entry(q: queue_t): boolean;
 begin
   return fifo[q].count + fifo[q].reserved < DEPTH;
 end;
 
-function owners(q: queue_t): count_t;
+function slot_owners(q: queue_t): 0..CONTEXTS+DEPTH+1;
 var
-  n: 0..CONTEXTS+1;
+  n: 0..CONTEXTS+DEPTH+1;
 begin
-  n := 0;
+  n := fifo[q].count;
   if o2.valid & o2.queue = q then
     n := n + 1;
   end;
@@ -164,7 +170,7 @@ ruleset c: context_t do
     front[c].phase = ALLOCATED & !(o0.valid & o0.context = c)
   ==>
   begin
-    fifo[front[c].queue].reserved := fifo[front[c].queue].reserved - 1;
+    slots_used[front[c].queue] := slots_used[front[c].queue] - 1;
     clear_message(front[c]);
   end;
 end;
@@ -175,8 +181,9 @@ end;
 ruleset grant: 0..QUEUES; commit: boolean; launch: 0..CONTEXTS; allocate: 0..CONTEXTS do
   rule "cycle"
     (grant = QUEUES | (fifo[grant].count > 0 & fifo[grant].entry[0].ready))
-    & (allocate = CONTEXTS | (front[allocate].phase = HEADED & slot_avail(front[allocate].queue)))
-    & (!commit | (o0.valid & (front[o0.context].phase = ALLOCATED | allocate = o0.context)))
+    & (allocate = CONTEXTS | (front[allocate].phase = HEADED & slots_used[front[allocate].queue] < SLOTS))
+    & (!commit | (o0.valid & (front[o0.context].phase = ALLOCATED | allocate = o0.context)
+                  & (!COMMIT_WAIT | free_entry(front[o0.context].queue))))
     & (launch = CONTEXTS | (front[launch].phase != IDLE & !(commit & o0.context = launch)))
   ==>
   var
@@ -199,6 +206,7 @@ ruleset grant: 0..QUEUES; commit: boolean; launch: 0..CONTEXTS; allocate: 0..CON
       broadcast.value := next_seq(fifo[grant].entry[0].seq);
       next_release[s] := next_seq(next_release[s]);
       in_flight[s] := in_flight[s] - 1;
+      slots_used[grant] := slots_used[grant] - 1;
     end;
 
     -- O0 reads the files before this cycle's writes land
@@ -213,14 +221,14 @@ ruleset grant: 0..QUEUES; commit: boolean; launch: 0..CONTEXTS; allocate: 0..CON
       next_o0.release := release_file[front[launch].source];
     end;
 
-    -- allocation reserves a slot and a fifo entry
+    -- allocation takes a slot
     if allocate != CONTEXTS then
       front[allocate].phase := ALLOCATED;
       q := front[allocate].queue;
-      fifo[q].reserved := fifo[q].reserved + 1;
+      slots_used[q] := slots_used[q] + 1;
     end;
 
-    -- O1
+    -- O1, with the commit taking a fifo entry
     clear_write(next_issue_write);
     next_o2.valid := false;
     undefine next_o2.queue;
@@ -243,8 +251,10 @@ ruleset grant: 0..QUEUES; commit: boolean; launch: 0..CONTEXTS; allocate: 0..CON
       next_issue_write.valid := true;
       next_issue_write.source := s;
       next_issue_write.value := next_seq(seq);
+      q := front[o0.context].queue;
+      fifo[q].reserved := fifo[q].reserved + 1;
       next_o2.valid := true;
-      next_o2.queue := front[o0.context].queue;
+      next_o2.queue := q;
       next_o2.descriptor.source := s;
       next_o2.descriptor.seq := seq;
       next_o2.descriptor.ready := seq = release;
@@ -322,15 +332,22 @@ begin
     fifo[q].count := 0;
     fifo[q].reserved := 0;
     undefine fifo[q].entry;
+    slots_used[q] := 0;
   end;
 end;
 
--- ownership: every reservation belongs to one unfinished message or to O2
+-- ownership: every fifo entry is held by a committed message, in O2 or in the fifo,
+-- and every used slot by one message that has not been granted
 
 invariant "reservations match their owners"
   forall q: queue_t do
     fifo[q].count + fifo[q].reserved <= DEPTH
-    & fifo[q].reserved = owners(q)
+    & fifo[q].reserved = (o2.valid & o2.queue = q ? 1 : 0)
+  end;
+
+invariant "slots match their owners"
+  forall q: queue_t do
+    slots_used[q] = slot_owners(q)
   end;
 
 invariant "messages in flight match their source"
@@ -360,4 +377,4 @@ invariant "ready bits"
 
 liveness "drains"
   !o0.valid & !o2.valid
-  & forall q: queue_t do fifo[q].count = 0 & fifo[q].reserved = 0 end;
+  & forall q: queue_t do fifo[q].count = 0 & fifo[q].reserved = 0 & slots_used[q] = 0 end;

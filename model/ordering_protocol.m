@@ -4,16 +4,19 @@ const
   QUEUES: 2;
   CORES: 1;
   DEPTH: 2;
-  SLOTS: 2;
+  SLOTS: 3;
   SEQ_SPACE: 4;
   LIMIT_MAX: 1;
+
+  -- set false to let a last write commit into a full fifo
+  COMMIT_WAIT: true;
 
 type
   context_t: scalarset(CONTEXTS);
   source_t: scalarset(SOURCES);
   queue_t: scalarset(QUEUES);
   core_t: scalarset(CORES);
-  slot_t: 0..SLOTS-1;
+  slot_t: scalarset(SLOTS);
   seq_t: 0..SEQ_SPACE-1;
   depth_t: 0..DEPTH;
   position_t: 0..DEPTH-1;
@@ -109,30 +112,9 @@ begin
   return (value + 1) % SEQ_SPACE;
 end;
 
-function free_slot(q: queue_t): boolean;
+function free_entry(q: queue_t): boolean;
 begin
-  return exists s: slot_t do !bank[q][s].used end;
-end;
-
-function slot_avail(q: queue_t): boolean;
-begin
-  return free_slot(q) & fifo[q].count + fifo[q].reserved < DEPTH;
-end;
-
-function reservations(q: queue_t): 0..CONTEXTS+1;
-var
-  n: 0..CONTEXTS+1;
-begin
-  n := 0;
-  for c: context_t do
-    if ingress[c].open & ingress[c].queue = q then
-      n := n + 1;
-    end;
-  end;
-  if enqueue.valid & enqueue.queue = q then
-    n := n + 1;
-  end;
-  return n;
+  return fifo[q].count + fifo[q].reserved < DEPTH;
 end;
 
 function slot_owners(q: queue_t; s: slot_t): 0..CONTEXTS+DEPTH+2;
@@ -229,30 +211,28 @@ end;
 
 -- ingress
 
-rule "ingress header"
-  stream.valid & stream.kind = HEAD
-  & (ingress[stream.context].open | slot_avail(stream.queue))
-==>
-var
-  q: queue_t;
-  s: slot_t;
-begin
-  assert !ingress[stream.context].open "header inside an open message";
-  q := stream.queue;
-  s := 0;
-  while bank[q][s].used do
-    s := s + 1;
+-- a header may take any free slot, which covers the round robin order
+
+ruleset s: slot_t do
+  rule "ingress header"
+    stream.valid & stream.kind = HEAD
+    & (ingress[stream.context].open | !bank[stream.queue][s].used)
+  ==>
+  var
+    q: queue_t;
+  begin
+    assert !ingress[stream.context].open "header inside an open message";
+    q := stream.queue;
+    bank[q][s].used := true;
+    bank[q][s].source := stream.source;
+    bank[q][s].core := stream.core;
+    ingress[stream.context].open := true;
+    ingress[stream.context].source := stream.source;
+    ingress[stream.context].queue := q;
+    ingress[stream.context].core := stream.core;
+    ingress[stream.context].slot := s;
+    clear_item(stream);
   end;
-  fifo[q].reserved := fifo[q].reserved + 1;
-  bank[q][s].used := true;
-  bank[q][s].source := stream.source;
-  bank[q][s].core := stream.core;
-  ingress[stream.context].open := true;
-  ingress[stream.context].source := stream.source;
-  ingress[stream.context].queue := q;
-  ingress[stream.context].core := stream.core;
-  ingress[stream.context].slot := s;
-  clear_item(stream);
 end;
 
 rule "ingress invalid entry"
@@ -263,16 +243,23 @@ begin
   clear_item(stream);
 end;
 
+-- the last write commits and takes a fifo entry, or waits and holds the stream
+
 rule "ingress last beat"
-  stream.valid & stream.kind = LAST & (!ingress[stream.context].open | !enqueue.valid)
+  stream.valid & stream.kind = LAST
+  & (!ingress[stream.context].open
+     | (!enqueue.valid & (!COMMIT_WAIT | free_entry(ingress[stream.context].queue))))
 ==>
 var
   s: source_t;
+  q: queue_t;
 begin
   assert ingress[stream.context].open "last beat without a message";
   s := ingress[stream.context].source;
+  q := ingress[stream.context].queue;
+  fifo[q].reserved := fifo[q].reserved + 1;
   enqueue.valid := true;
-  enqueue.queue := ingress[stream.context].queue;
+  enqueue.queue := q;
   enqueue.descriptor.source := s;
   enqueue.descriptor.core := ingress[stream.context].core;
   enqueue.descriptor.slot := ingress[stream.context].slot;
@@ -291,9 +278,7 @@ var
 begin
   assert ingress[stream.context].open "cut without a message";
   q := ingress[stream.context].queue;
-  assert fifo[q].reserved > 0 "free without a reservation";
   assert bank[q][ingress[stream.context].slot].used "free of a free slot";
-  fifo[q].reserved := fifo[q].reserved - 1;
   clear_stored(bank[q][ingress[stream.context].slot]);
   clear_message(ingress[stream.context]);
   clear_item(stream);
@@ -469,11 +454,13 @@ invariant "credits exact"
       + (reading.valid & reading.descriptor.core = k ? 1 : 0)
   end;
 
--- ownership: every reservation and every used slot belongs to exactly one message
+-- ownership: every fifo entry is held by a committed message, in ordering or in the fifo,
+-- and every used slot by exactly one message
 
 invariant "reservations"
   forall q: queue_t do
-    fifo[q].reserved = reservations(q)
+    fifo[q].count + fifo[q].reserved <= DEPTH
+    & fifo[q].reserved = (enqueue.valid & enqueue.queue = q ? 1 : 0)
   end;
 
 invariant "slots"
