@@ -753,7 +753,7 @@ Models
 ~~~~~~
 
 Two Murphi models check ordering before the RTL. ``make model`` compiles and runs both with two
-threads.
+threads. The figures are from ``make model`` at commit 2e60c96.
 
 .. list-table::
    :header-rows: 1
@@ -765,16 +765,16 @@ threads.
      - Rules fired
      - Time
    * - Protocol
-     - 2 contexts, 2 sources, 2 queues, 1 core, FIFO depth 2, 2 slots, credit limit 0 or 1,
+     - 2 contexts, 2 sources, 2 queues, 1 core, FIFO depth 2, 3 slots, credit limit 0 or 1,
        sequence space 4
-     - 546,072
-     - 2,203,756
-     - 18 s
+     - 3,436,392
+     - 14,258,308
+     - 111 s
    * - Pipeline
-     - 2 contexts, 2 sources, 2 queues, FIFO depth 2, sequence space 4
-     - 676,368
-     - 8,843,728
-     - 83 s
+     - 2 contexts, 2 sources, 2 queues, FIFO depth 2, 4 slots, sequence space 4
+     - 1,304,080
+     - 20,866,256
+     - 154 s
 
 The protocol model has the transport, ingress, ordering, queues and banks, dispatcher, host and
 control as units that pass messages, and any message that its receiver does not expect in its
@@ -782,29 +782,50 @@ state is an error: a header inside an open message, a last beat or cut without o
 descriptor without a reserved entry or into a full FIFO, a grant or a broadcast for a message
 that is not next, a read of a slot that holds another message, a packet out of order for its
 source or beyond its core's credits, and a credit return above the count in use. The stream
-holds one beat until ingress takes it, so a waiting header stalls every context. Invariants
-check that in-use credits equal what the host holds or is still returning, and that every
-reservation and every used slot belongs to exactly one message.
+holds one beat until ingress takes it, so a header that finds no free slot stalls every context,
+and so does a last beat that finds no free FIFO entry for its commit. A header may take any free
+slot, which covers the round robin order. A cut message frees its slot only. Invariants check
+that in-use credits equal what the host holds or is still returning, that every reserved FIFO
+entry belongs to a committed message in the ordering stages or in the FIFO, with no more entries
+taken than the depth, and that every used slot belongs to exactly one message.
+
+The protocol model has three slots. With two slots and a depth of two, every message in a FIFO
+or in the ordering stages holds a slot, so a last beat always finds a free entry and the
+commit's wait is never reached (the model without the wait gives the same 275,496 states). Four
+slots, the depth plus the contexts as in the block, run past five minutes (about 13.7 million
+states).
 
 The pipeline model is one rule per clock cycle with the register files, their read-during-write
-behaviour, the FIFOs, the four bypasses above, the grant and its broadcast. Its invariants
-check that every reservation belongs to one open message or to O2, that each source's messages
-in flight match the reference count, that the register files hold the reference issue and
-release numbers, and that a descriptor's ready bit is set exactly when it is next for its
-source. The numbering is asserted at O1 and the dispatch order at the grant. The model grants
-and broadcasts in one cycle, while the RTL broadcasts from a register in the next cycle. The
-ordering stages see that broadcast as the model's grant, and the granted descriptor has already
-left its FIFO, so the model's cases carry over. In both models a liveness property requires
-that every reachable state can drain, which is the deadlock check.
+behaviour, the FIFOs, the slot count of each queue, the four bypasses above, the grant and its
+broadcast. Allocation takes a slot, and the commit takes a FIFO entry in its own cycle or waits
+while the queue's FIFO has none, with O0 launched again in a later cycle. Its invariants check
+that every FIFO reservation belongs to the message in O2, that every used slot belongs to one
+message that has not been granted, that each source's messages in flight match the reference
+count, that the register files hold the reference issue and release numbers, and that a
+descriptor's ready bit is set exactly when it is next for its source. The numbering is asserted
+at O1 and the dispatch order at the grant. The model grants and broadcasts in one cycle, while
+the RTL broadcasts from a register in the next cycle. The ordering stages see that broadcast as
+the model's grant, and the granted descriptor has already left its FIFO, so the model's cases
+carry over. In both models a liveness property requires that every reachable state can drain,
+which is the deadlock check.
 
 Both models pass. The models leave out the resets and sweeps, the control port and table
-access, bank collisions, beat counts and arbitration fairness (any eligible head may be
-granted). The protocol model has one core, because a second core multiplied its states by about
-a hundred, and a run with one source and two cores passed as well (918,288 states in 40 s). The
-pipeline model leaves credits to the choice of the grant.
+access, bank collisions, beat counts, a context's old message and arbitration fairness (any
+eligible head may be granted). The protocol model has one core, and a run with one source and
+two cores passes as well (6,942,896 states in 279 s). The pipeline model leaves credits to the
+choice of the grant and frees a slot at the grant instead of at the last read. It lets the other
+contexts go on while a header or a commit waits, which only adds interleavings, so the stall of
+the stream and the slot wait are checked in the protocol model alone. Its four slots cover two
+open messages and a full FIFO, so allocation never waits there. The protocol model also drains
+with a FIFO depth of one (389,608 states), because an open message holds no entry, and with
+three slots, one fewer than the depth plus the contexts.
 
-``make -C model variants`` removes each bypass or shrinks one size and expects a failure. Each failure
-is a counterexample, and each is replayed by the testbench from its case file.
+``make -C model variants`` removes each bypass or the commit's wait, or shrinks one size, and
+expects a failure. Each failure is a counterexample, and the testbench replays each one that has
+a case file. A FIFO depth of one is no variant, since the protocol model drains with it. The
+replay of ``ordering_reservation.txt`` reaches no wait at full size, because its three open
+messages hold slots but no entries, and the 16 slots run out only while granted messages are
+still being read.
 
 .. list-table::
    :header-rows: 1
@@ -828,9 +849,14 @@ is a counterexample, and each is replayed by the testbench from its case file.
    * - Sequence space 3
      - Four messages of one source in flight alias, and a ready bit is set early
      - ``ordering_sequence_wrap.txt``
-   * - FIFO depth 1 or 1 slot
-     - An open message of one context holds the only entry while a header of the other
-       context waits, and the stream deadlocks
+   * - No commit wait, protocol and pipeline models
+     - Two messages of one queue commit and fill its FIFO while nothing is granted, and a third
+       message of that queue, open in the third slot, commits as well, so three entries are
+       taken in a FIFO of two
+     - none
+   * - 1 slot
+     - An open message of one context holds the only slot while a header of the other context
+       waits, and the stream deadlocks
      - ``ordering_reservation.txt``
 
 The case files are in ``tests/cases``. Lines that begin with ``trace`` give the model's
