@@ -144,8 +144,8 @@ meets no contention.
      - Header found, table read launched, O0 launched, arguments rotated
      - O0: both register files read
    * - 3
-     - Entry on the table output and captured, queue, slot and FIFO entry allocated, write
-       request formed (stage A), commit
+     - Entry on the table output and captured, queue and slot allocated, write request formed
+       (stage A), commit with the FIFO entry taken
      - O1: sequence number, issue write, ready bit
    * - 4
      - Stage A beat chosen for stage B by the write buffer
@@ -855,7 +855,7 @@ still being read.
      - Two messages of one queue commit and fill its FIFO while nothing is granted, and a third
        message of that queue, open in the third slot, commits as well, so three entries are
        taken in a FIFO of two
-     - none
+     - none, the unit testbench of ``amu_queue_slots`` fails on copies without the room check
    * - 1 slot
      - An open message of one context holds the only slot while a header of the other context
        waits, and the stream deadlocks
