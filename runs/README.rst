@@ -243,7 +243,52 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 88,835 / 88,854
      - 13,351
      - `release sign-off`_
+   * - route-9
+     - da8c411
+     - GDS, sign-off timing
+     - +18.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 89,457
+     - 13,494
+     - `FIFO entry at commit`_
+   * - b0-3
+     - da8c411
+     - B0 ECO on route-9, sign-off timing
+     - +18.9
+     - 0
+     - +3.9 (10 ps)
+     - n/a
+     - 0
+     - 89,458
+     - 13,494
+     - `FIFO entry at commit`_
+   * - handoff-4
+     - da8c411
+     - hand-off views of route-9 and b0-3, compared with flat timing
+     - +18.9 / +18.9
+     - 0
+     - +8.9 / +3.9 (FF)
+     - n/a
+     - n/a
+     - 89,457 / 89,458
+     - 13,494
+     - `hand-off views of A0`_
+   * - release-4
+     - da8c411, clean clone of 527bc53
+     - GDS of A0 and B0, whole sign-off of both
+     - +18.9 / +18.9
+     - 0
+     - +8.9 / +3.9 (FF)
+     - 0
+     - 0
+     - 89,457 / 89,458
+     - 13,494
+     - `release sign-off`_
 
+.. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
 .. _first route: first_route.rst

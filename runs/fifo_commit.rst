@@ -72,6 +72,9 @@ flops                                    16,151          16,159
 =======================================  ==============  ==============
 
 (``signoff run signoff/amu.toml --only slack,electrical,clocks`` and ``signoff run
-signoff/amu_b0.toml --only slack,electrical``; ``make check-eco``.) The hand-off views of both
-revisions were rebuilt and kept. The whole sign-off of both revisions from a clean clone is
-recorded in runs/signoff_release.rst (run release-4).
+signoff/amu_b0.toml --only slack,electrical``; ``make check-eco``.) The worst paths at SS are still
+the ingress port paths into the pacing's registers. The new path, from the handler table's output
+through the commit's FIFO check into a queue's reservation count, has +100.7 ps of slack at SS
+(``u_htable.u_ram.u_ram/rd_out[29]`` to ``g_queue[1].u_queue.u_slots.occupied[3]``). The hand-off
+views of both revisions were rebuilt and kept. The whole sign-off of both revisions from a clean
+clone, which rebuilt the same layouts, is recorded in runs/signoff_release.rst (run release-4).

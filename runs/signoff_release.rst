@@ -2,6 +2,53 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 527bc53 with an empty build folder (run release-4). It started at 22:35 and ended at 23:52 (77
+minutes), and recorded the figures of both sign-off runs in runs/signoff.csv. The RTL is that of the FIFO
+entry reserved at commit (runs/fifo_commit.rst), so the block was synthesized and laid out again: the
+layouts it built are route-9 and b0-3, equal to the worktree builds of runs/fifo_commit.rst (the A0 DEF
+byte for byte), and the committed hand-off views of both revisions passed the rebuild check and came
+out byte-identical to the rebuilt ones.
+
+=====================  ====================================  ====================================
+check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
+=====================  ====================================  ====================================
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 83.4)                 goals (crossing 83.4)
+four contexts          99.2, passes                          99.2, passes
+mutants                28 of 30, control 18 of 20            28 of 30, control 18 of 20
+coverage               99.6% lines, 99.4% branches           99.6% lines, 99.4% branches
+setup at SS            +18.9 ps                              +18.9 ps
+hold, SS / FF          +31.6 / +8.9 ps (5 ps)                +26.6 / +3.9 ps (10 ps)
+data transition        86.7 ps (limit 120)                   85.5 ps (limit 90)
+IR drop VDD / VSS      1.15% / 1.23% (estimate)              1.15% / 1.23% (estimate)
+die, cells             77,868 um2; 59,243 synthesized,       same outline; 89,458 placed
+                       89,457 placed
+not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
+                       record (written by this run)
+=====================  ====================================  ====================================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 1196 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The project's own checks in the same run: A0's make check-clocks (clk 336.0 ps insertion, 51.5 ps skew,
+45.8 ps worst slew at SS with sign-off's parasitics; clk_ctrl 191.7 ps, 5.3 ps, 39.8 ps; every corner and
+mode passes), check-vt (no SLVT), check-scan (16 chains, 16,155 flops), the four-state reset check and
+the reset runs from eight random start states (24 runs) pass. B0's make check-b0-limits, make check-eco
+(1 added, 0 moved, 2 resized, 0.00%; hold buffers 3.14% with none added; 16,159 flops, macros, supply
+shapes and clock tree unchanged), check-clocks (same tree and figures as A0), check-vt and check-scan
+pass. The mutants survivors are the same four as in release-3 (9 and 29, and 101 and 102 in control
+logic). The figures against release-3 are in runs/fifo_commit.rst and the README.
+
+Release-3
+---------
+
+Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit ddd2162 with an empty build folder (run release-3). It started at 19:13 and ended at 20:39
 (86 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv, which came out equal
 to those of release-2 in every figure. The RTL, constraints, flow and bench are those of release-2, and
