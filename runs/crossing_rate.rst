@@ -58,5 +58,13 @@ length without a tail beat reaches 100. The six lengths whose batches end in a t
 18, 21 and 22 argument bytes) stay at 97.6 at either write rate. The goal of 99 therefore needs two
 changes that the specification leaves out: a tail beat that costs no finder step, and either a second
 write and completion a cycle or a pipeline two cycles shorter. A better pacing alone can raise the
-built design's 83.4 towards the bound but not past it. The model is not part of the bench, and its
+built design's 83.4 towards the bound but not past it.
+
+The specification's 13 cycles hold without contention, and four contexts in phase contend for the
+write stage. With ``--limit 15``, which lets a message wait two more cycles behind other writes, the
+model reaches 97.6 from four contexts at one write a cycle, the same bound as the tail beats, and
+every length without a tail beat reaches at least 99.4. A pacing that keeps 13 cycles for a lone
+message and allows two more only under contention would therefore replace the second write, but the
+tail beat still needs its own change. The earlier attempt with a longer write limit applied it to
+every message, and the latency run measured 14 cycles. The model is not part of the bench, and its
 four-context figures were not compared with a built design at the bound.
