@@ -16,7 +16,8 @@ Contents
    * - Item
      - Content
    * - RTL
-     - ``rtl/``, top ``amu``, with the split-header finder and the four-entry write buffer
+     - ``rtl/``, top ``amu``, with the split-header finder, the four-entry write buffer and
+       the FIFO entry reserved at commit
    * - Constraints
      - ``constraints/amu.sdc``, one file for func, shift and the flow, A0 or B0 by ``REVISION``
    * - Layout
@@ -44,23 +45,23 @@ repository.
 Open items
 ----------
 
-Both revisions carry the same two open goals, listed in signoff/pending with their best figures and
-the attempts made:
+Both revisions carry the same open goal, listed in signoff/pending with its best figure and the
+attempts made:
 
 - One message a cycle for every message of at most 32 bytes (``bench_crossing_msg_rate_pct``, at
   least 99): 83.4 at worst, for 21-byte messages from four contexts in phase. The write stage and the
   ordering unit take one completion a cycle, and the pacing holds the port to keep the 13-cycle
   latency. A cycle model with an ideal pacing bounds the structure at 94.1, and the lengths whose
   batches end in a tail beat at 97.6 (runs/crossing_rate.rst).
-- One beat a cycle with four contexts writing the queue being read
-  (``bench_four_context_beat_rate_pct``, at least 99): 96.8, behind the four-entry write buffer. A
-  cycle model with ideal read and write choice bounds the structure at about 98.0, limited by the
-  queue's eight descriptor FIFO entries (runs/write_buffer.rst).
+
+One beat a cycle with four contexts writing the queue being read (``bench_four_context_beat_rate_pct``,
+at least 99) passes at 99.2 in this release, since a queue's FIFO entry is reserved by a message's last
+write at commit instead of at its header's allocation (runs/fifo_commit.rst).
 
 The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in control logic. The
 two survivors of the first group change the slot taken after a reset and the write of another
-queue's entry on the wanted bank's number, which no port shows. Because of the two goals, the
+queue's entry on the wanted bank's number, which no port shows. Because of the open goal, the
 sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ddd2162 gave SIGNOFF OPEN for both,
-with every other check and every own check passing, in 86 minutes (runs/signoff_release.rst). The
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 527bc53 gave SIGNOFF OPEN for both,
+with every other check and every own check passing, in 77 minutes (runs/signoff_release.rst). The
 README gives every target with the figures of both revisions and the runs that made them.

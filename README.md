@@ -9,7 +9,7 @@ AXI4-Lite port loads the handler table and the credit limits. The block is imple
 
 ![Routed layout](doc/layout.png)
 
-The routed A0 layout of route-8, drawn by `make layout-picture` (banks in face-to-face pairs along the north and south edges,
+The routed A0 layout of route-9, drawn by `make layout-picture` (banks in face-to-face pairs along the north and south edges,
 the handler table and the two state register files in the middle band, logic between them).
 
 ## Status
@@ -19,9 +19,10 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-ddd2162 with an empty build folder (run release-3, 86 minutes), recorded in runs/signoff.csv, unless the
-run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 28
-checks pass; B0: 29 pass, its frozen check included), open only on the two rate goals of signoff/pending.
+527bc53 with an empty build folder (run release-4, 77 minutes), recorded in runs/signoff.csv, unless
+the run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0:
+28 checks pass; B0: 29 pass, its frozen check included), open only on the crossing rate goal of
+signoff/pending.
 
 Closed in this release: the clock-net transition on sign-off's parasitics (a repeater on the clock
 trunk, runs/clock_slew.rst), the setup miss at the ingress port and the transition miss left by detailed
@@ -30,9 +31,11 @@ the AXI4-Lite master that drives address and data apart, the B0 ECO with its own
 (runs/b0_eco.rst), and the mutants check (28 of 30), after bench checks of a beat waiting on the port
 and of the write buffer's forced writes. The timing views' early outputs were traced to the top's
 missing derate, and their tighter input checks to the router's timing of gate inputs on one net as
-switching together (runs/handoff.rst).
+switching together (runs/handoff.rst). The four-context rate goal closed at 99.2 beats per 100 cycles
+once a queue's FIFO entry is reserved by a message's last write instead of at its header's allocation
+(runs/fifo_commit.rst, design review rows C1 to C6).
 
-Open items (signoff/pending, both revisions):
+Open item (signoff/pending, both revisions):
 
 - One message a cycle for every message of at most 32 bytes reaches 83.4 per 100 cycles at worst
   (21-byte messages from four contexts in phase), against 99. A message of at most 32 bytes completes
@@ -40,21 +43,20 @@ Open items (signoff/pending, both revisions):
   holds the port to keep the 13-cycle latency. Three attempts and their figures are in
   runs/crossing_rate.rst. From one context the worst length runs at 97.6. A cycle model with an ideal
   pacing bounds this structure at 94.1 (one write a cycle, 13 cycles) and every length whose batch
-  ends in a tail beat at 97.6, so the goal needs a second write a cycle and tail beats that cost no
-  finder step.
-- Four contexts writing the queue being read run at 96.8 beats per 100 cycles behind the new four-entry
-  write buffer, against 99 (runs/write_buffer.rst). A cycle model with ideal read and write choice
-  bounds the structure at about 98.0, limited by each queue's eight descriptor FIFO entries, which a
-  message holds from its header's allocation.
+  ends in a tail beat at 97.6. Letting a message take up to 15 cycles while it waits behind other
+  writes (the specification's 13 cycles hold without contention) raises the four-context bound to the
+  same 97.6, so the goal needs tail beats that cost no finder step, together with either a second
+  write a cycle or the longer latency under contention.
 
 Weaknesses found and listed:
 
 - The timing views agree with flat timing within 1 ps on every output and within 5 ps on every input
-  but one, once a top derates the view's cell as its own cells, and the reset pins carry no check in
-  the views, since they are asynchronous (runs/handoff.rst). `make handoff-compare` still fails at SS
-  and TT on `axil_wdata[12]`, whose 12.7 fF of wire ahead of its input buffer a table model holds only
-  as pin load: its hold figure is up to 5.2 ps optimistic, and the integration notes ask a top for 6 ps
-  of hold margin on the `axil_*` inputs.
+  but three, once a top derates the view's cell as its own cells, and the reset pins carry no check in
+  the views, since they are asynchronous (runs/handoff.rst, run handoff-4). `make handoff-compare` still
+  fails at SS and TT on `axil_araddr[9]`, `axil_wdata[12]` and `axil_wdata[17]`, the inputs with the
+  most wire ahead of their input buffers (12.4 to 13.1 fF), which a table model holds only as pin load,
+  and at FF on the setup figure of `axil_araddr[9]` (5.1 ps tighter). Their hold figures are up to 5.8
+  ps optimistic, and the integration notes ask a top for 6 ps of hold margin on the `axil_*` inputs.
 - The pacing's check in the latency run bounds a waiting beat's acceptance in the simple case only. In
   a longer chain (a four-header beat in the input register with the finder still busy), a probe that
   was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
@@ -68,37 +70,39 @@ Weaknesses found and listed:
 - The unit bench of the slot allocator, run with a cut-short message's drop taken in the next cycle
   (`UNIT_RUNS=queue_slots_drop_next_cycle scripts/unit_benches.sh`), fails on the RTL and is kept out of
   CI. The specification's queue status is registered from the values after the current cycle's
-  allocation and drop, while the RTL offers a dropped slot and its reservation one cycle later, as it
-  does a freed one (runs/unit_benches.rst).
-- Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.2 ps
+  allocation, commit and drop, while the RTL releases a dropped slot one cycle later, as it does a
+  freed one. In that cycle the slot offered can also differ from the slot order (slot 6 instead of 13
+  in one seed), so an allocation then would take a slot out of order. Neither changes what the ports
+  show (runs/unit_benches.rst).
+- Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.1 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +9.0 ps | +6.2 ps | sign-off slack |
-| hold slack at SS and FF (A0 5 ps, B0 10 ps uncertainty) | >= 0 | +31.9 / +7.9 ps | +28.2 / +3.5 ps | sign-off slack |
-| clock insertion delay, SS, macro pins included | <= 350 ps | clk 325.3 ps, clk_ctrl 197.2 ps | clk 325.3 ps, clk_ctrl 197.2 ps | make check-clocks |
-| clock skew, macro pins included | <= 80 ps | clk 48.6 ps, clk_ctrl 9.1 ps | clk 48.6 ps, clk_ctrl 9.1 ps | make check-clocks |
-| clock-net transition, every pin, corner and mode, sign-off's parasitics | <= 60 ps | 50.4 ps | 50.4 ps | make check-clocks |
-| port registers from the mean clock arrival | <= 50 ps | 30.2 ps | 30.2 ps | sign-off clocks |
-| data-net transition (A0 120 ps, B0 90 ps) | see left | 96.8 ps | 85.5 ps | sign-off electrical |
+| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +18.9 ps | +18.9 ps | sign-off slack |
+| hold slack at SS and FF (A0 5 ps, B0 10 ps uncertainty) | >= 0 | +31.6 / +8.9 ps | +26.6 / +3.9 ps | sign-off slack |
+| clock insertion delay, SS, macro pins included | <= 350 ps | clk 336.0 ps, clk_ctrl 191.7 ps | clk 336.0 ps, clk_ctrl 191.7 ps | make check-clocks |
+| clock skew, macro pins included | <= 80 ps | clk 51.5 ps, clk_ctrl 5.3 ps | clk 51.5 ps, clk_ctrl 5.3 ps | make check-clocks |
+| clock-net transition, every pin, corner and mode, sign-off's parasitics | <= 60 ps | 45.8 ps | 45.8 ps | make check-clocks |
+| port registers from the mean clock arrival | <= 50 ps | 30.1 ps | 30.1 ps | sign-off clocks |
+| data-net transition (A0 120 ps, B0 90 ps) | see left | 86.7 ps | 85.5 ps | sign-off electrical |
 | SLVT share of cells | <= 25% | 0% | 0% | make check-vt |
-| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.08%, VSS 1.03% (estimate) | VDD 1.08%, VSS 1.03% (estimate) | sign-off ir |
+| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.15%, VSS 1.23% (estimate) | VDD 1.15%, VSS 1.23% (estimate) | sign-off ir |
 | signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
-| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.14% at the floorplan, 51.9% placed | same outline | make check-floorplan |
+| die area (locked goal) | 74,000 to 80,000 um2 | 353.00 x 220.59 um = 77,868 um2 | same outline | sign-off goals |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.07% at the floorplan, 52.0% placed | same outline | make check-floorplan (CI on the final commit), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
-| four contexts into the queue being read | >= 99 beats per 100 cycles | 96.8 (open) | 96.8 (open) | bench four_contexts |
+| four contexts into the queue being read | >= 99 beats per 100 cycles | 99.2 | 99.2 | bench four_contexts |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | 13 | bench latency |
 | mutants caught, all / control logic | >= 85% / >= 70% | 93.3% / 90% | 93.3% / 90% | sign-off mutants |
-| line and branch coverage | >= 90% | 98.7% / 98.8% | 98.7% / 98.8% | sign-off coverage |
-| power, workload at TT | reported | 203.3 mW | 203.3 mW | sign-off power |
-| cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,085 synthesized, 88,835 placed | 59,085 synthesized, 88,854 placed | sign-off size, placement |
-| B0: instances added or moved against A0 | <= 3% |  | 0.02% (19 added, 1 moved, 13 resized of 88,854) | make check-eco |
-| B0: hold buffers, share of standard-cell area | <= 10% | 3.01% | 3.01%, none added | make check-eco |
-| B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (16,151 flops) | make check-eco, sign-off frozen |
+| line and branch coverage | >= 90% | 99.6% / 99.4% | 99.6% / 99.4% | sign-off coverage |
+| power, workload at TT | reported | 203.7 mW | 203.7 mW | sign-off power |
+| cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,243 synthesized, 89,457 placed | 59,243 synthesized, 89,458 placed | sign-off size, placement |
+| B0: instances added or moved against A0 | <= 3% |  | 0.00% (1 added, 0 moved, 2 resized, of A0's 89,476 instances) | make check-eco |
+| B0: hold buffers, share of standard-cell area | <= 10% | 3.14% | 3.14%, none added | make check-eco |
+| B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (16,159 flops) | make check-eco, sign-off frozen |
 
 ## Use
 
