@@ -589,12 +589,12 @@ gave 82 to 88 beats per 100 cycles without the buffer, 99.9 with three entries a
 four. The bench run ``+test=four_contexts`` measures the case on the RTL, and at least 99
 beats per 100 cycles are required.
 
-On the RTL the case falls short of that. With four contexts writing messages of one to eight
-whole beats into the queue being read, dispatch ran at 97.4 beats per 100 cycles with the
+With the FIFO entry reserved at allocation the RTL fell short of that. With four contexts writing
+messages of one to eight whole beats into the queue being read, dispatch ran at 97.4 beats per 100 cycles with the
 contexts in turn and 98.0 at random (83.9 and 88.9 without the buffer), and the same traffic
 spread over the queues at 99.9. With four entries no read is lost to a write any more. Two
 entries left 0.6 to 0.8% of cycles lost that way and ran at 97.3 and 97.7, and eight ran at
-97.5 and 97.1, so the depth no longer sets the figure. Two losses remain, which the model leaves
+97.5 and 97.1, so the depth no longer sets the figure. Two losses remained, which the model leaves
 out:
 
 - A head whose last beat waits in an entry is granted one cycle late, which costs a read when
@@ -603,7 +603,8 @@ out:
   messages of the four contexts. A short delay at dispatch then filled the other four,
   allocation stalled ingress for every context, and the FIFO later ran empty while the open
   messages were finished (0.7 to 1.3% of cycles). The entry is therefore reserved at commit
-  (see Ordering), so only completed messages hold entries.
+  (see Ordering), so only completed messages hold entries, and the first loss is the one that
+  remains.
 
 The bench run with messages of mixed lengths gave 95.2 at commit 88365ec (84.7 without the buffer)
 and 96.8 at commit 0b8b883 with the entry reserved at allocation, and gives 99.2 with the entry
