@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 352.890 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 352.998 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,21 +24,21 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 93.3 to 136.8 from the south
+     - 103.6 to 132.8 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 53.0 to 112.4, ``crd_*`` 144.3 to 151.9 from the south
+     - ``dsp_*`` 60.1 to 116.1, ``crd_*`` 138.4 to 151.8 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 106.8 to 126.3, ``scan_*`` 8.5 to 262.2 from the west
+     - ``axil_*`` 106.8 to 124.3, ``scan_*`` 19.1 to 258.4 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 171.5 to 171.8 from the west
+     - 171.6 to 171.9 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-8. The B0 abstract of b0-2 is
+The positions are the pin centers of the A0 abstract of layout route-9. The B0 abstract of b0-3 is
 the same apart from its first line, because B0 keeps the pins, the macros, the power grid and the
 clock tree of A0, which its sign-off holds frozen.
 
@@ -55,7 +55,7 @@ every corner, early or late in either direction. The block's constraints carry i
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-8 (A0) and b0-2 (B0):
+reports of route-9 (A0) and b0-3 (B0):
 
 .. list-table::
    :header-rows: 1
@@ -69,28 +69,28 @@ reports of route-8 (A0) and b0-2 (B0):
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 294.6
-     - 153.8
-     - 191.4
-     - 122.0
+     - 279.6
+     - 152.4
+     - 203.0
+     - 143.1
    * - A0
      - FF
-     - 620.1
-     - 70.7
-     - 599.2
-     - 24.0
+     - 612.6
+     - 67.4
+     - 607.5
+     - 37.5
    * - B0
      - SS
-     - 294.6
-     - 148.8
-     - 191.4
-     - 117.0
+     - 279.6
+     - 147.4
+     - 203.0
+     - 138.1
    * - B0
      - FF
-     - 620.1
-     - 65.7
-     - 599.2
-     - 19.0
+     - 612.6
+     - 62.4
+     - 607.5
+     - 32.5
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -109,60 +109,59 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 264.7 to 325.3
-     - 60.7
-     - 287.0
+     - 271.7 to 336.0
+     - 64.3
+     - 297.3
    * - A0
      - clk_ctrl
      - SS
-     - 179.6 to 197.2
-     - 17.6
-     - 185.2
+     - 180.2 to 191.7
+     - 11.5
+     - 186.2
    * - A0
      - clk
      - FF
-     - 162.1 to 199.2
-     - 37.1
-     - 174.9
+     - 166.9 to 206.5
+     - 39.6
+     - 180.3
    * - A0
      - clk_ctrl
      - FF
-     - 110.9 to 125.9
-     - 15.0
-     - 114.4
+     - 115.3 to 122.7
+     - 7.4
+     - 119.2
    * - B0
      - clk
      - SS
-     - 264.7 to 325.3
-     - 60.7
-     - 287.0
+     - 271.7 to 336.0
+     - 64.3
+     - 297.3
    * - B0
      - clk_ctrl
      - SS
-     - 179.6 to 197.2
-     - 17.6
-     - 185.2
+     - 180.2 to 191.7
+     - 11.5
+     - 186.2
    * - B0
      - clk
      - FF
-     - 162.1 to 199.2
-     - 37.1
-     - 174.9
+     - 166.9 to 206.5
+     - 39.6
+     - 180.3
    * - B0
      - clk_ctrl
      - FF
-     - 110.9 to 125.9
-     - 15.0
-     - 114.4
+     - 115.3 to 122.7
+     - 7.4
+     - 119.2
 
 The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges) on
-layout route-8 for A0 and on b0-2 for B0, each with sign-off's parasitics of that layout. The same
-reports give the figures with the derates, which the timing views carry as their clock tree paths.
-The ECO leaves the tree unchanged, and its new cells load no clock net, so the two revisions give the
-same figures. With the derates, B0's latest clk arrival at FF is 0.1 ps later than A0's. The least
-insertion is an early arrival, so the skew in this table is larger than the one that ``make
-check-clocks`` reports from late arrivals against the 80 ps limit (48.6 ps for clk and 9.1 ps for
-clk_ctrl at SS on route-8).
+layout route-9 for A0 and on b0-3 for B0, each with sign-off's parasitics of that layout. The same
+reports give the figures with the derates, which the timing views carry as their clock tree paths. The
+ECO leaves the tree unchanged, and its new cell loads no clock net, so the two revisions give the same
+figures, with the derates as well. The least insertion is an early arrival, so the skew in this table
+is larger than the one that ``make check-clocks`` reports from late arrivals against the 80 ps limit
+(51.5 ps for clk and 5.3 ps for clk_ctrl at SS on route-9).
 
 Resets
 ------
@@ -244,18 +243,18 @@ output delay is 0 for every port, so the top must deliver no input earlier than 
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
 setup and hold slack. At SS the ingress data inputs keep the least setup margin (``ing_tdata``,
-9.0 ps in A0 on route-8 and 6.2 ps in B0 on b0-2). At FF the AXI4-Lite write inputs keep the least
-hold margin (``axil_wdata`` 7.9 ps in A0, ``axil_wstrb`` 3.5 ps in B0 with its 10 ps of uncertainty).
+18.9 ps in A0 on route-9 and in B0 on b0-3). At FF the AXI4-Lite write inputs keep the least
+hold margin (``axil_wdata``, 8.9 ps in A0 and 3.9 ps in B0 with its 10 ps of uncertainty).
 The budgets are the same in both revisions.
 
 Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 6 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 1,065 or 1,066 flops each (1,065 in chains 3
-and 12), 16,147 flops in all. Chains 3, 6 and 12 invert the data that they shift, and the other 13
-pass it unchanged. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``)
-of the hand-off netlists of route-8 and b0-2, which give the same chains.
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,066 or 1,067 flops each (1,067 in chains 1,
+3, 7, 9, 12 and 14), 16,155 flops in all. Chains 1, 3, 6, 7, 9, 12 and 14 invert the data that they
+shift, and the other 9 pass it unchanged. The lengths and polarities come from the chain trace
+(``scripts/scan_chains.tcl``) of the hand-off netlists of route-9 and b0-3, which give the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -282,16 +281,15 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - 1.20% (estimate)
-     - 1.11% (estimate)
-     - sign-off ir, layout route-2
+     - 1.15% (estimate)
+     - 1.23% (estimate)
+     - sign-off ir, layout route-9
    * - B0
-     - 1.20% (estimate)
-     - 1.12% (estimate)
-     - sign-off ir, b0-1 (the ECO on route-2)
+     - 1.15% (estimate)
+     - 1.23% (estimate)
+     - sign-off ir, b0-3 (the ECO on route-9)
 
-The drop has not been computed on the final layouts (route-8 and its ECO b0-2), whose grid follows
-the same rules on a larger outline. The figures above are those of the earlier layouts.
+The ECO leaves the grid unchanged, and the two layouts give the same drop.
 
 The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
 drop rest on typical-only SRAM models and are estimates.
@@ -335,28 +333,28 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-8
-     - b0-2, the ECO on route-8
+     - route-9
+     - b0-3, the ECO on route-9
    * - Worst setup slack at SS
-     - +9.0 ps (``ing_tdata``)
-     - +6.2 ps (``ing_tdata``)
+     - +18.9 ps (``ing_tdata``)
+     - +18.9 ps (``ing_tdata``)
    * - Worst hold slack at FF
-     - +7.9 ps (``axil_wdata``)
-     - +3.5 ps (``axil_wstrb``)
+     - +8.9 ps (``axil_wdata``)
+     - +3.9 ps (``axil_wdata``)
    * - Worst data-net transition at SS
-     - 96.8 ps
+     - 86.7 ps
      - 85.5 ps
 
-The slacks and transitions come from sign-off's timing and electrical checks, run alone on each
-layout with its own parasitics, and the hand-off reports give the same slacks. Neither revision has
-had a whole sign-off run on these layouts yet.
+The slacks and transitions come from sign-off's timing and electrical checks in one whole sign-off
+run of both layouts (``make signoff``, run release-4), each with its own parasitics, and the hand-off
+reports give the same slacks.
 
-B0 differs from A0 in 19 added buffers and 13 resized cells, one of them an input buffer that also
-moved, which bring every data net under 90 ps, and in the hold uncertainty of its constraints. The
-hold slacks at the pins are 5 ps lower in B0, apart from ``axil_wdata`` (3.2 ps lower at SS and
-4.3 ps at FF), and the ingress data inputs must arrive 2.9 ps earlier at SS (714.7 ps against
-717.6 ps). The pins, the abstract, the clock tree and its arrivals, the port budgets, the clock
-offset and the drivers and loads are the same in both revisions.
+B0 differs from A0 in one added buffer and two resized cells, none of them moved, which lower the
+worst data-net transition from 86.7 ps to 85.5 ps, and in the hold uncertainty of its constraints. A0
+already keeps every data net under 90 ps. The hold slacks at the pins are 5 ps lower in B0, and every
+input must arrive by the same time in both revisions. Only ``axil_rdata`` arrives later in B0, by
+0.4 ps at SS and 0.3 ps at FF. The pins, the abstract, the clock tree and its arrivals, the port
+budgets, the clock offset and the drivers and loads are the same in both revisions.
 
 Hand-off views
 --------------
@@ -365,7 +363,7 @@ Hand-off views
 from its routed database (``build/flow/results/asap7/amu/base`` for A0, ``.../b0`` for B0) and from
 sign-off's extraction of it (``build/signoff/amu/parasitics`` for A0, ``build/signoff/amu_b0/parasitics``
 for B0). When that extraction is older than the database, make runs sign-off's parasitics step first.
-The target runs at most four single-thread sessions at once and takes 6 to 12 minutes,
+The target runs at most four single-thread sessions at once and takes 5 to 12 minutes,
 depending on the load of the machine. The LEF, the Liberty files and the timing reports of
 each revision are also kept in the repository under ``handoff/A0`` and ``handoff/B0``
 (``make handoff-update``), and sign-off compares the kept LEF and Liberty files with a rebuild.
@@ -415,7 +413,7 @@ its own cells, and must not add a cell-check derate to it. The reset pins carry 
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
 ``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) gives every output's latest
 and earliest arrival within 1.0 ps of flat timing of the netlist, the SPEF and the constraint file of
-the same corner, and every input requirement within 5 ps except one:
+the same corner, and every input requirement within 5 ps except at three pins:
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +422,10 @@ the same corner, and every input requirement within 5 ps except one:
    * - Port
      - View less flat
      - Use in a top
-   * - ``axil_wdata[12]``
-     - Setup up to 5.7 ps tighter, hold up to 5.2 ps looser (SS)
-     - The pin has 12.7 fF of wire ahead of its input buffer, which a table model holds only as pin
-       load. Its hold figure at SS and TT is optimistic by up to 5.2 ps, and the other ``axil_*``
-       hold figures by up to 3.8 ps (4.0 ps at FF). A top should keep 6 ps of hold margin on the
-       ``axil_*`` inputs or time them flat.
+   * - ``axil_araddr[9]``, ``axil_wdata[12]``, ``axil_wdata[17]``
+     - Setup up to 6.5 ps tighter, hold up to 5.8 ps looser (SS), and ``axil_araddr[9]`` setup
+       5.1 ps tighter (FF)
+     - The pins have 12.4 to 13.1 fF of wire ahead of their input buffers, which a table model holds
+       only as pin load. Their hold figures at SS and TT are optimistic by up to 5.8 ps, and the other
+       ``axil_*`` hold figures by up to 3.7 ps (every ``axil_*`` hold figure by up to 4.5 ps at FF). A
+       top should keep 6 ps of hold margin on the ``axil_*`` inputs or time them flat.
