@@ -61,25 +61,23 @@ module amu_queue_slots #(
 
   assign commit = commit_valid && commit_queue == 4'(QUEUE);
 
-  // frees and drops are applied one cycle late, from local registers
+  // a free is applied one cycle late, from local registers, and a drop in the cycle of its port
   logic       free_pending;
   logic [3:0] free_pending_slot;
-  logic       drop_pending;
-  logic [3:0] drop_pending_slot;
+  logic       drop;
+
+  assign drop = drop_valid && drop_queue == 4'(QUEUE);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_pending <= 1'b0;
-      drop_pending <= 1'b0;
     end else begin
       free_pending <= free_valid;
-      drop_pending <= drop_valid && drop_queue == 4'(QUEUE);
     end
   end
 
   always_ff @(posedge clk) begin
     free_pending_slot <= free_slot;
-    drop_pending_slot <= drop_slot;
   end
 
   // slot mask
@@ -93,7 +91,7 @@ module amu_queue_slots #(
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      released[i] = (free_pending && free_pending_slot == 4'(i)) || (drop_pending && drop_pending_slot == 4'(i));
+      released[i] = (free_pending && free_pending_slot == 4'(i)) || (drop && drop_slot == 4'(i));
     end
   end
 
@@ -145,6 +143,8 @@ module amu_queue_slots #(
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) commit |-> fifo_avail);
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) occupied <= 4'd8);
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
-    (free_pending || drop_pending) |-> |(used & released));
+    free_pending |-> used[free_pending_slot]);
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
+    drop |-> used[drop_slot]);
 
 endmodule
