@@ -32,7 +32,7 @@ replacements=("$@")
 # bench of each run, its design files and its own plusargs
 bench_of() {
   case $1 in
-    queue_slots|queue_slots_drop_next_cycle) echo queue_slots_tb ;;
+    queue_slots) echo queue_slots_tb ;;
     write_buffer) echo write_buffer_tb ;;
   esac
 }
@@ -44,7 +44,6 @@ files_of() {
 }
 plusargs_of() {
   case $1 in
-    queue_slots_drop_next_cycle) echo "+drop_delay=1" ;;
   esac
 }
 

@@ -72,7 +72,8 @@ module queue_slots_tb;
   int        reserved;
   bit        just_reset;
 
-  // a release is offered again from the second cycle after its port; +drop_delay=1 takes drops a cycle earlier
+  // a free is offered again from the second cycle after its port and a drop from the next one, as the
+  // specification's queue status is registered from the values after the cycle's allocation, commit and drop
   int        free_delay;
   int        drop_delay;
   bit [15:0] free_at [0:3];
@@ -388,7 +389,7 @@ module queue_slots_tb;
       free_delay = 2;
     end
     if (!$value$plusargs("drop_delay=%d", drop_delay)) begin
-      drop_delay = 2;
+      drop_delay = 1;
     end
     trace = $test$plusargs("trace");
     state = seed * 32'h9e3779b9 + 32'h1234567;
