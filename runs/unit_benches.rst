@@ -14,9 +14,10 @@ Two unit benches drive the modules' own ports. ``tb/unit/queue_slots_tb.sv`` dri
 the last read in and out of order, drops of its own and of other queues, idle cycles and resets of one to
 four cycles. Its reference offers the first free slot after the last allocated, wrapping from 15 to 0,
 takes slot 15 as the last allocated and start bank 0 after a reset, advances the start bank by the
-beat-count parity and offers a released slot from the second cycle after its port. It also counts the
-FIFO entries that commits of queue 5 take and pops return, and expects ``fifo_avail`` high while fewer
-than eight are held, registered from the values after the cycle's allocation, commit and drop.
+beat-count parity, offers a freed slot from the second cycle after its port and a dropped slot from the
+next cycle. It also counts the FIFO entries that commits of queue 5 take and pops return, and expects
+``fifo_avail`` high while fewer than eight are held, registered from the values after the cycle's
+allocation, commit and drop.
 ``slot_next``, ``slot_avail``, ``fifo_avail`` and ``start_bank`` are compared in every cycle.
 ``tb/unit/write_buffer_tb.sv`` drives ``amu_write_buffer`` with random stage A beats, a wanted queue and
 bank that hold for a few cycles, and queue heads, and checks every cycle's write against the priority
@@ -85,11 +86,15 @@ Seen to fail
 ------------
 
 Each check was seen to fail on a copy of the RTL with one change applied by hand outside the repository,
-given to the script in place of the design file (``UNIT_RUNS="queue_slots queue_slots_drop_next_cycle"
-scripts/unit_benches.sh COPY/amu_queue_slots.sv``). Every copy below fails all four CI seeds, and the
-first error of each seed comes from the bench's own checks except where the table says otherwise. Under
-mutant 9 (sign-off's mutant of ``u_slots.last_alloc``, bit 3 at 1 outside reset) the copy takes slot 8
-as the last allocated after the first allocation (slot 0), and so offers slot 9 instead of slot 1::
+given to the script in place of the design file (``UNIT_BUILD=DIR scripts/unit_benches.sh
+COPY/amu_queue_slots.sv``, which runs the CI runs ``queue_slots`` and ``write_buffer``). The copies below
+were made again on the RTL of bfce99e, which releases a dropped slot in the cycle of its port, and run
+with the bench and script of 2eacfb1. Each carries the same change as its earlier copy on the RTL of
+da8c411, except that the copy in which a drop returns an entry now returns it in the cycle of the drop.
+Every copy fails all four seeds of ``queue_slots`` and passes all four of ``write_buffer``, and the first
+error of each seed comes from the bench's own checks except where the table says otherwise. Under mutant
+9 (sign-off's mutant of ``u_slots.last_alloc``, bit 3 at 1 outside reset) the copy takes slot 8 as the
+last allocated after the first allocation (slot 0), and so offers slot 9 instead of slot 1::
 
     FAIL  queue_slots  seed 1  status 1  (queue_slots_tb: ERROR cycle 3: slot_next 9, expected 1 (last allocated 0, used 0001))
 
@@ -101,31 +106,46 @@ room::
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 44
+   :widths: 44 14 42
 
-   * - Copy of ``amu_queue_slots.sv``
+   * - Copy of ``amu_queue_slots.sv`` (RTL of bfce99e)
      - ``queue_slots``, seeds 1 to 4
+     - first error, cycle in seeds 1, 2, 3 and 4
    * - as committed
      - 4 pass
+     - none
    * - room for a commit computed without the commit
-     - 4 fail, ``fifo_avail``, cycles 31 to 562
+     - 4 fail
+     - ``fifo_avail``, 31, 375, 144 and 562
    * - a pop does not return its entry
-     - 4 fail, ``fifo_avail``, cycles 20 to 23
+     - 4 fail
+     - ``fifo_avail``, 23, 20, 20 and 22
    * - the entry also counted at allocation
-     - 4 fail, ``fifo_avail``, cycles 10 to 12
+     - 4 fail
+     - ``fifo_avail``, 10, 11, 12 and 11
    * - mutant 9, ``last_alloc`` bit 3 at 1
-     - 4 fail, ``slot_next``, cycles 3 to 5
+     - 4 fail
+     - ``slot_next``, 3, 3, 4 and 5
    * - ``slot_avail`` still gated by the room for a commit
-     - 4 fail, ``slot_avail``, cycles 31 to 562
+     - 4 fail
+     - ``slot_avail``, 31, 375, 144 and 562
    * - a drop still returns an entry
-     - 4 fail, ``fifo_avail`` in seed 1 and the RTL's assertion of at most eight entries in seeds 2 to
-       4, which a build without assertions fails on ``fifo_avail`` at cycles 19 to 31
+     - 4 fail
+     - ``fifo_avail`` at 31 in seed 1, the RTL's assertion of at most eight entries in seeds 2 to 4. A
+       build without assertions fails on ``fifo_avail`` at 31, 19, 20 and 22.
    * - room for a commit computed without the pop of the cycle
-     - 4 fail, ``fifo_avail``, cycles 33 to 552
+     - 4 fail
+     - ``fifo_avail``, 33, 163, 147 and 552
    * - no limit on entries
-     - 4 fail, ``fifo_avail``, cycles 31 to 562
+     - 4 fail
+     - ``fifo_avail``, 31, 375, 144 and 562
    * - start bank toggled on every allocation
-     - 4 fail, ``start_bank``, cycles 2 to 4
+     - 4 fail
+     - ``start_bank``, 2, 4, 2 and 2
+
+Seeds 1, 3 and 4 fail in the same cycles as the copies of da8c411 did on the bench of the time. In seed
+2 slot 12 was dropped in cycle 130 and is free a cycle sooner, so the stimulus differs from cycle 131 on,
+and the errors moved from cycle 373 to 375, and from 371 to 163 for the room computed without the pop.
 
 The buffer bench and ``amu_write_buffer.sv`` are unchanged since 5f28b41, and their copies were not run
 again. Their earlier results follow. Under mutant 29 the buffer bench fails at cycle 74 of seed 1. Stage A was empty, queue 2's
@@ -153,29 +173,45 @@ bank 1 was wanted and the one entry held a beat of queue 1 on bank 1, which the 
 Drop timing
 -----------
 
-The specification (Ordering) registers the queue status "from the values after the current cycle's
-allocation, commit and drop". A drop now changes only the slot mask, because a message that is cut short
-never held a FIFO entry. The run ``queue_slots_drop_next_cycle`` (``UNIT_RUNS=queue_slots_drop_next_cycle
-scripts/unit_benches.sh``) takes a drop that way and still fails on the RTL of da8c411 in every seed.
-The RTL keeps a drop in a register and clears its slot one cycle later, as it does a free, so the dropped
-slot is missing from ``slot_avail`` and ``slot_next`` for one cycle. Seeds 1, 3 and 4 fail where the
-dropped slot was the only free one. In seed 1 queue 5 allocated slot 14, its last free slot, in cycle 161
-while slot 6 was dropped, and the RTL offered slot 6 only from cycle 163::
+A message that is cut short after its allocation releases its slot, and the specification (Ordering)
+registers the queue status from the values after the current cycle's allocation, commit and drop. Up to
+c333d24 the RTL kept a drop in a register and cleared its slot one cycle later, as it does a free, so the
+dropped slot was missing from ``slot_avail`` and ``slot_next`` for one cycle. Since bfce99e the RTL
+clears a dropped slot in the cycle of its port, and a free keeps its one cycle of delay. The assertion
+on a drop now checks that the dropped slot is in use. The bench of 2eacfb1 takes drops at this timing in
+the CI run ``queue_slots``, and the separate run ``queue_slots_drop_next_cycle`` was removed.
 
-    FAIL  queue_slots_drop_next_cycle  seed 1  status 1  (queue_slots_tb: ERROR cycle 162: slot_avail 0, expected 1 (used ffbf))
+The allocator of c333d24 fails the run in all four seeds. Seeds 1, 3 and 4 fail where the dropped slot
+was the only free one. In seed 1 queue 5 allocated slot 14, its last free slot, in cycle 161 while slot
+6 was dropped, and the RTL offered slot 6 only from cycle 163::
 
-Seed 2 shows that the difference is not only a late offer. Slot 6 was freed in cycle 74 and slot 13
-dropped in cycle 75, so in cycle 76 both were free and the first free slot after slot 7 was 13. The RTL,
-still holding the drop, offered slot 6, and an allocation in that cycle would have taken it out of the
-slot order::
+    FAIL  queue_slots  seed 1  status 1  (queue_slots_tb: ERROR cycle 162: slot_avail 0, expected 1 (used ffbf))
 
-    FAIL  queue_slots_drop_next_cycle  seed 2  status 1  (queue_slots_tb: ERROR cycle 76: slot_next 6, expected 13 (last allocated 7, used dfbf))
+In seed 2 slot 6 was freed in cycle 74 and slot 13 dropped in cycle 75, so in cycle 76 the first free
+slot after slot 7 was 13. The RTL, still holding the drop, offered slot 6, and an allocation in that
+cycle would have taken it out of the slot order::
 
-The RTL never offers a slot before its release. A copy of ``amu_queue_slots.sv`` that clears a dropped
-slot in the cycle of its port passes this run in all four seeds and fails the CI run ``queue_slots`` in
-all four, at the same cycles, so the run measures exactly this difference. Neither the RTL nor the
-specification was changed. The run stays in the script as a listed miss and out of CI, and the CI runs
-take a drop from the second cycle, like a free.
+    FAIL  queue_slots  seed 2  status 1  (queue_slots_tb: ERROR cycle 76: slot_next 6, expected 13 (last allocated 7, used dfbf))
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL of ``amu_queue_slots.sv``
+     - ``scripts/unit_benches.sh`` with the bench of 2eacfb1, ``queue_slots`` seeds 1 to 4
+   * - c333d24
+     - 4 fail, ``slot_avail`` at cycles 162, 174 and 614 in seeds 1, 3 and 4, ``slot_next`` at cycle 76
+       in seed 2
+   * - bfce99e
+     - 4 pass
+
+The four ``write_buffer`` seeds pass in both. ``make unit`` from an empty build folder passes all eight
+runs in 12.1 s. Seed 1 of the slot bench reported::
+
+    queue_slots_tb: 2053 allocations (1300 after an idle cycle, 322 wraps), 1773 frees (276 out of order), 162 drops, 12 resets
+    queue_slots_tb: 1858 commits (428 with the allocation, 607 with a pop, 97 just after a pop from full), 633 of other queues, 1809 pops
+    queue_slots_tb: 563 cycles with every slot in use, 691 with every reservation held
+    queue_slots_tb: PASS seed 1
 
 Sign-off
 --------
@@ -200,3 +236,4 @@ commit, and a free in the cycle of its pop. The slot bench uses one queue number
 the default four entries and eight queues. ``scan_en`` stays low, so the entries' clock gates run in
 function mode only. The mutants check was not run again, because sign-off runs it on the block bench alone and its
 result for mutants 9 and 29 cannot change.
+Neither the block bench nor sign-off was run on the RTL of bfce99e for this record.
