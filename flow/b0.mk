@@ -4,8 +4,10 @@ A0_PARASITICS = $(BUILD)/signoff/amu/parasitics
 A0_SPEFS = $(foreach corner,SS TT FF,$(A0_PARASITICS)/$(corner).spef)
 
 # margins on top of the B0 limits for the new wires, which the repair can only estimate: slew in percent
-# of the limit, hold and setup in ps
-B0_SLEW_MARGIN ?= 5
+# of the limit, hold and setup in ps. The slew repair reads sign-off's extraction of every net it
+# leaves alone, so it needs no margin. At 5% it upsized the driver of a 107 um net that met 90 ps
+# (88.3 ps at its far load), which then came out at 92.9 ps once routed again.
+B0_SLEW_MARGIN ?= 0
 B0_HOLD_MARGIN ?= 3
 B0_SETUP_MARGIN ?= 5
 
@@ -20,7 +22,7 @@ $(A0_SPEFS):
 	@echo "b0: $@ is missing; the A0 sign-off run (make signoff) extracts it" >&2
 	@exit 1
 
-$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(A0_SPEFS) $(FLOW_ROOT)/flow/b0_eco.tcl $(FLOW_SDC)
+$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(A0_SPEFS) $(FLOW_ROOT)/flow/b0_eco.tcl $(FLOW_ROOT)/flow/b0.mk $(FLOW_SDC)
 	mkdir -p $(@D)
 	rm -f $(B0_RESULTS)/6_*
 	B0_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
