@@ -1,7 +1,7 @@
-# Each input port's buffer is moved next to its pin, ahead of legalization. Global placement pulls it
-# toward the loads, and the wire it leaves between the pin and the buffer is one that a timing view
-# holds only as pin load (the north-edge control inputs were 50 um from their buffers). Pins above a
-# bank keep their buffers where they are, since no row lies under them.
+# An input port's buffer more than 10 um from its pin is moved next to it, ahead of legalization.
+# Global placement pulls it toward the loads, and the wire it leaves between the pin and the buffer
+# is one that a timing view holds only as pin load (the north-edge control inputs were 50 um from
+# their buffers). Pins above a bank keep their buffers where they are, since no row lies under them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -30,6 +30,10 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  set origin [$buffer getLocation]
+  if {abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y) <= 10 * $dbu} {
+    continue
+  }
   set blocked 0
   foreach box $macro_boxes {
     lassign $box lx ly ux uy
