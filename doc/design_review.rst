@@ -6,7 +6,8 @@ R12 are the faults found in the plan, rows S1 to S6 those found in the second re
 fixes, and rows A1 onward the later changes to the architecture with their own check and what
 they leave open. Rows F1 to F10 are the review of the header finder and pacing change for
 messages that cross a beat boundary, rows W1 to W6 the review of the write buffer of row A3, and
-rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1.
+rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1. Rows D1 and
+D2 are the drop timing of the slot allocator and the control pins of the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +454,24 @@ rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces ro
      - The text says that held slots are skipped.
      - fixed
      - ``make unit`` (slot order against a reference with gaps)
+   * - D1
+     - medium
+     - The slot allocator released a dropped slot one cycle after its drop, like a freed one,
+       while the queue status is registered from the values after the cycle's drop. For that
+       cycle the slot was not offered, and when another slot had been freed a cycle earlier the
+       first free slot after the last allocation could be passed over (slot 6 offered instead of
+       13).
+     - A drop enters the released mask in the cycle of its port. Its port comes from a register
+       in the allocation stage, so the path to the slot registers is no longer than the one from
+       the free's local register. A free is still applied one cycle late.
+     - fixed
+     - ``make unit`` (drops taken in the next cycle; the earlier RTL fails all four seeds)
+   * - D2
+     - low
+     - The north edge had control pins above the banks, where no row lies, so placement put
+       their input buffers 50 um away, and a timing view holds that wire only as pin load (three
+       inputs more than 5 ps off flat timing).
+     - The control pins move west of the bank row and every input buffer is moved next to its
+       pin after placement.
+     - fixed
+     - ``make handoff-compare`` at SS, TT and FF in both revisions

@@ -1077,9 +1077,11 @@ The middle band holds the logic in data-flow order from west to east: the ingres
 rotator, the handler table and both register files, the queues, arbiter and credits, then the
 read-data mux and the dispatch register. Macros stay in R0 or MY so that their M4 pins run along
 M4. Ingress pins are on the west edge between the bank rows and the dispatch and credit pins on
-the east edge, on M4 and M6. AXI4-Lite and scan pins are on the north edge and the clocks and
-resets at the middle of the south edge, on M5 and M7, which pass over the banks. Signal routing
-stops at M7.
+the east edge, on M4 and M6. AXI4-Lite pins are on the north edge west of the bank row, scan pins
+on the rest of the north edge, and the clocks and resets at the middle of the south edge, on M5 and
+M7, which pass over the banks. After placement each input port's buffer is moved next to its pin,
+except where the pin lies above a bank, so that no input carries a long wire ahead of its first cell
+into a timing view. Signal routing stops at M7.
 
 The write bus leaves one 256-bit register and is buffered to all 16 banks along the band. Read
 data meet first in a 2:1 stage at each channel mouth and then in an 8:1 tree toward the dispatch
@@ -1270,9 +1272,8 @@ against a small reference of its own over four seeds of 6,000 random cycles. The
 (Slot layout), and ``fifo_avail`` against a count of the FIFO entries that its queue's commits take
 and its pops return (Ordering). It commits only while ``fifo_avail`` is high, one-beat messages
 together with their allocation and other queues' commits included, and it drops only messages that
-have not committed. A run of it that counts a drop in the next cycle, as Ordering states, fails,
-because the RTL clears a dropped slot one cycle later, like a freed one, so that run is kept out of
-CI and listed. The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
+have not committed. A dropped slot is offered again from the next cycle, as Ordering states, and a
+freed one from the second. The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
 Write buffer, writes of another queue on the wanted bank's number included, together with the
 announce, the pending mask and the beat presented by stage B. Sign-off's mutants check runs the block
 testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free test of
