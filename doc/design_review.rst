@@ -471,7 +471,7 @@ D2 are the drop timing of the slot allocator and the control pins of the north e
      - The north edge had control pins above the banks, where no row lies, so placement put
        their input buffers 50 um away, and a timing view holds that wire only as pin load (three
        inputs more than 5 ps off flat timing).
-     - The control pins move west of the bank row and every input buffer is moved next to its
-       pin after placement.
+     - The control pins move west of the bank row, and after placement every input buffer more
+       than 10 um from its pin is moved next to it.
      - fixed
      - ``make handoff-compare`` at SS, TT and FF in both revisions

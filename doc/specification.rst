@@ -1079,9 +1079,9 @@ read-data mux and the dispatch register. Macros stay in R0 or MY so that their M
 M4. Ingress pins are on the west edge between the bank rows and the dispatch and credit pins on
 the east edge, on M4 and M6. AXI4-Lite pins are on the north edge west of the bank row, scan pins
 on the rest of the north edge, and the clocks and resets at the middle of the south edge, on M5 and
-M7, which pass over the banks. After placement each input port's buffer is moved next to its pin,
-except where the pin lies above a bank, so that no input carries a long wire ahead of its first cell
-into a timing view. Signal routing stops at M7.
+M7, which pass over the banks. After placement an input port's buffer that stands more than 10 um
+from its pin is moved next to it, except where the pin lies above a bank, so that no input carries a
+long wire ahead of its first cell into a timing view. Signal routing stops at M7.
 
 The write bus leaves one 256-bit register and is buffered to all 16 banks along the band. Read
 data meet first in a 2:1 stage at each channel mouth and then in an 8:1 tree toward the dispatch
