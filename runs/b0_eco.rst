@@ -6,8 +6,40 @@ between clk and clk_ctrl) and a 90 ps data transition limit. ``make b0`` runs ``
 A0's routed database with the B0 constraints and with sign-off's own SS and FF extraction of A0, and
 writes B0's results under the flow variant ``b0``. Sign-off judges them with ``signoff/amu_b0.toml``,
 and ``make check-eco`` measures the ECO's own limits. The ECO was first developed on route-2 (run
-b0-1, below) and was then run unchanged on the final A0 layout route-8 (run b0-2), which the flow of
-commit 02d9785 built from the RTL of commit 0b8b883 with the split-header finder and the write buffer.
+b0-1, below), was then run unchanged on the A0 layout route-8 (run b0-2), which the flow of commit
+02d9785 built from the RTL of commit 0b8b883 with the split-header finder and the write buffer, and
+runs now without a transition margin on route-10 (run b0-4).
+
+ECO on route-10 (b0-4)
+----------------------
+
+Route-10 is the A0 layout with the control pins west of the bank row (runs/handoff.rst) and the
+slot allocator's drop timing (commit bfce99e). The ECO's first report, on sign-off's extraction of
+route-10, names three pins over 90 ps (``rebuffer152610/A`` 97.7 ps, ``load_slew134554/A`` 94.2 ps
+and ``rebuffer152468/A`` 90.6 ps) and hold at -1.0 ps (11 ends, the worst
+``u_ctrl.u_slave.write_address[7]``), and it runs as before with one change.
+
+At the 5% margin the transition repair also took a net that met the limit. ``load_slew141265``
+(BUFx12f) drives 107 um of wire, mostly on M6, to a bank pin and to ``load_slew141261``, whose input
+had 88.3 ps at SS. The repair upsized the driver to BUFx24, which moved it by one row, and the net was
+routed again along the same guides. Sign-off's electrical check of that B0 failed on this pin alone:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst load_slew141261/A 0.09291 ns (at most 0.09)
+
+A 10% margin made the same choice (91.2 ps, 58 cells added and 85 resized). The timer of the place
+and route tool, given sign-off's SPEF, reads the same 88.3 ps on A0 and 91.3 ps on that B0, so the
+extraction was not at fault. The upsized driver raised the far end's transition on this long net.
+The repair reads sign-off's extraction for every net it does not change, so a margin only adds
+changes, and ``B0_SLEW_MARGIN`` is now 0 (commit a643379). The transition repair then resizes 5 cells
+and inserts 5 buffers on 3 nets, the hold repair resizes 10 cells and inserts one hold buffer (3.9 ps
+in the session's estimate), no setup repair is needed, and the ECO adds 6 cells, resizes 13 and moves
+4 in all, and sign-off's partial run on B0 (``--only parasitics,slack,electrical``) passes with 88.7 ps
+at SS, setup +16.1 ps and hold +4.6 ps at 10 ps of uncertainty. ``make check-eco`` passes with 10
+instances added, moved or removed (0.01%) and hold buffers at 2.68% of standard-cell area, one of them
+added. The new nets are still timed with the repair's own estimate, and sign-off's extraction of B0
+stays the judge. The release run's figures are in runs/signoff_release.rst.
 
 ECO on route-8 (b0-2)
 ---------------------

@@ -276,6 +276,46 @@ input buffer described above. The view stays tighter on setup and looser on hold
 inside the 6 ps of hold margin that the integration notes ask of a top on the ``axil_*`` inputs.
 Both reset pins carry no check in the views, as required.
 
+Control pins west of the bank row
+---------------------------------
+
+The three inputs of handoff-4 sit on the north edge above the banks of queues 0 and 1, which reach
+from 172.4 um to 219.2 um of the 220.59 um die. No row lies under those pins, so placement put every
+``axil_*`` input buffer below the bank row, 50 to 55 um from its pin (route-9, ``axil_wdata[12]``
+pin at 106.9, 220.5 um and its buffer at 108.1, 169.8 um). Every control input then carried a long
+wire ahead of its first cell, and the three longest passed 5 ps.
+
+Two changes followed (commits 7d478e1 and 85e57ce). The ``axil_*`` pins now lie on the north edge
+west of the bank row (2.16 to 34.84 um from the west), the only stretch of that edge with rows below
+it, and the scan pins take the rest of the edge. After the resizing step of placement, an input
+port's buffer that stands more than 10 um from its pin is moved next to it, except where the pin
+lies above a bank, before the detailed placement legalizes it. The first version moved every input
+buffer, the ingress ones included, and sign-off's setup slack at SS fell from +18.9 to +8.0 ps on the
+ingress port paths (``ing_tdata[165]`` to the pacing's candidate registers), so only the 39 buffers
+further than 10 um away are moved now, and 13 under the banks stay. On the final layout (route-10)
+every ``axil_*`` input buffer is within 9.5 um of its pin, and the ingress ones within 8.6 um.
+
+The views of both revisions were built again on route-10 and b0-4 (run handoff-5) and kept, and
+``make handoff-compare`` passes in every revision and corner:
+
+==========  ===========================================  ===================================  =======
+corner      worst figure (view minus flat, ps)            worst ``axil_*`` figure              verdict
+==========  ===========================================  ===================================  =======
+A0 SS       ``scan_in[10]`` setup -2.1                    ``axil_rdata[13]`` output max +1.0   PASS
+A0 TT       ``scan_in[14]`` setup -1.9                    ``axil_rdata[5]`` output max +0.6    PASS
+A0 FF       ``scan_in[14]`` setup -1.5                    ``axil_rdata[5]`` output max +0.5    PASS
+B0 SS       ``scan_in[10]`` setup -2.1                    ``axil_rdata[13]`` output max +1.0   PASS
+B0 TT       ``scan_in[14]`` setup -1.9                    ``axil_rdata[5]`` output max +0.6    PASS
+B0 FF       ``scan_in[14]`` setup -1.5                    ``axil_rdata[5]`` output max +0.5    PASS
+==========  ===========================================  ===================================  =======
+
+Each run compared 1,474 figures with none beyond 5 ps, and the four figures of the two reset pins
+carry no check in the views. The ``axil_*`` input figures agree within 0.5 ps (for example
+``axil_wdata[12]`` hold at SS, 6.0 ps off on route-9), so the integration notes no longer ask a top
+for hold margin on them. The scan inputs, whose buffers stay below the banks, differ by at most
+2.1 ps. The figures come from the builds of route-10 and b0-4 in a worktree of commit 85e57ce, and
+the release run rebuilt the same views byte for byte (sign-off's rebuilt check).
+
 First build on route-2
 ----------------------
 
