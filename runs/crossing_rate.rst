@@ -68,3 +68,19 @@ message and allows two more only under contention would therefore replace the se
 tail beat still needs its own change. The earlier attempt with a longer write limit applied it to
 every message, and the latency run measured 14 cycles. The model is not part of the bench, and its
 four-context figures were not compared with a built design at the bound.
+
+Probes on the built design
+--------------------------
+
+Two probes on the RTL of commit c333d24, neither kept, looked at where the four-context sweep loses
+its cycles at 13 argument bytes (83.4). A trace of the pacing and the finder over 549 steady cycles
+showed 90 cycles without a finder step, in which the finder held no beat because the pacing had held
+the port the cycle before. With four pending entries instead of two the trace and the figure (83.4)
+stayed the same, so the pending entries do not bind. The steps with two writes of each context's
+second beat come together, the write stage then runs one write a cycle behind them, and the pacing holds the port for
+a cycle after each such beat, so the finder idles in the other contexts' first beats. With the
+pacing's write limits one cycle longer in every case, the sweep reached 87.6 (every length below 100
+higher, 13 bytes still the lowest) and the latency run still measured 13 cycles, but the rule's
+bound of 13 cycles rests on the limits as they stand, and no argument was made for the longer ones,
+so the rule was not changed. Either way the figure stays under the bound of 94.1 at one write a
+cycle.

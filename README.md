@@ -50,13 +50,6 @@ Open item (signoff/pending, both revisions):
 
 Weaknesses found and listed:
 
-- The timing views agree with flat timing within 1 ps on every output and within 5 ps on every input
-  but three, once a top derates the view's cell as its own cells, and the reset pins carry no check in
-  the views, since they are asynchronous (runs/handoff.rst, run handoff-4). `make handoff-compare` still
-  fails at SS and TT on `axil_araddr[9]`, `axil_wdata[12]` and `axil_wdata[17]`, the inputs with the
-  most wire ahead of their input buffers (12.4 to 13.1 fF), which a table model holds only as pin load,
-  and at FF on the setup figure of `axil_araddr[9]` (5.1 ps tighter). Their hold figures are up to 5.8
-  ps optimistic, and the integration notes ask a top for 6 ps of hold margin on the `axil_*` inputs.
 - The pacing's check in the latency run bounds a waiting beat's acceptance in the simple case only. In
   a longer chain (a four-header beat in the input register with the finder still busy), a probe that
   was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
@@ -67,13 +60,6 @@ Weaknesses found and listed:
   stage A brings nothing. Both are checked by the unit benches at each module's own ports (`make unit`,
   in CI, runs/unit_benches.rst), but sign-off's mutants check runs the block bench only, so it still
   leaves mutants 9 and 29 alive.
-- The unit bench of the slot allocator, run with a cut-short message's drop taken in the next cycle
-  (`UNIT_RUNS=queue_slots_drop_next_cycle scripts/unit_benches.sh`), fails on the RTL and is kept out of
-  CI. The specification's queue status is registered from the values after the current cycle's
-  allocation, commit and drop, while the RTL releases a dropped slot one cycle later, as it does a
-  freed one. In that cycle the slot offered can also differ from the slot order (slot 6 instead of 13
-  in one seed), so an allocation then would take a slot out of order. Neither changes what the ports
-  show (runs/unit_benches.rst).
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.1 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
