@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 352.998 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 352.890 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,23 +24,24 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 103.6 to 132.8 from the south
+     - 96.6 to 129.3 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 60.1 to 116.1, ``crd_*`` 138.4 to 151.8 from the south
+     - ``dsp_*`` 62.5 to 123.7, ``crd_*`` 141.8 to 152.4 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 106.8 to 124.3, ``scan_*`` 19.1 to 258.4 from the west
+     - ``axil_*`` 27.4 to 34.7, ``scan_*`` 34.8 to 345.8 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 171.6 to 171.9 from the west
+     - 171.5 to 171.8 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-9. The B0 abstract of b0-3 is
-the same apart from its first line, because B0 keeps the pins, the macros, the power grid and the
-clock tree of A0, which its sign-off holds frozen.
+The positions are the pin centers of the A0 abstract of layout route-10. The ``axil_*`` pins lie west
+of the north bank row, where rows below the pins let each input buffer stand next to its pin. The B0
+abstract of b0-4 is the same apart from its first line, because B0 keeps the pins, the macros, the
+power grid and the clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
@@ -55,7 +56,7 @@ every corner, early or late in either direction. The block's constraints carry i
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-9 (A0) and b0-3 (B0):
+reports of route-10 (A0) and b0-4 (B0), run handoff-5:
 
 .. list-table::
    :header-rows: 1
@@ -69,28 +70,28 @@ reports of route-9 (A0) and b0-3 (B0):
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 279.6
-     - 152.4
-     - 203.0
-     - 143.1
+     - 389.4
+     - 85.5
+     - 193.8
+     - 94.0
    * - A0
      - FF
-     - 612.6
-     - 67.4
-     - 607.5
-     - 37.5
+     - 650.2
+     - 19.8
+     - 571.9
+     - 34.5
    * - B0
      - SS
-     - 279.6
-     - 147.4
-     - 203.0
-     - 138.1
+     - 389.4
+     - 80.5
+     - 193.8
+     - 89.0
    * - B0
      - FF
-     - 612.6
-     - 62.4
-     - 607.5
-     - 32.5
+     - 650.2
+     - 14.8
+     - 571.9
+     - 29.5
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -109,59 +110,60 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 271.7 to 336.0
-     - 64.3
-     - 297.3
+     - 256.1 to 309.7
+     - 53.6
+     - 275.3
    * - A0
      - clk_ctrl
      - SS
-     - 180.2 to 191.7
-     - 11.5
-     - 186.2
+     - 233.1 to 248.2
+     - 15.0
+     - 240.9
    * - A0
      - clk
      - FF
-     - 166.9 to 206.5
-     - 39.6
-     - 180.3
+     - 153.8 to 191.4
+     - 37.6
+     - 167.4
    * - A0
      - clk_ctrl
      - FF
-     - 115.3 to 122.7
-     - 7.4
-     - 119.2
+     - 148.0 to 157.6
+     - 9.6
+     - 153.0
    * - B0
      - clk
      - SS
-     - 271.7 to 336.0
-     - 64.3
-     - 297.3
+     - 256.1 to 309.7
+     - 53.6
+     - 275.3
    * - B0
      - clk_ctrl
      - SS
-     - 180.2 to 191.7
-     - 11.5
-     - 186.2
+     - 233.1 to 248.2
+     - 15.1
+     - 240.9
    * - B0
      - clk
      - FF
-     - 166.9 to 206.5
-     - 39.6
-     - 180.3
+     - 153.8 to 191.4
+     - 37.6
+     - 167.4
    * - B0
      - clk_ctrl
      - FF
-     - 115.3 to 122.7
-     - 7.4
-     - 119.2
+     - 148.0 to 157.6
+     - 9.6
+     - 153.0
 
-The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges) on
-layout route-9 for A0 and on b0-3 for B0, each with sign-off's parasitics of that layout. The same
-reports give the figures with the derates, which the timing views carry as their clock tree paths. The
-ECO leaves the tree unchanged, and its new cell loads no clock net, so the two revisions give the same
-figures, with the derates as well. The least insertion is an early arrival, so the skew in this table
-is larger than the one that ``make check-clocks`` reports from late arrivals against the 80 ps limit
-(51.5 ps for clk and 5.3 ps for clk_ctrl at SS on route-9).
+The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges, run
+handoff-5) on layout route-10 for A0 and on b0-4 for B0, each with sign-off's parasitics of that
+layout. The same reports give the figures with the derates, which the timing views carry as their
+clock tree paths. The ECO leaves the tree unchanged, and its new cells load no clock net, so the two
+revisions give the same insertion and mean arrival, with the derates as well, and skews within 0.1 ps
+of each other. The least insertion is an early arrival, so the skew in this table is larger than the
+one that ``make check-clocks`` reports from late arrivals against the 80 ps limit (39.5 ps for clk and
+4.5 ps for clk_ctrl at SS on route-10, run release-5).
 
 Resets
 ------
@@ -243,18 +245,19 @@ output delay is 0 for every port, so the top must deliver no input earlier than 
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
 setup and hold slack. At SS the ingress data inputs keep the least setup margin (``ing_tdata``,
-18.9 ps in A0 on route-9 and in B0 on b0-3). At FF the AXI4-Lite write inputs keep the least
-hold margin (``axil_wdata``, 8.9 ps in A0 and 3.9 ps in B0 with its 10 ps of uncertainty).
+16.1 ps in A0 on route-10 and in B0 on b0-4). At FF the AXI4-Lite read address inputs keep the least
+hold margin (``axil_araddr``, 6.5 ps in A0 and 4.6 ps in B0 with its 10 ps of uncertainty).
 The budgets are the same in both revisions.
 
 Scan
 ----
 
-Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 6 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 1,066 or 1,067 flops each (1,067 in chains 1,
-3, 7, 9, 12 and 14), 16,155 flops in all. Chains 1, 3, 6, 7, 9, 12 and 14 invert the data that they
-shift, and the other 9 pass it unchanged. The lengths and polarities come from the chain trace
-(``scripts/scan_chains.tcl``) of the hand-off netlists of route-9 and b0-3, which give the same chains.
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 1 is on
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,063 or 1,064 flops each (1,063 in chains 2,
+6, 10 and 14), 16,115 flops in all. Chains 1, 2, 6, 10 and 14 invert the data that they shift, and the
+other 11 pass it unchanged. The lengths and polarities come from the chain trace
+(``scripts/scan_chains.tcl``) of the hand-off netlists of route-10 and b0-4 (run handoff-5), which give
+the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -281,13 +284,13 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - 1.15% (estimate)
-     - 1.23% (estimate)
-     - sign-off ir, layout route-9
+     - 0.99% (estimate)
+     - 1.05% (estimate)
+     - sign-off ir, layout route-10, run release-5
    * - B0
-     - 1.15% (estimate)
-     - 1.23% (estimate)
-     - sign-off ir, b0-3 (the ECO on route-9)
+     - 0.99% (estimate)
+     - 1.05% (estimate)
+     - sign-off ir, b0-4 (the ECO on route-10), run release-5
 
 The ECO leaves the grid unchanged, and the two layouts give the same drop.
 
@@ -333,28 +336,34 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-9
-     - b0-3, the ECO on route-9
+     - route-10
+     - b0-4, the ECO on route-10
    * - Worst setup slack at SS
-     - +18.9 ps (``ing_tdata``)
-     - +18.9 ps (``ing_tdata``)
+     - +16.1 ps (``ing_tdata``)
+     - +16.1 ps (``ing_tdata``)
    * - Worst hold slack at FF
-     - +8.9 ps (``axil_wdata``)
-     - +3.9 ps (``axil_wdata``)
+     - +6.5 ps (``axil_araddr``)
+     - +4.6 ps (``axil_araddr``)
    * - Worst data-net transition at SS
-     - 86.7 ps
-     - 85.5 ps
+     - 97.7 ps
+     - 88.7 ps
 
 The slacks and transitions come from sign-off's timing and electrical checks in one whole sign-off
-run of both layouts (``make signoff``, run release-4), each with its own parasitics, and the hand-off
-reports give the same slacks.
+run of both layouts (``make signoff``, run release-5), each with its own parasitics, and the hand-off
+reports of handoff-5 give the same slacks.
 
-B0 differs from A0 in one added buffer and two resized cells, none of them moved, which lower the
-worst data-net transition from 86.7 ps to 85.5 ps, and in the hold uncertainty of its constraints. A0
-already keeps every data net under 90 ps. The hold slacks at the pins are 5 ps lower in B0, and every
-input must arrive by the same time in both revisions. Only ``axil_rdata`` arrives later in B0, by
-0.4 ps at SS and 0.3 ps at FF. The pins, the abstract, the clock tree and its arrivals, the port
-budgets, the clock offset and the drivers and loads are the same in both revisions.
+B0 differs from A0 in six added buffers and 13 resized cells, four of which moved, and in the hold
+uncertainty of its constraints. Five of the buffers repair transition on three nets and lower the
+worst data-net transition from 97.7 ps to 88.7 ps. The sixth adds hold delay between ``scan_in[1]``
+and the first flop of chain 1, and nine of the resized cells are hold buffers beside the ``axil_*``
+pins. Most hold slacks at the pins are 5 ps lower in B0 for its uncertainty, while ``axil_araddr``,
+``axil_awaddr``, ``axil_wdata``, ``axil_wstrb`` and ``axil_wvalid`` keep 2.1 to 4.5 ps more hold
+slack than in A0 at SS and 1.3 to 3.3 ps less at FF, and the scan inputs 0.8 ps more at FF. The scan
+inputs must arrive 25.4 ps earlier in B0 at SS and 13.3 ps earlier at FF, and ``axil_awaddr`` 0.6 ps
+earlier at SS. Every other input must arrive by the same time in both revisions, within 0.1 ps. Only
+``axil_arready`` arrives later in B0, by 0.9 ps at SS and 0.4 ps at FF. The pins, the abstract, the
+clock tree and its arrivals, the port budgets, the clock offset and the drivers and loads are the
+same in both revisions.
 
 Hand-off views
 --------------
@@ -363,7 +372,7 @@ Hand-off views
 from its routed database (``build/flow/results/asap7/amu/base`` for A0, ``.../b0`` for B0) and from
 sign-off's extraction of it (``build/signoff/amu/parasitics`` for A0, ``build/signoff/amu_b0/parasitics``
 for B0). When that extraction is older than the database, make runs sign-off's parasitics step first.
-The target runs at most four single-thread sessions at once and takes 5 to 12 minutes,
+The target runs at most four single-thread sessions at once and takes 4 to 12 minutes,
 depending on the load of the machine. The LEF, the Liberty files and the timing reports of
 each revision are also kept in the repository under ``handoff/A0`` and ``handoff/B0``
 (``make handoff-update``), and sign-off compares the kept LEF and Liberty files with a rebuild.
@@ -411,21 +420,34 @@ block's delays without on-chip variation, while their setup and hold arcs includ
 A top must therefore derate the view's cell by the block's 5% late and early, as it derates
 its own cells, and must not add a cell-check derate to it. The reset pins carry no timing check in
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
-``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) gives every output's latest
-and earliest arrival within 1.0 ps of flat timing of the netlist, the SPEF and the constraint file of
-the same corner, and every input requirement within 5 ps except at three pins:
+``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) compares every output's
+latest and earliest arrival and every input's setup and hold requirement with flat timing of the
+netlist, the SPEF and the constraint file of the same corner. On the views of route-10 and b0-4 (run
+handoff-5) it passes its 5 ps limit in both revisions at every corner, and the two revisions give the
+same worst figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 16 28 28 28
 
-   * - Port
-     - View less flat
-     - Use in a top
-   * - ``axil_araddr[9]``, ``axil_wdata[12]``, ``axil_wdata[17]``
-     - Setup up to 6.5 ps tighter, hold up to 5.8 ps looser (SS), and ``axil_araddr[9]`` setup
-       5.1 ps tighter (FF)
-     - The pins have 12.4 to 13.1 fF of wire ahead of their input buffers, which a table model holds
-       only as pin load. Their hold figures at SS and TT are optimistic by up to 5.8 ps, and the other
-       ``axil_*`` hold figures by up to 3.7 ps (every ``axil_*`` hold figure by up to 4.5 ps at FF). A
-       top should keep 6 ps of hold margin on the ``axil_*`` inputs or time them flat.
+   * - Corner
+     - Worst input, view less flat
+     - Worst output, view less flat
+     - Worst ``axil_*`` figure
+   * - SS
+     - -2.1 ps (``scan_in[10]`` setup)
+     - +1.1 ps (``scan_out[1]`` latest)
+     - +1.0 ps (``axil_rdata[13]`` latest)
+   * - TT
+     - -1.9 ps (``scan_in[14]`` setup)
+     - +1.0 ps (``scan_out[9]`` latest)
+     - +0.6 ps (``axil_rdata[5]`` latest)
+   * - FF
+     - -1.5 ps (``scan_in[14]`` setup)
+     - +0.8 ps (``scan_out[9]`` latest)
+     - +0.5 ps (``axil_rdata[5]`` latest)
+
+The scan inputs differ most. Their pins lie above the banks, so their first cells stand below the
+bank row, about 52 um below the pin for ``scan_in[10]`` and ``scan_in[14]``, and a table model holds
+that wire only as pin load. Every other input agrees within 0.6 ps and every ``axil_*`` input within
+0.5 ps, so a top needs no margin of its own on the ``axil_*`` ports.
