@@ -16,8 +16,8 @@ Contents
    * - Item
      - Content
    * - RTL
-     - ``rtl/``, top ``amu``, with the split-header finder, the four-entry write buffer and
-       the FIFO entry reserved at commit
+     - ``rtl/``, top ``amu``, with the split-header finder, the four-entry write buffer, the
+       FIFO entry reserved at commit and a dropped slot released in the cycle of its drop
    * - Constraints
      - ``constraints/amu.sdc``, one file for func, shift and the flow, A0 or B0 by ``REVISION``
    * - Layout
@@ -58,10 +58,15 @@ One beat a cycle with four contexts writing the queue being read (``bench_four_c
 at least 99) passes at 99.2 in this release, since a queue's FIFO entry is reserved by a message's last
 write at commit instead of at its header's allocation (runs/fifo_commit.rst).
 
+The AXI4-Lite pins lie on the north edge west of the bank row, with every input buffer next to its
+pin, and the timing views of both revisions agree with flat timing within 2.1 ps on every port at SS,
+TT and FF (runs/handoff.rst), so a top needs no extra hold margin on them.
+
 The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in control logic. The
 two survivors of the first group change the slot taken after a reset and the write of another
 queue's entry on the wanted bank's number, which no port shows. Because of the open goal, the
 sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 527bc53 gave SIGNOFF OPEN for both,
-with every other check and every own check passing, in 77 minutes (runs/signoff_release.rst). The
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 3909792 gave SIGNOFF OPEN for both,
+with every other check and every own check passing, in 76 minutes (run release-5,
+runs/signoff_release.rst). The
 README gives every target with the figures of both revisions and the runs that made them.

@@ -393,8 +393,8 @@ shape. The worst setup path of layout route-2 started at the same inputs (``ing_
 the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
 placed netlist with the rest. At commit c45f404 ``make place`` ends its timing repair with a worst
 setup slack of +23.6 ps at SS, on the path from ``ing_tdata`` to ``ing_tready``, and none of the
-new paths is among the worst. On the final layout route-9 the ingress port paths still bind at SS,
-with +18.9 ps into the pacing's length register and +20.9 ps into the ready register. The second path is
+new paths is among the worst. On the final layout route-10 the ingress port paths still bind at SS,
+with +16.1 ps into the pacing's rotation register and +17.6 ps into its length register. The second path is
 the old-state select in allocation, one 2:1 select between a context's state and its old state in
 front of the existing message-state select. The finder's take condition gains the old-write rule in
 place of the order rule it replaces, with the same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.

@@ -287,6 +287,50 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 89,457 / 89,458
      - 13,494
      - `release sign-off`_
+   * - route-10
+     - bfce99e
+     - GDS, sign-off timing
+     - +16.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 87,574
+     - 13,293
+     - `hand-off views of A0`_
+   * - b0-4
+     - bfce99e
+     - B0 ECO on route-10, without a transition margin, sign-off timing
+     - +16.1
+     - 0
+     - +4.6 (10 ps)
+     - n/a
+     - 0
+     - 87,580
+     - 13,293
+     - `B0 ECO`_
+   * - handoff-5
+     - bfce99e
+     - hand-off views of route-10 and b0-4, compared with flat timing
+     - +16.1 / +16.1
+     - 0
+     - +6.5 / +4.6 (FF)
+     - n/a
+     - n/a
+     - 87,574 / 87,580
+     - 13,293
+     - `hand-off views of A0`_
+   * - release-5
+     - bfce99e, clean clone of 3909792
+     - GDS of A0 and B0, whole sign-off of both
+     - +16.1 / +16.1
+     - 0
+     - +6.5 / +4.6 (FF)
+     - 0
+     - 0
+     - 87,574 / 87,580
+     - 13,293
+     - `release sign-off`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

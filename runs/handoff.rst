@@ -286,8 +286,8 @@ pin at 106.9, 220.5 um and its buffer at 108.1, 169.8 um). Every control input t
 wire ahead of its first cell, and the three longest passed 5 ps.
 
 Two changes followed (commits 7d478e1 and 85e57ce). The ``axil_*`` pins now lie on the north edge
-west of the bank row (2.16 to 34.84 um from the west), the only stretch of that edge with rows below
-it, and the scan pins take the rest of the edge. After the resizing step of placement, an input
+west of the bank row (pin centres 27.4 to 34.7 um from the west, in a region from 2.16 to 34.84 um),
+the only stretch of that edge with rows below it, and the scan pins take the rest of the edge. After the resizing step of placement, an input
 port's buffer that stands more than 10 um from its pin is moved next to it, except where the pin
 lies above a bank, before the detailed placement legalizes it. The first version moved every input
 buffer, the ingress ones included, and sign-off's setup slack at SS fell from +18.9 to +8.0 ps on the

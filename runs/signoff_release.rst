@@ -2,6 +2,61 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 3909792 with an empty build folder (run release-5). It started at 02:15 and ended at 03:31 (76
+minutes), and recorded the figures of both sign-off runs in runs/signoff.csv. The RTL releases a
+dropped slot in its own cycle (commit bfce99e), the AXI4-Lite pins lie west of the bank row with the
+input buffers at their pins, and the B0 ECO runs without a transition margin, so the layouts that it
+built are route-10 and b0-4. Both DEFs equal those of the worktree builds of runs/handoff.rst and
+runs/b0_eco.rst byte for byte, and the committed hand-off views of both revisions passed the rebuild
+check and came out byte-identical to the rebuilt ones.
+
+=====================  ====================================  ====================================
+check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
+=====================  ====================================  ====================================
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 83.4)                 goals (crossing 83.4)
+four contexts          99.2, passes                          99.2, passes
+mutants                28 of 30, control 18 of 20            28 of 30, control 18 of 20
+coverage               99.6% lines, 99.4% branches           99.6% lines, 99.4% branches
+setup at SS            +16.1 ps                              +16.1 ps
+hold, SS / FF          +29.9 / +6.5 ps (5 ps)                +29.6 / +4.6 ps (10 ps)
+data transition        97.7 ps (limit 120)                   88.7 ps (limit 90)
+IR drop VDD / VSS      0.99% / 1.05% (estimate)              0.99% / 1.05% (estimate)
+die, cells             77,844 um2; 59,126 synthesized,       same outline; 87,580 placed
+                       87,574 placed
+not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
+                       record (written by this run)
+=====================  ====================================  ====================================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 533 s
+    PASS  mutants      2 of 2 items passed, 1104 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The project's own checks in the same run pass: A0's make check-clocks (clk 309.7 ps insertion, 39.5 ps
+skew, 49.9 ps worst slew at SS with sign-off's parasitics; clk_ctrl 248.2 ps, 4.5 ps, 40.8 ps; every
+corner and mode passes), check-vt (no SLVT), check-scan (16 chains, 16,115 flops), the four-state reset
+check and the reset runs from eight random start states (24 runs). B0's make check-b0-limits, make
+check-eco (6 added, 4 moved, 13 resized, 0.01% of A0's 87,593 instances; hold buffers 2.68% with one
+added; 16,119 flops, macros, supply shapes and clock tree unchanged), check-clocks (same tree and
+figures as A0), check-vt and check-scan pass. ``make check-floorplan`` on the same build passes (aspect
+1.600, 48.05% at the floorplan, 51.8% placed). The mutants survivors are the same four as in release-4
+(9 and 29, and 101 and 102 in control logic).
+
+Against release-4, setup at SS fell from +18.9 to +16.1 ps on the same ingress port paths and hold at
+FF from +8.9 to +6.5 ps (A0), with the control logic now drawn toward the north-west corner. The
+clk_ctrl insertion rose from 191.7 to 248.2 ps, since its registers moved away from the clock pin at
+the middle of the south edge, while clk's fell from 336.0 to 309.7 ps. A0's worst data transition
+rose from 86.7 to 97.7 ps (within its 120 ps), which the B0 ECO repairs (runs/b0_eco.rst).
+
+Release-4
+---------
+
+Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit 527bc53 with an empty build folder (run release-4). It started at 22:35 and ended at 23:52 (77
 minutes), and recorded the figures of both sign-off runs in runs/signoff.csv. The RTL is that of the FIFO
 entry reserved at commit (runs/fifo_commit.rst), so the block was synthesized and laid out again: the

@@ -9,7 +9,7 @@ AXI4-Lite port loads the handler table and the credit limits. The block is imple
 
 ![Routed layout](doc/layout.png)
 
-The routed A0 layout of route-9, drawn by `make layout-picture` (banks in face-to-face pairs along the north and south edges,
+The routed A0 layout of route-10, drawn by `make layout-picture` (banks in face-to-face pairs along the north and south edges,
 the handler table and the two state register files in the middle band, logic between them).
 
 ## Status
@@ -19,7 +19,7 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-527bc53 with an empty build folder (run release-4, 77 minutes), recorded in runs/signoff.csv, unless
+3909792 with an empty build folder (run release-5, 76 minutes), recorded in runs/signoff.csv, unless
 the run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0:
 28 checks pass; B0: 29 pass, its frozen check included), open only on the crossing rate goal of
 signoff/pending.
@@ -33,7 +33,11 @@ and of the write buffer's forced writes. The timing views' early outputs were tr
 missing derate, and their tighter input checks to the router's timing of gate inputs on one net as
 switching together (runs/handoff.rst). The four-context rate goal closed at 99.2 beats per 100 cycles
 once a queue's FIFO entry is reserved by a message's last write instead of at its header's allocation
-(runs/fifo_commit.rst, design review rows C1 to C6).
+(runs/fifo_commit.rst, design review rows C1 to C6). The slot allocator now releases a cut-short
+message's slot in the cycle of its drop, as the specification states, and its unit bench checks that
+timing in CI (runs/unit_benches.rst, row D1). The AXI4-Lite pins moved west of the bank row and the
+input buffers to their pins, and the timing views now agree with flat timing within 2.1 ps on every
+port in both revisions and at every corner (runs/handoff.rst, row D2).
 
 Open item (signoff/pending, both revisions):
 
@@ -60,23 +64,25 @@ Weaknesses found and listed:
   stage A brings nothing. Both are checked by the unit benches at each module's own ports (`make unit`,
   in CI, runs/unit_benches.rst), but sign-off's mutants check runs the block bench only, so it still
   leaves mutants 9 and 29 alive.
-- Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 30.1 ps
+- A0's flow repairs transitions toward B0's 90 ps, but three data nets of route-10 end at 90.6 to 97.7 ps
+  after detailed routing, inside A0's 120 ps. The B0 ECO repairs them, and B0's worst is 88.7 ps.
+- Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 26.6 ps
   from the mean clock arrival at SS, against the 50 ps that sign-off allows.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +18.9 ps | +18.9 ps | sign-off slack |
-| hold slack at SS and FF (A0 5 ps, B0 10 ps uncertainty) | >= 0 | +31.6 / +8.9 ps | +26.6 / +3.9 ps | sign-off slack |
-| clock insertion delay, SS, macro pins included | <= 350 ps | clk 336.0 ps, clk_ctrl 191.7 ps | clk 336.0 ps, clk_ctrl 191.7 ps | make check-clocks |
-| clock skew, macro pins included | <= 80 ps | clk 51.5 ps, clk_ctrl 5.3 ps | clk 51.5 ps, clk_ctrl 5.3 ps | make check-clocks |
-| clock-net transition, every pin, corner and mode, sign-off's parasitics | <= 60 ps | 45.8 ps | 45.8 ps | make check-clocks |
-| port registers from the mean clock arrival | <= 50 ps | 30.1 ps | 30.1 ps | sign-off clocks |
-| data-net transition (A0 120 ps, B0 90 ps) | see left | 86.7 ps | 85.5 ps | sign-off electrical |
+| setup slack at SS, 30 ps uncertainty, 5% OCV | >= 0 | +16.1 ps | +16.1 ps | sign-off slack |
+| hold slack at SS and FF (A0 5 ps, B0 10 ps uncertainty) | >= 0 | +29.9 / +6.5 ps | +29.6 / +4.6 ps | sign-off slack |
+| clock insertion delay, SS, macro pins included | <= 350 ps | clk 309.7 ps, clk_ctrl 248.2 ps | clk 309.7 ps, clk_ctrl 248.2 ps | make check-clocks |
+| clock skew, macro pins included | <= 80 ps | clk 39.5 ps, clk_ctrl 4.5 ps | clk 39.5 ps, clk_ctrl 4.5 ps | make check-clocks |
+| clock-net transition, every pin, corner and mode, sign-off's parasitics | <= 60 ps | 49.9 ps | 49.9 ps | make check-clocks |
+| port registers from the mean clock arrival | <= 50 ps | 26.6 ps | 26.6 ps | sign-off clocks |
+| data-net transition (A0 120 ps, B0 90 ps) | see left | 97.7 ps | 88.7 ps | sign-off electrical |
 | SLVT share of cells | <= 25% | 0% | 0% | make check-vt |
-| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 1.15%, VSS 1.23% (estimate) | VDD 1.15%, VSS 1.23% (estimate) | sign-off ir |
+| static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 0.99%, VSS 1.05% (estimate) | VDD 0.99%, VSS 1.05% (estimate) | sign-off ir |
 | signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| die area (locked goal) | 74,000 to 80,000 um2 | 353.00 x 220.59 um = 77,868 um2 | same outline | sign-off goals |
-| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.07% at the floorplan, 52.0% placed | same outline | make check-floorplan (CI on the final commit), sign-off placement |
+| die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-5 build, and CI on the final commit), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
@@ -84,11 +90,11 @@ Weaknesses found and listed:
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | 13 | bench latency |
 | mutants caught, all / control logic | >= 85% / >= 70% | 93.3% / 90% | 93.3% / 90% | sign-off mutants |
 | line and branch coverage | >= 90% | 99.6% / 99.4% | 99.6% / 99.4% | sign-off coverage |
-| power, workload at TT | reported | 203.7 mW | 203.7 mW | sign-off power |
-| cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,243 synthesized, 89,457 placed | 59,243 synthesized, 89,458 placed | sign-off size, placement |
-| B0: instances added or moved against A0 | <= 3% |  | 0.00% (1 added, 0 moved, 2 resized, of A0's 89,476 instances) | make check-eco |
-| B0: hold buffers, share of standard-cell area | <= 10% | 3.14% | 3.14%, none added | make check-eco |
-| B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (16,159 flops) | make check-eco, sign-off frozen |
+| power, workload at TT | reported | 203.3 mW | 203.3 mW | sign-off power |
+| cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,126 synthesized, 87,574 placed | 59,126 synthesized, 87,580 placed | sign-off size, placement |
+| B0: instances added or moved against A0 | <= 3% |  | 0.01% (6 added, 4 moved, 13 resized, of A0's 87,593 instances) | make check-eco |
+| B0: hold buffers, share of standard-cell area | <= 10% | 2.68% | 2.68%, one added (0.00%) | make check-eco |
+| B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (16,119 flops) | make check-eco, sign-off frozen |
 
 ## Use
 
