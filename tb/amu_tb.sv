@@ -1942,6 +1942,49 @@ module amu_tb;
     $display("latency: %0d messages with split headers, largest %0d cycles", checked, largest);
   endtask
 
+  // A header across beats whose first part follows straight after another context's header across
+  // beats, so that the port tracks two straddled contexts with different lengths. Its second part comes
+  // after one beat of a third context or one idle cycle, and four headers follow.
+  task automatic latency_straddled_pairs();
+    amu_batch items[$];
+    int lengths[$];
+    int ahead_lengths[$];
+    int four[$];
+    int ahead;
+    int other;
+    string between;
+
+    four = '{0, 0, 0, 0};
+    ahead_lengths = '{20, 5};
+    for (int x = 0; x < 4; x++) begin
+      ahead = (x + 3) % 4;
+      other = (x + 1) % 4;
+      for (int offset = 25; offset < 31; offset++) begin
+        for (int idle = 0; idle < 2; idle++) begin
+          lengths = '{offset - 8, 0};
+          for (int p = offset - 24; p + 8 <= 32; p += 8) begin
+            lengths.push_back(0);
+          end
+          burst_begin();
+          items.delete();
+          items.push_back(burst_batch(ahead, ahead_lengths, 1));
+          items.push_back(burst_batch(x, lengths, 1));
+          if (idle) begin
+            items.push_back(burst_gap(1));
+          end else begin
+            items.push_back(burst_batch(other, other_lengths(1)));
+          end
+          items.push_back(burst_rest(x));
+          items.push_back(burst_rest(ahead));
+          items.push_back(burst_batch(ahead, four));
+          between = idle ? "an idle cycle" : $sformatf("a beat of context %0d", other);
+          latency_sequence($sformatf("header across beats at byte %0d on context %0d after one at byte 28 on %0d, %s between",
+                                     offset, x, ahead, between), items);
+        end
+      end
+    end
+  endtask
+
   task automatic test_latency();
     int queue_zero[$];
     int spread[$];
@@ -2032,6 +2075,7 @@ module amu_tb;
     latency_sequences();
     $display("latency: %0d beats checked while waiting on the port", waiting_checked);
     latency_split_headers();
+    latency_straddled_pairs();
     transport.mode = CONTEXT_RANDOM;
     model.keep_recent = 1'b0;
 
