@@ -1985,6 +1985,45 @@ module amu_tb;
     end
   endtask
 
+  // A beat of five writes (a tail across a slot beat, then headers from byte 8 or earlier) straight
+  // after another context's beat of two writes (the tail of a message across a slot beat).
+  task automatic latency_five_after_two();
+    amu_batch items[$];
+    int lengths[$];
+    int crossing[$];
+    int other;
+
+    // the long messages are parked, so that their dispatch beats hold no one up
+    set_limit(PARKED_CORE, 0);
+    burst_parked = 0;
+    crossing = '{2, 30};
+    for (int x = 0; x < 4; x++) begin
+      for (int o = 1; o < 4; o++) begin
+        other = (x + o) % 4;
+        for (int header = 1; header < 8; header++) begin
+          for (int tail = header + 1; tail <= 8; tail++) begin
+            lengths = '{24 + header, 24 - header + tail};
+            for (int p = tail; p + 8 <= 32; p += 8) begin
+              lengths.push_back(0);
+            end
+            burst_begin();
+            items.delete();
+            items.push_back(burst_batch(other, crossing, 1));
+            items.push_back(burst_batch(x, lengths, 2));
+            items.push_back(burst_rest(other));
+            items.push_back(burst_rest(x));
+            latency_sequence($sformatf("five writes after a header at byte %0d on context %0d, two writes on %0d before",
+                                       header, x, other), items);
+          end
+        end
+      end
+    end
+    if (burst_parked > 0) begin
+      release_parked();
+    end
+    set_limit(PARKED_CORE, 255);
+  endtask
+
   task automatic test_latency();
     int queue_zero[$];
     int spread[$];
@@ -2076,6 +2115,7 @@ module amu_tb;
     $display("latency: %0d beats checked while waiting on the port", waiting_checked);
     latency_split_headers();
     latency_straddled_pairs();
+    latency_five_after_two();
     transport.mode = CONTEXT_RANDOM;
     model.keep_recent = 1'b0;
 
