@@ -62,7 +62,8 @@ The AXI4-Lite pins lie on the north edge west of the bank row, with every input 
 pin, and the timing views of both revisions agree with flat timing within 2.1 ps on every port at SS,
 TT and FF (runs/handoff.rst), so a top needs no extra hold margin on them.
 
-The mutants check of both revisions passes at 28 of 30 (93.3%) and 18 of 20 in control logic. The
+The mutants check of both revisions passes at 28 of 30 (93.3%) and, with the latency cases added
+after release-5, at 20 of 20 in control logic (run bench-6; 18 of 20 in release-5). The
 two survivors of the first group change the slot taken after a reset and the write of another
 queue's entry on the wanted bank's number, which no port shows. Because of the open goal, the
 sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make

@@ -331,6 +331,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 87,574 / 87,580
      - 13,293
      - `release sign-off`_
+   * - bench-6
+     - bfce99e, bench of 6161c4a
+     - sign-off bench, coverage, mutants and gate-level simulation on release-5's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release sign-off`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

@@ -53,6 +53,33 @@ clk_ctrl insertion rose from 191.7 to 248.2 ps, since its registers moved away f
 the middle of the south edge, while clk's fell from 336.0 to 309.7 ps. A0's worst data transition
 rose from 86.7 to 97.7 ps (within its 120 ps), which the B0 ECO repairs (runs/b0_eco.rst).
 
+Bench after release-5
+---------------------
+
+Two directed cases were added at the end of the latency run after release-5 (commits 48a2701 and
+6161c4a), one for each pacing mutant that the release run left alive in control logic. Each sends
+traffic in which the mutant raises ``ing_tready`` a cycle early, and the run's latency check then
+fails on a message at 14 cycles:
+
+- 48 sequences with a header across a beat boundary on one context straight after one on another
+  context, then a beat of a third context or an idle cycle, the second part and four headers. Under
+  mutant 101 (the stored length of a straddled header taken from another context) the run fails 12
+  times, first with "header across beats at byte 25 on context 1 after one at byte 28 on 0, a beat of
+  context 2 between: latency 14 cycles, expected at most 13".
+- 336 sequences with another context's last beat of two writes straight before a beat of five writes,
+  for every ordered pair of contexts. Under mutant 102 (the five-write rule never excluding the
+  resolving context) the run fails 28 times, first with "five writes after a header at byte 1 on
+  context 1, two writes on 0 before: latency 14 cycles, expected at most 13".
+
+The RTL and the layout are those of release-5. Run bench-6, ``signoff run signoff/amu.toml --only
+bench,coverage,mutants,gatesim`` on commit 6161c4a, gave bench 16 of 16 with the same figures
+(latency 13, crossing 83.4, four contexts 99.2), coverage 99.6% lines and 99.4% branches, and the
+mutants check 28 of 30 (93.3%) and 20 of 20 in control logic, with 9 and 29 the only survivors.
+Its gate-level item on the final netlist stopped for want of a layout in that worktree, and was run
+again alone (``--only gatesim``) against release-5's layout of the same RTL: 24 of 24. All twelve
+bench runs also pass in the simulator (``tools/run_bench_poppy.sh``). No whole sign-off run was made
+with the new bench.
+
 Release-4
 ---------
 
