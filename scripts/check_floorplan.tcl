@@ -1,18 +1,6 @@
 # holds a placed DEF and the flow's settings to the floorplan and scan targets; exits 1 on any miss
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-
-set failures 0
-proc judge {ok message} {
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
+read_layout $::env(CHECK_DEF)
 
 # flow settings
 set settings [dict create]
@@ -341,9 +329,4 @@ for {set i 0} {$i < 16} {incr i} {
 judge [expr {$chains == 16 && [dict size $chained] == $scan_flops}] \
   "$chains of 16 chains hold [dict size $chained] of $scan_flops scan flops"
 
-if {$failures > 0} {
-  puts "floorplan check: $failures failed"
-  exit 1
-}
-puts "floorplan check: all passed"
-exit 0
+finish "floorplan check"

@@ -1,18 +1,6 @@
 # holds the floorplan's outline to its targets: aspect 1.6 within 1%, utilization 48% within half a point
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(FLOOR_DEF)
-
-set failures 0
-proc judge {ok message} {
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
+read_layout $::env(FLOOR_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -44,8 +32,4 @@ set utilization [expr {100.0 * $used / $core_area}]
 judge [expr {abs($utilization - 48.0) <= 0.5}] \
   [format "floorplan utilization %.2f%% of a %.0f um2 core (48 within half a point)" $utilization $core_area]
 
-if {$failures > 0} {
-  puts "outline: $failures failed"
-  exit 1
-}
-puts "outline: all passed"
+finish outline

@@ -1,18 +1,6 @@
 # holds a placed DEF to legal macros and cells and to connected supplies; exits 1 on any miss
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-
-set failures 0
-proc judge {ok message} {
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
+read_layout $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -81,7 +69,4 @@ foreach inst [$block getInsts] {
 judge [expr {$unconnected == 0}] "$unconnected unconnected supply pins"
 judge [expr {$wrong == 0}] "$wrong supply pins on a net of the other kind"
 
-puts "check_placed: $failures failures"
-if {$failures > 0} {
-  exit 1
-}
+finish check_placed
