@@ -22,7 +22,7 @@ $(A0_SPEFS):
 	@echo "b0: $@ is missing; the A0 sign-off run (make signoff) extracts it" >&2
 	@exit 1
 
-$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(A0_SPEFS) $(FLOW_ROOT)/flow/b0_eco.tcl $(FLOW_ROOT)/flow/b0.mk $(FLOW_SDC)
+$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(A0_SPEFS) $(FLOW_ROOT)/flow/b0_eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/b0.mk $(FLOW_SDC)
 	mkdir -p $(@D)
 	rm -f $(B0_RESULTS)/6_*
 	B0_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) \

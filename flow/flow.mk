@@ -54,7 +54,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 FLOW_HOOKS_floorplan = config.mk wire_rc.tcl outline.tcl scan_swap.tcl pins.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl
 FLOW_HOOKS_place = scan_stitch.tcl place_repair.tcl
 FLOW_HOOKS_cts = cts_prepare.tcl cts_repair.tcl
-FLOW_HOOKS_route = route_repair.tcl route_eco.tcl
+FLOW_HOOKS_route = route_repair.tcl route_eco.tcl eco_common.tcl
 FLOW_HOOKS_final = upper_layers.tcl
 
 define stage_hooks
