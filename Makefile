@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/b0.mk
 
+.DEFAULT_GOAL := all
+
 .PHONY: all synth equiv-synth equiv-place bench unit reset-seeds xcheck model early early-synth ci signoff clean handoff \
 	handoff-update handoff-check handoff-compare
 
@@ -89,9 +91,11 @@ ifeq ($(HANDOFF_CONFIG),)
 $(error REVISION is A0 or B0)
 endif
 
-# sign-off's extraction is renewed when the routed database is newer than it
+# sign-off's extraction is renewed when the routed database is newer than it (A0's in flow/b0.mk)
+ifeq ($(filter $(HANDOFF_PARASITICS)/SS.spef,$(A0_SPEFS)),)
 $(HANDOFF_PARASITICS)/SS.spef: $(HANDOFF_ODB)
 	signoff run $(HANDOFF_CONFIG) --only parasitics
+endif
 
 handoff: $(HANDOFF_PARASITICS)/SS.spef
 	$(HANDOFF_ENV) scripts/handoff.sh

@@ -17,10 +17,9 @@ B0_ORFS = $(ORFS) FLOW_VARIANT=b0 NUM_CORES=$(B0_THREADS)
 
 b0: $(B0_RESULTS)/6_final.gds
 
-# the ECO repairs against sign-off's own extraction of A0, which only an A0 sign-off run makes
-$(A0_SPEFS):
-	@echo "b0: $@ is missing; the A0 sign-off run (make signoff) extracts it" >&2
-	@exit 1
+# the ECO repairs against sign-off's own extraction of A0, renewed when A0's routed database is newer
+$(A0_SPEFS) &: $(FLOW_RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics
 
 $(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(A0_SPEFS) $(FLOW_ROOT)/flow/b0_eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/b0.mk $(FLOW_SDC)
 	mkdir -p $(@D)

@@ -109,7 +109,7 @@ Weaknesses found and listed:
 | `make synth` | synthesis into `build/synth/amu.v` |
 | `make place`, `make final` | the flow through placement, or to GDS, in `build/flow` |
 | `make signoff` | everything to GDS, then the sign-off command and the project's own checks, for A0 and then B0 |
-| `make b0` | the B0 ECO on the routed A0 layout, in `build/flow/results/asap7/amu/b0` (needs A0's sign-off parasitics) |
+| `make b0` | the B0 ECO on the routed A0 layout, in `build/flow/results/asap7/amu/b0` (against sign-off's parasitics of A0, which its parasitics item extracts first when they are missing or older than A0's layout) |
 | `make check-eco` | B0's changed instances, hold-buffer area, flops, macros, supply shapes and clock tree against A0 |
 | `make check-b0-limits` | B0's sign-off limits against A0's locked ones |
 | `make model` | the two Murphi models of the ordering protocol (needs Debian's `rumur`; not part of CI) |
