@@ -342,6 +342,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - n/a
      - n/a
      - `release sign-off`_
+   * - checks-1
+     - bfce99e, flow and checks of 81be4a1
+     - GDS of A0 and B0 in a worktree, layout checks on good and bad inputs
+     - +16.1 / +16.1 (DEFs equal release-5's)
+     - 0
+     - +6.5 / +4.6 (FF)
+     - 0
+     - 0
+     - 87,574 / 87,580
+     - 13,293
+     - `layout checks`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst
@@ -357,3 +368,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _closure of A0: closure_a0.rst
 .. _crossing rate: crossing_rate.rst
 .. _release sign-off: signoff_release.rst
+.. _layout checks: layout_checks.rst
