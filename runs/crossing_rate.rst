@@ -53,21 +53,35 @@ lengths below 99           6            15                      6
 
 At one write a cycle the ideal pacing reaches 94.1 at 4 argument bytes. Four contexts in phase bring
 steps of two writes together, and the limit of 13 cycles leaves too little room for those writes to
-wait. With a lone message's latency one cycle shorter it reaches 97.0, and with two cycles every
-length without a tail beat reaches 100. The six lengths whose batches end in a tail beat (9, 13, 17,
-18, 21 and 22 argument bytes) stay at 97.6 at either write rate. The goal of 99 therefore needs two
-changes that the specification leaves out: a tail beat that costs no finder step, and either a second
-write and completion a cycle or a pipeline two cycles shorter. A better pacing alone can raise the
-built design's 83.4 towards the bound but not past it.
+wait. The six lengths whose batches end in a tail beat (9, 13, 17, 18, 21 and 22 argument bytes) stay
+at 97.6 at either write rate. The script's options give the bound of each change, from four contexts
+at one write a cycle (the lowest over 0 to 24 argument bytes):
+
+=============================================================  ==================  ===========
+change (options)                                               lowest              lengths
+                                                                                   below 99
+=============================================================  ==================  ===========
+none                                                           94.1 (4 bytes)      15
+lone latency 8 cycles (``--lone 8``)                           97.0 (4 bytes)      9
+lone latency 7 cycles (``--lone 7``)                           97.6 (tail beats)   6
+two more cycles under contention (``--limit 15``)              97.6 (tail beats)   6
+tail beats without a finder step (``--tail-free``)             94.1 (4 bytes)      10
+tail beats without a finder step and ``--limit 15``            99.4 (1 byte)       0
+tail beats without a finder step and ``--lone 7``              99.4 (1 byte)       0
+=============================================================  ==================  ===========
+
+The goal of 99 therefore needs two changes that the specification leaves out: a tail beat that costs
+no finder step, and either a second write and completion a cycle, a pipeline two cycles shorter, or
+two more cycles of latency under contention. A better pacing alone can raise the built design's 83.4
+towards the bound but not past it.
 
 The specification's 13 cycles hold without contention, and four contexts in phase contend for the
-write stage. With ``--limit 15``, which lets a message wait two more cycles behind other writes, the
-model reaches 97.6 from four contexts at one write a cycle, the same bound as the tail beats, and
-every length without a tail beat reaches at least 99.4. A pacing that keeps 13 cycles for a lone
-message and allows two more only under contention would therefore replace the second write, but the
-tail beat still needs its own change. The earlier attempt with a longer write limit applied it to
-every message, and the latency run measured 14 cycles. The model is not part of the bench, and its
-four-context figures were not compared with a built design at the bound.
+write stage. A pacing that keeps 13 cycles for a lone message and allows two more only under
+contention would therefore replace the second write, but the tail beat still needs its own change,
+and the latency run's cases of several contexts (bench latency, bursts on two to four contexts) would
+then pass 13 cycles. The earlier attempt with a longer write limit applied it to every message, and
+the latency run measured 14 cycles. The model is not part of the bench, and its four-context figures
+were not compared with a built design at the bound.
 
 Probes on the built design
 --------------------------
