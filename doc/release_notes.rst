@@ -63,11 +63,10 @@ pin, and the timing views of both revisions agree with flat timing within 2.1 ps
 TT and FF (runs/handoff.rst), so a top needs no extra hold margin on them.
 
 The mutants check of both revisions passes at 28 of 30 (93.3%) and, with the latency cases added
-after release-5, at 20 of 20 in control logic (run bench-6; 18 of 20 in release-5). The
-two survivors of the first group change the slot taken after a reset and the write of another
-queue's entry on the wanted bank's number, which no port shows. Because of the open goal, the
-sign-off verdict of each revision is SIGNOFF OPEN and a run with ``--release`` fails. One ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 3909792 gave SIGNOFF OPEN for both,
-with every other check and every own check passing, in 76 minutes (run release-5,
-runs/signoff_release.rst). The
-README gives every target with the figures of both revisions and the runs that made them.
+after release-5, at 20 of 20 in control logic (18 of 20 in release-5). The two survivors change the
+slot taken after a reset and the write of another queue's entry on the wanted bank's number, which no
+port shows. Because of the open goal, the sign-off verdict of each revision is SIGNOFF OPEN and a run
+with ``--release`` fails. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+b50f4d6 gave SIGNOFF OPEN for both, with every other check and every own check passing, in 81 minutes
+(run release-7, runs/signoff_release.rst). The README gives every target with the figures of both
+revisions and the runs that made them.

@@ -19,8 +19,9 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-3909792 with an empty build folder (run release-5, 76 minutes), recorded in runs/signoff.csv, unless
-the run column names another. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0:
+b50f4d6 with an empty build folder (run release-7, 81 minutes), recorded in runs/signoff.csv, unless
+the run column names another. Release-7 rebuilt the layouts of release-5 byte for byte and gave the
+same figures, with the mutants check now at 20 of 20 in control logic. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0:
 28 checks pass; B0: 29 pass, its frozen check included), open only on the crossing rate goal of
 signoff/pending.
 
@@ -39,7 +40,7 @@ timing in CI (runs/unit_benches.rst, row D1). The AXI4-Lite pins moved west of t
 input buffers to their pins, and the timing views now agree with flat timing within 2.1 ps on every
 port in both revisions and at every corner (runs/handoff.rst, row D2). Two latency cases added to the
 bench after release-5 catch the two pacing mutants that survived in control logic (101 and 102), so
-sign-off's mutants check now catches 20 of 20 there (run bench-6, runs/signoff_release.rst).
+sign-off's mutants check now catches 20 of 20 there (runs bench-6 and release-7, runs/signoff_release.rst).
 
 Open item (signoff/pending, both revisions):
 
@@ -84,13 +85,13 @@ Weaknesses found and listed:
 | static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 0.99%, VSS 1.05% (estimate) | VDD 0.99%, VSS 1.05% (estimate) | sign-off ir |
 | signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
-| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-5 build, and CI on the final commit), sign-off placement |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-7 build, and CI on the final commit), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
 | four contexts into the queue being read | >= 99 beats per 100 cycles | 99.2 | 99.2 | bench four_contexts |
 | latency, last ingress beat to first dispatch beat | <= 13 cycles | 13 | 13 | bench latency |
-| mutants caught, all / control logic | >= 85% / >= 70% | 93.3% / 100% | 93.3% / 100% | sign-off mutants on 6161c4a (run bench-6; release-5 had 93.3% / 90%) |
+| mutants caught, all / control logic | >= 85% / >= 70% | 93.3% / 100% | 93.3% / 100% | sign-off mutants (release-5 had 93.3% / 90%) |
 | line and branch coverage | >= 90% | 99.6% / 99.4% | 99.6% / 99.4% | sign-off coverage |
 | power, workload at TT | reported | 203.3 mW | 203.3 mW | sign-off power |
 | cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,126 synthesized, 87,574 placed | 59,126 synthesized, 87,580 placed | sign-off size, placement |
