@@ -91,6 +91,16 @@ already, and a cell-delay derate of the top does not change them.
 The first views left two other differences, and the check failed on both at SS and FF of both
 revisions (137 and 85 figures beyond 5 ps in A0). Both are mended in how the views are written.
 
+One corner a session
+~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written by a session that reads only its own corner's libraries and SPEF
+(scripts/handoff_liberty.tcl), from the model constraints without an input driver. With several
+corners loaded, a fast view can take the slow corner's clock-to-output, which hides hold misses at the
+top. The committed views of both revisions keep their corners apart: at the table's first point,
+``dsp_tvalid`` rises 441.4 ps (early) and 466.8 ps (late) after ``clk`` at SS, 320.3 and 337.4 ps at TT,
+and 252.1 and 264.4 ps at FF, and each view agrees with flat timing at its own corner (below).
+
 Reset pins
 ~~~~~~~~~~
 
