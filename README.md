@@ -19,11 +19,11 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-b50f4d6 with an empty build folder (run release-7, 81 minutes), recorded in runs/signoff.csv, unless
-the run column names another. Release-7 rebuilt the layouts of release-5 byte for byte and gave the
-same figures, with the mutants check now at 20 of 20 in control logic. Neither revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0:
-28 checks pass; B0: 29 pass, its frozen check included), open only on the crossing rate goal of
-signoff/pending.
+b50f4d6 with an empty build folder (run release-7, 81 minutes), recorded in runs/signoff.csv, unless the
+run column names another. Release-7 rebuilt the layouts of release-5 byte for byte and gave the same
+figures, with the mutants check now at 20 of 20 in control logic. Neither revision is signed off: each
+sign-off run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass, its frozen check included), open
+only on the crossing rate goal of signoff/pending.
 
 Closed in this release: the clock-net transition on sign-off's parasitics (a repeater on the clock
 trunk, runs/clock_slew.rst), the setup miss at the ingress port and the transition miss left by detailed
