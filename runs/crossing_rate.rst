@@ -98,3 +98,53 @@ higher, 13 bytes still the lowest) and the latency run still measured 13 cycles,
 bound of 13 cycles rests on the limits as they stand, and no argument was made for the longer ones,
 so the rule was not changed. Either way the figure stays under the bound of 94.1 at one write a
 cycle.
+
+Built design against the bound
+------------------------------
+
+A third probe on the RTL of commit 2e583f2 (not kept) set every limit of the pacing to 20 cycles, so
+that ``ing_tready`` falls only for the input and skid registers and the table and ordering readies,
+and removed the pacing's three prediction assertions, the first of which failed once beats were
+accepted past their costing. The
+sweep (``scripts/run_bench.sh +test=workload``, seed 1) then gave 87.4 at 13 argument bytes from four
+contexts, and one context was unchanged. The latency run failed at 14 cycles, as it must without the
+pacing. The table gives the four-context rate of each length in run release-7, in this probe and in
+the cycle model at one write a cycle and 13 cycles.
+
+==============  ============  ==================  ==================
+argument bytes  release-7     no pacing hold      model, ideal pacing
+==============  ============  ==================  ==================
+0               100.0         100.0               100.0
+1               98.2          99.0                98.2
+2               96.0          97.2                97.6
+3               96.6          97.8                98.2
+4               91.0          93.8                94.1
+5               90.4          93.6                95.8
+6               91.4          93.8                97.1
+7               96.6          97.2                98.8
+8               100.0         100.0               100.0
+9               94.2          95.6                96.4
+10              90.8          93.6                97.0
+11              86.8          90.6                98.2
+12              84.8          88.8                100.0
+13              83.4          87.4                97.6
+14              85.6          90.4                100.0
+15              84.0          88.0                100.0
+16              84.8          89.2                100.0
+17              85.0          88.8                97.6
+18              86.4          90.0                97.6
+19              90.0          92.8                100.0
+20              91.4          93.4                100.0
+21              93.2          94.8                97.6
+22              93.8          94.6                97.6
+23              98.2          98.8                100.0
+24              100.0         100.0               100.0
+==============  ============  ==================  ==================
+
+Without any pacing hold the built design stays up to 12.0 points under the model's bound at 11 to 18
+argument bytes, while the model's write stage lets writes wait without a limit on their number. In the
+design a write that waits takes one of the two pending entries, and the finder stops while both are
+full. The pacing and the two pending entries therefore each bind the four-context rate, and a longer
+latency under contention alone cannot lift the figure past 87.4. The earlier probe with four pending
+entries kept the pacing and stayed at 83.4, so no probe has yet combined more entries with a pacing
+that allows more waiting.

@@ -53,7 +53,9 @@ Open item (signoff/pending, both revisions):
   ends in a tail beat at 97.6. Letting a message take up to 15 cycles while it waits behind other
   writes (the specification's 13 cycles hold without contention) raises the four-context bound to the
   same 97.6, so the goal needs tail beats that cost no finder step, together with either a second
-  write a cycle or the longer latency under contention.
+  write a cycle or the longer latency under contention. A probe without any pacing hold reached only
+  87.4, because a waiting write holds one of the two pending entries and the finder stops while both
+  are full, so a longer latency would also need more pending entries.
 
 Weaknesses found and listed:
 
