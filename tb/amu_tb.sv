@@ -1713,6 +1713,85 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
+  // the rule allows the third edge after the beat of three or four headers, because that beat's cost is unknown in
+  // its first cycle in the input register and the waiting beat is judged as unseen there, failing on the steps ahead
+  task automatic latency_waiting_chain(int first_context, int chain_context, int waiting_context, int first_headers,
+                                       int chain_headers, bit crossing);
+    amu_batch items[$];
+    int first[$];
+    int chain[$];
+    int waiting[$];
+    int edges;
+    int first_edge;
+    int chain_edge;
+    int waiting_edge;
+    string kind;
+    string what;
+
+    repeat (first_headers) begin
+      first.push_back(0);
+    end
+    repeat (chain_headers - 1) begin
+      chain.push_back(0);
+    end
+    chain.push_back(24);
+    waiting = crossing ? '{40} : '{24};
+    kind = crossing ? "one step and no write" : "one step and one write";
+    what = $sformatf("beat of %s on context %0d waiting behind %0d headers on context %0d and %0d on context %0d",
+                     kind, waiting_context, chain_headers, chain_context, first_headers, first_context);
+    burst_begin();
+    items.push_back(burst_batch(first_context, first));
+    items.push_back(burst_batch(chain_context, chain, 1));
+    items.push_back(burst_batch(waiting_context, waiting, crossing ? 1 : -1));
+    items.push_back(burst_rest(chain_context));
+    if (crossing) begin
+      items.push_back(burst_rest(waiting_context));
+    end
+    transport.mode = CONTEXT_IN_ORDER;
+    foreach (items[i]) begin
+      transport.push_ordered(items[i]);
+    end
+
+    edges = 0;
+    first_edge = -1;
+    chain_edge = -1;
+    waiting_edge = -1;
+    while (waiting_edge < 0 && edges < 200) begin
+      @(posedge clk);
+      edges++;
+      if (chain_edge >= 0 && edges == chain_edge + 1 && !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
+        model.fail($sformatf("bench: %s, not on the port after the beat of headers", what));
+      end
+      if (ing_tvalid && ing_tready === 1'b1) begin
+        if (first_edge < 0 && ing_tid == 2'(first_context)) begin
+          first_edge = edges;
+        end else if (first_edge >= 0 && chain_edge < 0 && ing_tid == 2'(chain_context)) begin
+          chain_edge = edges;
+        end else if (chain_edge >= 0 && ing_tid == 2'(waiting_context)) begin
+          waiting_edge = edges;
+        end
+      end
+    end
+
+    // the beat of several headers waits until three steps of the first beat are left
+    if (chain_edge >= 0 && chain_edge - first_edge != first_headers) begin
+      model.fail($sformatf("%s: beat of %0d headers accepted %0d edges after the first beat, expected %0d", what,
+                           chain_headers, chain_edge - first_edge, first_headers));
+    end
+    if (waiting_edge < 0) begin
+      model.fail($sformatf("%s: not accepted within 200 cycles", what));
+    end else if (waiting_edge - chain_edge > 3) begin
+      model.fail($sformatf("%s: accepted %0d edges after the beat of %0d headers, at most 3", what,
+                           waiting_edge - chain_edge, chain_headers));
+    end else if (waiting_edge - chain_edge < 3) begin
+      model.fail($sformatf("%s: accepted %0d edges after the beat of %0d headers, while that beat's cost was unknown",
+                           what, waiting_edge - chain_edge, chain_headers));
+    end
+    waiting_checked++;
+    burst_end(what);
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
   task automatic latency_sequences();
     amu_batch items[$];
     int lengths[$];
@@ -1846,6 +1925,23 @@ module amu_tb;
         for (int headers = 3; headers <= 4; headers++) begin
           latency_waiting_beat(x, (x + other) % 4, headers, 1'b0);
           latency_waiting_beat(x, (x + other) % 4, headers, 1'b1);
+        end
+      end
+    end
+
+    // the same beat behind a first beat and a beat of three or four headers, three contexts
+    for (int x = 0; x < 4; x++) begin
+      for (int chain = 1; chain < 4; chain++) begin
+        for (int other = 1; other < 4; other++) begin
+          if (other == chain) begin
+            continue;
+          end
+          for (int headers = 3; headers <= 4; headers++) begin
+            for (int chain_headers = 3; chain_headers <= 4; chain_headers++) begin
+              latency_waiting_chain(x, (x + chain) % 4, (x + other) % 4, headers, chain_headers, 1'b0);
+              latency_waiting_chain(x, (x + chain) % 4, (x + other) % 4, headers, chain_headers, 1'b1);
+            end
+          end
         end
       end
     end
