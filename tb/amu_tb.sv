@@ -1714,7 +1714,7 @@ module amu_tb;
   endtask
 
   // the rule allows the third edge after the beat of three or four headers, because that beat's cost is unknown in
-  // its first cycle in the input register and the waiting beat is judged as unseen there, failing on the steps ahead
+  // its first cycle in the input register and the waiting beat is judged as unseen there, which admits no beat
   task automatic latency_waiting_chain(int first_context, int chain_context, int waiting_context, int first_headers,
                                        int chain_headers, bit crossing);
     amu_batch items[$];
@@ -1737,10 +1737,15 @@ module amu_tb;
     chain.push_back(24);
     waiting = crossing ? '{40} : '{24};
     kind = crossing ? "one step and no write" : "one step and one write";
-    what = $sformatf("beat of %s on context %0d waiting behind %0d headers on context %0d and %0d on context %0d",
-                     kind, waiting_context, chain_headers, chain_context, first_headers, first_context);
+    what = $sformatf("beat of %s on context %0d waiting behind %0d headers on context %0d", kind, waiting_context,
+                     chain_headers, chain_context);
+    if (first_headers > 0) begin
+      what = $sformatf("%s and %0d on context %0d", what, first_headers, first_context);
+    end
     burst_begin();
-    items.push_back(burst_batch(first_context, first));
+    if (first_headers > 0) begin
+      items.push_back(burst_batch(first_context, first));
+    end
     items.push_back(burst_batch(chain_context, chain, 1));
     items.push_back(burst_batch(waiting_context, waiting, crossing ? 1 : -1));
     items.push_back(burst_rest(chain_context));
@@ -1763,9 +1768,9 @@ module amu_tb;
         model.fail($sformatf("bench: %s, not on the port after the beat of headers", what));
       end
       if (ing_tvalid && ing_tready === 1'b1) begin
-        if (first_edge < 0 && ing_tid == 2'(first_context)) begin
+        if (first_headers > 0 && first_edge < 0 && ing_tid == 2'(first_context)) begin
           first_edge = edges;
-        end else if (first_edge >= 0 && chain_edge < 0 && ing_tid == 2'(chain_context)) begin
+        end else if ((first_headers == 0 || first_edge >= 0) && chain_edge < 0 && ing_tid == 2'(chain_context)) begin
           chain_edge = edges;
         end else if (chain_edge >= 0 && ing_tid == 2'(waiting_context)) begin
           waiting_edge = edges;
@@ -1774,7 +1779,7 @@ module amu_tb;
     end
 
     // the beat of several headers waits until three steps of the first beat are left
-    if (chain_edge >= 0 && chain_edge - first_edge != first_headers) begin
+    if (first_headers > 0 && chain_edge >= 0 && chain_edge - first_edge != first_headers) begin
       model.fail($sformatf("%s: beat of %0d headers accepted %0d edges after the first beat, expected %0d", what,
                            chain_headers, chain_edge - first_edge, first_headers));
     end
@@ -1925,6 +1930,16 @@ module amu_tb;
         for (int headers = 3; headers <= 4; headers++) begin
           latency_waiting_beat(x, (x + other) % 4, headers, 1'b0);
           latency_waiting_beat(x, (x + other) % 4, headers, 1'b1);
+        end
+      end
+    end
+
+    // the same beat behind a beat of three or four headers alone, whose unknown cost admits no beat
+    for (int x = 0; x < 4; x++) begin
+      for (int other = 1; other < 4; other++) begin
+        for (int chain_headers = 3; chain_headers <= 4; chain_headers++) begin
+          latency_waiting_chain(x, x, (x + other) % 4, 0, chain_headers, 1'b0);
+          latency_waiting_chain(x, x, (x + other) % 4, 0, chain_headers, 1'b1);
         end
       end
     end
