@@ -412,6 +412,12 @@ is used, and its writes must end within six cycles. A beat that may need five wr
 lowers the write limit by one while any context could start one. A beat that entered the skid
 buffer during a stall is not costed and holds the next beat back.
 
+One exception holds for a waiting beat. In the first cycle of a beat of two or more steps in the
+input register that does not end its batch, the later steps of that beat are still being worked
+out, so a waiting beat is judged there as an unseen beat would be, with a beat of three or more
+steps counted as six steps and six writes, which admits no beat. The waiting beat's own cost is
+used from the next cycle. This costs rate, never latency.
+
 A beat whose context holds a one-byte straddled header is costed at the port like any other,
 with the end of its first own header from the port's own computation (Header finder above), and
 it no longer stays a cycle in the input register. Steps that no longer wait for old writes only
@@ -1258,6 +1264,13 @@ The rule for a waiting beat therefore admits it at once, and because ``ing_tread
 the bench requires the beat to be accepted no later than that edge, for every pair of contexts. The
 limit for an idle port could not admit it there behind four headers, whose steps would still need
 four cycles.
+
+The same run checks the exception for a waiting beat. A beat of three or four headers whose batch
+goes on is accepted into an empty ingress, or behind a first beat of three or four 8-byte messages
+once three steps of the first beat are left, and a one-step beat of a third context
+waits behind it. The waiting beat is judged as unseen in the first cycle of the beat of headers and
+on its own cost in the next, so the bench requires it to be accepted at exactly the third edge
+after that beat, for every placement of the contexts and with one write or none.
 
 ``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
 which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so

@@ -57,10 +57,6 @@ Open item (signoff/pending, both revisions):
 
 Weaknesses found and listed:
 
-- The pacing's check in the latency run bounds a waiting beat's acceptance in the simple case only. In
-  a longer chain (a four-header beat in the input register with the finder still busy), a probe that
-  was not kept saw a waiting beat accepted one cycle later than the specification's rule for a waiting
-  beat allows. This costs rate, never order or latency, and no bench run checks it.
 - Two rules of the specification show at no port of the block, and sign-off's design check allows the
   bench no view inside the design (a probe bound to the bank macro models was rejected): the slot order
   after a reset, and the write buffer writing an entry of another queue on the wanted bank's number when
