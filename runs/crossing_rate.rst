@@ -148,3 +148,44 @@ full. The pacing and the two pending entries therefore each bind the four-contex
 latency under contention alone cannot lift the figure past 87.4. The earlier probe with four pending
 entries kept the pacing and stayed at 83.4, so no probe has yet combined more entries with a pacing
 that allows more waiting.
+
+Deeper pending entries
+----------------------
+
+A fourth probe (not kept) took the probe above and made the finder's pending writes a queue of two,
+three, four or eight entries. A step still writes from the first entry, later entries shift down, a
+header that passes marks every waiting entry of its context old, and a header of a context with an
+old entry anywhere past the first waits, as the old-message rule asks. At two entries it gave the
+probe's figures length by length. The sweep ran at seed 1 (``scripts/run_bench.sh +test=workload``),
+and every bench check of data and order passed at every depth.
+
+==============  =========  =========  =========  =========
+argument bytes  2 entries  3 entries  4 entries  8 entries
+==============  =========  =========  =========  =========
+4               93.8       93.8       93.8       93.8
+9               95.6       96.2       97.4       97.4
+11              90.6       95.2       100.0      100.0
+13              87.4       91.6       98.0       98.0
+15              88.0       93.6       99.8       99.8
+17              88.8       92.8       97.8       97.8
+21              94.8       95.8       97.6       97.6
+0, 8, 16, 24    93.6       93.6       93.4       93.4
+lowest          87.4       91.6       93.4       93.4
+==============  =========  =========  =========  =========
+
+Four entries remove every stop of the finder on full entries, and eight change nothing (no more than
+six were ever taken). Counters of the finder's idle cycles in each 500-cycle window then found two
+causes. At 1 to 7 argument bytes and in the mix, the same cycles that waited on full entries wait on
+the old-message rule (29 at 4 bytes, 30 in the mix), which holds those lengths near 93.7. At the six
+lengths whose batches end in a tail beat, the only loss is the tail beat's step (12 cycles, 97.6).
+
+Without the pacing the latency run failed at 14 cycles and, with its report limit lifted, measured
+17 cycles at every depth, mostly on its cases of five writes after a header. Inside the sweep, with
+four entries, messages of 12 to 23 argument bytes stayed within 13 cycles from four contexts, 9 to 11
+bytes reached 14, and 0 to 7 bytes 16 to 20, because beats accepted early queued in front of the
+finder. The built design keeps every message of the sweep within 13 cycles.
+
+With four pending entries and a pacing that lets writes wait in them within 13 cycles, the design
+would therefore reach at most 93.4. To pass 99, the short lengths and the mix would then need more
+than one old message a context, and the six tail-beat lengths a tail beat that costs no finder step.
+Each of these is a change of the finder or the pacing with its own review and a new layout.

@@ -47,15 +47,14 @@ Open item (signoff/pending, both revisions):
 - One message a cycle for every message of at most 32 bytes reaches 83.4 per 100 cycles at worst
   (21-byte messages from four contexts in phase), against 99. A message of at most 32 bytes completes
   with its one write, the write stage and the ordering unit take one completion a cycle, and the pacing
-  holds the port to keep the 13-cycle latency. Three attempts and their figures are in
-  runs/crossing_rate.rst. From one context the worst length runs at 97.6. A cycle model with an ideal
-  pacing bounds this structure at 94.1 (one write a cycle, 13 cycles) and every length whose batch
-  ends in a tail beat at 97.6. Letting a message take up to 15 cycles while it waits behind other
-  writes (the specification's 13 cycles hold without contention) raises the four-context bound to the
-  same 97.6, so the goal needs tail beats that cost no finder step, together with either a second
-  write a cycle or the longer latency under contention. A probe without any pacing hold reached only
-  87.4, because a waiting write holds one of the two pending entries and the finder stops while both
-  are full, so a longer latency would also need more pending entries.
+  holds the port to keep the 13-cycle latency. From one context the worst length runs at 97.6. Three
+  attempts, a cycle model and four probes are in runs/crossing_rate.rst. The model bounds this
+  structure at 94.1 (one write a cycle, 13 cycles) and every length whose batch ends in a tail beat at
+  97.6. On the RTL, without any pacing hold the design reached 87.4, since the finder stops while both
+  pending write entries are full, and with four entries as well 93.4, where the rule of one old
+  message a context holds the short lengths and the tail beat's finder step the six tail-beat lengths
+  (97.6). The goal therefore needs four pending entries, a pacing that lets writes wait in them within
+  13 cycles, more than one old message a context and tail beats that cost no finder step.
 
 Weaknesses found and listed:
 
