@@ -2,14 +2,14 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit b50f4d6 with an empty build folder (run release-7). It started at 05:32 and ended at 06:53 (81
-minutes, with a CI run beside it for the first 16), and recorded the figures of both sign-off runs in
-runs/signoff.csv, which came out equal to release-5's in every figure. The RTL and the flow's results
-are those of release-5: the flow scripts changed only in form (the routing ECO and the B0 ECO share one
-file, commit be6801c), and both DEFs equal release-5's byte for byte. The bench is that of run bench-6,
-with the two latency cases of the section below, so this is the first whole run with them. The
-committed hand-off views of both revisions passed the rebuild check and came out byte-identical to the
-rebuilt ones.
+commit 0d47ce6 with an empty build folder (run release-8). It started at 08:52 and ended at 10:22 (90
+minutes, with a CI run beside it for the first 18 and two bench probes for most of it), and recorded
+the figures of both sign-off runs in runs/signoff.csv, which came out equal to release-7's in every
+figure. The RTL, constraints and flow are those of release-7, and both DEFs equal release-7's byte for
+byte. The bench adds the latency run's check of a beat waiting behind a beat of three or four headers
+whose cost is still unknown (Bonito-AMU Specification, Ingress pacing), 240 cases on top of the 48 of
+the simple waiting case, all passing. The committed hand-off views of both revisions passed the
+rebuild check.
 
 =====================  ====================================  ====================================
 check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
@@ -32,11 +32,12 @@ not applicable         frozen, antenna, levels, faults,      antenna, levels, fa
 ::
 
     PASS  rebuilt      4 of 4 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 612 s
-    PASS  mutants      2 of 2 items passed, 1226 s
+    PASS  bench        16 of 16 items passed, 506 s
+    PASS  mutants      2 of 2 items passed, 1368 s
     OPEN  goals        6 of 7 items passed, 0 s
     SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
-    PASS  mutants      2 of 2 items passed, 1267 s
+    PASS  bench        16 of 16 items passed, 662 s
+    PASS  mutants      2 of 2 items passed, 1356 s
     SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
 
 The project's own checks in the same run pass: A0's make check-clocks (clk 309.7 ps insertion, 39.5 ps
@@ -48,6 +49,19 @@ added; 16,119 flops, macros, supply shapes and clock tree unchanged), check-cloc
 figures as A0), check-vt and check-scan pass. ``make check-floorplan`` on the same build passes (aspect
 1.600, 48.05% at the floorplan, 51.8% placed). The mutants check catches 28 of 30 and 20 of 20 in
 control logic in both revisions, and its only survivors are 9 and 29.
+
+Release-7
+---------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit b50f4d6 with an empty build
+folder (run release-7) started at 05:32 and ended at 06:53 (81 minutes, with a CI run beside it for
+the first 16), and recorded the figures of both sign-off runs in runs/signoff.csv, which came out
+equal to release-5's in every figure. The RTL and the flow's results
+are those of release-5: the flow scripts changed only in form (the routing ECO and the B0 ECO share one
+file, commit be6801c), and both DEFs equal release-5's byte for byte. The bench is that of run bench-6,
+with the two latency cases of the section below, so this is the first whole run with them. The
+committed hand-off views of both revisions passed the rebuild check and came out byte-identical to the
+rebuilt ones. Its verdicts, table and own checks gave the figures of release-8 above.
 
 Release-5
 ---------
