@@ -28,11 +28,14 @@ four-entry write buffer behind the write stage         83.4         kept for row
 pacing write limit two cycles longer (scratch)         87.6         not kept: latency 14 cycles
 two completions a cycle                                not built    needs two reads a cycle of the
                                                                     1R1W ordering macros
+no pacing hold (probe of 2e583f2)                      87.4         not kept: latency 17
+four pending entries, no pacing hold (probe)           93.4         not kept: latency 17
 =====================================================  ===========  ===================================
 
 The figures are from ``scripts/run_bench.sh +test=workload`` at seed 1 with random start state, the
-last row from the design review's cycle model (row F1). The goal stays open in signoff/pending with the
-best figure, 83.4.
+row of two completions from the design review's cycle model (row F1), and the two probes are
+described at the end of this record. The goal stays open in signoff/pending with the best figure,
+83.4.
 
 Bound at one write a cycle
 --------------------------
