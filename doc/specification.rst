@@ -1267,8 +1267,8 @@ four cycles.
 
 The same run checks the exception for a waiting beat. A beat of three or four headers whose batch
 goes on is accepted into an empty ingress, or behind a first beat of three or four 8-byte messages
-once three steps of the first beat are left, and a one-step beat of a third context
-waits behind it. The waiting beat is judged as unseen in the first cycle of the beat of headers and
+once three steps of the first beat are left, and a one-step beat of another context waits behind
+it. The waiting beat is judged as unseen in the first cycle of the beat of headers and
 on its own cost in the next, so the bench requires it to be accepted at exactly the third edge
 after that beat, for every placement of the contexts and with one write or none.
 
