@@ -69,13 +69,16 @@ lone latency 8 cycles (``--lone 8``)                           97.0 (4 bytes)   
 lone latency 7 cycles (``--lone 7``)                           97.6 (tail beats)   6
 two more cycles under contention (``--limit 15``)              97.6 (tail beats)   6
 tail beats without a finder step (``--tail-free``)             94.1 (4 bytes)      10
+tail beats without a finder step and ``--limit 14``            97.0 (4 bytes)      3
+tail beats without a finder step and ``--lone 8``              97.0 (4 bytes)      3
 tail beats without a finder step and ``--limit 15``            99.4 (1 byte)       0
 tail beats without a finder step and ``--lone 7``              99.4 (1 byte)       0
 =============================================================  ==================  ===========
 
 The goal of 99 therefore needs two changes that the specification leaves out: a tail beat that costs
 no finder step, and either a second write and completion a cycle, a pipeline two cycles shorter, or
-two more cycles of latency under contention. A better pacing alone can raise the built design's 83.4
+two more cycles of latency under contention. One cycle is not enough either way (97.0 at 4 argument
+bytes with tail beats free). A better pacing alone can raise the built design's 83.4
 towards the bound but not past it.
 
 The specification's 13 cycles hold without contention, and four contexts in phase contend for the
