@@ -165,6 +165,8 @@ module amu_tb;
   int      burst_parked;
   int      burst_source;
   int      waiting_checked;
+  int      two_step_checked;
+  int      two_step_held;
 
   // handlers known valid, by queue and by core
   int      all_handlers[$];
@@ -285,6 +287,7 @@ module amu_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 80000;
+      "latency": watchdog_cycles = 200000;
       "drops": watchdog_cycles = 150000;
       "ordering": watchdog_cycles = 400000;
       default: watchdog_cycles = 100000;
@@ -1797,9 +1800,132 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
+  // a beat of two steps whose batch goes on, from the lengths of its batch; every kind but the last needs the
+  // beat before it
+  function automatic int_queue_t two_step_lengths(int kind);
+    case (kind)
+      0: return '{8, 16, 0, 8};
+      1: return '{0, 32, 8};
+      2: return '{20, 4, 16};
+      default: return '{0, 16};
+    endcase
+  endfunction
+
+  function automatic string two_step_text(int kind);
+    case (kind)
+      0: return "the end of a message and two headers";
+      1: return "the end of a message across a slot beat and a header";
+      2: return "a header across beats and a header";
+      default: return "two headers";
+    endcase
+  endfunction
+
+  // One or two beats of one step and two writes (the end of a message and an 8-byte message) go straight ahead of
+  // the beat of two steps, so that two writes, or three with one of the first beat's still pending, are inside
+  // ingress in that beat's first cycle in the input register. Judged as unseen there, the waiting beat fails when
+  // those writes and the beat's own exceed four, and its own cost admits it in the next cycle, so it is accepted
+  // at the third edge after the beat of two steps. Otherwise it is accepted at the second.
+  task automatic latency_waiting_two_steps(int ahead_contexts[$], int chain_context, int waiting_context, int kind,
+                                           bit crossing);
+    amu_batch items[$];
+    int chain[$];
+    int accepted[$];
+    int first_beats;
+    int chain_index;
+    int writes;
+    int expected;
+    int edges;
+    string kind_text;
+    string what;
+
+    chain = two_step_lengths(kind);
+    chain.push_back((waiting_context != chain_context) ? 0 : crossing ? 40 : 24);
+    kind_text = crossing ? "one step and no write" : "one step and one write";
+    what = $sformatf("beat of %s on context %0d waiting behind %s on context %0d", kind_text, waiting_context,
+                     two_step_text(kind), chain_context);
+    foreach (ahead_contexts[i]) begin
+      if (i == 0) begin
+        what = $sformatf("%s and beats of two writes on context %0d", what, ahead_contexts[i]);
+      end else begin
+        what = $sformatf("%s and %0d", what, ahead_contexts[i]);
+      end
+    end
+
+    // first beats, then an empty ingress
+    burst_begin();
+    foreach (ahead_contexts[i]) begin
+      items.push_back(burst_batch(ahead_contexts[i], '{8, 20, 0}, 1));
+    end
+    if (kind != 3) begin
+      items.push_back(burst_batch(chain_context, chain, 1));
+    end
+    first_beats = items.size();
+    items.push_back(burst_gap(8));
+
+    foreach (ahead_contexts[i]) begin
+      items.push_back(burst_rest(ahead_contexts[i]));
+    end
+    if (kind != 3) begin
+      items.push_back(burst_rest(chain_context));
+      items[items.size() - 1].pause_beats = 1;
+    end else begin
+      items.push_back(burst_batch(chain_context, chain, 1));
+    end
+    if (waiting_context != chain_context) begin
+      items.push_back(burst_batch(waiting_context, crossing ? '{40} : '{24}, crossing ? 1 : -1));
+    end
+    items.push_back(burst_rest(chain_context));
+    if (crossing && waiting_context != chain_context) begin
+      items.push_back(burst_rest(waiting_context));
+    end
+    transport.mode = CONTEXT_IN_ORDER;
+    foreach (items[i]) begin
+      transport.push_ordered(items[i]);
+    end
+
+    chain_index = first_beats + ahead_contexts.size();
+    edges = 0;
+    while (accepted.size() <= chain_index + 1 && edges < 300) begin
+      @(posedge clk);
+      edges++;
+      if (accepted.size() == chain_index + 1 && edges == accepted[chain_index] + 1 &&
+          !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
+        model.fail($sformatf("bench: %s, not on the port after the beat of two steps", what));
+      end
+      if (ing_tvalid && ing_tready === 1'b1) begin
+        accepted.push_back(edges);
+      end
+    end
+
+    writes = ((ahead_contexts.size() == 1) ? 2 : 3) + ((kind < 2) ? 3 : 2);
+    expected = (writes > 4) ? 3 : 2;
+    if (accepted.size() <= chain_index + 1) begin
+      model.fail($sformatf("%s: not accepted within 300 cycles", what));
+    end else begin
+      for (int i = first_beats + 1; i <= chain_index; i++) begin
+        if (accepted[i] != accepted[i - 1] + 1) begin
+          model.fail($sformatf("%s: beat %0d after the empty ingress accepted %0d edges after the one before, expected 1",
+                               what, i - first_beats + 1, accepted[i] - accepted[i - 1]));
+        end
+      end
+      if (accepted[chain_index + 1] - accepted[chain_index] != expected) begin
+        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected %0d (%0d writes inside ingress in that beat's first cycle)",
+                             what, accepted[chain_index + 1] - accepted[chain_index], expected, writes));
+      end
+    end
+    waiting_checked++;
+    two_step_checked++;
+    if (expected == 3) begin
+      two_step_held++;
+    end
+    burst_end(what);
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
   task automatic latency_sequences();
     amu_batch items[$];
     int lengths[$];
+    int ahead_contexts[$];
     int four[$];
     int other;
     int start;
@@ -1955,6 +2081,27 @@ module amu_tb;
             for (int chain_headers = 3; chain_headers <= 4; chain_headers++) begin
               latency_waiting_chain(x, (x + chain) % 4, (x + other) % 4, headers, chain_headers, 1'b0);
               latency_waiting_chain(x, (x + chain) % 4, (x + other) % 4, headers, chain_headers, 1'b1);
+            end
+          end
+        end
+      end
+    end
+
+    // the same beat behind a beat of two steps, with one or two beats of two writes straight ahead of it
+    for (int chain = 0; chain < 4; chain++) begin
+      for (int ahead = 0; ahead < 4; ahead++) begin
+        for (int second = -1; second < 4; second++) begin
+          for (int waiting = 0; waiting < 4; waiting++) begin
+            if (ahead == chain || second == chain || second == ahead || waiting == ahead || waiting == second) begin
+              continue;
+            end
+            ahead_contexts = '{ahead};
+            if (second >= 0) begin
+              ahead_contexts.push_back(second);
+            end
+            for (int kind = 0; kind < 4; kind++) begin
+              latency_waiting_two_steps(ahead_contexts, chain, waiting, kind, 1'b0);
+              latency_waiting_two_steps(ahead_contexts, chain, waiting, kind, 1'b1);
             end
           end
         end
@@ -2222,8 +2369,12 @@ module amu_tb;
 
     // several contexts at once
     waiting_checked = 0;
+    two_step_checked = 0;
+    two_step_held = 0;
     latency_sequences();
     $display("latency: %0d beats checked while waiting on the port", waiting_checked);
+    $display("latency: %0d of them behind a beat of two steps, %0d held to the third edge by the exception",
+             two_step_checked, two_step_held);
     latency_split_headers();
     latency_straddled_pairs();
     latency_five_after_two();
