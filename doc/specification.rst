@@ -1272,6 +1272,19 @@ it. The waiting beat is judged as unseen in the first cycle of the beat of heade
 on its own cost in the next, so the bench requires it to be accepted at exactly the third edge
 after that beat, for every placement of the contexts and with one write or none.
 
+Behind a beat of two steps the exception moves the edge only when earlier beats have left enough
+work inside ingress. One or two beats of one step and two writes (the end of a message and an
+8-byte message) enter an empty ingress, a beat of two steps whose batch goes on follows straight
+behind them, and a one-step beat with one write or none waits behind it, on the same context or on
+another. The beat of two steps is the end of a message and two headers, the end of a message across
+a slot beat and a header, a header across beats and a header, or two headers, with three, three, two
+and two writes. In its first cycle two writes of the beats ahead are inside ingress, or three behind
+two beats. When these and the beat's own writes exceed four, the bench requires the waiting beat at
+exactly the third edge after the beat of two steps, and otherwise at the second, for every placement
+of the contexts. Two or more steps can be left under the finder in that cycle only after the finder
+has stood still, as while allocation waits for a slot or a FIFO entry, and no run checks the edge
+there.
+
 ``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
 which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so
 that its bank stays wanted. Later messages of that queue bring 12 beats for the wanted bank, and
