@@ -67,6 +67,6 @@ after release-5, at 20 of 20 in control logic (18 of 20 in release-5). The two s
 slot taken after a reset and the write of another queue's entry on the wanted bank's number, which no
 port shows. Because of the open goal, the sign-off verdict of each revision is SIGNOFF OPEN and a run
 with ``--release`` fails. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
-0d47ce6 gave SIGNOFF OPEN for both, with every other check and every own check passing, in 90 minutes
-(run release-8, runs/signoff_release.rst). The README gives every target with the figures of both
+860330b gave SIGNOFF OPEN for both, with every other check and every own check passing, in 90 minutes
+(run release-9, runs/signoff_release.rst). The README gives every target with the figures of both
 revisions and the runs that made them.

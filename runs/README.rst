@@ -375,6 +375,17 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 87,574 / 87,580
      - 13,293
      - `release sign-off`_
+   * - release-9
+     - bfce99e, clean clone of 860330b (bench with the exception behind beats of two steps)
+     - GDS of A0 and B0, whole sign-off of both
+     - +16.1 / +16.1 (DEFs equal release-8's)
+     - 0
+     - +6.5 / +4.6 (FF)
+     - 0
+     - 0
+     - 87,574 / 87,580
+     - 13,293
+     - `release sign-off`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

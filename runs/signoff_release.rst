@@ -2,14 +2,14 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 0d47ce6 with an empty build folder (run release-8). It started at 08:52 and ended at 10:22 (90
-minutes, with a CI run beside it for the first 18 and two bench probes for most of it), and recorded
-the figures of both sign-off runs in runs/signoff.csv, which came out equal to release-7's in every
-figure. The RTL, constraints and flow are those of release-7, and both DEFs equal release-7's byte for
-byte. The bench adds the latency run's check of a beat waiting behind a beat of three or four headers
-whose cost is still unknown (Bonito-AMU Specification, Ingress pacing), 240 cases on top of the 48 of
-the simple waiting case, all passing. The committed hand-off views of both revisions passed the
-rebuild check.
+commit 860330b with an empty build folder (run release-9). It started at 12:16 and ended at 13:46 (90
+minutes, with a CI run beside it for the first 19), and recorded the figures of both sign-off runs in
+runs/signoff.csv, which came out equal to release-8's in every figure. The RTL, constraints and flow are
+those of release-8, and both DEFs equal release-8's byte for byte. The bench adds the latency run's
+check of a beat waiting behind a beat of two steps with writes of earlier beats still inside ingress
+(Bonito-AMU Specification, Ingress pacing and Verification), 672 cases of which 528 are held to the
+third edge by the exception, so the run checks 960 waiting beats, all passing. The committed hand-off
+views of both revisions passed the rebuild check.
 
 =====================  ====================================  ====================================
 check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
@@ -32,12 +32,12 @@ not applicable         frozen, antenna, levels, faults,      antenna, levels, fa
 ::
 
     PASS  rebuilt      4 of 4 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 506 s
-    PASS  mutants      2 of 2 items passed, 1368 s
+    PASS  bench        16 of 16 items passed, 652 s
+    PASS  mutants      2 of 2 items passed, 1385 s
     OPEN  goals        6 of 7 items passed, 0 s
     SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
-    PASS  bench        16 of 16 items passed, 662 s
-    PASS  mutants      2 of 2 items passed, 1356 s
+    PASS  bench        16 of 16 items passed, 781 s
+    PASS  mutants      2 of 2 items passed, 1391 s
     SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
 
 The project's own checks in the same run pass: A0's make check-clocks (clk 309.7 ps insertion, 39.5 ps
@@ -49,6 +49,19 @@ added; 16,119 flops, macros, supply shapes and clock tree unchanged), check-cloc
 figures as A0), check-vt and check-scan pass. ``make check-floorplan`` on the same build passes (aspect
 1.600, 48.05% at the floorplan, 51.8% placed). The mutants check catches 28 of 30 and 20 of 20 in
 control logic in both revisions, and its only survivors are 9 and 29.
+
+Release-8
+---------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 0d47ce6 with an empty build
+folder (run release-8) built and judged both revisions. It started at 08:52 and ended at 10:22 (90
+minutes, with a CI run beside it for the first 18 and two bench probes for most of it), and recorded
+the figures of both sign-off runs in runs/signoff.csv, which came out equal to release-7's in every
+figure. The RTL, constraints and flow are those of release-7, and both DEFs equal release-7's byte for
+byte. The bench adds the latency run's check of a beat waiting behind a beat of three or four headers
+whose cost is still unknown (Bonito-AMU Specification, Ingress pacing), 240 cases on top of the 48 of
+the simple waiting case, all passing. The committed hand-off views of both revisions passed the
+rebuild check. Its figures, verdicts and own checks were those given above.
 
 Release-7
 ---------

@@ -19,10 +19,10 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-0d47ce6 with an empty build folder (run release-8, 90 minutes), recorded in runs/signoff.csv, unless the
-run column names another. Release-8 rebuilt the layouts of release-5 and release-7 byte for byte and
-gave the same figures, with the latency run's new check of a beat waiting behind a beat of headers
-whose cost is still unknown. Neither revision is signed off: each
+860330b with an empty build folder (run release-9, 90 minutes), recorded in runs/signoff.csv, unless the
+run column names another. Release-9 rebuilt the layouts of release-5, release-7 and release-8 byte for
+byte and gave the same figures, with the latency run's new check of a beat waiting behind a beat of
+two steps. Neither revision is signed off: each
 sign-off run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass, its frozen check included), open
 only on the crossing rate goal of signoff/pending.
 
@@ -44,7 +44,8 @@ bench after release-5 catch the two pacing mutants that survived in control logi
 sign-off's mutants check now catches 20 of 20 there (runs bench-6 and release-7, runs/signoff_release.rst).
 The specification now states the pacing's one exception for a beat waiting on the port (Ingress
 pacing), and the latency run checks it at the exact edge in 240 further cases, so the weakness that no
-bench run checked a waiting beat in a longer chain is closed (release-8).
+bench run checked a waiting beat in a longer chain is closed (release-8). Behind a beat of two steps the
+latency run checks the same exception in 672 more cases, 528 of them held to the third edge (release-9).
 
 Open item (signoff/pending, both revisions):
 
@@ -91,7 +92,7 @@ Weaknesses found and listed:
 | static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 0.99%, VSS 1.05% (estimate) | VDD 0.99%, VSS 1.05% (estimate) | sign-off ir |
 | signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
-| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-8 build, and CI on the final commit), sign-off placement |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-9 build, and CI on the final commit), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
