@@ -163,9 +163,26 @@ meets no contention.
      -
      - Dispatch register loaded, ``dsp_tvalid`` high in cycle 9
 
-The latency limit is 13 cycles from the accepting edge of the last ingress beat to the first edge at
-which ``dsp_tvalid`` is high with the message's first beat, without contention. A lone one-beat
-message reaches it in 9 cycles. The header finder takes one header per cycle, and a beat can hold at
+The latency is counted from the accepting edge of a message's last ingress beat to the first edge at
+which ``dsp_tvalid`` is high with the message's first beat. Without contention it is at most 13
+cycles. A message meets no contention when its context is the only one with beats in ingress from
+the message's first beat to its last write, and when at dispatch no other message's beat is ahead
+of it, its core has a credit and the host is ready. Every pattern of one context is therefore
+without contention: every length and header offset, headers split over two beats at byte 25 to
+31, four-header beats, two writes in one step, tail beats and batches back to back.
+
+Contexts that interleave their beats contend for the finder and the write stage. A message whose
+context shares ingress with another context in that time, and which meets no contention at
+dispatch, is bounded at 16 cycles. The bound comes from the rate of one message a cycle. The write
+stage and the ordering unit take one completion a cycle, so four contexts in phase queue the writes
+of their steps with two writes, and those writes must wait in ingress while the steps of beats of
+four headers go on. A cycle model of the bench's measuring window gives at least 99 messages per
+100 cycles at every length with 16 cycles and 98.8 at 1 argument byte with 15 (Crossing rate record,
+Bound of the latency rule). Waits for a credit, for the host or for another queue's beats at dispatch
+follow Credits and dispatch and are not bounded here. The ingress as built holds interleaved
+messages to 13 cycles as well (Ingress pacing).
+
+A lone one-beat message reaches dispatch in 9 cycles. The header finder takes one header per cycle, and a beat can hold at
 most four headers (four messages without arguments), so the fourth message of such a beat completes
 three cycles late and reaches dispatch in 12 cycles. A straddled header is found in the first step
 of the beat that brings its second part, so a message whose header crosses a beat boundary reaches
