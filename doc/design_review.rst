@@ -7,7 +7,9 @@ fixes, and rows A1 onward the later changes to the architecture with their own c
 they leave open. Rows F1 to F10 are the review of the header finder and pacing change for
 messages that cross a beat boundary, rows W1 to W6 the review of the write buffer of row A3, and
 rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1. Rows D1 and
-D2 are the drop timing of the slot allocator and the control pins of the north edge.
+D2 are the drop timing of the slot allocator and the control pins of the north edge. Row L1 is the
+latency rule under contention, and rows V1 onward the review of the Bonito-AMU Ingress Revision
+before it is built.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +477,157 @@ D2 are the drop timing of the slot allocator and the control pins of the north e
        than 10 um from its pin is moved next to it.
      - fixed
      - ``make handoff-compare`` at SS, TT and FF in both revisions
+   * - L1
+     - high
+     - The goal of one message a cycle for every message of at most 32 bytes stayed at 83.4, set by
+       four contexts in phase. The specification held interleaved contexts to 13 cycles, which the
+       requirements ask only without contention, and with one write and one completion a cycle no
+       pacing can then pass 94.1 (cycle model, Crossing rate record).
+     - The latency rule follows the requirements: 13 cycles for a message whose context is alone in
+       ingress and which meets no contention at dispatch, every pattern of one context included,
+       and 15 cycles among interleaved contexts. The bench judges contention at the ports: another
+       context's beat accepted from eight edges before the message's first beat to its last. The
+       locked latency figure is taken over uncontended messages only, and the contended figure is
+       printed beside it. The ingress as built still holds every message to 13 cycles.
+     - decided
+     - ``+test=latency`` (each message against its bound, ``latency_cycles``,
+       ``contended_latency_cycles``)
+   * - V1
+     - high
+     - A tail beat can need two slot writes: the last message of a batch longer than 32 bytes that
+       starts at a nonzero offset and ends past its rotation (0 and 40 argument bytes, second message
+       from byte 8). The tail path writes one, and the message commits with a slot beat never written.
+     - A beat is a tail beat only when the rotation is 0 or the bytes still to come are at most the
+       rotation, so that it is one write. Every other last beat goes to the finder.
+     - open, not built
+     - data check of batches ending in a 33 to 64-byte message at every rotation
+   * - V2
+     - high
+     - A skipped tail beat never closes its context in the finder. The next batch of the same context
+       is loaded as the old message's continuation, at every batch boundary of the one-context sweep
+       at 9, 13, 17, 18, 21 and 22 argument bytes.
+     - A context whose tail beat is skipped or written by the tail path is loaded, and left, closed
+       (open, straddle, skip and discard cleared).
+     - open, not built
+     - one-context sweep at the six tail lengths with data checked; a tail followed at once by a batch
+       of the same context
+   * - V3
+     - high
+     - A write that takes its message state as it enters the pending entries takes it a cycle before
+       allocation writes it. With 24-byte messages from one context each message's last beat goes to
+       the previous message's slot and commits twice.
+     - Bind the state when the header is allocated: a per-context message tag with the state written
+       into every waiting entry of that tag, or a per-context ring of states in allocation read in the
+       operation stage.
+     - open, not built
+     - one-context sweep at every length with data and sequence numbers; a slot-starved queue while
+       messages of the same context arrive
+   * - V4
+     - high
+     - The tail path ignores skip and discard. A tail of a message with a reserved source bit or a bad
+       length is written and committed as the context's previous message, and the dropped message
+       takes a sequence number.
+     - The tail path reads the finder's skip and discard flags of its context and turns the write into
+       a drop or truncation without a bank write or commit.
+     - open, not built
+     - ``+test=drops`` with errored messages ending their batch in a tail-shaped beat
+   * - V5
+     - high
+     - The port's path for two headers of an accepted beat into the registered ``ing_tready`` and the
+       tracking registers misses 1 GHz. On route-10 the one-header paths have +16.1 and +21.9 ps at
+       SS, and the second header adds a decode, a 25-way select, compares and the judgment select,
+       about 250 to 300 ps. Without it the model gives 88.8.
+     - Form the next header's position for every first-header position in parallel and select by the
+       registered first position, with the context last, and give the queue its own buffers on the
+       port inputs. It must close on the placed design before anything else is built. Measured by a
+       probe in that form: -23.2 ps after placement and -70.0 ps after the clock tree (Ingress
+       revision probes record).
+     - open, not built
+     - sign-off setup slack at SS of the ingress port classes
+   * - V6
+     - high
+     - The costliest beat as written undercounts an open message that ends in two writes. One context
+       sending 0, 60, 60, 0 and 0 argument bytes reaches 14 cycles.
+     - The costliest beat of an open context whose bytes to come pass its rotation starts with a step
+       of two writes, then 8-byte messages.
+     - open, not built
+     - ``+test=latency`` with long messages ending past their rotation, one context, at the exact
+       admission edge
+   * - V7
+     - medium
+     - After a beat of three or four headers the next beat of the same context can be accepted in the
+       next cycle, while its tracking is still being worked out, so its entry cannot be completed.
+     - ``ing_tready`` is low for the cycle after a beat of more headers than the port follows. The
+       model gives the same rates.
+     - open, not built
+     - ``+test=latency``: a four-header beat and its context's next beat offered at once
+   * - V8
+     - medium
+     - The contention class at admission (beats and pending writes inside ingress) differs from the
+       specification's definition, and neither can be seen at the ports. A 14-cycle case appears with
+       only pending writes of other contexts inside.
+     - Define contention at the ports, by the beats of other contexts accepted from eight edges before
+       the message's first beat to its last, in the specification, the revision and the bench.
+     - fixed in the latency rule
+     - ``+test=latency`` (each message against the class of its ports)
+   * - V9
+     - medium
+     - The area estimate left out the new selects. With the entries' inputs, the queue's reads, two
+       tail merges and the port rotator the die comes to about 81,600 um2 against 80,000.
+     - Take at most two writes into the entries a cycle and build the queue as a ring. Measured by a
+       probe so built: a die of 82,056 um2 (Ingress revision probes record).
+     - open, not built
+     - synthesis area and the floorplan outline
+   * - V10
+     - medium
+     - Counted as the bench counts (messages whose last byte is accepted) the model gives 99.0, with
+       no margin, before the stalls it leaves out.
+     - The model counts as the bench does. A margin would need more than the revision gives.
+     - open
+     - ``scripts/ingress_model.py``
+   * - V11
+     - medium
+     - When the tail path may act was ambiguous. Read strictly (finder empty), the six tail lengths
+       fall to 98.8 from four contexts, and the model's reading needs a late path from the finder's
+       take to the entries.
+     - Tail beats go in the cycle of the last step of the beat ahead when that beat is of another
+       context, and the late path is listed under timing.
+     - open, not built
+     - four-context sweep at the six tail lengths against the model
+   * - V12
+     - low
+     - The committed text bounded interleaved messages at 16 against the architecture's 15, without a
+       contended figure or check.
+     - The specification states 15, with the contended figure and its check in Verification. The study
+       of 16 stays in the revision and the Crossing rate record.
+     - fixed
+     - ``+test=latency`` (``contended_latency_cycles``)
+   * - V13
+     - low
+     - The schedule arithmetic was written as a chain of five additions and maximums.
+     - Judge each cost class by compares of the registered step and write cycles against constants. A
+       two-number pacing of that kind gives the model's figures.
+     - open, not built
+     - the closed form against the model's trial
+   * - V14
+     - low
+     - The model is not calibrated on the built design (79.6 against the bench's 83.4 with the built
+       structure), and a row of the revision's table was labelled as built.
+     - The row is relabelled and the record says the model is not calibrated.
+     - fixed
+     - Crossing rate record
+   * - V15
+     - low
+     - The progress argument and the ordering models assume one held header stalls every context,
+       which the revision changes. The slot wait still ends (at most 10 uncommitted messages against
+       16 slots).
+     - Restate the progress argument with these counts if the revision is built.
+     - open, not built
+     - ``make model`` and a slot-starved run
+   * - V16
+     - low
+     - Unstated details: how a beat of more than two headers counts in its own cycle, the source and
+       beat index in an entry's state, and a table access as contention.
+     - State each one.
+     - open, not built
+     - ``+test=control`` with table writes during latency patterns

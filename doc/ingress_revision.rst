@@ -1,13 +1,23 @@
 Bonito-AMU Ingress Revision
 ===========================
 
-This revision of the ingress carries one message a cycle for every message of 8 to 32 bytes, from one
-context and from four contexts interleaved beat by beat, under the latency rule of the Bonito-AMU
-Specification (Pipeline and latency): 13 cycles for a message whose context is alone in ingress and
-16 cycles among interleaved contexts. It replaces the input and skid registers, the two pending write
-entries, the old-message state of allocation and the pacing. The header finder's step, the rotators,
-the residues, the operation stage and everything behind it stay as they are. It is specified and
-modelled, and not yet built. The Bonito-AMU Specification describes the ingress as built.
+This revision of the ingress was specified to carry one message a cycle for every message of 8 to 32
+bytes, from one context and from four contexts interleaved beat by beat. It replaces the input and
+skid registers, the two pending write entries, the old-message state of allocation and the pacing.
+The header finder's step, the rotators, the residues, the operation stage and everything behind it
+stay as they are. It is not built, and the Bonito-AMU Specification describes the ingress as built.
+
+Under the specification's latency rule (13 cycles for a message whose context is alone in ingress,
+15 among interleaved contexts) the revision's cycle model reaches 93.6 messages per 100 cycles at
+worst, because a registered ``ing_tready`` must admit each beat before it is seen and the two
+further cycles leave no room for the costliest beat that can come. Only a pacing that knows each
+beat in the cycle it arrives reaches 99.0 there, and ``ing_tready`` cannot be formed that late. With
+16 cycles the model reaches 99.0, with no margin against 99 (design review row V10). Two probes of
+the revision's costliest parts then measured its added state and paths at 82,056 um2 of die against
+the limit of 80,000, and the port's path for two headers at -70 ps after the clock tree, about -50
+ps once routed (Ingress revision probes record, rows V5 and V9). The revision therefore meets the
+goal neither within the specification's rule nor, at 16 cycles, within the clock and the die limit,
+and the crossing rate stays open.
 
 Why the built ingress stops at 83.4
 -----------------------------------
@@ -17,9 +27,10 @@ ingress while the steps that carry none go by. Four contexts in phase bring thos
 and the built pacing holds every message to 13 cycles, so it stops the port before the writes can
 wait long enough. The two pending entries, the single old message a context and the finder step
 that a tail beat costs each bind as well (Crossing rate record). The revision removes all four
-limits together. A cycle model of the rules below (``scripts/ingress_model.py``) gives at least 99
-messages per 100 cycles at every length and mix, and with the bound, the pending entries or the tail
-beats left as built, or with a shallower queue, at least six lengths fall below 99.
+limits together. With 16 cycles among interleaved contexts, a cycle model of the rules below
+(``scripts/ingress_model.py``) gives 99.0 messages per 100 cycles at worst, and with the pending
+entries or the tail beats left as built, or with a shallower queue, at least five lengths fall below
+99. The rules are written for that bound.
 
 Structure
 ---------
@@ -166,23 +177,29 @@ through copies of the load enable. The schedule is a chain of at most five small
 maximums on 5-bit values behind registers. These paths are judged on the placed design, with scan
 flops, clock gates, OCV and uncertainty, before the layout is closed.
 
+The timing probe built the port's second header in that form (Ingress revision probes record). The
+path into the tracking registers ends at -23.2 ps after placement and -70.0 ps after the clock tree,
+against +43.5 ps and +2.6 ps for the built design, and the path into ``ing_tready`` at +0.6 ps and
+-20.7 ps.
+
 Size
 ----
 
-The queue adds two beats of storage to the two registers it replaces (about 600 flops), the pending
-entries two entries (about 580 flops) and their message state (about 240 flops), while the
-old-message state goes (about 240 flops). The port's rotator for tail beats and the tail path's two
-merges add about 3,000 cells. At 48% utilization this needs about 1,500 um2 more die, which keeps
-the die inside the limit of 80,000 um2 (77,844 um2 today), and it is measured at synthesis before
-the layout.
+The queue adds two beats of storage to the two registers it replaces, the pending entries two
+entries, and the message states of the writes that wait (built in the probe as three older states a
+context in allocation), with the port's rotator for tail beats, the tail path's two merges and the selects in front of each. The area probe built these
+(Ingress revision probes record): 1,835 um2 more synthesized area, 1,665 more registers and 13,284
+more cells, which give a die of 82,056 um2 at 48% utilization against the limit of 80,000 um2
+(77,844 um2 today), before the new pacing and the fixes of the review.
 
 Rate and latency
 ----------------
 
 ``scripts/ingress_model.py`` runs the bench's crossing sweep (16 batches of 40 messages, contexts in
-turn, a window of 500 cycles that starts 64 cycles after the first completion) through the rules
-above. The lowest rate is 99.2, at 1 argument byte from four contexts, and the largest latency is 13
-from one context and 16 from four.
+turn, messages whose last byte is accepted over a window of 500 cycles that starts 64 cycles after
+the first of them) through the rules above. The table gives the lowest rate over every length and
+mix and the number of lengths and mixes below 99 (Crossing rate record, Model of the revised
+ingress, gives every length).
 
 .. list-table::
    :header-rows: 1
@@ -190,34 +207,50 @@ from one context and 16 from four.
 
    * - Rules
      - Lowest
-     - Lengths below 99
-   * - as specified
-     - 99.2
-     - none
-   * - interleaved bound 15
+     - Below 99
+   * - interleaved bound 15 (the specification's)
      - 93.6
-     - 23
-   * - interleaved bound 13 (as built)
-     - 83.4
-     - 24
-   * - port follows one header
+     - 20
+   * - interleaved bound 15, ideal pacing
+     - 99.0
+     - none
+   * - interleaved bound 16
+     - 99.0
+     - none
+   * - bound 16, port follows one header
      - 88.8
      - 14
-   * - one tail beat a cycle
-     - 98.8
-     - 6
-   * - three beats in the queue
-     - 98.8
-     - 6
-   * - three pending entries
+   * - bound 16, one tail beat a cycle
+     - 98.6
+     - 5
+   * - bound 16, three beats in the queue
+     - 98.4
+     - 5
+   * - bound 16, three pending entries
      - 93.6
-     - 23
-   * - tail beats take a finder step
-     - 97.6
+     - 21
+   * - bound 16, tail beats take a finder step
+     - 97.2
      - 6
-   * - ideal pacing that knows every beat, bound 15
-     - 98.8
-     - 1
+   * - bound 13, the revised structure
+     - 83.8
+     - 24
+
+The ideal pacing admits each beat knowing its cost in the cycle it arrives, which a registered
+``ing_tready`` cannot do. Six pending entries or four writes into them a cycle change nothing at 16
+cycles.
+
+Review
+------
+
+The review of this text before any RTL (design review rows V1 to V16) worked the sweep, the mixes,
+tail beats, resets, cut batches, allocation waits and the latency bounds through the rules and the
+model. Besides the three findings above it found faults in the rules that would corrupt data or
+order if built as written: a tail beat that needs two slot writes (V1), a skipped tail that leaves
+its context open (V2), message state taken before allocation writes it (V3), a tail of a skipped or
+discarded message (V4), a costliest beat that undercounts an open message of two writes (V6), and a
+beat accepted before its context's tracking exists (V7). Each row gives the fix. They are not folded
+into this text, since the revision is not built.
 
 Verification
 ------------

@@ -171,24 +171,21 @@ of it, its core has a credit and the host is ready. Every pattern of one context
 without contention: every length and header offset, headers split over two beats at byte 25 to
 31, four-header beats, two writes in one step, tail beats and batches back to back.
 
-Contexts that interleave their beats contend for the finder and the write stage. A message whose
-context shares ingress with another context in that time, and which meets no contention at
-dispatch, is bounded at 16 cycles. The bound comes from the rate of one message a cycle. The write
-stage and the ordering unit take one completion a cycle, so four contexts in phase queue the writes
-of their steps with two writes, and those writes must wait in ingress while the steps of beats of
-four headers go on. A cycle model of the bench's measuring window gives at least 99 messages per
-100 cycles at every length with 16 cycles and 98.8 at 1 argument byte with 15 (Crossing rate record,
-Bound of the latency rule). Waits for a credit, for the host or for another queue's beats at dispatch
-follow Credits and dispatch and are not bounded here. The ingress as built holds interleaved
-messages to 13 cycles as well (Ingress pacing).
+Contexts that interleave their beats contend for the finder, the write stage and the ordering unit. A
+message whose context shares ingress with another context in that time, and which meets no
+contention at dispatch, is bounded at 15 cycles. Waits for a credit, for the host or for another
+queue's beats at dispatch follow Credits and dispatch and are not bounded here. The ingress as built
+holds interleaved messages to 13 cycles as well (Ingress pacing). The Bonito-AMU Ingress Revision
+studies an ingress that would use the two further cycles to reach one message a cycle with four
+contexts in phase, and why it is not built.
 
-A lone one-beat message reaches dispatch in 9 cycles. The header finder takes one header per cycle, and a beat can hold at
-most four headers (four messages without arguments), so the fourth message of such a beat completes
-three cycles late and reaches dispatch in 12 cycles. A straddled header is found in the first step
-of the beat that brings its second part, so a message whose header crosses a beat boundary reaches
-dispatch in 9 cycles after that beat when nothing is ahead of it. A few patterns that leave one step
-with two writes just ahead of a beat reach the limit of 13, and the latency run (``+test=latency``)
-contains them, so it measures 13 cycles.
+A lone one-beat message reaches dispatch in 9 cycles. The header finder takes one header per cycle,
+and a beat can hold at most four headers (four messages without arguments), so the fourth message of
+such a beat completes three cycles late and reaches dispatch in 12 cycles. A straddled header is
+found in the first step of the beat that brings its second part, so a message whose header crosses a
+beat boundary reaches dispatch in 9 cycles after that beat when nothing is ahead of it. A few
+patterns that leave one step with two writes just ahead of a beat reach the limit of 13, and the
+latency run (``+test=latency``) contains them, so it measures 13 cycles.
 
 With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
@@ -440,8 +437,8 @@ with the end of its first own header from the port's own computation (Header fin
 it no longer stays a cycle in the input register. Steps that no longer wait for old writes only
 make the count of steps ahead smaller than the count assumed, never larger.
 
-Pacing keeps every uncontended message within the limit, and three kinds of traffic reach it
-exactly: a header with only its first byte in one beat and empty messages behind it (a first
+Pacing keeps every message within 13 cycles, those of interleaved contexts included, which is
+stricter than their bound of 15 (Pipeline and latency). Three kinds of traffic reach 13 exactly: a header with only its first byte in one beat and empty messages behind it (a first
 message of 23 argument bytes, then empty messages), the same split header after three headers
 in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
 interleaving batches of short messages. The latency run contains all three, and headers that

@@ -195,3 +195,71 @@ With four pending entries and a pacing that lets writes wait in them within 13 c
 would therefore reach at most 93.4. To pass 99, the short lengths and the mix would then need more
 than one old message a context, and the six tail-beat lengths a tail beat that costs no finder step.
 Each of these is a change of the finder or the pacing with its own review and a new layout.
+
+Bound of the latency rule
+-------------------------
+
+The Bonito-AMU Specification (Pipeline and latency) bounds a message at 13 cycles when its context is
+alone in ingress, as the requirements ask, and at 15 cycles among interleaved contexts. The earlier
+cycle model above counted every cycle of four batches from the start, and gave 99.4 with tail beats
+free and 15 cycles. ``scripts/ingress_model.py`` counts as the bench does (16 batches of 40 messages,
+messages whose last byte is accepted over 500 cycles from 64 cycles after the first) and adds the
+port's one beat a cycle, a queue of beats, the pending entries and a registered ``ing_tready``, with
+the rules of the Bonito-AMU Ingress Revision.
+
+At 1 argument byte from four contexts in phase, each context's seventh beat ends with a step that
+writes nothing and its eighth begins with a step of two writes. The four steps without a write waste
+a write cycle unless four writes wait in the pending entries, and with four writes waiting the fourth
+message of a beat of four headers leaves its write 3 + 4 cycles late, 16 cycles in all. With 15
+cycles the backlog must fall below four, so about two cycles in every 160 are lost. A pacing that
+knows each beat in the cycle it arrives still reaches 99.0 in the bench's window, but a registered
+``ing_tready`` must admit the next beat as the costliest beat its context can send, and with 15
+cycles that leaves the model at 93.6. With 16 cycles it reaches 99.0.
+
+Model of the revised ingress
+----------------------------
+
+``scripts/ingress_model.py`` with the revision's structure (four beats in the queue, two tail beats
+and two writes into four pending entries a cycle, the port following two headers of a beat) gives
+the rates below with 15 and with 16 cycles among interleaved contexts, each with the largest latency
+of the four-context run. One context runs within 13 cycles at every length.
+
+================  ============  ============  ============  ============  ============
+argument bytes    one context   four, 15      latency       four, 16      latency
+================  ============  ============  ============  ============  ============
+0                 100.0         100.0         15            100.0         16
+1                 99.8          99.2          15            99.0          16
+2                 100.2         99.0          15            99.6          16
+3                 99.8          99.0          14            100.2         15
+4                 99.8          96.8          14            100.2         15
+5                 100.0         96.6          14            100.0         15
+6                 100.2         96.8          14            100.0         15
+7                 100.2         98.6          14            100.2         15
+8                 100.0         100.0         13            100.0         14
+9                 99.8          98.0          14            99.2          15
+10                99.8          96.8          14            100.2         15
+11                100.0         95.6          14            100.0         15
+12                100.2         94.0          14            100.2         15
+13                100.2         93.6          14            99.2          15
+14                99.8          94.6          14            99.8          14
+15                100.0         94.0          14            100.0         14
+16                100.0         94.0          13            100.0         14
+17                100.0         94.8          13            99.6          14
+18                100.2         95.2          13            99.4          14
+19                99.8          96.2          13            100.2         14
+20                100.0         96.8          13            99.8          14
+21                100.0         97.6          13            99.6          14
+22                100.0         98.2          13            99.4          14
+23                100.0         99.4          13            100.0         14
+24                100.0         100.0         9             100.0         9
+0, 24             100.4         97.0          15            100.6         16
+0, 8, 16, 24      99.8          97.0          13            100.0         14
+================  ============  ============  ============  ============  ============
+
+Rates a little above 100 come from the window, which counts messages as their last byte is accepted.
+The model keeps the finder's steps, the writes of each step and the tail beats of the Bonito-AMU
+Specification (Header finder) and the revision's rules, and leaves out allocation, the table and the
+ordering unit, which do not wait in the sweep. It is not calibrated on the built design: with the
+built design's structure it gives 79.6 where the bench measures 83.4, because the built pacing costs
+beats differently. The earlier model above agreed with the bench's one-context rates within 0.6
+points.

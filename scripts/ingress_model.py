@@ -5,9 +5,10 @@ The rules are those of the Bonito-AMU Ingress Revision: a queue of beats between
 finder, one finder step a cycle, pending write entries in stream order with one write leaving a cycle,
 tail beats written without a finder step, and a registered ing_tready that admits the next beat only
 when every message of any beat that can come next meets its bound (13 cycles when its context is
-alone in ingress, 16 otherwise). The traffic and the measuring window are the bench's: 16 batches of
-40 messages, contexts in turn beat by beat, and messages completed per 100 cycles over 500 cycles
-that start 64 cycles after the first completion.
+alone in ingress, 15 otherwise, as the Bonito-AMU Specification states). The traffic and the
+measuring window are the bench's: 16 batches of 40 messages, contexts in turn beat by beat, and
+messages whose last byte is accepted per 100 cycles over 500 cycles that start 64 cycles after the
+first of them.
 """
 import argparse
 import copy
@@ -123,7 +124,7 @@ class Ingress:
             writes = self.finder["steps"][self.step]
             skipped_writes = sum(len(self.queue[i]["steps"][0]) for i in range(self.skipped))
             needed = len(self.pending) + len(writes) + skipped_writes
-            if needed <= options.entries + 1:
+            if needed <= options.entries + 1 and len(writes) + skipped_writes <= options.entry_writes:
                 step_writes = [(message, self.finder["accepted"]) for message in writes]
                 self.step += 1
                 self.last_step[self.finder["context"]] = now
@@ -147,7 +148,8 @@ class Ingress:
                 while (taken < options.tails and self.queue and self.queue[0]["tail"]
                        and self.queue[0]["accepted"] < now
                        and self.last_step.get(self.queue[0]["context"], -1) < now
-                       and len(self.pending) <= options.entries):
+                       and len(self.pending) <= options.entries
+                       and len(step_writes) + taken + 1 <= options.entry_writes):
                     beat = self.queue.popleft()
                     self.pending += [(message, beat["accepted"]) for message in beat["steps"][0]]
                     taken += 1
@@ -216,6 +218,7 @@ def measure(lengths, contexts, options):
     last = None
     first_completion = None
     window_start = None
+    accepted_messages = 0
     while ingress.cycle < 100000:
         now = ingress.cycle
         accepted = False
@@ -228,7 +231,8 @@ def measure(lengths, contexts, options):
             ingress.queue.append(last)
             position += 1
             accepted = True
-        completed = len(latencies)
+        if accepted:
+            accepted_messages += sum(len(writes) for writes in last["steps"])
         ingress.run_cycle(latencies)
 
         # ing_tready for the next cycle, judged on the worst beat that the waiting beat's context, or any
@@ -238,32 +242,34 @@ def measure(lengths, contexts, options):
             following = []
             if accepted:
                 for context in range(contexts):
-                    later = next((beat for beat in stream[position:] if beat["context"] == context), None)
-                    if later is not None:
-                        unknown = context == last["context"] and last["starts"] > options.links
-                        following.append(worst_beat(later, unknown))
+                    later = next((beat for beat in stream[position:] if beat["context"] == context),
+                                 dict(context=context, first_header=0, opened=False))
+                    unknown = context == last["context"] and last["starts"] > options.links
+                    following.append(worst_beat(later, unknown))
             else:
                 following.append(worst_beat(stream[position]))
-            ready = (len(ingress.queue) < options.queue
+            hold = accepted and last["starts"] > options.links
+            ready = (not hold and len(ingress.queue) < options.queue
                      and all(meets_bound(ingress, beat, ingress.cycle, unresolved) for beat in following))
 
-        if len(latencies) > completed and first_completion is None:
+        if accepted_messages > 0 and first_completion is None:
             first_completion = ingress.cycle
         if first_completion is not None and ingress.cycle == first_completion + 64:
-            window_start = len(latencies)
+            window_start = accepted_messages
         if first_completion is not None and ingress.cycle == first_completion + 564:
-            return 100.0 * (len(latencies) - window_start) / 500, max(latencies.values())
+            return 100.0 * (accepted_messages - window_start) / 500, max(latencies.values())
     raise RuntimeError("the sweep ended before its measuring window")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--alone", type=int, default=13, help="bound of a message whose context is alone")
-    parser.add_argument("--interleaved", type=int, default=16, help="bound of a message among interleaved contexts")
+    parser.add_argument("--interleaved", type=int, default=15, help="bound of a message among interleaved contexts")
     parser.add_argument("--entries", type=int, default=4, help="pending write entries")
     parser.add_argument("--queue", type=int, default=4, help="beats between the port and the finder")
     parser.add_argument("--tails", type=int, default=2, help="tail beats written in one cycle")
     parser.add_argument("--links", type=int, default=2, help="headers the port follows in a beat it accepts")
+    parser.add_argument("--entry-writes", type=int, default=2, help="writes into the pending entries in one cycle")
     parser.add_argument("--uncosted", action="store_true",
                         help="count a beat as the worst its context allows in the cycle that accepts it")
     parser.add_argument("--no-tail-free", dest="tail_free", action="store_false")
