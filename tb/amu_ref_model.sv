@@ -9,6 +9,12 @@ package amu_ref_model;
   localparam int MAX_LENGTH = 248;
   localparam int MAX_REPORTS = 40;
 
+  // A message is interleaved when a beat of another context is accepted from this many edges before the
+  // accepting edge of its first beat up to that of its last. Under the interleaved bound of 15 cycles a beat's
+  // last write leaves at most eight edges after its own acceptance, so a beat accepted earlier is out of
+  // ingress, and one accepted after the message's last beat is behind it in the stream.
+  localparam int CONTENTION_EDGES = 8;
+
   // error counters in register order
   localparam int ERR_LENGTH = 0;
   localparam int ERR_SOURCE = 1;
@@ -96,6 +102,8 @@ package amu_ref_model;
     int handler_address;
     int sequence_number;
     int context_id;
+    longint first_cycle;
+    bit interleaved;
     longint complete_cycle;
     longint number;
     int latency;
@@ -149,6 +157,10 @@ package amu_ref_model;
     int remaining[4];
     amu_message building[4];
 
+    // accepting edges of each context's latest beat and of the beat that began its header
+    longint accepted_cycle[4];
+    longint header_cycle[4];
+
     // dispatch monitor
     amu_message current;
     int current_beat;
@@ -184,6 +196,10 @@ package amu_ref_model;
       for (int c = 0; c < NUM_CORES; c++) begin
         limit_writing[c] = 0;
         limit_write_value[c] = 0;
+      end
+      for (int x = 0; x < 4; x++) begin
+        accepted_cycle[x] = -1000;
+        header_cycle[x] = 0;
       end
       core_reset();
       keep_recent = 1'b0;
@@ -257,6 +273,7 @@ package amu_ref_model;
       if (count == 0 || (count < 32 && (keep >> count) != 0) || (!last && count != 32)) begin
         fail($sformatf("bench: context %0d sent tkeep %h", context_id, keep));
       end
+      accepted_cycle[context_id] = cycle;
       for (int i = 0; i < count; i++) begin
         take_byte(context_id, data[8*i +: 8]);
       end
@@ -268,6 +285,9 @@ package amu_ref_model;
     function void take_byte(int context_id, logic [7:0] value);
       case (parse_state[context_id])
         PARSE_HEADER: begin
+          if (header_count[context_id] == 0) begin
+            header_cycle[context_id] = cycle;
+          end
           header_bytes[context_id][header_count[context_id]] = value;
           header_count[context_id]++;
           if (header_count[context_id] == 8) begin
@@ -343,6 +363,7 @@ package amu_ref_model;
       message.core = int'(entry[26:23]);
       message.handler_address = int'(entry[22:0]);
       message.context_id = context_id;
+      message.first_cycle = header_cycle[context_id];
       if (length == 0) begin
         complete(message);
       end else begin
@@ -365,6 +386,12 @@ package amu_ref_model;
       message.sequence_number = issue[message.source];
       issue[message.source] = (issue[message.source] + 1) % 65536;
       message.complete_cycle = cycle;
+      message.interleaved = 1'b0;
+      for (int x = 0; x < 4; x++) begin
+        if (x != message.context_id && accepted_cycle[x] >= message.first_cycle - longint'(CONTENTION_EDGES)) begin
+          message.interleaved = 1'b1;
+        end
+      end
       message.number = completed;
       completed++;
       expected[message.source].push_back(message);

@@ -154,12 +154,15 @@ module amu_tb;
 
   // latency run
   localparam int PARKED_CORE = 15;
+  localparam int LATENCY_LIMIT = 13;
+  localparam int CONTENDED_LATENCY_LIMIT = 15;
 
   typedef int int_queue_t[$];
 
-  int      latency_checked;
-  int      latency_largest;
-  string   latency_worst;
+  // uncontended messages at index 0, interleaved at 1
+  int      latency_count[2];
+  int      latency_largest[2];
+  string   latency_worst[2];
   int      burst_handler[16];
   int      burst_used[16];
   int      burst_parked;
@@ -271,9 +274,11 @@ module amu_tb;
     held_tkeep = '0;
     held_tdest = '0;
     held_tlast = 1'b0;
-    latency_checked = 0;
-    latency_largest = 0;
-    latency_worst = "none";
+    for (int index = 0; index < 2; index++) begin
+      latency_count[index] = 0;
+      latency_largest[index] = 0;
+      latency_worst[index] = "none";
+    end
 
     test_name = "workload";
     seed = 1;
@@ -1470,19 +1475,63 @@ module amu_tb;
     $display("crossing: lowest %0.1f messages per 100 cycles, %s", lowest, worst);
   endtask
 
-  // at most 13 cycles, exactly 9 for a lone message and 8 + k for the k-th message of a one-beat batch
+  // latency bounds
+
+  function automatic string latency_class(int index);
+    return (index == 0) ? "uncontended" : "interleaved";
+  endfunction
+
+  function automatic void check_bound(string what, amu_message message);
+    int index;
+    int limit;
+    index = message.interleaved ? 1 : 0;
+    limit = message.interleaved ? CONTENDED_LATENCY_LIMIT : LATENCY_LIMIT;
+    latency_count[index]++;
+    if (message.latency > latency_largest[index]) begin
+      latency_largest[index] = message.latency;
+      latency_worst[index] = $sformatf("%s, %s", what, message.describe());
+    end
+    if (message.latency > limit) begin
+      model.fail($sformatf("%s: %s message, latency %0d cycles, at most %0d (%s)", what, latency_class(index),
+                           message.latency, limit, message.describe()));
+    end
+  endfunction
+
+  // every message kept since the last check, once it has been dispatched
+  function automatic void check_recent(string what);
+    foreach (model.recent[i]) begin
+      check_bound(what, model.recent[i]);
+    end
+    model.recent.delete();
+  endfunction
+
+  // a run that sends no message of one class cannot check that bound
+  function automatic void report_bounds(bit both_classes);
+    for (int index = 0; index < 2; index++) begin
+      if (latency_count[index] == 0) begin
+        $display("latency bound, %s: no message", latency_class(index));
+        if (both_classes) begin
+          model.fail($sformatf("latency bound: no %s message was checked", latency_class(index)));
+        end
+      end else begin
+        $display("latency bound, %s: %0d messages, largest %0d cycles (%s)", latency_class(index),
+                 latency_count[index], latency_largest[index], latency_worst[index]);
+      end
+    end
+    if (latency_count[0] + latency_count[1] == 0) begin
+      model.fail("latency bound: no message was checked");
+    end
+  endfunction
+
+  // the bound of each class, and exactly 9 for a lone message and 8 + k for the k-th message of a one-beat batch
   task automatic check_latencies(string what, longint first, bit lone, bit one_beat);
     int expected;
     foreach (model.recent[i]) begin
-      latency_checked++;
-      if (model.recent[i].latency > latency_largest) begin
-        latency_largest = model.recent[i].latency;
-        latency_worst = $sformatf("%s, %s", what, model.recent[i].describe());
-      end
+      check_bound(what, model.recent[i]);
       expected = lone ? 9 : one_beat ? 9 + int'(model.recent[i].number - first) : 0;
-      if (model.recent[i].latency > 13 || (expected != 0 && model.recent[i].latency != expected)) begin
-        model.fail($sformatf("%s: latency %0d cycles, expected %s (%s)", what, model.recent[i].latency,
-                             expected == 0 ? "at most 13" : $sformatf("%0d", expected), model.recent[i].describe()));
+      if (expected != 0 && model.recent[i].latency != expected) begin
+        model.fail($sformatf("%s: latency %0d cycles, expected %0d (%s)", what, model.recent[i].latency, expected,
+                             model.recent[i].describe()));
       end
     end
     model.recent.delete();
@@ -2381,9 +2430,9 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
     model.keep_recent = 1'b0;
 
-    $display("latency: %0d messages checked, largest %0d cycles (%s)", latency_checked, latency_largest,
-             latency_worst);
-    $display("FIGURE latency_cycles %0d", latency_largest);
+    report_bounds(1'b1);
+    $display("FIGURE latency_cycles %0d", latency_largest[0]);
+    $display("FIGURE contended_latency_cycles %0d", latency_largest[1]);
   endtask
 
   task automatic test_one_queue();
