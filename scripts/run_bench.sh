@@ -35,7 +35,7 @@ for run in "${runs[@]}"; do
     echo "FAIL  $name  ($(grep -m 1 -e ERROR -e '%Error' "$log"))"
     failed=1
   fi
-  grep '^FIGURE' "$log" | sed 's/^/      /'
+  grep -e '^FIGURE' -e '^latency bound' "$log" | sed 's/ (.*//; s/^/      /'
 done
 echo "runs took $(echo "$(date +%s.%N) - $start" | bc) s"
 exit $failed

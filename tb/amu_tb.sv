@@ -1356,14 +1356,20 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
     transport.idle_percent = 0;
 
+    // latency bounds while the host is ready, credits stay and every packet is one beat
+    model.keep_recent = 1'b1;
     run_one_beat_rate(queue_handlers[0], 1600, one_queue_rate);
+    check_recent("one-beat messages to one queue");
     run_one_beat_rate(all_handlers, 1600, spread_rate);
+    check_recent("one-beat messages spread over the queues");
+    model.keep_recent = 1'b0;
     $display("one-beat messages: one queue %0.1f, spread %0.1f per 100 cycles", one_queue_rate, spread_rate);
     run_long_beat_rate(180, 1'b0, serial_rate);
     run_long_beat_rate(180, 1'b1, interleaved_rate);
     beat_rate = (serial_rate < interleaved_rate) ? serial_rate : interleaved_rate;
 
     // messages that stay within a beat, one a cycle
+    model.keep_recent = 1'b1;
     for (int kind = 0; kind < 6; kind++) begin
       case (kind)
         0: lengths = '{0};
@@ -1375,6 +1381,7 @@ module amu_tb;
       endcase
       for (int interleaved = 0; interleaved < 2; interleaved++) begin
         run_length_rate(lengths, 1'b1, interleaved, length_rate);
+        check_recent($sformatf("messages of %s argument bytes%s", lengths_text(lengths), contexts_text(interleaved)));
         if (length_rate < 99.0) begin
           model.fail($sformatf("messages of %s argument bytes%s: %0.1f per 100 cycles, at least 99 required",
                                lengths_text(lengths), contexts_text(interleaved), length_rate));
@@ -1383,6 +1390,7 @@ module amu_tb;
     end
 
     crossing_sweep(crossing_rate);
+    model.keep_recent = 1'b0;
 
     // mixed traffic for activity
     host.ready_percent = 90;
@@ -1400,6 +1408,7 @@ module amu_tb;
     $display("FIGURE serial_beat_rate_pct %0.1f", serial_rate);
     $display("FIGURE interleaved_beat_rate_pct %0.1f", interleaved_rate);
     $display("FIGURE crossing_msg_rate_pct %0.1f", crossing_rate);
+    report_bounds(1'b1);
   endtask
 
   // messages of the lengths given back to back, each to the next queue in turn, from one context or from four
@@ -1460,7 +1469,9 @@ module amu_tb;
         default: lengths = '{kind};
       endcase
       run_crossing_rate(lengths, 1, single);
+      check_recent($sformatf("crossing, messages of %s argument bytes from one context", lengths_text(lengths)));
       run_crossing_rate(lengths, 4, interleaved);
+      check_recent($sformatf("crossing, messages of %s argument bytes from four contexts", lengths_text(lengths)));
       $display("crossing, messages of %s argument bytes: one context %0.1f, four contexts %0.1f per 100 cycles",
                lengths_text(lengths), single, interleaved);
       if (single < lowest) begin
@@ -2451,7 +2462,10 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
 
     // one queue, one-beat messages
+    model.keep_recent = 1'b1;
     run_one_beat_rate(queue_handlers[0], 1600, one_queue_rate);
+    check_recent("one-beat messages to one queue");
+    model.keep_recent = 1'b0;
     $display("FIGURE one_queue_msg_rate_pct %0.1f", one_queue_rate);
     if (one_queue_rate < 99.0) begin
       model.fail($sformatf("one queue: %0.1f messages per 100 cycles, at least 99 required", one_queue_rate));
@@ -2482,6 +2496,7 @@ module amu_tb;
                            beat_rate));
     end
     wait_idle();
+    report_bounds(1'b0);
   endtask
 
   task automatic test_two_contexts();
@@ -3068,6 +3083,7 @@ module amu_tb;
         end else if (model.recent[0].latency != 9) begin
           late.push_back(offset);
         end
+        check_recent($sformatf("lone message beside a table %s", access));
       end
       if (late.size() > 1) begin
         model.fail($sformatf("one table %s held up lookups at offsets %p", access, late));
@@ -3075,6 +3091,7 @@ module amu_tb;
     end
     model.keep_recent = 1'b0;
     write_apart_percent = 70;
+    report_bounds(1'b0);
   endtask
 
   // core reset with a batch in flight on every context and an eight-beat packet at a core's limit
@@ -3287,6 +3304,7 @@ module amu_tb;
 
     load_handlers(4);
     host_prompt();
+    model.keep_recent = 1'b1;
     for (int offset = 0; offset < 8; offset++) begin
       for (int phase = 0; phase < 2; phase++) begin
         for (kind = 0; kind < 3; kind++) begin
@@ -3334,6 +3352,7 @@ module amu_tb;
           refresh_handlers();
           send_one(offset % 4, 50, 7, random.range(0, MAX_LENGTH));
           wait_idle(2000, "message after a reset");
+          check_recent("lone message after a reset");
         end
       end
     end
@@ -3364,8 +3383,11 @@ module amu_tb;
       refresh_handlers();
       send_one(offset % 4, 50, 8, random.range(0, 40));
       wait_idle(2000, "message after a reset");
+      check_recent("lone message after a reset in a control transfer");
     end
+    model.keep_recent = 1'b0;
     check_counters();
+    report_bounds(1'b0);
   endtask
 
   // ordering
@@ -3619,13 +3641,18 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
     transport.idle_percent = 0;
 
+    model.keep_recent = 1'b1;
     send_source_until(0, 40, 1030);
+    check_recent("four headers a beat of source 0");
     for (int i = 0; i < 4; i++) begin
       send_one(i, (i % 2 == 0) ? 40 : 42, 0, 8 * i);
       wait_idle(2000, "lone message of source 0");
+      check_recent("lone message of source 0");
       wait_cycles(8);
     end
     send_source_until(0, 40, 65535);
+    check_recent("four headers a beat of source 0");
+    model.keep_recent = 1'b0;
 
     send_one(1, 41, 0, 0);
     wait_cycles(40);
@@ -3746,6 +3773,7 @@ module amu_tb;
     wait_idle(40000, "few sources, scarce credits");
 
     ordering_lane_zero();
+    report_bounds(1'b0);
   endtask
 
   task automatic test_random();
