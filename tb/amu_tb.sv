@@ -191,9 +191,18 @@ module amu_tb;
     end
   end
 
+  // The reset pins fall just after time zero, so that the synchronizers' asynchronous clear sees an edge from
+  // any start state, as a level-sensitive clear would at power-on.
   initial begin
-    rst_core_n = 1'b0;
-    rst_ctrl_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_ctrl_n = 1'b1;
+    fork
+      begin
+        #0.1;
+        rst_core_n = 1'b0;
+        rst_ctrl_n = 1'b0;
+      end
+    join_none
     ing_tdata = '0;
     ing_tkeep = '0;
     ing_tid = '0;
@@ -2393,6 +2402,15 @@ module amu_tb;
         lengths = '{length};
         latency_case(x, spread, four_sources, lengths);
       end
+    end
+
+    // a batch of 9-byte messages from one context, which brings steps of two writes just ahead of beats
+    for (int x = 0; x < 4; x++) begin
+      lengths = {};
+      repeat (40) begin
+        lengths.push_back(1);
+      end
+      latency_case(x, spread, four_sources, lengths);
     end
 
     // messages that straddle beats
