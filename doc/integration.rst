@@ -197,6 +197,16 @@ be applied alone at any time, and the AXI4-Lite master must not reuse an outstan
 across it. Handler entries and credit limits are written after STATUS.CORE_READY is set, because
 until then the limits are 0 and every entry is invalid.
 
+Latency
+-------
+
+A message reaches the dispatch port at most 13 cycles after its last ingress beat is accepted when its
+batch context is alone in ingress and it meets no contention at dispatch (Bonito-AMU Specification,
+Pipeline and latency). When the transport interleaves the beats of several contexts, a message is
+bounded at 15 cycles, and the block as delivered holds it to 13 (the latency run measures 13 for
+both). Waits for a credit, for ``dsp_tready`` and for packets of other queues come on top of both
+bounds. A transport that needs the 13-cycle bound for a batch sends that batch's beats alone.
+
 Port budgets
 ------------
 

@@ -438,13 +438,12 @@ it no longer stays a cycle in the input register. Steps that no longer wait for 
 make the count of steps ahead smaller than the count assumed, never larger.
 
 Pacing keeps every message within 13 cycles, those of interleaved contexts included, which is
-stricter than their bound of 15 (Pipeline and latency). Three kinds of traffic reach 13 exactly: a header with only its first byte in one beat and empty messages behind it (a first
-message of 23 argument bytes, then empty messages), the same split header after three headers
-in the first beat (a first message of 7 argument bytes, then empty messages), and four contexts
-interleaving batches of short messages. The latency run contains all three, and headers that
-straddle two beats at every offset from 25 to 31 on every context. The first two lose the cycle
-that the input register used to hold their beat, and the pacing rule, unchanged, keeps every case
-at 13 or less.
+stricter than their bound of 15 (Pipeline and latency). From one context a batch of 9-byte messages
+reaches 13, and interleaved contexts reach it with short batches and tail beats. The latency run
+contains these, the two cases that reached 13 while the input register held a beat behind a header
+with one byte in the beat before (a first message of 23 or of 7 argument bytes, then empty
+messages), which now reach at most 12, and headers that straddle two beats at every offset from 25
+to 31 on every context.
 
 Banks and throughput
 --------------------
@@ -1247,8 +1246,21 @@ Its runs are ``+test=workload`` (sustained traffic, throughput figures and activ
 ``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
 beats per 100 cycles over a steady window of long messages spread over queues) and ``FIGURE
-latency_cycles`` (the largest latency of an uncontended run, four-header beats and headers split
-over two beats included).
+latency_cycles`` (the largest latency of the latency run's uncontended messages, four-header beats,
+headers split over two beats and a batch of 9-byte messages included).
+
+The bench judges contention from the ingress port. A message is interleaved when a beat of another
+context is accepted from eight edges before the accepting edge of its first beat up to that of its
+last beat, and uncontended otherwise. Under the bound of 15 cycles a beat's last write leaves ingress
+at most eight edges after its acceptance, so an earlier beat is out of ingress, and a later one is
+behind the message in the stream. The latency run checks every message against the bound of its
+class (13 or 15 cycles) and fails on a miss or when either class is empty, and it prints ``FIGURE
+contended_latency_cycles``, the largest latency of its interleaved messages. Every other run segment
+whose dispatch side is free of contention (host always ready, credit limits of 255 or lone messages,
+one-beat packets) checks the same bounds: the workload's one-beat segments and crossing sweep, the
+one-beat segment of ``+test=one_queue``, the lone messages of ``+test=control`` and
+``+test=reset_phases``, and the four-header beats of ``+test=ordering``. The remaining runs send
+multi-beat packets, stop the host or run out of credits, and keep their own checks.
 
 Two more figures hold the rate at its hard cases. ``FIGURE crossing_msg_rate_pct`` is the lowest
 message rate over every message length of 8 to 32 bytes and two mixes of them (0 and 24, and 0,
@@ -1344,6 +1356,10 @@ commit 0b8b883 (seed 1, random start state).
      - ``+test=latency``
      - 13
      - at most 13
+   * - ``contended_latency_cycles``
+     - ``+test=latency``
+     - 13
+     - at most 15
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
      - 83.4
