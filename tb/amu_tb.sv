@@ -1922,6 +1922,259 @@ module amu_tb;
     transport.mode = CONTEXT_RANDOM;
   endtask
 
+  // a batch of the stall cases, its first messages to the stalled queue and the rest to the queues below it in turn
+  function automatic amu_batch stall_batch(int context_id, int lengths[$], int beats, int stalled_count,
+                                           int stalled_queue, inout int serial);
+    amu_batch batch;
+    int queue;
+    int source;
+    batch = new(context_id);
+    foreach (lengths[i]) begin
+      if (i < stalled_count) begin
+        queue = stalled_queue;
+        source = 128 + serial % 64;
+      end else begin
+        queue = serial % (model.num_queues - 2);
+        source = 192 + serial % 64;
+      end
+      batch.add_message(random, burst_handler[queue], source, lengths[i]);
+      serial++;
+    end
+    batch.pause_beats = beats;
+    return batch;
+  endfunction
+
+  function automatic string stall_text(int arrangement);
+    case (arrangement)
+      0: return "three headers behind a waiting header";
+      1: return "four headers behind a waiting header";
+      2: return "four headers, the first waiting";
+      3: return "three headers behind a waiting last write";
+      default: return "four headers behind a waiting last write";
+    endcase
+  endfunction
+
+  // The stalled queue's FIFO is full and its core has no credit, so an operation for it waits in allocation:
+  // a one-beat message's header in a beat ahead, the first of four headers in the beat itself, or a two-beat
+  // message's last write in a tail beat ahead. Allocation takes one operation behind the waiting one, so the
+  // finder stands still with two or three steps of the beat of headers left. A beat of two steps of another
+  // context then enters the empty input register, and a one-step beat waits on the port behind it. Judged as
+  // unseen in that beat's first cycle, the waiting beat fails on the steps alone, and its own cost admits it
+  // in the next cycle, so it is accepted at the third edge after the beat of two steps.
+  // One credit of the stalled core is returned at a cycle the bench chooses. A return taken at edge R counts
+  // in the core's count at R + 1 and in its eligibility at R + 2, the grant pops the FIFO at R + 3, and the
+  // entry serves the waiting commit from that cycle on, so the finder takes no step before edge R + 4. The
+  // edge is therefore exact when the return is taken no earlier than three edges before the beat of two
+  // steps. An earlier return may let the finder move first, and the edge is then the second or the third.
+  task automatic latency_waiting_stalled(int arrangement, int stalled_context, int ahead_context,
+                                         int chain_context, int waiting_context, int kind, bit crossing,
+                                         int return_point, int stalled_queue, inout int serial, output bit exact);
+    amu_batch items[$];
+    int stalled[$];
+    int chain[$];
+    int accepted[$];
+    int first_beats;
+    int chain_index;
+    int edges;
+    int return_edge;
+    int gap;
+    bit requested;
+    longint start;
+    string return_text;
+    string kind_text;
+    string what;
+
+    chain = two_step_lengths(kind);
+    chain.push_back((waiting_context != chain_context) ? 0 : crossing ? 40 : 24);
+    repeat ((arrangement == 0 || arrangement == 3) ? 3 : 4) begin
+      stalled.push_back(0);
+    end
+    case (return_point)
+      0: return_text = "after the waiting beat";
+      1: return_text = "with the beat of two steps";
+      2: return_text = "with the beat of headers";
+      3: return_text = "eight cycles after the first beats";
+      default: return_text = "five cycles after the first beats";
+    endcase
+    kind_text = crossing ? "one step and no write" : "one step and one write";
+    what = $sformatf("beat of %s on context %0d waiting behind %s on context %0d, finder standing still on %s on context %0d",
+                     kind_text, waiting_context, two_step_text(kind), chain_context, stall_text(arrangement),
+                     stalled_context);
+    if (arrangement != 2) begin
+      what = $sformatf("%s and %0d", what, ahead_context);
+    end
+    what = $sformatf("%s, credit returned %s", what, return_text);
+
+    // first beats, then an empty ingress
+    burst_begin();
+    if (arrangement >= 3) begin
+      items.push_back(stall_batch(ahead_context, '{32}, 1, 1, stalled_queue, serial));
+    end
+    if (kind != 3) begin
+      items.push_back(stall_batch(chain_context, chain, 1, 0, stalled_queue, serial));
+    end
+    first_beats = items.size();
+    items.push_back(burst_gap(8));
+
+    if (arrangement <= 1) begin
+      items.push_back(stall_batch(ahead_context, '{0}, -1, 1, stalled_queue, serial));
+    end else if (arrangement >= 3) begin
+      items.push_back(burst_rest(ahead_context));
+    end
+    items.push_back(stall_batch(stalled_context, stalled, -1, (arrangement == 2) ? 1 : 0, stalled_queue, serial));
+    if (kind != 3) begin
+      items.push_back(burst_rest(chain_context));
+      items[items.size() - 1].pause_beats = 1;
+    end else begin
+      items.push_back(stall_batch(chain_context, chain, 1, 0, stalled_queue, serial));
+    end
+    if (waiting_context != chain_context) begin
+      items.push_back(stall_batch(waiting_context, crossing ? '{40} : '{24}, crossing ? 1 : -1, 0, stalled_queue,
+                                  serial));
+    end
+    items.push_back(burst_rest(chain_context));
+    if (crossing && waiting_context != chain_context) begin
+      items.push_back(burst_rest(waiting_context));
+    end
+    transport.mode = CONTEXT_IN_ORDER;
+    foreach (items[i]) begin
+      transport.push_ordered(items[i]);
+    end
+
+    chain_index = first_beats + ((arrangement == 2) ? 1 : 2);
+    edges = 0;
+    return_edge = -1;
+    requested = 1'b0;
+    while (accepted.size() <= chain_index + 1 && edges < 300) begin
+      @(posedge clk);
+      edges++;
+      if (crd_valid && crd_ready === 1'b1 && crd_core == 4'(stalled_queue)) begin
+        return_edge = edges;
+      end
+      if (accepted.size() == chain_index + 1 && edges == accepted[chain_index] + 1 &&
+          !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
+        model.fail($sformatf("bench: %s, not on the port after the beat of two steps", what));
+      end
+      if (ing_tvalid && ing_tready === 1'b1) begin
+        accepted.push_back(edges);
+      end
+      if (!requested && ((return_point == 4 && edges == first_beats + 5) ||
+                         (return_point == 3 && edges == first_beats + 8) ||
+                         (return_point == 2 && accepted.size() == chain_index) ||
+                         (return_point == 1 && accepted.size() == chain_index + 1))) begin
+        host.force_return(stalled_queue, 1);
+        requested = 1'b1;
+      end
+      if (!requested && edges == 150) begin
+        model.fail($sformatf("bench: %s, beat of two steps not accepted while the finder stood still", what));
+        host.force_return(stalled_queue, 1);
+        requested = 1'b1;
+      end
+    end
+    if (!requested) begin
+      host.force_return(stalled_queue, 1);
+    end
+
+    exact = 1'b0;
+    if (accepted.size() <= chain_index + 1) begin
+      model.fail($sformatf("%s: not accepted within 300 cycles", what));
+    end else begin
+      exact = return_edge < 0 || return_edge >= accepted[chain_index] - 3;
+      gap = accepted[chain_index + 1] - accepted[chain_index];
+      if (exact && gap != 3) begin
+        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected 3 (the finder stood still with two or more steps in that beat's first cycle)",
+                             what, gap));
+      end else if (!exact && (gap < 2 || gap > 3)) begin
+        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected 2 or 3 (credit returned %0d edges before it)",
+                             what, gap, accepted[chain_index] - return_edge));
+      end
+    end
+
+    // the stalled queue full again, everything else dispatched
+    start = cycle;
+    while (transport.busy() || !model.dispatch_idle() || model.pending_per_core[stalled_queue] != 8 ||
+           model.outstanding[stalled_queue] != 1 ||
+           model.pending != model.pending_per_core[stalled_queue] + model.pending_per_core[PARKED_CORE]) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        model.fail($sformatf("%s: not dispatched after 2000 cycles", what));
+        break;
+      end
+    end
+    model.recent.delete();
+    wait_cycles(random.range(1, 4));
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // The stalled queue keeps its eight FIFO entries and its core's one credit in use from case to case, since
+  // each case's return lets one message go and the case's own waiting message takes the entry. The cases'
+  // messages wait behind the stalled queue, so their latencies are not checked.
+  task automatic latency_stalled_finder();
+    amu_batch fill;
+    int stalled_queue;
+    int serial;
+    int count;
+    int exact_count;
+    int stalled_context;
+    int chain_context;
+    int ahead_context;
+    int waiting_context;
+    bit exact;
+    longint start;
+
+    stalled_queue = model.num_queues - 2;
+    serial = 0;
+    count = 0;
+    exact_count = 0;
+    set_limit(stalled_queue, 1);
+    host.keep[stalled_queue] = 1'b1;
+    fill = stall_batch(0, '{0, 0, 0, 0, 0, 0, 0, 0, 0}, -1, 9, stalled_queue, serial);
+    transport.push(fill);
+    start = cycle;
+    while (transport.busy() || model.pending_per_core[stalled_queue] != 8 || model.outstanding[stalled_queue] != 1) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        model.fail("bench: stalled queue not filled after 2000 cycles");
+        break;
+      end
+    end
+    wait_cycles(16);
+    model.recent.delete();
+
+    for (int arrangement = 0; arrangement < 5; arrangement++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int return_point = 0; return_point < 5; return_point++) begin
+          for (int placement = 0; placement < 4; placement++) begin
+            stalled_context = count % 4;
+            chain_context = (stalled_context + 1 + (count / 4) % 3) % 4;
+            ahead_context = next_context(stalled_context, chain_context);
+            waiting_context = (placement < 2) ? chain_context : (placement == 2) ? stalled_context : ahead_context;
+            latency_waiting_stalled(arrangement, stalled_context, ahead_context, chain_context, waiting_context, kind,
+                                    placement % 2 == 1, return_point, stalled_queue, serial, exact);
+            count++;
+            if (exact) begin
+              exact_count++;
+            end
+          end
+        end
+      end
+    end
+
+    host.keep[stalled_queue] = 1'b0;
+    set_limit(stalled_queue, 255);
+    start = cycle;
+    while (model.pending != model.pending_per_core[PARKED_CORE] || !model.dispatch_idle()) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        model.fail("bench: stalled queue not dispatched after 4000 cycles");
+        break;
+      end
+    end
+    model.recent.delete();
+    $display("latency: %0d beats checked behind a beat of two steps while a queue's FIFO was full, %0d at the exact edge",
+             count, exact_count);
+  endtask
+
   task automatic latency_sequences();
     amu_batch items[$];
     int lengths[$];
@@ -2107,6 +2360,9 @@ module amu_tb;
         end
       end
     end
+
+    // the same beat behind a beat of two steps while the finder stands still
+    latency_stalled_finder();
 
     // random bursts
     for (int i = 0; i < 600; i++) begin

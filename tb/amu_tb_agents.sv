@@ -305,6 +305,8 @@ package amu_tb_agents;
     int return_max;
     bit hold_returns;
     bit largest_first;
+    // cores whose credits go back only when forced
+    bit keep[16];
     int returnable[16];
 
     bit ready;
@@ -321,6 +323,9 @@ package amu_tb_agents;
       return_max = 15;
       hold_returns = 1'b0;
       largest_first = 1'b1;
+      foreach (keep[c]) begin
+        keep[c] = 1'b0;
+      end
       reset();
     endfunction
 
@@ -394,7 +399,7 @@ package amu_tb_agents;
       start = random.below(16);
       for (int i = 0; i < 16; i++) begin
         c = (start + i) % 16;
-        if (returnable[c] > 0 && (chosen < 0 || (largest_first && returnable[c] > returnable[chosen]))) begin
+        if (returnable[c] > 0 && !keep[c] && (chosen < 0 || (largest_first && returnable[c] > returnable[chosen]))) begin
           chosen = c;
         end
       end
