@@ -82,9 +82,11 @@ Operation
 
 A header is found in cycle 2 after its beat is accepted. The handler table is read in the same
 cycle, and in cycle 3 the entry selects the queue and core. A slot of that queue is reserved
-in cycle 3 (allocation). When no slot is free, the header waits and ``ing_tready`` stays low,
-which stalls all four contexts. The message's last write reserves an entry of the queue's
-descriptor FIFO (commit), and it waits in the same way while the FIFO has no free entry. ``ing_tready`` is also
+in cycle 3 (allocation). When no slot is free, the header waits in allocation, which holds it and
+one operation more, and the finder then stands still. The pacing counts the finder's steps as still
+to come, so ``ing_tready`` falls once the beats accepted meanwhile fill the limit, which stalls all
+four contexts. The message's last write reserves an entry of the queue's descriptor FIFO (commit),
+and it waits in the same way while the FIFO has no free entry. ``ing_tready`` is also
 paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
 arguments are rotated into slot alignment and written beat by beat into the queue's banks
 through the write buffer.
@@ -1307,9 +1309,20 @@ a slot beat and a header, a header across beats and a header, or two headers, wi
 and two writes. In its first cycle two writes of the beats ahead are inside ingress, or three behind
 two beats. When these and the beat's own writes exceed four, the bench requires the waiting beat at
 exactly the third edge after the beat of two steps, and otherwise at the second, for every placement
-of the contexts. Two or more steps can be left under the finder in that cycle only after the finder
-has stood still, as while allocation waits for a slot or a FIFO entry, and no run checks the edge
-there.
+of the contexts.
+
+Two or more steps can be left under the finder in that cycle only after the finder has stood still,
+as while allocation waits for a slot or a FIFO entry. The latency run fills one queue's descriptor
+FIFO with eight one-beat messages while the host holds its core's one credit, so that an operation
+for that queue waits in allocation: a one-beat message's header, the first of four headers, or a
+two-beat message's last write in a tail beat, with three or four 8-byte headers behind it. A beat of
+two steps of another context and a one-step waiting beat follow, and the bench returns the credit at
+one of five edges. In the first cycle of the beat of two steps the finder's two or three steps and
+the beat's two exceed three, so the waiting beat, judged as unseen, fails on steps alone and its own
+cost admits it in the next cycle. A credit returned at edge R lets the FIFO pop at R + 3, so the
+finder takes no step before R + 4, and when the credit comes no earlier than three edges before the
+beat of two steps the bench requires the waiting beat at exactly the third edge after that beat
+(240 cases). For earlier returns it requires the second or third edge (160 cases).
 
 ``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
 which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so

@@ -71,11 +71,6 @@ Weaknesses found and listed:
   stage A brings nothing. Both are checked by the unit benches at each module's own ports (`make unit`,
   in CI, runs/unit_benches.rst), but sign-off's mutants check runs the block bench only, so it still
   leaves mutants 9 and 29 alive.
-- The latency run checks the pacing's exception for a waiting beat behind beats of three or four
-  headers, and behind beats of two steps while writes of earlier beats are still inside ingress. Behind
-  a beat of two steps the exception also moves the edge when two or more finder steps are left ahead
-  of it, which happens only after the finder has stood still (allocation waiting for a slot or a FIFO
-  entry), and no bench case checks the edge there.
 - A0's flow repairs transitions toward B0's 90 ps, but three data nets of route-10 end at 90.6 to 97.7 ps
   after detailed routing, inside A0's 120 ps. The B0 ECO repairs them, and B0's worst is 88.7 ps.
 - Useful skew moves a few ingress registers later in the clock tree. The latest port register lies 26.6 ps
