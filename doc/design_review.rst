@@ -8,8 +8,8 @@ they leave open. Rows F1 to F10 are the review of the header finder and pacing c
 messages that cross a beat boundary, rows W1 to W6 the review of the write buffer of row A3, and
 rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1. Rows D1 and
 D2 are the drop timing of the slot allocator and the control pins of the north edge. Row L1 is the
-latency rule under contention, and rows V1 onward the review of the Bonito-AMU Ingress Revision
-before it is built.
+latency rule under contention, and rows V1 onward the review of the Bonito-AMU Ingress Revision,
+which is not built.
 
 .. list-table::
    :header-rows: 1

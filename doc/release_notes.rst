@@ -50,9 +50,12 @@ attempts made:
 
 - One message a cycle for every message of at most 32 bytes (``bench_crossing_msg_rate_pct``, at
   least 99): 83.4 at worst, for 21-byte messages from four contexts in phase. The write stage and the
-  ordering unit take one completion a cycle, and the pacing holds the port to keep the 13-cycle
-  latency. A cycle model with an ideal pacing bounds the structure at 94.1, and the lengths whose
-  batches end in a tail beat at 97.6 (runs/crossing_rate.rst).
+  ordering unit take one completion a cycle, and the pacing holds every message to 13 cycles. The
+  latency rule allows 15 cycles among interleaved contexts, and a revised ingress that would use them
+  was specified, modelled and reviewed (Bonito-AMU Ingress Revision). Its cycle model reaches 93.6
+  with that rule and 99.0, with no margin, at 16 cycles, and probes of its costliest parts measured a
+  die of 82,056 um2 against the limit of 80,000 and a port path 70 ps short of the clock, so it is not
+  built (runs/crossing_rate.rst, runs/ingress_revision.rst).
 
 One beat a cycle with four contexts writing the queue being read (``bench_four_context_beat_rate_pct``,
 at least 99) passes at 99.2 in this release, since a queue's FIFO entry is reserved by a message's last
@@ -62,11 +65,15 @@ The AXI4-Lite pins lie on the north edge west of the bank row, with every input 
 pin, and the timing views of both revisions agree with flat timing within 2.1 ps on every port at SS,
 TT and FF (runs/handoff.rst), so a top needs no extra hold margin on them.
 
+A message reaches dispatch at most 13 cycles after its last ingress beat when its batch context is
+alone in ingress and 15 cycles among interleaved contexts, when dispatch is free (Bonito-AMU
+Integration Notes, Latency). The bench measures 13 cycles for both in release-10.
+
 The mutants check of both revisions passes at 28 of 30 (93.3%) and, with the latency cases added
 after release-5, at 20 of 20 in control logic (18 of 20 in release-5). The two survivors change the
 slot taken after a reset and the write of another queue's entry on the wanted bank's number, which no
 port shows. Because of the open goal, the sign-off verdict of each revision is SIGNOFF OPEN and a run
-with ``--release`` fails. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
-860330b gave SIGNOFF OPEN for both, with every other check and every own check passing, in 90 minutes
-(run release-9, runs/signoff_release.rst). The README gives every target with the figures of both
+with ``--release`` fails. Release 1.0 is cut at commit d299f1f on that goal alone. One ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of that commit gave SIGNOFF OPEN for both, with every other
+check and every own check passing, in 99 minutes (run release-10, runs/signoff_release.rst). The README gives every target with the figures of both
 revisions and the runs that made them.

@@ -386,6 +386,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 87,574 / 87,580
      - 13,293
      - `release sign-off`_
+   * - release-10
+     - bfce99e, clean clone of d299f1f (latency classes of 13 and 15 cycles, cases behind a standing
+       finder, reset pins falling after time zero)
+     - GDS of A0 and B0, whole sign-off of both
+     - +16.1 / +16.1 (DEFs equal release-9's)
+     - 0
+     - +6.5 / +4.6 (FF)
+     - 0
+     - 0
+     - 87,574 / 87,580
+     - 13,293
+     - `release sign-off`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

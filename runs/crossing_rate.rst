@@ -263,3 +263,47 @@ ordering unit, which do not wait in the sweep. It is not calibrated on the built
 built design's structure it gives 79.6 where the bench measures 83.4, because the built pacing costs
 beats differently. The earlier model above agreed with the bench's one-context rates within 0.6
 points.
+
+Built design against the models
+--------------------------------
+
+The table gives the crossing sweep of the built design (``scripts/run_bench.sh +test=workload`` at
+seed 1, the bench of release-10), the earlier model at 13 cycles with an ideal pacing
+(``scripts/crossing_bound.py``, which counts the whole run and has no mixes), and the revised
+ingress's model with 15 cycles among interleaved contexts. From one context the bench stays within
+0.6 points of the earlier model at every length, and the six lengths whose batches end in a tail
+beat run at 97.6 in both. From four contexts the built design stays below both models, by up to 15.2
+points at 12 to 16 argument bytes, since its pacing holds the port so that every message keeps 13
+cycles and its finder stops while both pending entries are full.
+
+================  ==============  ==============  ==============  ==============  ==============
+argument bytes    bench, one      model, one      bench, four     model, four     revision, four
+================  ==============  ==============  ==============  ==============  ==============
+0                 100.0           100.0           100.0           100.0           100.0
+1                 100.6           100.0           98.2            98.2            99.2
+2                 100.2           100.0           96.0            97.6            99.0
+3                 99.8            100.0           96.6            98.2            99.0
+4                 99.8            100.0           91.0            94.1            96.8
+5                 100.0           100.0           90.4            95.8            96.6
+6                 99.8            100.0           91.4            97.1            96.8
+7                 100.2           100.0           96.6            98.8            98.6
+8                 100.0           100.0           100.0           100.0           100.0
+9                 97.6            97.6            94.2            96.4            98.0
+10                100.2           100.0           90.8            97.0            96.8
+11                100.0           100.0           86.8            98.2            95.6
+12                99.8            100.0           84.8            100.0           94.0
+13                97.6            97.6            83.4            97.6            93.6
+14                100.0           100.0           85.6            100.0           94.6
+15                100.0           100.0           84.0            100.0           94.0
+16                100.0           100.0           84.8            100.0           94.0
+17                97.6            97.6            85.0            97.6            94.8
+18                97.8            97.6            86.4            97.6            95.2
+19                100.0           100.0           90.0            100.0           96.2
+20                99.8            100.0           91.4            100.0           96.8
+21                97.6            97.6            93.2            97.6            97.6
+22                97.8            97.6            93.8            97.6            98.2
+23                100.2           100.0           98.2            100.0           99.4
+24                100.0           100.0           100.0           100.0           100.0
+0, 24             100.0           n/a             91.0            n/a             97.0
+0, 8, 16, 24      99.8            n/a             91.2            n/a             97.0
+================  ==============  ==============  ==============  ==============  ==============

@@ -1,5 +1,6 @@
 name,figure,value
 amu,bench_beat_rate_pct,100
+amu,bench_contended_latency_cycles,13
 amu,bench_crossing_msg_rate_pct,83.4
 amu,bench_four_context_beat_rate_pct,99.2
 amu,bench_interleaved_beat_rate_pct,100
@@ -23,6 +24,7 @@ amu,synth_cells,59126
 amu,timed_endpoints,74462
 amu,wire_length_um,1.10747e+06
 amu_b0,bench_beat_rate_pct,100
+amu_b0,bench_contended_latency_cycles,13
 amu_b0,bench_crossing_msg_rate_pct,83.4
 amu_b0,bench_four_context_beat_rate_pct,99.2
 amu_b0,bench_interleaved_beat_rate_pct,100

@@ -2,10 +2,67 @@ Sign-off of release 1.0
 =======================
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 860330b with an empty build folder (run release-9). It started at 12:16 and ended at 13:46 (90
+commit d299f1f with an empty build folder (run release-10). It started at 16:47 and ended at 18:26 (99
+minutes, with a CI run beside it for the first 20), and recorded the figures of both sign-off runs in
+runs/signoff.csv, which came out equal to release-9's in every figure and add
+``bench_contended_latency_cycles`` at 13 in both. The RTL, constraints and flow are those of
+release-9, and both DEFs equal release-9's byte for byte. The bench judges each message of the latency
+run and of every run segment with a free dispatch side against the bound of its class (13 cycles for a
+context alone in ingress, 15 among interleaved contexts, Bonito-AMU Specification, Pipeline and
+latency), adds a one-context batch of 9-byte messages that reaches 13, checks the waiting-beat
+exception behind a beat of two steps while the finder stands still (400 cases, 240 at the exact edge),
+and drives the reset pins low just after time zero. The committed hand-off views of both revisions
+passed the rebuild check.
+
+=====================  ====================================  ====================================
+check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
+=====================  ====================================  ====================================
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 83.4)                 goals (crossing 83.4)
+latency                13 alone, 13 interleaved              13 alone, 13 interleaved
+four contexts          99.2, passes                          99.2, passes
+mutants                28 of 30, control 20 of 20            28 of 30, control 20 of 20
+coverage               99.6% lines, 99.4% branches           99.6% lines, 99.4% branches
+setup at SS            +16.1 ps                              +16.1 ps
+hold, SS / FF          +29.9 / +6.5 ps (5 ps)                +29.6 / +4.6 ps (10 ps)
+data transition        97.7 ps (limit 120)                   88.7 ps (limit 90)
+IR drop VDD / VSS      0.99% / 1.05% (estimate)              0.99% / 1.05% (estimate)
+die, cells             77,844 um2; 59,126 synthesized,       same outline; 87,580 placed
+                       87,574 placed
+not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
+                       record (written by this run)
+=====================  ====================================  ====================================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 888 s
+    PASS  mutants      2 of 2 items passed, 1506 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    PASS  bench        16 of 16 items passed, 755 s
+    PASS  mutants      2 of 2 items passed, 1429 s
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The project's own checks in the same run pass with release-9's figures: A0's make check-clocks (clk
+309.7 ps insertion, 39.5 ps skew, 49.9 ps worst slew at SS with sign-off's parasitics; clk_ctrl 248.2
+ps, 4.5 ps, 40.8 ps), check-vt, check-scan (16 chains, 16,115 flops), the four-state reset check and
+the reset runs from eight random start states (24 runs), and B0's check-b0-limits, check-eco (6 added,
+4 moved, 13 resized, 0.01% of A0's 87,593 instances; hold buffers 2.68%; 16,119 flops, macros, supply
+shapes and clock tree unchanged), check-clocks, check-vt and check-scan. ``make check-floorplan`` on
+the same build passes (aspect 1.600, 48.05% at the floorplan, 51.8% placed).
+
+No run used ``--release``, which fails on the open goal. The revised ingress that would address it is
+not built (Bonito-AMU Ingress Revision, Ingress revision probes record).
+
+Release-9
+---------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 860330b with an empty build
+folder (run release-9) built and judged both revisions. It started at 12:16 and ended at 13:46 (90
 minutes, with a CI run beside it for the first 19), and recorded the figures of both sign-off runs in
-runs/signoff.csv, which came out equal to release-8's in every figure. The RTL, constraints and flow are
-those of release-8, and both DEFs equal release-8's byte for byte. The bench adds the latency run's
+runs/signoff.csv, which came out equal to release-8's in every figure. The RTL, constraints and flow
+are those of release-8, and both DEFs equal release-8's byte for byte. The bench adds the latency run's
 check of a beat waiting behind a beat of two steps with writes of earlier beats still inside ingress
 (Bonito-AMU Specification, Ingress pacing and Verification), 672 cases of which 528 are held to the
 third edge by the exception, so the run checks 960 waiting beats, all passing. The committed hand-off

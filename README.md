@@ -19,12 +19,11 @@ B0 is A0's routed layout with the hold and transition ECO of the B0 stepping, ma
 rebuild from the repository, and `make signoff` builds and judges both.
 
 The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-860330b with an empty build folder (run release-9, 90 minutes), recorded in runs/signoff.csv, unless the
-run column names another. Release-9 rebuilt the layouts of release-5, release-7 and release-8 byte for
-byte and gave the same figures, with the latency run's new check of a beat waiting behind a beat of
-two steps. Neither revision is signed off: each
-sign-off run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass, its frozen check included), open
-only on the crossing rate goal of signoff/pending.
+d299f1f with an empty build folder (run release-10, 99 minutes), recorded in runs/signoff.csv, unless the
+run column names another. Release-10 rebuilt the layouts of release-9 byte for byte and gave the same
+figures, with the latency rule of two bounds in the bench. Neither revision is signed off: each sign-off
+run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass, its frozen check included), open only on the
+crossing rate goal of signoff/pending.
 
 Closed in this release: the clock-net transition on sign-off's parasitics (a repeater on the clock
 trunk, runs/clock_slew.rst), the setup miss at the ingress port and the transition miss left by detailed
@@ -46,6 +45,15 @@ The specification now states the pacing's one exception for a beat waiting on th
 pacing), and the latency run checks it at the exact edge in 240 further cases, so the weakness that no
 bench run checked a waiting beat in a longer chain is closed (release-8). Behind a beat of two steps the
 latency run checks the same exception in 672 more cases, 528 of them held to the third edge (release-9).
+The latency rule now follows the requirements: 13 cycles for a message whose context is alone in
+ingress and 15 among interleaved contexts (Bonito-AMU Specification, Pipeline and latency, design
+review row L1). The bench judges contention at the ports and checks every message of the latency run
+and of every run segment with a free dispatch side against its bound, and it prints
+`contended_latency_cycles` beside the locked figure (13 and 13). The latency run also checks the
+pacing's exception behind a beat of two steps while the finder stands still on a full descriptor FIFO
+(400 cases, 240 at the exact edge), so that listed weakness is closed (release-10). The reset pins now
+fall just after time zero in the bench, since 5 of 40 random start states had left the synchronizers
+without a clearing edge and failed the control port's reset check.
 
 Open item (signoff/pending, both revisions):
 
@@ -89,7 +97,7 @@ Weaknesses found and listed:
 | static IR drop per rail, feed points every 50 um on M9 | <= 2% | VDD 0.99%, VSS 1.05% (estimate) | VDD 0.99%, VSS 1.05% (estimate) | sign-off ir |
 | signal routing | up to M7 | up to M7, 0 router violations, DRC and LVS pass | up to M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | die area (locked goal) | 74,000 to 80,000 um2 | 352.89 x 220.59 um = 77,844 um2 | same outline | sign-off goals |
-| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-9 build, and CI on the final commit), sign-off placement |
+| outline | 1.6:1, 48% at the floorplan | aspect 1.600, 48.05% at the floorplan, 51.8% placed | same outline | make check-floorplan (release-10 build, and CI on the final commit), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 83.4 (open) | 83.4 (open) | bench workload |
