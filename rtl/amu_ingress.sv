@@ -63,87 +63,35 @@ module amu_ingress #(
     reset <= core_reset;
   end
 
-  // input register
-  localparam int INFO_BITS = 21;
-
-  logic                 main_valid;
+  // beat buffer
+  logic         main_valid;
   logic [255:0] main_data;
   logic [31:0]  main_keep;
   logic [1:0]   main_tid;
   logic         main_last;
   logic         main_take;
   logic [3:0]   main_take_copy;
-  logic         main_new;
-  logic [INFO_BITS-1:0] main_info;
-  logic         extra_valid;
-  logic [INFO_BITS-1:0] ing_info;
-  logic         allow;
 
-  amu_ingress_skid #(
-    .INFO_BITS (INFO_BITS)
-  ) u_skid (
-    .clk         (clk),
-    .rst_core_n  (rst_core_n),
-    .reset       (reset),
-    .core_reset  (core_reset),
-    .table_ready (table_ready),
-    .order_ready (order_ready),
-    .ing_tdata   (ing_tdata),
-    .ing_tkeep   (ing_tkeep),
-    .ing_tid     (ing_tid),
-    .ing_tlast   (ing_tlast),
-    .ing_tvalid  (ing_tvalid),
-    .ing_tready  (ing_tready),
-    .ing_info    (ing_info),
-    .allow       (allow),
-    .main_valid  (main_valid),
-    .main_data   (main_data),
-    .main_keep   (main_keep),
-    .main_tid    (main_tid),
-    .main_last   (main_last),
-    .main_info   (main_info),
-    .main_new    (main_new),
-    .main_take   (main_take),
-    .main_take_copy (main_take_copy),
-    .extra_valid (extra_valid)
-  );
-
-  // acceptance pacing
-  logic [224:0] main_ends;
-  logic         finder_take;
-  logic         finder_done;
-  logic [1:0]   finder_items;
-  logic [1:0]   finder_pending;
-
-  amu_ingress_pace #(
-    .INFO_BITS (INFO_BITS)
-  ) u_pace (
+  amu_ingress_buffer u_buffer (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
     .reset          (reset),
-    .accept         (ing_tvalid & ing_tready),
-    .waiting        (ing_tvalid & ~ing_tready),
+    .core_reset     (core_reset),
+    .table_ready    (table_ready),
+    .order_ready    (order_ready),
     .ing_tdata      (ing_tdata),
     .ing_tkeep      (ing_tkeep),
     .ing_tid        (ing_tid),
     .ing_tlast      (ing_tlast),
-    .ing_info       (ing_info),
+    .ing_tvalid     (ing_tvalid),
+    .ing_tready     (ing_tready),
     .main_valid     (main_valid),
-    .main_new       (main_new),
     .main_data      (main_data),
     .main_keep      (main_keep),
     .main_tid       (main_tid),
     .main_last      (main_last),
-    .main_info      (main_info),
-    .main_end       (main_ends),
-    .extra_valid    (extra_valid),
     .main_take      (main_take),
-    .take           (finder_take),
-    .step_done      (finder_done),
-    .step_items     (finder_items),
-    .pending0_valid (finder_pending[0]),
-    .pending1_valid (finder_pending[1]),
-    .allow          (allow)
+    .main_take_copy (main_take_copy)
   );
 
   // header finder and rotators
@@ -164,7 +112,7 @@ module amu_ingress #(
   logic         op_write_last;
   logic         op_write_new;
   logic         op_write_orphan;
-  logic         op_write_old;
+  logic [1:0]   op_write_age;
   logic [1:0]   op_write_context;
   logic [8:0]   op_write_source;
   logic [255:0] op_write_data;
@@ -181,11 +129,6 @@ module amu_ingress #(
     .main_last            (main_last),
     .main_take            (main_take),
     .main_take_copy       (main_take_copy),
-    .main_ends            (main_ends),
-    .finder_take          (finder_take),
-    .finder_done          (finder_done),
-    .finder_items         (finder_items),
-    .finder_pending       (finder_pending),
 
     .lookup_hold          (lookup_hold),
     .lookup_valid         (lookup_valid),
@@ -207,7 +150,7 @@ module amu_ingress #(
     .op_write_last        (op_write_last),
     .op_write_new         (op_write_new),
     .op_write_orphan      (op_write_orphan),
-    .op_write_old         (op_write_old),
+    .op_write_age         (op_write_age),
     .op_write_context     (op_write_context),
     .op_write_source      (op_write_source),
     .op_write_data        (op_write_data)
@@ -236,7 +179,7 @@ module amu_ingress #(
     .op_write_last        (op_write_last),
     .op_write_new         (op_write_new),
     .op_write_orphan      (op_write_orphan),
-    .op_write_old         (op_write_old),
+    .op_write_age         (op_write_age),
     .op_write_context     (op_write_context),
     .op_write_source      (op_write_source),
     .op_write_data        (op_write_data),

@@ -21,7 +21,7 @@ module amu_ingress_alloc #(
   input  logic                    op_write_last,
   input  logic                    op_write_new,
   input  logic                    op_write_orphan,
-  input  logic                    op_write_old,
+  input  logic [1:0]              op_write_age,
   input  logic [1:0]              op_write_context,
   input  logic [8:0]              op_write_source,
   input  logic [255:0]            op_write_data,
@@ -80,7 +80,7 @@ module amu_ingress_alloc #(
     logic         write_last;
     logic         write_new;
     logic         write_orphan;
-    logic         write_old;
+    logic [1:0]   write_age;
     logic [1:0]   write_context;
     logic [8:0]   write_source;
     logic [255:0] write_data;
@@ -102,7 +102,7 @@ module amu_ingress_alloc #(
   assign incoming.write_last        = op_write_last;
   assign incoming.write_new         = op_write_new;
   assign incoming.write_orphan      = op_write_orphan;
-  assign incoming.write_old         = op_write_old;
+  assign incoming.write_age         = op_write_age;
   assign incoming.write_context     = op_write_context;
   assign incoming.write_source      = op_write_source;
   assign incoming.write_data        = op_write_data;
@@ -182,17 +182,20 @@ module amu_ingress_alloc #(
   logic [7:0]  message_handler   [0:3];
   logic [7:0]  message_length    [0:3];
 
-  // state of each context's message before its last header, for writes that header passed
-  logic [3:0]  older_alloc;
-  logic [3:0]  older_dropped;
-  logic [3:0]  older_queue       [0:3];
-  logic [3:0]  older_slot        [0:3];
-  logic [3:0]  older_start;
-  logic [2:0]  older_beat        [0:3];
-  logic [3:0]  older_core        [0:3];
-  logic [22:0] older_addr        [0:3];
-  logic [7:0]  older_handler     [0:3];
-  logic [7:0]  older_length      [0:3];
+  // states of each context's messages before its last header, newest first, for writes that those
+  // headers passed
+  localparam int OLDER = 3;
+
+  logic [3:0]  older_alloc   [0:OLDER-1];
+  logic [3:0]  older_dropped [0:OLDER-1];
+  logic [3:0]  older_queue   [0:OLDER-1][0:3];
+  logic [3:0]  older_slot    [0:OLDER-1][0:3];
+  logic [3:0]  older_start   [0:OLDER-1];
+  logic [2:0]  older_beat    [0:OLDER-1][0:3];
+  logic [3:0]  older_core    [0:OLDER-1][0:3];
+  logic [22:0] older_addr    [0:OLDER-1][0:3];
+  logic [7:0]  older_handler [0:OLDER-1][0:3];
+  logic [7:0]  older_length  [0:OLDER-1][0:3];
 
   logic        item_alloc;
   logic        item_dropped;
@@ -205,10 +208,36 @@ module amu_ingress_alloc #(
   logic [7:0]  item_handler;
   logic [7:0]  item_length;
   logic [1:0]  item_context;
+  logic [1:0]  item_age;
 
   assign item_context = head.write_context;
+  assign item_age     = head.write_age;
 
   always_comb begin
+    item_alloc   = message_alloc[item_context];
+    item_dropped = message_dropped[item_context];
+    item_queue   = message_queue[item_context];
+    item_slot    = message_slot[item_context];
+    item_start   = message_start[item_context];
+    item_beat    = message_beat[item_context];
+    item_core    = message_core[item_context];
+    item_addr    = message_addr[item_context];
+    item_handler = message_handler[item_context];
+    item_length  = message_length[item_context];
+    for (int k = 0; k < OLDER; k++) begin
+      if (item_age == 2'(k + 1)) begin
+        item_alloc   = older_alloc[k][item_context];
+        item_dropped = older_dropped[k][item_context];
+        item_queue   = older_queue[k][item_context];
+        item_slot    = older_slot[k][item_context];
+        item_start   = older_start[k][item_context];
+        item_beat    = older_beat[k][item_context];
+        item_core    = older_core[k][item_context];
+        item_addr    = older_addr[k][item_context];
+        item_handler = older_handler[k][item_context];
+        item_length  = older_length[k][item_context];
+      end
+    end
     if (head.write_new) begin
       item_alloc   = header_alloc;
       item_dropped = ~entry_ok;
@@ -220,28 +249,6 @@ module amu_ingress_alloc #(
       item_addr    = entry[22:0];
       item_handler = head.header_handler;
       item_length  = head.header_length;
-    end else if (head.write_old) begin
-      item_alloc   = older_alloc[item_context];
-      item_dropped = older_dropped[item_context];
-      item_queue   = older_queue[item_context];
-      item_slot    = older_slot[item_context];
-      item_start   = older_start[item_context];
-      item_beat    = older_beat[item_context];
-      item_core    = older_core[item_context];
-      item_addr    = older_addr[item_context];
-      item_handler = older_handler[item_context];
-      item_length  = older_length[item_context];
-    end else begin
-      item_alloc   = message_alloc[item_context];
-      item_dropped = message_dropped[item_context];
-      item_queue   = message_queue[item_context];
-      item_slot    = message_slot[item_context];
-      item_start   = message_start[item_context];
-      item_beat    = message_beat[item_context];
-      item_core    = message_core[item_context];
-      item_addr    = message_addr[item_context];
-      item_handler = message_handler[item_context];
-      item_length  = message_length[item_context];
     end
   end
 
@@ -354,50 +361,68 @@ module amu_ingress_alloc #(
     end
   end
 
-  // a last write of the old message can share its operation with the next header of its context
-  logic header_replaces_write;
+  // A header shifts its context's states down by one, and the write that shares its operation was aged
+  // before the shift, so its beat count lands one state further down.
+  logic header_shift;
+  logic write_beat;
+  logic write_shifted;
+  logic [2:0] write_beat_next;
 
-  assign header_replaces_write = head.header_valid & head.header_lookup & ~head.write_new & (head.header_context == item_context);
+  assign header_shift    = proceed & head.header_valid & head.header_lookup;
+  assign write_beat      = write_data_now & ~head.write_new;
+  assign write_shifted   = header_shift & (head.header_context == item_context);
+  assign write_beat_next = item_beat + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (proceed & head.header_valid & head.header_lookup) begin
+    if (header_shift) begin
       message_beat[head.header_context] <= '0;
     end
-    if (write_data_now & ~head.write_old & ~header_replaces_write) begin
-      message_beat[item_context] <= item_beat + 3'd1;
+    if (write_data_now & (head.write_new | (~write_shifted & (item_age == 2'd0)))) begin
+      message_beat[item_context] <= write_beat_next;
     end
   end
-
-  // older state, shifted by every looked-up header
-  logic header_shift;
-  logic write_current;
-
-  assign header_shift  = proceed & head.header_valid & head.header_lookup;
-  assign write_current = write_data_now & ~head.write_new & ~head.write_old & (item_context == head.header_context);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      older_alloc   <= '0;
-      older_dropped <= '0;
+      for (int k = 0; k < OLDER; k++) begin
+        older_alloc[k]   <= '0;
+        older_dropped[k] <= '0;
+      end
     end else if (header_shift) begin
-      older_alloc[head.header_context]   <= message_alloc[head.header_context];
-      older_dropped[head.header_context] <= message_dropped[head.header_context];
+      older_alloc[0][head.header_context]   <= message_alloc[head.header_context];
+      older_dropped[0][head.header_context] <= message_dropped[head.header_context];
+      for (int k = 1; k < OLDER; k++) begin
+        older_alloc[k][head.header_context]   <= older_alloc[k-1][head.header_context];
+        older_dropped[k][head.header_context] <= older_dropped[k-1][head.header_context];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_data_now & head.write_old) begin
-      older_beat[item_context] <= item_beat + 3'd1;
-    end
     if (header_shift) begin
-      older_queue[head.header_context]   <= message_queue[head.header_context];
-      older_slot[head.header_context]    <= message_slot[head.header_context];
-      older_start[head.header_context]   <= message_start[head.header_context];
-      older_beat[head.header_context]    <= write_current ? item_beat + 3'd1 : message_beat[head.header_context];
-      older_core[head.header_context]    <= message_core[head.header_context];
-      older_addr[head.header_context]    <= message_addr[head.header_context];
-      older_handler[head.header_context] <= message_handler[head.header_context];
-      older_length[head.header_context]  <= message_length[head.header_context];
+      older_queue[0][head.header_context]   <= message_queue[head.header_context];
+      older_slot[0][head.header_context]    <= message_slot[head.header_context];
+      older_start[0][head.header_context]   <= message_start[head.header_context];
+      older_beat[0][head.header_context]    <= message_beat[head.header_context];
+      older_core[0][head.header_context]    <= message_core[head.header_context];
+      older_addr[0][head.header_context]    <= message_addr[head.header_context];
+      older_handler[0][head.header_context] <= message_handler[head.header_context];
+      older_length[0][head.header_context]  <= message_length[head.header_context];
+      for (int k = 1; k < OLDER; k++) begin
+        older_queue[k][head.header_context]   <= older_queue[k-1][head.header_context];
+        older_slot[k][head.header_context]    <= older_slot[k-1][head.header_context];
+        older_start[k][head.header_context]   <= older_start[k-1][head.header_context];
+        older_beat[k][head.header_context]    <= older_beat[k-1][head.header_context];
+        older_core[k][head.header_context]    <= older_core[k-1][head.header_context];
+        older_addr[k][head.header_context]    <= older_addr[k-1][head.header_context];
+        older_handler[k][head.header_context] <= older_handler[k-1][head.header_context];
+        older_length[k][head.header_context]  <= older_length[k-1][head.header_context];
+      end
+    end
+    for (int k = 0; k < OLDER; k++) begin
+      if (write_beat & (write_shifted ? (item_age == 2'(k)) : (item_age == 2'(k + 1)))) begin
+        older_beat[k][item_context] <= write_beat_next;
+      end
     end
   end
 

@@ -11,12 +11,6 @@ module amu_ingress_finder (
   input  logic         main_last,
   output logic         main_take,
   output logic [3:0]   main_take_copy,
-  output logic [224:0] main_ends,
-
-  output logic         finder_take,
-  output logic         finder_done,
-  output logic [1:0]   finder_items,
-  output logic [1:0]   finder_pending,
 
   input  logic         lookup_hold,
   output logic         lookup_valid,
@@ -39,7 +33,7 @@ module amu_ingress_finder (
   output logic         op_write_last,
   output logic         op_write_new,
   output logic         op_write_orphan,
-  output logic         op_write_old,
+  output logic [1:0]   op_write_age,
   output logic [1:0]   op_write_context,
   output logic [8:0]   op_write_source,
   output logic [255:0] op_write_data
@@ -82,7 +76,6 @@ module amu_ingress_finder (
     assign main_end[p]        = {1'b0, main_data[8*p+8 +: 8]} + 9'(p + 8);
     assign main_length_bad[p] = main_data[8*p+8 +: 8] > 8'd248;
     assign main_source_bad[p] = |main_data[8*p+25 +: 7];
-    assign main_ends[9*p +: 9] = main_end[p];
   end
 
   always_comb begin
@@ -523,23 +516,19 @@ module amu_ingress_finder (
   assign item1_source   = open1_valid ? open_source : header_source;
   assign item1_data     = open1_valid ? rotate_cont : rotate_head;
 
-  // writes waiting for an operation slot
-  logic         pending0_valid;
-  logic         pending0_truncate;
-  logic         pending0_last;
-  logic         pending0_orphan;
-  logic         pending0_old;
-  logic [1:0]   pending0_context;
-  logic [8:0]   pending0_source;
-  logic [255:0] pending0_data;
-  logic         pending1_valid;
-  logic         pending1_truncate;
-  logic         pending1_last;
-  logic         pending1_orphan;
-  logic         pending1_old;
-  logic [1:0]   pending1_context;
-  logic [8:0]   pending1_source;
-  logic [255:0] pending1_data;
+  // writes waiting for an operation slot, oldest first, each with the number of its context's headers
+  // that passed it
+  localparam int         ENTRIES      = 4;
+  localparam logic [1:0] OLDER_STATES = 2'd3;
+
+  logic [ENTRIES:0] pending_valid;
+  logic             pending_truncate [0:ENTRIES-1];
+  logic             pending_last     [0:ENTRIES-1];
+  logic             pending_orphan   [0:ENTRIES-1];
+  logic [1:0]       pending_age      [0:ENTRIES-1];
+  logic [1:0]       pending_context  [0:ENTRIES-1];
+  logic [8:0]       pending_source   [0:ENTRIES-1];
+  logic [255:0]     pending_data     [0:ENTRIES-1];
 
   // conditions for taking the step
   logic need_op;
@@ -549,16 +538,24 @@ module amu_ingress_finder (
   logic take;
   logic drain;
 
-  assign need_op      = found_valid | item0_valid | pending0_valid;
-  assign capacity_ok  = ~(pending1_valid & item1_valid);
+  assign need_op     = found_valid | item0_valid | pending_valid[0];
+  assign capacity_ok = ~(pending_valid[ENTRIES-1] & item1_valid);
 
-  // A header may pass waiting writes of its own context, which then use the state allocation keeps
-  // of the message before it. A context has only that one older state, so a write that already
-  // passed one header holds back the next header of its context.
-  assign old_ok = ~found_lookup | ~(pending1_valid & pending1_old & (pending1_context == beat_context));
+  // A header may pass waiting writes of its own context, which then use the older states that allocation
+  // keeps of the messages before it. A write that has passed as many headers as there are older states
+  // holds back the next header of its context. The oldest entry leaves with the header and needs none.
+  logic [ENTRIES-1:0] pending_mine;
+  logic [ENTRIES-1:0] pending_oldest;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_mine
+    assign pending_mine[k]   = pending_valid[k] & ~pending_orphan[k] & (pending_context[k] == beat_context);
+    assign pending_oldest[k] = pending_mine[k] & (pending_age[k] == OLDER_STATES);
+  end
+
+  assign old_ok = ~found_lookup | ~(|pending_oldest[ENTRIES-1:1]);
 
   assign take  = beat_valid & (~need_op | op_room) & ~(found_lookup & lookup_hold) & capacity_ok & old_ok;
-  assign drain = ~take & pending0_valid & op_room;
+  assign drain = ~take & pending_valid[0] & op_room;
 
   assign header_passes = take & found_lookup;
 
@@ -573,13 +570,8 @@ module amu_ingress_finder (
   assign main_take_group = {8{main_valid}} & (~beat_valid_copy | {8{take_done}});
   assign main_take_copy  = {main_take_group[7], main_take_group[5:3]};
 
-  assign finder_take      = take;
-  assign finder_done      = step_done;
-  assign finder_items     = {item1_valid, item0_valid};
-  assign finder_pending   = {pending1_valid, pending0_valid};
-
   // operation to the allocation stage
-  assign op_candidate         = beat_valid | pending0_valid;
+  assign op_candidate         = beat_valid | pending_valid[0];
   assign op_push              = (take & need_op) | drain;
   assign op_header_valid      = take & beat_valid & found_valid;
   assign op_header_lookup     = found_lookup;
@@ -590,15 +582,15 @@ module amu_ingress_finder (
   assign op_header_handler    = found_handler;
   assign op_header_length     = found_length;
   assign op_header_beats_odd  = 1'((9'(found_length) + 9'd39) >> 5);
-  assign op_write_valid       = pending0_valid | item0_valid;
-  assign op_write_truncate    = pending0_valid ? pending0_truncate : item0_truncate;
-  assign op_write_last        = pending0_valid ? pending0_last : item0_last;
-  assign op_write_new         = ~pending0_valid & item0_new;
-  assign op_write_orphan      = pending0_valid ? pending0_orphan : item0_orphan;
-  assign op_write_old         = pending0_valid & pending0_old;
-  assign op_write_context     = pending0_valid ? pending0_context : beat_context;
-  assign op_write_source      = pending0_valid ? pending0_source : item0_source;
-  assign op_write_data        = pending0_valid ? pending0_data : item0_data;
+  assign op_write_valid       = pending_valid[0] | item0_valid;
+  assign op_write_truncate    = pending_valid[0] ? pending_truncate[0] : item0_truncate;
+  assign op_write_last        = pending_valid[0] ? pending_last[0] : item0_last;
+  assign op_write_new         = ~pending_valid[0] & item0_new;
+  assign op_write_orphan      = pending_valid[0] ? pending_orphan[0] : item0_orphan;
+  assign op_write_age         = pending_valid[0] ? pending_age[0] : 2'd0;
+  assign op_write_context     = pending_valid[0] ? pending_context[0] : beat_context;
+  assign op_write_source      = pending_valid[0] ? pending_source[0] : item0_source;
+  assign op_write_data        = pending_valid[0] ? pending_data[0] : item0_data;
 
   // the table is read whenever a header may be found, since a read has no effect
   assign lookup_valid   = beat_valid & ~lookup_hold;
@@ -763,75 +755,92 @@ module amu_ingress_finder (
   end
 
   // pending writes
+  // Entry k takes the entry above it, else the step's first or second write, chosen by the registered
+  // valid bits alone, so the late step decision is only a load enable.
+  logic [ENTRIES-1:0] pending_valid_next;
+
+  assign pending_valid[ENTRIES] = 1'b0;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_pending
+    logic below;
+
+    if (k == 0) begin : g_first
+      assign below = 1'b1;
+    end else begin : g_rest
+      assign below = pending_valid[k-1];
+    end
+
+    always_comb begin
+      if (take) begin
+        pending_valid_next[k] = pending_valid[k+1] | (pending_valid[k] & item0_valid)
+                              | (below & ~pending_valid[k] & item1_valid);
+      end else if (drain) begin
+        pending_valid_next[k] = pending_valid[k+1];
+      end else begin
+        pending_valid_next[k] = pending_valid[k];
+      end
+    end
+
+    if (k < ENTRIES - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (take | drain) begin
+          if (pending_valid[k+1]) begin
+            pending_truncate[k] <= pending_truncate[k+1];
+            pending_last[k]     <= pending_last[k+1];
+            pending_orphan[k]   <= pending_orphan[k+1];
+            pending_age[k]      <= pending_age[k+1] + 2'(header_passes & pending_mine[k+1]);
+            pending_context[k]  <= pending_context[k+1];
+            pending_source[k]   <= pending_source[k+1];
+            pending_data[k]     <= pending_data[k+1];
+          end else if (pending_valid[k]) begin
+            pending_truncate[k] <= item0_truncate;
+            pending_last[k]     <= item0_last;
+            pending_orphan[k]   <= item0_orphan;
+            pending_age[k]      <= 2'(header_passes & item0_old);
+            pending_context[k]  <= beat_context;
+            pending_source[k]   <= item0_source;
+            pending_data[k]     <= item0_data;
+          end else begin
+            pending_truncate[k] <= item1_truncate;
+            pending_last[k]     <= item1_last;
+            pending_orphan[k]   <= item1_orphan;
+            pending_age[k]      <= 2'd0;
+            pending_context[k]  <= beat_context;
+            pending_source[k]   <= item1_source;
+            pending_data[k]     <= item1_data;
+          end
+        end
+      end
+    end else begin : g_top
+      always_ff @(posedge clk) begin
+        if (take | drain) begin
+          if (pending_valid[k]) begin
+            pending_truncate[k] <= item0_truncate;
+            pending_last[k]     <= item0_last;
+            pending_orphan[k]   <= item0_orphan;
+            pending_age[k]      <= 2'(header_passes & item0_old);
+            pending_context[k]  <= beat_context;
+            pending_source[k]   <= item0_source;
+            pending_data[k]     <= item0_data;
+          end else begin
+            pending_truncate[k] <= item1_truncate;
+            pending_last[k]     <= item1_last;
+            pending_orphan[k]   <= item1_orphan;
+            pending_age[k]      <= 2'd0;
+            pending_context[k]  <= beat_context;
+            pending_source[k]   <= item1_source;
+            pending_data[k]     <= item1_data;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending0_valid <= 1'b0;
-      pending1_valid <= 1'b0;
-    end else if (take & pending1_valid) begin
-      pending0_valid <= 1'b1;
-      pending1_valid <= item0_valid;
-    end else if (take & pending0_valid) begin
-      pending0_valid <= item0_valid;
-      pending1_valid <= item1_valid;
-    end else if (take) begin
-      pending0_valid <= item1_valid;
-      pending1_valid <= 1'b0;
-    end else if (drain) begin
-      pending0_valid <= pending1_valid;
-      pending1_valid <= 1'b0;
-    end
-  end
-
-  // the selects use only the valid bits, so the late step decision is a load enable
-  always_ff @(posedge clk) begin
-    if (take | drain) begin
-      if (pending1_valid) begin
-        pending0_truncate <= pending1_truncate;
-        pending0_last     <= pending1_last;
-        pending0_orphan   <= pending1_orphan;
-        pending0_old      <= pending1_old | (header_passes & (pending1_context == beat_context) & ~pending1_orphan);
-        pending0_context  <= pending1_context;
-        pending0_source   <= pending1_source;
-        pending0_data     <= pending1_data;
-      end else if (pending0_valid) begin
-        pending0_truncate <= item0_truncate;
-        pending0_last     <= item0_last;
-        pending0_orphan   <= item0_orphan;
-        pending0_old      <= header_passes & item0_old;
-        pending0_context  <= beat_context;
-        pending0_source   <= item0_source;
-        pending0_data     <= item0_data;
-      end else begin
-        pending0_truncate <= item1_truncate;
-        pending0_last     <= item1_last;
-        pending0_orphan   <= item1_orphan;
-        pending0_old      <= 1'b0;
-        pending0_context  <= beat_context;
-        pending0_source   <= item1_source;
-        pending0_data     <= item1_data;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take & pending0_valid) begin
-      if (pending1_valid) begin
-        pending1_truncate <= item0_truncate;
-        pending1_last     <= item0_last;
-        pending1_orphan   <= item0_orphan;
-        pending1_old      <= header_passes & item0_old;
-        pending1_context  <= beat_context;
-        pending1_source   <= item0_source;
-        pending1_data     <= item0_data;
-      end else begin
-        pending1_truncate <= item1_truncate;
-        pending1_last     <= item1_last;
-        pending1_orphan   <= item1_orphan;
-        pending1_old      <= 1'b0;
-        pending1_context  <= beat_context;
-        pending1_source   <= item1_source;
-        pending1_data     <= item1_data;
-      end
+      pending_valid[ENTRIES-1:0] <= '0;
+    end else begin
+      pending_valid[ENTRIES-1:0] <= pending_valid_next;
     end
   end
 
@@ -843,7 +852,7 @@ module amu_ingress_finder (
   a_single_old_item: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (beat_valid & found_lookup) |-> ~(item1_valid & item1_old));
   a_pending_order: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
-    pending1_valid |-> pending0_valid);
+    &(~pending_valid[ENTRIES-1:1] | pending_valid[ENTRIES-2:0]));
   a_header_position: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
     (beat_valid & run_header & (header_kind == KIND_HEADER)) |-> (header_position <= 5'd24));
 

@@ -9,12 +9,11 @@ rtl/amu_ctrl_slave.sv
 rtl/amu_ctrl_core.sv
 rtl/amu_ctrl.sv
 rtl/amu_htable.sv
-rtl/amu_ingress_skid.sv
+rtl/amu_ingress_buffer.sv
 rtl/amu_ingress_residue.sv
 rtl/amu_ingress_finder.sv
 rtl/amu_ingress_rotator.sv
 rtl/amu_ingress_alloc.sv
-rtl/amu_ingress_pace.sv
 rtl/amu_ingress.sv
 rtl/amu_order.sv
 rtl/amu_queue_slots.sv
