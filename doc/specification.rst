@@ -31,8 +31,9 @@ Units
      - clk, clk_ctrl
    * - Ingress
      - ``amu_ingress``
-     - Input skid buffer and acceptance pacing, four batch contexts with byte residue, header
-       finder, 32-byte byte rotator, slot allocation requests, bank write requests
+     - Beat buffer (input register and a ring of four beats), four batch contexts with byte
+       residue, header finder, 32-byte byte rotator, four pending write entries, slot
+       allocation requests with three older message states a context, bank write requests
      - clk
    * - Handler table
      - ``amu_htable``
@@ -83,13 +84,11 @@ Operation
 A header is found in cycle 2 after its beat is accepted. The handler table is read in the same
 cycle, and in cycle 3 the entry selects the queue and core. A slot of that queue is reserved
 in cycle 3 (allocation). When no slot is free, the header waits in allocation, which holds it and
-one operation more, and the finder then stands still. The pacing counts the finder's steps as still
-to come, so ``ing_tready`` falls once the beats accepted meanwhile fill the limit, which stalls all
-four contexts. The message's last write reserves an entry of the queue's descriptor FIFO (commit),
-and it waits in the same way while the FIFO has no free entry. ``ing_tready`` is also
-paced so that no beat waits behind the headers of earlier beats (see Ingress pacing below). The
-arguments are rotated into slot alignment and written beat by beat into the queue's banks
-through the write buffer.
+one operation more, and the finder then stands still. The beat buffer in front of the finder then
+fills, and ``ing_tready`` falls when it has no room left, which stalls all four contexts. The
+message's last write reserves an entry of the queue's descriptor FIFO (commit), and it waits in the
+same way while the FIFO has no free entry. The arguments are rotated into slot alignment and
+written beat by beat into the queue's banks through the write buffer.
 
 A message completes in the cycle in which its last byte leaves the rotator. Completion starts
 the ordering read (O0), the message receives the next sequence number of its source (O1), and
@@ -128,9 +127,8 @@ and its partial data is never read.
 Pipeline and latency
 --------------------
 
-Cycles are counted from the clock edge that accepts a message's last beat into the input
-register (cycle 1). The table is the path of a one-beat message that is alone in its beat and
-meets no contention.
+Cycles are counted from the clock edge that accepts a message's last beat into the beat buffer
+(cycle 1). The table is the path of a one-beat message that is alone in ingress and at dispatch.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +138,7 @@ meets no contention.
      - Front
      - Back
    * - 1
-     - Input register (skid buffer)
+     - Input register, the head of the beat buffer
      -
    * - 2
      - Header found, table read launched, O0 launched, arguments rotated
@@ -166,30 +164,47 @@ meets no contention.
      - Dispatch register loaded, ``dsp_tvalid`` high in cycle 9
 
 The latency is counted from the accepting edge of a message's last ingress beat to the first edge at
-which ``dsp_tvalid`` is high with the message's first beat. Without contention it is at most 13
-cycles. A message meets no contention when its context is the only one with beats in ingress from
-the message's first beat to its last write, and when at dispatch no other message's beat is ahead
-of it, its core has a credit and the host is ready. Every pattern of one context is therefore
-without contention: every length and header offset, headers split over two beats at byte 25 to
-31, four-header beats, two writes in one step, tail beats and batches back to back.
+which ``dsp_tvalid`` is high with the message's first beat. A message meets no contention when, as
+seen at the ports, every earlier message has been dispatched (its last dispatch beat accepted)
+before the edge that accepts the message's first beat, every beat accepted from that edge until the
+message's first dispatch beat is one of its own beats, and its core has a credit and ``dsp_tready``
+is high from its last ingress beat to its first dispatch beat. The latency of such a message is its
+zero-load latency, which is at most 13 cycles whatever its context.
 
-Contexts that interleave their beats contend for the finder, the write stage and the ordering unit. A
-message whose context shares ingress with another context in that time, and which meets no
-contention at dispatch, is bounded at 15 cycles. Waits for a credit, for the host or for another
-queue's beats at dispatch follow Credits and dispatch and are not bounded here. The ingress as built
-holds interleaved messages to 13 cycles as well (Ingress pacing). The Bonito-AMU Ingress Revision
-studies an ingress that would use the two further cycles to reach one message a cycle with four
-contexts in phase, and why it is not built.
+A lone one-beat message reaches dispatch in 9 cycles. A header that crosses a beat boundary is found
+in the first step of the beat that brings its second part, so such a message reaches dispatch 9
+cycles after that beat. A message of several beats is written one slot beat per ingress beat, and
+its last write leaves the finder in the step of its last beat, except when the rotation leaves two
+slot beats in that ingress beat, which takes one more cycle (10 cycles). A message that ends in a
+tail beat takes the tail beat's step (9 cycles), and the first message after a reset is alone like
+any other. Every uncontended kind therefore ends within 10 cycles, and the latency run measures
+each of them.
 
-A lone one-beat message reaches dispatch in 9 cycles. The header finder takes one header per cycle,
-and a beat can hold at most four headers (four messages without arguments), so the fourth message of
-such a beat completes three cycles late and reaches dispatch in 12 cycles. A straddled header is
-found in the first step of the beat that brings its second part, so a message whose header crosses a
-beat boundary reaches dispatch in 9 cycles after that beat when nothing is ahead of it. A few
-patterns that leave one step with two writes just ahead of a beat reach the limit of 13, and the
-latency run (``+test=latency``) contains them, so it measures 13 cycles.
+Every other message is contended: a later header of a beat that holds several, the second write of
+a step, a message of a batch that offers more than one message a cycle, and the messages of
+interleaved contexts. While no credit, host, descriptor FIFO or slot wait is in force and the
+handler table serves no control access, the buffer depths bound a contended one-beat message at 42
+cycles:
 
-With all four messages of that beat in one queue, the four writes are presented in cycles 5 to
+- Ahead of the message's last write, in cycle 1 of its last beat, there are at most the four writes
+  in the pending entries, the rest of the finder's beat, the four beats that the beat buffer holds
+  ahead of the last beat (it holds five), and the writes and steps of the last beat before the
+  message's own write.
+- A beat has at most four steps. Its first step writes at most two slot beats and every later step
+  at most one (Header finder), so a beat costs at most five cycles of writes or of steps without a
+  write.
+- From cycle 2 every cycle lets a write leave the pending entries or takes a step without a write,
+  because the finder stands still only while the entries are full or a header waits for an older
+  state (Write stage), and in both cases a write leaves. Allocation takes one operation a cycle.
+- The last write therefore leaves by cycle 2 + 4 + 5 + 4 x 5 + 4 = 35, 33 cycles after a lone
+  message's, and the message reaches dispatch by cycle 42. One-beat messages complete at most one a
+  cycle and each grant sends one beat, so dispatch adds no cycle.
+
+A message that waits in allocation for a full descriptor FIFO or a slot stops every context behind
+it, so those waits and the waits for a credit or the host have no bound (Bonito-AMU Integration
+Notes, Latency).
+
+With all four messages of a beat in one queue, the four writes are presented in cycles 5 to
 8 on alternating banks and the reads in cycles 6 to 9 on the same alternating banks, so each
 read meets the write of the other bank. The bank write is presented in cycle 5 from stage B so
 that the dispatcher in cycle t learns the write of cycle t + 1 from the write buffer and can
@@ -241,27 +256,29 @@ Three things used to leave a finder cycle without a header. This design removes 
 
 - A straddled header with only its handler byte in the earlier beat (a header at byte 31) has
   its length in byte 0 of the new beat, so the end of the beat's first own header depends on
-  that byte. The input register used to hold such a beat for one cycle to find that end. The
-  port now works it out itself. It forms the end p + 8 + byte[p + 1] of a header at every byte
-  p from 7 to 24 of the beat on the port in parallel, and byte 0 selects one of them (p = byte 0
-  + 7). The beat is costed and passes on like any other.
-- A step that finds a header of context c while a write of c's previous message would have to
-  wait behind an earlier write in the pending entries used to wait, because allocation replaces
-  a context's message state with each header. Allocation now keeps, for each context, the state
-  of the message before its last header as well (queue, slot, start bank, beat, core, handler
-  address, handler and length, allocated and dropped, about 60 bits), and the finder marks each
-  write that waits past its context's next header as old, so that it uses that state.
+  that byte. The input register used to hold such a beat for one cycle so that the pacing could
+  cost it. With no pacing the finder works out that end in the straddled step, and the beat passes
+  like any other.
+- A step that finds a header of context c while a write of an earlier message of c still waits
+  in the pending entries used to wait, because allocation replaces a context's message state with
+  each header. Allocation now keeps, for each context, the states of the three messages before its
+  last header as well (queue, slot, start bank, beat, core, handler address, handler and length,
+  allocated and dropped, about 60 bits each), and each pending write counts the headers of its
+  context that passed it (its age, 0 to 3), so that it uses the state of its own message.
 - A batch's last beat that holds only the end of a message whose header was found earlier (a
   tail beat) takes a finder step with nothing to find. This remains (see Tail beats below).
 
-The headers that shift a context's state into its old state are exactly those that replace it,
-which are the headers that are looked up: every header with a valid length and a valid source,
-including one whose table entry is invalid and whose message is dropped. A header with a bad
-length or a reserved source bit is counted and replaces nothing, and the finder marks no write
-old for it. Writes still leave in the order of their bytes in the stream, so messages complete,
-and take sequence numbers, in stream order. A context has at most one old message. A step that
-would give a context whose old write is still waiting a second one waits, which needs two
-headers of one context while a write of that context waits in the pending entries.
+The headers that shift a context's states down by one are exactly those that replace its message
+state, which are the headers that are looked up: every header with a valid length and a valid
+source, including one whose table entry is invalid and whose message is dropped. A header with a
+bad length or a reserved source bit is counted and replaces nothing, and it ages no write. A write
+that leaves in the same operation as a header of its context uses the state from before the shift,
+so it is not aged. Writes still leave in the order of their bytes in the stream, so messages
+complete, and take sequence numbers, in stream order. A step that finds a looked-up header of
+context c waits while a write of c of age 3 stays in the entries after the write that leaves in
+that cycle, since a fourth older state would be needed. The state that leaves the oldest position
+then belongs to a message with no write left, because every write of a message older than a header
+exists by the step that finds that header.
 
 Write stage
 ~~~~~~~~~~~
@@ -270,23 +287,32 @@ The operation stage takes one header and one write per cycle, and every write of
 most 32 bytes is that message's last, so it is also its completion, of which the ordering unit
 takes one per cycle. A step writes the end of its open message and the whole of a new message
 that fits after it (two writes), the end of its open message alone, a new message alone (one
-write) or nothing, when its header's message crosses into the next beat. The write stage
-therefore needs the writes of one context's steps to alternate between two and none, which they
-do from one context, because a step with two writes always follows one with none. Two pending
-entries take up the difference.
+write) or nothing, when its header's message crosses into the next beat. From one context a step
+with two writes always follows one with none. Four contexts whose batches run in phase bunch the
+steps with two writes together: for 24-byte messages each context carries four messages in three
+beats, with writes of 1 and 0 in the first beat's two steps, 1 in the second beat's step and 2 in
+the third's, so the four steps of the third beats bring eight writes in four cycles.
 
-Four contexts whose batches run in phase bunch the steps with two writes together. For 24-byte
-messages each context carries four messages in three beats, with writes of 1 and 0 in the first
-beat's two steps, 1 in the second beat's step and 2 in the third's. With the four contexts in
-phase, the eight steps of the first beats leave four write cycles with nothing to write, and the
-four steps of the third beats bring eight writes, so with two pending entries two of those steps
-wait one cycle each, and 16 messages take 18 cycles (88.9 per 100). A cycle model of the finder,
-the pending entries and one write per cycle gives 92.9 to 98.6 per 100 for 9 to 15 bytes, 88.3
-to 99.0 for 17 to 31 bytes, and 100 only at 8, 16 and 32 bytes, for four contexts in phase. More
-pending entries do not help, because the writes that wait in them add to their messages'
-latency, and the pacing then holds the port to keep the limit of 13 cycles. Two writes per cycle
-would need the ordering unit to take two completions per cycle and a second path to the banks,
-which this design does not add. This case remains below one message per cycle.
+Four pending write entries take up the difference. They hold writes in stream order, and the
+oldest leaves into the operation stage in every cycle in which allocation has room. The finder
+takes a step only when the entries, after the write that leaves in that cycle, can take the step's
+writes, so with four entries only a step of two writes behind four waiting writes waits. A write
+that waits adds to its message's latency, which only the contended bound limits (Pipeline and
+latency).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - Pending entry (x 4)
+     - 271
+     - Valid, truncated, last, orphan, age (2), context (2), source (9), slot beat (256)
+   * - Older state (x 3 x 4 contexts)
+     - 60
+     - Queue, slot, start bank, beat, core, handler address, handler, length, allocated, dropped
 
 Tail beats
 ~~~~~~~~~~
@@ -381,71 +407,46 @@ The offset of a message in its beat does not change its finder cost. A header at
 is found in a step of its own beat, one at 25 to 31 in the first step of the context's next
 beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
 at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
-one more cycle. From four contexts the write stage adds the waits of the section above, and the
-pacing, which counts the writes ahead, then lowers ``ing_tready`` every other cycle while steps
-with two writes follow each other. The bench's ``crossing_msg_rate_pct`` (``+test=workload``) was
-86.0 at commit d0f72d9 and is 83.4 at commit 0b8b883 over every length from 8 to 32 bytes, both set
-by four contexts.
+one more cycle. From four contexts the pending entries take up the bunched writes (Write stage), so
+the same holds. RATES_PLACEHOLDER
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears every context's state in the finder, the port's tracking of every context
-(open, straddled, bytes to come, rotation and length), the finder's beat, the pending writes and
-the old-message state, so a message or a straddled header cut by it is gone, as is the
-transport's stream state. A batch that ends inside a message, or inside a header, is truncated
-as before.
+A core reset empties the beat buffer and clears every context's state in the finder, the finder's
+beat, the pending writes and the older message states, so a message or a straddled header cut by it
+is gone, as is the transport's stream state. A batch that ends inside a message, or inside a header,
+is truncated as before, and a truncated write that waits in the pending entries frees its slot when
+it leaves.
 
 Timing paths
 ~~~~~~~~~~~~
 
-The design adds two paths, and neither lengthens the finder's step. The first is the port's end
-of a header after a one-byte straddled header. It starts at the ingress inputs, which arrive 400
-ps after the clock edge, so with 30 ps of uncertainty and the setup of the info register it has
-about 550 ps. It is a 9-bit add at each of 18 byte positions in parallel with a decode of byte 0,
-then an 18-way AND-OR and the 4:1 context select into the beat's info register, about 12 levels
-(about 250 ps at SS), beside the port's end of a context's first header, which has the same
-shape. The worst setup path of layout route-2 started at the same inputs (``ing_tdata[147]`` to
-the pacing's length register, +14.6 ps), so the new adders are measured on the synthesized and
-placed netlist with the rest. At commit c45f404 ``make place`` ends its timing repair with a worst
-setup slack of +23.6 ps at SS, on the path from ``ing_tdata`` to ``ing_tready``, and none of the
-new paths is among the worst. On the final layout route-10 the ingress port paths still bind at SS,
-with +16.1 ps into the pacing's rotation register and +17.6 ps into its length register. The second path is
-the old-state select in allocation, one 2:1 select between a context's state and its old state in
-front of the existing message-state select. The finder's take condition gains the old-write rule in
-place of the order rule it replaces, with the same inputs and one registered bit per pending entry. The old-message state adds about 240 flops.
+The port no longer feeds any logic but the beat buffer. ``ing_tdata``, ``ing_tkeep``, ``ing_tid``
+and ``ing_tlast`` go to the input register through a 2:1 select and to the ring entry named by the
+write index, and ``ing_tvalid`` reaches the ring's index and count and the ready register. The
+finder's load remains the late path: a step's end reaches some 1,100 registers of the finder through
+copies of the load enable, and the same enable now also chooses the input register's next beat from
+the ring. The age compare of the pending entries adds one 2-bit compare and an OR of three to the
+step's take condition, and the state select in allocation becomes a 4:1 select in front of the
+message-state select.
 
-Ingress pacing
-~~~~~~~~~~~~~~
+PORT_PATHS_PLACEHOLDER
 
-``ing_tready`` is a register. It is raised for the next beat only when the header-finder steps
-and bank writes already inside ingress end in time for that beat to meet the latency limit, the
-steps within three cycles and the writes within four. A beat costs the finder one cycle per step
-and the write stage one cycle per bank write, and a write never leaves before its step. The beat
-accepted in the same cycle is counted too, with its cost worked out at the port from its bytes
-and its context's state. A beat that waits on the port is the next one accepted, so its own cost
-is used, and its writes must end within six cycles. A beat that may need five write cycles
-lowers the write limit by one while any context could start one. A beat that entered the skid
-buffer during a stall is not costed and holds the next beat back.
+Beat buffer
+~~~~~~~~~~~
 
-One exception holds for a waiting beat. In the first cycle of a beat of two or more steps in the
-input register that does not end its batch, the later steps of that beat are still being worked
-out, so a waiting beat is judged there as an unseen beat would be, with a beat of three or more
-steps counted as six steps and six writes, which admits no beat. The waiting beat's own cost is
-used from the next cycle. This costs rate, never latency.
+The beat buffer holds the input register and a ring of four beats (data, keep, context and last).
+A beat accepted at the port goes to the input register when that is free and the ring is empty,
+and to the ring otherwise, and the input register takes the oldest beat whenever the finder loads
+its own. ``ing_tready`` is a register. It is high in the next cycle only when the buffer, after this
+cycle's acceptance and load, holds at most four beats, no core reset is applied and the clearing
+sweeps of the handler table and the ordering unit have ended. A beat accepted in a cycle with
+``ing_tready`` high therefore always finds room, and no beat is refused or taken twice at the edge at
+which the ready falls. The ready follows neither the pending entries nor a forecast of latency, and
+the port works out no header positions.
 
-A beat whose context holds a one-byte straddled header is costed at the port like any other,
-with the end of its first own header from the port's own computation (Header finder above), and
-it no longer stays a cycle in the input register. Steps that no longer wait for old writes only
-make the count of steps ahead smaller than the count assumed, never larger.
-
-Pacing keeps every message within 13 cycles, those of interleaved contexts included, which is
-stricter than their bound of 15 (Pipeline and latency). From one context a batch of 9-byte messages
-reaches 13, and interleaved contexts reach it with short batches and tail beats. The latency run
-contains these, the two cases that reached 13 while the input register held a beat behind a header
-with one byte in the beat before (a first message of 23 or of 7 argument bytes, then empty
-messages), which now reach at most 12, and headers that straddle two beats at every offset from 25
-to 31 on every context.
+DEPTH_PLACEHOLDER
 
 Banks and throughput
 --------------------

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Cycle model of the revised ingress on the bench's crossing sweep.
+"""Cycle model of the ingress on the bench's crossing sweep.
 
-The rules are those of the Bonito-AMU Ingress Revision: a queue of beats between the port and the
-finder, one finder step a cycle, pending write entries in stream order with one write leaving a cycle,
-tail beats written without a finder step, and a registered ing_tready that admits the next beat only
-when every message of any beat that can come next meets its bound (13 cycles when its context is
-alone in ingress, 15 otherwise, as the Bonito-AMU Specification states). The traffic and the
-measuring window are the bench's: 16 batches of 40 messages, contexts in turn beat by beat, and
-messages whose last byte is accepted per 100 cycles over 500 cycles that start 64 cycles after the
-first of them.
+A beat buffer between the port and the finder, one finder step a cycle, pending write entries in
+stream order with one write leaving a cycle, and older message states a context. By default
+ing_tready is a register that follows only the buffer's room, as built (Bonito-AMU Specification,
+Beat buffer). --tail-free writes tail beats without a finder step, and --pacing admits the next beat
+only when every message of any beat that can come next meets a latency bound, as the Bonito-AMU
+Ingress Revision studied. The traffic and the measuring window are the bench's: 16 batches of 40
+messages, contexts in turn beat by beat, and messages whose last byte is accepted per 100 cycles over
+500 cycles that start 64 cycles after the first of them.
 """
 import argparse
 import copy
@@ -38,7 +38,9 @@ def batch_beats(lengths, messages, tag):
         straddling = [i for i, (start, _) in enumerate(spans) if first <= start < last < start + HEADER]
         ending = open_message is not None and spans[open_message][1] <= last
         steps = []
+        step_headers = []
         for index, header in enumerate(headers):
+            step_headers.append((tag, header))
             writes = []
             if index == 0 and ending:
                 writes.append((tag, open_message))
@@ -48,6 +50,7 @@ def batch_beats(lengths, messages, tag):
         tail = False
         if not headers:
             steps.append([(tag, open_message)] if ending else [])
+            step_headers.append(None)
             tail = ending
         if straddled is not None:
             first_header = -1
@@ -56,7 +59,7 @@ def batch_beats(lengths, messages, tag):
         else:
             first_header = 0
         starts = len([i for i, (start, _) in enumerate(spans) if first <= start < last])
-        beats.append(dict(steps=steps, tail=tail, first_header=first_header, opened=open_message is not None,
+        beats.append(dict(steps=steps, headers=step_headers, tail=tail, first_header=first_header, opened=open_message is not None,
                           starts=starts))
         still_open = [h for h in headers if spans[h][1] > last]
         open_message = still_open[-1] if still_open else (None if ending else open_message)
@@ -106,6 +109,21 @@ class Ingress:
         self.pending = deque()
         self.last_step = {}
 
+    def older_room(self, writes):
+        """A header shifts its context's message state into the older states, which must hold every
+        other message of the context that still has a write waiting behind the one that leaves now."""
+        if not self.options.older:
+            return True
+        header = self.finder.get("headers", [None] * len(self.finder["steps"]))[self.step]
+        if header is None:
+            return True
+        context = self.finder["context"]
+        waiting = [message for message, _ in list(self.pending)[1:]] + list(writes)
+        for index in range(self.skipped):
+            waiting += self.queue[index]["steps"][0]
+        older = {message for message in waiting if message[0][0] == context and message != header}
+        return len(older) <= self.options.older
+
     def contexts_inside(self):
         inside = {beat["context"] for beat in self.queue}
         if self.finder is not None:
@@ -124,7 +142,8 @@ class Ingress:
             writes = self.finder["steps"][self.step]
             skipped_writes = sum(len(self.queue[i]["steps"][0]) for i in range(self.skipped))
             needed = len(self.pending) + len(writes) + skipped_writes
-            if needed <= options.entries + 1 and len(writes) + skipped_writes <= options.entry_writes:
+            if needed <= options.entries + 1 and len(writes) + skipped_writes <= options.entry_writes \
+                    and self.older_room(writes):
                 step_writes = [(message, self.finder["accepted"]) for message in writes]
                 self.step += 1
                 self.last_step[self.finder["context"]] = now
@@ -223,7 +242,7 @@ def measure(lengths, contexts, options):
         now = ingress.cycle
         accepted = False
         room = len(ingress.queue) < options.queue
-        if options.ideal:
+        if options.pacing and options.ideal:
             ready = position < len(stream) and room and meets_bound(ingress, stream[position], now)
         if position < len(stream) and ready and room:
             last = dict(stream[position])
@@ -237,7 +256,9 @@ def measure(lengths, contexts, options):
 
         # ing_tready for the next cycle, judged on the worst beat that the waiting beat's context, or any
         # context after an accepted beat, can send next
-        if not options.ideal and position < len(stream):
+        if not options.pacing:
+            ready = len(ingress.queue) < options.queue
+        elif not options.ideal and position < len(stream):
             unresolved = last if accepted and (options.uncosted or last["starts"] > options.links) else None
             following = []
             if accepted:
@@ -266,15 +287,19 @@ def main():
     parser.add_argument("--alone", type=int, default=13, help="bound of a message whose context is alone")
     parser.add_argument("--interleaved", type=int, default=15, help="bound of a message among interleaved contexts")
     parser.add_argument("--entries", type=int, default=4, help="pending write entries")
-    parser.add_argument("--queue", type=int, default=4, help="beats between the port and the finder")
+    parser.add_argument("--queue", type=int, default=5, help="beats between the port and the finder")
     parser.add_argument("--tails", type=int, default=2, help="tail beats written in one cycle")
     parser.add_argument("--links", type=int, default=2, help="headers the port follows in a beat it accepts")
     parser.add_argument("--entry-writes", type=int, default=2, help="writes into the pending entries in one cycle")
     parser.add_argument("--uncosted", action="store_true",
                         help="count a beat as the worst its context allows in the cycle that accepts it")
-    parser.add_argument("--no-tail-free", dest="tail_free", action="store_false")
-    parser.add_argument("--ideal", action="store_true", help="admit each beat knowing it, in the same cycle")
+    parser.add_argument("--tail-free", action="store_true", help="tail beats take no finder step")
+    parser.add_argument("--older", type=int, default=3, help="older message states a context, 0 for no limit")
+    parser.add_argument("--pacing", action="store_true", help="admit a beat only when its messages meet the bounds")
+    parser.add_argument("--ideal", action="store_true", help="with --pacing, admit each beat knowing it in the same cycle")
     options = parser.parse_args()
+    if options.ideal and not options.pacing:
+        parser.error("--ideal needs --pacing")
 
     kinds = [[length] for length in range(25)] + [[0, 24], [0, 8, 16, 24]]
     lowest = 100.0
