@@ -81,8 +81,10 @@ figure = "bench_four_context_beat_rate_pct"
 min = 99.0
 
 # outline: a 1.6:1 rectangle at 48% utilization of the netlist at the floorplan
-# (76,362 um2 at RTL freeze); the bounds hold the die to that outline
+# (76,362 um2 at RTL freeze, 77,844 in release 1.0); the upper bound takes the
+# ingress state for one message a cycle from four contexts (probe: up to 82,056
+# with the latency pacing still in), and utilization stays at 48%
 [[goal]]
 figure = "die_area_um2"
 min = 74000
-max = 80000
+max = 82000
