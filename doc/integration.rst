@@ -200,12 +200,18 @@ until then the limits are 0 and every entry is invalid.
 Latency
 -------
 
-A message reaches the dispatch port at most 13 cycles after its last ingress beat is accepted when its
-batch context is alone in ingress and it meets no contention at dispatch (Bonito-AMU Specification,
-Pipeline and latency). When the transport interleaves the beats of several contexts, a message is
-bounded at 15 cycles, and the block as delivered holds it to 13 (the latency run measures 13 for
-both). Waits for a credit, for ``dsp_tready`` and for packets of other queues come on top of both
-bounds. A transport that needs the 13-cycle bound for a batch sends that batch's beats alone.
+A message reaches the dispatch port at most 13 cycles after its last ingress beat is accepted when it
+meets no contention, as seen at the ports (Bonito-AMU Specification, Pipeline and latency): every
+earlier message has been dispatched or dropped before its first beat is accepted, no other beat is
+accepted until its first dispatch beat, and its core has a credit and ``dsp_tready`` is high. A
+transport that needs that bound for a message sends it alone.
+
+Every other message is contended. In traffic of one-beat messages it is bounded at 42 cycles while
+``dsp_tready`` stays high, no core reaches its credit limit, no queue holds eight messages not yet
+dispatched and the handler table is not written or read over AXI4-Lite. Packets of several beats of
+other queues, waits for a credit or for ``dsp_tready``, and a message that waits in allocation for a
+full descriptor FIFO or a free slot have no bound. Such a wait stops all four contexts behind the
+message, because ingress keeps stream order.
 
 Port budgets
 ------------

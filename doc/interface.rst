@@ -485,7 +485,8 @@ Resets
 Both clocks run during reset. Each reset passes a two-flop synchronizer on its own clock, then a
 central register and one register in each unit. ``ing_tready``, ``crd_ready`` and
 ``dsp_tvalid`` are low from the first clk edge that sees the synchronized core reset.
-``ing_tready`` stays low until STATUS.CORE_READY is 1.
+``ing_tready`` stays low until both clearing sweeps have ended, and STATUS.CORE_READY follows a few
+cycles later.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ Units
      - clk, clk_ctrl
    * - Ingress
      - ``amu_ingress``
-     - Beat buffer (input register and a ring of four beats), four batch contexts with byte
+     - Beat buffer (input register and a ring of two beats), four batch contexts with byte
        residue, header finder, 32-byte byte rotator, four pending write entries, slot
        allocation requests with three older message states a context, bank write requests
      - clk
@@ -168,8 +168,11 @@ which ``dsp_tvalid`` is high with the message's first beat. A message meets no c
 seen at the ports, every earlier message has been dispatched (its last dispatch beat accepted)
 before the edge that accepts the message's first beat, every beat accepted from that edge until the
 message's first dispatch beat is one of its own beats, and its core has a credit and ``dsp_tready``
-is high from its last ingress beat to its first dispatch beat. The latency of such a message is its
-zero-load latency, which is at most 13 cycles whatever its context.
+is high from its last ingress beat to its first dispatch beat. Earlier means accepted since the last
+core reset. A message that the block drops (its handler entry invalid or a reserved source bit set)
+counts as dispatched, and it may share the message's first beat, because a batch starts at byte 0 of
+a beat and only a dropped message can stand in front of a lone message in its beat. The latency of
+such a message is its zero-load latency, which is at most 13 cycles whatever its context.
 
 A lone one-beat message reaches dispatch in 9 cycles. A header that crosses a beat boundary is found
 in the first step of the beat that brings its second part, so such a message reaches dispatch 9
@@ -177,31 +180,41 @@ cycles after that beat. A message of several beats is written one slot beat per 
 its last write leaves the finder in the step of its last beat, except when the rotation leaves two
 slot beats in that ingress beat, which takes one more cycle (10 cycles). A message that ends in a
 tail beat takes the tail beat's step (9 cycles), and the first message after a reset is alone like
-any other. Every uncontended kind therefore ends within 10 cycles, and the latency run measures
-each of them.
+any other. Each dropped header in front of the message in its first beat takes one step, one cycle
+more each, and a control access to the handler table in the header's cycle holds the step for one
+cycle. A message behind three dropped headers therefore reaches dispatch in 12 cycles, and every
+uncontended kind ends within 13. The latency run measures each of them.
 
 Every other message is contended: a later header of a beat that holds several, the second write of
 a step, a message of a batch that offers more than one message a cycle, and the messages of
-interleaved contexts. While no credit, host, descriptor FIFO or slot wait is in force and the
-handler table serves no control access, the buffer depths bound a contended one-beat message at 42
-cycles:
+interleaved contexts. The buffer depths bound a contended message at 42 cycles in traffic of
+one-beat messages while, from the first beat of the oldest message not yet dispatched to the
+message's first dispatch beat, ``dsp_tready`` stays high, no core reaches its credit limit, no queue
+holds eight messages not yet dispatched and no control access reaches the handler table:
 
 - Ahead of the message's last write, in cycle 1 of its last beat, there are at most the four writes
-  in the pending entries, the rest of the finder's beat, the four beats that the beat buffer holds
-  ahead of the last beat (it holds five), and the writes and steps of the last beat before the
+  in the pending entries, the rest of the finder's beat, the two beats that the beat buffer holds
+  ahead of the last beat (it holds three), and the writes and steps of the last beat before the
   message's own write.
 - A beat has at most four steps. Its first step writes at most two slot beats and every later step
   at most one (Header finder), so a beat costs at most five cycles of writes or of steps without a
   write.
 - From cycle 2 every cycle lets a write leave the pending entries or takes a step without a write,
   because the finder stands still only while the entries are full or a header waits for an older
-  state (Write stage), and in both cases a write leaves. Allocation takes one operation a cycle.
-- The last write therefore leaves by cycle 2 + 4 + 5 + 4 x 5 + 4 = 35, 33 cycles after a lone
-  message's, and the message reaches dispatch by cycle 42. One-beat messages complete at most one a
-  cycle and each grant sends one beat, so dispatch adds no cycle.
+  state (Write stage), and in both cases a write leaves. With no slot or FIFO wait, allocation takes
+  one operation a cycle.
+- The last write therefore leaves by cycle 2 + 4 + 5 + 2 x 5 + 4 = 25, 23 cycles after a lone
+  message's, and its descriptor is ready 3 cycles later as in the table.
+- At dispatch every message is one beat and each grant sends one. The message's beat waits at most
+  two cycles in the write buffer (Write buffer), and its head is then granted within eight grants,
+  one a cycle, because round robin passes at most the seven other queues. A first read that meets
+  the announced write waits one cycle (Read-ahead). Dispatch therefore adds at most 2 + 7 + 1 = 10
+  cycles, and the bound is 9 + 23 + 10 = 42.
 
-A message that waits in allocation for a full descriptor FIFO or a slot stops every context behind
-it, so those waits and the waits for a credit or the host have no bound (Bonito-AMU Integration
+A message of several beats at dispatch holds the port for one cycle a beat, and round robin can send
+several such packets of other queues first, so a message behind them has no bound from the buffer
+depths. Neither has a message that waits in allocation for a full descriptor FIFO or a slot, which
+stops every context behind it, nor one that waits for a credit or the host (Bonito-AMU Integration
 Notes, Latency).
 
 With all four messages of a beat in one queue, the four writes are presented in cycles 5 to
@@ -262,8 +275,7 @@ Three things used to leave a finder cycle without a header. This design removes 
 - A step that finds a header of context c while a write of an earlier message of c still waits
   in the pending entries used to wait, because allocation replaces a context's message state with
   each header. Allocation now keeps, for each context, the states of the three messages before its
-  last header as well (queue, slot, start bank, beat, core, handler address, handler and length,
-  allocated and dropped, about 60 bits each), and each pending write counts the headers of its
+  last header as well (57 bits each, Write stage), and each pending write counts the headers of its
   context that passed it (its age, 0 to 3), so that it uses the state of its own message.
 - A batch's last beat that holds only the end of a message whose header was found earlier (a
   tail beat) takes a finder step with nothing to find. This remains (see Tail beats below).
@@ -308,23 +320,33 @@ latency).
      - Bits
      - Content
    * - Pending entry (x 4)
-     - 271
+     - 273
      - Valid, truncated, last, orphan, age (2), context (2), source (9), slot beat (256)
    * - Older state (x 3 x 4 contexts)
-     - 60
-     - Queue, slot, start bank, beat, core, handler address, handler, length, allocated, dropped
+     - 57
+     - Queue (4), slot (4), start bank, beat (3), core (4), handler address (23), handler (8),
+       length (8), allocated, dropped
+   * - Beat buffer entry (x 3)
+     - 291
+     - Beat (256), keep (32), context (2), last; the ring adds two 1-bit indices and a 2-bit count
 
 Tail beats
 ~~~~~~~~~~
 
 A tail beat costs one finder step, so a batch whose last beat is a tail beat takes one cycle more
-than its messages (41 cycles for 40 messages, 97.6 per 100). To hide it, the tail beat would have
-to be loaded from the port straight into a tail register of its context, one per context, and
-the port would have to run up to three beats ahead of the finder so that the next header is in
-the input register when the beat ahead of the tail ends. Loading it from the input register
-instead saves the cycle only when the beat ahead still has a second step, which fails from one
-context at 25, 29 and 30 bytes and from four contexts in phase at every length that ends its
-batch in a tail beat. Neither is built.
+than its messages (41 cycles for 40 messages, 97.6 per 100), from one context and from four. It is
+the only loss left in the crossing sweep (Worked rates).
+
+A tail beat needs no table read and no step, because it holds only the end of its context's open
+message and ends exactly at its last byte. The finder could pass up to two tail beats at the head of
+the beat buffer into two tail registers whenever it loads a beat, and load the beat behind them. Each
+tail register would write its message's last slot beat in the next cycle, ahead of the step, through
+its own byte rotator and residue merge. The cycle model gives 99.0 at worst for that rule, and the
+rule built on a scratch branch gave 98.8 in the bench's crossing sweep (four contexts at 18 argument
+bytes, every other length at 99.0 or more). Its structure, synthesized before its function was
+built, adds 1,300 um2 of cells and puts the die at 82,130 um2 at 48% utilization, or 82,743 um2
+with the header ends worked out for each of the three beats that placement needs, both over the
+limit of 82,000 (Bonito-AMU Runs, Ingress revision probes). It is therefore not built.
 
 Worked rates
 ~~~~~~~~~~~~
@@ -408,14 +430,18 @@ is found in a step of its own beat, one at 25 to 31 in the first step of the con
 beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
 at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
 one more cycle. From four contexts the pending entries take up the bunched writes (Write stage), so
-the same holds. RATES_PLACEHOLDER
+the same holds. The cycle model and the bench's ``crossing_msg_rate_pct`` (``+test=workload``) both
+give 97.2 at worst, at 13 argument bytes from four contexts in the bench, and every length whose
+batch ends in a tail beat runs at 97.2 to 98.2 while every other length runs at 99.2 or more
+(Bonito-AMU Runs, Crossing rate).
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
 
 A core reset empties the beat buffer and clears every context's state in the finder, the finder's
-beat, the pending writes and the older message states, so a message or a straddled header cut by it
-is gone, as is the transport's stream state. A batch that ends inside a message, or inside a header,
+beat, the residue staging register, the pending writes, allocation's two held operations and the
+older message states, so a message or a straddled header cut by it is gone, as is the transport's
+stream state. A batch that ends inside a message, or inside a header,
 is truncated as before, and a truncated write that waits in the pending entries frees its slot when
 it leaves.
 
@@ -426,8 +452,8 @@ The port no longer feeds any logic but the beat buffer. ``ing_tdata``, ``ing_tke
 and ``ing_tlast`` go to the input register through a 2:1 select and to the ring entry named by the
 write index, and ``ing_tvalid`` reaches the ring's index and count and the ready register. The
 finder's load remains the late path: a step's end reaches some 1,100 registers of the finder through
-copies of the load enable, and the same enable now also chooses the input register's next beat from
-the ring. The age compare of the pending entries adds one 2-bit compare and an OR of three to the
+copies of the load enable, and the same enable now also loads the input register from the ring and
+sets the input register's valid bit, the ring's read index and count, and the ready register. The age compare of the pending entries adds one 2-bit compare and an OR of three to the
 step's take condition, and the state select in allocation becomes a 4:1 select in front of the
 message-state select.
 
@@ -436,17 +462,22 @@ PORT_PATHS_PLACEHOLDER
 Beat buffer
 ~~~~~~~~~~~
 
-The beat buffer holds the input register and a ring of four beats (data, keep, context and last).
-A beat accepted at the port goes to the input register when that is free and the ring is empty,
-and to the ring otherwise, and the input register takes the oldest beat whenever the finder loads
-its own. ``ing_tready`` is a register. It is high in the next cycle only when the buffer, after this
-cycle's acceptance and load, holds at most four beats, no core reset is applied and the clearing
+The beat buffer holds the input register and a ring of two beats (data, keep, context and last).
+The input register takes the oldest beat whenever it is empty or the finder loads it in that cycle:
+the oldest beat of the ring, or the beat accepted in that cycle when the ring is empty. Every other
+accepted beat goes to the ring. The ring is written at its free end on every accepted beat, with no
+clock gate, and only its count decides whether the beat stays there. ``ing_tready`` is a register. It is high in the next cycle only when the buffer, after this
+cycle's acceptance and load, holds at most two beats, no core reset is applied and the clearing
 sweeps of the handler table and the ordering unit have ended. A beat accepted in a cycle with
 ``ing_tready`` high therefore always finds room, and no beat is refused or taken twice at the edge at
 which the ready falls. The ready follows neither the pending entries nor a forecast of latency, and
 the port works out no header positions.
 
-DEPTH_PLACEHOLDER
+Without a tail path the depth does not change the rate: the cycle model gives 97.2 at worst in the
+crossing sweep with two, three, four or five beats, and the bench gave 97.4 with three and 97.2 with
+five, with the largest contended latency at 26 and 32 cycles. Three beats are kept, the least that
+the ring's indices allow, because each beat held adds five cycles to the contended bound and 291
+flops to the outline.
 
 Banks and throughput
 --------------------
@@ -764,8 +795,9 @@ from the host or are raised over AXI4-Lite. A last write that finds no free FIFO
 and stalls the stream, but every entry belongs to a committed message, which dispatch frees
 alone, so that wait ends. A header that finds no free slot waits as well. While the stream is
 stalled, dispatch frees every slot of a committed message, so only open messages keep slots that
-need the stream. A context has at most two open messages (one whose last write a later header
-passed, and that header's own), so at most eight, and the slot wait ends because the slot count
+need the stream. The messages that hold a slot without a committed last write are each context's
+current message and the messages whose last writes wait in the four pending entries or in
+allocation's two held operations, so at most ten, and the slot wait ends because the slot count
 (16) is above that.
 
 The sequence space must hold every message of one source that is in flight at once. In flight

@@ -1,5 +1,5 @@
 module amu_ingress_buffer #(
-  parameter int EXTRA = 4
+  parameter int EXTRA = 2
 ) (
   input  logic         clk,
   input  logic         rst_core_n,

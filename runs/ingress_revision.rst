@@ -74,6 +74,61 @@ and +21.9 ps in layout route-10, and the same change on the probe leaves about -
 tracking registers. The port cannot follow two headers at 1 GHz in this form, and without the second
 header the revision's model falls to 88.8 (Bonito-AMU Ingress Revision, Rate and latency).
 
-Neither probe is kept. The area probe also adds 13,284 synthesized cells to a design that places
-87,574 today, which would carry the placed count past the cell limit of 96,000 before any repair of
-the new paths.
+Neither probe is kept. The area probe adds 13,284 synthesized cells to the 59,145 of the built
+design. Sign-off's size check judges synthesized cells, at up to 1.5 times the planned 96,000
+(144,000), so both stay far inside it, and the placed count is judged by no limit.
+
+Ingress without the pacing
+--------------------------
+
+The ingress of release 1.1 (commit a42d819) was synthesized before the rest of its RTL work, with
+the pacing and the input skid removed, a beat buffer of the input register and a ring of four beats,
+four pending write entries and three older message states a context (``make synth`` and ``make
+floorplan``, four threads, against release-10's build).
+
+===============================================  ================  ================  ==========
+figure                                           release 1.0       a42d819           change
+===============================================  ================  ================  ==========
+synthesized area                                 34,375.6 um2      34,927.7 um2      +552.1
+ingress area                                     3,384.6 um2       3,900.9 um2       +516.3
+ingress registers                                4,765             6,481             +1,716
+die at 48% (floorplan)                           77,844 um2        79,351 um2        +1,507
+===============================================  ================  ================  ==========
+
+=================================================  ============
+structure                                          flops
+=================================================  ============
+beat buffer (input register, ring of four, ready)  1,466
+input and skid registers removed                   -628
+pending entries, four against two                  +548
+older message states, three against one            +456
+pacing removed                                     -125
+=================================================  ============
+
+The die of 79,351 um2 lies within the locked goal of 74,000 to 82,000 um2.
+
+Tail path
+---------
+
+The tail path of design review row R16 was probed on that commit before its function was built
+(commit 384c310 on a scratch branch, not kept): the buffer offers its three oldest beats and gives
+up to three a cycle, the finder passes up to two tail beats into two tail registers and loads the
+beat behind them, and each tail register forms its write through its own 32-way byte rotator,
+residue select and merge into the pending entries, which then choose among the entry above, two
+tail writes and the step's two. The cycle model gives 99.0 at worst for that rule (Crossing rate
+record). Area from ``make synth`` and ``make floorplan`` with four threads, and slack from ``make
+place``, the worst setup slack at SS:
+
+=======================================================  ============  ============  ============
+build                                                    synthesized   die           placement
+=======================================================  ============  ============  ============
+a42d819                                                  34,927.7      79,352        +2.8 ps
+probe, header ends worked out behind the three-way pick  36,228.1      82,130        -198.2 ps
+probe, header ends worked out for each of three beats    36,526.4      82,743        -31.6 ps
+=======================================================  ============  ============  ============
+
+Of the 1,300 um2 that the probe adds, the two rotators, residue selects and merges take 614, the
+tail registers with the two tail inputs of the pending entries 480, and the three-beat view of the
+buffer with the skip and the pick 207 (differences between builds with parts left out). Both forms
+pass the die limit of 82,000 um2 at 48% utilization, and synthesis met neither at 1 GHz, so the
+area at a met clock would be larger. The tail path is therefore not built.

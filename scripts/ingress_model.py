@@ -162,7 +162,7 @@ class Ingress:
             self.pending += step_writes
         else:
             self.pending += step_writes
-            if options.tail_free and (self.finder is None or beat_done):
+            if options.tail_free and options.tail_rule == "ahead" and (self.finder is None or beat_done):
                 taken = 0
                 while (taken < options.tails and self.queue and self.queue[0]["tail"]
                        and self.queue[0]["accepted"] < now
@@ -181,7 +181,20 @@ class Ingress:
         # the finder loads the next beat at the end of the cycle, past up to `tails` tail beats
         if beat_done:
             self.finder = None
-        if self.finder is None:
+        if self.finder is None and options.tail_rule == "registers":
+            # up to `tails` tail beats go into the tail registers and the beat behind them, whatever it
+            # is, into the finder
+            ahead = 0
+            if self.skipped == 0:
+                while (options.tail_free and ahead < min(len(self.queue), options.tails)
+                       and self.queue[ahead]["tail"] and self.queue[ahead]["accepted"] <= now):
+                    ahead += 1
+                if ahead < len(self.queue) and self.queue[ahead]["accepted"] <= now:
+                    self.finder = self.queue[ahead]
+                    del self.queue[ahead]
+                    self.step = 0
+                self.skipped = ahead
+        elif self.finder is None:
             ahead = 0
             while options.tail_free and ahead < len(self.queue) and self.queue[ahead]["tail"]:
                 ahead += 1
@@ -287,13 +300,16 @@ def main():
     parser.add_argument("--alone", type=int, default=13, help="bound of a message whose context is alone")
     parser.add_argument("--interleaved", type=int, default=15, help="bound of a message among interleaved contexts")
     parser.add_argument("--entries", type=int, default=4, help="pending write entries")
-    parser.add_argument("--queue", type=int, default=5, help="beats between the port and the finder")
+    parser.add_argument("--queue", type=int, default=3, help="beats between the port and the finder")
     parser.add_argument("--tails", type=int, default=2, help="tail beats written in one cycle")
     parser.add_argument("--links", type=int, default=2, help="headers the port follows in a beat it accepts")
     parser.add_argument("--entry-writes", type=int, default=2, help="writes into the pending entries in one cycle")
     parser.add_argument("--uncosted", action="store_true",
                         help="count a beat as the worst its context allows in the cycle that accepts it")
     parser.add_argument("--tail-free", action="store_true", help="tail beats take no finder step")
+    parser.add_argument("--tail-rule", choices=["registers", "ahead"], default="registers",
+                        help="tail beats pass into tail registers when the finder loads (registers), or are also "
+                        "written in the cycle the finder ends a beat and taken past any number (ahead)")
     parser.add_argument("--older", type=int, default=3, help="older message states a context, 0 for no limit")
     parser.add_argument("--pacing", action="store_true", help="admit a beat only when its messages meet the bounds")
     parser.add_argument("--ideal", action="store_true", help="with --pacing, admit each beat knowing it in the same cycle")
