@@ -156,6 +156,20 @@ check-vt:
 check-scan:
 	SCAN_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh
 
+# worst setup path at SS of the ingress port, finder, grant loop and read convergence on one database:
+# make path-classes PATHS_ODB=$(FLOW_RESULTS)/3_place.odb (5_1_grt.odb and 6_final.odb alike)
+PATHS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PATHS_WORK ?= $(BUILD)/checks/paths/$(basename $(notdir $(PATHS_ODB)))
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(PATHS_WORK)
+	PATHS_ODB=$(abspath $(PATHS_ODB)) PATHS_WORK=$(abspath $(PATHS_WORK)) PATHS_SDC=constraints/amu.sdc \
+		PATHS_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR_EXE) -exit -no_init -threads 4 scripts/path_classes.tcl > $(PATHS_WORK)/path_classes.log 2>&1; \
+		status=$$?; sed -n '/^path_classes: \//,/^overall/p;/^path_classes: FAIL/p' $(PATHS_WORK)/path_classes.log; \
+		grep -q '^path_classes: pass' $(PATHS_WORK)/path_classes.log && exit $$status; \
+		tail -n 5 $(PATHS_WORK)/path_classes.log; exit 1
+
 # B0's limits are A0's locked ones but for its hold uncertainty, data transition and [frozen] table
 check-b0-limits:
 	python3 scripts/check_b0_limits.py signoff/amu.limits.toml signoff/amu_b0.limits.toml
