@@ -86,12 +86,13 @@ proc matching {pins pattern} {
 set register_clocks [all_registers -clock_pins]
 set register_data [all_registers -data_pins]
 
-# classes: name, start (ports or registers) and the end pins' pattern
+# classes: name, start (ports or registers, macros included) and the end pins' pattern
 set classes {
   {ingress_port   ports     {^ing_t(data|keep|valid|id|last)}                     {}}
   {finder         registers {}                                                    {^u_ingress\.u_(finder|buffer)\.}}
-  {grant_loop     registers {}                                                    {^(u_dispatch\.u_(arbiter|credit)\.|g_queue\[[0-9]+\]\.u_queue\.u_fifo\.head)}}
+  {grant_loop     registers {}                                                    {^(u_dispatch\.(u_arbiter\.|u_credit\.|head_)|g_queue\[[0-9]+\]\.u_queue\.u_fifo\.head)}}
   {read_converge  registers {^g_queue\[[0-9]+\]\.u_bank_pair\.[^/]*/}             {^u_dispatch\.}}
+  {write_bus      registers {^u_write_buffer\.}                                      {^g_queue\[[0-9]+\]\.u_bank_pair\.g_bank\[[0-9]+\]\.}}
 }
 
 set failures 0
