@@ -166,7 +166,7 @@ path-classes:
 	PATHS_ODB=$(abspath $(PATHS_ODB)) PATHS_WORK=$(abspath $(PATHS_WORK)) PATHS_SDC=constraints/amu.sdc \
 		PATHS_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(PNR_EXE) -exit -no_init -threads 4 scripts/path_classes.tcl > $(PATHS_WORK)/path_classes.log 2>&1; \
-		status=$$?; sed -n '/^path_classes: \//,/^overall/p;/^path_classes: FAIL/p' $(PATHS_WORK)/path_classes.log; \
+		status=$$?; sed -n '/^path_classes: \//,/^overall/p;/^pins matched/,/^$$/p;/^path_classes: FAIL/p' $(PATHS_WORK)/path_classes.log; \
 		grep -q '^path_classes: pass' $(PATHS_WORK)/path_classes.log && exit $$status; \
 		tail -n 5 $(PATHS_WORK)/path_classes.log; exit 1
 

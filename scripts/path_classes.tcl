@@ -72,13 +72,20 @@ switch -- $stage {
 }
 puts "path_classes: $database, stage $stage, time in [sta::unit_scale_abbreviation time]s"
 
-# pins whose name (without escapes) matches a pattern
-proc matching {pins pattern} {
+# pins whose name (without escapes) matches one of the patterns; each pattern's count goes to the log, so
+# that a pattern that matches nothing shows even where the others give the class a path
+set pattern_counts {}
+proc matching {class pins patterns} {
   set found {}
-  foreach pin $pins {
-    if {[regexp $pattern [string map {\\ {}} [get_full_name $pin]]]} {
-      lappend found $pin
+  foreach pattern $patterns {
+    set count 0
+    foreach pin $pins {
+      if {[regexp $pattern [string map {\\ {}} [get_full_name $pin]]]} {
+        lappend found $pin
+        incr count
+      }
     }
+    lappend ::pattern_counts [format "%-14s %6d pins  %s" $class $count $pattern]
   }
   return $found
 }
@@ -86,36 +93,37 @@ proc matching {pins pattern} {
 set register_clocks [all_registers -clock_pins]
 set register_data [all_registers -data_pins]
 
-# classes: name, start (ports or registers, macros included) and the end pins' pattern
+# classes: name, start (ports or registers, macros included) and the end pins' patterns
 set classes {
-  {ingress_port   ports     {^ing_t(data|keep|valid|id|last)}                     {}}
-  {finder         registers {}                                                    {^u_ingress\.u_(finder|buffer)\.}}
-  {grant_loop     registers {}                                                    {^(u_dispatch\.(u_arbiter\.|u_credit\.|head_)|g_queue\[[0-9]+\]\.u_queue\.u_fifo\.head)}}
-  {read_converge  registers {^g_queue\[[0-9]+\]\.u_bank_pair\.[^/]*/}             {^u_dispatch\.}}
-  {write_bus      registers {^u_write_buffer\.}                                      {^g_queue\[[0-9]+\]\.u_bank_pair\.g_bank\[[0-9]+\]\.}}
+  {ingress_port   ports     {{^ing_t(data|keep|valid|id|last)}} {}}
+  {finder         registers {} {{^u_ingress\.u_finder\.} {^u_ingress\.u_buffer\.}}}
+  {grant_loop     registers {} {{^u_dispatch\.u_arbiter\.} {^u_dispatch\.u_credit\.} {^u_dispatch\.head_}
+                                {^g_queue\[[0-9]+\]\.u_queue\.u_fifo\.head}}}
+  {read_converge  registers {{^g_queue\[[0-9]+\]\.u_bank_pair\.[^/]*/}} {{^u_dispatch\.}}}
+  {write_bus      registers {{^u_write_buffer\.}} {{^g_queue\[[0-9]+\]\.u_bank_pair\.g_bank\[[0-9]+\]\.}}}
 }
 
 set failures 0
 set found_paths {}
 puts [format "%-14s %10s  %s" class "slack" "startpoint -> endpoint"]
 foreach class $classes {
-  lassign $class name start_kind start_pattern end_pattern
+  lassign $class name start_kind start_patterns end_patterns
   set options {}
   if {$start_kind eq "ports"} {
-    set starts [matching [all_inputs] $start_pattern]
-  } elseif {$start_pattern ne ""} {
-    set starts [matching $register_clocks $start_pattern]
+    set starts [matching $name [all_inputs] $start_patterns]
+  } elseif {[llength $start_patterns] > 0} {
+    set starts [matching $name $register_clocks $start_patterns]
   } else {
     set starts $register_clocks
   }
   lappend options -from $starts
   set ends {}
-  if {$end_pattern ne ""} {
-    set ends [matching $register_data $end_pattern]
+  if {[llength $end_patterns] > 0} {
+    set ends [matching $name $register_data $end_patterns]
     lappend options -to $ends
   }
   set paths {}
-  if {[llength $starts] > 0 && ($end_pattern eq "" || [llength $ends] > 0)} {
+  if {[llength $starts] > 0 && ([llength $end_patterns] == 0 || [llength $ends] > 0)} {
     set paths [find_timing_paths -path_delay max -sort_by_slack {*}$options]
   }
   if {[llength $paths] == 0} {
@@ -139,6 +147,9 @@ if {[llength $paths] == 0} {
   puts [format "%-14s %10.1f  %s -> %s" overall [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+puts "\npins matched by each pattern"
+puts [join $pattern_counts \n]
 
 # each class's path in full
 foreach {name path} $found_paths {
