@@ -9,12 +9,6 @@ package amu_ref_model;
   localparam int MAX_LENGTH = 248;
   localparam int MAX_REPORTS = 40;
 
-  // A message is interleaved when a beat of another context is accepted from this many edges before the
-  // accepting edge of its first beat up to that of its last. Under the interleaved bound of 15 cycles a beat's
-  // last write leaves at most eight edges after its own acceptance, so a beat accepted earlier is out of
-  // ingress, and one accepted after the message's last beat is behind it in the stream.
-  localparam int CONTENTION_EDGES = 8;
-
   // error counters in register order
   localparam int ERR_LENGTH = 0;
   localparam int ERR_SOURCE = 1;
@@ -103,7 +97,12 @@ package amu_ref_model;
     int sequence_number;
     int context_id;
     longint first_cycle;
-    bit interleaved;
+    bit contended;
+    bit candidate;
+    longint first_beat;
+    longint last_beat;
+    longint first_context_beat;
+    longint last_context_beat;
     longint complete_cycle;
     longint number;
     int latency;
@@ -161,6 +160,18 @@ package amu_ref_model;
     longint accepted_cycle[4];
     longint header_cycle[4];
 
+    // Contention is judged at the ports. A message stays a candidate for the uncontended class while
+    // everything before it has been dispatched, only its own beats are accepted and its core and the host
+    // stay ready; dispatch makes the final call. Dropped messages are never dispatched and do not count.
+    longint ingress_count;
+    longint ingress_before;
+    longint context_beats[4];
+    bit header_quiet[4];
+    longint header_beat[4];
+    longint header_context_beat[4];
+    amu_message just_completed;
+    amu_message watch[$];
+
     // dispatch monitor
     amu_message current;
     int current_beat;
@@ -200,13 +211,17 @@ package amu_ref_model;
       for (int x = 0; x < 4; x++) begin
         accepted_cycle[x] = -1000;
         header_cycle[x] = 0;
+        context_beats[x] = 0;
       end
+      ingress_count = 0;
+      ingress_before = 0;
       core_reset();
       keep_recent = 1'b0;
     endfunction
 
     function void start_cycle(longint value);
       cycle = value;
+      ingress_before = ingress_count;
     endfunction
 
     function void fail(string text);
@@ -246,7 +261,10 @@ package amu_ref_model;
         header_count[x] = 0;
         remaining[x] = 0;
         building[x] = null;
+        header_quiet[x] = 1'b0;
       end
+      watch.delete();
+      just_completed = null;
       current = null;
       current_beat = 0;
       skipping = 1'b0;
@@ -275,11 +293,36 @@ package amu_ref_model;
       end
       accepted_cycle[context_id] = cycle;
       for (int i = 0; i < count; i++) begin
+        just_completed = null;
         take_byte(context_id, data[8*i +: 8]);
+        // bytes behind a message in its last beat belong to another
+        if (just_completed != null && i < count - 1) begin
+          just_completed.candidate = 1'b0;
+        end
       end
+      just_completed = null;
       if (last) begin
         end_batch(context_id);
       end
+      ingress_count++;
+      context_beats[context_id]++;
+    endfunction
+
+    // every message before this header fully dispatched, and no other context inside a message or header
+    function bit quiet_before(int context_id);
+      if (pending != 0 || current != null || skipping) begin
+        return 1'b0;
+      end
+      for (int x = 0; x < 4; x++) begin
+        if (x != context_id && (building[x] != null || header_count[x] != 0)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function bit has_credit(int core);
+      return outstanding[core] < credit_limit[core] && limit_writing[core] == 0 && lower_wait[core] == 0;
     endfunction
 
     function void take_byte(int context_id, logic [7:0] value);
@@ -287,6 +330,9 @@ package amu_ref_model;
         PARSE_HEADER: begin
           if (header_count[context_id] == 0) begin
             header_cycle[context_id] = cycle;
+            header_beat[context_id] = ingress_count;
+            header_context_beat[context_id] = context_beats[context_id];
+            header_quiet[context_id] = quiet_before(context_id);
           end
           header_bytes[context_id][header_count[context_id]] = value;
           header_count[context_id]++;
@@ -364,6 +410,9 @@ package amu_ref_model;
       message.handler_address = int'(entry[22:0]);
       message.context_id = context_id;
       message.first_cycle = header_cycle[context_id];
+      message.candidate = header_quiet[context_id];
+      message.first_beat = header_beat[context_id];
+      message.first_context_beat = header_context_beat[context_id];
       if (length == 0) begin
         complete(message);
       end else begin
@@ -386,12 +435,13 @@ package amu_ref_model;
       message.sequence_number = issue[message.source];
       issue[message.source] = (issue[message.source] + 1) % 65536;
       message.complete_cycle = cycle;
-      message.interleaved = 1'b0;
-      for (int x = 0; x < 4; x++) begin
-        if (x != message.context_id && accepted_cycle[x] >= message.first_cycle - longint'(CONTENTION_EDGES)) begin
-          message.interleaved = 1'b1;
-        end
+      message.contended = 1'b1;
+      message.last_beat = ingress_count;
+      message.last_context_beat = context_beats[message.context_id];
+      if (message.candidate) begin
+        watch.push_back(message);
       end
+      just_completed = message;
       message.number = completed;
       completed++;
       expected[message.source].push_back(message);
@@ -465,6 +515,12 @@ package amu_ref_model;
           fail($sformatf("tdest %0d, expected %0d (%s)", dest, current.core, current.describe()));
         end
         current.latency = int'(first_valid_cycle - current.complete_cycle);
+        // its own beats only, none after its last before this edge, and taken at its first valid edge
+        current.contended = !(current.candidate && first_valid_cycle == cycle &&
+                              current.last_beat - current.first_beat ==
+                              current.last_context_beat - current.first_context_beat &&
+                              ingress_before == current.last_beat + 1);
+        current.candidate = 1'b0;
         if (keep_recent) begin
           recent.push_back(current);
         end
@@ -542,6 +598,16 @@ package amu_ref_model;
     endfunction
 
     function void tick(bit host_ready);
+      amu_message kept[$];
+      foreach (watch[i]) begin
+        if (!host_ready || !has_credit(watch[i].core)) begin
+          watch[i].candidate = 1'b0;
+        end
+        if (watch[i].candidate) begin
+          kept.push_back(watch[i]);
+        end
+      end
+      watch = kept;
       for (int c = 0; c < NUM_CORES; c++) begin
         if (lower_wait[c] > 0 && host_ready) begin
           lower_wait[c]--;

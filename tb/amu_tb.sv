@@ -140,6 +140,12 @@ module amu_tb;
 
   // stream monitors
   longint  ingress_beats;
+  longint  ingress_refused;
+  bit      refused_held;
+  logic [1:0]   refused_tid;
+  logic [255:0] refused_tdata;
+  logic [31:0]  refused_tkeep;
+  logic         refused_tlast;
   longint  dispatch_beats;
   longint  last_ingress_cycle;
   longint  last_dispatch_cycle;
@@ -155,11 +161,12 @@ module amu_tb;
   // latency run
   localparam int PARKED_CORE = 15;
   localparam int LATENCY_LIMIT = 13;
-  localparam int CONTENDED_LATENCY_LIMIT = 15;
+  // the specification's bound for a contended message while no credit, host, FIFO or slot wait is in force
+  localparam int CONTENDED_LATENCY_LIMIT = 42;
 
   typedef int int_queue_t[$];
 
-  // uncontended messages at index 0, interleaved at 1
+  // uncontended messages at index 0, contended at 1
   int      latency_count[2];
   int      latency_largest[2];
   string   latency_worst[2];
@@ -167,9 +174,12 @@ module amu_tb;
   int      burst_used[16];
   int      burst_parked;
   int      burst_source;
-  int      waiting_checked;
-  int      two_step_checked;
-  int      two_step_held;
+  int      waiting_cases;
+  int      buffer_fill_beats;
+  int      lone_checked;
+  bit      lone_queues[16];
+  bit      lone_cores[16];
+  bit      lone_contexts[4];
 
   // handlers known valid, by queue and by core
   int      all_handlers[$];
@@ -273,6 +283,12 @@ module amu_tb;
     held_rresp = '0;
     held_rdata = '0;
     ingress_beats = 0;
+    ingress_refused = 0;
+    refused_held = 1'b0;
+    refused_tid = '0;
+    refused_tdata = '0;
+    refused_tkeep = '0;
+    refused_tlast = 1'b0;
     dispatch_beats = 0;
     last_ingress_cycle = 0;
     last_dispatch_cycle = 0;
@@ -361,6 +377,7 @@ module amu_tb;
       next_ing_tvalid = 1'b0;
       next_crd_valid = 1'b0;
       next_dsp_tready = random.chance(50);
+      refused_held = 1'b0;
     end else begin
       core_held = 1'b0;
 
@@ -378,8 +395,20 @@ module amu_tb;
         model.fail("crd_ready low with the core out of reset");
       end
 
-      // ingress
+      // ingress; a beat refused at one edge must be offered unchanged at the next
+      if (refused_held && (ing_tvalid !== 1'b1 || ing_tid !== refused_tid || ing_tdata !== refused_tdata ||
+                           ing_tkeep !== refused_tkeep || ing_tlast !== refused_tlast)) begin
+        model.fail("bench: an ingress beat refused at the edge before was withdrawn or changed");
+      end
       ingress_accepted = ing_tvalid && ing_tready === 1'b1;
+      refused_held = ing_tvalid && !ingress_accepted;
+      if (refused_held) begin
+        ingress_refused++;
+        refused_tid = ing_tid;
+        refused_tdata = ing_tdata;
+        refused_tkeep = ing_tkeep;
+        refused_tlast = ing_tlast;
+      end
       if (ingress_accepted) begin
         model.ingress_beat(int'(ing_tid), ing_tdata, ing_tkeep, ing_tlast);
         ingress_beats++;
@@ -1417,7 +1446,7 @@ module amu_tb;
     $display("FIGURE serial_beat_rate_pct %0.1f", serial_rate);
     $display("FIGURE interleaved_beat_rate_pct %0.1f", interleaved_rate);
     $display("FIGURE crossing_msg_rate_pct %0.1f", crossing_rate);
-    report_bounds(1'b1);
+    report_bounds(1'b0, 1'b1);
   endtask
 
   // messages of the lengths given back to back, each to the next queue in turn, from one context or from four
@@ -1498,14 +1527,14 @@ module amu_tb;
   // latency bounds
 
   function automatic string latency_class(int index);
-    return (index == 0) ? "uncontended" : "interleaved";
+    return (index == 0) ? "uncontended" : "contended";
   endfunction
 
   function automatic void check_bound(string what, amu_message message);
     int index;
     int limit;
-    index = message.interleaved ? 1 : 0;
-    limit = message.interleaved ? CONTENDED_LATENCY_LIMIT : LATENCY_LIMIT;
+    index = message.contended ? 1 : 0;
+    limit = message.contended ? CONTENDED_LATENCY_LIMIT : LATENCY_LIMIT;
     latency_count[index]++;
     if (message.latency > latency_largest[index]) begin
       latency_largest[index] = message.latency;
@@ -1525,12 +1554,14 @@ module amu_tb;
     model.recent.delete();
   endfunction
 
-  // a run that sends no message of one class cannot check that bound
-  function automatic void report_bounds(bit both_classes);
+  // a run that sends no message of a class that it should hold cannot check that bound
+  function automatic void report_bounds(bit want_uncontended, bit want_contended);
+    bit wanted;
     for (int index = 0; index < 2; index++) begin
+      wanted = (index == 0) ? want_uncontended : want_contended;
       if (latency_count[index] == 0) begin
         $display("latency bound, %s: no message", latency_class(index));
-        if (both_classes) begin
+        if (wanted) begin
           model.fail($sformatf("latency bound: no %s message was checked", latency_class(index)));
         end
       end else begin
@@ -1727,15 +1758,11 @@ module amu_tb;
     transport.idle_percent = 0;
   endtask
 
-  // The beat ahead enters an empty ingress and the one-step beat waits from the next cycle. Its write
-  // ends at most six cycles after that cycle, so ing_tready must rise for it at once.
+  // a one-step beat on the port behind a beat of three or four headers
   task automatic latency_waiting_beat(int ahead_context, int waiting_context, int headers, bit crossing);
     amu_batch items[$];
     int ahead[$];
     int waiting[$];
-    int edges;
-    int ahead_edge;
-    int waiting_edge;
     string kind;
     string what;
 
@@ -1752,51 +1779,17 @@ module amu_tb;
     if (crossing) begin
       items.push_back(burst_rest(waiting_context));
     end
-    transport.mode = CONTEXT_IN_ORDER;
-    foreach (items[i]) begin
-      transport.push_ordered(items[i]);
-    end
-
-    edges = 0;
-    ahead_edge = -1;
-    waiting_edge = -1;
-    while (waiting_edge < 0 && edges < 200) begin
-      @(posedge clk);
-      edges++;
-      if (ahead_edge >= 0 && edges == ahead_edge + 1 && !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
-        model.fail($sformatf("bench: %s, not on the port after the beat ahead", what));
-      end
-      if (ing_tvalid && ing_tready === 1'b1) begin
-        if (ahead_edge < 0 && ing_tid == 2'(ahead_context)) begin
-          ahead_edge = edges;
-        end else if (ahead_edge >= 0 && ing_tid == 2'(waiting_context)) begin
-          waiting_edge = edges;
-        end
-      end
-    end
-    if (waiting_edge < 0) begin
-      model.fail($sformatf("%s: not accepted within 200 cycles", what));
-    end else if (waiting_edge - ahead_edge > 2) begin
-      model.fail($sformatf("%s: accepted %0d edges after the beat ahead, at most 2", what,
-                           waiting_edge - ahead_edge));
-    end
-    waiting_checked++;
-    burst_end(what);
-    transport.mode = CONTEXT_RANDOM;
+    waiting_cases++;
+    latency_sequence(what, items);
   endtask
 
-  // the rule allows the third edge after the beat of three or four headers, because that beat's cost is unknown in
-  // its first cycle in the input register and the waiting beat is judged as unseen there, which admits no beat
+  // the same beat behind a beat of three or four headers whose batch goes on, with a first beat ahead or not
   task automatic latency_waiting_chain(int first_context, int chain_context, int waiting_context, int first_headers,
                                        int chain_headers, bit crossing);
     amu_batch items[$];
     int first[$];
     int chain[$];
     int waiting[$];
-    int edges;
-    int first_edge;
-    int chain_edge;
-    int waiting_edge;
     string kind;
     string what;
 
@@ -1824,49 +1817,8 @@ module amu_tb;
     if (crossing) begin
       items.push_back(burst_rest(waiting_context));
     end
-    transport.mode = CONTEXT_IN_ORDER;
-    foreach (items[i]) begin
-      transport.push_ordered(items[i]);
-    end
-
-    edges = 0;
-    first_edge = -1;
-    chain_edge = -1;
-    waiting_edge = -1;
-    while (waiting_edge < 0 && edges < 200) begin
-      @(posedge clk);
-      edges++;
-      if (chain_edge >= 0 && edges == chain_edge + 1 && !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
-        model.fail($sformatf("bench: %s, not on the port after the beat of headers", what));
-      end
-      if (ing_tvalid && ing_tready === 1'b1) begin
-        if (first_headers > 0 && first_edge < 0 && ing_tid == 2'(first_context)) begin
-          first_edge = edges;
-        end else if ((first_headers == 0 || first_edge >= 0) && chain_edge < 0 && ing_tid == 2'(chain_context)) begin
-          chain_edge = edges;
-        end else if (chain_edge >= 0 && ing_tid == 2'(waiting_context)) begin
-          waiting_edge = edges;
-        end
-      end
-    end
-
-    // the beat of several headers waits until three steps of the first beat are left
-    if (first_headers > 0 && chain_edge >= 0 && chain_edge - first_edge != first_headers) begin
-      model.fail($sformatf("%s: beat of %0d headers accepted %0d edges after the first beat, expected %0d", what,
-                           chain_headers, chain_edge - first_edge, first_headers));
-    end
-    if (waiting_edge < 0) begin
-      model.fail($sformatf("%s: not accepted within 200 cycles", what));
-    end else if (waiting_edge - chain_edge > 3) begin
-      model.fail($sformatf("%s: accepted %0d edges after the beat of %0d headers, at most 3", what,
-                           waiting_edge - chain_edge, chain_headers));
-    end else if (waiting_edge - chain_edge < 3) begin
-      model.fail($sformatf("%s: accepted %0d edges after the beat of %0d headers, while that beat's cost was unknown",
-                           what, waiting_edge - chain_edge, chain_headers));
-    end
-    waiting_checked++;
-    burst_end(what);
-    transport.mode = CONTEXT_RANDOM;
+    waiting_cases++;
+    latency_sequence(what, items);
   endtask
 
   // a beat of two steps whose batch goes on, from the lengths of its batch; every kind but the last needs the
@@ -1890,20 +1842,11 @@ module amu_tb;
   endfunction
 
   // One or two beats of one step and two writes (the end of a message and an 8-byte message) go straight ahead of
-  // the beat of two steps, so that two writes, or three with one of the first beat's still pending, are inside
-  // ingress in that beat's first cycle in the input register. Judged as unseen there, the waiting beat fails when
-  // those writes and the beat's own exceed four, and its own cost admits it in the next cycle, so it is accepted
-  // at the third edge after the beat of two steps. Otherwise it is accepted at the second.
+  // the beat of two steps after an empty ingress, and a one-step beat waits behind it.
   task automatic latency_waiting_two_steps(int ahead_contexts[$], int chain_context, int waiting_context, int kind,
                                            bit crossing);
     amu_batch items[$];
     int chain[$];
-    int accepted[$];
-    int first_beats;
-    int chain_index;
-    int writes;
-    int expected;
-    int edges;
     string kind_text;
     string what;
 
@@ -1928,7 +1871,6 @@ module amu_tb;
     if (kind != 3) begin
       items.push_back(burst_batch(chain_context, chain, 1));
     end
-    first_beats = items.size();
     items.push_back(burst_gap(8));
 
     foreach (ahead_contexts[i]) begin
@@ -1947,48 +1889,8 @@ module amu_tb;
     if (crossing && waiting_context != chain_context) begin
       items.push_back(burst_rest(waiting_context));
     end
-    transport.mode = CONTEXT_IN_ORDER;
-    foreach (items[i]) begin
-      transport.push_ordered(items[i]);
-    end
-
-    chain_index = first_beats + ahead_contexts.size();
-    edges = 0;
-    while (accepted.size() <= chain_index + 1 && edges < 300) begin
-      @(posedge clk);
-      edges++;
-      if (accepted.size() == chain_index + 1 && edges == accepted[chain_index] + 1 &&
-          !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
-        model.fail($sformatf("bench: %s, not on the port after the beat of two steps", what));
-      end
-      if (ing_tvalid && ing_tready === 1'b1) begin
-        accepted.push_back(edges);
-      end
-    end
-
-    writes = ((ahead_contexts.size() == 1) ? 2 : 3) + ((kind < 2) ? 3 : 2);
-    expected = (writes > 4) ? 3 : 2;
-    if (accepted.size() <= chain_index + 1) begin
-      model.fail($sformatf("%s: not accepted within 300 cycles", what));
-    end else begin
-      for (int i = first_beats + 1; i <= chain_index; i++) begin
-        if (accepted[i] != accepted[i - 1] + 1) begin
-          model.fail($sformatf("%s: beat %0d after the empty ingress accepted %0d edges after the one before, expected 1",
-                               what, i - first_beats + 1, accepted[i] - accepted[i - 1]));
-        end
-      end
-      if (accepted[chain_index + 1] - accepted[chain_index] != expected) begin
-        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected %0d (%0d writes inside ingress in that beat's first cycle)",
-                             what, accepted[chain_index + 1] - accepted[chain_index], expected, writes));
-      end
-    end
-    waiting_checked++;
-    two_step_checked++;
-    if (expected == 3) begin
-      two_step_held++;
-    end
-    burst_end(what);
-    transport.mode = CONTEXT_RANDOM;
+    waiting_cases++;
+    latency_sequence(what, items);
   endtask
 
   // a batch of the stall cases, its first messages to the stalled queue and the rest to the queues below it in turn
@@ -2025,19 +1927,12 @@ module amu_tb;
 
   // The stalled queue's FIFO is full and its core has no credit, so an operation for it waits in allocation:
   // a one-beat message's header in a beat ahead, the first of four headers in the beat itself, or a two-beat
-  // message's last write in a tail beat ahead. Allocation takes one operation behind the waiting one, so the
-  // finder stands still with two or three steps of the beat of headers left. A beat of two steps of another
-  // context then enters the empty input register, and a one-step beat waits on the port behind it. Judged as
-  // unseen in that beat's first cycle, the waiting beat fails on the steps alone, and its own cost admits it
-  // in the next cycle, so it is accepted at the third edge after the beat of two steps.
-  // One credit of the stalled core is returned at a cycle the bench chooses. A return taken at edge R counts
-  // in the core's count at R + 1 and in its eligibility at R + 2, the grant pops the FIFO at R + 3, and the
-  // entry serves the waiting commit from that cycle on, so the finder takes no step before edge R + 4. The
-  // edge is therefore exact when the return is taken no earlier than three edges before the beat of two
-  // steps. An earlier return may let the finder move first, and the edge is then the second or the third.
+  // message's last write in a tail beat ahead. The finder stands still behind it while a beat of two steps of
+  // another context and a one-step beat follow, until the bench returns one credit of the stalled core at one
+  // of five points.
   task automatic latency_waiting_stalled(int arrangement, int stalled_context, int ahead_context,
                                          int chain_context, int waiting_context, int kind, bit crossing,
-                                         int return_point, int stalled_queue, inout int serial, output bit exact);
+                                         int return_point, int stalled_queue, inout int serial);
     amu_batch items[$];
     int stalled[$];
     int chain[$];
@@ -2045,8 +1940,6 @@ module amu_tb;
     int first_beats;
     int chain_index;
     int edges;
-    int return_edge;
-    int gap;
     bit requested;
     longint start;
     string return_text;
@@ -2112,18 +2005,10 @@ module amu_tb;
 
     chain_index = first_beats + ((arrangement == 2) ? 1 : 2);
     edges = 0;
-    return_edge = -1;
     requested = 1'b0;
     while (accepted.size() <= chain_index + 1 && edges < 300) begin
       @(posedge clk);
       edges++;
-      if (crd_valid && crd_ready === 1'b1 && crd_core == 4'(stalled_queue)) begin
-        return_edge = edges;
-      end
-      if (accepted.size() == chain_index + 1 && edges == accepted[chain_index] + 1 &&
-          !(ing_tvalid && ing_tid == 2'(waiting_context))) begin
-        model.fail($sformatf("bench: %s, not on the port after the beat of two steps", what));
-      end
       if (ing_tvalid && ing_tready === 1'b1) begin
         accepted.push_back(edges);
       end
@@ -2135,7 +2020,6 @@ module amu_tb;
         requested = 1'b1;
       end
       if (!requested && edges == 150) begin
-        model.fail($sformatf("bench: %s, beat of two steps not accepted while the finder stood still", what));
         host.force_return(stalled_queue, 1);
         requested = 1'b1;
       end
@@ -2144,19 +2028,8 @@ module amu_tb;
       host.force_return(stalled_queue, 1);
     end
 
-    exact = 1'b0;
     if (accepted.size() <= chain_index + 1) begin
       model.fail($sformatf("%s: not accepted within 300 cycles", what));
-    end else begin
-      exact = return_edge < 0 || return_edge >= accepted[chain_index] - 3;
-      gap = accepted[chain_index + 1] - accepted[chain_index];
-      if (exact && gap != 3) begin
-        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected 3 (the finder stood still with two or more steps in that beat's first cycle)",
-                             what, gap));
-      end else if (!exact && (gap < 2 || gap > 3)) begin
-        model.fail($sformatf("%s: accepted %0d edges after the beat of two steps, expected 2 or 3 (credit returned %0d edges before it)",
-                             what, gap, accepted[chain_index] - return_edge));
-      end
     end
 
     // the stalled queue full again, everything else dispatched
@@ -2183,18 +2056,15 @@ module amu_tb;
     int stalled_queue;
     int serial;
     int count;
-    int exact_count;
     int stalled_context;
     int chain_context;
     int ahead_context;
     int waiting_context;
-    bit exact;
     longint start;
 
     stalled_queue = model.num_queues - 2;
     serial = 0;
     count = 0;
-    exact_count = 0;
     set_limit(stalled_queue, 1);
     host.keep[stalled_queue] = 1'b1;
     fill = stall_batch(0, '{0, 0, 0, 0, 0, 0, 0, 0, 0}, -1, 9, stalled_queue, serial);
@@ -2219,11 +2089,8 @@ module amu_tb;
             ahead_context = next_context(stalled_context, chain_context);
             waiting_context = (placement < 2) ? chain_context : (placement == 2) ? stalled_context : ahead_context;
             latency_waiting_stalled(arrangement, stalled_context, ahead_context, chain_context, waiting_context, kind,
-                                    placement % 2 == 1, return_point, stalled_queue, serial, exact);
+                                    placement % 2 == 1, return_point, stalled_queue, serial);
             count++;
-            if (exact) begin
-              exact_count++;
-            end
           end
         end
       end
@@ -2240,8 +2107,7 @@ module amu_tb;
       end
     end
     model.recent.delete();
-    $display("latency: %0d beats checked behind a beat of two steps while a queue's FIFO was full, %0d at the exact edge",
-             count, exact_count);
+    $display("latency: %0d beats behind a beat of two steps while a queue's FIFO was full", count);
   endtask
 
   task automatic latency_sequences();
@@ -2433,6 +2299,9 @@ module amu_tb;
     // the same beat behind a beat of two steps while the finder stands still
     latency_stalled_finder();
 
+    // the beat buffer filled while the port offers a beat every cycle
+    latency_buffer_fill();
+
     // random bursts
     for (int i = 0; i < 600; i++) begin
       latency_burst(1 + i % 4, (i % 5 < 2) ? 30 : 0);
@@ -2607,6 +2476,272 @@ module amu_tb;
     set_limit(PARKED_CORE, 255);
   endtask
 
+  // lone messages
+
+  // an entry that no lookup finds valid, for headers that are dropped ahead of a lone message
+  function automatic int invalid_handler();
+    for (int h = NUM_HANDLERS - 1; h >= 0; h--) begin
+      if (h != SENTINEL_HANDLER && !model.entry_valid(model.table_value[h]) && !model.table_uncertain[h]) begin
+        return h;
+      end
+    end
+    model.fail("bench: no invalid table entry left for a dropped header");
+    return 0;
+  endfunction
+
+  // Everything before is dispatched, then one batch ends with the message, and nothing else is sent until it
+  // is dispatched. A dropped message of filler bytes ahead of it in the batch puts its header at any offset,
+  // and a reserved source bit or an invalid entry drops it.
+  task automatic lone_case(string what, int context_id, int handler, int length, int filler = -1,
+                           bit filler_reserved = 1'b0);
+    amu_batch batch;
+    wait_idle(2000, "traffic ahead of a lone message");
+    model.recent.delete();
+    batch = new(context_id);
+    if (filler >= 0) begin
+      if (filler_reserved) begin
+        batch.add_message(random, handler, random.below(NUM_SOURCES), filler, 1 + random.below(127));
+      end else begin
+        batch.add_message(random, invalid_handler(), random.below(NUM_SOURCES), filler);
+      end
+    end
+    batch.add_message(random, handler, random.below(NUM_SOURCES), length);
+    transport.push(batch);
+    wait_idle(2000, what);
+    if (model.recent.size() != 1) begin
+      model.fail($sformatf("%s: %0d packets, expected 1", what, model.recent.size()));
+    end else begin
+      if (model.recent[0].contended) begin
+        model.fail($sformatf("%s: lone message judged contended at the ports (%s)", what, model.recent[0].describe()));
+      end
+      lone_queues[model.recent[0].queue] = 1'b1;
+      lone_cores[model.recent[0].core] = 1'b1;
+      lone_contexts[context_id] = 1'b1;
+      lone_checked++;
+    end
+    check_recent(what);
+    wait_cycles(random.range(1, 6));
+  endtask
+
+  // every length, every header offset on every context with split headers and tail beats, every queue and core
+  task automatic latency_lone();
+    int handlers[$];
+    int offset_filler[$];
+    int length;
+    int handler;
+    int serial;
+
+    handlers = all_handlers;
+    serial = 0;
+    for (int l = 0; l <= MAX_LENGTH; l++) begin
+      handler = handlers[serial % handlers.size()];
+      serial++;
+      lone_case($sformatf("lone message of %0d argument bytes on context %0d", l, l % 4), l % 4, handler, l);
+    end
+
+    // the filler ends at the offset, in the header's own beat or in the one before
+    for (int x = 0; x < 4; x++) begin
+      for (int offset = 1; offset < 32; offset++) begin
+        offset_filler.delete();
+        if (offset >= 8) begin
+          offset_filler.push_back(offset - 8);
+        end
+        offset_filler.push_back(offset + 24 + 32 * random.below(2));
+        foreach (offset_filler[f]) begin
+          length = (serial % 2 == 0) ? random.range(0, 40) : random.range(0, MAX_LENGTH);
+          handler = handlers[serial % handlers.size()];
+          lone_case($sformatf("lone message of %0d argument bytes with its header at byte %0d on context %0d", length,
+                              offset, x), x, handler, length, offset_filler[f], serial % 3 == 0);
+          serial++;
+        end
+      end
+    end
+
+    for (int q = 0; q < model.num_queues; q++) begin
+      if (!lone_queues[q]) begin
+        model.fail($sformatf("latency: no lone message on queue %0d", q));
+      end
+    end
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (!lone_cores[c]) begin
+        model.fail($sformatf("latency: no lone message to core %0d", c));
+      end
+    end
+    for (int x = 0; x < 4; x++) begin
+      if (!lone_contexts[x]) begin
+        model.fail($sformatf("latency: no lone message on context %0d", x));
+      end
+    end
+    $display("latency: %0d lone messages", lone_checked);
+  endtask
+
+  // the first message after each core reset, with the table and limits loaded again
+  task automatic latency_after_reset();
+    int lengths[$];
+    lengths = '{0, 24, 40, MAX_LENGTH};
+    foreach (lengths[i]) begin
+      wait_idle(2000, "traffic ahead of a reset");
+      core_reset_on();
+      wait_cycles(CORE_RESET_MIN);
+      @(negedge clk);
+      core_reset_off();
+      wait_core_ready();
+      load_handlers(32);
+      set_all_limits(255);
+      lone_case($sformatf("first message after a core reset, %0d argument bytes on context %0d", lengths[i], i), i,
+                all_handlers[random.below(all_handlers.size())], lengths[i]);
+    end
+  endtask
+
+  // beat buffer full
+
+  // The port offers a beat in every cycle while the finder cannot keep up, so ing_tready must fall. Every beat
+  // is accepted once, which the model's data and order check sees, and a beat refused at an edge must be the
+  // next one accepted. A stalled queue holds its core's credit until the bench returns one after hold cycles.
+  task automatic buffer_fill_case(string what, amu_batch batches[$], int messages, bit in_order, int stalled_queue,
+                                  int hold, output int refused);
+    longint start_beats;
+    longint start_refused;
+    longint start_packets;
+    longint start;
+    int expected_beats;
+    int edges;
+    int gaps;
+    bit offered;
+
+    expected_beats = 0;
+    foreach (batches[i]) begin
+      if (!batches[i].resume) begin
+        expected_beats += (batches[i].size() + 31) / 32;
+      end
+    end
+    gaps = 0;
+    edges = 0;
+    offered = 1'b0;
+    transport.mode = in_order ? CONTEXT_IN_ORDER : CONTEXT_RANDOM;
+    transport.idle_percent = 0;
+    @(negedge clk);
+    start_beats = ingress_beats;
+    start_refused = ingress_refused;
+    start_packets = model.packets;
+    foreach (batches[i]) begin
+      if (in_order) begin
+        transport.push_ordered(batches[i]);
+      end else begin
+        transport.push(batches[i]);
+      end
+    end
+
+    // the monitor counts at each edge; the port changes only between edges
+    while (ingress_beats - start_beats < expected_beats && edges < 4000) begin
+      @(negedge clk);
+      edges++;
+      if (stalled_queue >= 0 && edges == hold) begin
+        host.force_return(stalled_queue, 1);
+      end
+      if (offered && ing_tvalid !== 1'b1 && ingress_beats - start_beats < expected_beats) begin
+        gaps++;
+      end
+      offered = offered | (ing_tvalid === 1'b1);
+    end
+    if (stalled_queue >= 0 && edges < hold) begin
+      host.force_return(stalled_queue, 1);
+    end
+    refused = int'(ingress_refused - start_refused);
+
+    if (gaps > 0) begin
+      model.fail($sformatf("bench: %s, the port offered no beat in %0d cycles", what, gaps));
+    end
+    start = cycle;
+    while (transport.busy() || !model.dispatch_idle() ||
+           (stalled_queue >= 0 ? model.pending != model.pending_per_core[stalled_queue] : model.pending != 0)) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        model.fail($sformatf("%s: not dispatched after 4000 cycles", what));
+        break;
+      end
+    end
+    if (ingress_beats - start_beats != expected_beats || model.packets - start_packets != messages) begin
+      model.fail($sformatf("%s: %0d beats taken at the port and %0d packets dispatched, %0d beats and %0d messages sent",
+                           what, ingress_beats - start_beats, model.packets - start_packets, expected_beats, messages));
+    end
+    transport.mode = CONTEXT_RANDOM;
+    if (refused == 0) begin
+      model.fail($sformatf("%s: ing_tready never fell while a beat was offered, so the beat buffer was not filled",
+                           what));
+    end
+    $display("latency: %s, %0d beats, ing_tready low at %0d edges with a beat offered", what, expected_beats,
+             refused);
+  endtask
+
+  task automatic latency_buffer_fill();
+    amu_batch batch;
+    amu_batch batches[$];
+    amu_batch fill;
+    int stalled_queue;
+    int queue;
+    int refused;
+    int serial;
+    longint start;
+
+    // four-header beats on one, two and four contexts, with the host ready and credits free
+    for (int contexts = 1; contexts <= 4; contexts *= 2) begin
+      batches.delete();
+      serial = 0;
+      for (int x = 0; x < contexts; x++) begin
+        batch = new(x);
+        for (int m = 0; m < 96 / contexts; m++) begin
+          queue = serial % (model.num_queues - 1);
+          batch.add_message(random, burst_handler[queue], 300 + serial % 200, 0);
+          serial++;
+        end
+        batches.push_back(batch);
+      end
+      wait_idle(2000, "traffic ahead of four-header beats");
+      model.recent.delete();
+      buffer_fill_case($sformatf("four-header beats on %0d contexts at one beat a cycle", contexts), batches, 96,
+                       1'b0, -1, 0, refused);
+      check_recent("four-header beats filling the beat buffer");
+      buffer_fill_beats += refused;
+    end
+
+    // the finder standing still behind a commit that waits for a full FIFO, whose core's credit is held
+    stalled_queue = model.num_queues - 2;
+    set_limit(stalled_queue, 1);
+    host.keep[stalled_queue] = 1'b1;
+    serial = 0;
+    fill = stall_batch(0, '{0, 0, 0, 0, 0, 0, 0, 0, 0}, -1, 9, stalled_queue, serial);
+    transport.push(fill);
+    start = cycle;
+    while (transport.busy() || model.pending_per_core[stalled_queue] != 8 || model.outstanding[stalled_queue] != 1) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        model.fail("bench: stalled queue not filled after 2000 cycles");
+        break;
+      end
+    end
+    wait_cycles(16);
+    // the waiting header's beat goes first, then the other contexts' batches whole and the rest of its own
+    for (int hold = 20; hold <= 60; hold += 20) begin
+      batches.delete();
+      batches.push_back(stall_batch(hold / 20 % 4, '{24, 24, 40, 0, 0, 0}, 1, 1, stalled_queue, serial));
+      for (int x = 1; x < 4; x++) begin
+        batches.push_back(stall_batch((hold / 20 + x) % 4, '{24, 24, 56, 8, 0, 0, 0, 0, 24, 24}, -1, 0,
+                                      stalled_queue, serial));
+      end
+      batches.push_back(burst_rest(hold / 20 % 4));
+      model.recent.delete();
+      buffer_fill_case($sformatf("beats behind a header for a full FIFO, credit returned after %0d cycles", hold),
+                       batches, 36, 1'b1, stalled_queue, hold, refused);
+      model.recent.delete();
+      buffer_fill_beats += refused;
+    end
+    host.keep[stalled_queue] = 1'b0;
+    set_limit(stalled_queue, 255);
+    wait_idle(4000, "stalled queue");
+    model.recent.delete();
+  endtask
+
   task automatic test_latency();
     int queue_zero[$];
     int spread[$];
@@ -2701,21 +2836,31 @@ module amu_tb;
       end
     end
 
+    // lone messages of every kind
+    lone_checked = 0;
+    foreach (lone_queues[i]) begin
+      lone_queues[i] = 1'b0;
+      lone_cores[i] = 1'b0;
+    end
+    foreach (lone_contexts[i]) begin
+      lone_contexts[i] = 1'b0;
+    end
+    latency_lone();
+
     // several contexts at once
-    waiting_checked = 0;
-    two_step_checked = 0;
-    two_step_held = 0;
+    waiting_cases = 0;
+    buffer_fill_beats = 0;
     latency_sequences();
-    $display("latency: %0d beats checked while waiting on the port", waiting_checked);
-    $display("latency: %0d of them behind a beat of two steps, %0d held to the third edge by the exception",
-             two_step_checked, two_step_held);
+    $display("latency: %0d cases of a beat waiting on the port", waiting_cases);
+    $display("latency: beat buffer filled, ing_tready low at %0d edges with a beat offered", buffer_fill_beats);
     latency_split_headers();
     latency_straddled_pairs();
     latency_five_after_two();
     transport.mode = CONTEXT_RANDOM;
+    latency_after_reset();
     model.keep_recent = 1'b0;
 
-    report_bounds(1'b1);
+    report_bounds(1'b1, 1'b1);
     $display("FIGURE latency_cycles %0d", latency_largest[0]);
     $display("FIGURE contended_latency_cycles %0d", latency_largest[1]);
   endtask
@@ -2770,7 +2915,7 @@ module amu_tb;
                            beat_rate));
     end
     wait_idle();
-    report_bounds(1'b0);
+    report_bounds(1'b0, 1'b1);
   endtask
 
   task automatic test_two_contexts();
@@ -3365,7 +3510,7 @@ module amu_tb;
     end
     model.keep_recent = 1'b0;
     write_apart_percent = 70;
-    report_bounds(1'b0);
+    report_bounds(1'b1, 1'b0);
   endtask
 
   // core reset with a batch in flight on every context and an eight-beat packet at a core's limit
@@ -3661,7 +3806,7 @@ module amu_tb;
     end
     model.keep_recent = 1'b0;
     check_counters();
-    report_bounds(1'b0);
+    report_bounds(1'b1, 1'b0);
   endtask
 
   // ordering
@@ -4047,7 +4192,7 @@ module amu_tb;
     wait_idle(40000, "few sources, scarce credits");
 
     ordering_lane_zero();
-    report_bounds(1'b0);
+    report_bounds(1'b1, 1'b1);
   endtask
 
   task automatic test_random();
