@@ -8,8 +8,9 @@ they leave open. Rows F1 to F10 are the review of the header finder and pacing c
 messages that cross a beat boundary, rows W1 to W6 the review of the write buffer of row A3, and
 rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces row A1. Rows D1 and
 D2 are the drop timing of the slot allocator and the control pins of the north edge. Row L1 is the
-latency rule under contention, and rows V1 onward the review of the Bonito-AMU Ingress Revision,
-which is not built.
+latency rule under contention, rows V1 to V16 the review of the Bonito-AMU Ingress Revision, which
+is not built, row L2 the zero-load rule that replaced row L1, and rows X1 onward the review of the
+ingress without the pacing that follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +493,20 @@ which is not built.
      - decided
      - ``+test=latency`` (each message against its bound, ``latency_cycles``,
        ``contended_latency_cycles``)
+   * - L2
+     - high
+     - Under row L1 every message of one context, four-header beats included, and every message of
+       interleaved contexts had a bound, so the pacing forecast each beat's latency and a registered
+       ``ing_tready`` had to admit the costliest beat that could come (93.6 at best in the cycle model,
+       83.4 built).
+     - Without contention means zero-load latency, judged at the ports (the architecture's Pipeline
+       and rows R14 to R19): every earlier message dispatched before the first beat is accepted, no
+       other beat until the first dispatch beat, a credit and ``dsp_tready`` high. Such messages are
+       held to 13 cycles. Every other message is contended and bounded by the buffer depths in
+       one-beat traffic with no wait in force (42 cycles). ``ing_tready`` follows the beat buffer's
+       room alone.
+     - decided
+     - ``+test=latency`` (``latency_cycles``, ``contended_latency_cycles``)
    * - V1
      - high
      - A tail beat can need two slot writes: the last message of a batch longer than 32 bytes that
@@ -631,3 +646,91 @@ which is not built.
      - State each one.
      - open, not built
      - ``+test=control`` with table writes during latency patterns
+   * - X1
+     - high
+     - A tail beat still costs a finder step, so the six lengths whose batches end in a tail beat run
+       below 99 (one batch of forty 17-byte messages takes 41 cycles, 97.6). The cycle model gives
+       97.2 at worst, 99.0 with two tail registers passed at each load, and 99.2 only with the
+       tail beats also written in the cycle that the finder ends a beat.
+     - Build the tail path and size it with the model. Its area probe gave a die of 82,130 um2, and
+       82,743 um2 in the form that placement needs, over the limit of 82,000, so it stops there as
+       row R19 asks. Built in function on a scratch branch it gave 98.8 in the bench.
+     - open, not built
+     - crossing sweep of ``+test=workload`` against the model, length by length (Crossing rate record)
+   * - X2
+     - high
+     - The contended bound left dispatch out. One context: a 248-byte message to queue 0, then a
+       0-byte message M to queue 0 and seven 152-byte messages to queues 1 to 7 in the same beats.
+       Round robin sends all seven before M, whose latency is 52 cycles with no wait in force.
+     - The bound is stated for traffic of one-beat messages and adds the dispatch terms: at most two
+       cycles in the write buffer, seven grants of other queues and one cycle for a first read that
+       meets the announced write. Packets of several beats of other queues are listed as unbounded.
+     - fixed (specification, integration notes)
+     - every message of the bench's segments of one-beat traffic against the bound
+       (``contended_latency_cycles``)
+   * - X3
+     - medium
+     - The bound's conditions (no credit, FIFO, slot or table wait in force) are internal events,
+       and no window was stated. Credits returned just before a burst let a one-beat message wait
+       behind 28 buffered beats with no wait in force in its own latency.
+     - The conditions are stated at the ports over the window from the first beat of the oldest
+       message not yet dispatched to the message's first dispatch beat: ``dsp_tready`` high, no core
+       at its limit, no queue with eight messages not yet dispatched, no table access.
+     - fixed (specification)
+     - the bench checks the bound only in segments that meet these conditions by construction
+   * - X4
+     - medium
+     - A batch starts at byte 0 of a beat, so a message at byte p > 0, every straddled header
+       included, shares its first beat with an earlier message that cannot be dispatched before that
+       beat is accepted, and the listed kinds could never be uncontended. Dropped and reset-cut
+       messages are never dispatched.
+     - A message dropped by the block (invalid handler entry or reserved source bit) counts as
+       dispatched and may share the first beat, each such header costing one step; earlier means since
+       the last core reset. The count of uncontended kinds becomes at most 12.
+     - fixed (specification)
+     - ``+test=latency``: lone messages behind dropped messages at every offset and split header
+   * - X5
+     - medium
+     - The bench and the Verification section still used the eight-edge interleaving window, the
+       bounds of 13 and 15 cycles and the pacing's exact-edge checks.
+     - Rewrite the classes from the port rule, check the derived bound, remove the pacing's checks.
+     - fixed (bench, specification)
+     - ``+test=latency`` with both classes non-empty
+   * - X6
+     - medium
+     - The pending entry's fields sum to 273 bits, not 271, and an older state to 57, not about 60.
+     - Widths corrected, and the beat buffer added to the register table.
+     - fixed (specification)
+     - register counts of the synthesis report (Ingress revision probes record)
+   * - X7
+     - medium
+     - The integration notes still gave 13 and 15 cycles and did not say that FIFO, slot, credit and
+       host waits are unbounded and stop all four contexts.
+     - Latency section rewritten with both bounds and the unbounded waits.
+     - fixed (integration notes)
+     - document check against row R17
+   * - X8
+     - low
+     - The beat buffer's text did not say that the input register takes the oldest beat when it is
+       empty or loaded in the same cycle, and the loads of the late load enable left out the ready
+       register and the ring's index and count.
+     - Both stated.
+     - fixed (specification)
+     - the run that fills the beat buffer, with a load in the cycle of an acceptance
+   * - X9
+     - low
+     - A control access to the handler table holds a header's step for a cycle, which the count of
+       uncontended kinds left out.
+     - Stated in the count (still within 13).
+     - fixed (specification)
+     - not covered: no latency case aims a table access at a lone header
+   * - X10
+     - low
+     - Wording: resets left out allocation's held operations and the staging register; progress still
+       said two open messages a context (now each context's current message and at most six with
+       writes waiting, ten in all against 16 slots); the interface gave two orders of ``ing_tready``
+       and CORE_READY; the ring has no clock gate.
+     - Each stated or corrected. The protocol model keeps one open message a context, so the larger
+       count rests on the argument alone.
+     - fixed (specification, interface)
+     - ``make model``, unchanged

@@ -1280,22 +1280,40 @@ Its runs are ``+test=workload`` (sustained traffic, throughput figures and activ
 ``+test=reset_phases``, ``+test=ordering``, which replays the case files above, and
 ``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
-beats per 100 cycles over a steady window of long messages spread over queues) and ``FIGURE
-latency_cycles`` (the largest latency of the latency run's uncontended messages, four-header beats,
-headers split over two beats and a batch of 9-byte messages included).
+beats per 100 cycles over a steady window of long messages spread over queues) and the latency
+figures below.
 
-The bench judges contention from the ingress port. A message is interleaved when a beat of another
-context is accepted from eight edges before the accepting edge of its first beat up to that of its
-last beat, and uncontended otherwise. Under the bound of 15 cycles a beat's last write leaves ingress
-at most eight edges after its acceptance, so an earlier beat is out of ingress, and a later one is
-behind the message in the stream. The latency run checks every message against the bound of its
-class (13 or 15 cycles) and fails on a miss or when either class is empty, and it prints ``FIGURE
-contended_latency_cycles``, the largest latency of its interleaved messages. Every other run segment
-whose dispatch side is free of contention (host always ready, credit limits of 255 or lone messages,
-one-beat packets) checks the same bounds: the workload's one-beat segments and crossing sweep, the
-one-beat segment of ``+test=one_queue``, the lone messages of ``+test=control`` and
-``+test=reset_phases``, and the four-header beats of ``+test=ordering``. The remaining runs send
-multi-beat packets, stop the host or run out of credits, and keep their own checks.
+The bench judges contention at the ports, as Pipeline and latency states. It holds a message to 13
+cycles when every earlier message since the last core reset has been dispatched or dropped before
+the edge that accepts its first beat, every beat accepted until its first dispatch beat is one of its
+own and holds no byte of another message after it, and its core has a credit and ``dsp_tready`` is
+high from its last beat to its first dispatch beat. The last condition of its own beats is stricter
+than the rule, so a lone message followed in its last beat by the next message's header is judged
+as contended. Every other message is held to the contended bound of 42 cycles. The bench checks every
+message of the latency run and of every run segment that meets the bound's conditions by
+construction (host always ready, credit limits of 255 or lone messages, one-beat packets): the
+workload's one-beat segments and crossing sweep, the one-beat segment of ``+test=one_queue``, the lone
+messages of ``+test=control`` and ``+test=reset_phases``, and the four-header beats of
+``+test=ordering``. Each run names the classes it must hold and fails when one is empty. The
+remaining runs send multi-beat packets, stop the host or run out of credits, and check data and
+order only.
+
+The latency run sends lone messages of every kind, each after everything before it has been
+dispatched: every length from 0 to 248 argument bytes, every header offset from 1 to 31 on every
+context behind a dropped message in the same beat (a reserved source bit or an invalid table entry),
+split headers and tail beats included, every queue and core, and the first message after each of
+four core resets. It fails unless each of these is judged uncontended and every queue, core and
+context is reached. ``FIGURE latency_cycles`` is the largest latency of its uncontended messages and
+``FIGURE contended_latency_cycles`` the largest of its contended ones. A lone one-beat message must
+reach dispatch in exactly 9 cycles, and the k-th message of a batch of one-beat messages alone in
+ingress in 9 + k.
+
+The same run fills the beat buffer. The port offers a beat at every edge while the finder falls
+behind, on four-header beats from one, two and four contexts with a free dispatch side, and behind a
+header that waits on a full descriptor FIFO while its core's credit is held for 20, 40 or 60 cycles.
+Each case checks that exactly the beats and messages sent are taken and dispatched and that
+``ing_tready`` fell with a beat on the port, and fails when it never did. In every run the stream
+monitor checks that a beat refused at one edge is still on the port, unchanged, at the next.
 
 Two more figures hold the rate at its hard cases. ``FIGURE crossing_msg_rate_pct`` is the lowest
 message rate over every message length of 8 to 32 bytes and two mixes of them (0 and 24, and 0,
@@ -1315,47 +1333,6 @@ eight random start states with every assertion enabled (``make reset-seeds``, pa
 run checks the first edge at which each ready output is high after a reset, and the AXI4-Lite master
 presents a write's address and data together or apart in either order, with random gaps and random
 response ready, except in the rate and latency runs.
-
-The latency run also checks the pacing of a beat that waits on the port. A beat of three or four
-8-byte messages enters an empty ingress on one context, and a beat of one step with one write or
-none waits on another context from the next cycle. The steps ahead take cycles 2 to 5 of the first
-beat at most. Accepted at the second edge after the first beat, the waiting beat has its step in
-cycle 6 at the latest and its write in cycle 7, six cycles after the cycle in which it first waits.
-The rule for a waiting beat therefore admits it at once, and because ``ing_tready`` is a register
-the bench requires the beat to be accepted no later than that edge, for every pair of contexts. The
-limit for an idle port could not admit it there behind four headers, whose steps would still need
-four cycles.
-
-The same run checks the exception for a waiting beat. A beat of three or four headers whose batch
-goes on is accepted into an empty ingress, or behind a first beat of three or four 8-byte messages
-once three steps of the first beat are left, and a one-step beat of another context waits behind
-it. The waiting beat is judged as unseen in the first cycle of the beat of headers and
-on its own cost in the next, so the bench requires it to be accepted at exactly the third edge
-after that beat, for every placement of the contexts and with one write or none.
-
-Behind a beat of two steps the exception moves the edge only when earlier beats have left enough
-work inside ingress. One or two beats of one step and two writes (the end of a message and an
-8-byte message) enter an empty ingress, a beat of two steps whose batch goes on follows straight
-behind them, and a one-step beat with one write or none waits behind it, on the same context or on
-another. The beat of two steps is the end of a message and two headers, the end of a message across
-a slot beat and a header, a header across beats and a header, or two headers, with three, three, two
-and two writes. In its first cycle two writes of the beats ahead are inside ingress, or three behind
-two beats. When these and the beat's own writes exceed four, the bench requires the waiting beat at
-exactly the third edge after the beat of two steps, and otherwise at the second, for every placement
-of the contexts.
-
-Two or more steps can be left under the finder in that cycle only after the finder has stood still,
-as while allocation waits for a slot or a FIFO entry. The latency run fills one queue's descriptor
-FIFO with eight one-beat messages while the host holds its core's one credit, so that an operation
-for that queue waits in allocation: a one-beat message's header, the first of four headers, or a
-two-beat message's last write in a tail beat, with three or four 8-byte headers behind it. A beat of
-two steps of another context and a one-step waiting beat follow, and the bench returns the credit at
-one of five edges. In the first cycle of the beat of two steps the finder's two or three steps and
-the beat's two exceed three, so the waiting beat, judged as unseen, fails on steps alone and its own
-cost admits it in the next cycle. A credit returned at edge R lets the FIFO pop at R + 3, so the
-finder takes no step before R + 4, and when the credit comes no earlier than three edges before the
-beat of two steps the bench requires the waiting beat at exactly the third edge after that beat
-(240 cases). For earlier returns it requires the second or third edge (160 cases).
 
 ``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
 which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so

@@ -81,31 +81,32 @@ design. Sign-off's size check judges synthesized cells, at up to 1.5 times the p
 Ingress without the pacing
 --------------------------
 
-The ingress of release 1.1 (commit a42d819) was synthesized before the rest of its RTL work, with
-the pacing and the input skid removed, a beat buffer of the input register and a ring of four beats,
-four pending write entries and three older message states a context (``make synth`` and ``make
-floorplan``, four threads, against release-10's build).
+The ingress of release 1.1 was synthesized before the rest of its RTL work (commit a42d819), with the
+pacing and the input skid removed, a beat buffer of the input register and a ring of four beats,
+four pending write entries and three older message states a context. Once the tail path was left
+out, the ring was cut to two beats (commit 584a170, Bonito-AMU Specification, Beat buffer). Both
+come from ``make synth`` and ``make floorplan`` with four threads, against release-10's build.
 
-===============================================  ================  ================  ==========
-figure                                           release 1.0       a42d819           change
-===============================================  ================  ================  ==========
-synthesized area                                 34,375.6 um2      34,927.7 um2      +552.1
-ingress area                                     3,384.6 um2       3,900.9 um2       +516.3
-ingress registers                                4,765             6,481             +1,716
-die at 48% (floorplan)                           77,844 um2        79,351 um2        +1,507
-===============================================  ================  ================  ==========
+===============================================  ==============  ==============  ==============
+figure                                           release 1.0     a42d819         584a170
+===============================================  ==============  ==============  ==============
+synthesized area                                 34,375.6 um2    34,927.7 um2    34,625.4 um2
+ingress area                                     3,384.6 um2     3,900.9 um2     3,610.3 um2
+ingress registers                                4,765           6,481           5,896
+die at 48% (floorplan)                           77,844 um2      79,351 um2      78,572 um2
+===============================================  ==============  ==============  ==============
 
-=================================================  ============
-structure                                          flops
-=================================================  ============
-beat buffer (input register, ring of four, ready)  1,466
-input and skid registers removed                   -628
-pending entries, four against two                  +548
-older message states, three against one            +456
-pacing removed                                     -125
-=================================================  ============
+=================================================  ============  ============
+structure                                          a42d819       584a170
+=================================================  ============  ============
+beat buffer (input register, ring, ready)          +1,464        +879
+input and skid registers removed                   -628          -628
+pending entries, four against two                  +548          +548
+older message states, three against one            +456          +456
+pacing removed                                     -125          -125
+=================================================  ============  ============
 
-The die of 79,351 um2 lies within the locked goal of 74,000 to 82,000 um2.
+Both dies lie within the locked goal of 74,000 to 82,000 um2.
 
 Tail path
 ---------
