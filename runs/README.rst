@@ -399,6 +399,29 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 13,293
      - `release sign-off`_
 
+   * - route-11
+     - a42d819 (ingress without the pacing, ring of four beats)
+     - GDS, sign-off timing and layout (power and IR drop stopped on the old bench)
+     - +34.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 91,178
+     - 13,949
+     - `ingress layout`_
+   * - route-12
+     - 584a170 (ring of two beats, tail path not built)
+     - GDS, B0 ECO, sign-off timing and layout of A0 and B0 (power and IR drop stopped on the old bench)
+     - +45.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 90,004
+     - 13,689
+     - `ingress layout`_
+
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst
@@ -414,3 +437,4 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
 .. _crossing rate: crossing_rate.rst
 .. _release sign-off: signoff_release.rst
 .. _layout checks: layout_checks.rst
+.. _ingress layout: ingress_layout.rst

@@ -307,3 +307,60 @@ argument bytes    bench, one      model, one      bench, four     model, four   
 0, 24             100.0           n/a             91.0            n/a             97.0
 0, 8, 16, 24      99.8            n/a             91.2            n/a             97.0
 ================  ==============  ==============  ==============  ==============  ==============
+
+Ingress without the pacing
+--------------------------
+
+Release 1.1 removes the pacing: ``ing_tready`` follows the beat buffer's room alone, the finder has
+four pending write entries and allocation three older message states a context, and a tail beat still
+takes a finder step (Bonito-AMU Specification, Write stage, Tail beats and Beat buffer). The table
+gives the crossing sweep of the built design (``scripts/run_bench.sh``, ``+test=workload``, seed 1, on
+commit 584a170 with the bench of commit 4a298ea), the cycle model of the built ingress
+(``scripts/ingress_model.py`` with its defaults), and the model with two tail registers passed at each
+load (``--tail-free --tails 2 --entry-writes 3 --queue 5``), which is not built.
+
+================  ============  ============  ============  ============  ================
+argument bytes    bench, one    model, one    bench, four   model, four   tail path, four
+================  ============  ============  ============  ============  ================
+0                 100.0         100.0         100.0         100.0         100.0
+1                 99.8          100.4         99.4          99.4          99.2
+2                 99.4          100.2         100.2         100.2         100.2
+3                 99.8          100.0         99.6          100.2         100.2
+4                 99.6          100.2         100.6         100.6         100.6
+5                 100.0         100.0         100.0         100.0         100.0
+6                 100.4         99.8          99.2          99.2          99.4
+7                 100.2         99.6          100.0         100.0         100.0
+8                 100.0         100.0         100.0         100.0         100.0
+9                 97.4          97.8          97.6          97.6          99.6
+10                100.0         99.6          100.2         100.6         100.6
+11                100.0         100.4         100.0         100.0         100.0
+12                100.2         100.2         100.0         99.8          100.0
+13                97.6          97.6          97.6          97.8          99.2
+14                100.0         99.8          99.4          99.2          99.4
+15                99.8          100.2         99.6          100.0         99.8
+16                100.0         100.0         99.8          99.6          99.6
+17                97.6          97.6          97.8          98.2          99.8
+18                97.6          97.4          97.4          97.2          99.0
+19                99.8          100.0         100.4         100.4         100.4
+20                99.8          99.8          99.2          99.2          99.2
+21                97.6          97.6          97.6          97.6          99.8
+22                97.8          97.8          97.6          97.6          99.0
+23                100.2         100.2         100.0         100.0         100.0
+24                100.0         100.0         100.0         100.0         100.0
+0, 24             100.2         99.8          100.0         99.8          100.0
+0, 8, 16, 24      100.0         99.8          99.6          99.2          99.4
+================  ============  ============  ============  ============  ================
+
+The bench stays within 0.6 points of the model at every length and mix, from one context and from
+four. Every length whose batches end in a tail beat (9, 13, 17, 18, 21 and 22 argument bytes) runs at
+97.4 to 98.2, one finder step a batch, and every other length and both mixes at 99.2 or more. The
+lowest figure is 97.4, at 9 argument bytes from one context. With the tail path the model gives 99.0
+at worst (four contexts at 18 and 22), where four contexts that end their batches together bring
+four tail beats in a row and two tail registers pass only two of them at a load. Built in function on
+a scratch branch with a buffer of five beats (commit 7034ba5, not kept), the tail path gave 98.8 in
+the bench at 18 argument bytes from four contexts, and 99.0 or more at every other length. Its area
+kept it out (Ingress revision probes record).
+
+The earlier tables of this record came from the model's earlier defaults, which ``--pacing --tail-free
+--tail-rule ahead --queue 4 --older 0`` restores.
+
