@@ -1,3 +1,70 @@
+Bonito-AMU Release 1.1
+======================
+
+Release 1.1 delivers the Bonito-AMU block in revisions A0 and B0 with a new ingress. The latency rule
+now follows the architecture: a message without contention, judged at the ports, is held to 13
+cycles (its zero-load latency), and every other message is contended and bounded by the buffer
+depths, 42 cycles in traffic of one-beat messages with no wait in force (Bonito-AMU Specification,
+Pipeline and latency; design review row L2). With that rule the latency pacing of ``ing_tready`` has
+no purpose and is removed, so the ingress can take one message a cycle from four contexts in phase.
+
+Changes from 1.0
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ingress
+     - The pacing (``amu_ingress_pace``) and the input skid are replaced by a beat buffer of three
+       beats (``amu_ingress_buffer``) whose registered ``ing_tready`` follows only its room and the
+       reset sweeps; the port works out no header positions. The finder has four pending write
+       entries and takes a step only when they have room, each entry counting the headers of its
+       context that passed it, and allocation keeps three older message states a context.
+   * - Rates
+     - ``crossing_msg_rate_pct`` rises from 83.4 to 97.4 (the goal is 99); every other rate is unchanged
+   * - Latency
+     - ``latency_cycles`` over lone messages of every kind, and ``contended_latency_cycles`` against the
+       derived bound of 42 cycles
+   * - Layout
+     - New A0 layout (run route-12) and B0 ECO on it; die 354.456 by 221.670 um (78,572 um2) against
+       352.890 by 220.590 um, within the locked goal now set at 74,000 to 82,000 um2
+   * - Hand-off views
+     - Rebuilt for both revisions and compared with flat timing
+   * - Bench
+     - Latency classes judged at the ports, lone messages of every kind in the latency run, a run
+       segment that fills the beat buffer at the exact edge of the ready, and every message of the
+       segments with a free dispatch side checked against the contended bound
+   * - Documents
+     - Specification (Operation, Pipeline and latency, Header finder, Write stage, Tail beats, Beat
+       buffer, Verification), Integration Notes (Latency, the new outline and pins), Design Review
+       (rows L2 and X1 to X10)
+
+The bench checks that belonged to the pacing are removed with it, and their traffic stays in the
+latency run, judged by its class: a beat waiting on the port behind three or four headers accepted by
+the second edge (48 cases), the pacing's exception for a waiting beat behind a beat of three or four
+headers at exactly the third edge, the cases behind a beat of two steps at the second or third edge
+(672 cases), the same behind a standing finder (400 cases), the window of eight edges that called
+contexts interleaved, and the bounds of 15 cycles among interleaved contexts and of 13 cycles on every
+message of a context alone in ingress. Each of these checked a rule of the pacing, which no longer
+exists.
+
+Open items
+----------
+
+Both revisions carry one open goal, listed in signoff/pending:
+
+- One message a cycle for every message of at most 32 bytes (``bench_crossing_msg_rate_pct``, at
+  least 99): 97.4 at worst. Every length whose batches end in a tail beat runs at 97.4 to 98.2, since
+  a tail beat costs a finder step, and every other length and mix at 99.2 or more. The tail path that
+  would remove that step was modelled at 99.0 and built on a scratch branch at 98.8, but its area put
+  the die at 82,130 um2 (82,743 in the form that placement needs), over the limit of 82,000, so it is
+  not built (runs/ingress_revision.rst, runs/crossing_rate.rst, design review row X1).
+
+Release 1.0 stays buildable from its commit d299f1f.
+
 Bonito-AMU Release 1.0
 ======================
 
