@@ -360,7 +360,7 @@ four tail beats in a row and two tail registers pass only two of them at a load.
 a scratch branch with a buffer of five beats (commit 7034ba5, not kept), the tail path gave 98.8 in
 the bench at 18 argument bytes from four contexts, and 99.0 or more at every other length. Its area
 kept it out (Ingress revision probes record). With the release's buffer of three beats the model of
-the tail path gives 98.0, since two tail registers then see no beat behind four tail beats in a row.
+the tail path gives 98.0, so the tail path needs the deeper buffer as well.
 
 The earlier tables of this record came from the model's earlier defaults, which ``--pacing --tail-free
 --tail-rule ahead --queue 4 --older 0`` restores.
