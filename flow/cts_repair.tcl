@@ -68,6 +68,45 @@ foreach root $roots {
       [get_full_name $repeater] $x $y $name [expr {$length / $dbu}]]
   }
 }
+
+# branch repeaters
+# The builder can also leave a tree buffer far from one of its loads (86 um from clkbuf_5_40__f_clk to
+# clkbuf_leaf_93_clk on route-12, 61.2 ps at that input with sign-off's extraction). A tree buffer more
+# than 80 um from it drives that load through a repeater of the load's cell halfway, kept by dont_touch.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [center $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$load getName]]} {
+      continue
+    }
+    lassign [center $load] load_x load_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$length <= $trunk_reach} {
+      continue
+    }
+    set x [expr {($driver_x + $load_x) / 2 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2 / $dbu}]
+    set repeater [insert_buffer -buffer_cell [[$load getMaster] getName] \
+      -load_pins [list [$load getName]/[[$iterm getMTerm] getName]] -location [list $x $y] \
+      -buffer_name [$load getName]_branch -net_name [$load getName]_branch_net]
+    set_dont_touch $repeater
+    puts [format "clock branch: %s at (%.1f, %.1f) before %s, %.1f um" \
+      [get_full_name $repeater] $x $y [$load getName] [expr {$length / $dbu}]]
+  }
+}
 detailed_placement
 
 # trunk: from each clock port through the single buffers above the tree to its first branching net
