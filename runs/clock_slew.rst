@@ -116,3 +116,34 @@ which failed at SS in both modes:
 
 Not done: the check does not also read the flow's extraction pin by pin, and no whole sign-off run was
 made on route-3.
+
+Branch repeaters
+----------------
+
+Route-12, the first layout of release 1.1 (commit 584a170), failed ``make check-clocks`` with
+sign-off's parasitics at SS in both modes, on one pin:
+
+::
+
+    FAIL: clk: slew 61.2 ps over 60 at clkbuf_leaf_93_clk/A
+
+Sign-off's electrical check did not flag it. The tree builder had left the leaf buffer 85.3 um from its
+driver, clkbuf_5_40__f_clk, a BUFx16f whose six other loads lie within 30 um of it, so the net ran
+about 60 um east on its own. Five more tree nets of route-12 had a load beyond 80 um: one on clk
+(clkbuf_leaf_276_clk, 91.0 um) and four on clk_ctrl, whose light tree stayed under 40 ps.
+
+The trunk's rule now holds for every tree buffer (flow/cts_repair.tcl): a load more than 80 um from its
+driver, between cell centres, is driven through a repeater of the load's own cell placed halfway and
+kept by dont_touch. On route-13 (commit 630fe17) the step placed six repeaters, and ``make
+check-clocks`` on sign-off's parasitics passes at every corner and mode:
+
+::
+
+    clock clk      SS func  sinks 17198  insertion  317.3  skew   45.6  slew  46.5  pins 19213  pass
+    clock clk_ctrl SS func  sinks   161  insertion  290.8  skew   32.5  slew  32.3  pins   218  pass
+    clock clk      FF func  sinks 17198  insertion  198.6  skew   37.8  slew  36.9  pins 19213  pass
+    clock clk_ctrl FF func  sinks   161  insertion  184.0  skew   23.3  slew  26.5  pins   218  pass
+
+The repeaters on clk_ctrl's long branches add about 46 ps to its insertion at SS (244.7 to 290.8 ps),
+all within the 350 ps limit. Sign-off's slack, electrical and corners checks pass on route-13 and on
+its B0 ECO.
