@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 352.890 by 220.590 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 354.456 by 221.670 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,24 +24,25 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 96.6 to 129.3 from the south
+     - 72.1 to 132.2 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 62.5 to 123.7, ``crd_*`` 141.8 to 152.4 from the south
+     - ``dsp_*`` 58.7 to 110.7, ``crd_*`` 132.6 to 155.2 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 27.4 to 34.7, ``scan_*`` 34.8 to 345.8 from the west
+     - ``axil_*`` 28.9 to 36.2, ``scan_*`` 36.3 to 264.3 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 171.5 to 171.8 from the west
+     - 172.2 to 172.5 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-10. The ``axil_*`` pins lie west
-of the north bank row, where rows below the pins let each input buffer stand next to its pin. The B0
-abstract of b0-4 is the same apart from its first line, because B0 keeps the pins, the macros, the
-power grid and the clock tree of A0, which its sign-off holds frozen.
+The positions are the pin centers of the A0 abstract of layout route-12 (``handoff/A0/amu.lef``). The
+``axil_*`` pins lie west of the north bank row, which starts 38.3 um from the west edge, where rows
+below the pins let each input buffer stand next to its pin. The B0 abstract, of the B0 ECO on
+route-12, is the same apart from its first line, because B0 keeps the pins, the macros, the power grid
+and the clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
@@ -56,7 +57,7 @@ every corner, early or late in either direction. The block's constraints carry i
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-10 (A0) and b0-4 (B0), run handoff-5:
+reports of route-12 (A0) and of the B0 ECO on route-12 (B0), run handoff-6:
 
 .. list-table::
    :header-rows: 1
@@ -70,28 +71,28 @@ reports of route-10 (A0) and b0-4 (B0), run handoff-5:
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 389.4
-     - 85.5
-     - 193.8
-     - 94.0
+     - 327.7
+     - 132.8
+     - 248.4
+     - 98.3
    * - A0
      - FF
-     - 650.2
-     - 19.8
-     - 571.9
-     - 34.5
+     - 643.8
+     - 52.3
+     - 601.9
+     - 26.5
    * - B0
      - SS
-     - 389.4
-     - 80.5
-     - 193.8
-     - 89.0
+     - 327.7
+     - 127.8
+     - 248.4
+     - 93.3
    * - B0
      - FF
-     - 650.2
-     - 14.8
-     - 571.9
-     - 29.5
+     - 643.8
+     - 47.3
+     - 601.9
+     - 21.5
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -110,60 +111,60 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 256.1 to 309.7
-     - 53.6
-     - 275.3
+     - 260.3 to 301.9
+     - 41.6
+     - 282.5
    * - A0
      - clk_ctrl
      - SS
-     - 233.1 to 248.2
-     - 15.0
-     - 240.9
+     - 229.2 to 244.7
+     - 15.4
+     - 238.8
    * - A0
      - clk
      - FF
-     - 153.8 to 191.4
-     - 37.6
-     - 167.4
+     - 153.1 to 183.1
+     - 30.0
+     - 170.1
    * - A0
      - clk_ctrl
      - FF
-     - 148.0 to 157.6
-     - 9.6
-     - 153.0
+     - 146.7 to 155.5
+     - 8.8
+     - 150.8
    * - B0
      - clk
      - SS
-     - 256.1 to 309.7
-     - 53.6
-     - 275.3
+     - 260.3 to 301.9
+     - 41.6
+     - 282.5
    * - B0
      - clk_ctrl
      - SS
-     - 233.1 to 248.2
-     - 15.1
-     - 240.9
+     - 229.2 to 244.7
+     - 15.4
+     - 238.8
    * - B0
      - clk
      - FF
-     - 153.8 to 191.4
-     - 37.6
-     - 167.4
+     - 153.1 to 183.1
+     - 30.0
+     - 170.1
    * - B0
      - clk_ctrl
      - FF
-     - 148.0 to 157.6
-     - 9.6
-     - 153.0
+     - 146.7 to 155.5
+     - 8.8
+     - 150.8
 
 The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges, run
-handoff-5) on layout route-10 for A0 and on b0-4 for B0, each with sign-off's parasitics of that
-layout. The same reports give the figures with the derates, which the timing views carry as their
-clock tree paths. The ECO leaves the tree unchanged, and its new cells load no clock net, so the two
-revisions give the same insertion and mean arrival, with the derates as well, and skews within 0.1 ps
-of each other. The least insertion is an early arrival, so the skew in this table is larger than the
-one that ``make check-clocks`` reports from late arrivals against the 80 ps limit (39.5 ps for clk and
-4.5 ps for clk_ctrl at SS on route-10, run release-5).
+handoff-6) on layout route-12 for A0 and on the B0 ECO on route-12 for B0, each with sign-off's
+parasitics of that layout. The same reports give the figures with the derates, which the timing views
+carry as their clock tree paths. The ECO leaves the tree unchanged, and its new cells load no clock
+net, so the two revisions give the same insertion, skew and mean arrival, with the derates as well.
+The least insertion is an early arrival, so the skew in this table is larger than the one that ``make
+check-clocks`` reports from late arrivals against the 80 ps limit (29.0 ps for clk and 6.8 ps for
+clk_ctrl at SS on route-12 with sign-off's parasitics, run handoff-6).
 
 Resets
 ------
@@ -260,20 +261,20 @@ Host-side inputs (``dsp_tready`` and ``crd_*``) take the credit-return budget. T
 output delay is 0 for every port, so the top must deliver no input earlier than the launching clock
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
-setup and hold slack. At SS the ingress data inputs keep the least setup margin (``ing_tdata``,
-16.1 ps in A0 on route-10 and in B0 on b0-4). At FF the AXI4-Lite read address inputs keep the least
-hold margin (``axil_araddr``, 6.5 ps in A0 and 4.6 ps in B0 with its 10 ps of uncertainty).
-The budgets are the same in both revisions.
+setup and hold slack. At SS the credit-return inputs keep the least setup margin (``crd_core``,
+52.2 ps in A0 on route-12 and in B0 on its ECO), ahead of ``crd_valid`` (56.4 ps), ``dsp_tready``
+(65.2 ps) and ``ing_tvalid`` (78.7 ps). At FF the AXI4-Lite write data inputs keep the least hold
+margin (``axil_wdata``, 7.6 ps in A0 and 3.5 ps in B0 with its 10 ps of uncertainty). These figures
+come from the timing reports of run handoff-6. The budgets are the same in both revisions.
 
 Scan
 ----
 
-Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 1 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 1,063 or 1,064 flops each (1,063 in chains 2,
-6, 10 and 14), 16,115 flops in all. Chains 1, 2, 6, 10 and 14 invert the data that they shift, and the
-other 11 pass it unchanged. The lengths and polarities come from the chain trace
-(``scripts/scan_chains.tcl``) of the hand-off netlists of route-10 and b0-4 (run handoff-5), which give
-the same chains.
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 2 is on
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,139 or 1,140 flops each (1,140 in chains 4
+and 12), 17,246 flops in all. Chains 4 and 12 pass the data that they shift unchanged, and the other 14
+invert it. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``) of the
+hand-off netlists of route-12 and of its B0 ECO (run handoff-6), which give the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -285,7 +286,8 @@ Power
 -----
 
 The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (58 VDD and
-58 VSS straps from y = 1.341 to 219.249 um). The block's static IR drop is at most 2% of the supply
+59 VSS straps from x = 2.16 to 352.16 um, each from y = 1.341 to 220.329 um, in the abstract of
+route-12). The block's static IR drop is at most 2% of the supply
 per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
 each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
 ``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
@@ -300,15 +302,17 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - 0.99% (estimate)
-     - 1.05% (estimate)
-     - sign-off ir, layout route-10, run release-5
+     - not measured
+     - not measured
+     - sign-off ir on route-12, stopped with power on the bench's old latency check
    * - B0
-     - 0.99% (estimate)
-     - 1.05% (estimate)
-     - sign-off ir, b0-4 (the ECO on route-10), run release-5
+     - not measured
+     - not measured
+     - sign-off ir on the B0 ECO on route-12, stopped in the same way
 
-The ECO leaves the grid unchanged, and the two layouts give the same drop.
+The drop of this release's layouts has not been measured. The last figures, 0.99% on VDD and 1.05% on
+VSS (estimates), were measured on route-10 of release 1.0, which had one VSS strap fewer, with the same
+feed points every 50 um. The ECO leaves the grid unchanged.
 
 The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
 drop rest on typical-only SRAM models and are estimates.
@@ -352,34 +356,79 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-10
-     - b0-4, the ECO on route-10
+     - route-12
+     - the B0 ECO on route-12
    * - Worst setup slack at SS
-     - +16.1 ps (``ing_tdata``)
-     - +16.1 ps (``ing_tdata``)
+     - +45.2 ps (``u_ingress.u_finder``)
+     - +45.2 ps (``u_ingress.u_finder``)
    * - Worst hold slack at FF
-     - +6.5 ps (``axil_araddr``)
-     - +4.6 ps (``axil_araddr``)
+     - +7.6 ps (``axil_wdata``)
+     - +3.5 ps (``axil_wdata``)
    * - Worst data-net transition at SS
-     - 97.7 ps
-     - 88.7 ps
+     - 98.0 ps
+     - 89.95 ps
 
-The slacks and transitions come from sign-off's timing and electrical checks in one whole sign-off
-run of both layouts (``make signoff``, run release-5), each with its own parasitics, and the hand-off
-reports of handoff-5 give the same slacks.
+A0's slacks come from sign-off's timing checks on route-12 (``signoff run signoff/amu.toml --only
+timing,layout``, run route-12). A0's transition and B0's three figures come from sign-off's slack and
+electrical checks alone, each on its own extraction (``--only electrical`` for A0, ``--only
+slack,electrical`` with ``signoff/amu_b0.toml`` for B0, run handoff-6). The setup slack ends at the
+finder's pending entries (``u_ingress.u_finder.pending_valid[2]``) in both revisions, and the hand-off
+reports of handoff-6 give the same hold slacks at the pins. No whole sign-off run has judged these
+layouts.
 
-B0 differs from A0 in six added buffers and 13 resized cells, four of which moved, and in the hold
-uncertainty of its constraints. Five of the buffers repair transition on three nets and lower the
-worst data-net transition from 97.7 ps to 88.7 ps. The sixth adds hold delay between ``scan_in[1]``
-and the first flop of chain 1, and nine of the resized cells are hold buffers beside the ``axil_*``
-pins. Most hold slacks at the pins are 5 ps lower in B0 for its uncertainty, while ``axil_araddr``,
-``axil_awaddr``, ``axil_wdata``, ``axil_wstrb`` and ``axil_wvalid`` keep 2.1 to 4.5 ps more hold
-slack than in A0 at SS and 1.3 to 3.3 ps less at FF, and the scan inputs 0.8 ps more at FF. The scan
-inputs must arrive 25.4 ps earlier in B0 at SS and 13.3 ps earlier at FF, and ``axil_awaddr`` 0.6 ps
-earlier at SS. Every other input must arrive by the same time in both revisions, within 0.1 ps. Only
-``axil_arready`` arrives later in B0, by 0.9 ps at SS and 0.4 ps at FF. The pins, the abstract, the
-clock tree and its arrivals, the port budgets, the clock offset and the drivers and loads are the
-same in both revisions.
+B0 differs from A0 in four added buffers and five resized cells, none of them moved, and in the hold
+uncertainty of its constraints (``make check-eco`` on the final DEFs of route-12 and its B0 ECO, run
+handoff-6: 0.00% of A0's 90,023 instances, hold buffers 3.02% of the standard-cell area, 17,250 flops
+in both). Two buffers split the loads of two nets and lower the worst data-net transition from 98.0 ps
+to 89.95 ps. The other two add hold delay ahead of the AXI4-Lite slave's ``write_data[14]`` and
+``write_data[21]`` registers, and three of the resized cells are the input buffers of
+``axil_wdata[14]``, ``[17]`` and ``[21]``. The hold slacks at the pins are 5 ps lower in B0 for its
+uncertainty, except at ``axil_wdata``, which loses 3.3 ps at SS and 4.1 ps at FF. Flat timing of the
+two hand-off sets (run handoff-6) gives the same requirement at every input and the same arrival at
+every output in both revisions, apart from the hold uncertainty, except on those three bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Input, B0 less A0
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``axil_wdata[14]`` latest arrival
+     - -28.0
+     - -18.6
+     - -14.0
+   * - ``axil_wdata[21]`` latest arrival
+     - -25.0
+     - -16.8
+     - -13.0
+   * - ``axil_wdata[17]`` latest arrival
+     - -13.8
+     - -8.7
+     - -5.2
+   * - ``axil_wdata[14]`` earliest arrival
+     - -23.8
+     - -13.3
+     - -8.2
+   * - ``axil_wdata[21]`` earliest arrival
+     - -22.1
+     - -12.0
+     - -7.3
+   * - ``axil_wdata[17]`` earliest arrival
+     - -5.0
+     - -1.6
+     - +0.7
+   * - every other input, earliest arrival
+     - +5.0
+     - +5.0
+     - +5.0
+
+The latest arrival is the setup requirement at the pin and the earliest the hold requirement, from
+the clock edge at the clock pin. ``axil_wdata[15]`` must arrive 0.1 ps earlier at SS, and every other
+latest arrival and every output agrees within 0.05 ps. The pins, the abstract, the clock tree and its
+arrivals, the port budgets, the clock offset and the drivers and loads are the same in both
+revisions.
 
 Hand-off views
 --------------
@@ -438,32 +487,46 @@ its own cells, and must not add a cell-check derate to it. The reset pins carry 
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
 ``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) compares every output's
 latest and earliest arrival and every input's setup and hold requirement with flat timing of the
-netlist, the SPEF and the constraint file of the same corner. On the views of route-10 and b0-4 (run
-handoff-5) it passes its 5 ps limit in both revisions at every corner, and the two revisions give the
-same worst figures:
+netlist, the SPEF and the constraint file of the same corner. On the views of route-12 and of its B0
+ECO (run handoff-6) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
+compared in each run:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Corner
+   * - Revision and corner
      - Worst input, view less flat
      - Worst output, view less flat
      - Worst ``axil_*`` figure
-   * - SS
-     - -2.1 ps (``scan_in[10]`` setup)
-     - +1.1 ps (``scan_out[1]`` latest)
-     - +1.0 ps (``axil_rdata[13]`` latest)
-   * - TT
-     - -1.9 ps (``scan_in[14]`` setup)
-     - +1.0 ps (``scan_out[9]`` latest)
-     - +0.6 ps (``axil_rdata[5]`` latest)
-   * - FF
-     - -1.5 ps (``scan_in[14]`` setup)
-     - +0.8 ps (``scan_out[9]`` latest)
-     - +0.5 ps (``axil_rdata[5]`` latest)
+   * - A0, SS
+     - -4.2 ps (``scan_in[10]`` setup)
+     - +1.0 ps (``dsp_tvalid`` latest)
+     - +0.9 ps (``axil_rdata[9]`` latest)
+   * - A0, TT
+     - -4.8 ps (``scan_in[10]`` setup)
+     - +1.1 ps (``scan_out[4]`` latest)
+     - +0.6 ps (``axil_rdata[21]`` latest)
+   * - A0, FF
+     - -4.1 ps (``scan_in[10]`` setup)
+     - +0.7 ps (``dsp_tvalid`` latest)
+     - +0.6 ps (``axil_rdata[9]`` latest)
+   * - B0, SS
+     - -4.7 ps (``scan_in[10]`` setup)
+     - +1.0 ps (``dsp_tvalid`` latest)
+     - +0.9 ps (``axil_rdata[9]`` latest)
+   * - B0, TT
+     - -4.8 ps (``scan_in[10]`` setup)
+     - +1.1 ps (``scan_out[4]`` latest)
+     - +0.6 ps (``axil_rdata[21]`` latest)
+   * - B0, FF
+     - -4.1 ps (``scan_in[10]`` setup)
+     - +0.7 ps (``dsp_tvalid`` latest)
+     - +0.6 ps (``axil_rdata[9]`` latest)
 
-The scan inputs differ most. Their pins lie above the banks, so their first cells stand below the
-bank row, about 52 um below the pin for ``scan_in[10]`` and ``scan_in[14]``, and a table model holds
-that wire only as pin load. Every other input agrees within 0.6 ps and every ``axil_*`` input within
-0.5 ps, so a top needs no margin of its own on the ``axil_*`` ports.
+``scan_in[10]`` differs most. Its pin lies above the banks, 161.7 um from the west, and its first cell
+stands below the bank row, 54 um below the pin, a wire that a table model holds only as pin load. The
+view is up to 4.8 ps tighter on its setup and 4.4 ps looser on its hold, within 0.2 ps of the limit at
+TT, so a top that times ``scan_in[10]`` with the view must keep 5 ps of hold margin of its own there.
+Every other scan input agrees within 1.9 ps, every other input within 1.8 ps (``crd_count[2]`` setup
+at SS) and every ``axil_*`` input within 0.3 ps, so a top needs no margin of its own on those ports.

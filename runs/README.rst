@@ -421,6 +421,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 90,004
      - 13,689
      - `ingress layout`_
+   * - handoff-6
+     - 584a170
+     - hand-off views of route-12 and its B0 ECO compared with flat timing, chain trace, check-eco,
+       check-clocks, sign-off slack and electrical of B0
+     - +45.2 / +45.2
+     - 0
+     - +7.6 / +3.5 (FF)
+     - n/a
+     - n/a
+     - 90,004 / 90,008
+     - 13,689
+     - `hand-off views of A0`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

@@ -326,6 +326,134 @@ for hold margin on them. The scan inputs, whose buffers stay below the banks, di
 2.1 ps. The figures come from the builds of route-10 and b0-4 in a worktree of commit 85e57ce, and
 the release run rebuilt the same views byte for byte (sign-off's rebuilt check).
 
+Views of the layouts of release 1.1
+-----------------------------------
+
+Release 1.1 lays out the ingress without the pacing as route-12 (RTL of commit 584a170), and the B0
+ECO was run on that layout. ``make handoff REVISION=A0`` and ``REVISION=B0`` built the views of both
+from sign-off's SS, TT and FF extraction of each layout, and ``make handoff-update`` took the LEF,
+Liberty files and timing reports into ``handoff/A0`` and ``handoff/B0``, where they are byte-identical
+to the builds. The die is 354.456 by 221.670 um, against 352.890 by 220.590 um in release 1.0, and
+the two abstracts differ only in their first line.
+
+``make handoff-compare REVISION=A0 CORNER=SS HANDOFF_FOLDER=.../handoff/A0``, and the same for TT, FF
+and B0, each read the builds and wrote into its own ``build/handoff_compare`` (run handoff-6, 69 to
+77 s a run). Every run passes:
+
+==========  ===========================================  ===================================  =======
+corner      worst figure (view minus flat, ps)            worst ``axil_*`` figure              verdict
+==========  ===========================================  ===================================  =======
+A0 SS       ``scan_in[10]`` setup -4.2                    ``axil_rdata[9]`` output max +0.9    PASS
+A0 TT       ``scan_in[10]`` setup -4.8                    ``axil_rdata[21]`` output max +0.6   PASS
+A0 FF       ``scan_in[10]`` setup -4.1                    ``axil_rdata[9]`` output max +0.6    PASS
+B0 SS       ``scan_in[10]`` setup -4.7                    ``axil_rdata[9]`` output max +0.9    PASS
+B0 TT       ``scan_in[10]`` setup -4.8                    ``axil_rdata[21]`` output max +0.6   PASS
+B0 FF       ``scan_in[10]`` setup -4.1                    ``axil_rdata[9]`` output max +0.6    PASS
+==========  ===========================================  ===================================  =======
+
+::
+
+    handoff-compare: PASS, A0 at TT, 1474 figures compared, 0 unconstrained on both sides, 4 on
+    asynchronous inputs without a check in the view, 0 beyond 5 ps or on one side only
+
+Each run compared 1,474 figures, and the four figures of the two reset pins carry no check in the
+views. The outputs agree within 1.1 ps (``scan_out[4]`` latest at TT), the ``ing_*`` inputs within
+0.4 ps, the ``axil_*`` inputs within 0.3 ps, and every input but the scan inputs within 1.8 ps
+(``crd_count[2]`` setup at SS).
+
+``scan_in[10]`` comes within 0.2 ps of the limit at TT, tighter on setup and looser on hold (-4.4 ps
+at TT). Its pin lies on the north edge above the banks, 161.7 um from the west, and its first cell
+(``rebuffer185598``) stands below the bank row, 54 um below the pin. Sign-off's SS extraction gives
+its net 14.9 fF on route-12 against 7.2 fF on route-10, and a table model holds that wire only as pin
+load. B0's view is 0.5 ps further off at SS than A0's on the same flat figure, from the session that
+writes it. The other scan inputs agree within 1.9 ps. The check passes, and Bonito-AMU Integration
+Notes, Hand-off views, asks a top for 5 ps of hold margin of its own at ``scan_in[10]``.
+
+.. list-table:: Worst difference, view less flat (ps), release 1.0 (handoff-5) and 1.1 (handoff-6)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - 1.0, SS
+     - 1.0, TT
+     - 1.0, FF
+     - 1.1, SS
+     - 1.1, TT
+     - 1.1, FF
+   * - Worst input
+     - -2.1 (``scan_in[10]``)
+     - -1.9 (``scan_in[14]``)
+     - -1.5 (``scan_in[14]``)
+     - -4.2 / -4.7 (``scan_in[10]``)
+     - -4.8 (``scan_in[10]``)
+     - -4.1 (``scan_in[10]``)
+   * - Worst output
+     - +1.1
+     - +1.0
+     - +0.8
+     - +1.0
+     - +1.1
+     - +0.7
+   * - Worst ``axil_*`` figure
+     - +1.0
+     - +0.6
+     - +0.5
+     - +0.9
+     - +0.6
+     - +0.6
+
+Where 1.1 gives two figures they are A0 and B0; elsewhere both revisions give the same worst figure.
+
+The timing reports of the two revisions differ only in their hold slacks. They are 5 ps lower in B0
+for its uncertainty, at the pins and on the crossings, except at ``axil_wdata``, which loses 3.3 ps at
+SS (31.1 to 27.8 ps) and 4.1 ps at FF (7.6 to 3.5 ps). Flat timing of the two hand-off sets, port by
+port, gives the same output arrivals and the same input setup requirements at every corner except on
+``axil_wdata[14]``, ``[21]`` and ``[17]``, which must arrive 28.0, 25.0 and 13.8 ps earlier in B0 at
+SS (18.6, 16.8 and 8.7 ps at TT, 14.0, 13.0 and 5.2 ps at FF). Their earliest arrival moves 23.8,
+22.1 and 5.0 ps earlier at SS, and every other input's earliest arrival is 5.0 ps later. These are the
+ECO's cells: ``make check-eco`` on the two final DEFs gives four added buffers and five resized cells,
+none moved (0.00% of A0's 90,023 instances), two added hold buffers ahead of the AXI4-Lite slave's
+``write_data[14]`` and ``write_data[21]`` registers, the input buffers of those three bits resized,
+hold buffers at 3.02% of the standard-cell area, and 17,250 flops in both revisions. The other two
+added buffers split the loads of two nets, one of them in the bank pair of queue 4. Release 1.0's ECO
+added six buffers and resized 13 cells, four of which moved.
+
+The chain trace of the two netlists gives 16 chains of 17,246 flops, the same in both revisions.
+Chain 2 is on clk_ctrl with 159 flops, chains 4 and 12 have 1,140 flops and pass their data
+unchanged, and the other 13 have 1,139 and invert it (release 1.0: chain 1 on clk_ctrl, 16,115 flops,
+five inverting chains).
+
+Sign-off's slack and electrical checks were also run on B0 alone (``signoff run
+signoff/amu_b0.toml --only slack,electrical``, 264 s) and its electrical check on A0 (``--only
+electrical``, 265 s), each with its own extraction, and both passed:
+
+::
+
+    setup/func/SS pass 0.045218 ns (at least 0), u_ingress.u_finder.beat_context[0]$_DFFE_PP_/QN to u_ingress.u_finder.pending_valid[2]$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.003485 ns (at least 0), axil_wdata[7] to u_ctrl.u_slave.write_data[7]$_DFFE_PP_/D
+    slew/func/SS pass 0 pins over; worst load_slew176137/Y 0.08995 ns (at most 0.09)
+    ...
+    slew/func/SS pass 0 pins over; worst rebuffer199777/A 0.09798 ns (at most 0.12)
+
+The ECO's buffer ``load_slew209110`` now drives ``rebuffer199777``, A0's worst transition, and B0's
+worst transition ends 0.05 ps under its 90 ps limit.
+
+``make check-clocks`` on route-12 and on its B0 ECO, each with sign-off's parasitics of that layout
+(``CHECK_DEF`` and ``CHECK_PARASITICS`` set to the build), fails in both revisions at SS in both modes
+on one clock-tree pin, which the release 1.0 layout did not have:
+
+::
+
+    clock clk      SS func  sinks 17198  insertion  301.9  skew   29.0  slew  61.2  pins 19209  FAIL
+    FAIL: clk: slew 61.2 ps over 60 at clkbuf_leaf_93_clk/A, and 1 tree pins over in all
+
+Insertion and skew pass (clk 301.9 and 29.0 ps, clk_ctrl 244.7 and 6.8 ps at SS, the same in B0),
+and TT and FF pass (worst slew 55.9 and 54.2 ps at the same pin). Sign-off's electrical check does not flag the pin, so
+this clock-net transition miss rests on the project's own check and is open.
+
+Not run on these views: sign-off's rebuilt check (the committed files were compared with the builds
+byte by byte instead), the comparison in shift mode, and the abstract in a top-level router.
+
 First build on route-2
 ----------------------
 
