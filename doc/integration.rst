@@ -38,11 +38,12 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
      - M5
      - 172.2 to 172.5 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-12 (``handoff/A0/amu.lef``). The
-``axil_*`` pins lie west of the north bank row, which starts 38.3 um from the west edge, where rows
-below the pins let each input buffer stand next to its pin. The B0 abstract, of the B0 ECO on
-route-12, is the same apart from its first line, because B0 keeps the pins, the macros, the power grid
-and the clock tree of A0, which its sign-off holds frozen.
+The positions are the pin centers of the A0 abstract of layout route-13 (``handoff/A0/amu.lef``),
+which is the same file as route-12's, since the clock repeaters of route-13 left the pins, the die and
+the power straps as they were. The ``axil_*`` pins lie west of the north bank row, which starts 38.3 um
+from the west edge, where rows below the pins let each input buffer stand next to its pin. The B0
+abstract, of the B0 ECO on route-13, is the same apart from its first line, because B0 keeps the pins,
+the macros, the power grid and the clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
@@ -57,7 +58,7 @@ every corner, early or late in either direction. The block's constraints carry i
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-12 (A0) and of the B0 ECO on route-12 (B0), run handoff-6:
+reports of route-13 (A0) and of the B0 ECO on route-13 (B0), run handoff-7:
 
 .. list-table::
    :header-rows: 1
@@ -71,28 +72,28 @@ reports of route-12 (A0) and of the B0 ECO on route-12 (B0), run handoff-6:
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 327.7
-     - 132.8
-     - 248.4
-     - 98.3
+     - 356.5
+     - 115.3
+     - 252.3
+     - 79.6
    * - A0
      - FF
-     - 643.8
-     - 52.3
-     - 601.9
-     - 26.5
+     - 658.1
+     - 42.9
+     - 599.2
+     - 22.8
    * - B0
      - SS
-     - 327.7
-     - 127.8
-     - 248.4
-     - 93.3
+     - 356.5
+     - 110.3
+     - 252.3
+     - 74.6
    * - B0
      - FF
-     - 643.8
-     - 47.3
-     - 601.9
-     - 21.5
+     - 658.1
+     - 37.9
+     - 599.2
+     - 17.8
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -111,60 +112,94 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 260.3 to 301.9
-     - 41.6
-     - 282.5
+     - 260.4 to 317.3
+     - 56.9
+     - 283.4
    * - A0
      - clk_ctrl
      - SS
-     - 229.2 to 244.7
-     - 15.4
-     - 238.8
+     - 247.8 to 290.8
+     - 43.0
+     - 254.9
    * - A0
      - clk
      - FF
-     - 153.1 to 183.1
-     - 30.0
-     - 170.1
+     - 152.8 to 198.6
+     - 45.8
+     - 170.6
    * - A0
      - clk_ctrl
      - FF
-     - 146.7 to 155.5
-     - 8.8
-     - 150.8
+     - 155.1 to 184.0
+     - 28.8
+     - 159.8
    * - B0
      - clk
      - SS
-     - 260.3 to 301.9
-     - 41.6
-     - 282.5
+     - 260.4 to 317.3
+     - 56.9
+     - 283.4
    * - B0
      - clk_ctrl
      - SS
-     - 229.2 to 244.7
-     - 15.4
-     - 238.8
+     - 247.8 to 290.8
+     - 43.0
+     - 254.9
    * - B0
      - clk
      - FF
-     - 153.1 to 183.1
-     - 30.0
-     - 170.1
+     - 152.8 to 198.6
+     - 45.8
+     - 170.6
    * - B0
      - clk_ctrl
      - FF
-     - 146.7 to 155.5
-     - 8.8
-     - 150.8
+     - 155.1 to 184.0
+     - 28.8
+     - 159.8
 
 The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges, run
-handoff-6) on layout route-12 for A0 and on the B0 ECO on route-12 for B0, each with sign-off's
+handoff-7) on layout route-13 for A0 and on the B0 ECO on route-13 for B0, each with sign-off's
 parasitics of that layout. The same reports give the figures with the derates, which the timing views
-carry as their clock tree paths. The ECO leaves the tree unchanged, and its new cells load no clock
-net, so the two revisions give the same insertion, skew and mean arrival, with the derates as well.
+carry as their clock tree paths. The ECO leaves the tree unchanged, and its two resized cells load no
+clock net, so the two revisions give the same insertion, skew and mean arrival, with the derates as
+well. The latest clk pin is a bank's clock pin, and the latest clk_ctrl pin is the control reset's
+synchronizer.
+
 The least insertion is an early arrival, so the skew in this table is larger than the one that ``make
-check-clocks`` reports from late arrivals against the 80 ps limit (29.0 ps for clk and 6.8 ps for
-clk_ctrl at SS on route-12 with sign-off's parasitics, run handoff-6).
+check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` on route-13
+with sign-off's parasitics (run route-13) passes at every corner and mode, with every clock-tree pin
+within the 60 ps transition limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Worst clock-net transition (ps)
+   * - clk
+     - SS
+     - 317.3
+     - 45.6
+     - 46.5
+   * - clk_ctrl
+     - SS
+     - 290.8
+     - 32.5
+     - 32.3
+   * - clk
+     - FF
+     - 198.6
+     - 37.8
+     - 36.9
+   * - clk_ctrl
+     - FF
+     - 184.0
+     - 23.3
+     - 26.5
 
 Resets
 ------
@@ -262,10 +297,11 @@ output delay is 0 for every port, so the top must deliver no input earlier than 
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
 setup and hold slack. At SS the credit-return inputs keep the least setup margin (``crd_core``,
-52.2 ps in A0 on route-12 and in B0 on its ECO), ahead of ``crd_valid`` (56.4 ps), ``dsp_tready``
-(65.2 ps) and ``ing_tvalid`` (78.7 ps). At FF the AXI4-Lite write data inputs keep the least hold
-margin (``axil_wdata``, 7.6 ps in A0 and 3.5 ps in B0 with its 10 ps of uncertainty). These figures
-come from the timing reports of run handoff-6. The budgets are the same in both revisions.
+61.7 ps in A0 on route-13 and in B0 on its ECO), ahead of ``crd_valid`` (66.4 ps), ``dsp_tready``
+(76.4 ps) and ``ing_tvalid`` (98.3 ps). At FF the AXI4-Lite inputs keep the least hold margin, the
+write data in A0 (``axil_wdata``, 8.1 ps) and the write address in B0 with its 10 ps of uncertainty
+(``axil_awaddr``, 3.9 ps, and ``axil_wdata`` 4.1 ps). These figures come from the timing reports of
+run handoff-7. The budgets are the same in both revisions.
 
 Scan
 ----
@@ -274,7 +310,8 @@ Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one
 clk_ctrl with 159 flops, and the other 15 are on clk with 1,139 or 1,140 flops each (1,140 in chains 4
 and 12), 17,246 flops in all. Chains 4 and 12 pass the data that they shift unchanged, and the other 14
 invert it. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``) of the
-hand-off netlists of route-12 and of its B0 ECO (run handoff-6), which give the same chains.
+hand-off netlists of route-13 and of its B0 ECO (run handoff-7), which give the same chains as each
+other and as route-12.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -287,7 +324,7 @@ Power
 
 The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (58 VDD and
 59 VSS straps from x = 2.16 to 352.16 um, each from y = 1.341 to 220.329 um, in the abstract of
-route-12). The block's static IR drop is at most 2% of the supply
+route-13). The block's static IR drop is at most 2% of the supply
 per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
 each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
 ``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
@@ -304,11 +341,11 @@ or more densely. The chip's own drop down to the feed points adds to the block's
    * - A0
      - not measured
      - not measured
-     - sign-off ir on route-12, stopped with power on the bench's old latency check
+     - none on route-13 (sign-off ir on route-12 stopped with power on the bench's old latency check)
    * - B0
      - not measured
      - not measured
-     - sign-off ir on the B0 ECO on route-12, stopped in the same way
+     - none on the B0 ECO on route-13
 
 The drop of this release's layouts has not been measured. The last figures, 0.99% on VDD and 1.05% on
 VSS (estimates), were measured on route-10 of release 1.0, which had one VSS strap fewer, with the same
@@ -356,36 +393,35 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-12
-     - the B0 ECO on route-12
+     - route-13
+     - the B0 ECO on route-13
    * - Worst setup slack at SS
-     - +45.2 ps (``u_ingress.u_finder``)
-     - +45.2 ps (``u_ingress.u_finder``)
+     - +38.6 ps (``u_ingress.u_finder``)
+     - +38.6 ps (``u_ingress.u_finder``)
    * - Worst hold slack at FF
-     - +7.6 ps (``axil_wdata``)
-     - +3.5 ps (``axil_wdata``)
+     - +8.1 ps (``axil_wdata``)
+     - +3.9 ps (``axil_awaddr``)
    * - Worst data-net transition at SS
-     - 98.0 ps
-     - 89.95 ps
+     - 95.0 ps
+     - 89.64 ps
 
-A0's slacks come from sign-off's timing checks on route-12 (``signoff run signoff/amu.toml --only
-timing,layout``, run route-12). A0's transition and B0's three figures come from sign-off's slack and
-electrical checks alone, each on its own extraction (``--only electrical`` for A0, ``--only
-slack,electrical`` with ``signoff/amu_b0.toml`` for B0, run handoff-6). The setup slack ends at the
-finder's pending entries (``u_ingress.u_finder.pending_valid[2]``) in both revisions, and the hand-off
-reports of handoff-6 give the same hold slacks at the pins. No whole sign-off run has judged these
-layouts.
+The figures come from sign-off's checks alone, each on its own extraction (``signoff run
+signoff/amu.toml --only corners,slack,clocks,electrical`` for A0, and ``signoff/amu_b0.toml --only
+frozen,slack,clocks,electrical`` for B0, run handoff-7), which all pass. The setup slack ends at the
+finder's pending entries (``u_ingress.u_finder.pending_data[3][55]``) in both revisions, and the
+hand-off reports of handoff-7 give the same hold slacks at the pins. No whole sign-off run has judged
+these layouts.
 
-B0 differs from A0 in four added buffers and five resized cells, none of them moved, and in the hold
-uncertainty of its constraints (``make check-eco`` on the final DEFs of route-12 and its B0 ECO, run
-handoff-6: 0.00% of A0's 90,023 instances, hold buffers 3.02% of the standard-cell area, 17,250 flops
-in both). Two buffers split the loads of two nets and lower the worst data-net transition from 98.0 ps
-to 89.95 ps. The other two add hold delay ahead of the AXI4-Lite slave's ``write_data[14]`` and
-``write_data[21]`` registers, and three of the resized cells are the input buffers of
-``axil_wdata[14]``, ``[17]`` and ``[21]``. The hold slacks at the pins are 5 ps lower in B0 for its
-uncertainty, except at ``axil_wdata``, which loses 3.3 ps at SS and 4.1 ps at FF. Flat timing of the
-two hand-off sets (run handoff-6) gives the same requirement at every input and the same arrival at
-every output in both revisions, apart from the hold uncertainty, except on those three bits:
+B0 differs from A0 in two resized cells, with none added or moved, and in the hold uncertainty of its
+constraints (``make check-eco`` on the final DEFs of route-13 and its B0 ECO, run handoff-7: 0.00% of
+A0's 89,427 instances, hold buffers 3.03% of the standard-cell area, 17,250 flops in both). The input
+buffer of ``axil_wdata[29]``, A0's worst hold path, is one size smaller (BUFx2 in place of BUFx3),
+which adds hold delay there. The buffer that drives ``load_slew178355``, A0's worst data-net
+transition, keeps its size and takes the low-threshold flavor, which lowers the worst transition from
+95.0 ps to 89.64 ps. The hold slacks at the pins are 5 ps lower in B0 for its uncertainty, except at
+``axil_wdata``, which loses 1.0 ps at SS and 4.0 ps at FF. Flat timing of the two hand-off sets (run
+handoff-7) gives the same requirement at every input and the same arrival at every output in both
+revisions, apart from the hold uncertainty, except on that one bit:
 
 .. list-table::
    :header-rows: 1
@@ -395,40 +431,23 @@ every output in both revisions, apart from the hold uncertainty, except on those
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``axil_wdata[14]`` latest arrival
-     - -28.0
-     - -18.6
-     - -14.0
-   * - ``axil_wdata[21]`` latest arrival
-     - -25.0
-     - -16.8
-     - -13.0
-   * - ``axil_wdata[17]`` latest arrival
-     - -13.8
-     - -8.7
+   * - ``axil_wdata[29]`` latest arrival
+     - -14.6
+     - -9.0
+     - -5.5
+   * - ``axil_wdata[29]`` earliest arrival
      - -5.2
-   * - ``axil_wdata[14]`` earliest arrival
-     - -23.8
-     - -13.3
-     - -8.2
-   * - ``axil_wdata[21]`` earliest arrival
-     - -22.1
-     - -12.0
-     - -7.3
-   * - ``axil_wdata[17]`` earliest arrival
-     - -5.0
-     - -1.6
-     - +0.7
-   * - every other input, earliest arrival
+     - -2.0
+     - +0.6
+   * - every other timed input, earliest arrival
      - +5.0
      - +5.0
      - +5.0
 
 The latest arrival is the setup requirement at the pin and the earliest the hold requirement, from
-the clock edge at the clock pin. ``axil_wdata[15]`` must arrive 0.1 ps earlier at SS, and every other
-latest arrival and every output agrees within 0.05 ps. The pins, the abstract, the clock tree and its
-arrivals, the port budgets, the clock offset and the drivers and loads are the same in both
-revisions.
+the clock edge at the clock pin. Every other latest arrival and every output agrees within 0.05 ps.
+The pins, the abstract, the clock tree and its arrivals, the port budgets, the clock offset and the
+drivers and loads are the same in both revisions.
 
 Hand-off views
 --------------
@@ -487,8 +506,8 @@ its own cells, and must not add a cell-check derate to it. The reset pins carry 
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
 ``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) compares every output's
 latest and earliest arrival and every input's setup and hold requirement with flat timing of the
-netlist, the SPEF and the constraint file of the same corner. On the views of route-12 and of its B0
-ECO (run handoff-6) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
+netlist, the SPEF and the constraint file of the same corner. On the views of route-13 and of its B0
+ECO (run handoff-7) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
 compared in each run:
 
 .. list-table::
@@ -500,33 +519,33 @@ compared in each run:
      - Worst output, view less flat
      - Worst ``axil_*`` figure
    * - A0, SS
-     - -4.2 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``dsp_tvalid`` latest)
-     - +0.9 ps (``axil_rdata[9]`` latest)
+     - -2.6 ps (``scan_in[10]`` setup)
+     - +0.9 ps (``ing_tready`` latest)
+     - +0.9 ps (``axil_rresp[0]`` latest)
    * - A0, TT
-     - -4.8 ps (``scan_in[10]`` setup)
-     - +1.1 ps (``scan_out[4]`` latest)
-     - +0.6 ps (``axil_rdata[21]`` latest)
+     - -2.4 ps (``scan_in[10]`` setup)
+     - +1.0 ps (``scan_out[4]`` latest)
+     - +0.7 ps (``axil_rdata[25]`` latest)
    * - A0, FF
-     - -4.1 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tvalid`` latest)
-     - +0.6 ps (``axil_rdata[9]`` latest)
+     - -2.4 ps (``scan_in[10]`` setup)
+     - +0.7 ps (``dsp_tdata[222]`` latest)
+     - +0.6 ps (``axil_bresp[0]`` latest)
    * - B0, SS
-     - -4.7 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``dsp_tvalid`` latest)
-     - +0.9 ps (``axil_rdata[9]`` latest)
+     - -2.6 ps (``scan_in[10]`` setup)
+     - +0.9 ps (``ing_tready`` latest)
+     - +0.9 ps (``axil_rresp[0]`` latest)
    * - B0, TT
-     - -4.8 ps (``scan_in[10]`` setup)
-     - +1.1 ps (``scan_out[4]`` latest)
-     - +0.6 ps (``axil_rdata[21]`` latest)
+     - -2.4 ps (``scan_in[10]`` setup)
+     - +1.0 ps (``scan_out[4]`` latest)
+     - +0.7 ps (``axil_rdata[25]`` latest)
    * - B0, FF
-     - -4.1 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tvalid`` latest)
-     - +0.6 ps (``axil_rdata[9]`` latest)
+     - -2.4 ps (``scan_in[10]`` setup)
+     - +0.7 ps (``dsp_tdata[222]`` latest)
+     - +0.6 ps (``axil_bresp[0]`` latest)
 
 ``scan_in[10]`` differs most. Its pin lies above the banks, 161.7 um from the west, and its first cell
-stands below the bank row, 54 um below the pin, a wire that a table model holds only as pin load. The
-view is up to 4.8 ps tighter on its setup and 4.4 ps looser on its hold, within 0.2 ps of the limit at
-TT, so a top that times ``scan_in[10]`` with the view must keep 5 ps of hold margin of its own there.
-Every other scan input agrees within 1.9 ps, every other input within 1.8 ps (``crd_count[2]`` setup
-at SS) and every ``axil_*`` input within 0.3 ps, so a top needs no margin of its own on those ports.
+stands below the bank row, a wire that a table model holds only as pin load. The view is up to 2.6 ps
+tighter on its setup and 2.2 ps looser on its hold, so a top that times ``scan_in[10]`` with the view
+must keep 3 ps of hold margin of its own there. Every other scan input agrees within 2.0 ps, every other
+input within 1.3 ps (``crd_core[1]`` setup at TT) and every ``axil_*`` input within 0.3 ps, so a top
+needs no margin of its own on those ports.

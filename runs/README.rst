@@ -433,6 +433,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 90,004 / 90,008
      - 13,689
      - `hand-off views of A0`_
+   * - handoff-7
+     - 630fe17 (RTL of 584a170)
+     - hand-off views of route-13 and its B0 ECO compared with flat timing, chain trace, check-eco,
+       sign-off slack, clocks and electrical of both
+     - +38.6 / +38.6
+     - 0
+     - +8.1 / +3.9 (FF)
+     - n/a
+     - n/a
+     - 89,408 / 89,408
+     - 13,705
+     - `hand-off views of A0`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

@@ -329,47 +329,54 @@ the release run rebuilt the same views byte for byte (sign-off's rebuilt check).
 Views of the layouts of release 1.1
 -----------------------------------
 
-Release 1.1 lays out the ingress without the pacing as route-12 (RTL of commit 584a170), and the B0
-ECO was run on that layout. ``make handoff REVISION=A0`` and ``REVISION=B0`` built the views of both
-from sign-off's SS, TT and FF extraction of each layout, and ``make handoff-update`` took the LEF,
-Liberty files and timing reports into ``handoff/A0`` and ``handoff/B0``, where they are byte-identical
-to the builds. The die is 354.456 by 221.670 um, against 352.890 by 220.590 um in release 1.0, and
-the two abstracts differ only in their first line.
+Release 1.1 lays out the ingress without the pacing. The views of its first layout, route-12 (RTL of
+commit 584a170), and of the B0 ECO on it were built and compared in run handoff-6. Every comparison
+passed there (worst figure -4.8 ps, ``scan_in[10]`` setup at TT), but ``make check-clocks`` found one
+clock-tree pin over the 60 ps limit at SS (61.2 ps at ``clkbuf_leaf_93_clk/A``). The flow now drives
+tree loads more than 80 um from their drivers through repeaters (Clock slew record, Branch repeaters),
+and the final layout is route-13 (commit 630fe17). It keeps route-12's pins, die, power straps and
+placement, with a new clock tree, routing and timing, and the B0 ECO was run on it.
+
+``make handoff REVISION=A0`` and ``REVISION=B0`` built the views of route-13 and of its B0 ECO from
+sign-off's SS, TT and FF extraction of each layout, and ``make handoff-update`` took the LEF, Liberty
+files and timing reports into ``handoff/A0`` and ``handoff/B0``, where they are byte-identical to the
+builds (run handoff-7). The die is 354.456 by 221.670 um, against 352.890 by 220.590 um in release
+1.0. The abstract is the same file as route-12's, and the abstracts of the two revisions differ only
+in their first line.
 
 ``make handoff-compare REVISION=A0 CORNER=SS HANDOFF_FOLDER=.../handoff/A0``, and the same for TT, FF
-and B0, each read the builds and wrote into its own ``build/handoff_compare`` (run handoff-6, 69 to
-77 s a run). Every run passes:
+and B0, each read the builds and wrote into its own ``build/handoff_compare`` (run handoff-7, two runs
+at a time). Every run passes:
 
 ==========  ===========================================  ===================================  =======
 corner      worst figure (view minus flat, ps)            worst ``axil_*`` figure              verdict
 ==========  ===========================================  ===================================  =======
-A0 SS       ``scan_in[10]`` setup -4.2                    ``axil_rdata[9]`` output max +0.9    PASS
-A0 TT       ``scan_in[10]`` setup -4.8                    ``axil_rdata[21]`` output max +0.6   PASS
-A0 FF       ``scan_in[10]`` setup -4.1                    ``axil_rdata[9]`` output max +0.6    PASS
-B0 SS       ``scan_in[10]`` setup -4.7                    ``axil_rdata[9]`` output max +0.9    PASS
-B0 TT       ``scan_in[10]`` setup -4.8                    ``axil_rdata[21]`` output max +0.6   PASS
-B0 FF       ``scan_in[10]`` setup -4.1                    ``axil_rdata[9]`` output max +0.6    PASS
+A0 SS       ``scan_in[10]`` setup -2.6                    ``axil_rresp[0]`` output max +0.9    PASS
+A0 TT       ``scan_in[10]`` setup -2.4                    ``axil_rdata[25]`` output max +0.7   PASS
+A0 FF       ``scan_in[10]`` setup -2.4                    ``axil_bresp[0]`` output max +0.6    PASS
+B0 SS       ``scan_in[10]`` setup -2.6                    ``axil_rresp[0]`` output max +0.9    PASS
+B0 TT       ``scan_in[10]`` setup -2.4                    ``axil_rdata[25]`` output max +0.7   PASS
+B0 FF       ``scan_in[10]`` setup -2.4                    ``axil_bresp[0]`` output max +0.6    PASS
 ==========  ===========================================  ===================================  =======
 
 ::
 
-    handoff-compare: PASS, A0 at TT, 1474 figures compared, 0 unconstrained on both sides, 4 on
+    handoff-compare: PASS, A0 at SS, 1474 figures compared, 0 unconstrained on both sides, 4 on
     asynchronous inputs without a check in the view, 0 beyond 5 ps or on one side only
 
 Each run compared 1,474 figures, and the four figures of the two reset pins carry no check in the
-views. The outputs agree within 1.1 ps (``scan_out[4]`` latest at TT), the ``ing_*`` inputs within
-0.4 ps, the ``axil_*`` inputs within 0.3 ps, and every input but the scan inputs within 1.8 ps
-(``crd_count[2]`` setup at SS).
+views. The outputs agree within 1.0 ps (``scan_out[4]`` latest at TT), the ``ing_*`` inputs within
+0.4 ps, the ``axil_*`` inputs within 0.3 ps, and every input but the scan inputs within 1.3 ps
+(``crd_core[1]`` setup at TT).
 
-``scan_in[10]`` comes within 0.2 ps of the limit at TT, tighter on setup and looser on hold (-4.4 ps
-at TT). Its pin lies on the north edge above the banks, 161.7 um from the west, and its first cell
-(``rebuffer185598``) stands below the bank row, 54 um below the pin. Sign-off's SS extraction gives
-its net 14.9 fF on route-12 against 7.2 fF on route-10, and a table model holds that wire only as pin
-load. B0's view is 0.5 ps further off at SS than A0's on the same flat figure, from the session that
-writes it. The other scan inputs agree within 1.9 ps. The check passes, and Bonito-AMU Integration
-Notes, Hand-off views, asks a top for 5 ps of hold margin of its own at ``scan_in[10]``.
+``scan_in[10]`` still differs most, tighter on setup and looser on hold (-2.2 ps at SS). Its pin lies
+on the north edge above the banks, 161.7 um from the west, and its first cell stands below the bank
+row. Sign-off's SS extraction gives its net 7.7 fF on route-13 against 14.9 fF on route-12, so the
+view comes within 2.6 ps of flat timing, against 4.8 ps in handoff-6. The other scan inputs agree
+within 2.0 ps (``scan_in[4]`` setup). Bonito-AMU Integration Notes, Hand-off views, asks a top for
+3 ps of hold margin of its own at ``scan_in[10]``, where handoff-6 asked for 5 ps.
 
-.. list-table:: Worst difference, view less flat (ps), release 1.0 (handoff-5) and 1.1 (handoff-6)
+.. list-table:: Worst difference, view less flat (ps), release 1.0 (handoff-5) and 1.1 (handoff-7)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -384,75 +391,116 @@ Notes, Hand-off views, asks a top for 5 ps of hold margin of its own at ``scan_i
      - -2.1 (``scan_in[10]``)
      - -1.9 (``scan_in[14]``)
      - -1.5 (``scan_in[14]``)
-     - -4.2 / -4.7 (``scan_in[10]``)
-     - -4.8 (``scan_in[10]``)
-     - -4.1 (``scan_in[10]``)
+     - -2.6 (``scan_in[10]``)
+     - -2.4 (``scan_in[10]``)
+     - -2.4 (``scan_in[10]``)
    * - Worst output
      - +1.1
      - +1.0
      - +0.8
+     - +0.9
      - +1.0
-     - +1.1
      - +0.7
    * - Worst ``axil_*`` figure
      - +1.0
      - +0.6
      - +0.5
      - +0.9
-     - +0.6
+     - +0.7
      - +0.6
 
-Where 1.1 gives two figures they are A0 and B0; elsewhere both revisions give the same worst figure.
+Both revisions of release 1.1 give the same worst figures.
 
 The timing reports of the two revisions differ only in their hold slacks. They are 5 ps lower in B0
-for its uncertainty, at the pins and on the crossings, except at ``axil_wdata``, which loses 3.3 ps at
-SS (31.1 to 27.8 ps) and 4.1 ps at FF (7.6 to 3.5 ps). Flat timing of the two hand-off sets, port by
-port, gives the same output arrivals and the same input setup requirements at every corner except on
-``axil_wdata[14]``, ``[21]`` and ``[17]``, which must arrive 28.0, 25.0 and 13.8 ps earlier in B0 at
-SS (18.6, 16.8 and 8.7 ps at TT, 14.0, 13.0 and 5.2 ps at FF). Their earliest arrival moves 23.8,
-22.1 and 5.0 ps earlier at SS, and every other input's earliest arrival is 5.0 ps later. These are the
-ECO's cells: ``make check-eco`` on the two final DEFs gives four added buffers and five resized cells,
-none moved (0.00% of A0's 90,023 instances), two added hold buffers ahead of the AXI4-Lite slave's
-``write_data[14]`` and ``write_data[21]`` registers, the input buffers of those three bits resized,
-hold buffers at 3.02% of the standard-cell area, and 17,250 flops in both revisions. The other two
-added buffers split the loads of two nets, one of them in the bank pair of queue 4. Release 1.0's ECO
-added six buffers and resized 13 cells, four of which moved.
-
-The chain trace of the two netlists gives 16 chains of 17,246 flops, the same in both revisions.
-Chain 2 is on clk_ctrl with 159 flops, chains 4 and 12 have 1,140 flops and pass their data
-unchanged, and the other 13 have 1,139 and invert it (release 1.0: chain 1 on clk_ctrl, 16,115 flops,
-five inverting chains).
-
-Sign-off's slack and electrical checks were also run on B0 alone (``signoff run
-signoff/amu_b0.toml --only slack,electrical``, 264 s) and its electrical check on A0 (``--only
-electrical``, 265 s), each with its own extraction, and both passed:
+for its uncertainty, at the pins and on the crossings, except at ``axil_wdata``, which loses 1.0 ps at
+SS (30.9 to 29.9 ps) and 4.0 ps at FF (8.1 to 4.1 ps), so that B0's least hold margin at FF moves to
+``axil_awaddr`` (3.9 ps). Flat timing of the two hand-off sets (the ``flat.txt`` of each comparison
+above), port by port, gives the same output arrivals and the same input setup requirements at every
+corner except on ``axil_wdata[29]``, which must arrive 14.6 ps earlier in B0 at SS (9.0 ps at TT,
+5.5 ps at FF). Its earliest arrival moves 5.2 ps earlier at SS, 2.0 ps earlier at TT and 0.6 ps later
+at FF, and every other timed input's earliest arrival is 5.0 ps later. This is the ECO's one hold
+change, and ``make check-eco`` on the two final DEFs gives:
 
 ::
 
-    setup/func/SS pass 0.045218 ns (at least 0), u_ingress.u_finder.beat_context[0]$_DFFE_PP_/QN to u_ingress.u_finder.pending_valid[2]$_SDFFE_PP0P_/D
-    hold/func/FF pass 0.003485 ns (at least 0), axil_wdata[7] to u_ctrl.u_slave.write_data[7]$_DFFE_PP_/D
-    slew/func/SS pass 0 pins over; worst load_slew176137/Y 0.08995 ns (at most 0.09)
+    added 0, moved 0, removed 0, resized 2
+    resized: input72, rebuffer193757
+    standard-cell area 13705.3 um2, hold buffers 5223 (3.03%), added by the ECO 0 (0.00%)
+    flops: A0 17250, B0 17250
+    PASS instances: 0 added, moved or removed = 0.00% of A0's instances (limit 3.0%)
+    check-eco: PASS
+
+``input72`` is the input buffer of ``axil_wdata[29]``, A0's worst hold path at TT and FF, made one size
+smaller (BUFx3 to BUFx2). ``rebuffer193757`` drives ``load_slew178355``, A0's worst data-net
+transition, and keeps its size in the low-threshold flavor. A0 has 89,427 instances without fill,
+decap and taps. Route-12's ECO added four buffers and resized five cells (handoff-6), and release
+1.0's added six buffers and resized 13 cells, four of which moved.
+
+The chain trace of the two hand-off netlists (``scripts/scan_chains.tcl``) gives 16 chains of 17,246
+flops, the same in both revisions and as on route-12. Chain 2 is on clk_ctrl with 159 flops, chains 4
+and 12 have 1,140 flops and pass their data unchanged, and the other 13 have 1,139 and invert it
+(release 1.0: chain 1 on clk_ctrl, 16,115 flops, five inverting chains).
+
+Sign-off's own checks were run on each revision with its own extraction (``signoff run
+signoff/amu.toml --only corners,slack,clocks,electrical`` on route-13, ``signoff run
+signoff/amu_b0.toml --only frozen,slack,clocks,electrical`` on its B0 ECO), and every check passed:
+
+::
+
+    setup/func/SS pass 0.038564 ns (at least 0), u_ingress.u_finder.beat_context[1]$_DFFE_PP_/QN to u_ingress.u_finder.pending_data[3][55]$_DFFE_PP_/D
+    hold/func/FF pass 0.008075 ns (at least 0), axil_wdata[29] to u_ctrl.u_slave.write_data[29]$_DFFE_PP_/D
+    slew/func/SS pass 0 pins over; worst load_slew178355/A 0.095 ns (at most 0.12)
     ...
-    slew/func/SS pass 0 pins over; worst rebuffer199777/A 0.09798 ns (at most 0.12)
+    hold/func/FF pass 0.00391 ns (at least 0), axil_awaddr[0] to u_ctrl.u_slave.write_address[0]$_DFFE_PP_/D
+    slew/func/SS pass 0 pins over; worst load_slew178655/A 0.08964 ns (at most 0.09)
+    clock_tree pass 0 changes
 
-The ECO's buffer ``load_slew209110`` now drives ``rebuffer199777``, A0's worst transition, and B0's
-worst transition ends 0.05 ps under its 90 ps limit.
+The first three lines are A0's and the rest B0's. Setup is the same in both (+38.6 ps at SS), and the
+port registers lie at most 12.8 ps from the mean clk arrival at SS in both (sign-off clocks, at most
+50 ps).
 
-``make check-clocks`` on route-12 and on its B0 ECO, each with sign-off's parasitics of that layout
-(``CHECK_DEF`` and ``CHECK_PARASITICS`` set to the build), fails in both revisions at SS in both modes
-on one clock-tree pin, which the release 1.0 layout did not have:
+``make check-clocks`` on route-13 with sign-off's parasitics passes at every corner and mode (run
+route-13, Clock slew record, Branch repeaters):
 
 ::
 
-    clock clk      SS func  sinks 17198  insertion  301.9  skew   29.0  slew  61.2  pins 19209  FAIL
-    FAIL: clk: slew 61.2 ps over 60 at clkbuf_leaf_93_clk/A, and 1 tree pins over in all
+    clock clk      SS func  sinks 17198  insertion  317.3  skew   45.6  slew  46.5  pins 19213  pass
+    clock clk_ctrl SS func  sinks   161  insertion  290.8  skew   32.5  slew  32.3  pins   218  pass
 
-Insertion and skew pass (clk 301.9 and 29.0 ps, clk_ctrl 244.7 and 6.8 ps at SS, the same in B0),
-and TT and FF pass (worst slew 55.9 and 54.2 ps at the same pin). Sign-off's electrical check does not flag the pin, so
-this clock-net transition miss rests on the project's own check and is open.
+Route-12 gave 301.9 ps of insertion, 29.0 ps of skew and 61.2 ps of slew on clk at SS, and 244.7 and
+6.8 ps on clk_ctrl (handoff-6). Insertion and skew grew with the new tree and stay within the 350 and
+80 ps limits.
+
+.. list-table:: Hand-off figures of route-12 (handoff-6) and route-13 (handoff-7), A0 / B0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-12
+     - route-13
+   * - Worst setup slack at SS (sign-off slack)
+     - +45.2 / +45.2 ps
+     - +38.6 / +38.6 ps
+   * - Worst hold slack at FF (sign-off slack)
+     - +7.6 / +3.5 ps (``axil_wdata``)
+     - +8.1 (``axil_wdata``) / +3.9 ps (``axil_awaddr``)
+   * - Worst data-net transition at SS (sign-off electrical)
+     - 98.0 / 89.95 ps
+     - 95.0 / 89.64 ps
+   * - Clock-net transition at SS (``make check-clocks``, A0)
+     - 61.2 ps, fails
+     - 46.5 ps, passes
+   * - B0 ECO (``make check-eco``)
+     - 4 added, 5 resized, 3.02% hold buffers
+     - 0 added, 2 resized, 3.03% hold buffers
+   * - Worst view less flat (``make handoff-compare``)
+     - -4.8 ps
+     - -2.6 ps
 
 Not run on these views: sign-off's rebuilt check (the committed files were compared with the builds
-byte by byte instead), the comparison in shift mode, and the abstract in a top-level router.
+byte by byte instead), the comparison in shift mode, the abstract in a top-level router, ``make
+check-clocks`` on B0's own parasitics (sign-off's frozen check and ``make check-eco`` find B0's clock
+tree unchanged, and its two resized cells load no clock net), and sign-off's IR drop on either layout.
 
 First build on route-2
 ----------------------
