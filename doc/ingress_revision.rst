@@ -6,6 +6,9 @@ bytes, from one context and from four contexts interleaved beat by beat. It repl
 skid registers, the two pending write entries, the old-message state of allocation and the pacing.
 The header finder's step, the rotators, the residues, the operation stage and everything behind it
 stay as they are. It is not built, and the Bonito-AMU Specification describes the ingress as built.
+Release 1.1 takes up a beat buffer, the four pending entries and the older message states without any
+pacing, under the zero-load latency rule, and leaves the tail path out for its area (Bonito-AMU
+Specification, Tail beats).
 
 Under the specification's latency rule (13 cycles for a message whose context is alone in ingress,
 15 among interleaved contexts) the revision's cycle model reaches 93.6 messages per 100 cycles at

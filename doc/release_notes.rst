@@ -63,6 +63,14 @@ Both revisions carry one open goal, listed in signoff/pending:
   the die at 82,130 um2 (82,743 in the form that placement needs), over the limit of 82,000, so it is
   not built (runs/ingress_revision.rst, runs/crossing_rate.rst, design review row X1).
 
+Release 1.1 is cut at commit f1f1a31 on that goal alone. One ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of that commit gave SIGNOFF OPEN for both revisions (A0 28 checks passed, B0 29),
+open only on the crossing goal, with every other check and every own check passing, in 106 minutes
+(run release-11, runs/signoff_release.rst). Both layouts are route-13's byte for byte. The mutants
+check passes at 28 of 30 and at 20 of 20 in control logic, with the same two survivors as in 1.0. The
+README gives every target with the figures of both revisions and the runs that made them. Commits after
+f1f1a31 change documents and records only.
+
 Release 1.0 stays buildable from its commit d299f1f.
 
 Bonito-AMU Release 1.0

@@ -460,7 +460,7 @@ message-state select.
 With sign-off's parasitics at SS, the ingress port's worst path on the routed layout of release 1.1
 is a plain load of the ring from ``ing_tvalid`` (+94.4 ps on route-13, against +13.1 ps into the
 pacing's registers on route-10 of release 1.0), and the worst path of the block is the finder's step
-into its pending entries (+32.7 ps). The figure of each path class at placement, global route and
+into its pending entries (+38.6 ps at sign-off). The figure of each path class at placement, global route and
 after routing is in Bonito-AMU Runs, Layout of the ingress without the pacing.
 
 Beat buffer

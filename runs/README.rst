@@ -446,6 +446,29 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 13,705
      - `hand-off views of A0`_
 
+   * - route-13
+     - 630fe17 (repeaters before clock-tree loads beyond 80 um)
+     - GDS, B0 ECO, sign-off timing and layout of A0 and B0
+     - +38.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 89,408
+     - 13,705
+     - `ingress layout`_
+   * - release-11
+     - 630fe17, clean clone of f1f1a31 (release 1.1)
+     - GDS of A0 and B0, whole sign-off of both
+     - +38.6 / +38.6 (DEFs equal route-13's)
+     - 0
+     - +8.1 / +3.9 (FF)
+     - 0
+     - 0
+     - 89,408 / 89,408
+     - 13,705
+     - `release sign-off`_
+
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst

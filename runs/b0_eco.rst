@@ -217,3 +217,27 @@ added, one bank mirrored, one VDD shape moved, one clock root buffer moved, one 
 clock net and one leaf clock wire moved, and a DEF cut short ends with "cannot check".
 ``make check-b0-limits`` failed on copies of the B0 limits with ``ir_drop_pct`` at 2.5, the latency goal
 at 14, a setup uncertainty of 0.025 ns, ``max_slew_ns`` at 0.100 and ``frozen.keep`` without ``logic``.
+
+Release 1.1
+-----------
+
+``make b0`` ran unchanged on route-13, the A0 layout of release 1.1, against sign-off's extraction of
+it (run b0-7; release-11 rebuilt it byte for byte). The ECO added no cell and moved none. It resized two:
+``input72``, the input buffer of ``axil_wdata[29]``, for hold, and ``rebuffer193757``, the driver of A0's
+worst transition, for B0's 90 ps. On route-12, before the clock-tree repeaters, the same ECO had added
+four cells and resized five.
+
+==========================================  ==================  ===============================
+ECO limit                                   limit               B0 of route-13 (release-11)
+==========================================  ==================  ===============================
+setup slack at SS                           >= 0                +38.6 ps
+hold slack at SS / FF, 10 ps uncertainty    >= 0                +21.9 / +3.9 ps
+data-net transition                         <= 90 ps            89.6 ps
+hold buffers, share of cell area            <= 10%              3.03%, none added
+instances added or moved                    <= 3%               0.00% (2 resized)
+flops                                       none added          17,250 in both
+macros, pins, grid, clock tree              unchanged           unchanged (check-eco, frozen)
+==========================================  ==================  ===============================
+
+The transition of 89.6 ps at ``load_slew178655/A`` leaves 0.4 ps under the limit, the least margin of
+B0 (sign-off electrical, release-11).

@@ -1,5 +1,62 @@
-Sign-off of release 1.0
-=======================
+Sign-off of the releases
+========================
+
+Release-11 (release 1.1)
+------------------------
+
+Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit f1f1a31 with an empty build folder (run release-11). It started at 22:01 and ended at 23:47 (106
+minutes, with a CI run of an earlier commit beside it for part of the time), exited 0, and recorded the
+figures of both sign-off runs in runs/signoff.csv. The RTL is the ingress without the pacing (commit
+584a170) and the flow adds the clock-tree branch repeaters (commit 630fe17). Both DEFs equal route-13's
+byte for byte, and the committed hand-off views of both revisions passed the rebuild check.
+
+=====================  ====================================  ====================================
+check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
+=====================  ====================================  ====================================
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 97.4)                 goals (crossing 97.4)
+latency                11 uncontended, 22 contended          11 uncontended, 22 contended
+four contexts          99.2, passes                          99.2, passes
+mutants                28 of 30, control 20 of 20            28 of 30, control 20 of 20
+coverage               99.5% lines, 99.5% branches           99.5% lines, 99.5% branches
+setup at SS            +38.6 ps                              +38.6 ps
+hold, SS / FF          +26.9 / +8.1 ps (5 ps)                +21.9 / +3.9 ps (10 ps)
+data transition        95.0 ps (limit 120)                   89.6 ps (limit 90)
+IR drop VDD / VSS      1.07% / 1.07%                         1.07% / 1.07%
+power, workload TT     205.9 mW                              205.9 mW
+die, cells             78,572 um2; 59,496 synthesized,       same outline; 89,408 placed
+                       89,408 placed
+not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
+                       record (written by this run)
+=====================  ====================================  ====================================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 648 s
+    PASS  mutants      2 of 2 items passed, 1548 s
+    PASS  ir           2 of 2 items passed, 1594 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 317 s
+    PASS  mutants      2 of 2 items passed, 1626 s
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The project's own checks in the same run pass: A0's make check-clocks (clk 317.3 ps insertion, 45.6 ps
+skew, 46.5 ps worst slew at SS with sign-off's parasitics; clk_ctrl 290.8, 32.5 and 32.3 ps; every
+corner and mode), check-vt (no SLVT), check-scan, the four-state reset check and the reset runs from
+eight random start states (24 runs), and B0's check-b0-limits, check-eco (none added or moved, 2
+resized; hold buffers 3.03% with none added; 17,250 flops, macros, supply shapes and clock tree
+unchanged), check-clocks, check-vt and check-scan. ``make check-floorplan`` on the same build passes
+(aspect 1.599, 47.94% at the floorplan, 51.9% placed, 16 scan chains of 17,246 flops). The mutants
+survivors are again the slot taken after a reset (9) and the write buffer's free test across queues
+(28), which change only what the bank macros are given.
+
+No run used ``--release``, which fails on the open goal.
+
+Release-10 (release 1.0)
+------------------------
 
 Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit d299f1f with an empty build folder (run release-10). It started at 16:47 and ended at 18:26 (99
