@@ -106,6 +106,10 @@ package amu_ref_model;
     longint complete_cycle;
     longint number;
     int latency;
+    // the contended bound's window and whether it stayed free of every wait
+    longint window_start;
+    bit window_free;
+    bit dispatched;
     logic [7:0] arguments[$];
 
     function int beats();
@@ -194,6 +198,14 @@ package amu_ref_model;
     bit keep_recent;
     amu_message recent[$];
 
+    // The contended bound holds while the host is ready, no core is at its credit limit, no queue holds
+    // eight messages not yet dispatched and no control access reaches the table. Its window runs from the
+    // first beat of the oldest message not yet dispatched, taken when the message's first beat is accepted.
+    int pending_per_queue[16];
+    amu_message undispatched[$];
+    longint header_window[4];
+    longint blocked_cycle;
+
     function new();
       num_queues = 0;
       cycle = 0;
@@ -245,6 +257,11 @@ package amu_ref_model;
         lower_wait[c] = 0;
         pending_per_core[c] = 0;
       end
+      foreach (pending_per_queue[q]) begin
+        pending_per_queue[q] = 0;
+      end
+      undispatched.delete();
+      blocked_cycle = cycle;
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         error_count[i] = 0;
         error_uncertain[i] = 1'b0;
@@ -321,6 +338,31 @@ package amu_ref_model;
       return 1'b1;
     endfunction
 
+    // accepting edge of the first beat of the oldest message not yet dispatched, this context's new one included
+    function longint oldest_open(int context_id);
+      longint oldest;
+      amu_message kept[$];
+      oldest = cycle;
+      foreach (undispatched[i]) begin
+        if (!undispatched[i].dispatched) begin
+          kept.push_back(undispatched[i]);
+          if (undispatched[i].first_cycle < oldest) begin
+            oldest = undispatched[i].first_cycle;
+          end
+        end
+      end
+      undispatched = kept;
+      for (int x = 0; x < 4; x++) begin
+        if (x != context_id && building[x] != null && building[x].first_cycle < oldest) begin
+          oldest = building[x].first_cycle;
+        end
+        if (x != context_id && header_count[x] != 0 && header_cycle[x] < oldest) begin
+          oldest = header_cycle[x];
+        end
+      end
+      return oldest;
+    endfunction
+
     function bit has_credit(int core);
       return outstanding[core] < credit_limit[core] && limit_writing[core] == 0 && lower_wait[core] == 0;
     endfunction
@@ -333,6 +375,7 @@ package amu_ref_model;
             header_beat[context_id] = ingress_count;
             header_context_beat[context_id] = context_beats[context_id];
             header_quiet[context_id] = quiet_before(context_id);
+            header_window[context_id] = oldest_open(context_id);
           end
           header_bytes[context_id][header_count[context_id]] = value;
           header_count[context_id]++;
@@ -413,6 +456,7 @@ package amu_ref_model;
       message.candidate = header_quiet[context_id];
       message.first_beat = header_beat[context_id];
       message.first_context_beat = header_context_beat[context_id];
+      message.window_start = header_window[context_id];
       if (length == 0) begin
         complete(message);
       end else begin
@@ -447,6 +491,8 @@ package amu_ref_model;
       expected[message.source].push_back(message);
       pending++;
       pending_per_core[message.core]++;
+      pending_per_queue[message.queue]++;
+      undispatched.push_back(message);
     endfunction
 
     function void end_batch(int context_id);
@@ -501,6 +547,8 @@ package amu_ref_model;
         current = expected[source].pop_front();
         pending--;
         pending_per_core[current.core]--;
+        pending_per_queue[current.queue]--;
+        current.window_free = current.window_start > blocked_cycle;
         current_beat = 0;
         packets++;
         dispatched[source]++;
@@ -553,10 +601,12 @@ package amu_ref_model;
           fail($sformatf("tlast on beat %0d of %0d (%s)", current_beat, beats, current.describe()));
         end
         finished = current.core;
+        current.dispatched = 1'b1;
         current = null;
       end else if (current_beat == beats - 1) begin
         fail($sformatf("no tlast on beat %0d of %0d (%s)", current_beat, beats, current.describe()));
         finished = current.core;
+        current.dispatched = 1'b1;
         current = null;
         skipping = 1'b1;
       end else begin
@@ -618,6 +668,25 @@ package amu_ref_model;
             end
           end
         end
+      end
+    endfunction
+
+    // the cycle ends any window of the contended bound that it falls in, unless every condition holds
+    function void bound_step(bit host_ready, bit table_access);
+      bit free;
+      free = host_ready && !table_access;
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (!has_credit(c)) begin
+          free = 1'b0;
+        end
+      end
+      foreach (pending_per_queue[q]) begin
+        if (pending_per_queue[q] >= 8) begin
+          free = 1'b0;
+        end
+      end
+      if (!free) begin
+        blocked_cycle = cycle;
       end
     endfunction
 

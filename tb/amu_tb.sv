@@ -456,6 +456,7 @@ module amu_tb;
         model.credit_return(int'(crd_core), int'(crd_count));
       end
       model.tick(dsp_tready);
+      model.bound_step(dsp_tready, write_phase != TRANSFER_IDLE || read_phase != TRANSFER_IDLE);
 
       transport.step(ingress_accepted, random, next_ing_tvalid, next_ing_tid, next_ing_tdata, next_ing_tkeep,
                      next_ing_tlast);
