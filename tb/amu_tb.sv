@@ -330,6 +330,7 @@ module amu_tb;
       "one_queue": test_one_queue();
       "two_contexts": test_two_contexts();
       "four_contexts": test_four_contexts();
+      "one_beat_mix": test_one_beat_mix();
       "drops": test_drops();
       "credits": test_credits();
       "control": test_control();
@@ -810,7 +811,7 @@ module amu_tb;
   // The rate and latency runs keep a write's address and data together, because every cycle that a set-up
   // access takes moves the traffic that the bench draws afterwards, and with it their figures.
   function automatic bit control_varied();
-    return !(test_name inside {"workload", "latency", "one_queue", "two_contexts"});
+    return !(test_name inside {"workload", "latency", "one_queue", "two_contexts", "one_beat_mix"});
   endfunction
 
   // address first, data first or both at once, with a gap of up to eight control cycles
@@ -3044,6 +3045,194 @@ module amu_tb;
     run_four_context_rate(CONTEXT_ROUND_ROBIN, 1'b1, spread);
     $display("FIGURE four_context_beat_rate_pct %0.1f", (in_turn < random_order) ? in_turn : random_order);
     run_wanted_bank();
+  endtask
+
+  // one-beat messages of mixed lengths
+
+  localparam int MIX_QUEUED_BEATS = 12;
+  localparam real MIX_RATE_LIMIT = 97.4;
+
+  int      mix_queue;
+  int      mix_source;
+
+  // Messages of 0 to 24 argument bytes, each to the next queue in turn or to a random handler. Each message
+  // of a latency segment has a source of its own, so that no message waits for its source's order.
+  function automatic amu_batch mix_batch(int context_id, int messages, bit in_turn, bit own_sources);
+    amu_batch batch;
+    int handler;
+    int source;
+
+    batch = new(context_id);
+    for (int i = 0; i < messages; i++) begin
+      if (in_turn) begin
+        handler = pick(queue_handlers[mix_queue]);
+        mix_queue = (mix_queue + 1) % model.num_queues;
+      end else begin
+        handler = pick(all_handlers);
+      end
+      if (own_sources) begin
+        source = mix_source;
+        mix_source = (mix_source + 1) % NUM_SOURCES;
+      end else begin
+        source = random.below(200);
+      end
+      batch.add_message(random, handler, source, random.range(0, 24));
+    end
+    return batch;
+  endfunction
+
+  // keeps every context at least 12 beats ahead of the port until the cycle given or until the messages
+  // given are sent, with batches of 40 messages, or of 1 to 40 in a latency segment
+  task automatic mix_feed(int contexts, bit in_turn, bit latency, longint until_cycle, int messages);
+    int made;
+    int count;
+
+    made = 0;
+    while (cycle < until_cycle && made < messages) begin
+      for (int x = 0; x < contexts; x++) begin
+        while (transport.backlog_beats(x) < MIX_QUEUED_BEATS && made < messages) begin
+          count = latency ? random.range(1, 40) : 40;
+          if (count > messages - made) begin
+            count = messages - made;
+          end
+          transport.push(mix_batch(x, count, in_turn, latency));
+          made += count;
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic string mix_text(int contexts, bit in_turn);
+    string noun;
+    string order;
+    noun = "contexts";
+    if (contexts == 1) begin
+      noun = "context";
+    end
+    order = "random handlers";
+    if (in_turn) begin
+      order = "queues in turn";
+    end
+    return $sformatf("%0d %s, %s", contexts, noun, order);
+  endfunction
+
+  // messages whose last beat is accepted and messages dispatched, per 100 cycles over 2000 cycles after a
+  // warm-up of 300, with the port offered a beat at every edge
+  task automatic run_mix_rate(int contexts, bit in_turn, output real ingress_rate, output real dispatch_rate);
+    localparam int WARM_UP = 300;
+    localparam int WINDOW = 2000;
+    longint start_completed;
+    longint start_packets;
+    longint start_refused;
+
+    wait_idle(4000, "traffic ahead of a rate window");
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    transport.idle_percent = 0;
+    mix_queue = 0;
+    mix_feed(contexts, in_turn, 1'b0, cycle + WARM_UP, 1 << 30);
+    start_completed = model.completed;
+    start_packets = model.packets;
+    start_refused = ingress_refused;
+    mix_feed(contexts, in_turn, 1'b0, cycle + WINDOW, 1 << 30);
+    ingress_rate = 100.0 * real'(model.completed - start_completed) / real'(WINDOW);
+    dispatch_rate = 100.0 * real'(model.packets - start_packets) / real'(WINDOW);
+    for (int x = 0; x < contexts; x++) begin
+      if (!transport.has_data(x)) begin
+        model.fail($sformatf("bench: context %0d ran dry inside a measuring window", x));
+      end
+    end
+    $display("one-beat mix, %s: ingress %0.1f, dispatch %0.1f messages per 100 cycles (ing_tready low at %0d edges)",
+             mix_text(contexts, in_turn), ingress_rate, dispatch_rate, ingress_refused - start_refused);
+    wait_idle(4000, "one-beat mix");
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // Every message whose window keeps the contended bound's conditions is held to its class's bound. The
+  // others waited for a full queue, which the bound does not cover.
+  task automatic run_mix_latency(int contexts, bit in_turn, int messages, ref int excluded);
+    string what;
+    int judged;
+    int largest;
+
+    wait_idle(4000, "traffic ahead of a latency segment");
+    what = $sformatf("one-beat mix in batches of 1 to 40, %s", mix_text(contexts, in_turn));
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    transport.idle_percent = 0;
+    mix_queue = 0;
+    model.recent.delete();
+    model.keep_recent = 1'b1;
+    mix_feed(contexts, in_turn, 1'b1, cycle + (1 << 30), messages);
+    wait_idle(4000, what);
+    model.keep_recent = 1'b0;
+    if (model.recent.size() != messages) begin
+      model.fail($sformatf("%s: %0d messages dispatched, %0d sent", what, model.recent.size(), messages));
+    end
+    judged = 0;
+    largest = 0;
+    foreach (model.recent[i]) begin
+      if (model.recent[i].window_free) begin
+        check_bound(what, model.recent[i]);
+        judged++;
+        if (model.recent[i].latency > largest) begin
+          largest = model.recent[i].latency;
+        end
+      end else begin
+        excluded++;
+      end
+    end
+    $display("%s: %0d of %0d messages judged, largest latency %0d cycles", what, judged, messages, largest);
+    model.recent.delete();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  task automatic test_one_beat_mix();
+    string names[3] = '{"one_context", "two_contexts", "four_contexts"};
+    string orders[2] = '{"in_turn", "random"};
+    real ingress_rate;
+    real dispatch_rate;
+    real rate;
+    real lowest;
+    int excluded;
+    int contexts;
+    bit in_turn;
+
+    load_handlers(64);
+    set_all_limits(255);
+    host_prompt();
+
+    lowest = 100.0;
+    for (int c = 0; c < 3; c++) begin
+      contexts = 1 << c;
+      for (int order = 0; order < 2; order++) begin
+        in_turn = order == 0;
+        run_mix_rate(contexts, in_turn, ingress_rate, dispatch_rate);
+        rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
+        $display("FIGURE one_beat_mix_%s_%s_msg_rate_pct %0.1f (ingress %0.1f, dispatch %0.1f)", names[c],
+                 orders[order], rate, ingress_rate, dispatch_rate);
+        if (rate < MIX_RATE_LIMIT) begin
+          model.fail($sformatf("one-beat mix, %s: ingress %0.1f, dispatch %0.1f messages per 100 cycles, at least %0.1f required",
+                               mix_text(contexts, in_turn), ingress_rate, dispatch_rate, MIX_RATE_LIMIT));
+        end
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+      end
+    end
+    $display("FIGURE one_beat_mix_msg_rate_pct %0.1f", lowest);
+
+    // the contended bound
+    excluded = 0;
+    mix_source = 0;
+    for (contexts = 1; contexts <= 4; contexts++) begin
+      for (int order = 0; order < 2; order++) begin
+        in_turn = order == 0;
+        run_mix_latency(contexts, in_turn, 3000, excluded);
+      end
+    end
+    $display("one-beat mix: %0d messages not judged, their windows held a wait that the bound leaves out", excluded);
+    report_bounds(1'b0, 1'b1);
+    $display("FIGURE one_beat_mix_contended_latency_cycles %0d", latency_largest[1]);
   endtask
 
   task automatic test_drops();

@@ -161,6 +161,18 @@ package amu_tb_agents;
       return current[x] != null && position[x] > 0;
     endfunction
 
+    function int backlog_beats(int x);
+      int total;
+      total = 0;
+      if (current[x] != null) begin
+        total += (current[x].size() - position[x] + 31) / 32;
+      end
+      foreach (waiting[x][i]) begin
+        total += (waiting[x][i].size() + 31) / 32;
+      end
+      return total;
+    endfunction
+
     function int backlog_bytes();
       int total;
       total = 0;
