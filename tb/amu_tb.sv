@@ -124,6 +124,7 @@ module amu_tb;
   logic [31:0] read_data;
   int      reply_latency;
   int      limit_threads;
+  bit      master_outside_reset;
   int      ctrl_release_wait;
   bit      held_bvalid;
   logic [1:0]  held_bresp;
@@ -276,6 +277,7 @@ module amu_tb;
     read_data = '0;
     reply_latency = 0;
     limit_threads = 0;
+    master_outside_reset = 1'b0;
     ctrl_release_wait = -1;
     held_bvalid = 1'b0;
     held_bresp = '0;
@@ -513,11 +515,13 @@ module amu_tb;
           model.fail("control port active during its reset");
         end
       end
-      next_awvalid = 1'b0;
-      next_wvalid = 1'b0;
-      next_bready = 1'b0;
-      next_arvalid = 1'b0;
-      next_rready = 1'b0;
+      if (!master_outside_reset) begin
+        next_awvalid = 1'b0;
+        next_wvalid = 1'b0;
+        next_bready = 1'b0;
+        next_arvalid = 1'b0;
+        next_rready = 1'b0;
+      end
       held_bvalid = 1'b0;
       held_rvalid = 1'b0;
       ctrl_release_wait = 0;
@@ -580,7 +584,7 @@ module amu_tb;
           write_phase = TRANSFER_DONE;
         end
       end
-      next_bready = write_phase == TRANSFER_RESPONSE && control_random.chance(bready_percent);
+      next_bready = master_outside_reset || (write_phase == TRANSFER_RESPONSE && control_random.chance(bready_percent));
 
       // read channel
       if (axil_arvalid && axil_arready === 1'b1) begin
@@ -598,7 +602,7 @@ module amu_tb;
           read_phase = TRANSFER_DONE;
         end
       end
-      next_rready = read_phase == TRANSFER_RESPONSE && control_random.chance(rready_percent);
+      next_rready = master_outside_reset || (read_phase == TRANSFER_RESPONSE && control_random.chance(rready_percent));
     end
   end
 
@@ -687,6 +691,64 @@ module amu_tb;
       if (axil_rvalid === 1'b1 && axil_rready) begin
         read_taken = 1'b0;
         read_free_edge = ctrl_release_edge + 2;
+      end
+    end
+  end
+
+  // A master outside the control reset sees the readies low and nothing taken from the edge at which the
+  // slave's own reset acts, counted from the first clk_ctrl edge that samples rst_ctrl_n low (edge 1). It
+  // drops a valid once its transfer is taken.
+  localparam int SLAVE_RESET_EDGE = 3;
+
+  int      outside_edge;
+  int      outside_read_edge;
+  int      outside_address_edge;
+  int      outside_data_edge;
+  int      outside_responses;
+  bit      outside_high[3];
+
+  function automatic void check_reset_ready(int index, string name, logic ready);
+    if (ready !== 1'b0 && !outside_high[index]) begin
+      outside_high[index] = 1'b1;
+      model.fail($sformatf("%s is %b at control reset edge %0d, low required from edge %0d", name, ready,
+                           outside_edge, SLAVE_RESET_EDGE));
+    end
+  endfunction
+
+  function automatic void check_reset_transfer(string what, int edge_count);
+    if (edge_count >= SLAVE_RESET_EDGE) begin
+      model.fail($sformatf("%s taken at control reset edge %0d, none may be taken from edge %0d to the release",
+                           what, edge_count, SLAVE_RESET_EDGE));
+    end
+  endfunction
+
+  always @(posedge clk_ctrl) begin
+    if (rst_ctrl_n || !master_outside_reset) begin
+      outside_edge = 0;
+    end else begin
+      outside_edge++;
+      if (outside_edge >= SLAVE_RESET_EDGE) begin
+        check_reset_ready(0, "axil_arready", axil_arready);
+        check_reset_ready(1, "axil_awready", axil_awready);
+        check_reset_ready(2, "axil_wready", axil_wready);
+      end
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        check_reset_transfer("read address", outside_edge);
+        outside_read_edge = outside_edge;
+        next_arvalid = 1'b0;
+      end
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        check_reset_transfer("write address", outside_edge);
+        outside_address_edge = outside_edge;
+        next_awvalid = 1'b0;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        check_reset_transfer("write data", outside_edge);
+        outside_data_edge = outside_edge;
+        next_wvalid = 1'b0;
+      end
+      if ((axil_rvalid === 1'b1 && axil_rready) || (axil_bvalid === 1'b1 && axil_bready)) begin
+        outside_responses++;
       end
     end
   end
@@ -3848,6 +3910,109 @@ module amu_tb;
     read_check(REG_TABLE + 12'(4 * index));
   endtask
 
+  // A master that is not reset presents a STATUS read or a table write first at the given edge of a control
+  // reset, with rready and bready high. rst_ctrl_n falls 300 ps after a clk_ctrl edge and is released after
+  // nine clk_ctrl cycles. A transfer still waiting then is taken and answered after the release. One taken
+  // before the slave's reset acts is lost with it, so the master stops waiting for its response at the
+  // release, and any later response fails as one with nothing outstanding.
+  localparam int OUTSIDE_HANDLER = 160;
+
+  task automatic outside_master_case(int first_edge, bit write);
+    logic [11:0] address;
+    logic [31:0] value;
+    string what;
+    int epoch;
+    int phase_start;
+    int count;
+    bit lost;
+
+    address = write ? REG_TABLE + 12'(4 * (OUTSIDE_HANDLER + first_edge)) : REG_STATUS;
+    value = table_entry(1'b1, random.below(model.num_queues), random.below(16), random.below(1 << 23));
+    what = "STATUS read";
+    if (write) begin
+      what = "table write";
+    end
+    what = $sformatf("%s presented first at control reset edge %0d", what, first_edge);
+    epoch = core_epoch;
+    phase_start = core_phase();
+    outside_read_edge = 0;
+    outside_address_edge = 0;
+    outside_data_edge = 0;
+    outside_responses = 0;
+    foreach (outside_high[i]) begin
+      outside_high[i] = 1'b0;
+    end
+
+    @(posedge clk_ctrl);
+    master_outside_reset = 1'b1;
+    #0.3;
+    rst_ctrl_n = 1'b0;
+    next_bready = 1'b1;
+    next_rready = 1'b1;
+    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+      if (edge_count == first_edge) begin
+        if (write) begin
+          write_address_done = 1'b0;
+          write_data_done = 1'b0;
+          write_latency = -1;
+          write_phase = TRANSFER_REQUEST;
+          next_awaddr = address;
+          next_wdata = value;
+          next_wstrb = 4'hF;
+          next_awvalid = 1'b1;
+          next_wvalid = 1'b1;
+        end else begin
+          read_latency = -1;
+          read_phase = TRANSFER_REQUEST;
+          next_araddr = address;
+          next_arvalid = 1'b1;
+        end
+      end
+      @(posedge clk_ctrl);
+    end
+    #0.3;
+    rst_ctrl_n = 1'b1;
+
+    lost = write ? (outside_address_edge != 0 || outside_data_edge != 0) : outside_read_edge != 0;
+    if (lost) begin
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      write_phase = TRANSFER_IDLE;
+      read_phase = TRANSFER_IDLE;
+      if (write) begin
+        model.write_cut(address, value, 4'hF);
+      end
+      $display("control reset: %s, taken at edge %0d and lost with the reset (%0d responses before the release)",
+               what, write ? outside_address_edge : outside_read_edge, outside_responses);
+      repeat (CTRL_READY_EDGE + 4) @(posedge clk_ctrl);
+    end else begin
+      count = 0;
+      while ((write ? write_phase : read_phase) != TRANSFER_DONE && count <= CONTROL_TIMEOUT) begin
+        @(posedge clk_ctrl);
+        count++;
+      end
+      if (count > CONTROL_TIMEOUT) begin
+        model.fail($sformatf("%s: not answered %0d cycles after the release", what, CONTROL_TIMEOUT));
+      end else begin
+        if (write) begin
+          model.check_write(address, value, 4'hF, availability(epoch, phase_start), write_response);
+        end else begin
+          model.check_read(address, availability(epoch, phase_start), status_allowed(epoch, phase_start), 1'b0,
+                           read_response, read_data);
+        end
+        $display("control reset: %s, answered %0d edges after the release", what, count);
+      end
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      write_phase = TRANSFER_IDLE;
+      read_phase = TRANSFER_IDLE;
+    end
+    master_outside_reset = 1'b0;
+    repeat (4) @(posedge clk_ctrl);
+  endtask
+
   task automatic test_control_reset();
     int index;
 
@@ -3905,6 +4070,16 @@ module amu_tb;
       end
     join
     read_check(REG_TABLE + 12'(4 * 102));
+
+    // a master that the control reset does not reach
+    for (int first_edge = 1; first_edge <= 6; first_edge++) begin
+      outside_master_case(first_edge, 1'b0);
+      outside_master_case(first_edge, 1'b1);
+    end
+    for (int first_edge = 1; first_edge <= 6; first_edge++) begin
+      read_check(REG_TABLE + 12'(4 * (OUTSIDE_HANDLER + first_edge)));
+    end
+    read_check(REG_STATUS);
   endtask
 
   // each reset at its minimum length, stepped over the cycles of a control transfer and over both clk phases
