@@ -208,7 +208,8 @@ holds eight messages not yet dispatched and no control access reaches the handle
 - At dispatch every message is one beat and each grant sends one. The message's beat waits at most
   two cycles in the write buffer (Write buffer), and its head is then granted within eight grants,
   one a cycle, because round robin passes at most the seven other queues. A first read that meets
-  the announced write waits one cycle (Read-ahead). Dispatch therefore adds at most 2 + 7 + 1 = 10
+  the announced write, or that the engine takes behind the beat of the grant before, comes one cycle
+  after the grant (Read-ahead). Dispatch therefore adds at most 2 + 7 + 1 = 10
   cycles, and the bound is 9 + 23 + 10 = 42.
 
 A message of several beats at dispatch holds the port for one cycle a beat, and round robin can send
@@ -596,18 +597,26 @@ register, the four skid entries and the hold register take six.
 
 The grant looks at the buffer entries but not at the announced write. A head whose first beat is
 blocked is still granted. When the dispatcher is otherwise idle, such a head reads beat 1 at the
-grant if it has more than one beat, and a one-beat message is read when its bank is free, one
-cycle later. No bank is wanted while the engine is idle, because the head that will be granted
-is not known in time, so this loss remains. It needs a write to the head's start bank in the
-cycle of a grant from idle, which in steady traffic happens after the engine has run dry.
-The descriptor register holds the granted descriptor from the grant until beat 0 is read.
+grant if it has more than one beat, and otherwise nothing, and its first read is left to the
+engine. No bank is wanted while the engine is idle, because the head that will be granted is not
+known in time, so that first read comes one cycle late.
 
-The next message can be granted while the dispatcher is on the last beat of a message whose
-beat 0 has been read. If that last beat is read in the same cycle, the new message's first read
-follows in the next cycle. If the last beat is blocked, it moves to a one-entry late register and
-is read before any other beat. The new message's first beat is then read at the grant if its
-bank is free, and it waits in the hold register as an early beat. A message's slot is freed by
-its last read, so a beat in the late register keeps its slot until it is read.
+The next message can be granted in any cycle in which the engine has one beat left to read, its
+beat 0 included, so a message whose first read was left to the engine blocks no grant. The
+engine reads that beat in the same cycle, and the new message's first read is left to the engine
+in turn and follows in the next cycle. In one-beat traffic the reads then run one cycle behind
+the grants, at one message per cycle. If the engine's beat is blocked, it moves to a one-entry
+late register and is read before any other beat. When that beat is the last of a message whose
+beat 0 was read in order, the new message's first beat is read at the grant if its bank is free,
+and it waits in the hold register as an early beat. Otherwise (the beat is beat 0, or it follows
+a beat read early) the new message's first read is again left to the engine, because a second
+beat out of order has no place. A message's slot is freed by its last read, so a beat in the
+late register keeps its slot until it is read.
+
+The granted descriptor is kept with the engine until the message's beat 0 is read, and the read
+stage takes it with that read, from the grant, the engine or the late register. A grant in the
+cycle of that read therefore replaces nothing that is still needed. A read reserves its place in
+the output in the cycle in which it is issued.
 
 Rate
 ~~~~

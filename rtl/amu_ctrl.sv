@@ -83,6 +83,7 @@ module amu_ctrl #(
     .clk_ctrl          (clk_ctrl),
     .rst_ctrl_n        (rst_ctrl_n),
     .reset             (ctrl_reset_local),
+    .ready_reset       (ctrl_reset),
     .axil_awaddr       (axil_awaddr),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (axil_awready),

@@ -4,6 +4,7 @@ module amu_ctrl_slave #(
   input  logic        clk_ctrl,
   input  logic        rst_ctrl_n,
   input  logic        reset,
+  input  logic        ready_reset,
 
   input  logic [11:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -208,13 +209,21 @@ module amu_ctrl_slave #(
 
   always_ff @(posedge clk_ctrl) begin
     if (reset) begin
-      address_held  <= 1'b0;
-      data_held     <= 1'b0;
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= (address_held | address_accept) & ~write_accept;
+      data_held    <= (data_held | data_accept) & ~write_accept;
+    end
+  end
+
+  // the readies fall with the central reset, one edge ahead of the rest of the slave, so that no request
+  // is taken once the reset has reached the block
+  always_ff @(posedge clk_ctrl) begin
+    if (ready_reset || reset) begin
       address_ready <= 1'b0;
       data_ready    <= 1'b0;
     end else begin
-      address_held  <= (address_held | address_accept) & ~write_accept;
-      data_held     <= (data_held | data_accept) & ~write_accept;
       address_ready <= link_up & (write_state == IDLE) & ~write_accept & ~address_held & ~address_accept;
       data_ready    <= link_up & (write_state == IDLE) & ~write_accept & ~data_held & ~data_accept;
     end
@@ -273,12 +282,18 @@ module amu_ctrl_slave #(
   assign read_accept = read_ready & axil_arvalid;
 
   always_ff @(posedge clk_ctrl) begin
-    if (reset) begin
-      read_state  <= IDLE;
-      read_ready  <= 1'b0;
-      axil_rvalid <= 1'b0;
+    if (ready_reset || reset) begin
+      read_ready <= 1'b0;
     end else begin
       read_ready <= link_up & (read_state == IDLE) & ~read_accept;
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (reset) begin
+      read_state  <= IDLE;
+      axil_rvalid <= 1'b0;
+    end else begin
       case (read_state)
         IDLE: begin
           if (read_accept) begin

@@ -90,6 +90,7 @@ module amu_dispatch #(
   // eligibility
   logic                  engine_busy;
   logic                  engine_on_last;
+  logic                  engine_plain;
   logic                  engine_defer;
   logic                  late_valid;
   logic                  space;
@@ -99,9 +100,9 @@ module amu_dispatch #(
   logic [NUM_QUEUES-1:0] grant;
   logic                  grant_any;
 
-  // the next message may be granted while the engine is on the last beat of a message. a grant does not
-  // look at the next bank write, since a first read that would meet one is left to the engine, but a head
-  // with a beat still in the write buffer waits.
+  // the next message may be granted while the engine has one beat left to read, its first beat included.
+  // a grant does not look at the next bank write, since a first read that would meet one is left to the
+  // engine, but a head with a beat still in the write buffer waits.
   assign grant_enable = (!engine_busy || engine_on_last) && !late_valid && space;
 
   always_comb begin
@@ -283,7 +284,6 @@ module amu_dispatch #(
   logic [2:0]            engine_last;
   logic [4:0]            engine_keep;
   logic [3:0]            engine_core;
-  logic                  engine_reserved;
   logic [NUM_QUEUES-1:0] engine_select;
   logic [2:0]            engine_beat_next;
   logic [2:0]            engine_top;
@@ -297,6 +297,7 @@ module amu_dispatch #(
   logic                  engine_read_early;
   logic                  engine_issue;
   logic                  engine_final;
+  logic                  engine_read_first;
   logic                  grant_read;
 
   assign engine_beat_next = engine_beat + 3'd1;
@@ -308,11 +309,12 @@ module amu_dispatch #(
   assign engine_next_keep = engine_next_last ? engine_keep : 5'd31;
 
   // the write compare comes late in the cycle, so it only selects between outcomes formed without it
-  assign engine_may_issue  = engine_busy && !late_valid && (space || engine_reserved);
+  assign engine_may_issue  = engine_busy && !late_valid && space;
   assign engine_blocked    = wr_next_valid && wr_next_queue == engine_queue && wr_next_bank == engine_bank;
   assign engine_read_early = engine_blocked && !engine_early && !engine_low_last;
   assign engine_issue      = engine_may_issue && (!engine_blocked || engine_read_early);
   assign engine_final      = !engine_blocked && (engine_early ? engine_next_last : engine_low_last);
+  assign engine_read_first = engine_issue && !engine_read_early && engine_beat == 3'd0;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -320,9 +322,11 @@ module amu_dispatch #(
     end
   end
 
-  // a grant on the last beat leaves its first read to the engine when the engine reads that last beat in
-  // the same cycle
-  assign engine_defer = engine_busy && !engine_blocked;
+  // a grant while the engine has one beat left leaves its first read to the engine, which reads its own
+  // beat in that cycle or moves it to the late register. only a blocked last beat behind beat 0 read in
+  // order lets the grant read at once, as that beat and no other is then out of order.
+  assign engine_plain = !engine_early && engine_beat != 3'd0;
+  assign engine_defer = engine_busy && (!engine_blocked || !engine_plain);
   assign grant_read   = granted_read_first || granted_read_second;
 
   always_ff @(posedge clk) begin
@@ -335,27 +339,14 @@ module amu_dispatch #(
     end
   end
 
-  // the first beat must be read before another grant replaces the descriptor, so a message whose first
-  // beat is unread never counts as on its last beat. the flag is registered to keep the beat compare out
-  // of the grant loop.
+  // one beat left to read, registered to keep the beat compare out of the grant loop
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_on_last <= 1'b0;
     end else if (grant_any) begin
-      engine_on_last <= granted_read_first && granted_extent[7:5] == 3'd1;
-    end else if (engine_issue && !engine_read_early) begin
-      engine_on_last <= engine_top + 3'd1 == engine_last;
-    end
-  end
-
-  // a grant that reads nothing while the engine reads nothing keeps its output slot for the engine
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      engine_reserved <= 1'b0;
-    end else if (grant_any) begin
-      engine_reserved <= !grant_read && !engine_issue;
+      engine_on_last <= granted_extent[7:5] == {2'b00, grant_read};
     end else if (engine_issue) begin
-      engine_reserved <= 1'b0;
+      engine_on_last <= engine_read_early ? engine_next_last : engine_top + 3'd1 == engine_last;
     end
   end
 
@@ -380,11 +371,13 @@ module amu_dispatch #(
   end
 
   // late beat
-  // when the last beat meets the next write, a grant moves it here, and it is read before anything else.
-  // the grant's first beat, if read, is then early.
+  // when the engine's remaining beat meets the next write, a grant moves it here, and it is read before
+  // anything else. the grant's first beat, if read, is then early.
   logic [3:0]            late_queue;
   logic                  late_bank;
   logic [5:0]            late_row;
+  logic                  late_first;
+  logic                  late_last;
   logic [4:0]            late_keep;
   logic [3:0]            late_core;
   logic                  late_blocked;
@@ -422,7 +415,9 @@ module amu_dispatch #(
       late_queue <= engine_queue;
       late_bank  <= engine_bank;
       late_row   <= {engine_slot, engine_beat[2:1]};
-      late_keep  <= engine_keep;
+      late_first <= engine_beat == 3'd0;
+      late_last  <= engine_low_last;
+      late_keep  <= engine_low_keep;
       late_core  <= engine_core;
     end
   end
@@ -459,9 +454,9 @@ module amu_dispatch #(
     end else if (late_valid) begin
       read_bank  <= late_bank;
       read_row   <= late_row;
-      read_first <= 1'b0;
+      read_first <= late_first;
       read_early <= 1'b0;
-      read_last  <= 1'b1;
+      read_last  <= late_last;
       read_final <= 1'b1;
       read_keep  <= late_keep;
       read_core  <= late_core;
@@ -477,12 +472,28 @@ module amu_dispatch #(
     end
   end
 
-  // the descriptor is held from the grant until the first beat is read, which can come later. the stages
-  // after it have no enable, since each holds the descriptor in exactly the cycle in which the first beat
-  // reaches that stage.
+  // descriptors
+  // the engine keeps the granted descriptor until its first beat is read, and the read stage takes it
+  // with that read, so that a grant in the same cycle does not replace it. while the engine holds an
+  // unread first beat, the only first read can be its own, also from the late register. the stages after
+  // the read stage have no enable, since each holds the descriptor in exactly the cycle in which the
+  // first beat reaches that stage.
+  logic [63:0] granted_descriptor;
+  logic [63:0] engine_descriptor;
+  logic        engine_first_unread;
+
+  assign granted_descriptor  = {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
+  assign engine_first_unread = engine_busy && engine_beat == 3'd0;
+
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      read_descriptor <= {granted_handler_id, granted_seq, granted_length, granted_source, granted_handler_addr};
+      engine_descriptor <= granted_descriptor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_any || engine_read_first) begin
+      read_descriptor <= engine_first_unread ? engine_descriptor : granted_descriptor;
     end
   end
 
@@ -570,7 +581,7 @@ module amu_dispatch #(
     .core_reset (core_reset),
     .reset      (reset),
     .scan_en    (scan_en),
-    .reserve    (grant_any || (engine_issue && !engine_reserved) || late_issue),
+    .reserve    ((grant_any && grant_read) || engine_issue || late_issue),
     .space      (space),
     .beat_valid (pair_valid),
     .beat_early (pair_early),
@@ -592,9 +603,7 @@ module amu_dispatch #(
     !(grant_any && engine_busy && !engine_on_last));
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(grant_read && engine_issue));
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
-    engine_reserved |-> engine_busy);
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0)
-                   engine_busy |-> engine_on_last == (engine_beat == engine_last && engine_beat != 3'd0));
+                   engine_busy |-> engine_on_last == (engine_early ? engine_next_last : engine_low_last));
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(grant_any && late_valid));
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) !(engine_issue && late_valid));
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || reset !== 1'b0) $onehot0(read_valid));
