@@ -10,7 +10,7 @@ rows C1 to C6 the review of the FIFO entry reserved at commit, which replaces ro
 D2 are the drop timing of the slot allocator and the control pins of the north edge. Row L1 is the
 latency rule under contention, rows V1 to V16 the review of the Bonito-AMU Ingress Revision, which
 is not built, row L2 the zero-load rule that replaced row L1, and rows X1 onward the review of the
-ingress without the pacing that follows from it.
+ingress without the pacing that follows from it. Rows G1 to G3 are faults found in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +734,36 @@ ingress without the pacing that follows from it.
        count rests on the argument alone.
      - fixed (specification, interface)
      - ``make model``, unchanged
+   * - G1
+     - high
+     - One-beat messages of 0 to 24 argument bytes from two or four contexts, every credit free and
+       the host ready: a grant whose first read met the announced write left that read to the
+       engine, and the next cycle granted nothing, because a message counted as on its last beat
+       only after beat 0 was read. With the writes and reads of one queue meeting in about 5% of
+       cycles, dispatch fell behind the finder, a FIFO filled and every context stopped (94.3 to
+       96.8 messages per 100 cycles, contended messages 53 cycles after their last beat).
+     - A grant is allowed whenever the engine has one beat left, beat 0 included. The descriptor
+       stays with the engine until beat 0 is read, the late register can hold beat 0 or a beat
+       behind an early one, and the grant's first read is left to the engine unless the late beat
+       is a plain last beat (Specification, Read-ahead).
+     - fixed
+     - ``+test=one_beat_mix``, one, two and four contexts, queues in turn and at random, in and out,
+       and the contended bound on every message whose window meets its conditions
+   * - G2
+     - medium
+     - A master that is not reset presents a read or a write in a control reset: the AXI4-Lite
+       readies took the slave's local reset register, one edge after the central one, so a request
+       was taken at clk_ctrl edge 3 and never answered.
+     - The ready registers take the central reset and are low from clk_ctrl edge 3, as the core
+       side's readies are from clk edge 3. The rest of the slave keeps the local register.
+     - fixed
+     - ``+test=control_reset``, a read and a write presented first at each clk_ctrl edge 1 to 6
+   * - G3
+     - medium
+     - The hand-off Liberty views gave ``clk`` and ``clk_ctrl`` the data transition limit (117.6 and
+       117.9 ps in A0, 87.6 and 87.9 ps in B0), which lets the top drive the clock pins beyond the
+       60 ps that the block's tree needs at its root.
+     - Both clock pins carry 60 ps in every view of both revisions, and the Integration Notes
+       (Clocks) state it for the top.
+     - fixed
+     - ``make handoff-check``, which fails on any other limit on a clock pin
