@@ -124,6 +124,7 @@ module amu_tb;
   logic [31:0] read_data;
   int      reply_latency;
   int      limit_threads;
+  bit      master_outside_reset;
   int      ctrl_release_wait;
   bit      held_bvalid;
   logic [1:0]  held_bresp;
@@ -276,6 +277,7 @@ module amu_tb;
     read_data = '0;
     reply_latency = 0;
     limit_threads = 0;
+    master_outside_reset = 1'b0;
     ctrl_release_wait = -1;
     held_bvalid = 1'b0;
     held_bresp = '0;
@@ -330,6 +332,7 @@ module amu_tb;
       "one_queue": test_one_queue();
       "two_contexts": test_two_contexts();
       "four_contexts": test_four_contexts();
+      "one_beat_mix": test_one_beat_mix();
       "drops": test_drops();
       "credits": test_credits();
       "control": test_control();
@@ -456,6 +459,7 @@ module amu_tb;
         model.credit_return(int'(crd_core), int'(crd_count));
       end
       model.tick(dsp_tready);
+      model.bound_step(dsp_tready, write_phase != TRANSFER_IDLE || read_phase != TRANSFER_IDLE);
 
       transport.step(ingress_accepted, random, next_ing_tvalid, next_ing_tid, next_ing_tdata, next_ing_tkeep,
                      next_ing_tlast);
@@ -511,11 +515,13 @@ module amu_tb;
           model.fail("control port active during its reset");
         end
       end
-      next_awvalid = 1'b0;
-      next_wvalid = 1'b0;
-      next_bready = 1'b0;
-      next_arvalid = 1'b0;
-      next_rready = 1'b0;
+      if (!master_outside_reset) begin
+        next_awvalid = 1'b0;
+        next_wvalid = 1'b0;
+        next_bready = 1'b0;
+        next_arvalid = 1'b0;
+        next_rready = 1'b0;
+      end
       held_bvalid = 1'b0;
       held_rvalid = 1'b0;
       ctrl_release_wait = 0;
@@ -578,7 +584,7 @@ module amu_tb;
           write_phase = TRANSFER_DONE;
         end
       end
-      next_bready = write_phase == TRANSFER_RESPONSE && control_random.chance(bready_percent);
+      next_bready = master_outside_reset || (write_phase == TRANSFER_RESPONSE && control_random.chance(bready_percent));
 
       // read channel
       if (axil_arvalid && axil_arready === 1'b1) begin
@@ -596,7 +602,7 @@ module amu_tb;
           read_phase = TRANSFER_DONE;
         end
       end
-      next_rready = read_phase == TRANSFER_RESPONSE && control_random.chance(rready_percent);
+      next_rready = master_outside_reset || (read_phase == TRANSFER_RESPONSE && control_random.chance(rready_percent));
     end
   end
 
@@ -685,6 +691,64 @@ module amu_tb;
       if (axil_rvalid === 1'b1 && axil_rready) begin
         read_taken = 1'b0;
         read_free_edge = ctrl_release_edge + 2;
+      end
+    end
+  end
+
+  // A master outside the control reset sees the readies low and nothing taken from the edge at which the
+  // slave's own reset acts, counted from the first clk_ctrl edge that samples rst_ctrl_n low (edge 1). It
+  // drops a valid once its transfer is taken.
+  localparam int SLAVE_RESET_EDGE = 3;
+
+  int      outside_edge;
+  int      outside_read_edge;
+  int      outside_address_edge;
+  int      outside_data_edge;
+  int      outside_responses;
+  bit      outside_high[3];
+
+  function automatic void check_reset_ready(int index, string name, logic ready);
+    if (ready !== 1'b0 && !outside_high[index]) begin
+      outside_high[index] = 1'b1;
+      model.fail($sformatf("%s is %b at control reset edge %0d, low required from edge %0d", name, ready,
+                           outside_edge, SLAVE_RESET_EDGE));
+    end
+  endfunction
+
+  function automatic void check_reset_transfer(string what, int edge_count);
+    if (edge_count >= SLAVE_RESET_EDGE) begin
+      model.fail($sformatf("%s taken at control reset edge %0d, none may be taken from edge %0d to the release",
+                           what, edge_count, SLAVE_RESET_EDGE));
+    end
+  endfunction
+
+  always @(posedge clk_ctrl) begin
+    if (rst_ctrl_n || !master_outside_reset) begin
+      outside_edge = 0;
+    end else begin
+      outside_edge++;
+      if (outside_edge >= SLAVE_RESET_EDGE) begin
+        check_reset_ready(0, "axil_arready", axil_arready);
+        check_reset_ready(1, "axil_awready", axil_awready);
+        check_reset_ready(2, "axil_wready", axil_wready);
+      end
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        check_reset_transfer("read address", outside_edge);
+        outside_read_edge = outside_edge;
+        next_arvalid = 1'b0;
+      end
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        check_reset_transfer("write address", outside_edge);
+        outside_address_edge = outside_edge;
+        next_awvalid = 1'b0;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        check_reset_transfer("write data", outside_edge);
+        outside_data_edge = outside_edge;
+        next_wvalid = 1'b0;
+      end
+      if ((axil_rvalid === 1'b1 && axil_rready) || (axil_bvalid === 1'b1 && axil_bready)) begin
+        outside_responses++;
       end
     end
   end
@@ -809,7 +873,7 @@ module amu_tb;
   // The rate and latency runs keep a write's address and data together, because every cycle that a set-up
   // access takes moves the traffic that the bench draws afterwards, and with it their figures.
   function automatic bit control_varied();
-    return !(test_name inside {"workload", "latency", "one_queue", "two_contexts"});
+    return !(test_name inside {"workload", "latency", "one_queue", "two_contexts", "one_beat_mix"});
   endfunction
 
   // address first, data first or both at once, with a gap of up to eight control cycles
@@ -3045,6 +3109,194 @@ module amu_tb;
     run_wanted_bank();
   endtask
 
+  // one-beat messages of mixed lengths
+
+  localparam int MIX_QUEUED_BEATS = 12;
+  localparam real MIX_RATE_LIMIT = 97.4;
+
+  int      mix_queue;
+  int      mix_source;
+
+  // Messages of 0 to 24 argument bytes, each to the next queue in turn or to a random handler. Each message
+  // of a latency segment has a source of its own, so that no message waits for its source's order.
+  function automatic amu_batch mix_batch(int context_id, int messages, bit in_turn, bit own_sources);
+    amu_batch batch;
+    int handler;
+    int source;
+
+    batch = new(context_id);
+    for (int i = 0; i < messages; i++) begin
+      if (in_turn) begin
+        handler = pick(queue_handlers[mix_queue]);
+        mix_queue = (mix_queue + 1) % model.num_queues;
+      end else begin
+        handler = pick(all_handlers);
+      end
+      if (own_sources) begin
+        source = mix_source;
+        mix_source = (mix_source + 1) % NUM_SOURCES;
+      end else begin
+        source = random.below(200);
+      end
+      batch.add_message(random, handler, source, random.range(0, 24));
+    end
+    return batch;
+  endfunction
+
+  // keeps every context at least 12 beats ahead of the port until the cycle given or until the messages
+  // given are sent, with batches of 40 messages, or of 1 to 40 in a latency segment
+  task automatic mix_feed(int contexts, bit in_turn, bit latency, longint until_cycle, int messages);
+    int made;
+    int count;
+
+    made = 0;
+    while (cycle < until_cycle && made < messages) begin
+      for (int x = 0; x < contexts; x++) begin
+        while (transport.backlog_beats(x) < MIX_QUEUED_BEATS && made < messages) begin
+          count = latency ? random.range(1, 40) : 40;
+          if (count > messages - made) begin
+            count = messages - made;
+          end
+          transport.push(mix_batch(x, count, in_turn, latency));
+          made += count;
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic string mix_text(int contexts, bit in_turn);
+    string noun;
+    string order;
+    noun = "contexts";
+    if (contexts == 1) begin
+      noun = "context";
+    end
+    order = "random handlers";
+    if (in_turn) begin
+      order = "queues in turn";
+    end
+    return $sformatf("%0d %s, %s", contexts, noun, order);
+  endfunction
+
+  // messages whose last beat is accepted and messages dispatched, per 100 cycles over 2000 cycles after a
+  // warm-up of 300, with the port offered a beat at every edge
+  task automatic run_mix_rate(int contexts, bit in_turn, output real ingress_rate, output real dispatch_rate);
+    localparam int WARM_UP = 300;
+    localparam int WINDOW = 2000;
+    longint start_completed;
+    longint start_packets;
+    longint start_refused;
+
+    wait_idle(4000, "traffic ahead of a rate window");
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    transport.idle_percent = 0;
+    mix_queue = 0;
+    mix_feed(contexts, in_turn, 1'b0, cycle + WARM_UP, 1 << 30);
+    start_completed = model.completed;
+    start_packets = model.packets;
+    start_refused = ingress_refused;
+    mix_feed(contexts, in_turn, 1'b0, cycle + WINDOW, 1 << 30);
+    ingress_rate = 100.0 * real'(model.completed - start_completed) / real'(WINDOW);
+    dispatch_rate = 100.0 * real'(model.packets - start_packets) / real'(WINDOW);
+    for (int x = 0; x < contexts; x++) begin
+      if (!transport.has_data(x)) begin
+        model.fail($sformatf("bench: context %0d ran dry inside a measuring window", x));
+      end
+    end
+    $display("one-beat mix, %s: ingress %0.1f, dispatch %0.1f messages per 100 cycles (ing_tready low at %0d edges)",
+             mix_text(contexts, in_turn), ingress_rate, dispatch_rate, ingress_refused - start_refused);
+    wait_idle(4000, "one-beat mix");
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  // Every message whose window keeps the contended bound's conditions is held to its class's bound. The
+  // others waited for a full queue, which the bound does not cover.
+  task automatic run_mix_latency(int contexts, bit in_turn, int messages, ref int excluded);
+    string what;
+    int judged;
+    int largest;
+
+    wait_idle(4000, "traffic ahead of a latency segment");
+    what = $sformatf("one-beat mix in batches of 1 to 40, %s", mix_text(contexts, in_turn));
+    transport.mode = CONTEXT_ROUND_ROBIN;
+    transport.idle_percent = 0;
+    mix_queue = 0;
+    model.recent.delete();
+    model.keep_recent = 1'b1;
+    mix_feed(contexts, in_turn, 1'b1, cycle + (1 << 30), messages);
+    wait_idle(4000, what);
+    model.keep_recent = 1'b0;
+    if (model.recent.size() != messages) begin
+      model.fail($sformatf("%s: %0d messages dispatched, %0d sent", what, model.recent.size(), messages));
+    end
+    judged = 0;
+    largest = 0;
+    foreach (model.recent[i]) begin
+      if (model.recent[i].window_free) begin
+        check_bound(what, model.recent[i]);
+        judged++;
+        if (model.recent[i].latency > largest) begin
+          largest = model.recent[i].latency;
+        end
+      end else begin
+        excluded++;
+      end
+    end
+    $display("%s: %0d of %0d messages judged, largest latency %0d cycles", what, judged, messages, largest);
+    model.recent.delete();
+    transport.mode = CONTEXT_RANDOM;
+  endtask
+
+  task automatic test_one_beat_mix();
+    string names[3] = '{"one_context", "two_contexts", "four_contexts"};
+    string orders[2] = '{"in_turn", "random"};
+    real ingress_rate;
+    real dispatch_rate;
+    real rate;
+    real lowest;
+    int excluded;
+    int contexts;
+    bit in_turn;
+
+    load_handlers(64);
+    set_all_limits(255);
+    host_prompt();
+
+    lowest = 100.0;
+    for (int c = 0; c < 3; c++) begin
+      contexts = 1 << c;
+      for (int order = 0; order < 2; order++) begin
+        in_turn = order == 0;
+        run_mix_rate(contexts, in_turn, ingress_rate, dispatch_rate);
+        rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
+        $display("FIGURE one_beat_mix_%s_%s_msg_rate_pct %0.1f (ingress %0.1f, dispatch %0.1f)", names[c],
+                 orders[order], rate, ingress_rate, dispatch_rate);
+        if (rate < MIX_RATE_LIMIT) begin
+          model.fail($sformatf("one-beat mix, %s: ingress %0.1f, dispatch %0.1f messages per 100 cycles, at least %0.1f required",
+                               mix_text(contexts, in_turn), ingress_rate, dispatch_rate, MIX_RATE_LIMIT));
+        end
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+      end
+    end
+    $display("FIGURE one_beat_mix_msg_rate_pct %0.1f", lowest);
+
+    // the contended bound
+    excluded = 0;
+    mix_source = 0;
+    for (contexts = 1; contexts <= 4; contexts++) begin
+      for (int order = 0; order < 2; order++) begin
+        in_turn = order == 0;
+        run_mix_latency(contexts, in_turn, 3000, excluded);
+      end
+    end
+    $display("one-beat mix: %0d messages not judged, their windows held a wait that the bound leaves out", excluded);
+    report_bounds(1'b0, 1'b1);
+    $display("FIGURE one_beat_mix_contended_latency_cycles %0d", latency_largest[1]);
+  endtask
+
   task automatic test_drops();
     amu_batch batch;
     int good;
@@ -3658,6 +3910,109 @@ module amu_tb;
     read_check(REG_TABLE + 12'(4 * index));
   endtask
 
+  // A master that is not reset presents a STATUS read or a table write first at the given edge of a control
+  // reset, with rready and bready high. rst_ctrl_n falls 300 ps after a clk_ctrl edge and is released after
+  // nine clk_ctrl cycles. A transfer still waiting then is taken and answered after the release. One taken
+  // before the slave's reset acts is lost with it, so the master stops waiting for its response at the
+  // release, and any later response fails as one with nothing outstanding.
+  localparam int OUTSIDE_HANDLER = 160;
+
+  task automatic outside_master_case(int first_edge, bit write);
+    logic [11:0] address;
+    logic [31:0] value;
+    string what;
+    int epoch;
+    int phase_start;
+    int count;
+    bit lost;
+
+    address = write ? REG_TABLE + 12'(4 * (OUTSIDE_HANDLER + first_edge)) : REG_STATUS;
+    value = table_entry(1'b1, random.below(model.num_queues), random.below(16), random.below(1 << 23));
+    what = "STATUS read";
+    if (write) begin
+      what = "table write";
+    end
+    what = $sformatf("%s presented first at control reset edge %0d", what, first_edge);
+    epoch = core_epoch;
+    phase_start = core_phase();
+    outside_read_edge = 0;
+    outside_address_edge = 0;
+    outside_data_edge = 0;
+    outside_responses = 0;
+    foreach (outside_high[i]) begin
+      outside_high[i] = 1'b0;
+    end
+
+    @(posedge clk_ctrl);
+    master_outside_reset = 1'b1;
+    #0.3;
+    rst_ctrl_n = 1'b0;
+    next_bready = 1'b1;
+    next_rready = 1'b1;
+    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+      if (edge_count == first_edge) begin
+        if (write) begin
+          write_address_done = 1'b0;
+          write_data_done = 1'b0;
+          write_latency = -1;
+          write_phase = TRANSFER_REQUEST;
+          next_awaddr = address;
+          next_wdata = value;
+          next_wstrb = 4'hF;
+          next_awvalid = 1'b1;
+          next_wvalid = 1'b1;
+        end else begin
+          read_latency = -1;
+          read_phase = TRANSFER_REQUEST;
+          next_araddr = address;
+          next_arvalid = 1'b1;
+        end
+      end
+      @(posedge clk_ctrl);
+    end
+    #0.3;
+    rst_ctrl_n = 1'b1;
+
+    lost = write ? (outside_address_edge != 0 || outside_data_edge != 0) : outside_read_edge != 0;
+    if (lost) begin
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      write_phase = TRANSFER_IDLE;
+      read_phase = TRANSFER_IDLE;
+      if (write) begin
+        model.write_cut(address, value, 4'hF);
+      end
+      $display("control reset: %s, taken at edge %0d and lost with the reset (%0d responses before the release)",
+               what, write ? outside_address_edge : outside_read_edge, outside_responses);
+      repeat (CTRL_READY_EDGE + 4) @(posedge clk_ctrl);
+    end else begin
+      count = 0;
+      while ((write ? write_phase : read_phase) != TRANSFER_DONE && count <= CONTROL_TIMEOUT) begin
+        @(posedge clk_ctrl);
+        count++;
+      end
+      if (count > CONTROL_TIMEOUT) begin
+        model.fail($sformatf("%s: not answered %0d cycles after the release", what, CONTROL_TIMEOUT));
+      end else begin
+        if (write) begin
+          model.check_write(address, value, 4'hF, availability(epoch, phase_start), write_response);
+        end else begin
+          model.check_read(address, availability(epoch, phase_start), status_allowed(epoch, phase_start), 1'b0,
+                           read_response, read_data);
+        end
+        $display("control reset: %s, answered %0d edges after the release", what, count);
+      end
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      write_phase = TRANSFER_IDLE;
+      read_phase = TRANSFER_IDLE;
+    end
+    master_outside_reset = 1'b0;
+    repeat (4) @(posedge clk_ctrl);
+  endtask
+
   task automatic test_control_reset();
     int index;
 
@@ -3715,6 +4070,16 @@ module amu_tb;
       end
     join
     read_check(REG_TABLE + 12'(4 * 102));
+
+    // a master that the control reset does not reach
+    for (int first_edge = 1; first_edge <= 6; first_edge++) begin
+      outside_master_case(first_edge, 1'b0);
+      outside_master_case(first_edge, 1'b1);
+    end
+    for (int first_edge = 1; first_edge <= 6; first_edge++) begin
+      read_check(REG_TABLE + 12'(4 * (OUTSIDE_HANDLER + first_edge)));
+    end
+    read_check(REG_STATUS);
   endtask
 
   // each reset at its minimum length, stepped over the cycles of a control transfer and over both clk phases
