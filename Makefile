@@ -105,9 +105,11 @@ handoff-update:
 	mkdir -p handoff/$(REVISION)
 	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_COMMITTED)) handoff/$(REVISION)/
 
-# one constraint file against the last build's timing: make handoff-check SDC=FILE MODE=func CORNER=SS
+# one constraint file against the last build's timing: make handoff-check SDC=FILE MODE=func CORNER=SS;
+# without SDC, the clock pins' limit in the last build's timing views, or in VIEWS='handoff/A0/amu_*.lib'
+VIEWS ?= $(foreach corner,SS TT FF,$(HANDOFF_OUT)/amu_$(corner).lib)
 handoff-check:
-	$(HANDOFF_ENV) scripts/handoff.sh check $(SDC) $(MODE) $(CORNER)
+	$(HANDOFF_ENV) scripts/handoff.sh $(if $(SDC),check $(SDC) $(MODE) $(CORNER),views $(VIEWS))
 
 # one corner's timing view, as a cell in a top, against flat timing of the same set:
 # make handoff-compare REVISION=A0 CORNER=SS, on another set with HANDOFF_FOLDER=.../handoff/A0.

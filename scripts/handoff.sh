@@ -67,11 +67,24 @@ check() {
   compare "$mode" "$corner" "$sdc"
 }
 
+# the clock pins' limit in timing views
+views() {
+  HANDOFF_VIEWS="$*" sta -no_splash -exit "$root/scripts/handoff_clock_pins.tcl"
+}
+
 # one file against the last build: handoff.sh check FILE MODE CORNER
 if [ "${1:-}" = check ]; then
   [ $# -eq 4 ] || fail "check needs a file, a mode and a corner"
   [ -f "$2" ] || fail "$2 is missing"
   check "$(cd "$(dirname "$2")" && pwd)/$(basename "$2")" "$3" "$4" || fail "$2"
+  echo "handoff: PASS"
+  exit 0
+fi
+
+# timing views, of any build or kept: handoff.sh views FILE...
+if [ "${1:-}" = views ]; then
+  shift
+  views "$@" || fail "clock pins of the views"
   echo "handoff: PASS"
   exit 0
 fi
@@ -150,6 +163,7 @@ for corner in $corners; do
     sed -e '1,5{/^ *\/\*.*\*\/$/d}' "$work/amu_$corner.lib"
   } > "$out/amu_$corner.lib"
 done
+views $(for corner in $corners; do echo "$out/amu_$corner.lib"; done) || fail "clock pin limits of the views"
 
 echo "handoff: PASS, $HANDOFF_REVISION in $((SECONDS - began)) s"
 ls -l "$out" | grep -v "^total"
