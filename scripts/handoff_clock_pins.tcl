@@ -73,7 +73,10 @@ foreach view $views {
         && [lindex $limits 0] == $clock_limit} {
       continue
     }
-    set value [expr {[llength $limits] ? [join $limits ", "] : "none"}]
+    set value none
+    if {[llength $limits]} {
+      set value [join $limits ", "]
+    }
     puts "handoff: $view pin $pin max_transition $value, not [format %g $clock_limit] ps"
     incr view_misses
   }
