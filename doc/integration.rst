@@ -51,7 +51,8 @@ Clocks
 clk is the 1.0 GHz core clock. clk_ctrl is the 500 MHz control clock, divided from clk's source at
 the NIC top so that it rises with every second rising edge of clk. It enters the block on its own pin,
 and the block has no divider. The two clocks are related and every crossing between them is a timed
-synchronous path.
+synchronous path. The top must deliver clk and clk_ctrl with at most 60 ps of transition at the
+block's pins.
 
 The offset between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
 every corner, early or late in either direction. The block's constraints carry it as 20 ps of
@@ -497,6 +498,11 @@ the block's own constraints in the session that times them, and is then read alo
 and the SPEF of its corner. The build fails unless it gives the same worst setup and hold slack as the
 block's constraints in every path group and at every port bus. ``make handoff-check SDC=FILE MODE=func
 CORNER=SS`` repeats that check for one file.
+
+``make handoff`` gives clk and clk_ctrl the 60 ps clock-net limit as their max_transition in every
+timing view, since the writer would give them the data-net limit, and it fails on a view whose clock
+pins carry any other. ``make handoff-check VIEWS=FILES`` repeats that check on views kept or built
+elsewhere.
 
 The timing models are written from constraints without the input driver, because a model would
 otherwise count the driver of the clock port into every arc. Their clock-to-output arcs carry the
