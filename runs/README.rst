@@ -468,6 +468,18 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 89,408 / 89,408
      - 13,705
      - `release sign-off`_
+   * - handoff-8
+     - 630fe17 (rebuilt from a58e329)
+     - A0 hand-off views of route-13 with the clock pins at the clock-net limit, check of the kept
+       views, comparison with flat timing at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `hand-off views of A0`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

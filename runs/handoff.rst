@@ -502,6 +502,76 @@ byte by byte instead), the comparison in shift mode, the abstract in a top-level
 check-clocks`` on B0's own parasitics (sign-off's frozen check and ``make check-eco`` find B0's clock
 tree unchanged, and its two resized cells load no clock net), and sign-off's IR drop on either layout.
 
+Clock pin limits
+----------------
+
+The views of handoff-7 gave ``clk`` and ``clk_ctrl`` the data limit as their max_transition, 117.55 and
+117.91 ps in A0 and 87.55 and 87.91 ps in B0 at SS, where the specification limits clock nets to 60 ps.
+The view writer gives every pin the design-wide limit less the transition that its wire to the first
+cell adds, and reads neither ``set_max_transition -clock_path`` nor a limit on a port: on a small
+netlist, a 60 ps limit on the clock port and one on the clock both left the written value at the
+design's 120 ps. The Liberty session therefore sets each clock pin's max_transition in the written file
+to its clock's clock-path limit from the model constraints, and ``make handoff`` now checks its three
+views for it. ``make handoff-check VIEWS=...`` runs the same check on any views, and on the kept ones
+of both revisions it fails on all twelve clock pins (run handoff-8):
+
+::
+
+    handoff: handoff/A0/amu_SS.lib pin clk max_transition 117.54551, not 60 ps
+    handoff: handoff/A0/amu_SS.lib pin clk_ctrl max_transition 117.91161, not 60 ps
+    ...
+    handoff: handoff/B0/amu_FF.lib pin clk max_transition 87.21703, not 60 ps
+    handoff: handoff/B0/amu_FF.lib pin clk_ctrl max_transition 87.60606, not 60 ps
+    handoff: 6 of 6 views miss the clock pins' limit
+
+It also fails on copies of the new views with ``clk`` at 61 ps or without a max_transition on
+``clk_ctrl``, and on a missing file.
+
+``make final`` on main rebuilt route-13 (the LEF and both timing reports came out byte-identical to
+handoff-7's), and ``make handoff REVISION=A0`` built its views from sign-off's parasitics step alone in
+428 s. Each Liberty file differs from the kept one in the two clock pins' max_transition and nowhere
+else, so every data pin keeps its own limit:
+
+.. list-table:: max_transition of the A0 clock pins (ps), handoff-7 and handoff-8
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk``, before
+     - ``clk_ctrl``, before
+     - ``clk``, after
+     - ``clk_ctrl``, after
+   * - SS
+     - 117.55
+     - 117.91
+     - 60.00
+     - 60.00
+   * - TT
+     - 117.42
+     - 117.79
+     - 60.00
+     - 60.00
+   * - FF
+     - 117.22
+     - 117.61
+     - 60.00
+     - 60.00
+
+``make handoff-check`` passes on the three views, and ``make handoff-compare REVISION=A0 CORNER=SS``
+passes with the same 1,474 figures and none beyond 5 ps. OpenSTA in a top reads 60 ps at
+``block/clk`` from the SS view and reports a 61 ps input transition there as a violation.
+
+The pin is not the first load of the clock net. With the BUFx4_ASAP7_75t_R driver of the constraints
+the ``clk`` pin sees 25.4 ps at SS and the root buffer ``clkbuf_0_clk/A`` 27.2 ps, but with 60 ps at
+both pins the root buffers see 62.45 ps (``clk``) and 62.09 ps (``clk_ctrl``) at SS and 62.78 and
+62.39 ps at FF. A top that uses the whole 60 ps therefore leaves the first pin of each tree up to
+2.8 ps over the clock-net limit, which ``make check-clocks`` does not see, because it drives the pins
+with the constraints' driver.
+
+Not run: the B0 views, the comparison at TT and FF, and sign-off's rebuilt check. The kept views were
+not replaced, so that check compares them with builds that differ in the clock pins until they are
+built again.
+
 First build on route-2
 ----------------------
 
