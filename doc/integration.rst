@@ -239,9 +239,11 @@ Latency
 
 A message reaches the dispatch port at most 13 cycles after its last ingress beat is accepted when it
 meets no contention, as seen at the ports (Bonito-AMU Specification, Pipeline and latency): every
-earlier message has been dispatched or dropped before its first beat is accepted, no other beat is
-accepted until its first dispatch beat, and its core has a credit and ``dsp_tready`` is high. A
-transport that needs that bound for a message sends it alone.
+earlier message has been dispatched before its first beat is accepted, no other beat is accepted until
+its first dispatch beat, and its core has a credit and ``dsp_tready`` is high. A dropped message counts
+as dispatched at once when it shares that first beat, and otherwise 24 cycles after its last beat is
+accepted, or after the last dispatch beat of an earlier message if that comes later. A transport that
+needs that bound for a message sends it alone.
 
 Every other message is contended. In traffic of one-beat messages it is bounded at 42 cycles while
 ``dsp_tready`` stays high, no core reaches its credit limit, no queue holds eight messages not yet

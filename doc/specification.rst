@@ -170,9 +170,16 @@ before the edge that accepts the message's first beat, every beat accepted from 
 message's first dispatch beat is one of its own beats, and its core has a credit and ``dsp_tready``
 is high from its last ingress beat to its first dispatch beat. Earlier means accepted since the last
 core reset. A message that the block drops (its handler entry invalid or a reserved source bit set)
-counts as dispatched, and it may share the message's first beat, because a batch starts at byte 0 of
-a beat and only a dropped message can stand in front of a lone message in its beat. The latency of
-such a message is its zero-load latency, which is at most 13 cycles whatever its context.
+counts as dispatched at once when it shares the message's first beat, which only a dropped message can
+do, because a batch starts at byte 0 of a beat. Otherwise it counts as dispatched 24 cycles after the
+edge that accepts its last beat, or after the last dispatch beat of an earlier message if that comes
+later. From that edge the finder has at most 23 cycles of work left: the four pending writes and the
+rest of its own beat, which it loaded at least a cycle before (eight cycles), and the two beats that
+the beat buffer holds ahead of the last beat and the last beat itself (five cycles each, as for the
+contended bound below). Table accesses start at least ten cycles apart and each holds a step for one
+cycle, so at most three add to that, and a beat accepted at the 25th edge or later finds the finder
+and its pending entries empty. The latency of such a message is its zero-load latency, which is at
+most 13 cycles whatever its context.
 
 A lone one-beat message reaches dispatch in 9 cycles. A header that crosses a beat boundary is found
 in the first step of the beat that brings its second part, so such a message reaches dispatch 9
