@@ -245,12 +245,14 @@ as dispatched at once when it shares that first beat, and otherwise 24 cycles af
 accepted, or after the last dispatch beat of an earlier message if that comes later. A transport that
 needs that bound for a message sends it alone.
 
-Every other message is contended. In traffic of one-beat messages it is bounded at 42 cycles while
-``dsp_tready`` stays high, no core reaches its credit limit, no queue holds eight messages not yet
-dispatched and the handler table is not written or read over AXI4-Lite. Packets of several beats of
-other queues, waits for a credit or for ``dsp_tready``, and a message that waits in allocation for a
-full descriptor FIFO or a free slot have no bound. Such a wait stops all four contexts behind the
-message, because ingress keeps stream order.
+Every other message is contended. In traffic of one-beat messages it is bounded at 34 + ``NUM_QUEUES``
+cycles, 42 at the eight queues of this block, while ``dsp_tready`` stays high, no core reaches its
+credit limit, no queue holds eight messages not yet dispatched and the handler table is not written or
+read over AXI4-Lite, from the first beat of the oldest message not yet dispatched when the message's
+first beat is accepted until its first dispatch beat. Packets of several beats of other queues, waits
+for a credit or for ``dsp_tready``, and a message that waits in allocation for a full descriptor FIFO
+or a free slot have no bound. Such a wait stops all four contexts behind the message, because ingress
+keeps stream order.
 
 Port budgets
 ------------

@@ -194,10 +194,11 @@ uncontended kind ends within 13. The latency run measures each of them.
 
 Every other message is contended: a later header of a beat that holds several, the second write of
 a step, a message of a batch that offers more than one message a cycle, and the messages of
-interleaved contexts. The buffer depths bound a contended message at 42 cycles in traffic of
-one-beat messages while, from the first beat of the oldest message not yet dispatched to the
-message's first dispatch beat, ``dsp_tready`` stays high, no core reaches its credit limit, no queue
-holds eight messages not yet dispatched and no control access reaches the handler table:
+interleaved contexts. The buffer depths bound a contended message at 34 + ``NUM_QUEUES`` cycles (42
+at eight queues) in traffic of one-beat messages while, from the first beat of the oldest message not
+yet dispatched at the edge that accepts the message's first beat to the message's first dispatch beat,
+``dsp_tready`` stays high, no core reaches its credit limit, no queue holds eight messages not yet
+dispatched and no control access reaches the handler table:
 
 - Ahead of the message's last write, in cycle 1 of its last beat, there are at most the four writes
   in the pending entries, the rest of the finder's beat, the two beats that the beat buffer holds
@@ -213,11 +214,12 @@ holds eight messages not yet dispatched and no control access reaches the handle
 - The last write therefore leaves by cycle 2 + 4 + 5 + 2 x 5 + 4 = 25, 23 cycles after a lone
   message's, and its descriptor is ready 3 cycles later as in the table.
 - At dispatch every message is one beat and each grant sends one. The message's beat waits at most
-  two cycles in the write buffer (Write buffer), and its head is then granted within eight grants,
-  one a cycle, because round robin passes at most the seven other queues. A first read that meets
-  the announced write, or that the engine takes behind the beat of the grant before, comes one cycle
-  after the grant (Read-ahead). Dispatch therefore adds at most 2 + 7 + 1 = 10
-  cycles, and the bound is 9 + 23 + 10 = 42.
+  two cycles in the write buffer (Write buffer), and its head is then granted within ``NUM_QUEUES``
+  grants, one a cycle, because round robin passes at most the ``NUM_QUEUES`` - 1 other queues. A
+  first read that meets the announced write, or that the engine takes behind the beat of the grant
+  before, comes one cycle after the grant (Read-ahead). Dispatch therefore adds at most 2 +
+  (``NUM_QUEUES`` - 1) + 1 cycles, and the bound is 9 + 23 + ``NUM_QUEUES`` + 2 = 34 +
+  ``NUM_QUEUES``.
 
 A message of several beats at dispatch holds the port for one cycle a beat, and round robin can send
 several such packets of other queues first, so a message behind them has no bound from the buffer
