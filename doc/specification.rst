@@ -1327,8 +1327,7 @@ split headers and tail beats included, every queue and core, and the first messa
 four core resets. It fails unless each of these is judged uncontended and every queue, core and
 context is reached. ``FIGURE latency_cycles`` is the largest latency of its uncontended messages and
 ``FIGURE contended_latency_cycles`` the largest of its contended ones. A lone one-beat message must
-reach dispatch in exactly 9 cycles, and the k-th message of a batch of one-beat messages alone in
-ingress in 9 + k.
+reach dispatch in exactly 9 cycles, and the k-th message (k from 0) of a batch of one beat in 9 + k.
 
 The same run fills the beat buffer. The port offers a beat at every edge while the finder falls
 behind, on four-header beats from one, two and four contexts with a free dispatch side, and behind a
