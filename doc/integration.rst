@@ -220,8 +220,8 @@ on its own clock. Both clocks must run during a reset. The pins are bounded by a
      - 16 clk cycles
      - Clears the queues, ordering state, credit counts and limits, error counters and the handler
        table. The AXI4-Lite slave keeps serving STATUS and answers core resources with SLVERR. After
-       the release the block sweeps its table and ordering state and sets STATUS.CORE_READY after
-       about 260 clk cycles.
+       the release the block sweeps its table and ordering state, and STATUS.CORE_READY is 1 from
+       clk edge 262 (Bonito-AMU Interface, Resets).
    * - ``rst_ctrl_n``
      - 8 clk_ctrl cycles
      - Clears the AXI4-Lite slave only and cancels a request that has not been performed. Core

@@ -424,7 +424,7 @@ response:
    * - TABLE write with valid 1 and queue at or above ``NUM_QUEUES``
      - SLVERR
      - None
-   * - Any register but STATUS and CONFIG while CORE_READY is 0
+   * - Any register but STATUS and CONFIG, taken while CORE_READY is 0
      - SLVERR at once
      - None
    * - Request cut short by a core reset
@@ -485,8 +485,7 @@ Resets
 Both clocks run during reset. Each reset passes a two-flop synchronizer on its own clock, then a
 central register and one register in each unit. ``ing_tready``, ``crd_ready`` and
 ``dsp_tvalid`` are low from the first clk edge that sees the synchronized core reset.
-``ing_tready`` stays low until both clearing sweeps have ended, and STATUS.CORE_READY follows a few
-cycles later.
+``ing_tready`` stays low until both clearing sweeps have ended.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +563,8 @@ in clk_ctrl cycles:
 ``rst_ctrl_n`` must be held low for at least 8 clk_ctrl cycles.
 
 The first edge after a release at which each ready output is high is given in Bonito-AMU
-Specification, Clocks, resets and modes. STATUS.CORE_READY is set a few cycles after
-``ing_tready`` rises.
+Specification, Clocks, resets and modes. STATUS.CORE_READY is 1 from clk edge 262, the edge at which
+``ing_tready`` rises, and a core request taken from that edge on is performed.
 
 Core reset and its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
