@@ -443,9 +443,13 @@ transfer and is high again from the second edge after the one that takes the res
 taken from a valid that falls before an edge at which ready is high, so a master that drops valid in
 its own reset leaves no request behind. One read and one write may be outstanding.
 
-A table access is performed within a bounded number of cycles, whatever the traffic and the
-credits do (at most a few clk cycles after it reaches the core domain), because the handler
-table takes the macro in a cycle in which ingress launches no lookup.
+Every request is answered within 11 clk_ctrl cycles of the edge that takes it, whatever the traffic
+and the credits do, because the handler table takes the macro in a cycle in which ingress launches no
+lookup. The response is valid at the second clk_ctrl edge after that edge for a request that the slave
+answers alone: STATUS, CONFIG and the first five rows of the table above, which is what SLVERR at once
+means. A request performed in the core domain is answered at the fourth edge for an error counter or a
+credit register and at the sixth for a table entry, or up to five edges later when it waits for a table
+access of the other direction, which a read taken at the same edge as a write gets first.
 
 Collisions
 ----------
@@ -497,8 +501,7 @@ central register and one register in each unit. ``ing_tready``, ``crd_ready`` an
    * - ``rst_core_n`` alone
      - No port of the core domain takes a transfer. A packet in progress on ``dsp_*`` ends
        without ``dsp_tlast``. The slave answers core resources with SLVERR and STATUS shows
-       CORE_RESET, which stays set for a few clk cycles after the release while the release
-       passes the synchronizer, the tree and the crossing.
+       CORE_RESET, which reads 0 from clk edge 5 after the release.
      - The sweeps clear the register files (128 cycles) and the table (256 cycles). Credit
        limits and counts, counters, queues and sequence numbers are 0.
    * - ``rst_ctrl_n`` alone
