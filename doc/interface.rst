@@ -487,9 +487,12 @@ Resets
 ------
 
 Both clocks run during reset. Each reset passes a two-flop synchronizer on its own clock, then a
-central register and one register in each unit. ``ing_tready``, ``crd_ready`` and
-``dsp_tvalid`` are low from the first clk edge that sees the synchronized core reset.
-``ing_tready`` stays low until both clearing sweeps have ended.
+central register and one register in each unit. Edges after a reset pin falls are counted on the
+clock of the reset's own domain, and edge 1 is the first edge that samples the pin low.
+``ing_tready``, ``crd_ready`` and ``dsp_tvalid`` are low from clk edge 3 of a core reset, and
+``axil_awready``, ``axil_wready`` and ``axil_arready`` from clk_ctrl edge 3 of a control reset. A
+transfer taken at an earlier edge is lost with the reset. ``ing_tready`` stays low until both
+clearing sweeps have ended.
 
 .. list-table::
    :header-rows: 1
@@ -499,14 +502,14 @@ central register and one register in each unit. ``ing_tready``, ``crd_ready`` an
      - During the reset
      - After it ends
    * - ``rst_core_n`` alone
-     - No port of the core domain takes a transfer. A packet in progress on ``dsp_*`` ends
-       without ``dsp_tlast``. The slave answers core resources with SLVERR and STATUS shows
-       CORE_RESET, which reads 0 from clk edge 5 after the release.
+     - From clk edge 3 no port of the core domain takes a transfer. A packet in progress on
+       ``dsp_*`` ends without ``dsp_tlast``. The slave answers core resources with SLVERR and
+       STATUS shows CORE_RESET, which reads 0 from clk edge 5 after the release.
      - The sweeps clear the register files (128 cycles) and the table (256 cycles). Credit
        limits and counts, counters, queues and sequence numbers are 0.
    * - ``rst_ctrl_n`` alone
-     - The slave takes no request. A request that has passed to the core domain and is not yet
-       performed is cancelled.
+     - From clk_ctrl edge 3 the slave takes no request. A request that has passed to the core
+       domain and is not yet performed is cancelled.
      - ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low until the core side is
        idle. Core traffic, table, limits and counters are untouched.
    * - Both
