@@ -289,7 +289,8 @@ Drops
      - Table entry with valid 0, or queue of ``NUM_QUEUES`` or above
      - The message
    * - ERR_TRUNCATED
-     - The batch ends before the message does, including a partial header
+     - The batch ends before the message does, including a partial header. A message dropped for
+       its length, source or handler is not counted again in ERR_TRUNCATED.
      - The message
    * - ERR_CREDIT
      - A credit return above the core's count in use
