@@ -48,7 +48,8 @@ Ports
      - in
      - 32
      - clk
-     - All ones except on a batch's last beat, where it is contiguous from byte 0
+     - All ones except on a batch's last beat, where it is contiguous from byte 0. A last beat may
+       hold no byte, and then ends the batch.
    * - ``ing_tid``
      - in
      - 2
