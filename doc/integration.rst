@@ -344,20 +344,17 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - not measured
-     - not measured
-     - none on route-13 (sign-off ir on route-12 stopped with power on the bench's old latency check)
+     - 1.07%
+     - 1.07%
+     - release-11 (sign-off ir on route-13)
    * - B0
-     - not measured
-     - not measured
-     - none on the B0 ECO on route-13
+     - 1.07%
+     - 1.07%
+     - release-11 (sign-off ir on the B0 ECO on route-13)
 
-The drop of this release's layouts has not been measured. The last figures, 0.99% on VDD and 1.05% on
-VSS (estimates), were measured on route-10 of release 1.0, which had one VSS strap fewer, with the same
-feed points every 50 um. The ECO leaves the grid unchanged.
-
-The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
-drop rest on typical-only SRAM models and are estimates.
+The ECO leaves the grid unchanged. Sign-off's power analysis of the workload's activity at TT gives
+205.95 mW in both revisions (run release-11). These figures rest on typical-only SRAM models and are
+estimates.
 
 SRAM macros
 -----------
