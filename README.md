@@ -90,7 +90,7 @@ Weaknesses found and listed:
 | power, workload at TT | reported | 205.9 mW | 205.9 mW | sign-off power |
 | cells: first estimate, corrected estimate, measured | 48,000 / 86,000 placed | 59,496 synthesized, 89,408 placed | 59,496 synthesized, 89,408 placed | sign-off size, placement |
 | B0: instances added or moved against A0 | <= 3% |  | 0.00% (none added or moved, 2 resized) | make check-eco |
-| B0: hold buffers, share of standard-cell area | <= 10% | 3.03% | +21.9 / +3.9 psAREA | make check-eco |
+| B0: hold buffers, share of standard-cell area | <= 10% | 3.03% | 3.03% | make check-eco |
 | B0: flops, macros, pins, grid and clock tree | unchanged |  | unchanged (17,250 flops) | make check-eco, sign-off frozen |
 
 ## Use
