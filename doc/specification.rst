@@ -440,10 +440,11 @@ is found in a step of its own beat, one at 25 to 31 in the first step of the con
 beat, and the one-byte case at 31 no longer holds the beat. From one context every length runs
 at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
 one more cycle. From four contexts the pending entries take up the bunched writes (Write stage), so
-the same holds. The cycle model and the bench's ``crossing_msg_rate_pct`` (``+test=workload``) both
-give 97.2 at worst, at 13 argument bytes from four contexts in the bench, and every length whose
-batch ends in a tail beat runs at 97.2 to 98.2 while every other length runs at 99.2 or more
-(Bonito-AMU Runs, Crossing rate).
+the same holds. The bench's ``crossing_msg_rate_pct`` (``+test=workload``, window as in
+Verification) gives 97.4 at worst in run release-11, at 9 argument bytes from one context, and the
+cycle model 97.2.
+Every length whose batch ends in a tail beat runs at 97.4 to 98.2 in the bench, and every other
+length and mix at 99.2 or more (Bonito-AMU Runs, Crossing rate).
 
 Resets in mid-message
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1341,7 +1342,8 @@ message rate over every message length of 8 to 32 bytes and two mixes of them (0
 8, 16 and 24 argument bytes in turn). Each is sent back to back in batches of 40 messages, once
 from one context and once from four contexts interleaved beat by beat, every message to the next
 queue in turn, with the host always ready and every credit limit at 255. The rate is messages
-whose last byte is accepted at ingress per 100 cycles over a window of 500 cycles. ``FIGURE
+whose last byte is accepted at ingress per 100 cycles over a window of 500 cycles, which starts 64
+cycles after the edge that accepts the last byte of the first message of the length or mix. ``FIGURE
 four_context_beat_rate_pct`` is the dispatch beat rate over a window of 2000 cycles, which starts
 1000 cycles after the first packet, while four contexts interleave batches of one to six messages
 of one to eight beats, all to the queue being read. It is the lower of two runs, with the

@@ -81,7 +81,7 @@ Weaknesses found and listed:
 | outline | 1.6:1, 48% at the floorplan | aspect 1.599, 47.94% at the floorplan, 51.9% placed | same outline | make check-floorplan (release-11 build), sign-off placement |
 | one-beat messages a cycle | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
 | beats a cycle, long messages | >= 99 per 100 cycles | 100.0 | 100.0 | bench workload |
-| every message of 8 to 32 bytes, one and four contexts | >= 99 per 100 cycles | 97.4 (open) | 97.4 (open) | bench workload |
+| every message of 8 to 32 bytes, one and four contexts, 500 cycles from 64 after the first message | >= 99 per 100 cycles | 97.4 (open) | 97.4 (open) | bench workload |
 | four contexts into the queue being read | >= 99 beats per 100 cycles | 99.2 | 99.2 | bench four_contexts |
 | latency without contention, judged at the ports | <= 13 cycles | 11 | 11 | bench latency (`latency_cycles`) |
 | latency with contention, one-beat traffic, no wait in force (specification, not locked) | <= 42 cycles | 22 | 22 | bench latency (`contended_latency_cycles`) |
