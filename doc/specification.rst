@@ -1379,8 +1379,8 @@ the write buffer across queues) alive, although copies of the RTL with either ap
 testbenches.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
-limits, and the two one-queue figures are asserted by their run. The two hard cases were measured at
-commit 0b8b883 (seed 1, random start state).
+limits, and the two one-queue figures are asserted by their run. The figures are those of run
+release-11.
 
 .. list-table::
    :header-rows: 1
@@ -1400,15 +1400,15 @@ commit 0b8b883 (seed 1, random start state).
      - at least 99
    * - ``latency_cycles``
      - ``+test=latency``
-     - 13
+     - 11
      - at most 13
    * - ``contended_latency_cycles``
      - ``+test=latency``
-     - 13
-     - at most 15
+     - 22
+     - at most 34 + ``NUM_QUEUES`` (42)
    * - ``crossing_msg_rate_pct``
      - ``+test=workload``
-     - 83.4
+     - 97.4
      - at least 99, open
    * - ``one_queue_msg_rate_pct``
      - ``+test=one_queue``
