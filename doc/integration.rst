@@ -220,8 +220,8 @@ on its own clock. Both clocks must run during a reset. The pins are bounded by a
      - 16 clk cycles
      - Clears the queues, ordering state, credit counts and limits, error counters and the handler
        table. The AXI4-Lite slave keeps serving STATUS and answers core resources with SLVERR. After
-       the release the block sweeps its table and ordering state and sets STATUS.CORE_READY after
-       about 260 clk cycles.
+       the release the block sweeps its table and ordering state, and STATUS.CORE_READY is 1 from
+       clk edge 262 (Bonito-AMU Interface, Resets).
    * - ``rst_ctrl_n``
      - 8 clk_ctrl cycles
      - Clears the AXI4-Lite slave only and cancels a request that has not been performed. Core
@@ -239,16 +239,20 @@ Latency
 
 A message reaches the dispatch port at most 13 cycles after its last ingress beat is accepted when it
 meets no contention, as seen at the ports (Bonito-AMU Specification, Pipeline and latency): every
-earlier message has been dispatched or dropped before its first beat is accepted, no other beat is
-accepted until its first dispatch beat, and its core has a credit and ``dsp_tready`` is high. A
-transport that needs that bound for a message sends it alone.
+earlier message has been dispatched before its first beat is accepted, no other beat is accepted until
+its first dispatch beat, and its core has a credit and ``dsp_tready`` is high. A dropped message counts
+as dispatched at once when it shares that first beat, and otherwise 24 cycles after its last beat is
+accepted, or after the last dispatch beat of an earlier message if that comes later. A transport that
+needs that bound for a message sends it alone.
 
-Every other message is contended. In traffic of one-beat messages it is bounded at 42 cycles while
-``dsp_tready`` stays high, no core reaches its credit limit, no queue holds eight messages not yet
-dispatched and the handler table is not written or read over AXI4-Lite. Packets of several beats of
-other queues, waits for a credit or for ``dsp_tready``, and a message that waits in allocation for a
-full descriptor FIFO or a free slot have no bound. Such a wait stops all four contexts behind the
-message, because ingress keeps stream order.
+Every other message is contended. In traffic of one-beat messages it is bounded at 34 + ``NUM_QUEUES``
+cycles, 42 at the eight queues of this block, while ``dsp_tready`` stays high, no core reaches its
+credit limit, no queue holds eight messages not yet dispatched and the handler table is not written or
+read over AXI4-Lite, from the first beat of the oldest message not yet dispatched when the message's
+first beat is accepted until its first dispatch beat. Packets of several beats of other queues, waits
+for a credit or for ``dsp_tready``, and a message that waits in allocation for a full descriptor FIFO
+or a free slot have no bound. Such a wait stops all four contexts behind the message, because ingress
+keeps stream order.
 
 Port budgets
 ------------
@@ -340,20 +344,17 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - not measured
-     - not measured
-     - none on route-13 (sign-off ir on route-12 stopped with power on the bench's old latency check)
+     - 1.07%
+     - 1.07%
+     - release-11 (sign-off ir on route-13)
    * - B0
-     - not measured
-     - not measured
-     - none on the B0 ECO on route-13
+     - 1.07%
+     - 1.07%
+     - release-11 (sign-off ir on the B0 ECO on route-13)
 
-The drop of this release's layouts has not been measured. The last figures, 0.99% on VDD and 1.05% on
-VSS (estimates), were measured on route-10 of release 1.0, which had one VSS strap fewer, with the same
-feed points every 50 um. The ECO leaves the grid unchanged.
-
-The block draws about 104 mW in its SRAM macros and 40 to 60 mW of logic at TT. These figures and the
-drop rest on typical-only SRAM models and are estimates.
+The ECO leaves the grid unchanged. Sign-off's power analysis of the workload's activity at TT gives
+205.95 mW in both revisions (run release-11). These figures rest on typical-only SRAM models and are
+estimates.
 
 SRAM macros
 -----------

@@ -48,7 +48,8 @@ Ports
      - in
      - 32
      - clk
-     - All ones except on a batch's last beat, where it is contiguous from byte 0
+     - All ones except on a batch's last beat, where it is contiguous from byte 0. A last beat may
+       hold no byte, and then ends the batch.
    * - ``ing_tid``
      - in
      - 2
@@ -289,7 +290,8 @@ Drops
      - Table entry with valid 0, or queue of ``NUM_QUEUES`` or above
      - The message
    * - ERR_TRUNCATED
-     - The batch ends before the message does, including a partial header
+     - The batch ends before the message does, including a partial header. A message dropped for
+       its length, source or handler is not counted again in ERR_TRUNCATED.
      - The message
    * - ERR_CREDIT
      - A credit return above the core's count in use
@@ -424,7 +426,7 @@ response:
    * - TABLE write with valid 1 and queue at or above ``NUM_QUEUES``
      - SLVERR
      - None
-   * - Any register but STATUS and CONFIG while CORE_READY is 0
+   * - Any register but STATUS and CONFIG, taken while CORE_READY is 0
      - SLVERR at once
      - None
    * - Request cut short by a core reset
@@ -443,9 +445,13 @@ transfer and is high again from the second edge after the one that takes the res
 taken from a valid that falls before an edge at which ready is high, so a master that drops valid in
 its own reset leaves no request behind. One read and one write may be outstanding.
 
-A table access is performed within a bounded number of cycles, whatever the traffic and the
-credits do (at most a few clk cycles after it reaches the core domain), because the handler
-table takes the macro in a cycle in which ingress launches no lookup.
+Every request is answered within 11 clk_ctrl cycles of the edge that takes it, whatever the traffic
+and the credits do, because the handler table takes the macro in a cycle in which ingress launches no
+lookup. The response is valid at the second clk_ctrl edge after that edge for a request that the slave
+answers alone: STATUS, CONFIG and the first five rows of the table above, which is what SLVERR at once
+means. A request performed in the core domain is answered at the fourth edge for an error counter or a
+credit register and at the sixth for a table entry, or up to five edges later when it waits for a table
+access of the other direction, which a read taken at the same edge as a write gets first.
 
 Collisions
 ----------
@@ -483,10 +489,12 @@ Resets
 ------
 
 Both clocks run during reset. Each reset passes a two-flop synchronizer on its own clock, then a
-central register and one register in each unit. ``ing_tready``, ``crd_ready`` and
-``dsp_tvalid`` are low from the first clk edge that sees the synchronized core reset.
-``ing_tready`` stays low until both clearing sweeps have ended, and STATUS.CORE_READY follows a few
-cycles later.
+central register and one register in each unit. Edges after a reset pin falls are counted on the
+clock of the reset's own domain, and edge 1 is the first edge that samples the pin low.
+``ing_tready``, ``crd_ready`` and ``dsp_tvalid`` are low from clk edge 3 of a core reset, and
+``axil_awready``, ``axil_wready`` and ``axil_arready`` from clk_ctrl edge 3 of a control reset. A
+transfer taken at an earlier edge is lost with the reset. ``ing_tready`` stays low until both
+clearing sweeps have ended.
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +504,14 @@ cycles later.
      - During the reset
      - After it ends
    * - ``rst_core_n`` alone
-     - No port of the core domain takes a transfer. A packet in progress on ``dsp_*`` ends
-       without ``dsp_tlast``. The slave answers core resources with SLVERR and STATUS shows
-       CORE_RESET, which stays set for a few clk cycles after the release while the release
-       passes the synchronizer, the tree and the crossing.
+     - From clk edge 3 no port of the core domain takes a transfer. A packet in progress on
+       ``dsp_*`` ends without ``dsp_tlast``. The slave answers core resources with SLVERR and
+       STATUS shows CORE_RESET, which reads 0 from clk edge 5 after the release.
      - The sweeps clear the register files (128 cycles) and the table (256 cycles). Credit
        limits and counts, counters, queues and sequence numbers are 0.
    * - ``rst_ctrl_n`` alone
-     - The slave takes no request. A request that has passed to the core domain and is not yet
-       performed is cancelled.
+     - From clk_ctrl edge 3 the slave takes no request. A request that has passed to the core
+       domain and is not yet performed is cancelled.
      - ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low until the core side is
        idle. Core traffic, table, limits and counters are untouched.
    * - Both
@@ -564,8 +571,8 @@ in clk_ctrl cycles:
 ``rst_ctrl_n`` must be held low for at least 8 clk_ctrl cycles.
 
 The first edge after a release at which each ready output is high is given in Bonito-AMU
-Specification, Clocks, resets and modes. STATUS.CORE_READY is set a few cycles after
-``ing_tready`` rises.
+Specification, Clocks, resets and modes. STATUS.CORE_READY is 1 from clk edge 262, the edge at which
+``ing_tready`` rises, and a core request taken from that edge on is performed.
 
 Core reset and its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
