@@ -1300,8 +1300,8 @@ The self-checking testbench drives the ports from a reference model of this spec
 Its runs are ``+test=workload`` (sustained traffic, throughput figures and activity for power),
 ``+test=latency``, ``+test=one_queue``, ``+test=four_contexts``, ``+test=drops``,
 ``+test=credits``, ``+test=control``, ``+test=resets``, ``+test=control_reset``,
-``+test=reset_phases``, ``+test=ordering``, which replays the case files above, and
-``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
+``+test=reset_phases``, ``+test=ordering``, which replays the case files above, ``+test=random``
+and ``+test=one_beat_mix``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
 beats per 100 cycles over a steady window of long messages spread over queues) and the latency
 figures below.
@@ -1312,7 +1312,8 @@ the edge that accepts its first beat, every beat accepted until its first dispat
 own and holds no byte of another message after it, and its core has a credit and ``dsp_tready`` is
 high from its last beat to its first dispatch beat. The last condition of its own beats is stricter
 than the rule, so a lone message followed in its last beat by the next message's header is judged
-as contended. Every other message is held to the contended bound of 42 cycles. The bench checks every
+as contended. A dropped message counts as dispatched at once in the bench, also when it ends in an
+earlier beat, which holds more messages to 13 cycles than the rule does. Every other message is held to the contended bound of 42 cycles. The bench checks every
 message of the latency run and of every run segment that meets the bound's conditions by
 construction (host always ready, credit limits of 255 or lone messages, one-beat packets): the
 workload's one-beat segments and crossing sweep, the one-beat segment of ``+test=one_queue``, the lone
@@ -1351,6 +1352,17 @@ contexts in turn and in random order. The ingress beat rate is lower for the sam
 because dispatch sends every message in whole beats, so it is printed and not judged.
 ``+test=four_contexts`` runs the two-context case first.
 
+``+test=one_beat_mix`` sends batches of 40 one-beat messages from byte 0, each of 0 to 24 argument
+bytes at random, from one, two and four contexts that keep at least 12 beats queued and take turns
+beat by beat, with the host always ready, every credit limit at 255 and credits returned 0 to 2
+cycles after each packet. Each message goes to the next queue in turn in one half of the
+configurations and to a random handler of 0 to 63 in the other, handler h naming queue h mod
+``NUM_QUEUES``. Over 2000 cycles after 300 of warm-up it counts the messages whose last beat is
+accepted and those dispatched, prints the lower of the two for each configuration, and fails below
+97.4 per 100 cycles. Its second half sends batches of 1 to 40 such messages, each from its own
+source, and holds every message whose window meets the conditions of the contended bound to 42
+cycles.
+
 The reset runs (``+test=resets``, ``+test=control_reset`` and ``+test=reset_phases``) also run from
 eight random start states with every assertion enabled (``make reset-seeds``, part of CI). Every
 run checks the first edge at which each ready output is high after a reset, and the AXI4-Lite master
@@ -1378,7 +1390,7 @@ testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free t
 the write buffer across queues) alive, although copies of the RTL with either applied fail the unit
 testbenches.
 
-All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
+All thirteen runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The figures are those of run
 release-11.
 
