@@ -75,7 +75,6 @@
       "+test=latency",
       "+test=one_queue",
       "+test=four_contexts",
-      "+test=one_beat_mix",
       "+test=drops",
       "+test=credits",
       "+test=control",

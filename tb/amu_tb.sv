@@ -320,6 +320,7 @@ module amu_tb;
     case (test_name)
       "workload": watchdog_cycles = 80000;
       "latency": watchdog_cycles = 200000;
+      "four_contexts": watchdog_cycles = 200000;
       "drops": watchdog_cycles = 150000;
       "ordering": watchdog_cycles = 400000;
       default: watchdog_cycles = 100000;
@@ -331,7 +332,10 @@ module amu_tb;
       "latency": test_latency();
       "one_queue": test_one_queue();
       "two_contexts": test_two_contexts();
-      "four_contexts": test_four_contexts();
+      "four_contexts": begin
+        test_four_contexts();
+        test_one_beat_mix();
+      end
       "one_beat_mix": test_one_beat_mix();
       "drops": test_drops();
       "credits": test_credits();
@@ -3270,8 +3274,9 @@ module amu_tb;
         in_turn = order == 0;
         run_mix_rate(contexts, in_turn, ingress_rate, dispatch_rate);
         rate = (ingress_rate < dispatch_rate) ? ingress_rate : dispatch_rate;
-        $display("FIGURE one_beat_mix_%s_%s_msg_rate_pct %0.1f (ingress %0.1f, dispatch %0.1f)", names[c],
-                 orders[order], rate, ingress_rate, dispatch_rate);
+        $display("one-beat mix, %s: ingress %0.1f, dispatch %0.1f", mix_text(contexts, in_turn), ingress_rate,
+                 dispatch_rate);
+        $display("FIGURE one_beat_mix_%s_%s_msg_rate_pct %0.1f", names[c], orders[order], rate);
         if (rate < MIX_RATE_LIMIT) begin
           model.fail($sformatf("one-beat mix, %s: ingress %0.1f, dispatch %0.1f messages per 100 cycles, at least %0.1f required",
                                mix_text(contexts, in_turn), ingress_rate, dispatch_rate, MIX_RATE_LIMIT));
