@@ -747,8 +747,8 @@ ingress without the pacing that follows from it. Rows G1 to G3 are faults found 
        behind an early one, and the grant's first read is left to the engine unless the late beat
        is a plain last beat (Specification, Read-ahead).
      - fixed
-     - ``+test=one_beat_mix``, one, two and four contexts, queues in turn and at random, in and out,
-       and the contended bound on every message whose window meets its conditions
+     - the one-beat mix of ``+test=four_contexts``, one, two and four contexts, queues in turn and at
+       random, in and out, and the contended bound on every message whose window meets its conditions
    * - G2
      - medium
      - A master that is not reset presents a read or a write in a control reset: the AXI4-Lite

@@ -1300,8 +1300,8 @@ The self-checking testbench drives the ports from a reference model of this spec
 Its runs are ``+test=workload`` (sustained traffic, throughput figures and activity for power),
 ``+test=latency``, ``+test=one_queue``, ``+test=four_contexts``, ``+test=drops``,
 ``+test=credits``, ``+test=control``, ``+test=resets``, ``+test=control_reset``,
-``+test=reset_phases``, ``+test=ordering``, which replays the case files above, ``+test=random``
-and ``+test=one_beat_mix``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
+``+test=reset_phases``, ``+test=ordering``, which replays the case files above, and
+``+test=random``. The bench prints ``FIGURE msg_rate_pct`` (one-beat messages dispatched per
 100 cycles over a steady window), ``FIGURE beat_rate_pct`` (the lower of ingress and dispatch
 beats per 100 cycles over a steady window of long messages spread over queues) and the latency
 figures below.
@@ -1352,9 +1352,9 @@ contexts in turn and in random order. The ingress beat rate is lower for the sam
 because dispatch sends every message in whole beats, so it is printed and not judged.
 ``+test=four_contexts`` runs the two-context case first.
 
-``+test=one_beat_mix`` sends batches of 40 one-beat messages from byte 0, each of 0 to 24 argument
-bytes at random, from one, two and four contexts that keep at least 12 beats queued and take turns
-beat by beat, with the host always ready, every credit limit at 255 and credits returned 0 to 2
+``+test=four_contexts`` then sends the one-beat mix, which ``+test=one_beat_mix`` runs alone:
+batches of 40 one-beat messages from byte 0, each of 0 to 24 argument bytes at random, from one, two
+and four contexts that keep at least 12 beats queued and take turns beat by beat, with the host always ready, every credit limit at 255 and credits returned 0 to 2
 cycles after each packet. Each message goes to the next queue in turn in one half of the
 configurations and to a random handler of 0 to 63 in the other, handler h naming queue h mod
 ``NUM_QUEUES``. Over 2000 cycles after 300 of warm-up it counts the messages whose last beat is
@@ -1390,7 +1390,7 @@ testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free t
 the write buffer across queues) alive, although copies of the RTL with either applied fail the unit
 testbenches.
 
-All thirteen runs pass in Verilator. The first three figures and the two hard cases are sign-off
+All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The figures are those of run
 release-11.
 

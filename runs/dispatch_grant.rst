@@ -28,8 +28,10 @@ Reads reserve their output place when issued. The slave's three ready registers 
 ``ctrl_reset`` (Bonito-AMU Specification, Read-ahead; Bonito-AMU Interface, Resets).
 
 Bench runs at seed 1 with a random start state (``scripts/run_bench.sh``), on the release 1.1 RTL and
-on commit 0991dd0. ``+test=one_beat_mix`` is the new run (lower of ingress and dispatch, messages per
-100 cycles; it stops at the bench's error limit on the old RTL):
+on commit 0991dd0. The one-beat mix is new, run alone there as ``+test=one_beat_mix`` and later made
+the end of ``+test=four_contexts``, since sign-off allows the bench twelve runs. Its figures are the
+lower of ingress and dispatch in messages per 100 cycles, and it stops at the bench's error limit on
+the old RTL:
 
 ===========================================  ===============  ===============
 figure                                       release 1.1 RTL  0991dd0

@@ -98,7 +98,7 @@ Weaknesses found and listed:
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sources and bench checks, the reset runs from random start states, the four-state reset check and the unit benches, synthesis and its equivalence proof, the flow through placement with its own checks, the placed netlist's proof and the early sign-off |
-| `make bench` | the thirteen bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator |
 | `make unit` | the unit benches of the slot allocator and the write buffer in Verilator |
 | `make reset-seeds` | the three reset runs from eight random start states, every assertion on |
 | `make synth` | synthesis into `build/synth/amu.v` |
