@@ -81,13 +81,14 @@ figure = "bench_four_context_beat_rate_pct"
 min = 99.0
 
 # outline: a 1.6:1 rectangle at 48% utilization of the netlist at the floorplan
-# (76,362 um2 at RTL freeze, 77,844 in release 1.0); the upper bound takes the
-# ingress state for one message a cycle from four contexts, and utilization
-# stays at 48%; B0 keeps A0's outline
+# (76,362 um2 at RTL freeze, 77,844 in release 1.0, 78,572 in release 1.1); the
+# upper bound takes the ingress with a tail path for four tail beats in a row
+# (probe of two tail registers: 82,743), and utilization stays at 48%; B0 keeps
+# A0's outline
 [[goal]]
 figure = "die_area_um2"
 min = 74000
-max = 82000
+max = 86000
 
 # B0 is an ECO on the routed A0 layout
 [frozen]
