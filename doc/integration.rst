@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 354.456 by 221.670 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 354.618 by 221.670 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,26 +24,25 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 72.1 to 132.2 from the south
+     - 69.9 to 130.1 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 58.7 to 110.7, ``crd_*`` 132.6 to 155.2 from the south
+     - ``dsp_*`` 56.4 to 110.7, ``crd_*`` 135.1 to 155.2 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 28.9 to 36.2, ``scan_*`` 36.3 to 264.3 from the west
+     - ``axil_*`` 29.1 to 36.4, ``scan_*`` 36.5 to 347.5 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 172.2 to 172.5 from the west
+     - 172.3 to 172.6 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-13 (``handoff/A0/amu.lef``),
-which is the same file as route-12's, since the clock repeaters of route-13 left the pins, the die and
-the power straps as they were. The ``axil_*`` pins lie west of the north bank row, which starts 38.3 um
-from the west edge, where rows below the pins let each input buffer stand next to its pin. The B0
-abstract, of the B0 ECO on route-13, is the same apart from its first line, because B0 keeps the pins,
-the macros, the power grid and the clock tree of A0, which its sign-off holds frozen.
+The positions are the pin centers of the A0 abstract of layout route-14 (``handoff/A0/amu.lef``, run
+handoff-9). The ``axil_*`` pins lie west of the north bank row, which starts 38.5 um from the west
+edge, where rows below the pins let each input buffer stand next to its pin. The B0 abstract, of the B0
+ECO on route-14, is the same apart from its first line, because B0 keeps the pins, the macros, the
+power grid and the clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
