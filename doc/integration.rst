@@ -53,12 +53,20 @@ and the block has no divider. The two clocks are related and every crossing betw
 synchronous path. The top must deliver clk and clk_ctrl with at most 60 ps of transition at the
 block's pins.
 
+The wire from each clock pin to the root buffer of its tree adds to that transition. With a 60 ps
+transition at both pins and sign-off's parasitics of route-14 (run handoff-9), the root buffers
+(``clkbuf_0_clk`` and ``clkbuf_0_clk_ctrl``) see 61.3 and 61.9 ps at SS, 61.3 and 62.0 ps at TT, and
+61.4 and 62.2 ps at FF, the same in both revisions. A top that uses the whole 60 ps therefore leaves
+the first pin of each tree up to 2.2 ps over the clock-net limit. The block's own clock-net check
+(``make check-clocks``) drives the pins with the BUFx4_ASAP7_75t_R that the constraints assume, which
+gives 20.9 ps at the clk pin and 25.5 ps at the clk_ctrl pin at SS, so it does not judge that case.
+
 The offset between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
 every corner, early or late in either direction. The block's constraints carry it as 20 ps of
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-13 (A0) and of the B0 ECO on route-13 (B0), run handoff-7:
+reports of route-14 (A0) and of the B0 ECO on route-14 (B0), run handoff-9:
 
 .. list-table::
    :header-rows: 1
@@ -72,28 +80,28 @@ reports of route-13 (A0) and of the B0 ECO on route-13 (B0), run handoff-7:
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 356.5
-     - 115.3
-     - 252.3
-     - 79.6
+     - 292.8
+     - 82.6
+     - 362.6
+     - 126.6
    * - A0
      - FF
-     - 658.1
-     - 42.9
-     - 599.2
-     - 22.8
+     - 624.6
+     - 27.6
+     - 656.0
+     - 38.4
    * - B0
      - SS
-     - 356.5
-     - 110.3
-     - 252.3
-     - 74.6
+     - 292.8
+     - 77.6
+     - 362.6
+     - 121.6
    * - B0
      - FF
-     - 658.1
-     - 37.9
-     - 599.2
-     - 17.8
+     - 624.6
+     - 22.6
+     - 656.0
+     - 33.4
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -112,59 +120,59 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 260.4 to 317.3
-     - 56.9
-     - 283.4
+     - 273.5 to 317.2
+     - 43.7
+     - 294.4
    * - A0
      - clk_ctrl
      - SS
-     - 247.8 to 290.8
-     - 43.0
-     - 254.9
+     - 249.2 to 310.1
+     - 61.0
+     - 257.2
    * - A0
      - clk
      - FF
-     - 152.8 to 198.6
-     - 45.8
-     - 170.6
+     - 167.7 to 195.0
+     - 27.2
+     - 180.9
    * - A0
      - clk_ctrl
      - FF
-     - 155.1 to 184.0
-     - 28.8
-     - 159.8
+     - 155.4 to 189.7
+     - 34.3
+     - 160.5
    * - B0
      - clk
      - SS
-     - 260.4 to 317.3
-     - 56.9
-     - 283.4
+     - 273.5 to 317.2
+     - 43.7
+     - 294.4
    * - B0
      - clk_ctrl
      - SS
-     - 247.8 to 290.8
-     - 43.0
-     - 254.9
+     - 249.2 to 310.1
+     - 61.0
+     - 257.2
    * - B0
      - clk
      - FF
-     - 152.8 to 198.6
-     - 45.8
-     - 170.6
+     - 167.7 to 195.0
+     - 27.2
+     - 180.9
    * - B0
      - clk_ctrl
      - FF
-     - 155.1 to 184.0
-     - 28.8
-     - 159.8
+     - 155.4 to 189.7
+     - 34.3
+     - 160.5
 
 The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges, run
-handoff-7) on layout route-13 for A0 and on the B0 ECO on route-13 for B0, each with sign-off's
+handoff-9) on layout route-14 for A0 and on the B0 ECO on route-14 for B0, each with sign-off's
 parasitics of that layout. The same reports give the figures with the derates, which the timing views
-carry as their clock tree paths. The ECO leaves the tree unchanged, and its two resized cells load no
-clock net, so the two revisions give the same insertion, skew and mean arrival, with the derates as
-well. The latest clk pin is a bank's clock pin, and the latest clk_ctrl pin is the control reset's
-synchronizer.
+carry as their clock tree paths. The ECO leaves the tree unchanged, and the cells that it adds, resizes
+and moves load no clock net, so the two revisions give the same insertion, skew and mean arrival, with
+the derates as well. The latest clk pin is a descriptor FIFO register of queue 5 at SS and a bank's
+clock pin at FF, and the latest clk_ctrl pin is the control reset's synchronizer.
 
 The least insertion is an early arrival, so the skew in this table is larger than the one that ``make
 check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` on route-13
