@@ -308,12 +308,12 @@ Host-side inputs (``dsp_tready`` and ``crd_*``) take the credit-return budget. T
 output delay is 0 for every port, so the top must deliver no input earlier than the launching clock
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
-setup and hold slack. At SS the credit-return inputs keep the least setup margin (``crd_core``,
-61.7 ps in A0 on route-13 and in B0 on its ECO), ahead of ``crd_valid`` (66.4 ps), ``dsp_tready``
-(76.4 ps) and ``ing_tvalid`` (98.3 ps). At FF the AXI4-Lite inputs keep the least hold margin, the
-write data in A0 (``axil_wdata``, 8.1 ps) and the write address in B0 with its 10 ps of uncertainty
-(``axil_awaddr``, 3.9 ps, and ``axil_wdata`` 4.1 ps). These figures come from the timing reports of
-run handoff-7. The budgets are the same in both revisions.
+setup and hold slack. At SS ``ing_tvalid`` keeps the least setup margin (42.5 ps in A0 on route-14
+and in B0 on its ECO), ahead of ``dsp_tready`` (85.6 ps), ``crd_core`` (111.0 ps) and ``crd_valid``
+(111.8 ps). At FF the AXI4-Lite inputs keep the least hold margin, the read and write addresses in
+both revisions (``axil_awaddr`` 8.8 ps and ``axil_araddr`` 10.0 ps in A0, 3.8 and 5.0 ps in B0 with
+its 10 ps of uncertainty). These figures come from the timing reports of run handoff-9. The budgets are
+the same in both revisions.
 
 Scan
 ----
