@@ -319,11 +319,11 @@ Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 2 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 1,139 or 1,140 flops each (1,140 in chains 4
-and 12), 17,246 flops in all. Chains 4 and 12 pass the data that they shift unchanged, and the other 14
-invert it. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``) of the
-hand-off netlists of route-13 and of its B0 ECO (run handoff-7), which give the same chains as each
-other and as route-12.
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,143 or 1,144 flops each (1,144 in chains
+1, 4, 6, 8, 10, 12 and 14), 17,311 flops in all. The seven chains of 1,144 flops pass the data that
+they shift unchanged, and the other nine invert it. The lengths and polarities come from the chain
+trace (``scripts/scan_chains.tcl``) of the hand-off netlists of route-14 and of its B0 ECO (run
+handoff-9), which give the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
