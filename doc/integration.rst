@@ -336,7 +336,7 @@ Power
 
 The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (58 VDD and
 59 VSS straps from x = 2.16 to 352.16 um, each from y = 1.341 to 220.329 um, in the abstract of
-route-13). The block's static IR drop is at most 2% of the supply
+route-14, run handoff-9). The block's static IR drop is at most 2% of the supply
 per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
 each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
 ``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
