@@ -520,8 +520,8 @@ its own cells, and must not add a cell-check derate to it. The reset pins carry 
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
 ``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) compares every output's
 latest and earliest arrival and every input's setup and hold requirement with flat timing of the
-netlist, the SPEF and the constraint file of the same corner. On the views of route-13 and of its B0
-ECO (run handoff-7) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
+netlist, the SPEF and the constraint file of the same corner. On the views of route-14 and of its B0
+ECO (run handoff-9) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
 compared in each run:
 
 .. list-table::
@@ -533,33 +533,34 @@ compared in each run:
      - Worst output, view less flat
      - Worst ``axil_*`` figure
    * - A0, SS
-     - -2.6 ps (``scan_in[10]`` setup)
-     - +0.9 ps (``ing_tready`` latest)
-     - +0.9 ps (``axil_rresp[0]`` latest)
+     - -3.2 ps (``scan_in[6]`` setup)
+     - +0.9 ps (``dsp_tdata[188]`` latest)
+     - +0.9 ps (``axil_rdata[6]`` latest)
    * - A0, TT
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``scan_out[4]`` latest)
-     - +0.7 ps (``axil_rdata[25]`` latest)
+     - -2.7 ps (``scan_in[6]`` hold)
+     - +0.8 ps (``axil_rdata[6]`` latest)
+     - +0.8 ps (``axil_rdata[6]`` latest)
    * - A0, FF
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tdata[222]`` latest)
-     - +0.6 ps (``axil_bresp[0]`` latest)
+     - -2.9 ps (``scan_in[6]`` setup)
+     - +0.6 ps (``dsp_tdata[206]`` latest)
+     - +0.6 ps (``axil_rdata[1]`` latest)
    * - B0, SS
-     - -2.6 ps (``scan_in[10]`` setup)
-     - +0.9 ps (``ing_tready`` latest)
-     - +0.9 ps (``axil_rresp[0]`` latest)
+     - -3.2 ps (``scan_in[6]`` setup)
+     - +0.9 ps (``dsp_tdata[188]`` latest)
+     - +0.9 ps (``axil_rdata[6]`` latest)
    * - B0, TT
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``scan_out[4]`` latest)
-     - +0.7 ps (``axil_rdata[25]`` latest)
+     - -2.7 ps (``scan_in[6]`` hold)
+     - +0.8 ps (``axil_rdata[6]`` latest)
+     - +0.8 ps (``axil_rdata[6]`` latest)
    * - B0, FF
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tdata[222]`` latest)
-     - +0.6 ps (``axil_bresp[0]`` latest)
+     - -2.9 ps (``scan_in[6]`` setup)
+     - +0.6 ps (``dsp_tdata[206]`` latest)
+     - +0.6 ps (``axil_rdata[1]`` latest)
 
-``scan_in[10]`` differs most. Its pin lies above the banks, 161.7 um from the west, and its first cell
-stands below the bank row, a wire that a table model holds only as pin load. The view is up to 2.6 ps
-tighter on its setup and 2.2 ps looser on its hold, so a top that times ``scan_in[10]`` with the view
-must keep 3 ps of hold margin of its own there. Every other scan input agrees within 2.0 ps, every other
-input within 1.3 ps (``crd_core[1]`` setup at TT) and every ``axil_*`` input within 0.3 ps, so a top
-needs no margin of its own on those ports.
+``scan_in[6]`` and ``scan_in[10]`` differ most. Their pins lie on the north edge over the bank row,
+90.5 and 162.1 um from the west, and their first cells stand below the row, a wire that a table model
+holds only as pin load. The view is up to 3.2 ps tighter on their setup and 2.7 ps looser on their
+hold, so a top that times these two inputs with the view must keep 3 ps of hold margin of its own
+there. Every other scan input agrees within 1.9 ps, every other input within 1.1 ps (``dsp_tready``
+setup at FF) and every ``axil_*`` input within 0.3 ps, so a top needs no margin of its own on those
+ports.
