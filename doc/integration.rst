@@ -402,59 +402,39 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-13
-     - the B0 ECO on route-13
+     - route-14
+     - the B0 ECO on route-14
    * - Worst setup slack at SS
-     - +38.6 ps (``u_ingress.u_finder``)
-     - +38.6 ps (``u_ingress.u_finder``)
+     - +34.0 ps (``u_ingress.u_finder``)
+     - +34.0 ps (``u_ingress.u_finder``)
    * - Worst hold slack at FF
-     - +8.1 ps (``axil_wdata``)
-     - +3.9 ps (``axil_awaddr``)
+     - +8.8 ps (``axil_awaddr``)
+     - +3.8 ps (``axil_awaddr``)
    * - Worst data-net transition at SS
-     - 95.0 ps
-     - 89.64 ps
+     - 92.4 ps
+     - 89.97 ps
 
 The figures come from sign-off's checks alone, each on its own extraction (``signoff run
 signoff/amu.toml --only corners,slack,clocks,electrical`` for A0, and ``signoff/amu_b0.toml --only
-frozen,slack,clocks,electrical`` for B0, run handoff-7), which all pass. The setup slack ends at the
-finder's pending entries (``u_ingress.u_finder.pending_data[3][55]``) in both revisions, and the
-hand-off reports of handoff-7 give the same hold slacks at the pins. No whole sign-off run has judged
-these layouts.
+frozen,slack,clocks,electrical`` for B0, run handoff-9), which all pass. The setup slack runs from the
+finder's context register to the beat buffer (``u_ingress.u_buffer.main_data[248]``) in both
+revisions, and the hand-off reports of handoff-9 give the same hold slacks at the pins. No whole
+sign-off run has judged these layouts.
 
-B0 differs from A0 in two resized cells, with none added or moved, and in the hold uncertainty of its
-constraints (``make check-eco`` on the final DEFs of route-13 and its B0 ECO, run handoff-7: 0.00% of
-A0's 89,427 instances, hold buffers 3.03% of the standard-cell area, 17,250 flops in both). The input
-buffer of ``axil_wdata[29]``, A0's worst hold path, is one size smaller (BUFx2 in place of BUFx3),
-which adds hold delay there. The buffer that drives ``load_slew178355``, A0's worst data-net
-transition, keeps its size and takes the low-threshold flavor, which lowers the worst transition from
-95.0 ps to 89.64 ps. The hold slacks at the pins are 5 ps lower in B0 for its uncertainty, except at
-``axil_wdata``, which loses 1.0 ps at SS and 4.0 ps at FF. Flat timing of the two hand-off sets (run
-handoff-7) gives the same requirement at every input and the same arrival at every output in both
-revisions, apart from the hold uncertainty, except on that one bit:
+B0 differs from A0 in one added buffer and two resized cells, one of which moved, and in the hold
+uncertainty of its constraints (``make check-eco`` on the final DEFs of route-14 and its B0 ECO, run
+handoff-9: 2 of A0's 89,497 instances added or moved, 0.00%, hold buffers 3.66% of the standard-cell
+area and none added, 17,315 flops in both). The changes bring the three pins over 90 ps in A0, on two
+nets, within B0's limit. The inverter ``_08696_`` is one size larger (INVx2 in place of INVx1), which
+lowers A0's worst transition, 92.4 ps at the buffer ``load_slew163927`` that it drives. The buffer
+``load_slew166945`` (BUFx16f in A0, BUFx3 in B0) now drives ``load_slew166946`` through the added
+BUFx8 ``load_slew195976``. The two revisions' timing reports differ only in their hold slacks, at the
+pins and on the crossings, which are 5 ps lower in B0 for its uncertainty. Flat timing of the two
+hand-off sets (run handoff-9) gives the same latest arrival at every input and the same arrivals at
+every output at every corner, and an earliest arrival 5.0 ps later in B0 at every timed input, within
+0.01 ps. The latest arrival at an input is its setup requirement and the earliest its hold
+requirement, from the clock edge at the clock pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Input, B0 less A0
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``axil_wdata[29]`` latest arrival
-     - -14.6
-     - -9.0
-     - -5.5
-   * - ``axil_wdata[29]`` earliest arrival
-     - -5.2
-     - -2.0
-     - +0.6
-   * - every other timed input, earliest arrival
-     - +5.0
-     - +5.0
-     - +5.0
-
-The latest arrival is the setup requirement at the pin and the earliest the hold requirement, from
-the clock edge at the clock pin. Every other latest arrival and every output agrees within 0.05 ps.
 The pins, the abstract, the clock tree and its arrivals, the port budgets, the clock offset and the
 drivers and loads are the same in both revisions.
 
