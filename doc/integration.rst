@@ -175,9 +175,9 @@ the derates as well. The latest clk pin is a descriptor FIFO register of queue 5
 clock pin at FF, and the latest clk_ctrl pin is the control reset's synchronizer.
 
 The least insertion is an early arrival, so the skew in this table is larger than the one that ``make
-check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` on route-13
-with sign-off's parasitics (run route-13) passes at every corner and mode, with every clock-tree pin
-within the 60 ps transition limit:
+check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` with
+sign-off's parasitics passes at every corner and mode on route-14 and on its B0 ECO, which give the
+same figures (run handoff-9), with every clock-tree pin within the 60 ps transition limit:
 
 .. list-table::
    :header-rows: 1
@@ -190,24 +190,24 @@ within the 60 ps transition limit:
      - Worst clock-net transition (ps)
    * - clk
      - SS
-     - 317.3
-     - 45.6
-     - 46.5
+     - 317.2
+     - 31.9
+     - 46.6
    * - clk_ctrl
      - SS
-     - 290.8
-     - 32.5
-     - 32.3
+     - 310.1
+     - 51.2
+     - 32.7
    * - clk
      - FF
-     - 198.6
-     - 37.8
-     - 36.9
+     - 195.0
+     - 21.5
+     - 36.0
    * - clk_ctrl
      - FF
-     - 184.0
-     - 23.3
-     - 26.5
+     - 189.7
+     - 28.4
+     - 21.8
 
 Resets
 ------
