@@ -480,6 +480,19 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - n/a
      - n/a
      - `hand-off views of A0`_
+   * - handoff-9
+     - 0991dd0 (views of cadb283)
+     - hand-off views of route-14 and its B0 ECO compared with flat timing, chain trace, check-eco,
+       check-clocks of both, sign-off slack, clocks and electrical of both, root buffers with 60 ps at
+       the clock pins
+     - +34.0 / +34.0
+     - 0
+     - +8.8 / +3.8 (FF)
+     - n/a
+     - n/a
+     - 89,478 / 89,479
+     - 13,768
+     - `hand-off views of A0`_
 
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst

@@ -572,6 +572,194 @@ Not run: the B0 views, the comparison at TT and FF, and sign-off's rebuilt check
 not replaced, so that check compares them with builds that differ in the clock pins until they are
 built again.
 
+Views of route-14
+-----------------
+
+Route-14 is the flow on commit 0991dd0 with the constraints and scripts of route-13 (Dispatch grant
+record). Its die is 354.618 by 221.670 um, against 354.456 by 221.670 um on route-13, and ``make b0``
+on it added one buffer, resized two cells and moved one. ``make handoff REVISION=A0`` and
+``REVISION=B0`` built the views of both layouts with the clock pins at 60 ps (437 and 432 s), and
+``make handoff-update`` took the LEF, Liberty files and timing reports into ``handoff/A0`` and
+``handoff/B0`` (commit cadb283). Run handoff-9 repeated on these views and layouts every check that
+handoff-7 ran on route-13, and measured the clock pins' wires. Every check passes.
+
+The kept files are byte-identical to the builds in the build folder, and ``make handoff-check
+VIEWS=...`` on the six kept Liberty files passes (``amu_SS.lib gives clk and clk_ctrl a max_transition
+of 60 ps``). The two abstracts differ only in their first line.
+
+``make handoff-compare REVISION=A0 CORNER=SS``, and the same for TT, FF and B0, two runs at a time:
+
+==========  ===========================================  ===================================  =======
+corner      worst figure (view minus flat, ps)            worst ``axil_*`` figure              verdict
+==========  ===========================================  ===================================  =======
+A0 SS       ``scan_in[6]`` setup -3.2                     ``axil_rdata[6]`` output max +0.9    PASS
+A0 TT       ``scan_in[6]`` hold -2.7                      ``axil_rdata[6]`` output max +0.8    PASS
+A0 FF       ``scan_in[6]`` setup -2.9                     ``axil_rdata[1]`` output max +0.6    PASS
+B0 SS       ``scan_in[6]`` setup -3.2                     ``axil_rdata[6]`` output max +0.9    PASS
+B0 TT       ``scan_in[6]`` hold -2.7                      ``axil_rdata[6]`` output max +0.8    PASS
+B0 FF       ``scan_in[6]`` setup -2.9                     ``axil_rdata[1]`` output max +0.6    PASS
+==========  ===========================================  ===================================  =======
+
+::
+
+    handoff-compare: PASS, A0 at SS, 1474 figures compared, 0 unconstrained on both sides, 4 on
+    asynchronous inputs without a check in the view, 0 beyond 5 ps or on one side only
+
+Each run compared 1,474 figures, and the four figures of the two reset pins carry no check in the
+views. The outputs agree within 0.9 ps, the ``ing_*`` inputs within 0.4 ps, the ``axil_*`` inputs
+within 0.3 ps and every input but the scan inputs within 1.1 ps (``dsp_tready`` setup at FF).
+
+``scan_in[6]`` now differs most, and ``scan_in[10]`` next (-3.0 ps setup at SS). Both pins lie on
+the north edge over the bank row, and their first cells stand below it. Their nets, which the view
+holds only as pin load, carry the most capacitance of the 16 scan inputs in sign-off's SS extraction:
+
+===============  ================  ==================================  ===================
+input            pin (um, west)    first cell (x, y in um)             net (SS extraction)
+===============  ================  ==================================  ===================
+``scan_in[6]``   90.5              ``input405``, 77.7, 169.8           9.5 fF
+``scan_in[10]``  162.1             ``rebuffer172730``, 159.9, 170.4    8.4 fF
+===============  ================  ==================================  ===================
+
+The view is up to 3.2 ps tighter on their setup and 2.7 ps looser on their hold (``scan_in[6]`` at SS
+and TT). Bonito-AMU Integration Notes, Hand-off views, asks a top for 3 ps of hold margin of its own at
+both inputs, where handoff-7 asked for it at ``scan_in[10]`` alone. The other scan inputs agree within
+1.9 ps (``scan_in[4]`` setup at TT).
+
+The timing reports of the two revisions differ only in their hold slacks, at the pins and on the
+crossings, which are 5 ps lower in B0 for its uncertainty. Flat timing of the two hand-off sets (the
+``flat.txt`` of each comparison), port by port, gives the same output arrivals and the same input
+setup requirements at every corner, and a hold requirement 5.0 ps later at all 383 timed inputs
+(``scan_en`` is held by case analysis), each within 0.01 ps. On route-13 the ECO's resized input
+buffer moved ``axil_wdata[29]`` by up to 14.6 ps, and route-14's ECO changes no figure at the pins.
+
+``make check-eco REVISION=B0 CHECK_DEF=build/flow/results/asap7/amu/b0/6_final.def``:
+
+::
+
+    A0 instances (without fill, decap and taps): 89497
+    added 1, moved 1, removed 0, resized 2
+    added: load_slew195976
+    resized: _08696_, load_slew166945
+    moved: _08696_
+    standard-cell area 13767.7 um2, hold buffers 6369 (3.66%), added by the ECO 0 (0.00%)
+    flops: A0 17315, B0 17315
+    ...
+    check-eco: PASS
+
+The ECO brings the three pins over 90 ps in A0, on two nets, within B0's limit. ``_08696_`` becomes
+an INVx2 (INVx1 in A0) for its own output (92.0 ps) and the buffer ``load_slew163927`` that it drives
+(92.3 ps), and ``load_slew166945``, a BUFx16f in A0, becomes a BUFx3 that drives ``load_slew166946``
+(90.1 ps) through the added BUFx8 ``load_slew195976``.
+
+The chain trace of the two hand-off netlists (``scripts/scan_chains.tcl``, ``SCAN_NETLIST`` set to
+each ``amu.v``) gives the same 16 chains in both revisions:
+
+::
+
+    chain  0: 1143 flops on clk      inverting
+    chain  1: 1144 flops on clk      not inverting
+    chain  2:  159 flops on clk_ctrl inverting
+    ...
+    scan_chains: pass, 16 chains, 17311 flops
+
+Chains 1, 4, 6, 8, 10, 12 and 14 have 1,144 flops and pass their data unchanged, chain 2 is on
+clk_ctrl with 159 flops, and the other eight have 1,143 flops, all nine inverting (route-13: 17,246
+flops, chains 4 and 12 unchanged).
+
+Sign-off's own checks on each revision, each with its own extraction and ``--out`` (``signoff run
+signoff/amu.toml --only corners,slack,clocks,electrical`` on route-14, ``signoff run
+signoff/amu_b0.toml --only frozen,slack,clocks,electrical`` on its B0 ECO), all pass:
+
+::
+
+    pass setup/func/SS: 0.034006 ns (at least 0), u_ingress.u_finder.beat_context[1]$_DFFE_PP_/QN to u_ingress.u_buffer.main_data[248]$_DFFE_PP_/D
+    pass hold/func/FF: 0.008832 ns (at least 0), axil_awaddr[5] to u_ctrl.u_slave.write_address[5]$_DFFE_PP_/D
+    pass slew/func/SS: 0 pins over; worst load_slew163927/A 0.09238 ns (at most 0.12)
+    ...
+    pass hold/func/FF: 0.003832 ns (at least 0), axil_awaddr[5] to u_ctrl.u_slave.write_address[5]$_DFFE_PP_/D
+    pass slew/func/SS: 0 pins over; worst load_slew164962/A 0.08997 ns (at most 0.09)
+    pass clock_tree: 0 changes
+
+The first three lines are A0's and the rest B0's. Setup is the same in both (+34.0 ps at SS, as in the
+Dispatch grant record, Layout).
+
+``make check-clocks`` with sign-off's parasitics, on route-14 and on its B0 ECO (``CHECK_DEF`` and
+``CHECK_PARASITICS`` set to B0's), passes at every corner and mode with the same figures on both:
+
+::
+
+    clock clk      SS func  sinks 17263  insertion  317.2  skew   31.9  slew  46.6  pins 19400  pass
+    clock clk_ctrl SS func  sinks   161  insertion  310.1  skew   51.2  slew  32.7  pins   214  pass
+    clock clk      FF func  sinks 17263  insertion  195.0  skew   21.5  slew  36.0  pins 19400  pass
+    clock clk_ctrl FF func  sinks   161  insertion  189.7  skew   28.4  slew  21.8  pins   214  pass
+
+Against route-13, clk_ctrl's insertion at SS grew from 290.8 to 310.1 ps and its skew from 32.5 to
+51.2 ps, and clk's skew fell from 45.6 to 31.9 ps, all within the 350 and 80 ps limits. Sign-off's
+clocks check puts every port register within 13.8 ps of the mean clk arrival at SS (at most 50 ps).
+
+Root buffers with 60 ps at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off set (``amu.v``, the SPEF and ``amu_func_SS.sdc`` of a corner) was timed in OpenSTA at
+SS, TT and FF, once with its own constraints and once with the driver limited to ``[all_inputs
+-no_clocks]`` and ``set_input_transition 60 [get_ports {clk clk_ctrl}]``. Each clock pin drives one
+root buffer, ``clkbuf_0_clk`` (BUFx8) and ``clkbuf_0_clk_ctrl`` (BUFx12f), and the table gives the
+worse of the rising and falling transition at the pin and at that buffer's input (ps):
+
+=======  =========================  =========================  =================  =================
+corner   clk pin, buffer (driver)   clk_ctrl pin, buffer       clk buffer at 60   clk_ctrl buffer
+                                    (driver)                                      at 60
+=======  =========================  =========================  =================  =================
+SS       20.93, 20.99               25.51, 25.60               61.27              61.91
+TT       13.86, 13.96               17.08, 17.25               61.31              62.02
+FF       10.16, 10.31               12.82, 13.08               61.38              62.20
+=======  =========================  =========================  =================  =================
+
+B0 gives the same figures. A top that uses the whole 60 ps therefore leaves the root buffers up to
+2.2 ps over the clock-net limit, against 2.8 ps on route-13 (62.45 and 62.09 ps at SS, 62.78 and
+62.39 ps at FF, handoff-8). The root buffers see 0.1 to 0.3 ps more than the pins with the
+constraints' driver, and 1.3 to 2.2 ps more with the ideal 60 ps ramp, both as OpenSTA computes the
+wire's slew on sign-off's parasitics. ``make check-clocks`` drives the pins with the constraints'
+BUFx4_ASAP7_75t_R and does not judge this case, which Bonito-AMU Integration Notes, Clocks, states.
+
+.. list-table:: Hand-off figures of route-13 (handoff-7, handoff-8) and route-14 (handoff-9), A0 / B0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-13
+     - route-14
+   * - Worst setup slack at SS (sign-off slack)
+     - +38.6 / +38.6 ps
+     - +34.0 / +34.0 ps
+   * - Worst hold slack at FF (sign-off slack)
+     - +8.1 (``axil_wdata``) / +3.9 ps (``axil_awaddr``)
+     - +8.8 / +3.8 ps (``axil_awaddr``)
+   * - Worst data-net transition at SS (sign-off electrical)
+     - 95.0 / 89.64 ps
+     - 92.4 / 89.97 ps
+   * - Clock-net transition at SS (``make check-clocks``)
+     - 46.5 ps (A0)
+     - 46.6 / 46.6 ps
+   * - Worse root buffer with 60 ps at the clock pins, SS and FF (A0)
+     - 62.45 and 62.78 ps
+     - 61.91 and 62.20 ps
+   * - B0 ECO (``make check-eco``)
+     - 0 added, 2 resized, 3.03% hold buffers
+     - 1 added, 2 resized, 1 moved, 3.66% hold buffers
+   * - Worst view less flat (``make handoff-compare``)
+     - -2.6 ps (``scan_in[10]``)
+     - -3.2 ps (``scan_in[6]``)
+   * - Scan chains (chain trace)
+     - 17,246 flops
+     - 17,311 flops
+
+Not run on these views: sign-off's rebuilt check (the kept files were compared with the builds byte by
+byte instead), the comparison in shift mode, the abstract in a top-level router, and sign-off's power
+and IR drop on either layout, so the power and IR figures of the integration notes stay those of
+release-11 on route-13. The views were not built again in this run. No whole sign-off run has judged
+route-14 or its B0 ECO yet.
+
 First build on route-2
 ----------------------
 
