@@ -53,14 +53,6 @@ and the block has no divider. The two clocks are related and every crossing betw
 synchronous path. The top must deliver clk and clk_ctrl with at most 60 ps of transition at the
 block's pins.
 
-The wire from each clock pin to the root buffer of its tree adds to that transition. With a 60 ps
-transition at both pins and sign-off's parasitics of route-14 (run handoff-9), the root buffers
-(``clkbuf_0_clk`` and ``clkbuf_0_clk_ctrl``) see 61.3 and 61.9 ps at SS, 61.3 and 62.0 ps at TT, and
-61.4 and 62.2 ps at FF, the same in both revisions. A top that uses the whole 60 ps therefore leaves
-the first pin of each tree up to 2.2 ps over the clock-net limit. The block's own clock-net check
-(``make check-clocks``) drives the pins with the BUFx4_ASAP7_75t_R that the constraints assume, which
-gives 20.9 ps at the clk pin and 25.5 ps at the clk_ctrl pin at SS, so it does not judge that case.
-
 The offset between the clk and clk_ctrl pins, as the top delivers them, must stay within 20 ps at
 every corner, early or late in either direction. The block's constraints carry it as 20 ps of
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
@@ -208,6 +200,14 @@ same figures (run handoff-9), with every clock-tree pin within the 60 ps transit
      - 189.7
      - 28.4
      - 21.8
+
+The wire from each clock pin to the root buffer of its tree adds to the transition that the top
+delivers. With a 60 ps transition at both pins and sign-off's parasitics of route-14 (run handoff-9),
+the root buffers (``clkbuf_0_clk`` and ``clkbuf_0_clk_ctrl``) see 61.3 and 61.9 ps at SS, 61.3 and
+62.0 ps at TT, and 61.4 and 62.2 ps at FF, the same in both revisions. A top that uses the whole 60 ps
+therefore leaves the first pin of each tree up to 2.2 ps over the clock-net limit. ``make
+check-clocks`` drives the pins with the BUFx4_ASAP7_75t_R that the constraints assume, which gives
+20.9 ps at the clk pin and 25.5 ps at the clk_ctrl pin at SS, so it does not judge that case.
 
 Resets
 ------
