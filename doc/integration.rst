@@ -2,7 +2,7 @@ Bonito-AMU Integration Notes
 ============================
 
 One Bonito-AMU serves one 200 Gb/s port of the NIC, so the NIC top places two instances. The block is
-a hard macro of 354.456 by 221.670 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
+a hard macro of 354.618 by 221.670 um in ASAP7, timed at 1.0 GHz at SS, with 19 SRAM macros inside.
 Its ports and registers are specified in Bonito-AMU Interface. It is delivered in two revisions, A0
 and the B0 hold and transition ECO, each with its own set of views built by ``make handoff``.
 
@@ -24,26 +24,25 @@ block and reaches it only at its pins. Signal pins sit on the outline edge, grou
    * - west
      - ``ing_*`` (293 pins)
      - M4 and M6
-     - 72.1 to 132.2 from the south
+     - 69.9 to 130.1 from the south
    * - east
      - ``dsp_*`` (295 pins), ``crd_*`` (10 pins)
      - M4 and M6
-     - ``dsp_*`` 58.7 to 110.7, ``crd_*`` 132.6 to 155.2 from the south
+     - ``dsp_*`` 56.4 to 110.7, ``crd_*`` 135.1 to 155.2 from the south
    * - north
      - ``axil_*`` (106 pins), ``scan_*`` (33 pins)
      - M5 and M7
-     - ``axil_*`` 28.9 to 36.2, ``scan_*`` 36.3 to 264.3 from the west
+     - ``axil_*`` 29.1 to 36.4, ``scan_*`` 36.5 to 347.5 from the west
    * - south
      - ``clk``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
      - M5
-     - 172.2 to 172.5 from the west
+     - 172.3 to 172.6 from the west
 
-The positions are the pin centers of the A0 abstract of layout route-13 (``handoff/A0/amu.lef``),
-which is the same file as route-12's, since the clock repeaters of route-13 left the pins, the die and
-the power straps as they were. The ``axil_*`` pins lie west of the north bank row, which starts 38.3 um
-from the west edge, where rows below the pins let each input buffer stand next to its pin. The B0
-abstract, of the B0 ECO on route-13, is the same apart from its first line, because B0 keeps the pins,
-the macros, the power grid and the clock tree of A0, which its sign-off holds frozen.
+The positions are the pin centers of the A0 abstract of layout route-14 (``handoff/A0/amu.lef``, run
+handoff-9). The ``axil_*`` pins lie west of the north bank row, which starts 38.5 um from the west
+edge, where rows below the pins let each input buffer stand next to its pin. The B0 abstract, of the B0
+ECO on route-14, is the same apart from its first line, because B0 keeps the pins, the macros, the
+power grid and the clock tree of A0, which its sign-off holds frozen.
 
 Clocks
 ------
@@ -59,7 +58,7 @@ every corner, early or late in either direction. The block's constraints carry i
 inter-clock uncertainty on every crossing, on top of each clock's own uncertainty, so they give 50 ps
 for setup between the clocks in both revisions, and 25 ps for hold in A0 and 30 ps in B0. The worst
 crossing paths in each direction have these slacks in function mode, from the hand-off timing
-reports of route-13 (A0) and of the B0 ECO on route-13 (B0), run handoff-7:
+reports of route-14 (A0) and of the B0 ECO on route-14 (B0), run handoff-9:
 
 .. list-table::
    :header-rows: 1
@@ -73,28 +72,28 @@ reports of route-13 (A0) and of the B0 ECO on route-13 (B0), run handoff-7:
      - clk_ctrl to clk, hold (ps)
    * - A0
      - SS
-     - 356.5
-     - 115.3
-     - 252.3
-     - 79.6
+     - 292.8
+     - 82.6
+     - 362.6
+     - 126.6
    * - A0
      - FF
-     - 658.1
-     - 42.9
-     - 599.2
-     - 22.8
+     - 624.6
+     - 27.6
+     - 656.0
+     - 38.4
    * - B0
      - SS
-     - 356.5
-     - 110.3
-     - 252.3
-     - 74.6
+     - 292.8
+     - 77.6
+     - 362.6
+     - 121.6
    * - B0
      - FF
-     - 658.1
-     - 37.9
-     - 599.2
-     - 17.8
+     - 624.6
+     - 22.6
+     - 656.0
+     - 33.4
 
 Insertion delay is measured from the clock pin to every register and macro clock pin, with the tree's
 own delays (no on-chip-variation derate). Skew is the spread of those arrivals. Port budgets count from
@@ -113,64 +112,64 @@ the mean arrival at the registers of the port's clock.
    * - A0
      - clk
      - SS
-     - 260.4 to 317.3
-     - 56.9
-     - 283.4
+     - 273.5 to 317.2
+     - 43.7
+     - 294.4
    * - A0
      - clk_ctrl
      - SS
-     - 247.8 to 290.8
-     - 43.0
-     - 254.9
+     - 249.2 to 310.1
+     - 61.0
+     - 257.2
    * - A0
      - clk
      - FF
-     - 152.8 to 198.6
-     - 45.8
-     - 170.6
+     - 167.7 to 195.0
+     - 27.2
+     - 180.9
    * - A0
      - clk_ctrl
      - FF
-     - 155.1 to 184.0
-     - 28.8
-     - 159.8
+     - 155.4 to 189.7
+     - 34.3
+     - 160.5
    * - B0
      - clk
      - SS
-     - 260.4 to 317.3
-     - 56.9
-     - 283.4
+     - 273.5 to 317.2
+     - 43.7
+     - 294.4
    * - B0
      - clk_ctrl
      - SS
-     - 247.8 to 290.8
-     - 43.0
-     - 254.9
+     - 249.2 to 310.1
+     - 61.0
+     - 257.2
    * - B0
      - clk
      - FF
-     - 152.8 to 198.6
-     - 45.8
-     - 170.6
+     - 167.7 to 195.0
+     - 27.2
+     - 180.9
    * - B0
      - clk_ctrl
      - FF
-     - 155.1 to 184.0
-     - 28.8
-     - 159.8
+     - 155.4 to 189.7
+     - 34.3
+     - 160.5
 
 The figures come from ``make handoff`` (``timing_SS.rpt`` and ``timing_FF.rpt``, rising edges, run
-handoff-7) on layout route-13 for A0 and on the B0 ECO on route-13 for B0, each with sign-off's
+handoff-9) on layout route-14 for A0 and on the B0 ECO on route-14 for B0, each with sign-off's
 parasitics of that layout. The same reports give the figures with the derates, which the timing views
-carry as their clock tree paths. The ECO leaves the tree unchanged, and its two resized cells load no
-clock net, so the two revisions give the same insertion, skew and mean arrival, with the derates as
-well. The latest clk pin is a bank's clock pin, and the latest clk_ctrl pin is the control reset's
-synchronizer.
+carry as their clock tree paths. The ECO leaves the tree unchanged, and the cells that it adds, resizes
+and moves load no clock net, so the two revisions give the same insertion, skew and mean arrival, with
+the derates as well. The latest clk pin is a descriptor FIFO register of queue 5 at SS and a bank's
+clock pin at FF, and the latest clk_ctrl pin is the control reset's synchronizer.
 
 The least insertion is an early arrival, so the skew in this table is larger than the one that ``make
-check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` on route-13
-with sign-off's parasitics (run route-13) passes at every corner and mode, with every clock-tree pin
-within the 60 ps transition limit:
+check-clocks`` reports from late arrivals against the 80 ps limit. ``make check-clocks`` with
+sign-off's parasitics passes at every corner and mode on route-14 and on its B0 ECO, which give the
+same figures (run handoff-9), with every clock-tree pin within the 60 ps transition limit:
 
 .. list-table::
    :header-rows: 1
@@ -183,24 +182,32 @@ within the 60 ps transition limit:
      - Worst clock-net transition (ps)
    * - clk
      - SS
-     - 317.3
-     - 45.6
-     - 46.5
+     - 317.2
+     - 31.9
+     - 46.6
    * - clk_ctrl
      - SS
-     - 290.8
-     - 32.5
-     - 32.3
+     - 310.1
+     - 51.2
+     - 32.7
    * - clk
      - FF
-     - 198.6
-     - 37.8
-     - 36.9
+     - 195.0
+     - 21.5
+     - 36.0
    * - clk_ctrl
      - FF
-     - 184.0
-     - 23.3
-     - 26.5
+     - 189.7
+     - 28.4
+     - 21.8
+
+The wire from each clock pin to the root buffer of its tree adds to the transition that the top
+delivers. With a 60 ps transition at both pins and sign-off's parasitics of route-14 (run handoff-9),
+the root buffers (``clkbuf_0_clk`` and ``clkbuf_0_clk_ctrl``) see 61.3 and 61.9 ps at SS, 61.3 and
+62.0 ps at TT, and 61.4 and 62.2 ps at FF, the same in both revisions. A top that uses the whole 60 ps
+therefore leaves the first pin of each tree up to 2.2 ps over the clock-net limit. ``make
+check-clocks`` drives the pins with the BUFx4_ASAP7_75t_R that the constraints assume, which gives
+20.9 ps at the clk pin and 25.5 ps at the clk_ctrl pin at SS, so it does not judge that case.
 
 Resets
 ------
@@ -301,22 +308,22 @@ Host-side inputs (``dsp_tready`` and ``crd_*``) take the credit-return budget. T
 output delay is 0 for every port, so the top must deliver no input earlier than the launching clock
 edge at the mean register arrival. The timing reports list, for each port bus at SS and FF, the
 budget, the latest arrival at an output pin or the latest arrival that an input pin accepts, and the
-setup and hold slack. At SS the credit-return inputs keep the least setup margin (``crd_core``,
-61.7 ps in A0 on route-13 and in B0 on its ECO), ahead of ``crd_valid`` (66.4 ps), ``dsp_tready``
-(76.4 ps) and ``ing_tvalid`` (98.3 ps). At FF the AXI4-Lite inputs keep the least hold margin, the
-write data in A0 (``axil_wdata``, 8.1 ps) and the write address in B0 with its 10 ps of uncertainty
-(``axil_awaddr``, 3.9 ps, and ``axil_wdata`` 4.1 ps). These figures come from the timing reports of
-run handoff-7. The budgets are the same in both revisions.
+setup and hold slack. At SS ``ing_tvalid`` keeps the least setup margin (42.5 ps in A0 on route-14
+and in B0 on its ECO), ahead of ``dsp_tready`` (85.6 ps), ``crd_core`` (111.0 ps) and ``crd_valid``
+(111.8 ps). At FF the AXI4-Lite inputs keep the least hold margin, the read and write addresses in
+both revisions (``axil_awaddr`` 8.8 ps and ``axil_araddr`` 10.0 ps in A0, 3.8 and 5.0 ps in B0 with
+its 10 ps of uncertainty). These figures come from the timing reports of run handoff-9. The budgets are
+the same in both revisions.
 
 Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock. Chain 2 is on
-clk_ctrl with 159 flops, and the other 15 are on clk with 1,139 or 1,140 flops each (1,140 in chains 4
-and 12), 17,246 flops in all. Chains 4 and 12 pass the data that they shift unchanged, and the other 14
-invert it. The lengths and polarities come from the chain trace (``scripts/scan_chains.tcl``) of the
-hand-off netlists of route-13 and of its B0 ECO (run handoff-7), which give the same chains as each
-other and as route-12.
+clk_ctrl with 159 flops, and the other 15 are on clk with 1,143 or 1,144 flops each (1,144 in chains
+1, 4, 6, 8, 10, 12 and 14), 17,311 flops in all. The seven chains of 1,144 flops pass the data that
+they shift unchanged, and the other nine invert it. The lengths and polarities come from the chain
+trace (``scripts/scan_chains.tcl``) of the hand-off netlists of route-14 and of its B0 ECO (run
+handoff-9), which give the same chains.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the same 100 MHz clock. Every port, the scan
 ports included, has 3 ns of the 10 ns period outside the block on each side. In function mode
@@ -329,7 +336,7 @@ Power
 
 The supply pins VDD and VSS are vertical M9 straps 2 um wide, alternating every 3 um (58 VDD and
 59 VSS straps from x = 2.16 to 352.16 um, each from y = 1.341 to 220.329 um, in the abstract of
-route-13). The block's static IR drop is at most 2% of the supply
+route-14, run handoff-9). The block's static IR drop is at most 2% of the supply
 per rail, its share of the chip's drop budget, and it is judged with feed points every 50 um along
 each M9 strap, starting 25 um from the strap's end (``signoff/amu_power.toml``, written by
 ``scripts/power_sources.py`` from the final DEF). The chip grid must feed every strap at those points
@@ -395,59 +402,39 @@ within 10% of the cell area, with the macros, pins, power grid and clock tree fr
      - ``signoff/amu.toml``
      - ``signoff/amu_b0.toml``
    * - Layout
-     - route-13
-     - the B0 ECO on route-13
+     - route-14
+     - the B0 ECO on route-14
    * - Worst setup slack at SS
-     - +38.6 ps (``u_ingress.u_finder``)
-     - +38.6 ps (``u_ingress.u_finder``)
+     - +34.0 ps (``u_ingress.u_finder``)
+     - +34.0 ps (``u_ingress.u_finder``)
    * - Worst hold slack at FF
-     - +8.1 ps (``axil_wdata``)
-     - +3.9 ps (``axil_awaddr``)
+     - +8.8 ps (``axil_awaddr``)
+     - +3.8 ps (``axil_awaddr``)
    * - Worst data-net transition at SS
-     - 95.0 ps
-     - 89.64 ps
+     - 92.4 ps
+     - 89.97 ps
 
 The figures come from sign-off's checks alone, each on its own extraction (``signoff run
 signoff/amu.toml --only corners,slack,clocks,electrical`` for A0, and ``signoff/amu_b0.toml --only
-frozen,slack,clocks,electrical`` for B0, run handoff-7), which all pass. The setup slack ends at the
-finder's pending entries (``u_ingress.u_finder.pending_data[3][55]``) in both revisions, and the
-hand-off reports of handoff-7 give the same hold slacks at the pins. No whole sign-off run has judged
-these layouts.
+frozen,slack,clocks,electrical`` for B0, run handoff-9), which all pass. The setup slack runs from the
+finder's context register to the beat buffer (``u_ingress.u_buffer.main_data[248]``) in both
+revisions, and the hand-off reports of handoff-9 give the same hold slacks at the pins. No whole
+sign-off run has judged these layouts.
 
-B0 differs from A0 in two resized cells, with none added or moved, and in the hold uncertainty of its
-constraints (``make check-eco`` on the final DEFs of route-13 and its B0 ECO, run handoff-7: 0.00% of
-A0's 89,427 instances, hold buffers 3.03% of the standard-cell area, 17,250 flops in both). The input
-buffer of ``axil_wdata[29]``, A0's worst hold path, is one size smaller (BUFx2 in place of BUFx3),
-which adds hold delay there. The buffer that drives ``load_slew178355``, A0's worst data-net
-transition, keeps its size and takes the low-threshold flavor, which lowers the worst transition from
-95.0 ps to 89.64 ps. The hold slacks at the pins are 5 ps lower in B0 for its uncertainty, except at
-``axil_wdata``, which loses 1.0 ps at SS and 4.0 ps at FF. Flat timing of the two hand-off sets (run
-handoff-7) gives the same requirement at every input and the same arrival at every output in both
-revisions, apart from the hold uncertainty, except on that one bit:
+B0 differs from A0 in one added buffer and two resized cells, one of which moved, and in the hold
+uncertainty of its constraints (``make check-eco`` on the final DEFs of route-14 and its B0 ECO, run
+handoff-9: 2 of A0's 89,497 instances added or moved, 0.00%, hold buffers 3.66% of the standard-cell
+area and none added, 17,315 flops in both). The changes bring the three pins over 90 ps in A0, on two
+nets, within B0's limit. The inverter ``_08696_`` is one size larger (INVx2 in place of INVx1), which
+lowers A0's worst transition, 92.4 ps at the buffer ``load_slew163927`` that it drives. The buffer
+``load_slew166945`` (BUFx16f in A0, BUFx3 in B0) now drives ``load_slew166946`` through the added
+BUFx8 ``load_slew195976``. The two revisions' timing reports differ only in their hold slacks, at the
+pins and on the crossings, which are 5 ps lower in B0 for its uncertainty. Flat timing of the two
+hand-off sets (run handoff-9) gives the same latest arrival at every input and the same arrivals at
+every output at every corner, and an earliest arrival 5.0 ps later in B0 at every timed input, within
+0.01 ps. The latest arrival at an input is its setup requirement and the earliest its hold
+requirement, from the clock edge at the clock pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Input, B0 less A0
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``axil_wdata[29]`` latest arrival
-     - -14.6
-     - -9.0
-     - -5.5
-   * - ``axil_wdata[29]`` earliest arrival
-     - -5.2
-     - -2.0
-     - +0.6
-   * - every other timed input, earliest arrival
-     - +5.0
-     - +5.0
-     - +5.0
-
-The latest arrival is the setup requirement at the pin and the earliest the hold requirement, from
-the clock edge at the clock pin. Every other latest arrival and every output agrees within 0.05 ps.
 The pins, the abstract, the clock tree and its arrivals, the port budgets, the clock offset and the
 drivers and loads are the same in both revisions.
 
@@ -513,8 +500,8 @@ its own cells, and must not add a cell-check derate to it. The reset pins carry 
 the views, since they are asynchronous and their 500 ps bound lies inside the block. With that derate,
 ``make handoff-compare REVISION=A0 CORNER=SS`` (or ``B0``, ``TT``, ``FF``) compares every output's
 latest and earliest arrival and every input's setup and hold requirement with flat timing of the
-netlist, the SPEF and the constraint file of the same corner. On the views of route-13 and of its B0
-ECO (run handoff-7) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
+netlist, the SPEF and the constraint file of the same corner. On the views of route-14 and of its B0
+ECO (run handoff-9) it passes its 5 ps limit in both revisions at every corner, with 1,474 figures
 compared in each run:
 
 .. list-table::
@@ -526,33 +513,34 @@ compared in each run:
      - Worst output, view less flat
      - Worst ``axil_*`` figure
    * - A0, SS
-     - -2.6 ps (``scan_in[10]`` setup)
-     - +0.9 ps (``ing_tready`` latest)
-     - +0.9 ps (``axil_rresp[0]`` latest)
+     - -3.2 ps (``scan_in[6]`` setup)
+     - +0.9 ps (``dsp_tdata[188]`` latest)
+     - +0.9 ps (``axil_rdata[6]`` latest)
    * - A0, TT
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``scan_out[4]`` latest)
-     - +0.7 ps (``axil_rdata[25]`` latest)
+     - -2.7 ps (``scan_in[6]`` hold)
+     - +0.8 ps (``axil_rdata[6]`` latest)
+     - +0.8 ps (``axil_rdata[6]`` latest)
    * - A0, FF
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tdata[222]`` latest)
-     - +0.6 ps (``axil_bresp[0]`` latest)
+     - -2.9 ps (``scan_in[6]`` setup)
+     - +0.6 ps (``dsp_tdata[206]`` latest)
+     - +0.6 ps (``axil_rdata[1]`` latest)
    * - B0, SS
-     - -2.6 ps (``scan_in[10]`` setup)
-     - +0.9 ps (``ing_tready`` latest)
-     - +0.9 ps (``axil_rresp[0]`` latest)
+     - -3.2 ps (``scan_in[6]`` setup)
+     - +0.9 ps (``dsp_tdata[188]`` latest)
+     - +0.9 ps (``axil_rdata[6]`` latest)
    * - B0, TT
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +1.0 ps (``scan_out[4]`` latest)
-     - +0.7 ps (``axil_rdata[25]`` latest)
+     - -2.7 ps (``scan_in[6]`` hold)
+     - +0.8 ps (``axil_rdata[6]`` latest)
+     - +0.8 ps (``axil_rdata[6]`` latest)
    * - B0, FF
-     - -2.4 ps (``scan_in[10]`` setup)
-     - +0.7 ps (``dsp_tdata[222]`` latest)
-     - +0.6 ps (``axil_bresp[0]`` latest)
+     - -2.9 ps (``scan_in[6]`` setup)
+     - +0.6 ps (``dsp_tdata[206]`` latest)
+     - +0.6 ps (``axil_rdata[1]`` latest)
 
-``scan_in[10]`` differs most. Its pin lies above the banks, 161.7 um from the west, and its first cell
-stands below the bank row, a wire that a table model holds only as pin load. The view is up to 2.6 ps
-tighter on its setup and 2.2 ps looser on its hold, so a top that times ``scan_in[10]`` with the view
-must keep 3 ps of hold margin of its own there. Every other scan input agrees within 2.0 ps, every other
-input within 1.3 ps (``crd_core[1]`` setup at TT) and every ``axil_*`` input within 0.3 ps, so a top
-needs no margin of its own on those ports.
+``scan_in[6]`` and ``scan_in[10]`` differ most. Their pins lie on the north edge over the bank row,
+90.5 and 162.1 um from the west, and their first cells stand below the row, a wire that a table model
+holds only as pin load. The view is up to 3.2 ps tighter on their setup and 2.7 ps looser on their
+hold, so a top that times these two inputs with the view must keep 3 ps of hold margin of its own
+there. Every other scan input agrees within 1.9 ps, every other input within 1.1 ps (``dsp_tready``
+setup at FF) and every ``axil_*`` input within 0.3 ps, so a top needs no margin of its own on those
+ports.
