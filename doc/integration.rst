@@ -351,17 +351,17 @@ or more densely. The chip's own drop down to the feed points adds to the block's
      - VSS drop
      - Run
    * - A0
-     - 1.07%
-     - 1.07%
-     - release-11 (sign-off ir on route-13)
+     - 1.22%
+     - 1.29%
+     - release-12 (sign-off ir on route-14)
    * - B0
-     - 1.07%
-     - 1.07%
-     - release-11 (sign-off ir on the B0 ECO on route-13)
+     - 1.22%
+     - 1.29%
+     - release-12 (sign-off ir on the B0 ECO on route-14)
 
 The ECO leaves the grid unchanged. Sign-off's power analysis of the workload's activity at TT gives
-205.95 mW in both revisions (run release-11). These figures rest on typical-only SRAM models and are
-estimates.
+205.8 mW in both revisions (run release-12), of which 163.2 mW are the macros' own. These
+figures rest on typical-only SRAM models and are estimates.
 
 SRAM macros
 -----------
@@ -418,8 +418,8 @@ The figures come from sign-off's checks alone, each on its own extraction (``sig
 signoff/amu.toml --only corners,slack,clocks,electrical`` for A0, and ``signoff/amu_b0.toml --only
 frozen,slack,clocks,electrical`` for B0, run handoff-9), which all pass. The setup slack runs from the
 finder's context register to the beat buffer (``u_ingress.u_buffer.main_data[248]``) in both
-revisions, and the hand-off reports of handoff-9 give the same hold slacks at the pins. No whole
-sign-off run has judged these layouts.
+revisions, and the hand-off reports of handoff-9 give the same hold slacks at the pins. The whole
+sign-off run of release 1.2 (run release-12) gives the same figures on the same layouts.
 
 B0 differs from A0 in one added buffer and two resized cells, one of which moved, and in the hold
 uncertainty of its constraints (``make check-eco`` on the final DEFs of route-14 and its B0 ECO, run

@@ -1,3 +1,63 @@
+Bonito-AMU Release 1.2
+======================
+
+Release 1.2 delivers the Bonito-AMU block in revisions A0 and B0 with three faults of release 1.1
+mended: dispatch lost a grant behind a first read left to the read engine, the AXI4-Lite readies fell
+one clk_ctrl edge late in a control reset, and the hand-off views gave the clock pins the data
+transition limit (design review rows G1 to G3).
+
+Changes from 1.1
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Dispatch
+     - A grant is taken in any cycle in which the read engine has one beat left, beat 0 included.
+       The engine keeps the granted descriptor until beat 0 is read, the late register can hold beat
+       0 or a beat behind an early one, and reads reserve their output place when issued
+       (Bonito-AMU Specification, Read-ahead).
+   * - Control reset
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` take the central control reset and are
+       low from clk_ctrl edge 3 of a control reset.
+   * - Rates
+     - The bench's one-beat mix rises from 95.0 to 98.8 at worst and ``four_context_beat_rate_pct``
+       from 99.2 to 99.8; ``crossing_msg_rate_pct`` stays at 97.4 (the goal is 99).
+   * - Layout
+     - New A0 layout (run route-14) and B0 ECO on it; die 354.618 by 221.670 um (78,608 um2), within
+       the locked goal now set at 74,000 to 86,000 um2.
+   * - Hand-off views
+     - Rebuilt for both revisions; ``clk`` and ``clk_ctrl`` carry a max_transition of 60 ps in every
+       view, and ``make handoff`` and ``make handoff-check`` fail on any other.
+   * - Bench
+     - ``+test=four_contexts`` ends with the one-beat mix (one, two and four contexts, queues in turn
+       and at random, judged at ingress and at dispatch, and the contended bound), and
+       ``+test=control_reset`` presents a read and a write first at each clk_ctrl edge 1 to 6 of a
+       control reset.
+   * - Documents
+     - Specification (Pipeline and latency, Read-ahead, Verification), Interface (Resets, Registers,
+       Drops, ``ing_tkeep``), Integration Notes (Clocks, Latency, Power, the new layout), Design
+       Review (rows G1 to G3).
+
+Open items
+----------
+
+Both revisions carry one open goal, listed in signoff/pending: one message a cycle for every message
+of at most 32 bytes (``bench_crossing_msg_rate_pct``, at least 99) reaches 97.4 at worst, and the
+one-beat mix 98.8, because a tail beat costs a finder step. The tail path that would remove that step
+now fits the area goal (its probe gave 82,743 um2) but is not built in this release.
+
+Release 1.2 is cut at commit 5ec16a4. One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+that commit gave SIGNOFF OPEN for both revisions (A0 28 checks passed, B0 29), open only on the
+crossing goal, with every other check and every own check passing, in 135 minutes (run release-12,
+runs/signoff_release.rst). The README gives every target with the figures of both revisions and the
+runs that made them. Commits after 5ec16a4 change documents and records only.
+
+Releases 1.1 and 1.0 stay buildable from their commits f1f1a31 and d299f1f.
+
 Bonito-AMU Release 1.1
 ======================
 

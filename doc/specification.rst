@@ -441,7 +441,7 @@ beat, and the one-byte case at 31 no longer holds the beat. From one context eve
 at one message per cycle in a steady window, except that a batch that ends in a tail beat takes
 one more cycle. From four contexts the pending entries take up the bunched writes (Write stage), so
 the same holds. The bench's ``crossing_msg_rate_pct`` (``+test=workload``, window as in
-Verification) gives 97.4 at worst in run release-11, at 9 argument bytes from one context, and the
+Verification) gives 97.4 at worst in run release-12, at 9 argument bytes from one context, and the
 cycle model 97.2.
 Every length whose batch ends in a tail beat runs at 97.4 to 98.2 in the bench, and every other
 length and mix at 99.2 or more (Bonito-AMU Runs, Crossing rate).
@@ -1392,7 +1392,7 @@ testbenches.
 
 All twelve runs pass in Verilator. The first three figures and the two hard cases are sign-off
 limits, and the two one-queue figures are asserted by their run. The figures are those of run
-release-11.
+release-12.
 
 .. list-table::
    :header-rows: 1
@@ -1436,5 +1436,13 @@ release-11.
      - none in the run
    * - ``four_context_beat_rate_pct``
      - ``+test=four_contexts``
-     - 99.2
+     - 99.8
      - at least 99
+   * - ``one_beat_mix_msg_rate_pct``
+     - ``+test=four_contexts``
+     - 98.8
+     - at least 97.4 in the run, 99 required (open with the crossing goal)
+   * - ``one_beat_mix_contended_latency_cycles``
+     - ``+test=four_contexts``
+     - 25
+     - at most 34 + ``NUM_QUEUES`` (42)

@@ -494,6 +494,31 @@ without taps, fill and decap. A run's record, where it has one, gives the paths 
      - 13,768
      - `hand-off views of A0`_
 
+   * - route-14
+     - 0991dd0 (grant while the engine has one beat left, control-reset readies)
+     - GDS, B0 ECO, sign-off slack, clocks and electrical of A0, slack and electrical of B0, path
+       classes at each stage
+     - +34.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 89,478
+     - 13,768
+     - `dispatch grant`_
+   * - release-12
+     - 0991dd0, clean clone of REL5ec16a4 (release 1.2)
+     - GDS of A0 and B0, whole sign-off of both
+     - +34.0 / +34.0 (DEFs equal route-14's)
+     - 0
+     - +8.8 / +3.8 (FF)
+     - 0
+     - 0
+     - 89,478 / 89,479
+     - 13,768
+     - `release sign-off`_
+
+.. _dispatch grant: dispatch_grant.rst
 .. _FIFO entry at commit: fifo_commit.rst
 .. _sizing: sizing.rst
 .. _first placement: first_placement.rst

@@ -40,14 +40,14 @@ stage now extracts the routed layout, repairs its transition misses, legalizes o
 cells and reroutes their nets (``flow/route_eco.tcl``). On route-8 it changed 72 cells and rerouted
 107 nets with no violation.
 
-=================================  ===========  ===========  ===========  =============
+==================================  ===========  ===========  ===========  =============
 figure (sign-off, SS unless noted)  route-4      route-5      route-7      route-8
-=================================  ===========  ===========  ===========  =============
+==================================  ===========  ===========  ===========  =============
 setup slack                         -27.9 ps     +16.6 ps     +7.9 ps      +9.0 ps
 hold slack (worst corner)           passed       +8.1 ps      +7.9 ps      +7.9 ps
 data transition                     passed       passed       148.2 ps     passed
 port register from the mean         n/a          76.1 ps      not run      see sign-off
-=================================  ===========  ===========  ===========  =============
+==================================  ===========  ===========  ===========  =============
 
 Worst setup path of each class on route-8, at SS with sign-off's parasitics, 30 ps of uncertainty
 and 5% OCV:

@@ -96,3 +96,7 @@ clocks                   16 of 16        not run (tree unchanged)
 ``make b0`` added one buffer for a transition miss of 92.3 ps, resized two cells and moved one
 (``make check-eco``: 2 instances of A0's changed, 0.00%; hold buffers 3.66% of the standard-cell
 area, none added; 17,315 flops in both).
+
+The whole sign-off of release 1.2 (run release-12, commit 5ec16a4) rebuilt both DEFs byte for byte
+and gave the same timing figures, with SIGNOFF OPEN on the crossing goal alone in both revisions
+(runs/signoff_release.rst).

@@ -1,6 +1,62 @@
 Sign-off of the releases
 ========================
 
+Release-12 (release 1.2)
+------------------------
+
+Both revisions were built and judged by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 5ec16a4 with an empty build folder (run release-12). It started at 09:38 and ended at 11:53
+(135 minutes, with a CI run of the same commit beside it for the first 25 and partial sign-off runs of
+the hand-off record beside it later), exited 0, and recorded
+the figures of both sign-off runs in runs/signoff.csv. The RTL grants while the read engine has one
+beat left and resets the AXI4-Lite readies with the central control reset (commit 0991dd0); the flow
+is release 1.1's. Both DEFs equal route-14's byte for byte, and the committed hand-off views of both
+revisions, with the clock pins at 60 ps, passed the rebuild check. An earlier start of the same run,
+on commit 39b8c11, was stopped ten minutes in, when CI showed that B0's own limits still held the old
+die-area bound (``make check-b0-limits``).
+
+=====================  ====================================  ====================================
+check                  A0 (signoff/amu.toml)                 B0 (signoff/amu_b0.toml)
+=====================  ====================================  ====================================
+verdict                SIGNOFF OPEN, 28 passed               SIGNOFF OPEN, 29 passed
+open                   goals (crossing 97.4)                 goals (crossing 97.4)
+latency                11 uncontended, 22 contended          11 uncontended, 22 contended
+one-beat mix           98.8, contended 25                    98.8, contended 25
+four contexts          99.8, passes                          99.8, passes
+mutants                28 of 30, control 20 of 20            28 of 30, control 20 of 20
+coverage               99.5% lines, 99.5% branches           99.5% lines, 99.5% branches
+setup at SS            +34.0 ps                              +34.0 ps
+hold, SS / FF          +36.2 / +8.8 ps (5 ps)                +31.2 / +3.8 ps (10 ps)
+data transition        92.4 ps (limit 120)                   89.97 ps (limit 90)
+IR drop VDD / VSS      1.22% / 1.29%                         1.22% / 1.29%
+power, workload TT     205.8 mW                              205.8 mW
+die, cells             78,608 um2; 59,568 synthesized,       same outline; 89,479 placed
+                       89,478 placed
+not applicable         frozen, antenna, levels, faults,      antenna, levels, faults, record
+                       record (written by this run)
+=====================  ====================================  ====================================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 1251 s
+    PASS  mutants      2 of 2 items passed, 1953 s
+    PASS  ir           2 of 2 items passed, 2001 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN amu_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The project's own checks in the same run pass: A0's make check-clocks (clk 317.2 ps insertion, 31.9 ps
+skew, 46.6 ps worst slew at SS with sign-off's parasitics; clk_ctrl 310.1, 51.2 and 32.7 ps; every
+corner and mode), check-vt (no SLVT), check-scan (16 chains, 17,311 flops), the four-state reset check
+and the reset runs from eight random start states (24 runs), and B0's check-b0-limits, check-eco (1
+added, 1 moved, 2 resized, 0.00% of 89,497; hold buffers 3.66% with none added; 17,315 flops, macros,
+supply shapes and clock tree unchanged), check-clocks (the same figures), check-vt and check-scan. The
+mutants survivors are again the slot taken after a reset (9) and the write buffer's free test across
+queues (28).
+
+No run used ``--release``, which fails on the open goal.
+
 Release-11 (release 1.1)
 ------------------------
 
