@@ -450,8 +450,10 @@ and the credits do, because the handler table takes the macro in a cycle in whic
 lookup. The response is valid at the second clk_ctrl edge after that edge for a request that the slave
 answers alone: STATUS, CONFIG and the first five rows of the table above, which is what SLVERR at once
 means. A request performed in the core domain is answered at the fourth edge for an error counter or a
-credit register and at the sixth for a table entry, or up to five edges later when it waits for a table
-access of the other direction, which a read taken at the same edge as a write gets first.
+credit register and at the sixth for a table entry, or later when it waits for a core-domain access of
+the other direction, which a read taken at the same edge as a write gets first: up to three edges
+behind an error counter or a credit register and up to five behind a table entry, since a held
+request passes to the core domain at the edge at which the response ahead of it is valid.
 
 Collisions
 ----------

@@ -355,8 +355,9 @@ its own byte rotator and residue merge. The cycle model gives 99.0 at worst for 
 rule built on a scratch branch gave 98.8 in the bench's crossing sweep (four contexts at 18 argument
 bytes, every other length at 99.0 or more). Its structure, synthesized before its function was
 built, adds 1,300 um2 of cells and puts the die at 82,130 um2 at 48% utilization, or 82,743 um2
-with the header ends worked out for each of the three beats that placement needs, both over the
-limit of 82,000 (Bonito-AMU Runs, Ingress revision probes). It is therefore not built.
+with the header ends worked out for each of the three beats that placement needs, both within the
+die-area goal of 74,000 to 86,000 um2 (Bonito-AMU Runs, Ingress revision probes). It is not built in
+this release.
 
 Worked rates
 ~~~~~~~~~~~~
@@ -742,8 +743,8 @@ ps, against 34.3 ps for the worst path of the block (Bonito-AMU Runs, Write buff
 The buffer adds 1,079 flops (the entries' 1,072, the age order and a reset register) and its
 5:1 mux. Synthesis gives 58,940 cells and 34,315.8 um2 of cells and macros, against 55,742 cells
 and 33,791.0 um2 without it, an increase of 524.7 um2 or 1.6%. The floorplan at 48% utilization
-grows from 76,362 to 77,665 um2 (352.5 by 220.3 um), inside the locked range of 74,000 to
-80,000 um2.
+grows from 76,362 to 77,665 um2 (352.5 by 220.3 um), inside the die-area goal of 74,000 to
+86,000 um2.
 
 Ordering
 --------
