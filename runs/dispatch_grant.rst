@@ -58,6 +58,26 @@ readies first rise at clk_ctrl edge 8. ``+test=one_beat_mix`` also passes at see
 rate 98.3 to 98.9, contended latency 22 to 24). ``make reset-seeds`` (24 runs) and ``make xcheck``
 pass.
 
+The reset check that every run makes during a control reset judged the three readies, with the two
+response valids, from clk_ctrl edge 4, so only the control-reset case held the readies to edge 3. It
+now fails a ready that is high from edge 3 and a response valid that is high from edge 4. On a scratch
+copy of the RTL whose ready registers take the slave's own reset again (low from edge 4):
+
+==================  =====================  =====================
+run                 check from edge 4      check from edge 3
+==================  =====================  =====================
+resets              pass                   fails
+reset_phases        pass                   fails
+control_reset       fails (its own check)  fails
+==================  =====================  =====================
+
+The first miss of reset_phases is::
+
+    ERROR cycle 384 (384.5 ns): control port ready at edge 3 of its reset, low required from edge 3
+
+On the design all twelve runs of ``make bench`` (seed 1) and the 24 runs of ``make reset-seeds`` pass,
+with the figures unchanged.
+
 Layout
 ------
 

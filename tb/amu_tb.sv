@@ -513,11 +513,12 @@ module amu_tb;
       end
       ctrl_reset_cycles++;
       ctrl_started = 1'b1;
-      if (ctrl_reset_cycles >= 4) begin
-        if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
-            axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0) begin
-          model.fail("control port active during its reset");
-        end
+      if (ctrl_reset_cycles >= 3 && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)) begin
+        model.fail($sformatf("control port ready at edge %0d of its reset, low required from edge 3",
+                             ctrl_reset_cycles));
+      end
+      if (ctrl_reset_cycles >= 4 && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)) begin
+        model.fail($sformatf("control response valid at edge %0d of its reset", ctrl_reset_cycles));
       end
       if (!master_outside_reset) begin
         next_awvalid = 1'b0;

@@ -24,6 +24,9 @@ The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a cle
 unless the run column names another. Release-12 rebuilt the layout of route-14 byte for byte. Neither
 revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass,
 its frozen check included), open only on the crossing rate goal of signoff/pending.
+Later commits change documents and records, and the bench's reset check, which now holds the
+AXI4-Lite readies low from clk_ctrl edge 3 in every run (runs/dispatch_grant.rst); the design, the
+layout and every figure below are those of 5ec16a4.
 
 Changed in this release (runs/dispatch_grant.rst, design review rows G1 to G3):
 
@@ -73,8 +76,6 @@ Weaknesses found and listed:
   while the specification counts it 24 cycles after its last beat. The bench is stricter there, and
   no case sends a lone message straight behind dropped messages of an earlier beat, which would take
   15 cycles (Bonito-AMU Specification, Pipeline and latency).
-- The readies' reset edge is checked at clk_ctrl edge 3 by the control-reset case alone; the reset
-  check of every other run judges the AXI4-Lite readies from edge 4.
 - The hand-off views give the clock pins 60 ps, and with 60 ps at a pin the wire to its root buffer
   gives that buffer up to 62.2 ps (`clkbuf_0_clk_ctrl`, FF; 61.4 ps on `clkbuf_0_clk`), over the
   clock-net limit, while `make check-clocks` drives the pins as the constraints do (BUFx4_ASAP7_75t_R,
