@@ -1370,6 +1370,13 @@ run checks the first edge at which each ready output is high after a reset, and 
 presents a write's address and data together or apart in either order, with random gaps and random
 response ready, except in the rate and latency runs.
 
+``+test=drops`` ends its dropped traffic with messages cut short after allocation. Each queue in turn
+takes 20 batches that each end inside a message of that queue, after at least 25 of its argument
+bytes and so past its header's beat, half of them behind a whole message to a random handler, with
+no core reset between. Four whole messages of the same queue follow, and all must be dispatched
+within 20,000 cycles. A cut message that kept its slot would leave the queue without a slot after
+16 such cuts, and the next header of that queue would stop the stream.
+
 ``+test=four_contexts`` ends with a sequence, run with the contexts in turn and in random order, in
 which the host holds ``dsp_tready`` low while the read engine waits for a message's last beat, so
 that its bank stays wanted. Later messages of that queue bring 12 beats for the wanted bank, and
@@ -1387,7 +1394,7 @@ have not committed. A dropped slot is offered again from the next cycle, as Orde
 freed one from the second. The one of ``amu_write_buffer`` checks every cycle's write against the priority list of
 Write buffer, writes of another queue on the wanted bank's number included, together with the
 announce, the pending mask and the beat presented by stage B. Sign-off's mutants check runs the block
-testbench only, so it still leaves mutants 9 (the slot order) and 29 (the free test of
+testbench only, so it still leaves mutants 9 (the slot order) and 28 (the free test of
 the write buffer across queues) alive, although copies of the RTL with either applied fail the unit
 testbenches.
 

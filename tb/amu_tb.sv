@@ -3389,6 +3389,27 @@ module amu_tb;
     wait_idle(20000, "drop traffic");
     check_counters();
 
+    // a cut message frees its slot: each queue in turn takes more messages cut after their header's beat
+    // than it has slots, with no core reset between, and then whole messages of its own that must be
+    // dispatched; a slot kept by a cut message would leave the sixteenth one after it no slot, and its
+    // header would stall the stream
+    for (int queue = 0; queue < model.num_queues; queue++) begin
+      for (int i = 0; i < 20; i++) begin
+        batch = new(random.below(4));
+        if (random.chance(50)) begin
+          batch.add_message(random, pick(all_handlers), 73, random.range(0, 40));
+        end
+        count = random.range(26, MAX_LENGTH);
+        batch.add_message(random, pick(queue_handlers[queue]), 73, count, 0, random.range(25, count - 1));
+        transport.push(batch);
+      end
+      for (int i = 0; i < 4; i++) begin
+        send_one(i, pick(queue_handlers[queue]), 74, random.range(0, MAX_LENGTH));
+      end
+      wait_idle(20000, $sformatf("queue %0d after 20 cut messages", queue));
+    end
+    check_counters();
+
     // an entry whose queue does not exist cannot be written
     old_entry = model.table_value[good];
     for (int queue = model.num_queues; queue < 16; queue++) begin

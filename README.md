@@ -24,9 +24,11 @@ The figures below come from one `make signoff SIGNOFF_FLAGS=--record` from a cle
 unless the run column names another. Release-12 rebuilt the layout of route-14 byte for byte. Neither
 revision is signed off: each sign-off run ends in SIGNOFF OPEN (A0: 28 checks pass; B0: 29 pass,
 its frozen check included), open only on the crossing rate goal of signoff/pending.
-Later commits change documents and records, and the bench's reset check, which now holds the
-AXI4-Lite readies low from clk_ctrl edge 3 in every run (runs/dispatch_grant.rst); the design, the
-layout and every figure below are those of 5ec16a4.
+Later commits change documents and records, and two checks of the bench: the reset check now holds the
+AXI4-Lite readies low from clk_ctrl edge 3 in every run (runs/dispatch_grant.rst), and `+test=drops`
+now cuts more messages of each queue than it has slots and then needs whole messages of that queue
+dispatched, which fails on RTL whose cut messages keep their slots (runs/cut_messages.rst). The
+design, the layout and every figure below are those of 5ec16a4.
 
 Changed in this release (runs/dispatch_grant.rst, design review rows G1 to G3):
 
